@@ -1,0 +1,194 @@
+System cache slice
+==================
+
+The slice is one of 128 in a 32 MB system cache. It holds 256 KB in four banks, each a 16-way set-associative array of 64 sets of 64-byte lines. Requests arrive from the mesh on the north edge, misses and writebacks leave for memory on the south edge, and software sets per-class occupancy targets over AHB-Lite on the west edge. The bank is one partition (``slc_bank``), hardened once and placed four times. The top (``slc_slice``) holds everything the banks share. We sign off in ASAP7 at 1.0 GHz, with setup and hold closed in every mode at the SS (0.63 V, 100 C) and FF corners and 5% OCV.
+
+What is seen at the pins, the registers and the ordering rules are in the slice interface document. This document covers how the slice is built.
+
+Arrays
+------
+
+==========  ============================================  =============  ==========================================================
+Array       Macros per bank                               Row            Contents
+==========  ============================================  =============  ==========================================================
+tag         3 x ``fakeram7_64x256``                       one set        16 ways x 47 bits, then 15 pseudo-LRU bits and their parity
+data        16 x ``fakeram_256x128``, 4 x ``fakeram_256x64``  {set, way[1:0]}  group way[3:2]: 4 x 256x128 for words 0 to 7, 1 x 256x64 for their check bytes
+==========  ============================================  =============  ==========================================================
+
+A way's tag entry is ``{parity[1:0], state[2:0], class[3:0], tag[37:0]}``, way ``w`` at bits ``47w+46 : 47w`` of the 768-bit row, with the pseudo-LRU bits at [766:752] and their parity at [767]. Parity is even: ``parity[0]`` covers the tag and ``parity[1]`` covers class and state, so an all-zero entry is a good invalid one.
+
+=====  ===================  =============================================================
+Code   State                Meaning
+=====  ===================  =============================================================
+0      invalid              holds nothing
+1      clean                same as memory
+2      dirty                newer than memory
+3      fill-pending         allocated by a read miss, waiting for its fill
+4      filled               filled, waiting for the requests that waited on it
+5      poisoned             clean, but memory reported an error for it
+6      filled-poisoned      as 4, for a fill with an error
+7      (unused)             treated as a parity error
+=====  ===================  =============================================================
+
+Data macro ``m`` (0 to 3) of a group holds words ``2m`` and ``2m+1``, and the 256x64 holds the eight check bytes, word ``w`` at bits ``8w+7 : 8w``. The code is a (72,64) Hsiao SEC-DED code. Only the group of the way being read is enabled, so a read costs five macro accesses.
+
+The fill and writeback buffers each hold 32 lines in 5 x ``fakeregfile_64x64``. Row ``2e+b`` holds beat ``b`` of entry ``e``: 256 data bits, 32 check bits and 32 spare bits, of which bit 288 is the entry's error flag. Both clocks of these macros are on core_clk.
+
+``WAYS`` (12 to 16) sets the number of data groups, ceil(WAYS/4), and the number of used tag bits.
+
+Bank
+----
+
+The bank runs at most one tag operation every two cycles. An operation issued at edge 0 reads the set's tag row at edge 0, computes hit, victim and the new row during the next cycle, and writes the row at edge 3. Its data read takes edge 2 and its data write edge 3. An operation may issue at any edge at which none issued one or three edges before, so reads and writes never meet on a macro and an idle bank starts a request at once. A next operation issued at edge 2 reads before the write at edge 3, so a one-deep bypass hands it the registered new row when it names the same set.
+
+=====  ====================  =================================================================
+Edge   Stage                 Work
+=====  ====================  =================================================================
+0      tag read              issue mux picks an operation; tag macros latch the set
+1      compare               parity, 16 tag compares, victim choice and new row, from macro output or bypass; registered
+2      data read             group of the hit or dirty victim latches {set, way[1:0]}
+3      tag write, data write  new row written; line register written into the data array
+3      group mux             selected group's 576 bits registered
+4      correction            eight words corrected, syndrome flags registered
+5      output                beat 0 in the output register, beat 1 one cycle later
+=====  ====================  =================================================================
+
+Operations, in the issue mux's priority order:
+
+#. initialization walk: writes a row every cycle after reset and after BIST, with no reads;
+#. fill complete: after a pulled fill line is in the line register, turns fill-pending into filled (or filled-poisoned) and writes the line;
+#. replay: the head of the replay queue;
+#. new request: the head of the request buffer (4 entries, whose credits go to the top).
+
+A write needs its data before it can issue, so a write at the head of the request buffer first pulls its fill buffer entry into the write register. The bank has two line registers (one for fills, one for mesh writes) so that a write that waits can never hold up the fill it waits for.
+
+An operation that must wait (see the ordering rules of the interface) goes to the tail of the replay queue (8 entries). Only the head of the queue is retried, and only after something has changed since its last try (a fill completed, a writeback was acknowledged, an entry was freed). A new request whose line matches an entry of the replay queue goes to its tail, so requests to one line keep their order. When the queue is full, the request buffer stops issuing. A filled line becomes clean (or poisoned) on the try of the last queued request for it; until then victim choice skips it.
+
+A miss with a dirty victim takes a free writeback entry and the evict register (576 bits plus check bits), reads the victim's line at edge 2, and records the victim's address in the bank's copy of its writeback entries. Later lookups compare their line against these eight entries and wait on a match until ``wb_ack`` clears it. A read miss takes a free fill entry, marks the way fill-pending with the new tag and class, and sends ``miss`` to the top. Without the entries it needs, an operation allocates nothing and waits.
+
+The bank reserves a response entry at the hub for every operation that can answer, and frees the reservation if the operation waits. It emits at most one occupancy increment and one decrement per operation.
+
+BIST collar: in ``bist_mode`` a registered copy of the BIST operation drives all 23 macros through a mux ahead of every macro input. Read data is compared one cycle later against the background, and a mismatch sets that macro's sticky fail flag.
+
+Top
+---
+
+====================  =======================================================================================
+Unit                  Job
+====================  =======================================================================================
+ingress               request buffer (8 flits), SEC-DED encoding of write data, write entry allocation, credits and link state
+bank queues           4 entries per bank, with a bypass so an empty queue adds one cycle
+fill buffer           fill data from memory encoded on entry, mesh write data, error flags; one write port shared by fills and mesh writes, one read port serving pulls in turn
+fill address table    line address of each read entry, for commands and reissue after a memory link loss
+writeback buffer      victims from the evict registers, in turn; correction toward memory with poison per beat
+writeback table       line address and state of each writeback entry
+memory arbitration    read commands from four bank queues in turn; writebacks in the order their data arrived
+crossbar              4-entry response queue per bank, line-granular round robin, output register at the north edge
+occupancy counters    sixteen 13-bit counters, each adding up to four increments and four decrements a cycle
+AHB-Lite block        decode in the fabric domain, request and acknowledge handshake to the core registers
+TAP                   IEEE 1149.1 controller and its data registers on jtag_tck
+BIST controller       March C- sequencer, registered operation buses to the four bank collars and the two buffer collars
+clock generator       one clock gate per group, slot counter, per-group scan enables, capture pulses, forwarded scan_clk
+====================  =======================================================================================
+
+Read hit latency
+~~~~~~~~~~~~~~~~
+
+A read hit without contention takes 11 cycles from the edge that takes the request at the pin to the edge that launches the first response beat at the pin, against the specification's 12:
+
+==  ========================================
+ 1  ingress register
+ 2  bank queue register (bank select)
+ 3  bank input register
+ 4  tag read
+ 5  compare
+ 6  data read
+ 7  group mux
+ 8  correction
+ 9  bank output register
+10  crossbar register at the hub
+11  output register at the north edge
+==  ========================================
+
+Throughput
+~~~~~~~~~~
+
+One bank alone accepts a lookup every two cycles, which is the slice's rate of one hit every two cycles and also the response channel's limit (two beats a line). The memory port carries a fill line and a writeback line every two cycles each, since read commands and acknowledges have their own narrow channels. The fill buffer's single write port takes one beat a cycle, shared between memory fills and mesh writes.
+
+Clocks, resets and modes
+------------------------
+
+=================  ============  ==========  =====================================================
+Clock              Source        Period      Domain
+=================  ============  ==========  =====================================================
+core_clk           pin           1.0 ns      banks, request and response paths, counters, buffers, BIST
+fab_clk            pin           2.0 ns      AHB-Lite slave
+jtag_tck           pin           20 ns       TAP and its data registers
+shift_clk0 to 3    clock gates   4.0 ns      shift mode; bank k on phase k, the top on phase 0
+=================  ============  ==========  =====================================================
+
+The clock generator runs on core_clk directly and gates one clock for each group (the top and the four banks). In ``func`` and ``bist`` every gate is open. In ``shift`` a two-bit slot counter opens gate ``k`` in slot ``k`` only, and the top's gate in slot 0, so each group sees one pulse in four. In ``capture`` every gate passes two consecutive pulses. These gates take no test enable, because their enables already encode the mode. Functional clock gates inside the units take the group's scan enable as their test enable.
+
+``scan_en`` is sampled at the end of each frame of four slots. A group's scan enable changes only in a slot in which its clock is stopped. ``scan_clk`` is the top's gated clock forwarded to the west edge.
+
+Each reset asserts asynchronously and is released through a two-flop synchronizer in its own domain. Because ASAP7's scan flop has no asynchronous reset, the logic resets synchronously from the synchronized level. Crossings use two-flop synchronizers behind a wrapper (``slc_sync``). The AHB path to the core registers is a request and acknowledge handshake whose address and data are held in a register without reset, so a fabric reset can withdraw the request but never changes the bus while the request is high.
+
+Modes for timing:
+
+=========  ==========================================  ==========================
+Mode       Clocks at the banks                         Case analysis
+=========  ==========================================  ==========================
+func       core_clk                                    test_mode 0, scan_en 0, bist_mode 0
+shift      shift_clk k at bank k, shift_clk0 at top    test_mode 1, scan_en 1
+capture    core_clk, two pulses                        test_mode 1, scan_en 0
+bist       core_clk                                    bist_mode 1
+=========  ==========================================  ==========================
+
+Floorplan
+---------
+
+The slice is about 560 x 550 um. The four banks take the quadrants, NW and SW at R0, NE and SE mirrored about the vertical axis, so every bank's pins face the spine. The spine of top logic, about 70 um wide, runs from the north edge to the south edge between the west and east banks and carries every north-south bus of the top on its own tracks. The gaps between north and south banks are plain channels of 10 um that carry only wires and their repeaters.
+
+==================  ============================================================================
+Place               Contents
+==================  ============================================================================
+spine, north end    mesh ingress and output registers at the pins, bank queues, response output
+spine, middle       fill buffer, occupancy counters, crossbar hub, AHB-Lite block, TAP, BIST controller, clock generator
+spine, south end    writeback buffer, memory command and fill registers at the pins
+banks               quadrants; pins on the spine edge, centred on the middle band
+==================  ============================================================================
+
+Bank size
+~~~~~~~~~
+
+===================================  ===============
+Item                                 Area (um2)
+===================================  ===============
+16 x 256x128 (16.72 x 84.0 um)       22,472
+4 x 256x64 (16.72 x 42.0 um)         2,809
+3 x 64x256 (33.25 x 46.8 um)         4,668
+macros                               29,949
+standard cells, about 26,000         about 4,000
+total                                about 34,000
+outline 240 x 270 um                 64,800
+utilization                          about 53%
+===================================  ===============
+
+The data groups stand in two rows of macros along the bank's north and south edges, with macro pairs mirrored so their pin edges face a shared channel. The three tag macros and the bank logic lie in the middle band between the rows. Banks route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power.
+
+Boundary budget
+~~~~~~~~~~~~~~~
+
+Every bank port is registered within a few microns of its pin. Of the 1.0 ns period, a path across the boundary gets 300 ps inside the bank and 600 ps in the top (its wires and far register), and 100 ps is held back for clock skew across the slice. So the bank's SDC places 700 ps of outside delay on each of its data ports.
+
+The mesh port leaves 350 ps inside the slice on each side (1.0 ns less the specification's 650 ps), which is why the ingress and output registers sit at the north pins.
+
+Power
+-----
+
+Bumps stand on a 50 um pitch over the whole slice. The top's grid is M8 and M9 straps under the bumps, with M7 straps down to the banks' M6 pins. A bank has M1 and M2 rails, M5 and M6 straps, and M5 straps over its macros, whose supply pins are on M4. The specification's 3% static drop at 1.25 times the workload power is shared out as 2.25% for the top and 0.75% for the bank, which is 1.8% and 0.6% at the workload's own power.
+
+Test
+----
+
+Scan flops are mux-D. Each bank's four chains stay in the bank, and the top's four stay in the top (phase 0, with bank 0). Chains are balanced within 10% inside each phase group. A chain that must cross phases gets a lockup latch. Flops of the clock generator, the synchronizers' first stages, the TAP and the fabric domain are not scanned.
