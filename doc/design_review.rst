@@ -1,0 +1,108 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases through it and recomputing its budgets. Each finding below was fixed in the plan before the RTL was written. The last column names the bench run (``+test=...``), model or flow run that exercises the failing case.
+
+Serious
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 20
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - The core resets alone while the mesh stop holds 5 of 8 credits. After reset the slice returns its whole count, so the mesh stop holds 13 credits for 8 buffers. A counter reset to 0 on the other side waits forever.
+     - Each link end drives an up level (``mesh_up``, ``mem_up``, and the peers'). While either end is down both hold zero credits and drop flits. When both are up each receiver returns its whole count.
+     - ``+test=resets`` (core, mesh peer and memory peer reset in mid-traffic, credit counts checked every cycle, a request in the first cycle after each reset); message model
+   * - R2
+     - Tag macros keep random rows through a reset, so the first lookup finds random valid, dirty or fill-pending ways, and an eviction of a class whose counter was cleared wraps it to 8191.
+     - After every core reset and on leaving BIST each bank writes all 64 rows invalid with good parity while the counters clear. The links rise only after the walk.
+     - gate-level runs from random start states; ``+test=resets``; ``+test=bist``
+   * - R3
+     - With the writeback buffer full, a read miss re-tags dirty way w (line B) for line A. B cannot enter the buffer, so a read of B misses everywhere and fetches stale data, and A's fill overwrites B's only copy.
+     - A lookup that takes a dirty victim reserves one of its bank's writeback entries and records B's address in the bank's copy before the next lookup. With no entry free it allocates nothing and waits. A miss on a recorded address waits for the acknowledge.
+     - ``+test=buffers`` (write credits withheld until the buffer is full, then reads of the evicted lines); message and pipeline models
+   * - R4
+     - A dirty line with a double-bit error is evicted as good data, and a fill that arrives with an error is stored with fresh check bits and later read back with error 0.
+     - Poison bit per memory write beat, error flag in the fill buffer's spare bit, poisoned line states, and the mesh response error bit.
+     - ``+test=errors``
+   * - R5
+     - Fill data from memory has no check bits and the only encoder was at mesh ingress, so a read miss decodes garbage. Data for memory was never corrected.
+     - SEC-DED encoder on the memory fill path before the fill buffer; correction between the writeback buffer and the memory write channel.
+     - ``+test=errors`` (single-bit errors injected in each buffer); every run with read misses
+
+Minor
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 20
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - R6
+     - The core clock entered on the west edge, about 500 um of trunk away from the mesh port registers.
+     - core_clk and core_rst_n enter on the north edge at the spine.
+     - clock latency and skew of the first full layout pass
+   * - R7
+     - The plan checked setup only at SS and hold only at FF.
+     - Both checks at both corners in every mode.
+     - every sign-off run
+   * - R8
+     - A 300/700 ps boundary split leaves nothing for the 100 ps of skew across the slice, so each level passes and flat timing fails.
+     - Bank 300 ps, top 600 ps, 100 ps held back.
+     - flat timing across the hierarchy
+   * - R9
+     - About 2,000 top nets cross under the north banks' pins, 63% of the spine's vertical tracks at 50 um width, and M7 over a bank reaches only the slice edge.
+     - Spine of about 70 um that carries every north-south bus on its own tracks.
+     - global route congestion of the top
+   * - R10
+     - Read commands and acknowledges shared the 256-bit channels, so misses with dirty victims needed 1.5 flits a cycle each way.
+     - Narrow read command and acknowledge channels beside the data channels.
+     - ``+test=workload`` (fill and writeback rates)
+   * - R11
+     - Between a fill's write and the replay of its waiting request, an over-target class picks the just-filled way, so the replay misses again, repeatedly.
+     - A filled line stays out of victim choice until its waiting requests have replayed.
+     - pipeline model; ``+test=hazards``
+   * - R12
+     - A test enable on every clock gate also opens the clock generator's gates, so all groups shift together at 1 GHz.
+     - Only functional clock gates take the test enable.
+     - scan shift simulation on the netlist; ``+test=shift``
+   * - R13
+     - A fabric reset between request and load clears the held data inside the core's setup window.
+     - The data-holding register has no reset.
+     - ``+test=resets`` (fabric reset in mid AHB write)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 20
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - The memory side resets alone with 32 reads outstanding. Their fill entries never get data, their ways stay fill-pending, the mesh requests behind them hang, and unacknowledged writebacks are never freed.
+     - Every read command and writeback stays in its address table until it completes, and is sent again from its first beat when the memory link comes back up.
+     - ``+test=resets`` (memory peer reset with reads and writebacks outstanding); message model
+   * - S2
+     - Mesh writes take fill buffer entries on arrival while read misses take theirs at lookup, so 32 queued writes can hold every entry behind four reads that cannot allocate.
+     - Entries 0 to 15 hold mesh write data only, and each bank owns four entries for its read misses, so a read miss never waits for a later write.
+     - ``+test=buffers`` (writes queued behind read misses)
+   * - S3
+     - The shift phase is made inside the slice from a synchronized test_mode, so the tester cannot know which core cycle is slot 0, and a fall of scan_en in mid-frame gives the groups different pulse counts.
+     - ``scan_clk`` forwards phase 0 beside the scan pins, which are timed against it, and scan_en acts only at a frame boundary.
+     - ``+test=shift``; scan shift simulation on the netlist
+   * - S4
+     - A newer write to a line overtakes an older write that waits (full writeback buffer, or a line filled and waiting for replay), and is then overwritten by it.
+     - Every request to a line with an older waiting request queues behind it, whatever the reason for the wait, and the queue is retried in arrival order.
+     - ``+test=hazards``; pipeline model
