@@ -1,0 +1,164 @@
+// Clock generator: one glitch-free clock gate for the top and one for each bank.
+// Outside scan tests every gate is open. In shift a slot counter opens bank k's
+// gate in slot k and the top's in slot 0, and scan_en is acted on only at the end
+// of a four-slot frame. After scan_en falls the scan enables drop while every
+// clock is stopped, every group gets two consecutive capture pulses, and the
+// clocks stay stopped until scan_en rises and a new frame begins.
+module slc_clkgen (
+  input  logic       core_clk,
+  input  logic       rst_n,
+  input  logic       test_mode,
+  input  logic       bist_mode,
+  input  logic       scan_en,
+  output logic       top_clk,
+  output logic [3:0] bank_clk,
+  output logic       top_scan_en,
+  output logic [3:0] bank_scan_en,
+  output logic       scan_clk,
+  output logic       core_rst_sync_n
+);
+
+  typedef enum logic [2:0] {
+    FUNCTIONAL,
+    SHIFT,
+    DRAIN,
+    SETTLE,
+    CAPTURE_FIRST,
+    CAPTURE_SECOND,
+    HOLD
+  } state_t;
+
+  state_t     state;
+  state_t     state_next;
+  logic [1:0] slot;
+  logic [1:0] slot_next;
+  logic       scan_en_sample;
+  logic       group_scan_en;
+  logic       group_scan_en_next;
+  logic       top_enable;
+  logic [3:0] bank_enable;
+  logic       scan_clk_enable;
+  logic       frame_end;
+
+  // Core reset
+  slc_reset_sync u_reset_sync (
+    .clk         (core_clk),
+    .async_rst_n (rst_n),
+    .sync_rst_n  (core_rst_sync_n)
+  );
+
+  // Sequence
+  // The generator follows test_mode rather than core reset, so that a core reset
+  // applied during a scan test cannot disturb the slot sequence.
+  assign frame_end = (slot == 2'd3);
+
+  always_comb begin
+    state_next = state;
+    slot_next = slot + 2'd1;
+    group_scan_en_next = group_scan_en;
+
+    if (!test_mode || bist_mode) begin
+      state_next = FUNCTIONAL;
+      slot_next = 2'd0;
+    end else begin
+      case (state)
+        FUNCTIONAL: begin
+          state_next = HOLD;
+        end
+        SHIFT: begin
+          if (frame_end && !scan_en_sample) begin
+            state_next = DRAIN;
+          end
+        end
+        DRAIN: begin
+          state_next = SETTLE;
+        end
+        SETTLE: begin
+          state_next = CAPTURE_FIRST;
+        end
+        CAPTURE_FIRST: begin
+          state_next = CAPTURE_SECOND;
+        end
+        CAPTURE_SECOND: begin
+          state_next = HOLD;
+        end
+        default: begin
+          if (frame_end && group_scan_en && scan_en_sample) begin
+            state_next = SHIFT;
+          end
+        end
+      endcase
+    end
+
+    // Scan enables change only while every clock is stopped.
+    case (state_next)
+      SHIFT: group_scan_en_next = 1'b1;
+      DRAIN: group_scan_en_next = 1'b1;
+      HOLD: group_scan_en_next = (state == HOLD) && scan_en_sample;
+      default: group_scan_en_next = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge core_clk) begin
+    state <= state_next;
+    slot <= slot_next;
+    scan_en_sample <= scan_en;
+    group_scan_en <= group_scan_en_next;
+  end
+
+  // Gate enables
+  always_ff @(posedge core_clk) begin
+    case (state_next)
+      FUNCTIONAL: begin
+        top_enable <= 1'b1;
+        bank_enable <= 4'b1111;
+        scan_clk_enable <= 1'b0;
+      end
+      SHIFT: begin
+        top_enable <= (slot_next == 2'd0);
+        for (int k = 0; k < 4; k++) begin
+          bank_enable[k] <= (slot_next == 2'(k));
+        end
+        scan_clk_enable <= (slot_next == 2'd0);
+      end
+      CAPTURE_FIRST, CAPTURE_SECOND: begin
+        top_enable <= 1'b1;
+        bank_enable <= 4'b1111;
+        scan_clk_enable <= 1'b0;
+      end
+      default: begin
+        top_enable <= 1'b0;
+        bank_enable <= 4'b0000;
+        scan_clk_enable <= 1'b0;
+      end
+    endcase
+  end
+
+  assign top_scan_en = group_scan_en;
+  assign bank_scan_en = {4{group_scan_en}};
+
+  // Clock gates
+  slc_clock_gate u_top_gate (
+    .clk         (core_clk),
+    .enable      (top_enable),
+    .test_enable (1'b0),
+    .gated_clk   (top_clk)
+  );
+
+  for (genvar k = 0; k < 4; k++) begin : g_bank_gate
+    slc_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (bank_enable[k]),
+      .test_enable (1'b0),
+      .gated_clk   (bank_clk[k])
+    );
+  end
+
+  slc_clock_gate u_scan_clk_gate (
+    .clk         (core_clk),
+    .enable      (scan_clk_enable),
+    .test_enable (1'b0),
+    .gated_clk   (scan_clk)
+  );
+
+endmodule
