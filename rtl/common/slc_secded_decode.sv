@@ -10,23 +10,23 @@ module slc_secded_decode (
   output logic        uncorrectable
 );
 
-  function automatic logic [7:0] column(input int index);
+  function automatic logic [7:0] data_column(input int index);
     int found;
     logic [7:0] value;
     found = 0;
-    column = 8'h00;
+    data_column = 8'h00;
     if (index < 56) begin
       for (int candidate = 0; candidate < 256; candidate++) begin
         value = 8'(candidate);
         if ($countones(value) == 3) begin
           if (found == index)
-            column = value;
+            data_column = value;
           found++;
         end
       end
     end else begin
       value = 8'h1F;
-      column = (value << (index - 56)) | (value >> (64 - index));
+      data_column = (value << (index - 56)) | (value >> (64 - index));
     end
   endfunction
 
@@ -43,7 +43,7 @@ module slc_secded_decode (
   assign syndrome = expected ^ check;
 
   for (genvar j = 0; j < 64; j++) begin : g_flip
-    localparam logic [7:0] COLUMN = column(j);
+    localparam logic [7:0] COLUMN = data_column(j);
     assign flip[j] = syndrome == COLUMN;
   end
 

@@ -1,0 +1,188 @@
+// Read side of the data array: group mux register, correction of the eight words,
+// and the two output registers, one for response beats and one for the evicted
+// line. A line is held as two beats of 256 data bits followed by their 32 check
+// bits. The evict register holds beat 0 on the pins until the grant and then
+// shifts beat 1 in.
+module slc_bank_data_path #(
+  parameter  int WAYS = 16,
+  localparam int GROUPS = (WAYS + 3) / 4
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic [GROUPS*576-1:0] group_rdata,
+
+  input  logic         respond_read,
+  input  logic         respond_write,
+  input  logic         evict_read,
+  input  logic [1:0]   read_group,
+  input  logic [7:0]   respond_txid,
+  input  logic         respond_poison,
+
+  output logic         rsp_valid,
+  output logic         rsp_write,
+  output logic [7:0]   rsp_txid,
+  output logic         rsp_beat,
+  output logic         rsp_error,
+  output logic [255:0] rsp_data,
+  output logic         err_corrected,
+  output logic         err_uncorrectable,
+
+  input  logic         evict_allocate,
+  output logic         evict_free,
+  output logic         evict_freed,
+  output logic         evict_valid,
+  input  logic         evict_grant,
+  output logic         evict_beat_valid,
+  output logic         evict_beat,
+  output logic [287:0] evict_data
+);
+
+  logic [575:0] group_line;
+  logic         group_read;
+  logic         group_write;
+  logic         group_evict;
+  logic [7:0]   group_txid;
+  logic         group_poison;
+
+  logic [511:0] decoded;
+  logic [7:0]   word_corrected;
+  logic [7:0]   word_uncorrectable;
+
+  logic [511:0] corrected_line;
+  logic         corrected_read;
+  logic         corrected_write;
+  logic         corrected_any;
+  logic         uncorrectable_any;
+  logic [7:0]   corrected_txid;
+  logic         corrected_poison;
+
+  logic         second_beat;
+  logic         evict_busy;
+  logic [287:0] evict_high;
+
+  // Group mux
+  always_ff @(posedge clk) begin
+    group_line <= group_rdata[576*read_group +: 576];
+    group_txid <= respond_txid;
+    group_poison <= respond_poison;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_read <= 1'b0;
+      group_write <= 1'b0;
+      group_evict <= 1'b0;
+    end else begin
+      group_read <= respond_read;
+      group_write <= respond_write;
+      group_evict <= evict_read;
+    end
+  end
+
+  // Correction
+  for (genvar w = 0; w < 8; w++) begin : g_word
+    localparam int BEAT = 288 * (w / 4);
+
+    slc_secded_decode u_decode (
+      .data           (group_line[BEAT + 64*(w%4) +: 64]),
+      .check          (group_line[BEAT + 256 + 8*(w%4) +: 8]),
+      .corrected_data (decoded[64*w +: 64]),
+      .corrected      (word_corrected[w]),
+      .uncorrectable  (word_uncorrectable[w])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (group_read) begin
+      corrected_line <= decoded;
+      corrected_any <= |word_corrected;
+      uncorrectable_any <= |word_uncorrectable;
+      corrected_poison <= group_poison;
+    end
+    if (group_read || group_write)
+      corrected_txid <= group_txid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      corrected_read <= 1'b0;
+      corrected_write <= 1'b0;
+    end else begin
+      corrected_read <= group_read;
+      corrected_write <= group_write;
+    end
+  end
+
+  // Response output register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_valid <= 1'b0;
+      rsp_beat <= 1'b0;
+      second_beat <= 1'b0;
+      err_corrected <= 1'b0;
+      err_uncorrectable <= 1'b0;
+    end else begin
+      rsp_valid <= corrected_read || corrected_write || second_beat;
+      rsp_beat <= second_beat;
+      second_beat <= corrected_read;
+      err_corrected <= corrected_read && corrected_any;
+      err_uncorrectable <= corrected_read && uncorrectable_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (corrected_read || corrected_write) begin
+      rsp_write <= corrected_write;
+      rsp_txid <= corrected_txid;
+      rsp_error <= corrected_read && (corrected_poison || uncorrectable_any);
+    end
+    if (second_beat)
+      rsp_data <= corrected_line[511:256];
+    else if (corrected_write)
+      rsp_data <= '0;
+    else
+      rsp_data <= corrected_line[255:0];
+  end
+
+  // Evict register
+  always_ff @(posedge clk) begin
+    if (group_evict) begin
+      evict_data <= group_line[287:0];
+      evict_high <= group_line[575:288];
+    end else if (evict_beat_valid && !evict_beat) begin
+      evict_data <= evict_high;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      evict_busy <= 1'b0;
+      evict_valid <= 1'b0;
+      evict_beat_valid <= 1'b0;
+      evict_beat <= 1'b0;
+      evict_freed <= 1'b0;
+    end else begin
+      evict_freed <= 1'b0;
+      if (evict_allocate)
+        evict_busy <= 1'b1;
+      if (group_evict)
+        evict_valid <= 1'b1;
+      if (evict_valid && evict_grant) begin
+        evict_valid <= 1'b0;
+        evict_beat_valid <= 1'b1;
+        evict_beat <= 1'b0;
+      end else if (evict_beat_valid && !evict_beat) begin
+        evict_beat <= 1'b1;
+      end else if (evict_beat_valid) begin
+        evict_beat_valid <= 1'b0;
+        evict_beat <= 1'b0;
+        evict_busy <= 1'b0;
+        evict_freed <= 1'b1;
+      end
+    end
+  end
+
+  assign evict_free = !evict_busy;
+
+endmodule

@@ -1,0 +1,97 @@
+// The bank's four fill entries, one per outstanding read miss. An entry holds
+// the line and class of its miss from allocation until the fill has been written
+// into the data array. Entries whose fill has arrived are offered for a pull.
+module slc_bank_fill_table (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        allocate,
+  input  logic [43:0] allocate_line,
+  input  logic [3:0]  allocate_class,
+  output logic        any_free,
+  output logic [1:0]  free_index,
+
+  input  logic        done_valid,
+  input  logic [1:0]  done_id,
+  input  logic        done_error,
+
+  output logic        pull_candidate,
+  output logic [1:0]  pull_index,
+  input  logic        take,
+
+  input  logic [1:0]  read_index,
+  output logic [43:0] read_line,
+  output logic [3:0]  read_class,
+  output logic        read_error,
+
+  input  logic        release_entry,
+  input  logic [1:0]  release_index
+);
+
+  localparam logic [1:0] FREE = 2'd0;
+  localparam logic [1:0] PENDING = 2'd1;
+  localparam logic [1:0] ARRIVED = 2'd2;
+  localparam logic [1:0] TAKEN = 2'd3;
+
+  logic [1:0]  entry_state [4];
+  logic        entry_error [4];
+  logic [43:0] entry_line [4];
+  logic [3:0]  entry_class [4];
+  logic [3:0]  free;
+  logic [3:0]  arrived;
+
+  always_ff @(posedge clk) begin
+    if (allocate) begin
+      entry_line[free_index] <= allocate_line;
+      entry_class[free_index] <= allocate_class;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 4; i++) begin
+        entry_state[i] <= FREE;
+        entry_error[i] <= 1'b0;
+      end
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        if (allocate && free_index == 2'(i)) begin
+          entry_state[i] <= PENDING;
+          entry_error[i] <= 1'b0;
+        end else if (done_valid && done_id == 2'(i)) begin
+          entry_state[i] <= ARRIVED;
+          entry_error[i] <= done_error;
+        end else if (take && pull_index == 2'(i)) begin
+          entry_state[i] <= TAKEN;
+        end else if (release_entry && release_index == 2'(i)) begin
+          entry_state[i] <= FREE;
+        end
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_entry
+    assign free[i] = entry_state[i] == FREE;
+    assign arrived[i] = entry_state[i] == ARRIVED;
+  end
+
+  // Lowest free and lowest arrived entries
+  always_comb begin
+    free_index = '0;
+    pull_index = '0;
+    for (int i = 3; i >= 0; i--) begin
+      if (free[i])
+        free_index = 2'(i);
+      if (arrived[i])
+        pull_index = 2'(i);
+    end
+  end
+
+  assign any_free = |free;
+  assign pull_candidate = |arrived;
+
+  assign read_line = entry_line[read_index];
+  assign read_class = entry_class[read_index];
+  assign read_error = entry_error[read_index];
+
+endmodule

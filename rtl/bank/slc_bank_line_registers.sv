@@ -1,0 +1,140 @@
+// Pull control and the two line registers, one for fills and one for mesh
+// writes, so a write that waits never holds up the fill it waits for. One pull is
+// outstanding at a time and fills take precedence. A line register is free,
+// pulling, ready for its operation, or busy until that operation has written it.
+module slc_bank_line_registers (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         line_valid,
+  input  logic         line_beat,
+  input  logic [287:0] line_data,
+  input  logic         line_poison,
+
+  output logic         pull_valid,
+  output logic [4:0]   pull_id,
+
+  input  logic         fill_candidate,
+  input  logic [1:0]   fill_candidate_index,
+  output logic         fill_take,
+  output logic         fill_ready,
+  output logic [1:0]   fill_index,
+  output logic         fill_poison,
+  output logic [575:0] fill_line,
+  input  logic         fill_issue,
+  input  logic         fill_release,
+
+  input  logic         write_waiting,
+  input  logic [3:0]   write_fb_id,
+  output logic         write_ready,
+  output logic [575:0] write_line,
+  input  logic         write_issue,
+  input  logic         write_release
+);
+
+  localparam logic [1:0] FREE = 2'd0;
+  localparam logic [1:0] PULLING = 2'd1;
+  localparam logic [1:0] READY = 2'd2;
+  localparam logic [1:0] BUSY = 2'd3;
+
+  logic         beat_valid;
+  logic         beat;
+  logic [287:0] beat_data;
+  logic         beat_poison;
+  logic         first_beat_seen;
+  logic [1:0]   fill_state;
+  logic [1:0]   write_state;
+  logic         pulling;
+  logic         write_take;
+  logic         last_beat;
+
+  // Line input register
+  always_ff @(posedge clk) begin
+    beat <= line_beat;
+    beat_data <= line_data;
+    beat_poison <= line_poison;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      beat_valid <= 1'b0;
+    else
+      beat_valid <= line_valid;
+  end
+
+  // Pull choice
+  assign pulling = fill_state == PULLING || write_state == PULLING;
+  assign fill_take = !pulling && fill_state == FREE && fill_candidate;
+  assign write_take = !pulling && !fill_take && write_state == FREE && write_waiting;
+  assign last_beat = beat_valid && first_beat_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pull_valid <= 1'b0;
+      pull_id <= '0;
+    end else begin
+      pull_valid <= fill_take || write_take;
+      // The bank does not know its own index, so a fill pull names entry 16+id
+      // and the top adds four times the bank index.
+      pull_id <= fill_take ? {3'b100, fill_candidate_index} : {1'b0, write_fb_id};
+    end
+  end
+
+  // Register states
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_state <= FREE;
+      write_state <= FREE;
+      first_beat_seen <= 1'b0;
+      fill_index <= '0;
+      fill_poison <= 1'b0;
+    end else begin
+      if (beat_valid)
+        first_beat_seen <= !first_beat_seen;
+
+      if (fill_take) begin
+        fill_state <= PULLING;
+        fill_index <= fill_candidate_index;
+        fill_poison <= 1'b0;
+      end else if (fill_state == PULLING && last_beat) begin
+        fill_state <= READY;
+      end else if (fill_issue) begin
+        fill_state <= BUSY;
+      end else if (fill_release) begin
+        fill_state <= FREE;
+      end
+
+      if (fill_state == PULLING && beat_valid && beat_poison)
+        fill_poison <= 1'b1;
+
+      if (write_take)
+        write_state <= PULLING;
+      else if (write_state == PULLING && last_beat)
+        write_state <= READY;
+      else if (write_issue)
+        write_state <= BUSY;
+      else if (write_release)
+        write_state <= FREE;
+    end
+  end
+
+  // Line registers
+  always_ff @(posedge clk) begin
+    if (beat_valid && fill_state == PULLING) begin
+      if (beat)
+        fill_line[575:288] <= beat_data;
+      else
+        fill_line[287:0] <= beat_data;
+    end
+    if (beat_valid && write_state == PULLING) begin
+      if (beat)
+        write_line[575:288] <= beat_data;
+      else
+        write_line[287:0] <= beat_data;
+    end
+  end
+
+  assign fill_ready = fill_state == READY;
+  assign write_ready = write_state == READY;
+
+endmodule

@@ -1,0 +1,525 @@
+// Tag pipeline of the bank: issue, compare, decision and update.
+// An operation issued at edge 0 reads its set's tag row at edge 0, registers the
+// compare result at edge 1, decides and reads the data array at edge 2, and
+// writes the new tag row and the data array at edge 3. Issue is refused at an
+// edge one or three edges after another issue, so reads and writes never meet on
+// a macro; an operation issued two edges after one of the same set takes that
+// operation's new row instead of the macro output.
+module slc_bank_tag_pipeline #(
+  parameter  int WAYS = 16,
+  localparam int GROUPS = (WAYS + 3) / 4
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              bist_mode,
+  input  logic [15:0]       over_target,
+  input  logic              rsp_credit,
+  output logic              walk_done,
+
+  // Request buffer head
+  input  logic              request_valid,
+  input  logic              request_write,
+  input  logic [43:0]       request_line,
+  input  logic [3:0]        request_class,
+  input  logic [7:0]        request_txid,
+  output logic              request_pop,
+
+  // Replay queue
+  input  logic              replay_valid,
+  input  logic              replay_armed,
+  input  logic              replay_write,
+  input  logic [43:0]       replay_line,
+  input  logic [3:0]        replay_class,
+  input  logic [7:0]        replay_txid,
+  input  logic [3:0]        replay_count,
+  output logic              replay_push,
+  output logic              replay_pop,
+  output logic              replay_retry,
+  output logic              fill_written,
+  input  logic              replay_match,
+  input  logic              writeback_match,
+
+  // Operation in the compare cycle, also pushed to the replay queue
+  output logic              operation_write,
+  output logic [43:0]       operation_line,
+  output logic [3:0]        operation_class,
+  output logic [7:0]        operation_txid,
+  output logic              operation_is_replay,
+
+  // Writeback and fill entries
+  input  logic              writeback_any_free,
+  input  logic [2:0]        writeback_free_index,
+  output logic              writeback_allocate,
+  output logic [43:0]       victim_line,
+  input  logic              fill_any_free,
+  input  logic [1:0]        fill_free_index,
+  output logic              fill_allocate,
+  input  logic [43:0]       fill_entry_line,
+  input  logic [3:0]        fill_entry_class,
+  input  logic              fill_entry_error,
+
+  // Line registers
+  input  logic              fill_ready,
+  input  logic              fill_poison,
+  input  logic              write_ready,
+  output logic              fill_issue,
+  output logic              fill_release,
+  output logic              write_issue,
+  output logic              write_release,
+
+  // Evict register
+  input  logic              evict_free,
+  output logic              evict_allocate,
+  output logic [2:0]        evict_id,
+  output logic [43:0]       evict_addr,
+
+  // Tag macros
+  output logic              tag_ce,
+  output logic              tag_we,
+  output logic [5:0]        tag_addr,
+  output logic [767:0]      tag_wdata,
+  input  logic [767:0]      tag_rdata,
+
+  // Data macros
+  output logic [GROUPS-1:0] data_ce,
+  output logic              data_we,
+  output logic [7:0]        data_addr,
+  output logic              data_from_fill,
+
+  // Data path, valid in the cycle of the data write
+  output logic              respond_read,
+  output logic              respond_write,
+  output logic              evict_read,
+  output logic [1:0]        read_group,
+  output logic [7:0]        respond_txid,
+  output logic              respond_poison,
+
+  // Miss, occupancy and parity
+  output logic              miss_valid,
+  output logic [1:0]        miss_id,
+  output logic [43:0]       miss_addr,
+  output logic              occ_inc_valid,
+  output logic [3:0]        occ_inc_class,
+  output logic              occ_dec_valid,
+  output logic [3:0]        occ_dec_class,
+  output logic              err_parity
+);
+
+  localparam logic [1:0] KIND_FILL = 2'd0;
+  localparam logic [1:0] KIND_REPLAY = 2'd1;
+  localparam logic [1:0] KIND_NEW = 2'd2;
+
+  localparam logic [2:0] STATE_CLEAN = 3'd1;
+  localparam logic [2:0] STATE_DIRTY = 3'd2;
+  localparam logic [2:0] STATE_PENDING = 3'd3;
+  localparam logic [2:0] STATE_FILLED = 3'd4;
+  localparam logic [2:0] STATE_POISONED = 3'd5;
+  localparam logic [2:0] STATE_FILLED_POISONED = 3'd6;
+
+  // Walk
+  logic        walking;
+  logic [5:0]  walk_row;
+  logic        bist_previous;
+
+  // Issue
+  logic [2:0]  response_credits;
+  logic        slot_free;
+  logic        credit_available;
+  logic        replay_room;
+  logic        can_replay;
+  logic        can_new;
+  logic        issue_new;
+  logic        issue;
+  logic [1:0]  issue_kind;
+  logic        issue_write;
+  logic [43:0] issue_line;
+  logic [3:0]  issue_class;
+  logic [7:0]  issue_txid;
+
+  // Compare stage
+  logic        stage1_valid;
+  logic [1:0]  op_kind;
+  logic        op_write;
+  logic [37:0] op_tag;
+  logic [5:0]  op_set;
+  logic [3:0]  op_class;
+  logic [7:0]  op_txid;
+  logic        op_error;
+  logic        op_tag_parity;
+  logic        op_bypass;
+  logic [767:0] row_in;
+  logic [767:0] new_row;
+  logic [15:0] compare_hit;
+  logic [15:0] compare_invalid;
+  logic [15:0] compare_bad;
+  logic [15:0] compare_pick;
+  logic        compare_any_available;
+  logic        compare_lru_bad;
+
+  // Decision stage
+  logic        stage2_valid;
+  logic [767:0] row;
+  logic [15:0] row_hit;
+  logic [15:0] row_invalid;
+  logic [15:0] row_bad;
+  logic [15:0] row_pick;
+  logic        row_any_available;
+  logic        row_lru_bad;
+  logic        row_line_match;
+  logic        row_writeback_match;
+  logic [15:0] hit;
+  logic        any_hit;
+  logic [15:0] invalid_all;
+  logic        any_invalid;
+  logic [15:0] lowest_invalid;
+  logic [15:0] victim;
+  logic        victim_exists;
+  logic [15:0] way_dirty;
+  logic [15:0] way_pending;
+  logic [2:0]  hit_state;
+  logic [3:0]  hit_class;
+  logic [3:0]  victim_class;
+  logic [37:0] victim_tag;
+  logic        hit_pending;
+  logic        victim_dirty;
+  logic [3:0]  hit_index;
+  logic [3:0]  victim_index;
+  logic [3:0]  way_index;
+  logic        is_lookup;
+  logic        forced_wait;
+  logic        allocation_possible;
+  logic        do_hit;
+  logic        do_allocate;
+  logic        do_fill;
+  logic        proceed;
+  logic        lookup_waits;
+  logic        class_moves;
+  logic        read_needed;
+  logic [2:0]  new_state;
+  logic [14:0] lru_old;
+  logic [14:0] lru_new;
+
+  // Update stage
+  logic        stage3_valid;
+  logic [15:0] update_select;
+  logic [46:0] update_entry;
+  logic [15:0] update_lru;
+  logic [5:0]  update_set;
+  logic [3:0]  update_way;
+  logic        update_data_write;
+  logic        update_from_fill;
+  logic        update_respond_read;
+  logic        update_respond_write;
+  logic        update_evict;
+  logic        update_poison;
+  logic [7:0]  update_txid;
+
+  // Initialization walk
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walking <= 1'b1;
+      walk_row <= '0;
+      walk_done <= 1'b0;
+      bist_previous <= 1'b0;
+    end else begin
+      bist_previous <= bist_mode;
+      if (bist_mode) begin
+        walking <= 1'b0;
+        walk_row <= '0;
+        walk_done <= 1'b0;
+      end else if (bist_previous) begin
+        walking <= 1'b1;
+      end else if (walking) begin
+        walk_row <= walk_row + 6'd1;
+        if (walk_row == 6'd63) begin
+          walking <= 1'b0;
+          walk_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Issue choice
+  assign slot_free = !stage1_valid && !stage3_valid && !walking && !bist_mode;
+  assign credit_available = response_credits != 3'd0;
+  assign replay_room = 5'(replay_count) + 5'(stage2_valid && op_kind == KIND_NEW) < 5'd8;
+  assign can_replay = replay_valid && replay_armed && credit_available
+                      && !(stage2_valid && op_kind == KIND_REPLAY);
+  assign can_new = request_valid && replay_room && credit_available && (!request_write || write_ready);
+
+  assign fill_issue = slot_free && fill_ready;
+  assign replay_retry = slot_free && !fill_ready && can_replay;
+  assign issue_new = slot_free && !fill_ready && !can_replay && can_new;
+  assign issue = fill_issue || replay_retry || issue_new;
+  assign request_pop = issue_new;
+  assign write_issue = issue_new && request_write;
+
+  always_comb begin
+    if (fill_ready) begin
+      issue_kind = KIND_FILL;
+      issue_write = 1'b0;
+      issue_line = fill_entry_line;
+      issue_class = fill_entry_class;
+      issue_txid = request_txid;
+    end else if (can_replay) begin
+      issue_kind = KIND_REPLAY;
+      issue_write = replay_write;
+      issue_line = replay_line;
+      issue_class = replay_class;
+      issue_txid = replay_txid;
+    end else begin
+      issue_kind = KIND_NEW;
+      issue_write = request_write;
+      issue_line = request_line;
+      issue_class = request_class;
+      issue_txid = request_txid;
+    end
+  end
+
+  // Response reservation
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      response_credits <= 3'd4;
+    else
+      response_credits <= response_credits - 3'(replay_retry || issue_new)
+                          + 3'(stage2_valid && lookup_waits) + 3'(rsp_credit);
+  end
+
+  // Operation register
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      op_kind <= issue_kind;
+      op_write <= issue_write;
+      op_tag <= issue_line[43:6];
+      op_set <= issue_line[5:0];
+      op_class <= issue_class;
+      op_txid <= issue_txid;
+      op_error <= fill_entry_error || fill_poison;
+      op_tag_parity <= ^issue_line[43:6];
+      op_bypass <= stage2_valid && issue_line[5:0] == op_set;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+      stage3_valid <= 1'b0;
+    end else begin
+      stage1_valid <= issue;
+      stage2_valid <= stage1_valid;
+      stage3_valid <= stage2_valid;
+    end
+  end
+
+  assign operation_write = op_write;
+  assign operation_line = {op_tag, op_set};
+  assign operation_class = op_class;
+  assign operation_txid = op_txid;
+  assign operation_is_replay = op_kind == KIND_REPLAY;
+
+  // Compare
+  assign row_in = op_bypass ? new_row : tag_rdata;
+
+  slc_bank_tag_compare #(
+    .WAYS (WAYS)
+  ) u_compare (
+    .row           (row_in),
+    .tag           (op_tag),
+    .over_target   (over_target),
+    .hit           (compare_hit),
+    .invalid       (compare_invalid),
+    .bad           (compare_bad),
+    .pick          (compare_pick),
+    .any_available (compare_any_available),
+    .lru_bad       (compare_lru_bad)
+  );
+
+  always_ff @(posedge clk) begin
+    if (stage1_valid) begin
+      row <= row_in;
+      row_hit <= compare_hit;
+      row_invalid <= compare_invalid;
+      row_bad <= compare_bad;
+      row_pick <= compare_pick;
+      row_any_available <= compare_any_available;
+      row_lru_bad <= compare_lru_bad;
+      row_line_match <= replay_match;
+      row_writeback_match <= writeback_match;
+    end
+  end
+
+  // Ways found
+  assign hit = row_hit & ~row_bad;
+  assign any_hit = |hit;
+  assign invalid_all = row_invalid | row_bad;
+  assign any_invalid = |invalid_all;
+  assign lowest_invalid = invalid_all & (~invalid_all + 16'd1);
+  assign victim = any_invalid ? lowest_invalid : row_pick;
+  assign victim_exists = any_invalid || row_any_available;
+
+  for (genvar w = 0; w < 16; w++) begin : g_way_state
+    assign way_dirty[w] = row[47*w+42 +: 3] == STATE_DIRTY;
+    assign way_pending[w] = row[47*w+42 +: 3] == STATE_PENDING;
+  end
+
+  always_comb begin
+    hit_state = '0;
+    hit_class = '0;
+    victim_class = '0;
+    victim_tag = '0;
+    hit_index = '0;
+    victim_index = '0;
+    for (int w = 0; w < 16; w++) begin
+      hit_state |= {3{hit[w]}} & row[47*w+42 +: 3];
+      hit_class |= {4{hit[w]}} & row[47*w+38 +: 4];
+      victim_class |= {4{victim[w]}} & row[47*w+38 +: 4];
+      victim_tag |= {38{victim[w]}} & row[47*w +: 38];
+      hit_index |= {4{hit[w]}} & 4'(w);
+      victim_index |= {4{victim[w]}} & 4'(w);
+    end
+  end
+
+  assign hit_pending = |(hit & way_pending);
+  assign victim_dirty = !any_invalid && |(victim & way_dirty);
+  assign way_index = any_hit ? hit_index : victim_index;
+
+  // Decision
+  assign is_lookup = op_kind != KIND_FILL;
+  assign forced_wait = (op_kind == KIND_NEW && row_line_match) || row_writeback_match;
+  assign allocation_possible = victim_exists && (!victim_dirty || (writeback_any_free && evict_free))
+                               && (op_write || fill_any_free);
+  assign do_hit = is_lookup && !forced_wait && any_hit && !hit_pending;
+  assign do_allocate = is_lookup && !forced_wait && !any_hit && allocation_possible;
+  assign do_fill = !is_lookup && hit_pending;
+  assign proceed = do_hit || (do_allocate && op_write);
+  assign lookup_waits = is_lookup && !proceed;
+  assign class_moves = do_hit && hit_class != op_class;
+  assign read_needed = (do_hit && !op_write) || (do_allocate && victim_dirty);
+
+  // The replay queue holds no other request for the line when a filled line is
+  // last hit, so that hit makes it clean.
+  always_comb begin
+    if (!is_lookup)
+      new_state = op_error ? STATE_FILLED_POISONED : STATE_FILLED;
+    else if (op_write)
+      new_state = STATE_DIRTY;
+    else if (!any_hit)
+      new_state = STATE_PENDING;
+    else if (hit_state == STATE_FILLED && !row_line_match)
+      new_state = STATE_CLEAN;
+    else if (hit_state == STATE_FILLED_POISONED && !row_line_match)
+      new_state = STATE_POISONED;
+    else
+      new_state = hit_state;
+  end
+
+  // Pseudo-LRU update
+  assign lru_old = row[766:752];
+
+  always_comb begin
+    lru_new = lru_old;
+    if (do_hit || do_allocate) begin
+      lru_new[0] = !way_index[3];
+      lru_new[1 + 32'(way_index[3])] = !way_index[2];
+      lru_new[3 + 32'(way_index[3:2])] = !way_index[1];
+      lru_new[7 + 32'(way_index[3:1])] = !way_index[0];
+    end
+  end
+
+  // Effects at the decision edge
+  assign replay_push = stage2_valid && lookup_waits && op_kind == KIND_NEW;
+  assign replay_pop = stage2_valid && proceed && op_kind == KIND_REPLAY;
+  assign fill_written = stage2_valid && !is_lookup;
+  assign writeback_allocate = stage2_valid && do_allocate && victim_dirty;
+  assign evict_allocate = writeback_allocate;
+  assign victim_line = {victim_tag, op_set};
+  assign fill_allocate = stage2_valid && do_allocate && !op_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      miss_valid <= 1'b0;
+      occ_inc_valid <= 1'b0;
+      occ_dec_valid <= 1'b0;
+      err_parity <= 1'b0;
+    end else begin
+      miss_valid <= fill_allocate;
+      occ_inc_valid <= stage2_valid && (do_allocate || class_moves);
+      occ_dec_valid <= stage2_valid && ((do_allocate && !any_invalid) || class_moves);
+      err_parity <= stage2_valid && (|row_bad || row_lru_bad);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_allocate) begin
+      miss_id <= fill_free_index;
+      miss_addr <= {op_tag, op_set};
+    end
+    if (stage2_valid) begin
+      occ_inc_class <= op_class;
+      occ_dec_class <= do_allocate ? victim_class : hit_class;
+    end
+    if (writeback_allocate) begin
+      evict_id <= writeback_free_index;
+      evict_addr <= victim_line;
+    end
+  end
+
+  // Update register
+  always_ff @(posedge clk) begin
+    if (stage2_valid) begin
+      update_select <= (do_hit || do_fill) ? hit : do_allocate ? victim : 16'd0;
+      update_entry <= {^{new_state, op_class}, op_tag_parity, new_state, op_class, op_tag};
+      update_lru <= {^lru_new, lru_new};
+      update_set <= op_set;
+      update_way <= way_index;
+      update_data_write <= (proceed && op_write) || do_fill;
+      update_from_fill <= !is_lookup;
+      update_respond_read <= do_hit && !op_write;
+      update_respond_write <= proceed && op_write;
+      update_evict <= do_allocate && victim_dirty;
+      update_poison <= hit_state == STATE_POISONED || hit_state == STATE_FILLED_POISONED;
+      update_txid <= op_txid;
+    end
+  end
+
+  // New row: the updated way, bad entries cleared, the rest unchanged
+  for (genvar w = 0; w < 16; w++) begin : g_new_row
+    if (w < WAYS) begin : g_used
+      assign new_row[47*w +: 47] = update_select[w] ? update_entry
+                                   : row_bad[w] ? 47'd0 : row[47*w +: 47];
+    end else begin : g_absent
+      assign new_row[47*w +: 47] = 47'd0;
+    end
+  end
+
+  assign new_row[767:752] = update_lru;
+
+  assign fill_release = stage3_valid && update_from_fill;
+  assign write_release = stage3_valid && update_respond_write;
+
+  // Tag macros
+  assign tag_ce = walking || issue || stage3_valid;
+  assign tag_we = walking || stage3_valid;
+  assign tag_addr = walking ? walk_row : stage3_valid ? update_set : issue_line[5:0];
+  assign tag_wdata = walking ? 768'd0 : new_row;
+
+  // Data macros
+  for (genvar g = 0; g < GROUPS; g++) begin : g_data_enable
+    assign data_ce[g] = (stage2_valid && read_needed && way_index[3:2] == 2'(g))
+                        || (stage3_valid && update_data_write && update_way[3:2] == 2'(g));
+  end
+
+  assign data_we = stage3_valid;
+  assign data_addr = stage3_valid ? {update_set, update_way[1:0]} : {op_set, way_index[1:0]};
+  assign data_from_fill = update_from_fill;
+
+  // Data path
+  assign respond_read = stage3_valid && update_respond_read;
+  assign respond_write = stage3_valid && update_respond_write;
+  assign evict_read = stage3_valid && update_evict;
+  assign read_group = update_way[3:2];
+  assign respond_txid = update_txid;
+  assign respond_poison = update_poison;
+
+endmodule
