@@ -1,5 +1,6 @@
 # Bank partition in one sign-off mode: func, shift, capture or bist
 set timing_mode $::env(SIGNOFF_MODE)
+set port_drivers 1
 set constraints_dir [file dirname [info script]]
 
 source $constraints_dir/clocks.tcl

@@ -1,0 +1,9 @@
+# Bank partition for writing its timing views
+# The top's clock tree drives the clock port, so the views leave out port drivers: a driver there would add its delay to every arc.
+set timing_mode func
+set port_drivers 0
+set constraints_dir [file dirname [info script]]
+
+source $constraints_dir/clocks.tcl
+source $constraints_dir/derates.tcl
+source $constraints_dir/ports.tcl
