@@ -1,0 +1,271 @@
+// Fill buffer: 32 two-beat entries in one buffer array, entries 0 to 15 for mesh write
+// data and 16+4k to 19+4k for bank k's read misses. The single write port takes memory
+// fills first and mesh write beats in the cycles left over, and encodes each beat's check
+// bits on the way into the array. The address table keeps each read miss until its fill
+// has fully arrived, and marks it for a new read command whenever the memory link is down.
+// The read port serves the banks' pulls in turn, both beats on consecutive cycles, onto a
+// line bus shared by the four banks.
+module slc_fill_buffer (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+
+  input  logic                bist_mode,
+  input  logic                bist_op_valid,
+  input  logic                bist_op_write,
+  input  logic [7:0]          bist_op_addr,
+  input  logic                bist_op_data,
+  input  logic                bist_op_clear,
+  output logic [4:0]          bist_fail,
+
+  input  logic                mem_link_up,
+  input  logic                fill_valid,
+  input  logic [4:0]          fill_id,
+  input  logic                fill_beat,
+  input  logic                fill_error,
+  input  logic [255:0]        fill_data,
+  output logic                fill_port_busy,
+  output logic                fill_error_event,
+
+  input  logic                mesh_write_valid,
+  input  logic [3:0]          mesh_write_entry,
+  input  logic                mesh_write_beat,
+  input  logic [255:0]        mesh_write_data,
+  output logic                write_free_valid,
+  output logic [3:0]          write_free_entry,
+
+  output logic [15:0]         command_pending,
+  output logic [15:0][43:0]   command_addr,
+  input  logic                command_issue,
+  input  logic [3:0]          command_issue_entry,
+
+  input  logic [3:0]          miss_valid,
+  input  logic [3:0][1:0]     miss_id,
+  input  logic [3:0][43:0]    miss_addr,
+  output logic [3:0]          fill_done_valid,
+  output logic [1:0]          fill_done_id,
+  output logic                fill_done_error,
+
+  input  logic [3:0]          pull_valid,
+  input  logic [3:0][4:0]     pull_id,
+  output logic [3:0]          line_valid,
+  output logic                line_beat,
+  output logic [287:0]        line_data,
+  output logic                line_poison
+);
+
+  // Read entry table
+  logic [15:0]      outstanding;
+  logic [15:0]      pending;
+  logic [15:0]      error;
+  logic [15:0][1:0] beat_seen;
+  logic [15:0]      allocate;
+  logic [3:0]       fill_entry;
+  logic             fill_accept;
+  logic             fill_complete;
+
+  assign fill_entry = fill_id[3:0];
+  assign fill_accept = fill_valid && mem_link_up && fill_id[4] && outstanding[fill_entry];
+  assign fill_complete = fill_accept && beat_seen[fill_entry][!fill_beat];
+  assign fill_port_busy = fill_valid;
+  assign fill_error_event = fill_accept && fill_error;
+  assign command_pending = pending;
+
+  for (genvar r = 0; r < 16; r++) begin : g_read_entry
+    assign allocate[r] = miss_valid[r / 4] && miss_id[r / 4] == 2'(r % 4);
+
+    slc_gated_register #(.WIDTH(44)) u_addr (
+      .clk      (clk),
+      .scan_en  (scan_en),
+      .enable   (allocate[r]),
+      .data_in  (miss_addr[r / 4]),
+      .data_out (command_addr[r])
+    );
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        outstanding[r] <= 1'b0;
+        pending[r]     <= 1'b0;
+        error[r]       <= 1'b0;
+        beat_seen[r]   <= 2'b00;
+      end else if (allocate[r]) begin
+        outstanding[r] <= 1'b1;
+        pending[r]     <= 1'b1;
+        error[r]       <= 1'b0;
+        beat_seen[r]   <= 2'b00;
+      end else if (!mem_link_up) begin
+        if (outstanding[r]) begin
+          pending[r]   <= 1'b1;
+          error[r]     <= 1'b0;
+          beat_seen[r] <= 2'b00;
+        end
+      end else begin
+        if (command_issue && command_issue_entry == 4'(r))
+          pending[r] <= 1'b0;
+        if (fill_accept && fill_entry == 4'(r)) begin
+          beat_seen[r][fill_beat] <= 1'b1;
+          error[r] <= error[r] || fill_error;
+          if (beat_seen[r][!fill_beat])
+            outstanding[r] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Fill done to the owning bank
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      fill_done_valid <= 4'b0000;
+    else
+      fill_done_valid <= fill_complete ? 4'b0001 << fill_entry[3:2] : 4'b0000;
+  end
+
+  always_ff @(posedge clk) begin
+    fill_done_id    <= fill_entry[1:0];
+    fill_done_error <= error[fill_entry] || fill_error;
+  end
+
+  // Write port: fills first, mesh beats when no fill is waiting
+  logic         write_valid;
+  logic [5:0]   write_row;
+  logic         write_flag;
+  logic [255:0] write_data;
+  logic [31:0]  write_check;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      write_valid <= 1'b0;
+    else
+      write_valid <= fill_accept || mesh_write_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_valid) begin
+      write_row  <= {fill_id, fill_beat};
+      write_flag <= error[fill_entry] || fill_error;
+      write_data <= fill_data;
+    end else begin
+      write_row  <= {1'b0, mesh_write_entry, mesh_write_beat};
+      write_flag <= 1'b0;
+      write_data <= mesh_write_data;
+    end
+  end
+
+  for (genvar w = 0; w < 4; w++) begin : g_encode
+    slc_secded_encode u_encode (
+      .data  (write_data[64 * w +: 64]),
+      .check (write_check[8 * w +: 8])
+    );
+  end
+
+  // Pulls, one bank at a time
+  logic [3:0]      pull_pending;
+  logic [3:0][4:0] pull_entry;
+  logic [1:0]      pull_turn;
+  logic [1:0]      grant_bank;
+  logic            grant;
+  logic            second;
+  logic [4:0]      second_entry;
+  logic [1:0]      second_bank;
+  logic            read_en;
+  logic [5:0]      read_addr;
+  logic [288:0]    read_data;
+  logic [30:0]     read_spare_unused;
+
+  always_comb begin
+    grant_bank = pull_turn;
+    for (int offset = 3; offset >= 0; offset--) begin
+      if (pull_pending[2'(pull_turn + 2'(offset))])
+        grant_bank = 2'(pull_turn + 2'(offset));
+    end
+  end
+
+  assign grant = !second && |pull_pending;
+  assign read_en = grant || second;
+  assign read_addr = second ? {second_entry, 1'b1} : {pull_entry[grant_bank], 1'b0};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pull_pending <= 4'b0000;
+      pull_turn    <= 2'd0;
+      second       <= 1'b0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (pull_valid[k])
+          pull_pending[k] <= 1'b1;
+        else if (grant && grant_bank == 2'(k))
+          pull_pending[k] <= 1'b0;
+      end
+      if (grant)
+        pull_turn <= grant_bank + 2'd1;
+      second <= grant;
+    end
+  end
+
+  // A bank does not know its own index, so it names its read entry i as 16+i.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (pull_valid[k])
+        pull_entry[k] <= pull_id[k][4] ? {1'b1, 2'(k), pull_id[k][1:0]} : pull_id[k];
+    end
+    if (grant) begin
+      second_entry <= pull_entry[grant_bank];
+      second_bank  <= grant_bank;
+    end
+  end
+
+  // A write entry is free again once its second beat has been read
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      write_free_valid <= 1'b0;
+    else
+      write_free_valid <= second && !second_entry[4];
+  end
+
+  always_ff @(posedge clk) begin
+    write_free_entry <= second_entry[3:0];
+  end
+
+  // Line bus, one cycle after the array read. Each row's flag holds the errors of the
+  // beats written up to it, so the flags of the two beats together give the entry's.
+  logic       read_valid;
+  logic [1:0] read_bank;
+  logic       read_beat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      line_valid <= 4'b0000;
+    end else begin
+      read_valid <= read_en;
+      line_valid <= read_valid ? 4'b0001 << read_bank : 4'b0000;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_bank   <= second ? second_bank : grant_bank;
+    read_beat   <= second;
+    line_beat   <= read_beat;
+    line_poison <= read_data[288];
+    line_data   <= read_data[287:0];
+  end
+
+  // Buffer array: data, check bits, and the error flag in spare bit 288
+  slc_buffer_array u_array (
+    .clk           (clk),
+    .bist_mode     (bist_mode),
+    .bist_op_valid (bist_op_valid),
+    .bist_op_write (bist_op_write),
+    .bist_op_addr  (bist_op_addr),
+    .bist_op_data  (bist_op_data),
+    .bist_op_clear (bist_op_clear),
+    .fail          (bist_fail),
+    .write_en      (write_valid),
+    .write_addr    (write_row),
+    .write_data    ({31'd0, write_flag, write_check, write_data}),
+    .read_en       (read_en),
+    .read_addr     (read_addr),
+    .read_data     ({read_spare_unused, read_data})
+  );
+
+endmodule
