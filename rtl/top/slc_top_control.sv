@@ -34,25 +34,20 @@ module slc_top_control (
     bank_rst_n     <= {4{core_rst_sync_n}};
   end
 
-  // Walk done. A bank's walk_done may still be the old value for a few cycles after
-  // BIST ends, so it is not looked at until seven cycles after the datapath reset.
+  // Walk done
   logic [3:0] walk_done_q;
-  logic [2:0] settle;
 
   always_ff @(posedge clk) begin
     if (!datapath_rst_n) begin
       walk_done_q   <= 4'b0000;
       walk_done_all <= 1'b0;
-      settle        <= 3'd0;
     end else begin
       walk_done_q   <= walk_done;
       walk_done_all <= &walk_done_q;
-      if (settle != 3'd7)
-        settle <= settle + 3'd1;
     end
   end
 
-  assign link_ready = datapath_rst_n && settle == 3'd7 && walk_done_all && !test_mode;
+  assign link_ready = datapath_rst_n && walk_done_all && !test_mode;
 
   // Error events
   always_ff @(posedge clk) begin

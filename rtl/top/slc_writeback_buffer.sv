@@ -42,10 +42,9 @@ module slc_writeback_buffer (
   output logic                uncorrectable_event
 );
 
-  // Evict grants. After its second beat a bank waits two cycles, so that its evict_valid
-  // shows the next victim or none before it can be granted again.
+  // Evict grants. A granted bank is passed over until its second beat, since its
+  // evict_valid falls only with the first.
   logic [3:0]      busy;
-  logic [3:0][1:0] settle;
   logic [3:0]      half;
   logic [3:0][2:0] grant_id;
   logic [3:0]      eligible;
@@ -55,7 +54,7 @@ module slc_writeback_buffer (
   logic            grant_gap;
 
   for (genvar k = 0; k < 4; k++) begin : g_eligible
-    assign eligible[k] = evict_valid[k] && !busy[k] && settle[k] == 2'd0;
+    assign eligible[k] = evict_valid[k] && !busy[k];
   end
 
   always_comb begin
@@ -74,7 +73,6 @@ module slc_writeback_buffer (
       grant_gap   <= 1'b0;
       grant_turn  <= 2'd0;
       busy        <= 4'b0000;
-      settle      <= '0;
       half        <= 4'b0000;
     end else begin
       evict_grant <= grant ? 4'b0001 << grant_bank : 4'b0000;
@@ -86,12 +84,8 @@ module slc_writeback_buffer (
           busy[k] <= 1'b1;
         if (evict_beat_valid[k]) begin
           half[k] <= !half[k];
-          if (half[k]) begin
-            busy[k]   <= 1'b0;
-            settle[k] <= 2'd2;
-          end
-        end else if (settle[k] != 2'd0) begin
-          settle[k] <= settle[k] - 2'd1;
+          if (half[k])
+            busy[k] <= 1'b0;
         end
       end
     end
