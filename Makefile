@@ -1,0 +1,169 @@
+# Implementation of the slice: synthesis to placement for the bank and the top
+
+include tools/tools.mk
+include flow/bank/config.mk
+include flow/slice/config.mk
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+LEVELS       := slc_bank slc_slice
+STAGES       := synth floorplan scan power place
+BUILD        := build
+FLOW_DIR     := flow
+PYTHON       ?= python3
+
+export FLOW_DIR PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS CELL_LIBS MACRO_LIBS RC_SCRIPT
+export DONT_USE_CELLS THREADS SIGNOFF_HOME SYNTH_EFFORT
+export TMPDIR := /tmp
+
+.PHONY: all model ci-flow clean-flow FORCE $(foreach l,$(LEVELS),$(foreach s,$(STAGES) run check picture,$(l)-$(s)))
+all: slc_bank-place slc_slice-place
+
+model:
+	$(MAKE) -C model
+
+# Stage inputs are judged by content: a stamp holds the checksums of the files and the
+# settings, and is rewritten only when they change, so that make redoes what follows.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(strip $(2))'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+level_vars = MACRO_KEEPOUT DESIGN_TOP DIE_WIDTH DIE_HEIGHT MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_EDGE \
+             PIN_LAYERS SUPPLY_PIN_LAYER SCAN_CHAINS SCAN_EXCLUDE UTILIZATION PLACE_DENSITY
+level_env  = $(foreach v,$(level_vars),$(v)='$($(1)_$(v))') LEVEL=$(1) STAGE_DIR=$(BUILD)/$(1)
+
+# Constraints: the team's SDC once it exists, else a bare clock for bring-up
+flow_sdc = $(firstword $(wildcard constraints/$(1).sdc) $(BUILD)/$(1)/bare.sdc)
+
+$(BUILD)/%/bare.sdc:
+	@mkdir -p $(dir $@)
+	@printf '%s\n' '# Bring-up constraints written by the flow'\
+	  'create_clock -name core_clk -period 1000 [get_ports clk]'\
+	  'set_clock_uncertainty -setup 30 [get_clocks core_clk]'\
+	  'set_clock_uncertainty -hold 10 [get_clocks core_clk]'\
+	  'set_timing_derate -early 0.95' 'set_timing_derate -late 1.05'\
+	  'set_input_delay 700 -clock core_clk [delete_from_list [all_inputs] [get_ports clk]]'\
+	  'set_output_delay 700 -clock core_clk [all_outputs]' > $@
+
+# RTL of each level, in name order; RTL_FILES replaces the list for bring-up on a stub
+rtl_files = $(if $(RTL_FILES),$(RTL_FILES),$(sort $(foreach d,$($(1)_RTL_DIRS),$(wildcard $(d)/*.sv))))
+
+# Blocks that the top takes as hardened views
+slc_slice_BLOCK_LEFS := $(BUILD)/slc_bank/abstract/slc_bank.lef
+slc_slice_BLOCK_LIBS := $(BUILD)/slc_bank/abstract/slc_bank_ss.lib
+block_env = BLOCK_LEFS='$($(1)_BLOCK_LEFS)' BLOCK_LIBS='$($(1)_BLOCK_LIBS)'
+
+define level_rules
+$(BUILD)/$(1)/rtl.f: FORCE
+	@mkdir -p $$(dir $$@)
+	@printf '%s\n' $$(call rtl_files,$(1)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(BUILD)/$(1)/synth.sum: $(BUILD)/$(1)/rtl.f $$(call flow_sdc,$(1)) $$($(1)_BLOCK_LIBS) FORCE
+	$$(call stamp,tools/synth.tcl $(BUILD)/$(1)/rtl.f $$(shell cat $(BUILD)/$(1)/rtl.f) $$(call flow_sdc,$(1)) $$($(1)_BLOCK_LIBS),\
+	  $(SYNTH) $$(SYNTH_EFFORT) $$(CELL_LIBS) $$(DONT_USE_CELLS) $$($(1)_BLACK_BOXES))
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.sum
+	@mkdir -p $$(dir $$@)
+	DESIGN_TOP=$(1) SYNTH_DIR=$(BUILD)/$(1)/synth RTL_FILE_LIST=$(BUILD)/$(1)/rtl.f \
+	  SYNTH_SDC=$$(call flow_sdc,$(1)) BLACK_BOXES='$$($(1)_BLACK_BOXES)' \
+	  MACRO_LIBS='$$(MACRO_LIBS) $$($(1)_BLOCK_LIBS)' \
+	  $$(SYNTH_RUN) 2>&1 | tee $(BUILD)/$(1)/synth/synth.log
+
+$(1)-synth: $(BUILD)/$(1)/synth/$(1).v
+
+$(BUILD)/$(1)/floorplan.sum: $(BUILD)/$(1)/synth/$(1).v $$(call flow_sdc,$(1)) $$($(1)_BLOCK_LEFS) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/$($(1)_FLOW)/floorplan.tcl,\
+	  $$(call level_env,$(1)))
+
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.sum
+	$$(call level_env,$(1)) $$(call block_env,$(1)) NETLIST=$(BUILD)/$(1)/synth/$(1).v FLOW_SDC=$$(call flow_sdc,$(1)) \
+	  $$(PNR_RUN) -log $(BUILD)/$(1)/floorplan.log $(FLOW_DIR)/$($(1)_FLOW)/floorplan.tcl
+
+$(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
+
+$(BUILD)/$(1)/scan.sum: $(BUILD)/$(1)/floorplan.odb FORCE
+	$$(call stamp,$(BUILD)/$(1)/floorplan.odb $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/scan_swap.tcl \
+	  $(FLOW_DIR)/common/supply.tcl,$$(call level_env,$(1)))
+
+$(BUILD)/$(1)/scan.odb: $(BUILD)/$(1)/scan.sum
+	$$(call level_env,$(1)) $$(call block_env,$(1)) FROM_DB=$(BUILD)/$(1)/floorplan.odb FLOW_SDC=$$(call flow_sdc,$(1)) \
+	  $$(PNR_RUN) -log $(BUILD)/$(1)/scan.log $(FLOW_DIR)/common/scan_swap.tcl
+
+$(1)-scan: $(BUILD)/$(1)/scan.odb
+
+$(BUILD)/$(1)/power.sum: $(BUILD)/$(1)/scan.odb FORCE
+	$$(call stamp,$(BUILD)/$(1)/scan.odb $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/supply.tcl \
+	  $(FLOW_DIR)/$($(1)_FLOW)/power.tcl,$$(call level_env,$(1)))
+
+$(BUILD)/$(1)/power.odb: $(BUILD)/$(1)/power.sum
+	$$(call level_env,$(1)) $$(call block_env,$(1)) FROM_DB=$(BUILD)/$(1)/scan.odb FLOW_SDC=$$(call flow_sdc,$(1)) \
+	  $$(PNR_RUN) -log $(BUILD)/$(1)/power.log $(FLOW_DIR)/$($(1)_FLOW)/power.tcl
+
+$(1)-power: $(BUILD)/$(1)/power.odb
+
+$(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/power.odb FORCE
+	$$(call stamp,$(BUILD)/$(1)/power.odb $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/place.tcl \
+	  $(FLOW_DIR)/common/scan_stitch.tcl $(FLOW_DIR)/common/timing.tcl $(FLOW_DIR)/common/facts.tcl,\
+	  $$(call level_env,$(1)))
+
+$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sum
+	$$(call level_env,$(1)) $$(call block_env,$(1)) FROM_DB=$(BUILD)/$(1)/power.odb FLOW_SDC=$$(call flow_sdc,$(1)) \
+	  $$(PNR_RUN) -log $(BUILD)/$(1)/place.log $(FLOW_DIR)/common/place.tcl
+
+$(1)-place: $(BUILD)/$(1)/place.odb
+
+# A script of one's own on a saved stage: make LEVEL-run FROM=place SCRIPT=file.tcl
+$(1)-run:
+	$$(call level_env,$(1)) $$(call block_env,$(1)) FROM_DB=$(BUILD)/$(1)/$$(FROM).odb FLOW_SDC=$$(call flow_sdc,$(1)) \
+	  $$(PNR_RUN) $$(SCRIPT)
+
+$(1)-check: $(BUILD)/$(1)/place.odb
+	$(PYTHON) scripts/check_floorplan.py --level $(1) --build $(BUILD)/$(1)
+
+$(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb
+	TECH_LEF=$$(TECH_LEF) LEFS='$$(CELL_LEFS) $$(MACRO_LEFS) $$($(1)_BLOCK_LEFS)' DEF=$(BUILD)/$(1)/place.def IMAGE=$$@ \
+	  $$(PICTURE_RUN) $(FLOW_DIR)/common/picture.tcl
+
+$(1)-picture: $(BUILD)/$(1)/place.png
+endef
+
+slc_bank_FLOW  := bank
+slc_slice_FLOW := slice
+$(foreach l,$(LEVELS),$(eval $(call level_rules,$(l))))
+
+# Hardened views of the placed bank for the top, one corner a session
+$(BUILD)/slc_bank/abstract.sum: $(BUILD)/slc_bank/place.odb $(call flow_sdc,slc_bank) FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(FLOW_DIR)/bank/abstract.tcl,$(call level_env,slc_bank))
+
+$(BUILD)/slc_bank/abstract/slc_bank.lef $(BUILD)/slc_bank/abstract/slc_bank_ss.lib &: $(BUILD)/slc_bank/abstract.sum
+	@mkdir -p $(BUILD)/slc_bank/abstract
+	grep -v set_driving_cell $(call flow_sdc,slc_bank) > $(BUILD)/slc_bank/abstract/views.sdc
+	$(call level_env,slc_bank) FROM_DB=$(BUILD)/slc_bank/place.odb FLOW_SDC=$(BUILD)/slc_bank/abstract/views.sdc \
+	  BLOCK_LEFS= BLOCK_LIBS= $(PNR_RUN) -log $(BUILD)/slc_bank/abstract.log $(FLOW_DIR)/bank/abstract.tcl
+
+slc_bank-abstract: $(BUILD)/slc_bank/abstract/slc_bank.lef
+
+# Equivalence of the placed bank with its RTL, scan held off
+EQUIV_DIR = $(realpath $(BUILD))/slc_bank/equiv
+slc_bank-equiv: $(BUILD)/slc_bank/place.odb
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH) ref --top slc_bank $(foreach l,$(CELL_LIBS) $(MACRO_LIBS),--lib $(l)) --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/reference.v $(shell cat $(BUILD)/slc_bank/rtl.f)
+	$(PYTHON) scripts/drop_ports.py scan_out < $(BUILD)/slc_bank/place.v > $(EQUIV_DIR)/in/placed.v
+	$(PYTHON) scripts/fill_template.py $(EQUIV_JOB) \
+	  LIBERTY="$(CELL_LIBS) $(MACRO_LIBS)" TOP=slc_bank CLOCK=clk WALL=$(EQUIV_WALL_S) \
+	  HINTS=$(realpath $(BUILD))/slc_bank/synth/stages > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV_RUN) job.yaml 2>&1 | tee equiv.log
+
+ci-flow:
+	$(MAKE) slc_bank-place
+	$(MAKE) slc_bank-check
+	$(MAKE) slc_bank-equiv
+
+clean-flow:
+	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l))
+
+FORCE:

@@ -1,0 +1,17 @@
+# Bank partition: outline, layers, pins and scan
+
+slc_bank_DESIGN_TOP         := slc_bank
+slc_bank_RTL_DIRS           := rtl/common rtl/bank
+slc_bank_BLACK_BOXES        :=
+slc_bank_DIE_WIDTH          := 240.084
+slc_bank_DIE_HEIGHT         := 270.0
+slc_bank_MIN_ROUTING_LAYER  := M2
+slc_bank_MAX_ROUTING_LAYER  := M6
+slc_bank_PIN_EDGE           := right
+slc_bank_PIN_LAYERS         := M4 M6
+slc_bank_SUPPLY_PIN_LAYER   := M6
+slc_bank_SCAN_CHAINS        := 4
+slc_bank_SCAN_EXCLUDE       :=
+slc_bank_UTILIZATION        := 0.53
+slc_bank_PLACE_DENSITY      := 0.60
+slc_bank_MACRO_KEEPOUT       := 1.08

@@ -1,0 +1,26 @@
+# Placement: global placement, scan chains by place, buffering, legal placement, timing and congestion
+
+source $::env(FLOW_DIR)/common/open.tcl
+set stage place
+file mkdir $::env(STAGE_DIR)/reports
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed 1
+
+source $::env(FLOW_DIR)/common/scan_stitch.tcl
+global_placement -incremental -density $::env(PLACE_DENSITY) -random_seed 1
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+file delete $::env(STAGE_DIR)/reports/place_legality.rpt
+set placement_fault [catch {check_placement -verbose -report_file_name $::env(STAGE_DIR)/reports/place_legality.rpt}]
+
+source $::env(FLOW_DIR)/common/timing.tcl
+
+file delete $::env(STAGE_DIR)/reports/place_congestion.rpt
+set routable [check_routability -allow_congestion -report_file $::env(STAGE_DIR)/reports/place_congestion.rpt]
+source $::env(FLOW_DIR)/common/facts.tcl
+
+write_db $::env(STAGE_DIR)/place.odb
+write_def $::env(STAGE_DIR)/place.def
+write_verilog $::env(STAGE_DIR)/place.v

@@ -1,0 +1,47 @@
+# Scan flops in place of plain ones, after the floorplan
+
+source $::env(FLOW_DIR)/common/open.tcl
+
+# SDFHx<n> has the pins of DFFHQNx<n> and adds SE and SI; QN is the same function with SE at 0.
+set block [ord::get_db_block]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set excluded $::env(SCAN_EXCLUDE)
+set swapped 0
+set kept 0
+
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> size vt]} {
+    continue
+  }
+  set name [$inst getName]
+  set skip 0
+  foreach pattern $excluded {
+    if {[string match $pattern $name]} {
+      set skip 1
+    }
+  }
+  if {$skip} {
+    incr kept
+    continue
+  }
+
+  set nets {}
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set scan_flop [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_$vt] $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$scan_flop findITerm $pin] connect $net
+    }
+  }
+  [$scan_flop findITerm SE] connect $scan_enable
+  incr swapped
+}
+puts "scan swap: $swapped flops replaced, $kept left plain by SCAN_EXCLUDE"
+
+source $::env(FLOW_DIR)/common/supply.tcl
+write_db $::env(STAGE_DIR)/scan.odb
+write_def $::env(STAGE_DIR)/scan.def

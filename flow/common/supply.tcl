@@ -1,0 +1,5 @@
+# Supply pins of every cell and macro onto the core nets
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect

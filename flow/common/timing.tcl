@@ -1,0 +1,13 @@
+# Timing at SS; derates and uncertainty come with the constraints
+
+estimate_parasitics -placement
+
+set reports $::env(STAGE_DIR)/reports
+report_checks -path_delay max -group_path_count 30 -fields {fanout capacitance slew} -digits 1 > $reports/${stage}_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/${stage}_hold.rpt
+report_checks -path_delay max -group_path_count 200 -format end > $reports/${stage}_setup_ends.rpt
+check_setup -verbose > $reports/${stage}_check_setup.rpt
+report_wns > $reports/${stage}_summary.rpt
+report_tns >> $reports/${stage}_summary.rpt
+report_worst_slack -min >> $reports/${stage}_summary.rpt
+report_design_area >> $reports/${stage}_summary.rpt
