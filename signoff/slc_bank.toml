@@ -1,0 +1,49 @@
+# Bank partition, signed off where it stands in the slice
+include = ["signoff/slc_bank.limits.toml", "signoff/workload/slc_bank_$workload.toml"]
+name = "slc_bank-$workload"
+design = "designs/slc_bank.json"
+
+[vars]
+workload = "func"
+
+[files]
+synth = "build/slc_bank/synth/slc_bank.v"
+def = "build/slc_bank/final.def"
+gds = "build/slc_bank/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/slc_bank/signoff.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/slc_bank/signoff.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/slc_bank/signoff.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/slc_bank/signoff.sdc"]
+
+# Macros: the kit ships no model of fakeram7_64x256, so every macro takes ours
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/slc_fault_pkg.sv", "tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
