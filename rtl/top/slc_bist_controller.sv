@@ -57,10 +57,11 @@ module slc_bist_controller (
   assign last_address = descending ? (address == 8'd0) : (address == 8'd255);
 
   // Sequencer
-  // Reset enters CLEAR so that the collars' flags, which have no reset, clear.
+  // The clear output is 1 in reset, so that a core reset clears the collars'
+  // fail flags, which have no reset of their own.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= CLEAR;
+      state <= IDLE;
       start_previous <= 1'b1;
       element <= 3'd0;
       second_op <= 1'b0;
@@ -71,7 +72,7 @@ module slc_bist_controller (
       bist_op_write <= 1'b0;
       bist_op_addr <= 8'd0;
       bist_op_data <= 1'b0;
-      bist_op_clear <= 1'b0;
+      bist_op_clear <= 1'b1;
     end else begin
       start_previous <= bist_start;
       bist_op_valid <= 1'b0;
@@ -80,7 +81,7 @@ module slc_bist_controller (
       if (start_pulse) begin
         state <= CLEAR;
         bist_done <= 1'b0;
-      end else if (!bist_mode && state != CLEAR) begin
+      end else if (!bist_mode) begin
         state <= IDLE;
       end else begin
         case (state)
@@ -89,7 +90,7 @@ module slc_bist_controller (
             element <= 3'd0;
             second_op <= 1'b0;
             address <= 8'd0;
-            state <= bist_mode ? RUN : IDLE;
+            state <= RUN;
           end
           RUN: begin
             bist_op_valid <= 1'b1;

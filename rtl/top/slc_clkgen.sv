@@ -38,6 +38,7 @@ module slc_clkgen (
   logic       top_enable;
   logic [3:0] bank_enable;
   logic       scan_clk_enable;
+  logic       functional_mode;
   logic       frame_end;
 
   // Core reset
@@ -50,16 +51,23 @@ module slc_clkgen (
   // Sequence
   // The generator follows test_mode rather than core reset, so that a core reset
   // applied during a scan test cannot disturb the slot sequence.
+  assign functional_mode = !test_mode || bist_mode;
   assign frame_end = (slot == 2'd3);
 
   always_comb begin
     state_next = state;
     slot_next = slot + 2'd1;
-    group_scan_en_next = group_scan_en;
 
-    if (!test_mode || bist_mode) begin
-      state_next = FUNCTIONAL;
-      slot_next = 2'd0;
+    // Leaving test mode, the scan enables fall while the clocks are stopped.
+    if (functional_mode) begin
+      if (state == FUNCTIONAL || (state == HOLD && !group_scan_en)) begin
+        state_next = FUNCTIONAL;
+        slot_next = 2'd0;
+      end else if (state == SHIFT) begin
+        state_next = DRAIN;
+      end else begin
+        state_next = HOLD;
+      end
     end else begin
       case (state)
         FUNCTIONAL: begin
@@ -94,7 +102,7 @@ module slc_clkgen (
     case (state_next)
       SHIFT: group_scan_en_next = 1'b1;
       DRAIN: group_scan_en_next = 1'b1;
-      HOLD: group_scan_en_next = (state == HOLD) && scan_en_sample;
+      HOLD: group_scan_en_next = (state == HOLD) && scan_en_sample && !functional_mode;
       default: group_scan_en_next = 1'b0;
     endcase
   end

@@ -53,6 +53,7 @@ module slc_tap (
   logic         start;
   logic         status_valid;
   logic [103:0] status;
+  logic         tdo;
 
   // TAP reset
   slc_reset_sync u_reset_sync (
@@ -163,8 +164,8 @@ module slc_tap (
     end
   end
 
-  // The reset level gates the outputs so that they fall as soon as TRST is
-  // asserted, even while TCK is stopped.
+  // The reset level gates the outputs, and TDO below, so that they fall as soon
+  // as TRST is asserted, even while TCK is stopped.
   assign test_mode = test_control[0] && tap_rst_n;
   assign bist_mode = test_control[1] && tap_rst_n;
   assign bist_start = start && tap_rst_n;
@@ -172,14 +173,16 @@ module slc_tap (
   // TDO
   always_ff @(negedge jtag_tck) begin
     if (!tap_rst_n) begin
-      jtag_tdo <= 1'b0;
+      tdo <= 1'b0;
     end else if (state == SHIFT_IR) begin
-      jtag_tdo <= instruction_shift[0];
+      tdo <= instruction_shift[0];
     end else if (state == SHIFT_DR) begin
-      jtag_tdo <= data_shift[0];
+      tdo <= data_shift[0];
     end else begin
-      jtag_tdo <= 1'b0;
+      tdo <= 1'b0;
     end
   end
+
+  assign jtag_tdo = tdo && tap_rst_n;
 
 endmodule
