@@ -48,6 +48,18 @@ module slc_clkgen (
     .sync_rst_n  (core_rst_sync_n)
   );
 
+  // Scan enable
+  // The pin has no timing outside shift, so it passes a synchronizer; a change
+  // is acted on only at a frame end anyway.
+  slc_sync #(
+    .WIDTH (1)
+  ) u_scan_en_sync (
+    .clk      (core_clk),
+    .rst_n    (1'b1),
+    .data_in  (scan_en),
+    .data_out (scan_en_sample)
+  );
+
   // Sequence
   // The generator follows test_mode rather than core reset, so that a core reset
   // applied during a scan test cannot disturb the slot sequence.
@@ -110,7 +122,6 @@ module slc_clkgen (
   always_ff @(posedge core_clk) begin
     state <= state_next;
     slot <= slot_next;
-    scan_en_sample <= scan_en;
     group_scan_en <= group_scan_en_next;
   end
 
