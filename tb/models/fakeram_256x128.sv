@@ -1,11 +1,11 @@
 // Behavioural model of the fakeram_256x128 macro for simulation
 module fakeram_256x128 (
   output reg [127:0] rd_out,
-  input      [7:0] addr_in,
-  input            we_in,
+  input      [7:0]   addr_in,
+  input              we_in,
   input      [127:0] wd_in,
-  input            clk,
-  input            ce_in
+  input              clk,
+  input              ce_in
 );
 
   reg [127:0] memory [0:255];

@@ -10,7 +10,7 @@
 //
 //   slc_fault_pkg::ram256x128_write_mask = 128'h1;   // one bit of a data word
 //   ... drive the mesh write of a line ...
-//   wait (slc_fault_pkg::ram256x128_write_count == 1);
+//   wait (slc_fault_pkg::ram256x128_count == 1);
 //
 // Masks change stored rows (write) or the registered read data (read), so a
 // write fault stays in the macro and a read fault is seen once. List this file
