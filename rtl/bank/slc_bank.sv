@@ -11,8 +11,8 @@ module slc_bank #(
   input  logic               clk,
   input  logic               rst_n,
 
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic               scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]         scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]         scan_out,
@@ -111,8 +111,8 @@ module slc_bank #(
   logic        replay_pop;
   logic        replay_retry;
   logic        replay_change;
-  logic        replay_match;
-  logic        fill_written;
+  logic [7:0]  replay_match;
+  logic        retry_change;
 
   // Operation in the compare cycle
   logic        operation_write;
@@ -125,7 +125,7 @@ module slc_bank #(
   logic        writeback_any_free;
   logic [2:0]  writeback_free_index;
   logic        writeback_allocate;
-  logic        writeback_match;
+  logic [7:0]  writeback_match;
   logic [43:0] victim_line;
   logic        fill_any_free;
   logic [1:0]  fill_free_index;
@@ -205,6 +205,7 @@ module slc_bank #(
   slc_bank_request_buffer u_request_buffer (
     .clk          (clk),
     .rst_n        (reset_n),
+    .scan_en      (scan_en),
     .push         (req_valid),
     .push_write   (req_write),
     .push_line    (req_addr),
@@ -222,11 +223,12 @@ module slc_bank #(
   );
 
   // Replay queue
-  assign replay_change = fill_written || wb_ack_valid_q || evict_freed;
+  assign replay_change = retry_change || fill_release || wb_ack_valid_q || evict_freed;
 
   slc_bank_replay_queue u_replay_queue (
     .clk                 (clk),
     .rst_n               (reset_n),
+    .scan_en             (scan_en),
     .push                (replay_push),
     .push_write          (operation_write),
     .push_line           (operation_line),
@@ -251,6 +253,7 @@ module slc_bank #(
   slc_bank_writeback_table u_writeback_table (
     .clk           (clk),
     .rst_n         (reset_n),
+    .scan_en       (scan_en),
     .allocate      (writeback_allocate),
     .allocate_line (victim_line),
     .any_free      (writeback_any_free),
@@ -265,6 +268,7 @@ module slc_bank #(
   slc_bank_fill_table u_fill_table (
     .clk            (clk),
     .rst_n          (reset_n),
+    .scan_en        (scan_en),
     .allocate       (fill_allocate),
     .allocate_line  (operation_line),
     .allocate_class (operation_class),
@@ -288,6 +292,7 @@ module slc_bank #(
   slc_bank_line_registers u_line_registers (
     .clk                  (clk),
     .rst_n                (reset_n),
+    .scan_en              (scan_en),
     .line_valid           (line_valid),
     .line_beat            (line_beat),
     .line_data            (line_data),
@@ -317,6 +322,7 @@ module slc_bank #(
   ) u_tag_pipeline (
     .clk                  (clk),
     .rst_n                (reset_n),
+    .scan_en              (scan_en),
     .bist_mode            (bist_mode_q),
     .over_target          (over_target_q),
     .rsp_credit           (rsp_credit_q),
@@ -337,7 +343,7 @@ module slc_bank #(
     .replay_push          (replay_push),
     .replay_pop           (replay_pop),
     .replay_retry         (replay_retry),
-    .fill_written         (fill_written),
+    .retry_change         (retry_change),
     .replay_match         (replay_match),
     .writeback_match      (writeback_match),
     .operation_write      (operation_write),
@@ -424,6 +430,7 @@ module slc_bank #(
   ) u_data_path (
     .clk               (clk),
     .rst_n             (reset_n),
+    .scan_en           (scan_en),
     .group_rdata       (data_rdata),
     .respond_read      (respond_read),
     .respond_write     (respond_write),

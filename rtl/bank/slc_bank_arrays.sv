@@ -32,6 +32,7 @@ module slc_bank_arrays #(
   output logic [MACROS-1:0]       bist_fail
 );
 
+  logic [GROUPS:0] collar_mode;
   logic        op_valid;
   logic        op_write;
   logic [7:0]  op_addr;
@@ -46,11 +47,17 @@ module slc_bank_arrays #(
   logic        tag_macro_we;
   logic [5:0]  tag_macro_addr;
   logic [767:0] tag_macro_wdata;
-  logic        data_macro_we;
-  logic [7:0]  data_macro_addr;
-  logic [575:0] data_macro_wdata;
 
   // BIST operation register
+  // Each row of macros has its own copy of the mode, as the mode selects a mux
+  // ahead of every macro input.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      collar_mode <= '0;
+    else
+      collar_mode <= {(GROUPS+1){bist_mode}};
+  end
+
   always_ff @(posedge clk) begin
     op_write <= bist_op_write;
     op_addr <= bist_op_addr;
@@ -67,19 +74,16 @@ module slc_bank_arrays #(
     end else begin
       op_valid <= bist_op_valid;
       op_clear <= bist_op_clear;
-      tag_expect <= bist_mode && op_valid && !op_write && op_addr[7:6] == 2'b00;
-      data_expect <= bist_mode && op_valid && !op_write;
+      tag_expect <= collar_mode[0] && op_valid && !op_write && op_addr[7:6] == 2'b00;
+      data_expect <= collar_mode[0] && op_valid && !op_write;
     end
   end
 
-  // Collar mux
-  assign tag_macro_ce = bist_mode ? op_valid && op_addr[7:6] == 2'b00 : tag_ce;
-  assign tag_macro_we = bist_mode ? op_write : tag_we;
-  assign tag_macro_addr = bist_mode ? op_addr[5:0] : tag_addr;
-  assign tag_macro_wdata = bist_mode ? {768{op_data}} : tag_wdata;
-  assign data_macro_we = bist_mode ? op_write : data_we;
-  assign data_macro_addr = bist_mode ? op_addr : data_addr;
-  assign data_macro_wdata = bist_mode ? {576{op_data}} : data_wdata;
+  // Collar mux of the tag macros
+  assign tag_macro_ce = collar_mode[0] ? op_valid && op_addr[7:6] == 2'b00 : tag_ce;
+  assign tag_macro_we = collar_mode[0] ? op_write : tag_we;
+  assign tag_macro_addr = collar_mode[0] ? op_addr[5:0] : tag_addr;
+  assign tag_macro_wdata = collar_mode[0] ? {768{op_data}} : tag_wdata;
 
   // Tag macros
   for (genvar m = 0; m < 3; m++) begin : g_tag
@@ -98,9 +102,15 @@ module slc_bank_arrays #(
   // Data groups: macro m holds words 2m and 2m+1, the check macro every check byte
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic         group_ce;
+    logic         group_we;
+    logic [7:0]   group_addr;
+    logic [575:0] group_wdata;
     logic [63:0]  check_rdata;
 
-    assign group_ce = bist_mode ? op_valid : data_ce[g];
+    assign group_ce = collar_mode[g+1] ? op_valid : data_ce[g];
+    assign group_we = collar_mode[g+1] ? op_write : data_we;
+    assign group_addr = collar_mode[g+1] ? op_addr : data_addr;
+    assign group_wdata = collar_mode[g+1] ? {576{op_data}} : data_wdata;
 
     for (genvar m = 0; m < 4; m++) begin : g_data
       localparam int OFFSET = 288 * (m / 2) + 128 * (m % 2);
@@ -108,9 +118,9 @@ module slc_bank_arrays #(
       slc_sram_256x128 u_data (
         .clk   (clk),
         .ce    (group_ce),
-        .we    (data_macro_we),
-        .addr  (data_macro_addr),
-        .wdata (data_macro_wdata[OFFSET +: 128]),
+        .we    (group_we),
+        .addr  (group_addr),
+        .wdata (group_wdata[OFFSET +: 128]),
         .rdata (data_rdata[576*g + OFFSET +: 128])
       );
 
@@ -120,9 +130,9 @@ module slc_bank_arrays #(
     slc_sram_256x64 u_check (
       .clk   (clk),
       .ce    (group_ce),
-      .we    (data_macro_we),
-      .addr  (data_macro_addr),
-      .wdata ({data_macro_wdata[544 +: 32], data_macro_wdata[256 +: 32]}),
+      .we    (group_we),
+      .addr  (group_addr),
+      .wdata ({group_wdata[544 +: 32], group_wdata[256 +: 32]}),
       .rdata (check_rdata)
     );
 

@@ -9,6 +9,7 @@ module slc_bank_data_path #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic [GROUPS*576-1:0] group_rdata,
 
@@ -60,6 +61,9 @@ module slc_bank_data_path #(
   logic         second_beat;
   logic         evict_busy;
   logic [287:0] evict_high;
+  logic         corrected_clk;
+  logic         evict_load_clk;
+  logic         evict_shift_clk;
 
   // Group mux
   always_ff @(posedge clk) begin
@@ -93,13 +97,21 @@ module slc_bank_data_path #(
     );
   end
 
+  slc_clock_gate u_corrected_gate (
+    .clk         (clk),
+    .enable      (group_read),
+    .test_enable (scan_en),
+    .gated_clk   (corrected_clk)
+  );
+
+  always_ff @(posedge corrected_clk) begin
+    corrected_line <= decoded;
+    corrected_any <= |word_corrected;
+    uncorrectable_any <= |word_uncorrectable;
+    corrected_poison <= group_poison;
+  end
+
   always_ff @(posedge clk) begin
-    if (group_read) begin
-      corrected_line <= decoded;
-      corrected_any <= |word_corrected;
-      uncorrectable_any <= |word_uncorrectable;
-      corrected_poison <= group_poison;
-    end
     if (group_read || group_write)
       corrected_txid <= group_txid;
   end
@@ -146,13 +158,26 @@ module slc_bank_data_path #(
   end
 
   // Evict register
-  always_ff @(posedge clk) begin
-    if (group_evict) begin
-      evict_data <= group_line[287:0];
-      evict_high <= group_line[575:288];
-    end else if (evict_beat_valid && !evict_beat) begin
-      evict_data <= evict_high;
-    end
+  slc_clock_gate u_evict_load_gate (
+    .clk         (clk),
+    .enable      (group_evict),
+    .test_enable (scan_en),
+    .gated_clk   (evict_load_clk)
+  );
+
+  slc_clock_gate u_evict_shift_gate (
+    .clk         (clk),
+    .enable      (group_evict || (evict_beat_valid && !evict_beat)),
+    .test_enable (scan_en),
+    .gated_clk   (evict_shift_clk)
+  );
+
+  always_ff @(posedge evict_load_clk) begin
+    evict_high <= group_line[575:288];
+  end
+
+  always_ff @(posedge evict_shift_clk) begin
+    evict_data <= group_evict ? group_line[287:0] : evict_high;
   end
 
   always_ff @(posedge clk) begin

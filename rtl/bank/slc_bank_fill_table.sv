@@ -1,9 +1,12 @@
 // The bank's four fill entries, one per outstanding read miss. An entry holds
 // the line and class of its miss from allocation until the fill has been written
 // into the data array. Entries whose fill has arrived are offered for a pull.
+// The lowest free entry, chosen one cycle ahead, takes the line of the operation
+// in the decision stage every cycle, and allocate only marks it pending.
 module slc_bank_fill_table (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        allocate,
   input  logic [43:0] allocate_line,
@@ -39,12 +42,27 @@ module slc_bank_fill_table (
   logic [3:0]  entry_class [4];
   logic [3:0]  free;
   logic [3:0]  arrived;
+  logic [3:0]  chosen;
 
-  always_ff @(posedge clk) begin
-    if (allocate) begin
-      entry_line[free_index] <= allocate_line;
-      entry_class[free_index] <= allocate_class;
+  for (genvar i = 0; i < 4; i++) begin : g_entry
+    logic        entry_clk;
+    logic [43:0] line;
+    logic [3:0]  class_of;
+
+    slc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (chosen[i] && free[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      line <= allocate_line;
+      class_of <= allocate_class;
     end
+
+    assign entry_line[i] = line;
+    assign entry_class[i] = class_of;
   end
 
   always_ff @(posedge clk) begin
@@ -55,7 +73,7 @@ module slc_bank_fill_table (
       end
     end else begin
       for (int i = 0; i < 4; i++) begin
-        if (allocate && free_index == 2'(i)) begin
+        if (allocate && chosen[i]) begin
           entry_state[i] <= PENDING;
           entry_error[i] <= 1'b0;
         end else if (done_valid && done_id == 2'(i)) begin
@@ -70,24 +88,31 @@ module slc_bank_fill_table (
     end
   end
 
-  for (genvar i = 0; i < 4; i++) begin : g_entry
+  for (genvar i = 0; i < 4; i++) begin : g_state
     assign free[i] = entry_state[i] == FREE;
     assign arrived[i] = entry_state[i] == ARRIVED;
   end
 
   // Lowest free and lowest arrived entries
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      chosen <= '0;
+    else
+      chosen <= free & (~free + 4'd1);
+  end
+
   always_comb begin
     free_index = '0;
     pull_index = '0;
     for (int i = 3; i >= 0; i--) begin
-      if (free[i])
+      if (chosen[i])
         free_index = 2'(i);
       if (arrived[i])
         pull_index = 2'(i);
     end
   end
 
-  assign any_free = |free;
+  assign any_free = |(chosen & free);
   assign pull_candidate = |arrived;
 
   assign read_line = entry_line[read_index];

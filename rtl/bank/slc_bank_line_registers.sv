@@ -5,6 +5,7 @@
 module slc_bank_line_registers (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         line_valid,
   input  logic         line_beat,
@@ -118,20 +119,37 @@ module slc_bank_line_registers (
     end
   end
 
-  // Line registers
-  always_ff @(posedge clk) begin
-    if (beat_valid && fill_state == PULLING) begin
-      if (beat)
-        fill_line[575:288] <= beat_data;
-      else
-        fill_line[287:0] <= beat_data;
+  // Line registers, one clock gate per beat
+  for (genvar b = 0; b < 2; b++) begin : g_beat
+    logic         fill_clk;
+    logic         write_clk;
+    logic [287:0] fill_beat;
+    logic [287:0] write_beat;
+
+    slc_clock_gate u_fill_gate (
+      .clk         (clk),
+      .enable      (beat_valid && beat == 1'(b) && fill_state == PULLING),
+      .test_enable (scan_en),
+      .gated_clk   (fill_clk)
+    );
+
+    slc_clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (beat_valid && beat == 1'(b) && write_state == PULLING),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge fill_clk) begin
+      fill_beat <= beat_data;
     end
-    if (beat_valid && write_state == PULLING) begin
-      if (beat)
-        write_line[575:288] <= beat_data;
-      else
-        write_line[287:0] <= beat_data;
+
+    always_ff @(posedge write_clk) begin
+      write_beat <= beat_data;
     end
+
+    assign fill_line[288*b +: 288] = fill_beat;
+    assign write_line[288*b +: 288] = write_beat;
   end
 
   assign fill_ready = fill_state == READY;

@@ -2,9 +2,13 @@
 // A head that waits again stays at the head, so requests to one line leave in
 // arrival order. The head is armed by any change that may let it proceed and
 // disarmed when it issues; a change during its flight arms it again.
+// Entry 0 is the head. The entry above the last takes the operation in the
+// decision stage every cycle and push only counts it in, so the decision reaches
+// just the count; a pop shifts the entries down one cycle after the decision.
 module slc_bank_replay_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        push,
   input  logic        push_write,
@@ -25,73 +29,80 @@ module slc_bank_replay_queue (
 
   input  logic [43:0] lookup_line,
   input  logic        lookup_exclude_head,
-  output logic        lookup_match
+  output logic [7:0]  lookup_match
 );
 
-  logic        entry_valid [8];
   logic        entry_write [8];
   logic [43:0] entry_line [8];
   logic [3:0]  entry_class [8];
   logic [7:0]  entry_txid [8];
-  logic [2:0]  write_pointer;
-  logic [2:0]  read_pointer;
+  logic        shift;
   logic        armed;
-  logic [7:0]  match;
+  logic        armed_next;
+  logic        ready;
 
   // Entries
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_write[write_pointer] <= push_write;
-      entry_line[write_pointer] <= push_line;
-      entry_class[write_pointer] <= push_class;
-      entry_txid[write_pointer] <= push_txid;
+  for (genvar i = 0; i < 8; i++) begin : g_entry
+    localparam int ABOVE = (i + 1) % 8;
+    logic        entry_clk;
+    logic        write;
+    logic [43:0] line;
+    logic [3:0]  class_of;
+    logic [7:0]  txid;
+
+    slc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (shift ? i < 7 : count == 4'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      write <= shift ? entry_write[ABOVE] : push_write;
+      line <= shift ? entry_line[ABOVE] : push_line;
+      class_of <= shift ? entry_class[ABOVE] : push_class;
+      txid <= shift ? entry_txid[ABOVE] : push_txid;
     end
+
+    assign entry_write[i] = write;
+    assign entry_line[i] = line;
+    assign entry_class[i] = class_of;
+    assign entry_txid[i] = txid;
   end
+
+  // Count and arming
+  // The head is not offered while the entries shift, and a registered copy of
+  // that keeps the shift out of the issue choice.
+  assign armed_next = change || shift || (armed && !retry);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int i = 0; i < 8; i++)
-        entry_valid[i] <= 1'b0;
-    end else begin
-      for (int i = 0; i < 8; i++) begin
-        if (push && write_pointer == 3'(i))
-          entry_valid[i] <= 1'b1;
-        else if (pop && read_pointer == 3'(i))
-          entry_valid[i] <= 1'b0;
-      end
-    end
-  end
-
-  // Pointers and arming
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
       count <= '0;
+      shift <= 1'b0;
       armed <= 1'b0;
+      ready <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + 3'(push);
-      read_pointer <= read_pointer + 3'(pop);
-      count <= count + 4'(push) - 4'(pop);
-      armed <= change || pop || (armed && !retry);
+      count <= count + 4'(push) - 4'(shift);
+      shift <= pop;
+      armed <= armed_next;
+      ready <= armed_next && !pop;
     end
   end
 
-  assign head_valid = entry_valid[read_pointer];
-  assign head_armed = armed;
-  assign head_write = entry_write[read_pointer];
-  assign head_line = entry_line[read_pointer];
-  assign head_class = entry_class[read_pointer];
-  assign head_txid = entry_txid[read_pointer];
+  assign head_valid = count != 4'd0;
+  assign head_armed = ready;
+  assign head_write = entry_write[0];
+  assign head_line = entry_line[0];
+  assign head_class = entry_class[0];
+  assign head_txid = entry_txid[0];
 
-  // Line match
+  // Line match, per entry
   for (genvar i = 0; i < 8; i++) begin : g_match
-    assign match[i] = entry_valid[i] && entry_line[i] == lookup_line
-                      && !(lookup_exclude_head && read_pointer == 3'(i));
+    assign lookup_match[i] = count > 4'(i) && entry_line[i] == lookup_line
+                             && !(lookup_exclude_head && i == 0);
   end
-
-  assign lookup_match = |match;
 
   overflow: assert property (@(posedge clk) disable iff (!rst_n) push |-> count != 4'd8);
+  push_with_shift: assert property (@(posedge clk) disable iff (!rst_n) !(push && shift));
 
 endmodule

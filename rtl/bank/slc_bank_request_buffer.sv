@@ -5,6 +5,7 @@
 module slc_bank_request_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        push,
   input  logic        push_write,
@@ -36,14 +37,34 @@ module slc_bank_request_buffer (
   // Entries
   // The free entry at the write pointer takes the pins every cycle, so req_valid
   // reaches only the pointers and the count.
-  always_ff @(posedge clk) begin
-    if (count != 3'd4) begin
-      entry_write[write_pointer] <= push_write;
-      entry_line[write_pointer] <= push_line;
-      entry_class[write_pointer] <= push_class;
-      entry_txid[write_pointer] <= push_txid;
-      entry_fb_id[write_pointer] <= push_fb_id;
+  for (genvar i = 0; i < 4; i++) begin : g_entry
+    logic        entry_clk;
+    logic        write;
+    logic [43:0] line;
+    logic [3:0]  class_of;
+    logic [7:0]  txid;
+    logic [3:0]  fb_id;
+
+    slc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (count != 3'd4 && write_pointer == 2'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      write <= push_write;
+      line <= push_line;
+      class_of <= push_class;
+      txid <= push_txid;
+      fb_id <= push_fb_id;
     end
+
+    assign entry_write[i] = write;
+    assign entry_line[i] = line;
+    assign entry_class[i] = class_of;
+    assign entry_txid[i] = txid;
+    assign entry_fb_id[i] = fb_id;
   end
 
   // Pointers

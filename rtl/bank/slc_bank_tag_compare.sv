@@ -1,8 +1,8 @@
 // Compare cycle of the tag pipeline, from the tag row as it leaves the macros.
 // Finds the ways whose tag matches, checks parity, and walks the pseudo-LRU tree
-// over the replaceable ways. Parity does not gate the hit or the tree walk here;
-// the decision stage masks the bad ways one cycle later, which keeps the parity
-// trees off this path.
+// twice, over the ways of classes above target and over all replaceable ways.
+// Parity gates neither the hit nor the walks, and the choice between the walks
+// is left to the decision stage, which keeps both off this path.
 module slc_bank_tag_compare #(
   parameter int WAYS = 16
 ) (
@@ -12,7 +12,9 @@ module slc_bank_tag_compare #(
   output logic [15:0]  hit,
   output logic [15:0]  invalid,
   output logic [15:0]  bad,
-  output logic [15:0]  pick,
+  output logic [15:0]  pick_over,
+  output logic [15:0]  pick_available,
+  output logic         any_over,
   output logic         any_available,
   output logic         lru_bad
 );
@@ -25,9 +27,7 @@ module slc_bank_tag_compare #(
 
   logic [15:0] available;
   logic [15:0] over;
-  logic [15:0] candidate;
   logic [14:0] lru;
-  logic [14:0] go_right;
 
   // Per-way decode
   for (genvar w = 0; w < 16; w++) begin : g_way
@@ -58,34 +58,23 @@ module slc_bank_tag_compare #(
     end
   end
 
-  assign candidate = |over ? over : available;
+  assign any_over = |over;
   assign any_available = |available;
 
-  // Tree walk
+  // Tree walks
   assign lru = row[766:752];
   assign lru_bad = ^row[767:752];
 
-  for (genvar depth = 0; depth < 4; depth++) begin : g_depth
-    for (genvar prefix = 0; prefix < (1 << depth); prefix++) begin : g_node
-      localparam int NODE = (1 << depth) - 1 + prefix;
-      localparam int HALF = 8 >> depth;
-      logic any_left;
-      logic any_right;
+  slc_bank_tree_walk u_walk_over (
+    .lru       (lru),
+    .candidate (over),
+    .pick      (pick_over)
+  );
 
-      assign any_left = |candidate[2*prefix*HALF +: HALF];
-      assign any_right = |candidate[(2*prefix+1)*HALF +: HALF];
-      assign go_right[NODE] = any_right && (lru[NODE] || !any_left);
-    end
-  end
-
-  for (genvar w = 0; w < 16; w++) begin : g_pick
-    localparam logic [3:0] WAY = 4'(w);
-    localparam int NODE_1 = 1 + (w >> 3);
-    localparam int NODE_2 = 3 + (w >> 2);
-    localparam int NODE_3 = 7 + (w >> 1);
-
-    assign pick[w] = go_right[0] == WAY[3] && go_right[NODE_1] == WAY[2]
-                     && go_right[NODE_2] == WAY[1] && go_right[NODE_3] == WAY[0];
-  end
+  slc_bank_tree_walk u_walk_available (
+    .lru       (lru),
+    .candidate (available),
+    .pick      (pick_available)
+  );
 
 endmodule

@@ -11,6 +11,7 @@ module slc_bank_tag_pipeline #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              bist_mode,
   input  logic [15:0]       over_target,
   input  logic              rsp_credit,
@@ -35,9 +36,9 @@ module slc_bank_tag_pipeline #(
   output logic              replay_push,
   output logic              replay_pop,
   output logic              replay_retry,
-  output logic              fill_written,
-  input  logic              replay_match,
-  input  logic              writeback_match,
+  output logic              retry_change,
+  input  logic [7:0]        replay_match,
+  input  logic [7:0]        writeback_match,
 
   // Operation in the compare cycle, also pushed to the replay queue
   output logic              operation_write,
@@ -126,6 +127,7 @@ module slc_bank_tag_pipeline #(
   logic        slot_free;
   logic        credit_available;
   logic        replay_room;
+  logic        replay_ready;
   logic        can_replay;
   logic        can_new;
   logic        issue_new;
@@ -136,6 +138,12 @@ module slc_bank_tag_pipeline #(
   logic [3:0]  issue_class;
   logic [7:0]  issue_txid;
 
+  // Clock gates
+  logic        operation_clk;
+  logic        row_clk;
+  logic        update_clk;
+  logic        evict_clk;
+
   // Compare stage
   logic        stage1_valid;
   logic [1:0]  op_kind;
@@ -145,14 +153,15 @@ module slc_bank_tag_pipeline #(
   logic [3:0]  op_class;
   logic [7:0]  op_txid;
   logic        op_error;
-  logic        op_tag_parity;
   logic        op_bypass;
   logic [767:0] row_in;
   logic [767:0] new_row;
   logic [15:0] compare_hit;
   logic [15:0] compare_invalid;
   logic [15:0] compare_bad;
-  logic [15:0] compare_pick;
+  logic [15:0] compare_pick_over;
+  logic [15:0] compare_pick_available;
+  logic        compare_any_over;
   logic        compare_any_available;
   logic        compare_lru_bad;
 
@@ -162,11 +171,16 @@ module slc_bank_tag_pipeline #(
   logic [15:0] row_hit;
   logic [15:0] row_invalid;
   logic [15:0] row_bad;
-  logic [15:0] row_pick;
+  logic [15:0] row_pick_over;
+  logic [15:0] row_pick_available;
+  logic        row_any_over;
   logic        row_any_available;
   logic        row_lru_bad;
-  logic        row_line_match;
-  logic        row_writeback_match;
+  logic [7:0]  row_replay_match;
+  logic [7:0]  row_writeback_match;
+  logic [15:0] row_pick;
+  logic        line_match;
+  logic        writeback_wait;
   logic [15:0] hit;
   logic        any_hit;
   logic [15:0] invalid_all;
@@ -178,13 +192,20 @@ module slc_bank_tag_pipeline #(
   logic [15:0] way_pending;
   logic [2:0]  hit_state;
   logic [3:0]  hit_class;
-  logic [3:0]  victim_class;
-  logic [37:0] victim_tag;
+  logic [3:0]  pick_class;
+  logic [37:0] pick_tag;
   logic        hit_pending;
   logic        victim_dirty;
   logic [3:0]  hit_index;
   logic [3:0]  victim_index;
   logic [3:0]  way_index;
+  logic [3:0]  raw_hit_index;
+  logic [3:0]  pick_index;
+  logic [1:0]  read_way;
+  logic        read_allowed;
+  logic        hit_readable;
+  logic [GROUPS-1:0] read_group_enable;
+  logic        hit_conflict;
   logic        is_lookup;
   logic        forced_wait;
   logic        allocation_possible;
@@ -194,16 +215,15 @@ module slc_bank_tag_pipeline #(
   logic        proceed;
   logic        lookup_waits;
   logic        class_moves;
-  logic        read_needed;
   logic [2:0]  new_state;
-  logic [14:0] lru_old;
-  logic [14:0] lru_new;
 
   // Update stage
   logic        stage3_valid;
   logic [15:0] update_select;
   logic [46:0] update_entry;
-  logic [15:0] update_lru;
+  logic        update_touch;
+  logic [15:0] touched;
+  logic [14:0] lru_new;
   logic [5:0]  update_set;
   logic [3:0]  update_way;
   logic        update_data_write;
@@ -243,13 +263,15 @@ module slc_bank_tag_pipeline #(
   assign slot_free = !stage1_valid && !stage3_valid && !walking && !bist_mode;
   assign credit_available = response_credits != 3'd0;
   assign replay_room = 5'(replay_count) + 5'(stage2_valid && op_kind == KIND_NEW) < 5'd8;
-  assign can_replay = replay_valid && replay_armed && credit_available
-                      && !(stage2_valid && op_kind == KIND_REPLAY);
+  assign replay_ready = replay_valid && replay_armed;
+  assign can_replay = credit_available && !(stage2_valid && op_kind == KIND_REPLAY);
   assign can_new = request_valid && replay_room && credit_available && (!request_write || write_ready);
 
+  // An armed replay head keeps new requests back until it has issued, so the
+  // operation register's input mux follows registers alone.
   assign fill_issue = slot_free && fill_ready;
-  assign replay_retry = slot_free && !fill_ready && can_replay;
-  assign issue_new = slot_free && !fill_ready && !can_replay && can_new;
+  assign replay_retry = slot_free && !fill_ready && replay_ready && can_replay;
+  assign issue_new = slot_free && !fill_ready && !replay_ready && can_new;
   assign issue = fill_issue || replay_retry || issue_new;
   assign request_pop = issue_new;
   assign write_issue = issue_new && request_write;
@@ -261,7 +283,7 @@ module slc_bank_tag_pipeline #(
       issue_line = fill_entry_line;
       issue_class = fill_entry_class;
       issue_txid = request_txid;
-    end else if (can_replay) begin
+    end else if (replay_ready) begin
       issue_kind = KIND_REPLAY;
       issue_write = replay_write;
       issue_line = replay_line;
@@ -286,18 +308,24 @@ module slc_bank_tag_pipeline #(
   end
 
   // Operation register
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      op_kind <= issue_kind;
-      op_write <= issue_write;
-      op_tag <= issue_line[43:6];
-      op_set <= issue_line[5:0];
-      op_class <= issue_class;
-      op_txid <= issue_txid;
-      op_error <= fill_entry_error || fill_poison;
-      op_tag_parity <= ^issue_line[43:6];
-      op_bypass <= stage2_valid && issue_line[5:0] == op_set;
-    end
+  // It loads at every edge that follows no issue, so it holds for the compare and
+  // decision cycles of each operation without waiting for the issue choice.
+  slc_clock_gate u_operation_gate (
+    .clk         (clk),
+    .enable      (!stage1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (operation_clk)
+  );
+
+  always_ff @(posedge operation_clk) begin
+    op_kind <= issue_kind;
+    op_write <= issue_write;
+    op_tag <= issue_line[43:6];
+    op_set <= issue_line[5:0];
+    op_class <= issue_class;
+    op_txid <= issue_txid;
+    op_error <= fill_entry_error || fill_poison;
+    op_bypass <= stage2_valid && issue_line[5:0] == op_set;
   end
 
   always_ff @(posedge clk) begin
@@ -330,26 +358,38 @@ module slc_bank_tag_pipeline #(
     .hit           (compare_hit),
     .invalid       (compare_invalid),
     .bad           (compare_bad),
-    .pick          (compare_pick),
-    .any_available (compare_any_available),
+    .pick_over      (compare_pick_over),
+    .pick_available (compare_pick_available),
+    .any_over       (compare_any_over),
+    .any_available  (compare_any_available),
     .lru_bad       (compare_lru_bad)
   );
 
-  always_ff @(posedge clk) begin
-    if (stage1_valid) begin
-      row <= row_in;
-      row_hit <= compare_hit;
-      row_invalid <= compare_invalid;
-      row_bad <= compare_bad;
-      row_pick <= compare_pick;
-      row_any_available <= compare_any_available;
-      row_lru_bad <= compare_lru_bad;
-      row_line_match <= replay_match;
-      row_writeback_match <= writeback_match;
-    end
+  slc_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (stage1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    row <= row_in;
+    row_hit <= compare_hit;
+    row_invalid <= compare_invalid;
+    row_bad <= compare_bad;
+    row_pick_over <= compare_pick_over;
+    row_pick_available <= compare_pick_available;
+    row_any_over <= compare_any_over;
+    row_any_available <= compare_any_available;
+    row_lru_bad <= compare_lru_bad;
+    row_replay_match <= replay_match;
+    row_writeback_match <= writeback_match;
   end
 
   // Ways found
+  assign line_match = |row_replay_match;
+  assign writeback_wait = |row_writeback_match;
+  assign row_pick = row_any_over ? row_pick_over : row_pick_available;
   assign hit = row_hit & ~row_bad;
   assign any_hit = |hit;
   assign invalid_all = row_invalid | row_bad;
@@ -366,15 +406,19 @@ module slc_bank_tag_pipeline #(
   always_comb begin
     hit_state = '0;
     hit_class = '0;
-    victim_class = '0;
-    victim_tag = '0;
+    pick_class = '0;
+    pick_tag = '0;
     hit_index = '0;
     victim_index = '0;
+    raw_hit_index = '0;
+    pick_index = '0;
     for (int w = 0; w < 16; w++) begin
+      raw_hit_index |= {4{row_hit[w]}} & 4'(w);
+      pick_index |= {4{row_pick[w]}} & 4'(w);
       hit_state |= {3{hit[w]}} & row[47*w+42 +: 3];
       hit_class |= {4{hit[w]}} & row[47*w+38 +: 4];
-      victim_class |= {4{victim[w]}} & row[47*w+38 +: 4];
-      victim_tag |= {38{victim[w]}} & row[47*w +: 38];
+      pick_class |= {4{row_pick[w]}} & row[47*w+38 +: 4];
+      pick_tag |= {38{row_pick[w]}} & row[47*w +: 38];
       hit_index |= {4{hit[w]}} & 4'(w);
       victim_index |= {4{victim[w]}} & 4'(w);
     end
@@ -384,9 +428,29 @@ module slc_bank_tag_pipeline #(
   assign victim_dirty = !any_invalid && |(victim & way_dirty);
   assign way_index = any_hit ? hit_index : victim_index;
 
+  // Data read
+  // The read is chosen from the registered tag matches and tree pick alone, ahead of
+  // the decision, to leave the cycle for the wires to twenty macros. A dirty victim
+  // is always the tree pick, and a matching way with bad parity makes the lookup
+  // wait, so a read that is used is always of the way the decision takes.
+  assign read_way = |row_hit ? raw_hit_index[1:0] : pick_index[1:0];
+  assign read_allowed = stage2_valid && is_lookup && !(op_kind == KIND_NEW && line_match) && !writeback_wait;
+  assign hit_readable = !op_write && !(|(row_hit & way_pending));
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_read_group
+    logic dirty_over;
+    logic dirty_available;
+
+    assign dirty_over = |(row_pick_over[4*g +: 4] & way_dirty[4*g +: 4]);
+    assign dirty_available = |(row_pick_available[4*g +: 4] & way_dirty[4*g +: 4]);
+    assign read_group_enable[g] = read_allowed && (|row_hit ? hit_readable && |row_hit[4*g +: 4]
+                                                  : !(|row_invalid) && (row_any_over ? dirty_over : dirty_available));
+  end
+  assign hit_conflict = |(row_hit & row_bad);
+
   // Decision
   assign is_lookup = op_kind != KIND_FILL;
-  assign forced_wait = (op_kind == KIND_NEW && row_line_match) || row_writeback_match;
+  assign forced_wait = (op_kind == KIND_NEW && line_match) || writeback_wait || hit_conflict;
   assign allocation_possible = victim_exists && (!victim_dirty || (writeback_any_free && evict_free))
                                && (op_write || fill_any_free);
   assign do_hit = is_lookup && !forced_wait && any_hit && !hit_pending;
@@ -395,7 +459,6 @@ module slc_bank_tag_pipeline #(
   assign proceed = do_hit || (do_allocate && op_write);
   assign lookup_waits = is_lookup && !proceed;
   assign class_moves = do_hit && hit_class != op_class;
-  assign read_needed = (do_hit && !op_write) || (do_allocate && victim_dirty);
 
   // The replay queue holds no other request for the line when a filled line is
   // last hit, so that hit makes it clean.
@@ -406,34 +469,21 @@ module slc_bank_tag_pipeline #(
       new_state = STATE_DIRTY;
     else if (!any_hit)
       new_state = STATE_PENDING;
-    else if (hit_state == STATE_FILLED && !row_line_match)
+    else if (hit_state == STATE_FILLED && !line_match)
       new_state = STATE_CLEAN;
-    else if (hit_state == STATE_FILLED_POISONED && !row_line_match)
+    else if (hit_state == STATE_FILLED_POISONED && !line_match)
       new_state = STATE_POISONED;
     else
       new_state = hit_state;
   end
 
-  // Pseudo-LRU update
-  assign lru_old = row[766:752];
-
-  always_comb begin
-    lru_new = lru_old;
-    if (do_hit || do_allocate) begin
-      lru_new[0] = !way_index[3];
-      lru_new[1 + 32'(way_index[3])] = !way_index[2];
-      lru_new[3 + 32'(way_index[3:2])] = !way_index[1];
-      lru_new[7 + 32'(way_index[3:1])] = !way_index[0];
-    end
-  end
-
   // Effects at the decision edge
   assign replay_push = stage2_valid && lookup_waits && op_kind == KIND_NEW;
   assign replay_pop = stage2_valid && proceed && op_kind == KIND_REPLAY;
-  assign fill_written = stage2_valid && !is_lookup;
+  assign retry_change = stage2_valid && (!is_lookup || hit_conflict);
   assign writeback_allocate = stage2_valid && do_allocate && victim_dirty;
   assign evict_allocate = writeback_allocate;
-  assign victim_line = {victim_tag, op_set};
+  assign victim_line = {pick_tag, op_set};
   assign fill_allocate = stage2_valid && do_allocate && !op_write;
 
   always_ff @(posedge clk) begin
@@ -450,37 +500,48 @@ module slc_bank_tag_pipeline #(
     end
   end
 
+  // A dirty victim is the tree pick, and the evict address loads while the evict
+  // register is free, so neither waits for the decision.
   always_ff @(posedge clk) begin
-    if (fill_allocate) begin
-      miss_id <= fill_free_index;
-      miss_addr <= {op_tag, op_set};
-    end
-    if (stage2_valid) begin
-      occ_inc_class <= op_class;
-      occ_dec_class <= do_allocate ? victim_class : hit_class;
-    end
-    if (writeback_allocate) begin
-      evict_id <= writeback_free_index;
-      evict_addr <= victim_line;
-    end
+    miss_id <= fill_free_index;
+    miss_addr <= {op_tag, op_set};
+    occ_inc_class <= op_class;
+    occ_dec_class <= do_allocate ? pick_class : hit_class;
+  end
+
+  slc_clock_gate u_evict_gate (
+    .clk         (clk),
+    .enable      (evict_free),
+    .test_enable (scan_en),
+    .gated_clk   (evict_clk)
+  );
+
+  always_ff @(posedge evict_clk) begin
+    evict_id <= writeback_free_index;
+    evict_addr <= victim_line;
   end
 
   // Update register
-  always_ff @(posedge clk) begin
-    if (stage2_valid) begin
-      update_select <= (do_hit || do_fill) ? hit : do_allocate ? victim : 16'd0;
-      update_entry <= {^{new_state, op_class}, op_tag_parity, new_state, op_class, op_tag};
-      update_lru <= {^lru_new, lru_new};
-      update_set <= op_set;
-      update_way <= way_index;
-      update_data_write <= (proceed && op_write) || do_fill;
-      update_from_fill <= !is_lookup;
-      update_respond_read <= do_hit && !op_write;
-      update_respond_write <= proceed && op_write;
-      update_evict <= do_allocate && victim_dirty;
-      update_poison <= hit_state == STATE_POISONED || hit_state == STATE_FILLED_POISONED;
-      update_txid <= op_txid;
-    end
+  slc_clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (stage2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
+    update_select <= (do_hit || do_fill) ? hit : do_allocate ? victim : 16'd0;
+    update_entry <= {^{new_state, op_class}, ^op_tag, new_state, op_class, op_tag};
+    update_touch <= is_lookup;
+    update_set <= op_set;
+    update_way <= way_index;
+    update_data_write <= (proceed && op_write) || do_fill;
+    update_from_fill <= !is_lookup;
+    update_respond_read <= do_hit && !op_write;
+    update_respond_write <= proceed && op_write;
+    update_evict <= do_allocate && victim_dirty;
+    update_poison <= hit_state == STATE_POISONED || hit_state == STATE_FILLED_POISONED;
+    update_txid <= op_txid;
   end
 
   // New row: the updated way, bad entries cleared, the rest unchanged
@@ -493,7 +554,20 @@ module slc_bank_tag_pipeline #(
     end
   end
 
-  assign new_row[767:752] = update_lru;
+  // Pseudo-LRU update: the nodes above a hit or allocated way point away from it
+  assign touched = update_touch ? update_select : 16'd0;
+
+  for (genvar depth = 0; depth < 4; depth++) begin : g_lru_depth
+    for (genvar prefix = 0; prefix < (1 << depth); prefix++) begin : g_lru_node
+      localparam int NODE = (1 << depth) - 1 + prefix;
+      localparam int HALF = 8 >> depth;
+
+      assign lru_new[NODE] = |touched[2*prefix*HALF +: HALF] ? 1'b1
+                             : |touched[(2*prefix+1)*HALF +: HALF] ? 1'b0 : row[752 + NODE];
+    end
+  end
+
+  assign new_row[767:752] = {^lru_new, lru_new};
 
   assign fill_release = stage3_valid && update_from_fill;
   assign write_release = stage3_valid && update_respond_write;
@@ -506,12 +580,12 @@ module slc_bank_tag_pipeline #(
 
   // Data macros
   for (genvar g = 0; g < GROUPS; g++) begin : g_data_enable
-    assign data_ce[g] = (stage2_valid && read_needed && way_index[3:2] == 2'(g))
+    assign data_ce[g] = read_group_enable[g]
                         || (stage3_valid && update_data_write && update_way[3:2] == 2'(g));
   end
 
   assign data_we = stage3_valid;
-  assign data_addr = stage3_valid ? {update_set, update_way[1:0]} : {op_set, way_index[1:0]};
+  assign data_addr = stage3_valid ? {update_set, update_way[1:0]} : {op_set, read_way};
   assign data_from_fill = update_from_fill;
 
   // Data path

@@ -1,9 +1,13 @@
 // The bank's copy of its eight writeback entries: the line address of each dirty
 // victim from its eviction until memory acknowledges it. A lookup whose line is
-// here must wait, since memory does not hold the line yet.
+// here must wait, since memory does not hold the line yet. The lowest free entry,
+// chosen one cycle ahead, takes the victim line every cycle and allocate only
+// marks it valid. Allocations come at least two cycles apart, so the choice is
+// always fresh when it is used.
 module slc_bank_writeback_table (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        allocate,
   input  logic [43:0] allocate_line,
@@ -14,17 +18,31 @@ module slc_bank_writeback_table (
   input  logic [2:0]  ack_id,
 
   input  logic [43:0] lookup_line,
-  output logic        lookup_match
+  output logic [7:0]  lookup_match
 );
 
   logic        entry_valid [8];
   logic [43:0] entry_line [8];
   logic [7:0]  free;
-  logic [7:0]  match;
+  logic [7:0]  next_free;
+  logic [7:0]  chosen;
 
-  always_ff @(posedge clk) begin
-    if (allocate)
-      entry_line[free_index] <= allocate_line;
+  for (genvar i = 0; i < 8; i++) begin : g_entry
+    logic        entry_clk;
+    logic [43:0] line;
+
+    slc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (chosen[i] && free[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      line <= allocate_line;
+    end
+
+    assign entry_line[i] = line;
   end
 
   always_ff @(posedge clk) begin
@@ -33,7 +51,7 @@ module slc_bank_writeback_table (
         entry_valid[i] <= 1'b0;
     end else begin
       for (int i = 0; i < 8; i++) begin
-        if (allocate && free_index == 3'(i))
+        if (allocate && chosen[i])
           entry_valid[i] <= 1'b1;
         else if (ack_valid && ack_id == 3'(i))
           entry_valid[i] <= 1'b0;
@@ -42,20 +60,26 @@ module slc_bank_writeback_table (
   end
 
   // Lowest free entry
+  assign next_free = free & (~free + 8'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      chosen <= '0;
+    else
+      chosen <= next_free;
+  end
+
   always_comb begin
     free_index = '0;
-    for (int i = 7; i >= 0; i--) begin
-      if (free[i])
-        free_index = 3'(i);
-    end
+    for (int i = 0; i < 8; i++)
+      free_index |= {3{chosen[i]}} & 3'(i);
   end
 
-  for (genvar i = 0; i < 8; i++) begin : g_entry
+  for (genvar i = 0; i < 8; i++) begin : g_state
     assign free[i] = !entry_valid[i];
-    assign match[i] = entry_valid[i] && entry_line[i] == lookup_line;
+    assign lookup_match[i] = entry_valid[i] && entry_line[i] == lookup_line;
   end
 
-  assign any_free = |free;
-  assign lookup_match = |match;
+  assign any_free = |(chosen & free);
 
 endmodule
