@@ -32,7 +32,7 @@ module slc_bank_arrays #(
   output logic [MACROS-1:0]       bist_fail
 );
 
-  logic [GROUPS:0] collar_mode;
+  logic [GROUPS+1:0] collar_mode;
   logic        op_valid;
   logic        op_write;
   logic [7:0]  op_addr;
@@ -47,15 +47,16 @@ module slc_bank_arrays #(
   logic        tag_macro_we;
   logic [5:0]  tag_macro_addr;
   logic [767:0] tag_macro_wdata;
+  logic [575:0] data_macro_wdata;
 
   // BIST operation register
-  // Each row of macros has its own copy of the mode, as the mode selects a mux
-  // ahead of every macro input.
+  // The tag macros, each data group and the shared data inputs have their own
+  // copy of the mode, as the mode selects a mux ahead of every macro input.
   always_ff @(posedge clk) begin
     if (!rst_n)
       collar_mode <= '0;
     else
-      collar_mode <= {(GROUPS+1){bist_mode}};
+      collar_mode <= {(GROUPS+2){bist_mode}};
   end
 
   always_ff @(posedge clk) begin
@@ -85,6 +86,9 @@ module slc_bank_arrays #(
   assign tag_macro_addr = collar_mode[0] ? op_addr[5:0] : tag_addr;
   assign tag_macro_wdata = collar_mode[0] ? {768{op_data}} : tag_wdata;
 
+  // Every group is written with the same line, so one mux serves their data inputs.
+  assign data_macro_wdata = collar_mode[GROUPS+1] ? {576{op_data}} : data_wdata;
+
   // Tag macros
   for (genvar m = 0; m < 3; m++) begin : g_tag
     slc_sram_64x256 u_tag (
@@ -104,13 +108,11 @@ module slc_bank_arrays #(
     logic         group_ce;
     logic         group_we;
     logic [7:0]   group_addr;
-    logic [575:0] group_wdata;
     logic [63:0]  check_rdata;
 
     assign group_ce = collar_mode[g+1] ? op_valid : data_ce[g];
     assign group_we = collar_mode[g+1] ? op_write : data_we;
     assign group_addr = collar_mode[g+1] ? op_addr : data_addr;
-    assign group_wdata = collar_mode[g+1] ? {576{op_data}} : data_wdata;
 
     for (genvar m = 0; m < 4; m++) begin : g_data
       localparam int OFFSET = 288 * (m / 2) + 128 * (m % 2);
@@ -120,7 +122,7 @@ module slc_bank_arrays #(
         .ce    (group_ce),
         .we    (group_we),
         .addr  (group_addr),
-        .wdata (group_wdata[OFFSET +: 128]),
+        .wdata (data_macro_wdata[OFFSET +: 128]),
         .rdata (data_rdata[576*g + OFFSET +: 128])
       );
 
@@ -132,7 +134,7 @@ module slc_bank_arrays #(
       .ce    (group_ce),
       .we    (group_we),
       .addr  (group_addr),
-      .wdata ({group_wdata[544 +: 32], group_wdata[256 +: 32]}),
+      .wdata ({data_macro_wdata[544 +: 32], data_macro_wdata[256 +: 32]}),
       .rdata (check_rdata)
     );
 

@@ -154,6 +154,10 @@ module slc_bank_tag_pipeline #(
   logic [7:0]  op_txid;
   logic        op_error;
   logic        op_bypass;
+  logic [15:0] op_replace;
+  logic [15:0] op_clear;
+  logic        issue_bypass;
+  logic [767:0] compare_row;
   logic [767:0] row_in;
   logic [767:0] new_row;
   logic [15:0] compare_hit;
@@ -200,7 +204,8 @@ module slc_bank_tag_pipeline #(
   logic [3:0]  victim_index;
   logic [3:0]  way_index;
   logic [3:0]  raw_hit_index;
-  logic [3:0]  pick_index;
+  logic [3:0]  pick_over_index;
+  logic [3:0]  pick_available_index;
   logic [1:0]  read_way;
   logic        read_allowed;
   logic        hit_readable;
@@ -213,6 +218,7 @@ module slc_bank_tag_pipeline #(
   logic        do_allocate;
   logic        do_fill;
   logic        proceed;
+  logic [15:0] select;
   logic        lookup_waits;
   logic        class_moves;
   logic [2:0]  new_state;
@@ -325,8 +331,15 @@ module slc_bank_tag_pipeline #(
     op_class <= issue_class;
     op_txid <= issue_txid;
     op_error <= fill_entry_error || fill_poison;
-    op_bypass <= stage2_valid && issue_line[5:0] == op_set;
+    op_bypass <= issue_bypass;
+    op_replace <= issue_bypass ? select : 16'd0;
+    op_clear <= issue_bypass ? row_bad & ~select : 16'd0;
   end
+
+  // Same set as the operation in the decision stage, compared ahead of the issue mux
+  assign issue_bypass = stage2_valid && (fill_ready ? fill_entry_line[5:0] == op_set
+                                         : replay_ready ? replay_line[5:0] == op_set
+                                         : request_line[5:0] == op_set);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -347,14 +360,18 @@ module slc_bank_tag_pipeline #(
   assign operation_is_replay = op_kind == KIND_REPLAY;
 
   // Compare
+  assign compare_row = op_bypass ? {new_row[767:752], row[751:0]} : tag_rdata;
   assign row_in = op_bypass ? new_row : tag_rdata;
 
   slc_bank_tag_compare #(
     .WAYS (WAYS)
   ) u_compare (
-    .row           (row_in),
+    .row           (compare_row),
     .tag           (op_tag),
     .over_target   (over_target),
+    .replace       (op_replace),
+    .clear         (op_clear),
+    .entry         (update_entry[44:0]),
     .hit           (compare_hit),
     .invalid       (compare_invalid),
     .bad           (compare_bad),
@@ -411,10 +428,12 @@ module slc_bank_tag_pipeline #(
     hit_index = '0;
     victim_index = '0;
     raw_hit_index = '0;
-    pick_index = '0;
+    pick_over_index = '0;
+    pick_available_index = '0;
     for (int w = 0; w < 16; w++) begin
       raw_hit_index |= {4{row_hit[w]}} & 4'(w);
-      pick_index |= {4{row_pick[w]}} & 4'(w);
+      pick_over_index |= {4{row_pick_over[w]}} & 4'(w);
+      pick_available_index |= {4{row_pick_available[w]}} & 4'(w);
       hit_state |= {3{hit[w]}} & row[47*w+42 +: 3];
       hit_class |= {4{hit[w]}} & row[47*w+38 +: 4];
       pick_class |= {4{row_pick[w]}} & row[47*w+38 +: 4];
@@ -433,7 +452,8 @@ module slc_bank_tag_pipeline #(
   // the decision, to leave the cycle for the wires to twenty macros. A dirty victim
   // is always the tree pick, and a matching way with bad parity makes the lookup
   // wait, so a read that is used is always of the way the decision takes.
-  assign read_way = |row_hit ? raw_hit_index[1:0] : pick_index[1:0];
+  assign read_way = |row_hit ? raw_hit_index[1:0]
+                    : row_any_over ? pick_over_index[1:0] : pick_available_index[1:0];
   assign read_allowed = stage2_valid && is_lookup && !(op_kind == KIND_NEW && line_match) && !writeback_wait;
   assign hit_readable = !op_write && !(|(row_hit & way_pending));
 
@@ -458,6 +478,7 @@ module slc_bank_tag_pipeline #(
   assign do_fill = !is_lookup && hit_pending;
   assign proceed = do_hit || (do_allocate && op_write);
   assign lookup_waits = is_lookup && !proceed;
+  assign select = (do_hit || do_fill) ? hit : do_allocate ? victim : 16'd0;
   assign class_moves = do_hit && hit_class != op_class;
 
   // The replay queue holds no other request for the line when a filled line is
@@ -530,7 +551,7 @@ module slc_bank_tag_pipeline #(
   );
 
   always_ff @(posedge update_clk) begin
-    update_select <= (do_hit || do_fill) ? hit : do_allocate ? victim : 16'd0;
+    update_select <= select;
     update_entry <= {^{new_state, op_class}, ^op_tag, new_state, op_class, op_tag};
     update_touch <= is_lookup;
     update_set <= op_set;
