@@ -1,0 +1,52 @@
+# Case analysis by mode
+# Synthesis stores each register's value uncomplemented, so where a register's only output is QN the
+# constant goes there inverted.
+proc register_case {value register} {
+  set output [get_pins -quiet $register/Q]
+  if {[llength $output]} {
+    set_case_analysis $value $output
+  } else {
+    set_case_analysis [expr {1 - $value}] [get_pins $register/QN]
+  }
+}
+
+# Core-side copies of the TAP's test_mode and bist_mode, and the enable of the scan clock's gate
+set test_mode_register {u_mode_sync.stage2[0]*}
+set bist_mode_register {u_mode_sync.stage2[1]*}
+set scan_clock_enable {u_clkgen.scan_clk_enable*}
+
+switch -exact -- $timing_mode {
+  func {
+    # Functional mode: no test, no BIST, and the scan enable low.
+    set_case_analysis 0 [get_ports scan_en]
+    register_case 0 $test_mode_register
+    register_case 0 $bist_mode_register
+    # Outside shift the generator holds the scan clock's gate shut, so scan_clk stays low.
+    register_case 0 $scan_clock_enable
+  }
+  shift {
+    # Shift: test mode with the scan enable high. Test mode excludes BIST.
+    set_case_analysis 1 [get_ports scan_en]
+    register_case 1 $test_mode_register
+    register_case 0 $bist_mode_register
+  }
+  capture {
+    # Capture: test mode with the scan enable low. Test mode excludes BIST.
+    set_case_analysis 0 [get_ports scan_en]
+    register_case 1 $test_mode_register
+    register_case 0 $bist_mode_register
+    # Outside shift the generator holds the scan clock's gate shut, so scan_clk stays low.
+    register_case 0 $scan_clock_enable
+  }
+  bist {
+    # BIST: bist_mode excludes test mode, and the scan enable acts only in test mode.
+    register_case 1 $bist_mode_register
+    register_case 0 $test_mode_register
+    set_case_analysis 0 [get_ports scan_en]
+    # Outside shift the generator holds the scan clock's gate shut, so scan_clk stays low.
+    register_case 0 $scan_clock_enable
+  }
+  default {
+    error "unknown timing mode '$timing_mode' (func, shift, capture or bist)"
+  }
+}

@@ -1,0 +1,9 @@
+# Slice top in one sign-off mode: func, shift, capture or bist
+set timing_mode $::env(SIGNOFF_MODE)
+set constraints_dir [file dirname [info script]]
+
+source $constraints_dir/clocks.tcl
+source $constraints_dir/derates.tcl
+source $constraints_dir/modes.tcl
+source $constraints_dir/ports.tcl
+source $constraints_dir/exceptions.tcl
