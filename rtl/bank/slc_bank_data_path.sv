@@ -53,7 +53,8 @@ module slc_bank_data_path #(
   logic [511:0] corrected_line;
   logic         corrected_read;
   logic         corrected_write;
-  logic         corrected_any;
+  logic [7:0]   corrected_words;
+  logic [7:0]   uncorrectable_words;
   logic         uncorrectable_any;
   logic [7:0]   corrected_txid;
   logic         corrected_poison;
@@ -106,8 +107,8 @@ module slc_bank_data_path #(
 
   always_ff @(posedge corrected_clk) begin
     corrected_line <= decoded;
-    corrected_any <= |word_corrected;
-    uncorrectable_any <= |word_uncorrectable;
+    corrected_words <= word_corrected;
+    uncorrectable_words <= word_uncorrectable;
     corrected_poison <= group_poison;
   end
 
@@ -126,6 +127,8 @@ module slc_bank_data_path #(
     end
   end
 
+  assign uncorrectable_any = |uncorrectable_words;
+
   // Response output register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -138,7 +141,7 @@ module slc_bank_data_path #(
       rsp_valid <= corrected_read || corrected_write || second_beat;
       rsp_beat <= second_beat;
       second_beat <= corrected_read;
-      err_corrected <= corrected_read && corrected_any;
+      err_corrected <= corrected_read && |corrected_words;
       err_uncorrectable <= corrected_read && uncorrectable_any;
     end
   end

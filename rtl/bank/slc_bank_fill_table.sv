@@ -72,8 +72,10 @@ module slc_bank_fill_table (
         entry_error[i] <= 1'b0;
       end
     end else begin
+      // Allocation takes a free entry and every other event a busy one, so the
+      // late allocate comes last, as a plain select.
       for (int i = 0; i < 4; i++) begin
-        if (allocate && chosen[i]) begin
+        if (allocate && chosen[i] && free[i]) begin
           entry_state[i] <= PENDING;
           entry_error[i] <= 1'b0;
         end else if (done_valid && done_id == 2'(i)) begin

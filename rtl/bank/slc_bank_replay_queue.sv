@@ -82,7 +82,7 @@ module slc_bank_replay_queue (
       armed <= 1'b0;
       ready <= 1'b0;
     end else begin
-      count <= count + 4'(push) - 4'(shift);
+      count <= push ? count + 4'd1 : shift ? count - 4'd1 : count;
       shift <= pop;
       armed <= armed_next;
       ready <= armed_next && !pop;

@@ -154,8 +154,11 @@ module slc_bank_tag_pipeline #(
   logic [7:0]  op_txid;
   logic        op_error;
   logic        op_bypass;
-  logic [15:0] op_replace;
-  logic [15:0] op_clear;
+  logic [5:0]  op_bypass_row;
+  logic [43:0] op_line;
+  logic [15:0] bypass_replace;
+  logic [15:0] bypass_clear;
+  logic        credit_release;
   logic        issue_bypass;
   logic [767:0] compare_row;
   logic [767:0] row_in;
@@ -304,18 +307,23 @@ module slc_bank_tag_pipeline #(
     end
   end
 
-  // Response reservation
+  // Response reservation, given back one cycle after an operation waits
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       response_credits <= 3'd4;
-    else
+      credit_release <= 1'b0;
+    end else begin
       response_credits <= response_credits - 3'(replay_retry || issue_new)
-                          + 3'(stage2_valid && lookup_waits) + 3'(rsp_credit);
+                          + 3'(credit_release) + 3'(rsp_credit);
+      credit_release <= stage2_valid && lookup_waits;
+    end
   end
 
   // Operation register
   // It loads at every edge that follows no issue, so it holds for the compare and
-  // decision cycles of each operation without waiting for the issue choice.
+  // decision cycles of each operation without waiting for the issue choice. A
+  // second copy of the line serves the replay and writeback lookups and the
+  // entries, which keeps the load on the tag compare's copy light.
   slc_clock_gate u_operation_gate (
     .clk         (clk),
     .enable      (!stage1_valid),
@@ -332,8 +340,8 @@ module slc_bank_tag_pipeline #(
     op_txid <= issue_txid;
     op_error <= fill_entry_error || fill_poison;
     op_bypass <= issue_bypass;
-    op_replace <= issue_bypass ? select : 16'd0;
-    op_clear <= issue_bypass ? row_bad & ~select : 16'd0;
+    op_bypass_row <= {6{issue_bypass}};
+    op_line <= issue_line;
   end
 
   // Same set as the operation in the decision stage, compared ahead of the issue mux
@@ -354,14 +362,28 @@ module slc_bank_tag_pipeline #(
   end
 
   assign operation_write = op_write;
-  assign operation_line = {op_tag, op_set};
+  assign operation_line = op_line;
   assign operation_class = op_class;
   assign operation_txid = op_txid;
   assign operation_is_replay = op_kind == KIND_REPLAY;
 
   // Compare
-  assign compare_row = op_bypass ? {new_row[767:752], row[751:0]} : tag_rdata;
-  assign row_in = op_bypass ? new_row : tag_rdata;
+  // Copies of the bypass select share out the load of the row muxes.
+  for (genvar part = 0; part < 6; part++) begin : g_row_in
+    localparam int LOW = 128 * part;
+
+    if (part < 5) begin : g_ways
+      assign compare_row[LOW +: 128] = op_bypass_row[part] ? row[LOW +: 128] : tag_rdata[LOW +: 128];
+    end else begin : g_lru
+      assign compare_row[LOW +: 128] = op_bypass_row[part] ? {new_row[767:752], row[751:LOW]}
+                                                           : tag_rdata[LOW +: 128];
+    end
+
+    assign row_in[LOW +: 128] = op_bypass_row[part] ? new_row[LOW +: 128] : tag_rdata[LOW +: 128];
+  end
+
+  assign bypass_replace = op_bypass ? update_select : 16'd0;
+  assign bypass_clear = op_bypass ? row_bad & ~update_select : 16'd0;
 
   slc_bank_tag_compare #(
     .WAYS (WAYS)
@@ -369,8 +391,8 @@ module slc_bank_tag_pipeline #(
     .row           (compare_row),
     .tag           (op_tag),
     .over_target   (over_target),
-    .replace       (op_replace),
-    .clear         (op_clear),
+    .replace       (bypass_replace),
+    .clear         (bypass_clear),
     .entry         (update_entry[44:0]),
     .hit           (compare_hit),
     .invalid       (compare_invalid),
@@ -444,7 +466,8 @@ module slc_bank_tag_pipeline #(
   end
 
   assign hit_pending = |(hit & way_pending);
-  assign victim_dirty = !any_invalid && |(victim & way_dirty);
+  assign victim_dirty = !any_invalid && (row_any_over ? |(row_pick_over & way_dirty)
+                                                      : |(row_pick_available & way_dirty));
   assign way_index = any_hit ? hit_index : victim_index;
 
   // Data read

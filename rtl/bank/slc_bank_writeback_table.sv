@@ -51,7 +51,7 @@ module slc_bank_writeback_table (
         entry_valid[i] <= 1'b0;
     end else begin
       for (int i = 0; i < 8; i++) begin
-        if (allocate && chosen[i])
+        if (allocate && chosen[i] && free[i])
           entry_valid[i] <= 1'b1;
         else if (ack_valid && ack_id == 3'(i))
           entry_valid[i] <= 1'b0;
