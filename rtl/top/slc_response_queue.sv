@@ -1,5 +1,7 @@
-// Four-flit response queue of one bank at the crossbar hub. The bank sends a flit only
-// into an entry it has reserved, and gets the entry back through a credit when the flit leaves.
+// Response queue of one bank at the crossbar hub. It holds four responses, a read
+// taking two of its eight flit slots and a completion one. The bank sends a response
+// only into an entry it has reserved, and gets the entry back through a credit when the
+// response's last flit leaves.
 module slc_response_queue (
   input  logic         clk,
   input  logic         rst_n,
@@ -24,38 +26,38 @@ module slc_response_queue (
 
   localparam int WIDTH = 267;
 
-  logic [3:0][WIDTH-1:0] entry;
-  logic [1:0]            write_pointer;
-  logic [1:0]            read_pointer;
-  logic [2:0]            count;
+  logic [7:0][WIDTH-1:0] slot;
+  logic [2:0]            write_pointer;
+  logic [2:0]            read_pointer;
+  logic [3:0]            count;
 
-  for (genvar i = 0; i < 4; i++) begin : g_entry
-    slc_gated_register #(.WIDTH(WIDTH)) u_entry (
+  for (genvar i = 0; i < 8; i++) begin : g_slot
+    slc_gated_register #(.WIDTH(WIDTH)) u_slot (
       .clk      (clk),
       .scan_en  (scan_en),
-      .enable   (rsp_valid && write_pointer == 2'(i)),
+      .enable   (rsp_valid && write_pointer == 3'(i)),
       .data_in  ({rsp_write, rsp_txid, rsp_beat, rsp_error, rsp_data}),
-      .data_out (entry[i])
+      .data_out (slot[i])
     );
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 2'd0;
-      read_pointer  <= 2'd0;
-      count         <= 3'd0;
+      write_pointer <= 3'd0;
+      read_pointer  <= 3'd0;
+      count         <= 4'd0;
       rsp_credit    <= 1'b0;
     end else begin
       if (rsp_valid)
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= write_pointer + 3'd1;
       if (pop)
-        read_pointer <= read_pointer + 2'd1;
-      count      <= count + 3'(rsp_valid) - 3'(pop);
-      rsp_credit <= pop;
+        read_pointer <= read_pointer + 3'd1;
+      count      <= count + 4'(rsp_valid) - 4'(pop);
+      rsp_credit <= pop && (head_write || head_beat);
     end
   end
 
-  assign head_valid = count != 3'd0;
-  assign {head_write, head_txid, head_beat, head_error, head_data} = entry[read_pointer];
+  assign head_valid = count != 4'd0;
+  assign {head_write, head_txid, head_beat, head_error, head_data} = slot[read_pointer];
 
 endmodule
