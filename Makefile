@@ -30,22 +30,29 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-level_vars = MACRO_KEEPOUT DESIGN_TOP DIE_WIDTH DIE_HEIGHT MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_EDGE \
+level_vars = MACRO_KEEPOUT SCAN_CLOCK_ROOT DESIGN_TOP DIE_WIDTH DIE_HEIGHT MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_EDGE \
              PIN_LAYERS SUPPLY_PIN_LAYER SCAN_CHAINS SCAN_EXCLUDE UTILIZATION PLACE_DENSITY
 level_env  = $(foreach v,$(level_vars),$(v)='$($(1)_$(v))') LEVEL=$(1) STAGE_DIR=$(BUILD)/$(1)
 
-# Constraints: the team's SDC once it exists, else a bare clock for bring-up
+# Constraints: the team's SDC once it exists, else a bare clock for bring-up. The files that it
+# sources count among a stage's inputs.
 flow_sdc = $(firstword $(wildcard constraints/$(1).sdc) $(BUILD)/$(1)/bare.sdc)
+sdc_files = $(call flow_sdc,$(1)) $(wildcard constraints/$(1)/*)
 
 $(BUILD)/%/bare.sdc:
 	@mkdir -p $(dir $@)
-	@printf '%s\n' '# Bring-up constraints written by the flow'\
-	  'create_clock -name core_clk -period 1000 [get_ports clk]'\
-	  'set_clock_uncertainty -setup 30 [get_clocks core_clk]'\
-	  'set_clock_uncertainty -hold 10 [get_clocks core_clk]'\
-	  'set_timing_derate -early 0.95' 'set_timing_derate -late 1.05'\
-	  'set_input_delay 700 -clock core_clk [delete_from_list [all_inputs] [get_ports clk]]'\
-	  'set_output_delay 700 -clock core_clk [all_outputs]' > $@
+	@{ echo '# Bring-up constraints written by the flow';\
+	  for clock in $($*_CLOCKS); do\
+	    echo "create_clock -name $${clock%%:*} -period $${clock##*:} [get_ports $${clock%%:*}]";\
+	  done;\
+	  echo 'set_clock_groups -asynchronous $(foreach c,$($*_CLOCKS),-group [get_clocks $(firstword $(subst :, ,$(c)))])';\
+	  echo 'set_clock_uncertainty -setup 30 [all_clocks]';\
+	  echo 'set_clock_uncertainty -hold 10 [all_clocks]';\
+	  echo 'set_timing_derate -early 0.95';\
+	  echo 'set_timing_derate -late 1.05';\
+	  echo 'set_input_delay 700 -clock $(firstword $(subst :, ,$(firstword $($*_CLOCKS)))) [delete_from_list [all_inputs] [get_ports {$(foreach c,$($*_CLOCKS),$(firstword $(subst :, ,$(c))))}]]';\
+	  echo 'set_output_delay 700 -clock $(firstword $(subst :, ,$(firstword $($*_CLOCKS)))) [all_outputs]';\
+	} > $@
 
 # RTL of each level, in name order; RTL_FILES replaces the list for bring-up on a stub
 rtl_files = $(if $(RTL_FILES),$(RTL_FILES),$(sort $(foreach d,$($(1)_RTL_DIRS),$(wildcard $(d)/*.sv))))
@@ -61,20 +68,20 @@ $(BUILD)/$(1)/rtl.f: FORCE
 	@printf '%s\n' $$(call rtl_files,$(1)) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(BUILD)/$(1)/synth.sum: $(BUILD)/$(1)/rtl.f $$(call flow_sdc,$(1)) $$($(1)_BLOCK_LIBS) FORCE
-	$$(call stamp,tools/synth.tcl $(BUILD)/$(1)/rtl.f $$(shell cat $(BUILD)/$(1)/rtl.f) $$(call flow_sdc,$(1)) $$($(1)_BLOCK_LIBS),\
-	  $(SYNTH) $$(SYNTH_EFFORT) $$(CELL_LIBS) $$(DONT_USE_CELLS) $$($(1)_BLACK_BOXES))
+$(BUILD)/$(1)/synth.sum: $(BUILD)/$(1)/rtl.f $$(call sdc_files,$(1)) $$($(1)_BLOCK_LIBS) FORCE
+	$$(call stamp,tools/synth.tcl $(BUILD)/$(1)/rtl.f $$(shell cat $(BUILD)/$(1)/rtl.f) $$(call sdc_files,$(1)) $$($(1)_BLOCK_LIBS),\
+	  $(SYNTH) $$(SYNTH_EFFORT) $$(CELL_LIBS) $$(DONT_USE_CELLS) $$($(1)_BLACK_BOXES) $$($(1)_KEEP_MODULES))
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.sum
 	@mkdir -p $$(dir $$@)
 	DESIGN_TOP=$(1) SYNTH_DIR=$(BUILD)/$(1)/synth RTL_FILE_LIST=$(BUILD)/$(1)/rtl.f \
-	  SYNTH_SDC=$$(call flow_sdc,$(1)) BLACK_BOXES='$$($(1)_BLACK_BOXES)' \
+	  SYNTH_SDC=$$(call flow_sdc,$(1)) BLACK_BOXES='$$($(1)_BLACK_BOXES)' KEEP_MODULES='$$($(1)_KEEP_MODULES)' \
 	  MACRO_LIBS='$$(MACRO_LIBS) $$($(1)_BLOCK_LIBS)' \
 	  $$(SYNTH_RUN) 2>&1 | tee $(BUILD)/$(1)/synth/synth.log
 
 $(1)-synth: $(BUILD)/$(1)/synth/$(1).v
 
-$(BUILD)/$(1)/floorplan.sum: $(BUILD)/$(1)/synth/$(1).v $$(call flow_sdc,$(1)) $$($(1)_BLOCK_LEFS) FORCE
+$(BUILD)/$(1)/floorplan.sum: $(BUILD)/$(1)/synth/$(1).v $$(call sdc_files,$(1)) $$($(1)_BLOCK_LEFS) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/$($(1)_FLOW)/floorplan.tcl,\
 	  $$(call level_env,$(1)))
 
@@ -84,8 +91,8 @@ $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.sum
 
 $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
 
-$(BUILD)/$(1)/scan.sum: $(BUILD)/$(1)/floorplan.odb FORCE
-	$$(call stamp,$(BUILD)/$(1)/floorplan.odb $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/scan_swap.tcl \
+$(BUILD)/$(1)/scan.sum: $(BUILD)/$(1)/floorplan.odb $$(call sdc_files,$(1)) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/scan_swap.tcl \
 	  $(FLOW_DIR)/common/supply.tcl,$$(call level_env,$(1)))
 
 $(BUILD)/$(1)/scan.odb: $(BUILD)/$(1)/scan.sum
@@ -94,8 +101,8 @@ $(BUILD)/$(1)/scan.odb: $(BUILD)/$(1)/scan.sum
 
 $(1)-scan: $(BUILD)/$(1)/scan.odb
 
-$(BUILD)/$(1)/power.sum: $(BUILD)/$(1)/scan.odb FORCE
-	$$(call stamp,$(BUILD)/$(1)/scan.odb $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/supply.tcl \
+$(BUILD)/$(1)/power.sum: $(BUILD)/$(1)/scan.odb $$(call sdc_files,$(1)) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/supply.tcl \
 	  $(FLOW_DIR)/$($(1)_FLOW)/power.tcl,$$(call level_env,$(1)))
 
 $(BUILD)/$(1)/power.odb: $(BUILD)/$(1)/power.sum
@@ -104,8 +111,8 @@ $(BUILD)/$(1)/power.odb: $(BUILD)/$(1)/power.sum
 
 $(1)-power: $(BUILD)/$(1)/power.odb
 
-$(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/power.odb FORCE
-	$$(call stamp,$(BUILD)/$(1)/power.odb $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/place.tcl \
+$(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/power.odb $$(call sdc_files,$(1)) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/place.tcl \
 	  $(FLOW_DIR)/common/scan_stitch.tcl $(FLOW_DIR)/common/timing.tcl $(FLOW_DIR)/common/facts.tcl,\
 	  $$(call level_env,$(1)))
 
@@ -124,7 +131,8 @@ $(1)-check: $(BUILD)/$(1)/place.odb
 	$(PYTHON) scripts/check_floorplan.py --level $(1) --build $(BUILD)/$(1)
 
 $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb
-	TECH_LEF=$$(TECH_LEF) LEFS='$$(CELL_LEFS) $$(MACRO_LEFS) $$($(1)_BLOCK_LEFS)' DEF=$(BUILD)/$(1)/place.def IMAGE=$$@ \
+	$(PYTHON) scripts/picture_def.py < $(BUILD)/$(1)/place.def > $(BUILD)/$(1)/picture.def
+	TECH_LEF=$$(TECH_LEF) LEFS='$$(CELL_LEFS) $$(MACRO_LEFS) $$($(1)_BLOCK_LEFS)' DEF=$(BUILD)/$(1)/picture.def IMAGE=$$@ \
 	  $$(PICTURE_RUN) $(FLOW_DIR)/common/picture.tcl
 
 $(1)-picture: $(BUILD)/$(1)/place.png
@@ -134,14 +142,20 @@ slc_bank_FLOW  := bank
 slc_slice_FLOW := slice
 $(foreach l,$(LEVELS),$(eval $(call level_rules,$(l))))
 
-# Hardened views of the placed bank for the top, one corner a session
-$(BUILD)/slc_bank/abstract.sum: $(BUILD)/slc_bank/place.odb $(call flow_sdc,slc_bank) FORCE
+# Hardened views of the placed bank for the top, one corner a session. They come from constraints
+# without port drivers: a driver on the clock port would add its delay to every arc of the model.
+views_sdc := $(firstword $(wildcard constraints/slc_bank/views.sdc) $(BUILD)/slc_bank/abstract/views.sdc)
+
+$(BUILD)/slc_bank/abstract.sum: $(BUILD)/slc_bank/place.odb $(views_sdc) $(call sdc_files,slc_bank) FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(FLOW_DIR)/bank/abstract.tcl,$(call level_env,slc_bank))
 
-$(BUILD)/slc_bank/abstract/slc_bank.lef $(BUILD)/slc_bank/abstract/slc_bank_ss.lib &: $(BUILD)/slc_bank/abstract.sum
+$(BUILD)/slc_bank/abstract/views.sdc: $(call flow_sdc,slc_bank)
+	@mkdir -p $(dir $@)
+	grep -v set_driving_cell $< > $@
+
+$(BUILD)/slc_bank/abstract/slc_bank.lef $(BUILD)/slc_bank/abstract/slc_bank_ss.lib &: $(BUILD)/slc_bank/abstract.sum $(views_sdc)
 	@mkdir -p $(BUILD)/slc_bank/abstract
-	grep -v set_driving_cell $(call flow_sdc,slc_bank) > $(BUILD)/slc_bank/abstract/views.sdc
-	$(call level_env,slc_bank) FROM_DB=$(BUILD)/slc_bank/place.odb FLOW_SDC=$(BUILD)/slc_bank/abstract/views.sdc \
+	$(call level_env,slc_bank) FROM_DB=$(BUILD)/slc_bank/place.odb FLOW_SDC=$(views_sdc) \
 	  BLOCK_LEFS= BLOCK_LIBS= $(PNR_RUN) -log $(BUILD)/slc_bank/abstract.log $(FLOW_DIR)/bank/abstract.tcl
 
 slc_bank-abstract: $(BUILD)/slc_bank/abstract/slc_bank.lef
@@ -167,3 +181,4 @@ clean-flow:
 	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l))
 
 FORCE:
+include tests/checks.mk

@@ -31,6 +31,12 @@ foreach line [split [read $list] "\n"] {
 }
 close $list
 
+# Units that the floorplan places by instance keep their borders, so that every cell's name
+# begins with its unit's path.
+if {$::env(KEEP_MODULES) ne ""} {
+  set_keep_hierarchy $::env(KEEP_MODULES)
+}
+
 foreach box $::env(BLACK_BOXES) {
   read_rtl -blackbox $box
 }
@@ -44,4 +50,4 @@ synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 report_results > $out_dir/synth.rpt
 report_cell_usage >> $out_dir/synth.rpt
 report_checks -path_count 20 > $out_dir/synth_paths.rpt
-write_netlist $out_dir/$top.v
+write_netlist -flat -paths $out_dir/$top.v

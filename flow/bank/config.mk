@@ -15,3 +15,6 @@ slc_bank_SCAN_EXCLUDE       :=
 slc_bank_UTILIZATION        := 0.53
 slc_bank_PLACE_DENSITY      := 0.60
 slc_bank_MACRO_KEEPOUT       := 1.08
+slc_bank_KEEP_MODULES        :=
+slc_bank_CLOCKS              := clk:1000
+slc_bank_SCAN_CLOCK_ROOT     := clk

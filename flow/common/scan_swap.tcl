@@ -8,6 +8,36 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set excluded $::env(SCAN_EXCLUDE)
 set swapped 0
 set kept 0
+set other_clock 0
+
+# A flop joins the level's chains only if its clock comes from the level's shift clock, through
+# buffers, inverters and clock gates.
+proc clock_root {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $master_name]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match ICG* $master_name] && [$inst getName] ne $::env(SCAN_CLOCK_ROOT)} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return [$inst getName]
+    }
+  }
+  return ""
+}
 
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
@@ -25,13 +55,21 @@ foreach inst [$block getInsts] {
     incr kept
     continue
   }
+  if {[clock_root [[$inst findITerm CLK] getNet]] ne $::env(SCAN_CLOCK_ROOT)} {
+    incr other_clock
+    continue
+  }
 
   set nets {}
   foreach pin {D CLK QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set scan_flop [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_$vt] $name]
+  if {$group ne "NULL"} {
+    $group addInst $scan_flop
+  }
   dict for {pin net} $nets {
     if {$net ne "NULL"} {
       [$scan_flop findITerm $pin] connect $net
@@ -40,7 +78,7 @@ foreach inst [$block getInsts] {
   [$scan_flop findITerm SE] connect $scan_enable
   incr swapped
 }
-puts "scan swap: $swapped flops replaced, $kept left plain by SCAN_EXCLUDE"
+puts "scan swap: $swapped flops replaced, $kept left plain by SCAN_EXCLUDE, $other_clock on other clocks"
 
 source $::env(FLOW_DIR)/common/supply.tcl
 write_db $::env(STAGE_DIR)/scan.odb

@@ -1,17 +1,22 @@
 # Top of the slice: outline, layers, pins and scan
 
 slc_slice_DESIGN_TOP         := slc_slice
-slc_slice_RTL_DIRS           := rtl/common rtl/top
+slc_slice_RTL_DIRS           := rtl/common rtl/bank rtl/top
 slc_slice_BLACK_BOXES        := slc_bank
-slc_slice_DIE_WIDTH          := 560.0
-slc_slice_DIE_HEIGHT         := 550.0
+slc_slice_DIE_WIDTH          := 560.034
+slc_slice_DIE_HEIGHT         := 550.32
 slc_slice_MIN_ROUTING_LAYER  := M2
 slc_slice_MAX_ROUTING_LAYER  := M7
 slc_slice_PIN_EDGE           := top
 slc_slice_PIN_LAYERS         := M5 M7
 slc_slice_SUPPLY_PIN_LAYER   := M9
 slc_slice_SCAN_CHAINS        := 4
-slc_slice_SCAN_EXCLUDE       := u_clkgen.* u_tap.* u_ahb* *sync*.stage_first*
+slc_slice_SCAN_EXCLUDE       := u_clkgen.* u_tap.* u_ahb_slave.* *.stage1*
 slc_slice_UTILIZATION        := 0.60
 slc_slice_PLACE_DENSITY      := 0.60
 slc_slice_MACRO_KEEPOUT      := 2.0
+slc_slice_KEEP_MODULES       := slc_ingress slc_bank_queue slc_crossbar slc_fill_buffer slc_writeback_buffer \
+                                slc_memory_link slc_occupancy slc_ahb_slave slc_registers slc_tap \
+                                slc_bist_controller slc_clkgen slc_top_control
+slc_slice_CLOCKS             := core_clk:1000 fab_clk:2000 jtag_tck:20000
+slc_slice_SCAN_CLOCK_ROOT    := u_clkgen.u_top_gate.u_icg

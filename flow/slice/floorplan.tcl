@@ -1,0 +1,184 @@
+# Slice floorplan: banks in the quadrants, the spine between them, buffer macros, unit regions and pins
+
+source $::env(FLOW_DIR)/common/open.tcl
+
+set die_width  $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
+initialize_floorplan -site asap7sc7p5t \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+set block [ord::get_db_block]
+proc instances_of {master_name} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+proc size_of {name} {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+}
+
+# Banks in reading order: 0 north-west, 1 north-east, 2 south-west, 3 south-east. The east
+# banks are mirrored about the vertical axis, so that every bank's pins face the spine.
+set banks [instances_of slc_bank]
+if {[llength $banks] != 4} {
+  error "slice floorplan expects 4 banks, found [llength $banks]"
+}
+lassign [size_of [lindex $banks 0]] bank_width bank_height
+set channel [expr {$die_height - 2 * $bank_height}]
+# The banks reach the die's north and south edges, beyond the last full row, so they are placed
+# directly; the north banks stand on a multiple of the M4 and M6 pitches, so their pins meet tracks.
+set edge_margin 4.968
+set x_west $edge_margin
+set x_east [expr {$die_width - $edge_margin - $bank_width}]
+set y_south 0.0
+set y_north [expr {$bank_height + $channel}]
+foreach bank $banks place [list [list $x_west $y_north R0] [list $x_east $y_north MY] \
+                                [list $x_west $y_south R0] [list $x_east $y_south MY]] {
+  lassign $place x y orientation
+  set inst [$block findInst $bank]
+  $inst setOrient $orientation
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus FIRM
+}
+set spine_west [expr {$x_west + $bank_width}]
+set spine_east $x_east
+set spine_middle [expr {($spine_west + $spine_east) / 2.0}]
+
+# Buffer macros in the spine, each buffer a column of five facing the logic across the spine:
+# the fill buffer in the middle against the west banks, the writeback buffer at the south end
+# against the east banks.
+set halo $::env(MACRO_KEEPOUT)
+set fill_macros {}
+set writeback_macros {}
+foreach name [instances_of fakeregfile_64x64] {
+  if {[string match u_fill_buffer.* $name]} {
+    lappend fill_macros $name
+  } elseif {[string match u_writeback_buffer.* $name]} {
+    lappend writeback_macros $name
+  }
+}
+if {[llength $fill_macros] != 5 || [llength $writeback_macros] != 5} {
+  error "slice floorplan expects five macros in each buffer"
+}
+lassign [size_of [lindex $fill_macros 0]] buffer_width buffer_height
+set stack [expr {5 * $buffer_height + 4 * 2 * $halo}]
+set fill_x [expr {$spine_west + $halo}]
+set fill_y [expr {($die_height - $stack) / 2.0}]
+set writeback_x [expr {$spine_east - $halo - $buffer_width}]
+set writeback_y [expr {$halo + 5.0}]
+foreach fill $fill_macros writeback $writeback_macros {
+  place_macro -macro_name $fill -location [list $fill_x $fill_y] -orientation MY
+  place_macro -macro_name $writeback -location [list $writeback_x $writeback_y] -orientation R0
+  set fill_y [expr {$fill_y + $buffer_height + 2 * $halo}]
+  set writeback_y [expr {$writeback_y + $buffer_height + 2 * $halo}]
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo -halo_width_y $halo
+
+# The channels between north and south banks and the strips at the die's east and west edges
+# carry wires and their repeaters only.
+foreach region [list \
+  [list 0 $bank_height $spine_west $y_north] \
+  [list $spine_east $bank_height $die_width $y_north] \
+  [list 0 0 $x_west $die_height] \
+  [list [expr {$x_east + $bank_width}] 0 $die_width $die_height]] {
+  create_blockage -region $region -soft
+}
+
+# Units along the spine by module instance, in fenced bands from north to south. The bands
+# leave two stretches free for the crossbar's queues and the cells that belong to no unit; the
+# crossbar's output register joins the mesh ports. The clock generator holds the middle of the
+# spine, so that its gates lie as far from the north banks' clock pins as from the south ones.
+set spine_box [list [expr {$spine_west + $halo}] [expr {$spine_east - $halo}]]
+set bands {
+  north  {{0.80 1.00}}              {u_ingress.* g_bank_queue[*].* u_crossbar.mesh_rsp_*}
+  middle {{0.38 0.495} {0.505 0.62}} {u_fill_buffer.* u_occupancy.* u_ahb_slave.* u_registers.* u_tap.* u_bist_controller.* u_control.*}
+  centre {{0.495 0.505}}            {u_clkgen.*}
+  south  {{0.00 0.20}}              {u_writeback_buffer.* u_memory_link.*}
+}
+foreach {name spans patterns} $bands {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  foreach span $spans {
+    lassign $span bottom top
+    odb::dbBox_create $region \
+      [ord::microns_to_dbu [lindex $spine_box 0]] [ord::microns_to_dbu [expr {$bottom * $die_height}]] \
+      [ord::microns_to_dbu [lindex $spine_box 1]] [ord::microns_to_dbu [expr {$top * $die_height}]]
+  }
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  puts "region $name: $members cells"
+}
+
+# Pins: the mesh and core_clk on the north edge of the spine, memory on the south edge,
+# the rest on the west edge at the mouth of the channel, each bus in its own stretch.
+proc place_bus_pins {edge from to buses} {
+  set count 0
+  foreach patterns $buses {
+    incr count [llength [get_ports $patterns]]
+  }
+  set pitch [expr {($to - $from) / double($count)}]
+  set start $from
+  foreach patterns $buses {
+    set names {}
+    foreach port [get_ports $patterns] {
+      lappend names [get_name $port]
+    }
+    set end [expr {$start + [llength $names] * $pitch}]
+    set names [lsort -dictionary $names]
+    set_io_pin_constraint -pin_names $names -region $edge:[format %.3f $start]-[format %.3f $end]
+    set_io_pin_constraint -pin_names $names -group -order
+    set start $end
+  }
+  return $count
+}
+
+set placed 0
+incr placed [place_bus_pins top [expr {$spine_west + 2}] [expr {$spine_east - 2}] {
+  {mesh_req_*} {core_clk} {mesh_up mesh_peer_up} {mesh_rsp_*}
+}]
+incr placed [place_bus_pins bottom [expr {$spine_west + 2}] [expr {$spine_east - 2}] {
+  {mem_rd_*} {mem_fill_*} {mem_up mem_peer_up} {mem_ack_*} {mem_wr_*}
+}]
+set mouth_low [expr {$bank_height - 40}]
+set mouth_high [expr {$y_north + 40}]
+incr placed [place_bus_pins left $mouth_low $mouth_high {
+  {ahb_*} {fab_clk fab_rst_n} {core_rst_n} {scan_*} {jtag_*}
+}]
+if {$placed != [llength [get_ports *]]} {
+  error "pin stretches hold $placed of [llength [get_ports *]] ports"
+}
+place_pins -hor_layers {M4 M6} -ver_layers $::env(PIN_LAYERS) -min_distance 1 -min_distance_in_tracks
+
+write_db $::env(STAGE_DIR)/floorplan.odb
+write_def $::env(STAGE_DIR)/floorplan.def
+report_design_area

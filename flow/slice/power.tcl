@@ -1,0 +1,54 @@
+# Slice power grid: rails and M5-M6 straps in the spine, M7 straps down to the banks' M6 pins,
+# M8 and M9 straps under the bumps
+
+source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/common/supply.tcl
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Bumps stand on a 50 um pitch, in columns and rows of one supply each, VDD first.
+set bump_pitch 50.0
+set strap_width 1.6
+
+define_pdn_grid -name core -voltage_domains CORE -pins $::env(SUPPLY_PIN_LAYER) -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $strap_width -pitch [expr {2 * $bump_pitch}] \
+  -spacing [expr {$bump_pitch - $strap_width}] -offset [expr {$bump_pitch / 2 - $strap_width / 2}]
+add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch [expr {2 * $bump_pitch}] \
+  -spacing [expr {$bump_pitch - $strap_width}] -offset [expr {$bump_pitch / 2 - $strap_width / 2}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Cut pitches the kit's rules need: V6 spacing between M6 and M7, and the wide M8 to M9 vias.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Banks: their M6 pins meet the M7 straps.
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells {slc_bank} -halo {0}
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+
+# Buffer macros: supply pins on M4, crossed by M5 straps.
+define_pdn_grid -name buffers -voltage_domains CORE -macro -cells {fakeregfile.*} -halo {0.5}
+add_pdn_stripe -grid buffers -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid buffers -layers {M4 M5}
+add_pdn_connect -grid buffers -layers {M5 M6}
+
+pdngen
+
+# Bump feed points for the drop analysis: one at each bump, on its M9 strap
+set feeds [open $::env(STAGE_DIR)/bumps.csv w]
+for {set x [expr {$bump_pitch / 2}]} {$x < $::env(DIE_WIDTH)} {set x [expr {$x + $bump_pitch}]} {
+  set column [expr {int($x / $bump_pitch)}]
+  for {set y [expr {$bump_pitch / 2}]} {$y < $::env(DIE_HEIGHT)} {set y [expr {$y + $bump_pitch}]} {
+    puts $feeds "[expr {$column % 2 ? "VSS" : "VDD"}],$x,$y"
+  }
+}
+close $feeds
+
+write_db $::env(STAGE_DIR)/power.odb
+write_def $::env(STAGE_DIR)/power.def
