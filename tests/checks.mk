@@ -1,0 +1,62 @@
+# Simulation checks of the slice: known control outputs after reset
+
+include tools/sim.mk
+
+.PHONY: xcheck xcheck-netlist xcheck-bad
+
+CHECKS_DIR      := $(BUILD)/checks
+SLICE_RTL       := $(BUILD)/slc_slice/rtl.f
+MACRO_MODELS    := $(sort $(wildcard tb/models/*.sv))
+CELL_MODELS     := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)) \
+                   $(PLATFORM_DIR)/verilog/stdcell/empty.v
+LVT_MODELS      := $(CHECKS_DIR)/cells/asap7sc7p5t_LVT.v
+
+XCHECK_NETLIST  ?= $(BUILD)/slc_slice/synth/slc_slice.v
+XCHECK_BANK     ?= $(BUILD)/slc_bank/synth/slc_bank.v
+
+# The kit models only its RVT cells. An LVT cell has the same function, so its model is the
+# RVT one renamed, without the primitives that the RVT files already define.
+$(LVT_MODELS): $(CELL_MODELS)
+	@mkdir -p $(dir $@)
+	sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $^ > $@
+
+# check_run: name, top, sources, cell libraries, plusargs
+define check_run
+	@mkdir -p $(CHECKS_DIR)/$(1)
+	$(call sim_run,$(2),$(3),$(4),$(5)) 2>&1 | tee $(CHECKS_DIR)/$(1)/sim.log
+endef
+
+# expect_failure: name, pattern that the failure report must hold, top, sources, cell libraries, plusargs
+define expect_failure
+	@mkdir -p $(CHECKS_DIR)/$(1)
+	@if $(call sim_run,$(3),$(4),$(5),$(6)) > $(CHECKS_DIR)/$(1)/sim.log 2>&1; then\
+	  echo "$(1): the check passed on a bad input"; exit 1;\
+	fi
+	@grep -E '$(2)' $(CHECKS_DIR)/$(1)/sim.log ||\
+	  { echo "$(1): the run failed, but not with '$(2)'; see $(CHECKS_DIR)/$(1)/sim.log"; exit 1; }
+	@echo "$(1): the check failed on its bad input, as it should"
+endef
+
+# mutant: bad case (a sed script), source file, folder; writes the changed copy and its file list
+define mutant
+	@mkdir -p $(3)
+	sed -f $(1) $(2) > $(3)/$(notdir $(2))
+	@! cmp -s $(2) $(3)/$(notdir $(2)) || { echo "$(1) does not change $(2)"; exit 1; }
+	sed 's|^$(2)$$|$(3)/$(notdir $(2))|' $(SLICE_RTL) > $(3)/rtl.f
+endef
+
+require = @for file in $(1); do test -f $$file || { echo "missing: $$file"; exit 1; }; done
+
+# Known control outputs after reset
+xcheck: $(SLICE_RTL)
+	$(call check_run,xcheck,slc_xcheck_tb,tests/xcheck/xcheck.f $(MACRO_MODELS) $(SLICE_RTL),$(CELL_MODELS))
+
+xcheck-netlist: $(LVT_MODELS)
+	$(call require,$(XCHECK_NETLIST) $(XCHECK_BANK))
+	$(call check_run,xcheck-netlist,slc_xcheck_tb,tests/xcheck/xcheck.f $(MACRO_MODELS) $(XCHECK_NETLIST) \
+	  $(XCHECK_BANK),$(CELL_MODELS) $(LVT_MODELS))
+
+xcheck-bad: $(SLICE_RTL)
+	$(call mutant,tests/cases/xcheck_reset_lost.sed,rtl/common/slc_reset_sync.sv,$(CHECKS_DIR)/xcheck-bad)
+	$(call expect_failure,xcheck-bad,unknown in [0-9]+ samples,slc_xcheck_tb,\
+	  tests/xcheck/xcheck.f $(MACRO_MODELS) $(CHECKS_DIR)/xcheck-bad/rtl.f,$(CELL_MODELS))
