@@ -1,8 +1,8 @@
-# Simulation checks of the slice: known control outputs after reset
+# Simulation checks of the slice: known control outputs after reset, and scan shift
 
 include tools/sim.mk
 
-.PHONY: xcheck xcheck-netlist xcheck-bad
+.PHONY: xcheck xcheck-netlist xcheck-bad scan-sim scan-sim-netlist scan-sim-bad
 
 CHECKS_DIR      := $(BUILD)/checks
 SLICE_RTL       := $(BUILD)/slc_slice/rtl.f
@@ -13,6 +13,9 @@ LVT_MODELS      := $(CHECKS_DIR)/cells/asap7sc7p5t_LVT.v
 
 XCHECK_NETLIST  ?= $(BUILD)/slc_slice/synth/slc_slice.v
 XCHECK_BANK     ?= $(BUILD)/slc_bank/synth/slc_bank.v
+SCAN_NETLIST    ?= $(BUILD)/slc_slice/final.v
+SCAN_BANK       ?= $(BUILD)/slc_bank/final.v
+SCAN_CHAIN_FILE ?= $(BUILD)/slc_slice/scan_chains.txt
 
 # The kit models only its RVT cells. An LVT cell has the same function, so its model is the
 # RVT one renamed, without the primitives that the RVT files already define.
@@ -60,3 +63,21 @@ xcheck-bad: $(SLICE_RTL)
 	$(call mutant,tests/cases/xcheck_reset_lost.sed,rtl/common/slc_reset_sync.sv,$(CHECKS_DIR)/xcheck-bad)
 	$(call expect_failure,xcheck-bad,unknown in [0-9]+ samples,slc_xcheck_tb,\
 	  tests/xcheck/xcheck.f $(MACRO_MODELS) $(CHECKS_DIR)/xcheck-bad/rtl.f,$(CELL_MODELS))
+
+# Scan shift: clock slots alone on the RTL, every chain on the netlist
+scan-sim: $(SLICE_RTL)
+	$(call check_run,scan-sim,slc_scan_tb,tests/scan/scan.f $(MACRO_MODELS) $(SLICE_RTL),$(CELL_MODELS),+no_chains)
+
+scan-sim-netlist: $(LVT_MODELS)
+	$(call require,$(SCAN_NETLIST) $(SCAN_BANK))
+	$(call check_run,scan-sim-netlist,slc_scan_tb,tests/scan/scan.f $(MACRO_MODELS) $(SCAN_NETLIST) $(SCAN_BANK),\
+	  $(CELL_MODELS) $(LVT_MODELS),+chains=$(SCAN_CHAIN_FILE))
+
+scan-sim-bad: $(SLICE_RTL)
+	$(call mutant,tests/cases/scan_gate_test_enable.sed,rtl/top/slc_clkgen.sv,$(CHECKS_DIR)/scan-sim-bad)
+	$(call expect_failure,scan-sim-bad,scan_clk pulse [0-9]+ at cycle,slc_scan_tb,\
+	  tests/scan/scan.f $(MACRO_MODELS) $(CHECKS_DIR)/scan-sim-bad/rtl.f,$(CELL_MODELS),+no_chains)
+	$(call expect_failure,scan-sim-bad/chains,chain [0-9]+ .* expected,slc_scan_tb,\
+	  tests/scan/scan.f $(MACRO_MODELS) $(SLICE_RTL),$(CELL_MODELS),+chains=tests/cases/scan_chains_unstitched.txt)
+	$(call expect_failure,scan-sim-bad/missing,cannot be read,slc_scan_tb,\
+	  tests/scan/scan.f $(MACRO_MODELS) $(SLICE_RTL),$(CELL_MODELS),+chains=$(CHECKS_DIR)/scan-sim-bad/none.txt)
