@@ -388,20 +388,20 @@ module slc_bank_tag_pipeline #(
   slc_bank_tag_compare #(
     .WAYS (WAYS)
   ) u_compare (
-    .row           (compare_row),
-    .tag           (op_tag),
-    .over_target   (over_target),
-    .replace       (bypass_replace),
-    .clear         (bypass_clear),
-    .entry         (update_entry[44:0]),
-    .hit           (compare_hit),
-    .invalid       (compare_invalid),
-    .bad           (compare_bad),
+    .row            (compare_row),
+    .tag            (op_tag),
+    .over_target    (over_target),
+    .replace        (bypass_replace),
+    .clear          (bypass_clear),
+    .entry          (update_entry[44:0]),
+    .hit            (compare_hit),
+    .invalid        (compare_invalid),
+    .bad            (compare_bad),
     .pick_over      (compare_pick_over),
     .pick_available (compare_pick_available),
     .any_over       (compare_any_over),
     .any_available  (compare_any_available),
-    .lru_bad       (compare_lru_bad)
+    .lru_bad        (compare_lru_bad)
   );
 
   slc_clock_gate u_row_gate (
@@ -436,6 +436,7 @@ module slc_bank_tag_pipeline #(
   assign lowest_invalid = invalid_all & (~invalid_all + 16'd1);
   assign victim = any_invalid ? lowest_invalid : row_pick;
   assign victim_exists = any_invalid || row_any_available;
+  assign hit_conflict = |(row_hit & row_bad);
 
   for (genvar w = 0; w < 16; w++) begin : g_way_state
     assign way_dirty[w] = row[47*w+42 +: 3] == STATE_DIRTY;
@@ -489,7 +490,6 @@ module slc_bank_tag_pipeline #(
     assign read_group_enable[g] = read_allowed && (|row_hit ? hit_readable && |row_hit[4*g +: 4]
                                                   : !(|row_invalid) && (row_any_over ? dirty_over : dirty_available));
   end
-  assign hit_conflict = |(row_hit & row_bad);
 
   // Decision
   assign is_lookup = op_kind != KIND_FILL;
@@ -504,8 +504,8 @@ module slc_bank_tag_pipeline #(
   assign select = (do_hit || do_fill) ? hit : do_allocate ? victim : 16'd0;
   assign class_moves = do_hit && hit_class != op_class;
 
-  // The replay queue holds no other request for the line when a filled line is
-  // last hit, so that hit makes it clean.
+  // A hit on a filled line makes it clean once no other request for the line
+  // waits in the replay queue.
   always_comb begin
     if (!is_lookup)
       new_state = op_error ? STATE_FILLED_POISONED : STATE_FILLED;
@@ -544,15 +544,15 @@ module slc_bank_tag_pipeline #(
     end
   end
 
-  // A dirty victim is the tree pick, and the evict address loads while the evict
-  // register is free, so neither waits for the decision.
   always_ff @(posedge clk) begin
     miss_id <= fill_free_index;
-    miss_addr <= {op_tag, op_set};
+    miss_addr <= op_line;
     occ_inc_class <= op_class;
     occ_dec_class <= do_allocate ? pick_class : hit_class;
   end
 
+  // A dirty victim is always the tree pick, and the evict address loads while the
+  // evict register is free, so neither waits for the decision.
   slc_clock_gate u_evict_gate (
     .clk         (clk),
     .enable      (evict_free),
