@@ -61,8 +61,6 @@ module slc_clkgen (
   );
 
   // Sequence
-  // The generator follows test_mode rather than core reset, so that a core reset
-  // applied during a scan test cannot disturb the slot sequence.
   assign functional_mode = !test_mode || bist_mode;
   assign frame_end = (slot == 2'd3);
 
@@ -120,14 +118,25 @@ module slc_clkgen (
   end
 
   always_ff @(posedge core_clk) begin
-    state <= state_next;
-    slot <= slot_next;
-    group_scan_en <= group_scan_en_next;
+    if (!core_rst_sync_n) begin
+      state <= FUNCTIONAL;
+      slot <= 2'd0;
+      group_scan_en <= 1'b0;
+    end else begin
+      state <= state_next;
+      slot <= slot_next;
+      group_scan_en <= group_scan_en_next;
+    end
   end
 
   // Gate enables
+  // Every gate stays open during reset, so the synchronous resets behind them act.
   always_ff @(posedge core_clk) begin
-    case (state_next)
+    if (!core_rst_sync_n) begin
+      top_enable <= 1'b1;
+      bank_enable <= 4'b1111;
+      scan_clk_enable <= 1'b0;
+    end else case (state_next)
       FUNCTIONAL: begin
         top_enable <= 1'b1;
         bank_enable <= 4'b1111;
