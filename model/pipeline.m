@@ -1,0 +1,704 @@
+-- The bank's tag pipeline, one clock edge a step, for one set of two ways
+
+const
+  LINES: 3;
+  REQUESTS: 3;
+  FILL_ENTRIES: 1;
+  WB_ENTRIES: 1;
+  BUFFER_DEPTH: 2;
+  REPLAY_DEPTH: 2;
+
+  -- Edge after issue at which a dirty victim's address enters the writeback table
+  WB_RECORD_EDGE: 2;
+
+  -- Variants of the rules: 1 takes the rule as written, 0 the proposed one
+  SAME_LINE_TO_REPLAY: 0;
+  PUSH_MISSES_EVENT: 0;
+
+  -- 0 lets a run go past an order violation to the data loss behind it
+  CHECK_ORDER: 1;
+
+type
+  req_id: 0..REQUESTS-1;
+  req_count: 0..REQUESTS;
+  line_t: 0..LINES-1;
+  way_id: 0..1;
+  fill_id: 0..FILL_ENTRIES-1;
+  wb_id: 0..WB_ENTRIES-1;
+  age_t: 0..3;
+  op_t: enum { Read, Write };
+
+  tag_state: enum { Invalid, Clean, Dirty, FillPending, Filled };
+  entry_t: record
+    state: tag_state;
+    line: line_t;
+  end;
+  row_t: record
+    ways: array[way_id] of entry_t;
+    plru: way_id;
+  end;
+
+  req_place: enum { RNone, RBuffer, RPipe, RQueue, RDone };
+  request_t: record
+    place: req_place;
+    op: op_t;
+    line: line_t;
+    wake: boolean;
+    waited_fill: boolean;
+  end;
+
+  slot_kind: enum { OFill, OReplay, ONew };
+  slot_t: record
+    valid: boolean;
+    kind: slot_kind;
+    req: req_id;
+    fill: fill_id;
+    row: row_t;
+    victim_wb: boolean;
+    wb: wb_id;
+    writes_data: boolean;
+  end;
+
+  fill_state: enum { FFree, FWait, FArrived, FPull, FReady, FOp };
+  fill_t: record
+    state: fill_state;
+    line: line_t;
+    way: way_id;
+  end;
+
+  wb_state: enum { WFree, WEvict, WSend0, WSend1, WWaitAck };
+  wb_t: record
+    state: wb_state;
+    line: line_t;
+    visible: boolean;
+    ack_in: boolean;
+  end;
+
+  write_reg_state: enum { WREmpty, WRPull, WRFull };
+  pull_kind: enum { PIdle, PFill, PWrite };
+
+var
+  tag_row: row_t;
+  arch_row: row_t;
+  pipe: array[age_t] of slot_t;
+
+  request: array[req_id] of request_t;
+  arrived: req_count;
+  arrival_this_cycle: boolean;
+  buffer: array[0..BUFFER_DEPTH-1] of req_id;
+  buffer_count: 0..BUFFER_DEPTH;
+  replay: array[0..REPLAY_DEPTH-1] of req_id;
+  replay_count: 0..REPLAY_DEPTH;
+
+  fills: array[fill_id] of fill_t;
+  wbs: array[wb_id] of wb_t;
+  evict_busy: boolean;
+  write_reg: write_reg_state;
+  write_owner: req_id;
+  pull: pull_kind;
+  pull_fill: fill_id;
+  pull_done: boolean;
+
+  memory_stale: array[line_t] of boolean;
+
+-- Pseudo-LRU of two ways: the bit names the next victim.
+
+function choose_victim(row: row_t): 0..2;
+var
+  free0: boolean;
+  free1: boolean;
+begin
+  for w: way_id do
+    if row.ways[w].state = Invalid then
+      return w;
+    end;
+  end;
+  free0 := row.ways[0].state = Clean | row.ways[0].state = Dirty;
+  free1 := row.ways[1].state = Clean | row.ways[1].state = Dirty;
+  if free0 & free1 then
+    return row.plru;
+  elsif free0 then
+    return 0;
+  elsif free1 then
+    return 1;
+  end;
+  return 2;
+end;
+
+function find_way(row: row_t; line: line_t): 0..2;
+begin
+  for w: way_id do
+    if row.ways[w].state != Invalid then
+      if row.ways[w].line = line then
+        return w;
+      end;
+    end;
+  end;
+  return 2;
+end;
+
+function queued_for(line: line_t): boolean;
+begin
+  for i := 0 to REPLAY_DEPTH - 1 do
+    if i < replay_count then
+      if request[replay[i]].line = line then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function wb_match(line: line_t): boolean;
+begin
+  for e: wb_id do
+    if wbs[e].state != WFree & wbs[e].visible then
+      if wbs[e].line = line then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function free_fill(): 0..FILL_ENTRIES;
+begin
+  for e: fill_id do
+    if fills[e].state = FFree then
+      return e;
+    end;
+  end;
+  return FILL_ENTRIES;
+end;
+
+function free_wb(): 0..WB_ENTRIES;
+begin
+  for e: wb_id do
+    if wbs[e].state = WFree then
+      return e;
+    end;
+  end;
+  return WB_ENTRIES;
+end;
+
+function ready_fill(): 0..FILL_ENTRIES;
+begin
+  for e: fill_id do
+    if fills[e].state = FReady then
+      return e;
+    end;
+  end;
+  return FILL_ENTRIES;
+end;
+
+function arrived_fill(): 0..FILL_ENTRIES;
+begin
+  for e: fill_id do
+    if fills[e].state = FArrived then
+      return e;
+    end;
+  end;
+  return FILL_ENTRIES;
+end;
+
+function fill_register_busy(): boolean;
+begin
+  for e: fill_id do
+    if fills[e].state = FPull | fills[e].state = FReady | fills[e].state = FOp then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function buffer_head_write(): boolean;
+begin
+  return buffer_count > 0 & request[buffer[0]].op = Write;
+end;
+
+-- Ordering: request ids are arrival order.
+procedure check_order(r: req_id);
+begin
+  for o: req_id do
+    if o < r & request[o].place != RNone & request[o].place != RDone then
+      assert CHECK_ORDER = 0 | request[o].line != request[r].line "same-line request overtook an older one";
+    end;
+  end;
+end;
+
+procedure clear_slot(a: age_t);
+begin
+  pipe[a].valid := false;
+  undefine pipe[a].kind;
+  undefine pipe[a].req;
+  undefine pipe[a].fill;
+  undefine pipe[a].row;
+  pipe[a].victim_wb := false;
+  undefine pipe[a].wb;
+  pipe[a].writes_data := false;
+end;
+
+procedure touch(var row: row_t; w: way_id);
+begin
+  row.plru := (w = 0) ? 1 : 0;
+end;
+
+-- Compare stage: the op issued at the last edge registers its result at this edge.
+-- Returns whether the op went to the replay queue.
+procedure compare(var waits: boolean; var performed: boolean; var filled: boolean);
+var
+  row: row_t;
+  r: req_id;
+  w: 0..2;
+  v: 0..2;
+  e: 0..WB_ENTRIES;
+  f: 0..FILL_ENTRIES;
+  last: boolean;
+begin
+  waits := false;
+  performed := false;
+  filled := false;
+  if pipe[2].valid then
+    row := pipe[2].row;
+  else
+    row := pipe[0].row;
+  end;
+  assert row = arch_row "compare saw a stale tag row";
+
+  if pipe[0].kind = OFill then
+    w := fills[pipe[0].fill].way;
+    assert row.ways[w].state = FillPending & row.ways[w].line = fills[pipe[0].fill].line "fill for a way that is not pending";
+    row.ways[w].state := Filled;
+    filled := true;
+  else
+    r := pipe[0].req;
+    w := find_way(row, request[r].line);
+    if pipe[0].kind = ONew & SAME_LINE_TO_REPLAY = 1 & queued_for(request[r].line) then
+      waits := true;
+    elsif wb_match(request[r].line) then
+      waits := true;
+    elsif w < 2 then
+      if row.ways[w].state = FillPending then
+        waits := true;
+        request[r].waited_fill := true;
+      else
+        touch(row, w);
+        last := !queued_for(request[r].line);
+        if request[r].op = Write then
+          memory_stale[request[r].line] := true;
+          if row.ways[w].state != Filled | last then
+            row.ways[w].state := Dirty;
+          end;
+        elsif row.ways[w].state = Filled & last then
+          row.ways[w].state := Clean;
+        end;
+        performed := true;
+      end;
+    else
+      assert !(pipe[0].kind = OReplay & request[r].waited_fill) "filled line lost before its waiter replayed";
+      v := choose_victim(row);
+      e := free_wb();
+      f := free_fill();
+      if v = 2 then
+        waits := true;
+      elsif row.ways[v].state = Dirty & (e = WB_ENTRIES | evict_busy) then
+        waits := true;
+      elsif request[r].op = Read & f = FILL_ENTRIES then
+        waits := true;
+      else
+        if row.ways[v].state = Dirty then
+          wbs[e].state := WEvict;
+          wbs[e].line := row.ways[v].line;
+          wbs[e].visible := WB_RECORD_EDGE <= 1;
+          wbs[e].ack_in := false;
+          evict_busy := true;
+          pipe[0].victim_wb := true;
+          pipe[0].wb := e;
+        else
+          assert row.ways[v].state = Invalid | !memory_stale[row.ways[v].line] "written line dropped without a writeback";
+        end;
+        row.ways[v].line := request[r].line;
+        touch(row, v);
+        if request[r].op = Write then
+          row.ways[v].state := Dirty;
+          memory_stale[request[r].line] := true;
+          performed := true;
+        else
+          assert !memory_stale[request[r].line] "line fetched while memory holds stale data";
+          row.ways[v].state := FillPending;
+          fills[f].state := FWait;
+          fills[f].line := request[r].line;
+          fills[f].way := v;
+          request[r].waited_fill := true;
+          waits := true;
+        end;
+      end;
+    end;
+    if performed then
+      check_order(r);
+      request[r].place := RDone;
+      request[r].wake := false;
+      request[r].waited_fill := false;
+    end;
+  end;
+  pipe[0].row := row;
+  arch_row := row;
+end;
+
+procedure push_replay(r: req_id; woken: boolean);
+begin
+  assert replay_count < REPLAY_DEPTH "replay queue overflow";
+  replay[replay_count] := r;
+  replay_count := replay_count + 1;
+  request[r].place := RQueue;
+  request[r].wake := woken;
+end;
+
+procedure pop_replay();
+begin
+  for i := 0 to REPLAY_DEPTH - 2 do
+    if i + 1 < replay_count then
+      replay[i] := replay[i + 1];
+    end;
+  end;
+  replay_count := replay_count - 1;
+  undefine replay[replay_count];
+end;
+
+procedure pop_buffer();
+begin
+  for i := 0 to BUFFER_DEPTH - 2 do
+    if i + 1 < buffer_count then
+      buffer[i] := buffer[i + 1];
+    end;
+  end;
+  buffer_count := buffer_count - 1;
+  undefine buffer[buffer_count];
+end;
+
+procedure wake_all();
+begin
+  for i := 0 to REPLAY_DEPTH - 1 do
+    if i < replay_count then
+      request[replay[i]].wake := true;
+    end;
+  end;
+end;
+
+function idle(): boolean;
+begin
+  return arrived = REQUESTS
+    & (forall r: req_id do request[r].place = RDone end)
+    & (forall a: age_t do !pipe[a].valid end)
+    & (forall e: fill_id do fills[e].state = FFree end)
+    & (forall e: wb_id do wbs[e].state = WFree end);
+end;
+
+-- Way 1 holds a line only if way 0 does, and never the same one.
+procedure start(s0: 0..2; l0: line_t; s1_in: 0..2; l1: line_t);
+var
+  s1: 0..2;
+begin
+  s1 := s1_in;
+  if s0 = 0 | l0 = l1 then
+    s1 := 0;
+  end;
+  for l: line_t do
+    memory_stale[l] := false;
+  end;
+  tag_row.plru := 0;
+  tag_row.ways[0].state := (s0 = 0) ? Invalid : ((s0 = 1) ? Clean : Dirty);
+  tag_row.ways[1].state := (s1 = 0) ? Invalid : ((s1 = 1) ? Clean : Dirty);
+  tag_row.ways[0].line := l0;
+  tag_row.ways[1].line := l1;
+  for w: way_id do
+    if tag_row.ways[w].state = Invalid then
+      undefine tag_row.ways[w].line;
+    elsif tag_row.ways[w].state = Dirty then
+      memory_stale[tag_row.ways[w].line] := true;
+    end;
+  end;
+  arch_row := tag_row;
+  for a: age_t do
+    clear_slot(a);
+  end;
+  for r: req_id do
+    request[r].place := RNone;
+    undefine request[r].op;
+    undefine request[r].line;
+    request[r].wake := false;
+    request[r].waited_fill := false;
+  end;
+  arrived := 0;
+  arrival_this_cycle := false;
+  undefine buffer;
+  buffer_count := 0;
+  undefine replay;
+  replay_count := 0;
+  for e: fill_id do
+    fills[e].state := FFree;
+    undefine fills[e].line;
+    undefine fills[e].way;
+  end;
+  for e: wb_id do
+    wbs[e].state := WFree;
+    undefine wbs[e].line;
+    wbs[e].visible := false;
+    wbs[e].ack_in := false;
+  end;
+  evict_busy := false;
+  write_reg := WREmpty;
+  undefine write_owner;
+  pull := PIdle;
+  undefine pull_fill;
+  pull_done := false;
+end;
+
+ruleset s0: 0..2; l0: line_t; s1: 0..2; l1: line_t do
+  startstate "initial tags"
+  begin
+    start(s0, l0, s1, l1);
+  end;
+end;
+
+-- Environment: inputs that take effect at the next clock edge
+
+ruleset o: op_t; l: line_t do
+  rule "request arrives"
+    arrived < REQUESTS & buffer_count < BUFFER_DEPTH & !arrival_this_cycle
+  ==>
+  var
+    r: req_id;
+  begin
+    r := arrived;
+    request[r].place := RBuffer;
+    request[r].op := o;
+    request[r].line := l;
+    buffer[buffer_count] := r;
+    buffer_count := buffer_count + 1;
+    arrived := arrived + 1;
+    arrival_this_cycle := true;
+  end;
+end;
+
+ruleset e: fill_id do
+  rule "fill arrives in the fill buffer"
+    fills[e].state = FWait
+  ==>
+  begin
+    fills[e].state := FArrived;
+  end;
+end;
+
+rule "pulled line returns"
+  pull != PIdle & !pull_done
+==>
+begin
+  pull_done := true;
+end;
+
+ruleset e: wb_id do
+  rule "top grants the evict register"
+    wbs[e].state = WEvict & evict_busy & !(exists a: age_t do pipe[a].valid & pipe[a].victim_wb & pipe[a].wb = e & a < 3 end)
+  ==>
+  begin
+    wbs[e].state := WSend0;
+  end;
+
+  rule "memory acknowledges the writeback"
+    wbs[e].state = WWaitAck & !wbs[e].ack_in
+  ==>
+  begin
+    wbs[e].ack_in := true;
+  end;
+end;
+
+rule "start over"
+  idle()
+==>
+begin
+  start(0, 0, 0, 0);
+end;
+
+-- The clock edge
+
+rule "clock"
+  !idle()
+==>
+var
+  event: boolean;
+  waits: boolean;
+  performed: boolean;
+  filled: boolean;
+  pushed: boolean;
+  pushed_req: req_id;
+  may_issue: boolean;
+  issued: boolean;
+  f: 0..FILL_ENTRIES;
+  r: req_id;
+begin
+  event := false;
+  pushed := false;
+
+  -- Compare of the op issued at the last edge
+  if pipe[0].valid then
+    compare(waits, performed, filled);
+    if pipe[0].kind = OFill then
+      event := true;
+    else
+      r := pipe[0].req;
+      if waits then
+        pushed := true;
+        pushed_req := r;
+      elsif performed & pipe[0].kind = OReplay then
+        event := true;
+      end;
+      pipe[0].writes_data := performed & request[r].op = Write;
+    end;
+  end;
+
+  -- Writeback address enters the table
+  for a: age_t do
+    if pipe[a].valid & pipe[a].victim_wb & a + 1 = WB_RECORD_EDGE then
+      wbs[pipe[a].wb].visible := true;
+    end;
+  end;
+
+  -- Tag write and data write of the op issued three edges ago, freeing its line register
+  if pipe[2].valid then
+    tag_row := pipe[2].row;
+    if pipe[2].writes_data then
+      write_reg := WREmpty;
+      undefine write_owner;
+    end;
+    if pipe[2].kind = OFill then
+      fills[pipe[2].fill].state := FFree;
+      undefine fills[pipe[2].fill].line;
+      undefine fills[pipe[2].fill].way;
+      event := true;
+    end;
+  end;
+
+  -- Evict register: two beats after the grant, then the entry waits for its acknowledge
+  for e: wb_id do
+    if wbs[e].state = WSend1 then
+      wbs[e].state := WWaitAck;
+      evict_busy := false;
+      event := true;
+    elsif wbs[e].state = WSend0 then
+      wbs[e].state := WSend1;
+    elsif wbs[e].state = WWaitAck & wbs[e].ack_in then
+      memory_stale[wbs[e].line] := false;
+      wbs[e].state := WFree;
+      undefine wbs[e].line;
+      wbs[e].visible := false;
+      wbs[e].ack_in := false;
+      event := true;
+    end;
+  end;
+
+  -- Pull port: one pull at a time, fills first
+  if pull != PIdle & pull_done then
+    if pull = PFill then
+      fills[pull_fill].state := FReady;
+    else
+      write_reg := WRFull;
+    end;
+    pull := PIdle;
+    undefine pull_fill;
+    pull_done := false;
+  elsif pull = PIdle then
+    f := arrived_fill();
+    if f < FILL_ENTRIES & !fill_register_busy() then
+      pull := PFill;
+      pull_fill := f;
+      fills[f].state := FPull;
+    elsif buffer_head_write() & write_reg = WREmpty then
+      pull := PWrite;
+      write_reg := WRPull;
+      write_owner := buffer[0];
+    end;
+  end;
+
+  -- Shift the pipeline
+  pipe[3] := pipe[2];
+  pipe[2] := pipe[1];
+  pipe[1] := pipe[0];
+  clear_slot(0);
+
+  -- Replay queue: the op that must wait goes to the tail, and any change wakes the queue
+  if event then
+    wake_all();
+  end;
+  if pushed then
+    push_replay(pushed_req, PUSH_MISSES_EVENT = 0 & event);
+  end;
+
+  -- Issue: not one or three edges after another issue
+  may_issue := !pipe[1].valid & !pipe[3].valid;
+  issued := false;
+  if may_issue then
+    f := ready_fill();
+    if f < FILL_ENTRIES then
+      pipe[0].valid := true;
+      pipe[0].kind := OFill;
+      pipe[0].fill := f;
+      fills[f].state := FOp;
+      issued := true;
+    elsif replay_count > 0 then
+      if request[replay[0]].wake then
+        r := replay[0];
+        pop_replay();
+        pipe[0].valid := true;
+        pipe[0].kind := OReplay;
+        pipe[0].req := r;
+        request[r].place := RPipe;
+        request[r].wake := false;
+        issued := true;
+      end;
+    end;
+    if !issued & buffer_count > 0 & replay_count < REPLAY_DEPTH then
+      r := buffer[0];
+      if (request[r].op = Read | (write_reg = WRFull & write_owner = r))
+         & (SAME_LINE_TO_REPLAY = 1 | !queued_for(request[r].line)) then
+        pop_buffer();
+        pipe[0].valid := true;
+        pipe[0].kind := ONew;
+        pipe[0].req := r;
+        request[r].place := RPipe;
+        issued := true;
+      end;
+    end;
+    if issued then
+      pipe[0].row := tag_row;
+    end;
+  end;
+
+  arrival_this_cycle := false;
+end;
+
+-- Properties
+
+invariant "one tag per line"
+  arch_row.ways[0].state = Invalid | arch_row.ways[1].state = Invalid
+  | arch_row.ways[0].line != arch_row.ways[1].line;
+
+invariant "writeback in flight means the line is not cached"
+  forall e: wb_id do
+    wbs[e].state = WFree | !wbs[e].visible | find_way(arch_row, wbs[e].line) = 2
+  end;
+
+invariant "a fill-pending way has its fill entry"
+  forall w: way_id do
+    arch_row.ways[w].state != FillPending
+    | (exists e: fill_id do fills[e].state != FFree & fills[e].way = w end)
+  end;
+
+invariant "a line newer than memory is dirty or on its way to memory"
+  forall l: line_t do
+    !memory_stale[l]
+    | (exists w: way_id do
+         arch_row.ways[w].line = l & (arch_row.ways[w].state = Dirty | arch_row.ways[w].state = Filled)
+       end)
+    | (exists e: wb_id do wbs[e].state != WFree & wbs[e].line = l end)
+  end;
