@@ -154,7 +154,6 @@ module slc_bank_tag_pipeline #(
   logic [7:0]  op_txid;
   logic        op_error;
   logic        op_bypass;
-  logic [5:0]  op_bypass_row;
   logic [43:0] op_line;
   logic [15:0] bypass_replace;
   logic [15:0] bypass_clear;
@@ -178,6 +177,7 @@ module slc_bank_tag_pipeline #(
   logic [15:0] row_hit;
   logic [15:0] row_invalid;
   logic [15:0] row_bad;
+  logic [15:0] row_scrub;
   logic [15:0] row_pick_over;
   logic [15:0] row_pick_available;
   logic        row_any_over;
@@ -230,8 +230,8 @@ module slc_bank_tag_pipeline #(
   logic        stage3_valid;
   logic [15:0] update_select;
   logic [46:0] update_entry;
-  logic        update_touch;
-  logic [15:0] touched;
+  logic [15:0] update_touched;
+  logic [15:0] update_replace;
   logic [14:0] lru_new;
   logic [5:0]  update_set;
   logic [3:0]  update_way;
@@ -340,7 +340,6 @@ module slc_bank_tag_pipeline #(
     op_txid <= issue_txid;
     op_error <= fill_entry_error || fill_poison;
     op_bypass <= issue_bypass;
-    op_bypass_row <= {6{issue_bypass}};
     op_line <= issue_line;
   end
 
@@ -368,22 +367,13 @@ module slc_bank_tag_pipeline #(
   assign operation_is_replay = op_kind == KIND_REPLAY;
 
   // Compare
-  // Copies of the bypass select share out the load of the row muxes.
-  for (genvar part = 0; part < 6; part++) begin : g_row_in
-    localparam int LOW = 128 * part;
+  assign compare_row = op_bypass ? {new_row[767:752], row[751:0]} : tag_rdata;
+  assign row_in = op_bypass ? new_row : tag_rdata;
 
-    if (part < 5) begin : g_ways
-      assign compare_row[LOW +: 128] = op_bypass_row[part] ? row[LOW +: 128] : tag_rdata[LOW +: 128];
-    end else begin : g_lru
-      assign compare_row[LOW +: 128] = op_bypass_row[part] ? {new_row[767:752], row[751:LOW]}
-                                                           : tag_rdata[LOW +: 128];
-    end
-
-    assign row_in[LOW +: 128] = op_bypass_row[part] ? new_row[LOW +: 128] : tag_rdata[LOW +: 128];
-  end
-
-  assign bypass_replace = op_bypass ? update_select : 16'd0;
-  assign bypass_clear = op_bypass ? row_bad & ~update_select : 16'd0;
+  // The per-way override takes its own copy of the updated way, apart from the
+  // select that drives the wide row.
+  assign bypass_replace = op_bypass ? update_replace : 16'd0;
+  assign bypass_clear = op_bypass ? row_scrub & ~update_replace : 16'd0;
 
   slc_bank_tag_compare #(
     .WAYS (WAYS)
@@ -416,6 +406,7 @@ module slc_bank_tag_pipeline #(
     row_hit <= compare_hit;
     row_invalid <= compare_invalid;
     row_bad <= compare_bad;
+    row_scrub <= compare_bad;
     row_pick_over <= compare_pick_over;
     row_pick_available <= compare_pick_available;
     row_any_over <= compare_any_over;
@@ -576,7 +567,8 @@ module slc_bank_tag_pipeline #(
   always_ff @(posedge update_clk) begin
     update_select <= select;
     update_entry <= {^{new_state, op_class}, ^op_tag, new_state, op_class, op_tag};
-    update_touch <= is_lookup;
+    update_touched <= is_lookup ? select : 16'd0;
+    update_replace <= select;
     update_set <= op_set;
     update_way <= way_index;
     update_data_write <= (proceed && op_write) || do_fill;
@@ -588,26 +580,26 @@ module slc_bank_tag_pipeline #(
     update_txid <= op_txid;
   end
 
-  // New row: the updated way, bad entries cleared, the rest unchanged
+  // New row: the updated way, bad entries cleared, the rest unchanged. The bad
+  // ways come from a copy kept apart from the decision's.
   for (genvar w = 0; w < 16; w++) begin : g_new_row
     if (w < WAYS) begin : g_used
       assign new_row[47*w +: 47] = update_select[w] ? update_entry
-                                   : row_bad[w] ? 47'd0 : row[47*w +: 47];
+                                   : row_scrub[w] ? 47'd0 : row[47*w +: 47];
     end else begin : g_absent
       assign new_row[47*w +: 47] = 47'd0;
     end
   end
 
-  // Pseudo-LRU update: the nodes above a hit or allocated way point away from it
-  assign touched = update_touch ? update_select : 16'd0;
-
+  // Pseudo-LRU update: the nodes above a hit or allocated way point away from it.
+  // The touched way has its own register, apart from the wide row's select.
   for (genvar depth = 0; depth < 4; depth++) begin : g_lru_depth
     for (genvar prefix = 0; prefix < (1 << depth); prefix++) begin : g_lru_node
       localparam int NODE = (1 << depth) - 1 + prefix;
       localparam int HALF = 8 >> depth;
 
-      assign lru_new[NODE] = |touched[2*prefix*HALF +: HALF] ? 1'b1
-                             : |touched[(2*prefix+1)*HALF +: HALF] ? 1'b0 : row[752 + NODE];
+      assign lru_new[NODE] = |update_touched[2*prefix*HALF +: HALF] ? 1'b1
+                             : |update_touched[(2*prefix+1)*HALF +: HALF] ? 1'b0 : row[752 + NODE];
     end
   end
 
