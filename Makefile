@@ -16,7 +16,7 @@ export FLOW_DIR PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS CELL_LIBS MACRO_LIBS 
 export DONT_USE_CELLS THREADS SIGNOFF_HOME SYNTH_EFFORT
 export TMPDIR := /tmp
 
-.PHONY: all model ci-flow clean-flow FORCE $(foreach l,$(LEVELS),$(foreach s,$(STAGES) run check picture,$(l)-$(s)))
+.PHONY: all model ci-flow clean-flow slc_slice-chains slc_bank-abstract slc_bank-equiv check-floorplan-bad FORCE $(foreach l,$(LEVELS),$(foreach s,$(STAGES) run check picture,$(l)-$(s)))
 all: slc_bank-place slc_slice-place
 
 model:
@@ -160,6 +160,13 @@ $(BUILD)/slc_bank/abstract/slc_bank.lef $(BUILD)/slc_bank/abstract/slc_bank_ss.l
 
 slc_bank-abstract: $(BUILD)/slc_bank/abstract/slc_bank.lef
 
+# Scan chains of the placed slice, for the scan shift simulation
+$(BUILD)/slc_slice/scan_chains.txt: $(BUILD)/slc_slice/place.odb $(BUILD)/slc_bank/place.odb scripts/chain_description.py
+	$(PYTHON) scripts/chain_description.py --top $(BUILD)/slc_slice/reports/place_facts.json \
+	  --bank $(BUILD)/slc_bank/reports/place_facts.json > $@
+
+slc_slice-chains: $(BUILD)/slc_slice/scan_chains.txt
+
 # Equivalence of the placed bank with its RTL, scan held off
 EQUIV_DIR = $(realpath $(BUILD))/slc_bank/equiv
 slc_bank-equiv: $(BUILD)/slc_bank/place.odb
@@ -172,9 +179,31 @@ slc_bank-equiv: $(BUILD)/slc_bank/place.odb
 	  HINTS=$(realpath $(BUILD))/slc_bank/synth/stages > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV_RUN) job.yaml 2>&1 | tee equiv.log
 
+# The floorplan check on bad inputs: it passes only when the check fails on each, with its reason
+CASES_DIR = $(BUILD)/checks/floorplan-bad
+check-floorplan-bad: $(BUILD)/slc_bank/place.odb
+	@mkdir -p $(CASES_DIR)/settings $(CASES_DIR)/flipped
+	@if $(PYTHON) scripts/check_floorplan.py --level slc_bank --build $(BUILD)/slc_bank \
+	    --config flow/bank/config.mk --config tests/cases/floorplan_bank_settings.mk > $(CASES_DIR)/settings/check.log; then\
+	  echo "floorplan_bank_settings: the check passed on a bad input"; exit 1; fi
+	@grep -q 'setting MAX_ROUTING_LAYER is M7' $(CASES_DIR)/settings/check.log &&\
+	  grep -q 'setting PIN_EDGE is left' $(CASES_DIR)/settings/check.log ||\
+	  { echo "floorplan_bank_settings: failed for another reason, see $(CASES_DIR)/settings/check.log"; exit 1; }
+	@echo "floorplan_bank_settings: the check failed on its bad input, as it should"
+	$(call level_env,slc_bank) $(call block_env,slc_bank) STAGE_DIR=$(CASES_DIR)/flipped FROM_DB=$(BUILD)/slc_bank/place.odb \
+	  FLOW_SDC=$(call flow_sdc,slc_bank) $(PNR_RUN) -log $(CASES_DIR)/flipped/flipped.log tests/cases/floorplan_bank_flipped.tcl
+	@if $(PYTHON) scripts/check_floorplan.py --level slc_bank --build $(BUILD)/slc_bank \
+	    --facts $(CASES_DIR)/flipped/reports/flipped_facts.json > $(CASES_DIR)/flipped/check.log; then\
+	  echo "floorplan_bank_flipped: the check passed on a bad input"; exit 1; fi
+	@grep -q 'not a mirrored pair' $(CASES_DIR)/flipped/check.log &&\
+	  grep -q 'inside the keep-out' $(CASES_DIR)/flipped/check.log ||\
+	  { echo "floorplan_bank_flipped: failed for another reason, see $(CASES_DIR)/flipped/check.log"; exit 1; }
+	@echo "floorplan_bank_flipped: the check failed on its bad input, as it should"
+
 ci-flow:
 	$(MAKE) slc_bank-place
 	$(MAKE) slc_bank-check
+	$(MAKE) check-floorplan-bad
 	$(MAKE) slc_bank-equiv
 
 clean-flow:

@@ -151,7 +151,7 @@ puts $out "  \"chains\": \["
 set separator ""
 set chained 0
 foreach bterm [$block getBTerms] {
-  if {![string match scan_in* [$bterm getName]]} {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain] || $chain >= $::env(SCAN_CHAINS)} {
     continue
   }
   set length 0

@@ -2,11 +2,13 @@
 
 source $::env(FLOW_DIR)/common/open.tcl
 
+# The core stops one row and ten sites short of the die, so that no rail or strap but the M9
+# ones reaches the edge as a supply pin.
 set die_width  $::env(DIE_WIDTH)
 set die_height $::env(DIE_HEIGHT)
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+  -core_area [list 0.54 0.27 [expr {$die_width - 0.54}] [expr {$die_height - 0.27}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -108,7 +110,7 @@ foreach region [list \
 # spine, so that its gates lie as far from the north banks' clock pins as from the south ones.
 set spine_box [list [expr {$spine_west + $halo}] [expr {$spine_east - $halo}]]
 set bands {
-  north  {{0.80 1.00}}              {u_ingress.* g_bank_queue[*].* u_crossbar.mesh_rsp_*}
+  north  {{0.80 1.00}}              {u_ingress.* g_bank_queue\[* u_crossbar.mesh_rsp_*}
   middle {{0.38 0.495} {0.505 0.62}} {u_fill_buffer.* u_occupancy.* u_ahb_slave.* u_registers.* u_tap.* u_bist_controller.* u_control.*}
   centre {{0.495 0.505}}            {u_clkgen.*}
   south  {{0.00 0.20}}              {u_writeback_buffer.* u_memory_link.*}
