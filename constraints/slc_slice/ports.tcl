@@ -4,8 +4,7 @@ set_load 5 [all_outputs]
 
 # Port budgets, counted from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
-proc port_budget {clock delay patterns} {
-  set outside [at_mean_arrival $clock]
+proc port_budget {outside delay patterns} {
   set inputs [get_ports -filter "direction == input" $patterns]
   set outputs [get_ports -filter "direction == output" $patterns]
   set_input_delay {*}$outside -max $delay $inputs
@@ -17,24 +16,26 @@ proc port_budget {clock delay patterns} {
 # Mesh and memory ports
 # In shift the registers at these pins run on the top's phase.
 if {$timing_mode eq "shift"} {
-  set port_clock shift_clk0
+  set core_outside [at_mean_arrival shift_clk0]
 } else {
-  set port_clock core_clk
+  set core_outside [at_mean_arrival core_clk]
 }
-port_budget $port_clock 650 {mesh_*}
-port_budget $port_clock 450 {mem_*}
+port_budget $core_outside 650 {mesh_*}
+port_budget $core_outside 450 {mem_*}
 
 # AHB-Lite and TAP ports
-port_budget fab_clk 1000 {ahb_*}
-port_budget jtag_tck [expr {0.4 * 20000}] {jtag_tms jtag_tdi jtag_tdo}
+port_budget [at_mean_arrival fab_clk] 1000 {ahb_*}
+port_budget [at_mean_arrival jtag_tck] [expr {0.4 * 20000}] {jtag_tms jtag_tdi jtag_tdo}
 
 # Scan ports, against the forwarded scan clock where it runs
 if {$timing_mode in {shift flow}} {
-  set scan_clock scan_clk
+  set scan_outside [at_mean_arrival scan_clk]
+  set scan_delay [expr {0.4 * [dict get $periods scan_clk]}]
 } else {
-  set scan_clock core_clk
+  set scan_outside $core_outside
+  set scan_delay [expr {0.4 * 1000}]
 }
-port_budget $scan_clock [expr {0.4 * [dict get $periods $scan_clock]}] {scan_en scan_in* scan_out*}
+port_budget $scan_outside $scan_delay {scan_en scan_in* scan_out*}
 
 # Asynchronous resets, bounded from the pin by a maximum delay
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
