@@ -113,7 +113,8 @@ $(1)-power: $(BUILD)/$(1)/power.odb
 
 $(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/power.odb $$(call sdc_files,$(1)) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/place.tcl \
-	  $(FLOW_DIR)/common/scan_stitch.tcl $(FLOW_DIR)/common/timing.tcl $(FLOW_DIR)/common/facts.tcl,\
+	  $(FLOW_DIR)/common/scan_stitch.tcl $(FLOW_DIR)/common/timing.tcl $(FLOW_DIR)/common/facts.tcl \
+	  $(FLOW_DIR)/common/drop.tcl,\
 	  $$(call level_env,$(1)))
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sum

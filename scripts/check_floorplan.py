@@ -24,6 +24,7 @@ TARGETS = {
         "min_channel": 8.0,
         "scan_chains": 4,
         "chain_balance": 0.10,
+        "max_drop_pct": 0.6,
     },
     "slc_slice": {
         "die": (560.0, 550.0),
@@ -39,6 +40,7 @@ TARGETS = {
         "min_channel": None,
         "scan_chains": 4,
         "chain_balance": 0.10,
+        "max_drop_pct": 1.8,
     },
 }
 
@@ -282,6 +284,12 @@ def check_scan(check, facts, settings, target):
                  f"{facts['scan_flops'] - facts['chained_flops']} scan flops are in no chain")
 
 
+def check_power(check, facts, target):
+    for supply, drop in facts["drop_pct"].items():
+        check.expect(drop <= target["max_drop_pct"],
+                     f"{supply} drops {drop}% at placement, over the level's {target['max_drop_pct']}%")
+
+
 def check_flow(check, facts, logs):
     check.expect(facts["placement_legal"], "the placement is not legal (reports/place_legality.rpt)")
     check.expect(facts["endpoints_constrained"], "some endpoints are unconstrained (reports/place_check_setup.rpt)")
@@ -329,6 +337,7 @@ def main():
         check_top_banks(check, facts)
         check_top_pins(check, facts)
     check_scan(check, facts, settings, target)
+    check_power(check, facts, target)
     check_flow(check, facts, [build / f"{stage}.log" for stage in args.stages.split()])
 
     for failure in check.failures[:60]:

@@ -19,6 +19,7 @@ source $::env(FLOW_DIR)/common/timing.tcl
 
 file delete $::env(STAGE_DIR)/reports/place_congestion.rpt
 set routable [check_routability -allow_congestion -report_file $::env(STAGE_DIR)/reports/place_congestion.rpt]
+source $::env(FLOW_DIR)/common/drop.tcl
 source $::env(FLOW_DIR)/common/facts.tcl
 
 write_db $::env(STAGE_DIR)/place.odb

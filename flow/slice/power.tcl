@@ -40,15 +40,17 @@ add_pdn_connect -grid buffers -layers {M5 M6}
 
 pdngen
 
-# Bump feed points for the drop analysis: one at each bump, on its M9 strap
-set feeds [open $::env(STAGE_DIR)/bumps.csv w]
-for {set x [expr {$bump_pitch / 2}]} {$x < $::env(DIE_WIDTH)} {set x [expr {$x + $bump_pitch}]} {
-  set column [expr {int($x / $bump_pitch)}]
-  for {set y [expr {$bump_pitch / 2}]} {$y < $::env(DIE_HEIGHT)} {set y [expr {$y + $bump_pitch}]} {
-    puts $feeds "[expr {$column % 2 ? "VSS" : "VDD"}],$x,$y"
+# Bump feed points for the drop analysis: one at each bump, on its M9 strap, as wide as the pad
+set pad 16.0
+foreach supply {VDD VSS} volts {0.63 0.0} first {0 1} {
+  set feeds [open $::env(STAGE_DIR)/bumps_$supply.csv w]
+  for {set column $first} {($column + 0.5) * $bump_pitch < $::env(DIE_WIDTH)} {incr column 2} {
+    for {set row 0} {($row + 0.5) * $bump_pitch < $::env(DIE_HEIGHT)} {incr row} {
+      puts $feeds "[expr {($column + 0.5) * $bump_pitch}], [expr {($row + 0.5) * $bump_pitch}], $pad, $volts"
+    }
   }
+  close $feeds
 }
-close $feeds
 
 write_db $::env(STAGE_DIR)/power.odb
 write_def $::env(STAGE_DIR)/power.def

@@ -37,4 +37,5 @@ estimate_parasitics -placement
 set placement_fault [catch {check_placement}]
 set routable [check_routability -allow_congestion]
 file mkdir $::env(STAGE_DIR)/reports
+source $::env(FLOW_DIR)/common/drop.tcl
 source $::env(FLOW_DIR)/common/facts.tcl

@@ -1,0 +1,27 @@
+# Static drop on each supply at SS, from the placed cells' power
+
+set drop_pct {}
+foreach supply {VDD VSS} volts {0.63 0.0} {
+  set_pdnsim_net_voltage -net $supply -voltage $volts
+  set sources {}
+  if {[file exists $::env(STAGE_DIR)/bumps_$supply.csv]} {
+    set sources [list -vsrc $::env(STAGE_DIR)/bumps_$supply.csv]
+  } else {
+    set sources [list -source_type STRAPS]
+  }
+  set voltages $::env(STAGE_DIR)/reports/${stage}_drop_$supply.csv
+  analyze_power_grid -net $supply {*}$sources -voltage_file $voltages
+
+  # The worst pin is the one farthest from the supply's own level.
+  set worst 0.0
+  set file [open $voltages]
+  gets $file
+  while {[gets $file line] >= 0} {
+    set drop [expr {abs([lindex [split $line ,] end] - $volts)}]
+    if {$drop > $worst} {
+      set worst $drop
+    }
+  }
+  close $file
+  dict set drop_pct $supply [format %.2f [expr {100.0 * $worst / 0.63}]]
+}
