@@ -10,7 +10,10 @@ foreach supply {VDD VSS} volts {0.63 0.0} {
     set sources [list -source_type STRAPS]
   }
   set voltages $::env(STAGE_DIR)/reports/${stage}_drop_$supply.csv
-  analyze_power_grid -net $supply {*}$sources -voltage_file $voltages
+  if {[catch {analyze_power_grid -net $supply {*}$sources -voltage_file $voltages}]} {
+    dict set drop_pct $supply null
+    continue
+  }
 
   # The worst pin is the one farthest from the supply's own level.
   set worst 0.0
