@@ -1,0 +1,8 @@
+run,level,rtl,stage,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_area_um2,utilization,change
+bank-1,slc_bank,a732f90 and edits,place,-254,-222.9,-9,none,-,5319,54.4%,first placement of the bank RTL
+bank-2,slc_bank,a732f90 and edits,place,-258,-239.7,-9,none,-,5330,54.8%,core inset by a row and ten sites so that supply pins stand on M6 alone
+bank-3,slc_bank,1a127fb,place,-171,-194.5,-9,none,-,4881,54.1%,bank RTL with low-fanout copies in the tag pipeline; clean build by ci-flow
+bank-4,slc_bank,1a127fb,place,-122,-286.6,-9,none,-,4946,54.2%,synthesis without FAx1; worst slack without the scan enable -34
+bank-5,slc_bank,1a127fb,place,-137,-335.8,-9,none,-,4946,54.2%,M5 straps every 2.7 um; drop 0.40% (was 1.22%); worst slack without the scan enable -50
+slice-1,slc_slice,9174628 and edits,place,-839,-5535.2,40,-,-,-,87.7%,first placement of the top on bring-up constraints; unit bands lost by the scan swap
+slice-2,slc_slice,0369d72 and edits,place,-662,-4448.8,-9,-,-,-,88.5%,scan swap keeps each flop's unit band
