@@ -101,18 +101,21 @@ module slc_crossbar (
   assign send = grant && mesh_active;
   assign pop = grant ? 4'b0001 << grant_bank : 4'b0000;
   assign first_beat = !head_write[grant_bank] && !head_beat[grant_bank];
-  assign response_done = grant && !first_beat;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      locked    <= 1'b0;
-      lock_bank <= 2'd0;
-      turn      <= 2'd0;
-    end else if (grant) begin
-      locked    <= first_beat;
-      lock_bank <= grant_bank;
-      if (!first_beat)
-        turn <= grant_bank + 2'd1;
+      locked        <= 1'b0;
+      lock_bank     <= 2'd0;
+      turn          <= 2'd0;
+      response_done <= 1'b0;
+    end else begin
+      response_done <= grant && !first_beat;
+      if (grant) begin
+        locked    <= first_beat;
+        lock_bank <= grant_bank;
+        if (!first_beat)
+          turn <= grant_bank + 2'd1;
+      end
     end
   end
 

@@ -3,8 +3,9 @@
 // fills first and mesh write beats in the cycles left over, and encodes each beat's check
 // bits on the way into the array. The address table keeps each read miss until its fill
 // has fully arrived, and marks it for a new read command whenever the memory link is down.
-// The read port serves the banks' pulls in turn, both beats on consecutive cycles, onto a
-// line bus shared by the four banks.
+// The next read command is chosen here, banks in turn, and registered toward the memory
+// link. The read port serves the banks' pulls in turn, both beats on consecutive cycles,
+// onto a line bus shared by the four banks.
 module slc_fill_buffer (
   input  logic                clk,
   input  logic                rst_n,
@@ -34,10 +35,10 @@ module slc_fill_buffer (
   output logic                write_free_valid,
   output logic [3:0]          write_free_entry,
 
-  output logic [15:0]         command_pending,
-  output logic [15:0][43:0]   command_addr,
+  output logic                command_valid,
+  output logic [3:0]          command_entry,
+  output logic [43:0]         command_addr,
   input  logic                command_issue,
-  input  logic [3:0]          command_issue_entry,
 
   input  logic [3:0]          miss_valid,
   input  logic [3:0][1:0]     miss_id,
@@ -55,11 +56,12 @@ module slc_fill_buffer (
 );
 
   // Read entry table
-  logic [15:0]      outstanding;
-  logic [15:0]      pending;
-  logic [15:0]      error;
-  logic [15:0][1:0] beat_seen;
-  logic [15:0]      allocate;
+  logic [15:0]       outstanding;
+  logic [15:0]       pending;
+  logic [15:0]       error;
+  logic [15:0][1:0]  beat_seen;
+  logic [15:0]       allocate;
+  logic [15:0][43:0] table_addr;
   logic [3:0]       fill_entry;
   logic             fill_accept;
   logic             fill_complete;
@@ -69,7 +71,6 @@ module slc_fill_buffer (
   assign fill_complete = fill_accept && beat_seen[fill_entry][!fill_beat];
   assign fill_port_busy = fill_valid;
   assign fill_error_event = fill_accept && fill_error;
-  assign command_pending = pending;
 
   for (genvar r = 0; r < 16; r++) begin : g_read_entry
     assign allocate[r] = miss_valid[r / 4] && miss_id[r / 4] == 2'(r % 4);
@@ -79,7 +80,7 @@ module slc_fill_buffer (
       .scan_en  (scan_en),
       .enable   (allocate[r]),
       .data_in  (miss_addr[r / 4]),
-      .data_out (command_addr[r])
+      .data_out (table_addr[r])
     );
 
     always_ff @(posedge clk) begin
@@ -100,7 +101,7 @@ module slc_fill_buffer (
           beat_seen[r] <= 2'b00;
         end
       end else begin
-        if (command_issue && command_issue_entry == 4'(r))
+        if (command_issue && command_entry == 4'(r))
           pending[r] <= 1'b0;
         if (fill_accept && fill_entry == 4'(r)) begin
           beat_seen[r][fill_beat] <= 1'b1;
@@ -110,6 +111,60 @@ module slc_fill_buffer (
         end
       end
     end
+  end
+
+  // Next read command. The entry on offer now is left out, since the memory link may be
+  // sending it in this cycle. If it is not sent it stays pending and comes round again.
+  logic [15:0]     command_candidate;
+  logic [3:0]      bank_candidate;
+  logic [3:0][3:0] way_first;
+  logic [3:0]      bank_first;
+  logic [15:0]     pick;
+  logic [1:0]      command_turn;
+  logic [1:0]      turn_now;
+  logic [3:0]      pick_entry;
+  logic [43:0]     pick_addr;
+
+  assign command_candidate = pending & ~(command_valid ? 16'h0001 << command_entry : 16'h0000);
+  assign turn_now = command_valid ? command_entry[3:2] + 2'd1 : command_turn;
+
+  // Lowest candidate of each bank, and the first bank with one from the turn on
+  for (genvar k = 0; k < 4; k++) begin : g_bank_candidate
+    assign bank_candidate[k] = |command_candidate[4 * k +: 4];
+    assign way_first[k] = command_candidate[4 * k +: 4] & ~(command_candidate[4 * k +: 4] - 4'd1);
+    assign pick[4 * k +: 4] = way_first[k] & {4{bank_first[k]}};
+  end
+
+  always_comb begin
+    bank_first = 4'b0000;
+    for (int offset = 3; offset >= 0; offset--) begin
+      if (bank_candidate[2'(turn_now + 2'(offset))])
+        bank_first = 4'b0001 << 2'(turn_now + 2'(offset));
+    end
+  end
+
+  always_comb begin
+    pick_entry = 4'd0;
+    pick_addr  = '0;
+    for (int r = 0; r < 16; r++) begin
+      pick_entry = pick_entry | (4'(r) & {4{pick[r]}});
+      pick_addr  = pick_addr | (table_addr[r] & {44{pick[r]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_valid <= 1'b0;
+      command_turn  <= 2'd0;
+    end else begin
+      command_valid <= |bank_candidate;
+      command_turn  <= turn_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    command_entry <= pick_entry;
+    command_addr  <= pick_addr;
   end
 
   // Fill done to the owning bank
@@ -158,11 +213,15 @@ module slc_fill_buffer (
     );
   end
 
-  // Pulls, one bank at a time
+  // Pulls, one bank at a time, the next one chosen a cycle ahead. A pull takes two
+  // cycles, so the choice is fresh again by the time the next pull can start.
   logic [3:0]      pull_pending;
   logic [3:0][4:0] pull_entry;
   logic [1:0]      pull_turn;
-  logic [1:0]      grant_bank;
+  logic [1:0]      choice;
+  logic            next_valid;
+  logic [1:0]      next_bank;
+  logic [4:0]      next_entry;
   logic            grant;
   logic            second;
   logic [4:0]      second_entry;
@@ -173,33 +232,40 @@ module slc_fill_buffer (
   logic [30:0]     read_spare_unused;
 
   always_comb begin
-    grant_bank = pull_turn;
+    choice = pull_turn;
     for (int offset = 3; offset >= 0; offset--) begin
       if (pull_pending[2'(pull_turn + 2'(offset))])
-        grant_bank = 2'(pull_turn + 2'(offset));
+        choice = 2'(pull_turn + 2'(offset));
     end
   end
 
-  assign grant = !second && |pull_pending;
+  assign grant = !second && next_valid;
   assign read_en = grant || second;
-  assign read_addr = second ? {second_entry, 1'b1} : {pull_entry[grant_bank], 1'b0};
+  assign read_addr = second ? {second_entry, 1'b1} : {next_entry, 1'b0};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pull_pending <= 4'b0000;
       pull_turn    <= 2'd0;
+      next_valid   <= 1'b0;
       second       <= 1'b0;
     end else begin
       for (int k = 0; k < 4; k++) begin
         if (pull_valid[k])
           pull_pending[k] <= 1'b1;
-        else if (grant && grant_bank == 2'(k))
+        else if (grant && next_bank == 2'(k))
           pull_pending[k] <= 1'b0;
       end
       if (grant)
-        pull_turn <= grant_bank + 2'd1;
-      second <= grant;
+        pull_turn <= next_bank + 2'd1;
+      next_valid <= |pull_pending;
+      second     <= grant;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    next_bank  <= choice;
+    next_entry <= pull_entry[choice];
   end
 
   // A bank does not know its own index, so it names its read entry i as 16+i.
@@ -209,8 +275,8 @@ module slc_fill_buffer (
         pull_entry[k] <= pull_id[k][4] ? {1'b1, 2'(k), pull_id[k][1:0]} : pull_id[k];
     end
     if (grant) begin
-      second_entry <= pull_entry[grant_bank];
-      second_bank  <= grant_bank;
+      second_entry <= next_entry;
+      second_bank  <= next_bank;
     end
   end
 
@@ -243,7 +309,7 @@ module slc_fill_buffer (
   end
 
   always_ff @(posedge clk) begin
-    read_bank   <= second ? second_bank : grant_bank;
+    read_bank   <= second ? second_bank : next_bank;
     read_beat   <= second;
     line_beat   <= read_beat;
     line_poison <= read_data[288];

@@ -63,7 +63,7 @@ module slc_ingress (
     end
   end
 
-  // The reset level clears mesh_up at once, before the synchronous reset reaches the register.
+  // The reset pin clears mesh_up at once, before the synchronous reset reaches the register.
   assign mesh_up = mesh_up_q && core_reset_n;
   assign mesh_link_up = mesh_up_q && mesh_peer_up_q;
   assign mesh_active = active_q && mesh_link_up;

@@ -1,8 +1,7 @@
 // Memory port at the south edge: every pin registered, the link level, and the credits of
-// the four channels. Read commands come from the fill address table, one bank after the
-// other, lowest pending entry first within a bank. A write line starts only with two write
-// credits in hand, so its beats leave on consecutive cycles. Fills and acknowledges leave
-// their pin registers in the next cycle, so each frees its flit buffer at once.
+// the four channels. A write line starts only with two write credits in hand, so its
+// beats leave on consecutive cycles. Fills and acknowledges leave their pin registers in
+// the next cycle, so each frees its flit buffer at once.
 module slc_memory_link (
   input  logic              clk,
   input  logic              rst_n,
@@ -47,10 +46,10 @@ module slc_memory_link (
   output logic              ack_valid,
   output logic [4:0]        ack_id,
 
-  input  logic [15:0]       command_pending,
-  input  logic [15:0][43:0] command_addr,
+  input  logic              command_valid,
+  input  logic [3:0]        command_entry,
+  input  logic [43:0]       command_addr,
   output logic              command_issue,
-  output logic [3:0]        command_issue_entry,
 
   output logic              write_start_ok,
   input  logic              write_start,
@@ -76,7 +75,7 @@ module slc_memory_link (
     end
   end
 
-  // The reset level clears mem_up at once, before the synchronous reset reaches the register.
+  // The reset pin clears mem_up at once, before the synchronous reset reaches the register.
   assign mem_up = mem_up_q && core_reset_n;
   assign mem_link_up = mem_up_q && mem_peer_up_q;
 
@@ -145,40 +144,9 @@ module slc_memory_link (
 
   assign write_start_ok = mem_link_up && wr_credits >= 4'd2;
 
-  // Read commands, banks in turn
-  logic [1:0] command_turn;
-  logic [1:0] command_bank;
-  logic [3:0] bank_pending;
-  logic [1:0] command_way;
-
-  for (genvar k = 0; k < 4; k++) begin : g_bank_pending
-    assign bank_pending[k] = |command_pending[4 * k +: 4];
-  end
-
-  always_comb begin
-    command_bank = command_turn;
-    for (int offset = 3; offset >= 0; offset--) begin
-      if (bank_pending[2'(command_turn + 2'(offset))])
-        command_bank = 2'(command_turn + 2'(offset));
-    end
-    command_way = 2'd0;
-    for (int i = 3; i >= 0; i--) begin
-      if (command_pending[{command_bank, 2'(i)}])
-        command_way = 2'(i);
-    end
-  end
-
-  assign command_issue = mem_link_up && rd_credits != 4'd0 && |bank_pending;
-  assign command_issue_entry = {command_bank, command_way};
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      command_turn <= 2'd0;
-    else if (command_issue)
-      command_turn <= command_bank + 2'd1;
-  end
-
   // Read command pin register
+  assign command_issue = command_valid && mem_link_up && rd_credits != 4'd0;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       mem_rd_valid <= 1'b0;
@@ -187,8 +155,8 @@ module slc_memory_link (
   end
 
   always_ff @(posedge clk) begin
-    mem_rd_addr <= {command_addr[command_issue_entry], command_bank};
-    mem_rd_id   <= {1'b1, command_issue_entry};
+    mem_rd_addr <= {command_addr, command_entry[3:2]};
+    mem_rd_id   <= {1'b1, command_entry};
   end
 
   // Write pin register

@@ -1,7 +1,8 @@
 // Response queue of one bank at the crossbar hub. It holds four responses, a read
-// taking two of its eight flit slots and a completion one. The bank sends a response
-// only into an entry it has reserved, and gets the entry back through a credit when the
-// response's last flit leaves.
+// taking two flits and a completion one: a head register that the crossbar reads
+// directly, with seven overflow slots behind it. A flit reaching an empty queue goes
+// straight to the head. The bank sends a response only into an entry it has reserved,
+// and gets the entry back through a credit when the response's last flit leaves.
 module slc_response_queue (
   input  logic         clk,
   input  logic         rst_n,
@@ -26,17 +27,29 @@ module slc_response_queue (
 
   localparam int WIDTH = 267;
 
-  logic [7:0][WIDTH-1:0] slot;
+  logic [WIDTH-1:0]      incoming;
+  logic [6:0][WIDTH-1:0] slot;
   logic [2:0]            write_pointer;
   logic [2:0]            read_pointer;
-  logic [3:0]            count;
+  logic [2:0]            count;
+  logic                  head_free;
+  logic                  head_load;
+  logic                  from_slot;
+  logic                  to_slot;
 
-  for (genvar i = 0; i < 8; i++) begin : g_slot
+  assign incoming = {rsp_write, rsp_txid, rsp_beat, rsp_error, rsp_data};
+  assign head_free = !head_valid || pop;
+  assign from_slot = head_free && count != 3'd0;
+  assign head_load = from_slot || (head_free && rsp_valid);
+  assign to_slot = rsp_valid && !(head_free && count == 3'd0);
+
+  // Overflow slots
+  for (genvar i = 0; i < 7; i++) begin : g_slot
     slc_gated_register #(.WIDTH(WIDTH)) u_slot (
       .clk      (clk),
       .scan_en  (scan_en),
-      .enable   (rsp_valid && write_pointer == 3'(i)),
-      .data_in  ({rsp_write, rsp_txid, rsp_beat, rsp_error, rsp_data}),
+      .enable   (to_slot && write_pointer == 3'(i)),
+      .data_in  (incoming),
       .data_out (slot[i])
     );
   end
@@ -45,19 +58,34 @@ module slc_response_queue (
     if (!rst_n) begin
       write_pointer <= 3'd0;
       read_pointer  <= 3'd0;
-      count         <= 4'd0;
-      rsp_credit    <= 1'b0;
+      count         <= 3'd0;
     end else begin
-      if (rsp_valid)
-        write_pointer <= write_pointer + 3'd1;
-      if (pop)
-        read_pointer <= read_pointer + 3'd1;
-      count      <= count + 4'(rsp_valid) - 4'(pop);
-      rsp_credit <= pop && (head_write || head_beat);
+      if (to_slot)
+        write_pointer <= write_pointer == 3'd6 ? 3'd0 : write_pointer + 3'd1;
+      if (from_slot)
+        read_pointer <= read_pointer == 3'd6 ? 3'd0 : read_pointer + 3'd1;
+      count <= count + 3'(to_slot) - 3'(from_slot);
     end
   end
 
-  assign head_valid = count != 4'd0;
-  assign {head_write, head_txid, head_beat, head_error, head_data} = slot[read_pointer];
+  // Head register
+  slc_gated_register #(.WIDTH(WIDTH)) u_head (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .enable   (head_load),
+    .data_in  (count != 3'd0 ? slot[read_pointer] : incoming),
+    .data_out ({head_write, head_txid, head_beat, head_error, head_data})
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      rsp_credit <= 1'b0;
+    end else begin
+      if (head_free)
+        head_valid <= head_load;
+      rsp_credit <= pop && (head_write || head_beat);
+    end
+  end
 
 endmodule

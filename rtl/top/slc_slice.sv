@@ -344,7 +344,7 @@ module slc_slice (
     .clk              (top_clk),
     .rst_n            (datapath_rst_n),
     .scan_en          (top_scan_en),
-    .core_reset_n     (core_rst_sync_n),
+    .core_reset_n     (core_rst_n),
     .link_ready       (link_ready),
     .mesh_req_valid   (mesh_req_valid),
     .mesh_req_opcode  (mesh_req_opcode),
@@ -446,10 +446,10 @@ module slc_slice (
   logic [255:0]      fill_data;
   logic              ack_valid;
   logic [4:0]        ack_id;
-  logic [15:0]       command_pending;
-  logic [15:0][43:0] command_addr;
+  logic              command_valid;
+  logic [3:0]        command_entry;
+  logic [43:0]       command_addr;
   logic              command_issue;
-  logic [3:0]        command_issue_entry;
   logic              write_start_ok;
   logic              write_start;
   logic              write_valid;
@@ -462,7 +462,7 @@ module slc_slice (
   slc_memory_link u_memory_link (
     .clk                 (top_clk),
     .rst_n               (datapath_rst_n),
-    .core_reset_n        (core_rst_sync_n),
+    .core_reset_n        (core_rst_n),
     .link_ready          (link_ready),
     .mem_rd_valid        (mem_rd_valid),
     .mem_rd_addr         (mem_rd_addr),
@@ -494,10 +494,10 @@ module slc_slice (
     .fill_data           (fill_data),
     .ack_valid           (ack_valid),
     .ack_id              (ack_id),
-    .command_pending     (command_pending),
+    .command_valid       (command_valid),
+    .command_entry       (command_entry),
     .command_addr        (command_addr),
     .command_issue       (command_issue),
-    .command_issue_entry (command_issue_entry),
     .write_start_ok      (write_start_ok),
     .write_start         (write_start),
     .write_valid         (write_valid),
@@ -547,10 +547,10 @@ module slc_slice (
     .mesh_write_data     (mesh_write_data),
     .write_free_valid    (write_free_valid),
     .write_free_entry    (write_free_entry),
-    .command_pending     (command_pending),
+    .command_valid       (command_valid),
+    .command_entry       (command_entry),
     .command_addr        (command_addr),
     .command_issue       (command_issue),
-    .command_issue_entry (command_issue_entry),
     .miss_valid          (bank_miss_valid),
     .miss_id             (bank_miss_id),
     .miss_addr           (bank_miss_addr),

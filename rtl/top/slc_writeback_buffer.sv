@@ -196,20 +196,36 @@ module slc_writeback_buffer (
   assign resend_any = |resend;
   assign ack_take = ack_valid && mem_link_up && sent[ack_id];
 
+  // Next line to send, registered. A line starts at most every second cycle, so the
+  // choice is fresh again by the time the sequencer can start the next one.
+  logic       next_valid;
+  logic       next_resend;
+  logic [4:0] next_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      next_valid <= 1'b0;
+    else
+      next_valid <= resend_any || order_count != 6'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    next_resend <= resend_any;
+    next_entry  <= resend_any ? resend_entry : order[order_read];
+  end
+
   // Send sequencer: beat 0 in the start cycle, beat 1 in the next
-  logic       second;
-  logic [4:0] second_entry;
-  logic [4:0] send_entry;
-  logic       read_en;
-  logic [5:0] read_addr;
+  logic         second;
+  logic [4:0]   second_entry;
+  logic         read_en;
+  logic [5:0]   read_addr;
   logic [287:0] read_data;
   logic [31:0]  read_spare_unused;
 
-  assign send_entry = resend_any ? resend_entry : order[order_read];
-  assign write_start = !second && (resend_any || order_count != 6'd0) && write_start_ok;
-  assign order_pop = write_start && !resend_any;
+  assign write_start = !second && next_valid && write_start_ok;
+  assign order_pop = write_start && !next_resend;
   assign read_en = write_start || (second && mem_link_up);
-  assign read_addr = second ? {second_entry, 1'b1} : {send_entry, 1'b0};
+  assign read_addr = second ? {second_entry, 1'b1} : {next_entry, 1'b0};
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -220,7 +236,7 @@ module slc_writeback_buffer (
 
   always_ff @(posedge clk) begin
     if (write_start)
-      second_entry <= send_entry;
+      second_entry <= next_entry;
   end
 
   always_ff @(posedge clk) begin
@@ -235,7 +251,7 @@ module slc_writeback_buffer (
             resend[e] <= 1'b1;
           end
         end else begin
-          if (write_start && resend_any && resend_entry == 5'(e))
+          if (write_start && next_resend && next_entry == 5'(e))
             resend[e] <= 1'b0;
           if (second && second_entry == 5'(e))
             sent[e] <= 1'b1;
@@ -258,29 +274,39 @@ module slc_writeback_buffer (
     wb_ack_id <= ack_id[2:0];
   end
 
-  // Correction toward memory
-  logic       flit_valid;
-  logic [4:0] flit_entry;
-  logic       flit_beat;
-  logic [3:0] word_corrected;
-  logic [3:0] word_uncorrectable;
+  // Correction toward memory, from a register behind the array's read data
+  logic         read_valid;
+  logic [4:0]   read_entry;
+  logic         read_beat;
+  logic         flit_valid;
+  logic [4:0]   flit_entry;
+  logic         flit_beat;
+  logic [287:0] flit_data;
+  logic [3:0]   word_corrected;
+  logic [3:0]   word_uncorrectable;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      read_valid <= 1'b0;
       flit_valid <= 1'b0;
-    else
-      flit_valid <= read_en;
+    end else begin
+      read_valid <= read_en;
+      flit_valid <= read_valid;
+    end
   end
 
   always_ff @(posedge clk) begin
-    flit_entry <= second ? second_entry : send_entry;
-    flit_beat  <= second;
+    read_entry <= second ? second_entry : next_entry;
+    read_beat  <= second;
+    flit_entry <= read_entry;
+    flit_beat  <= read_beat;
+    flit_data  <= read_data;
   end
 
   for (genvar w = 0; w < 4; w++) begin : g_decode
     slc_secded_decode u_decode (
-      .data           (read_data[64 * w +: 64]),
-      .check          (read_data[256 + 8 * w +: 8]),
+      .data           (flit_data[64 * w +: 64]),
+      .check          (flit_data[256 + 8 * w +: 8]),
       .corrected_data (write_data[64 * w +: 64]),
       .corrected      (word_corrected[w]),
       .uncorrectable  (word_uncorrectable[w])
@@ -292,8 +318,16 @@ module slc_writeback_buffer (
   assign write_addr = {table_addr[flit_entry], flit_entry[4:3]};
   assign write_beat = flit_beat;
   assign write_poison = |word_uncorrectable;
-  assign corrected_event = flit_valid && |word_corrected;
-  assign uncorrectable_event = flit_valid && |word_uncorrectable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      corrected_event     <= 1'b0;
+      uncorrectable_event <= 1'b0;
+    end else begin
+      corrected_event     <= flit_valid && |word_corrected;
+      uncorrectable_event <= flit_valid && |word_uncorrectable;
+    end
+  end
 
   // Buffer array
   slc_buffer_array u_array (
