@@ -1,3 +1,6 @@
+// System cache slice: four bank partitions and the logic they share. Mesh requests pass
+// through the ingress and the bank queues to the banks, misses and writebacks go to memory
+// through the fill and writeback buffers, and responses return through the crossbar.
 module slc_slice (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -151,7 +154,7 @@ module slc_slice (
     .err_fill                (err_fill)
   );
 
-  // Scan: bank k's chains are 4+4k to 7+4k; the top's chains are not stitched yet
+  // Scan: chains 4+4k to 7+4k enter bank k, and scan_out is driven only by scan insertion
   logic [3:0][3:0] bank_scan_out;
   logic [3:0]      top_scan_in_unused;
   logic [15:0]     bank_scan_out_unused;
