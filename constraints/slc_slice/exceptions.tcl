@@ -16,8 +16,8 @@ if {$timing_mode eq "shift"} {
 # held in a register that does not change while the request is high.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks fab_clk] -to $core_clocks
 set_false_path -hold -from [get_clocks fab_clk] -to $core_clocks
-# Core to fabric: acknowledge and core-ready through two-flop synchronizers, with read data held
-# until the request falls.
+# Core to fabric: acknowledge and core-ready through two-flop synchronizers, with the read data
+# registered before the acknowledge rises and held until the next request.
 set_max_delay 1000 -ignore_clock_latency -from $core_clocks -to [get_clocks fab_clk]
 set_false_path -hold -from $core_clocks -to [get_clocks fab_clk]
 # TAP to core: test_mode, bist_mode and bist_start, static levels through the mode synchronizer.
