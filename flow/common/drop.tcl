@@ -1,5 +1,9 @@
 # Static drop on each supply at SS, from the placed cells' power
 
+# The kit gives M8 and M9 no resistance, which stops the analysis: these are its extraction rules'.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
 set drop_pct {}
 foreach supply {VDD VSS} volts {0.63 0.0} {
   set_pdnsim_net_voltage -net $supply -voltage $volts
