@@ -38,7 +38,7 @@ The three clocks are mutually asynchronous. Each reset is released inside the sl
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-**Core reset.** Every core register returns to its reset value. The SRAMs keep their contents, but the tag rows are rewritten as invalid by the initialization walk (see below), so the cache is empty afterwards and dirty lines are lost. Fill and writeback buffer entries are freed, and every occupancy count returns to 0. Targets return to 4096. ``mesh_up`` and ``mem_up`` fall at the assertion and rise once the walk has finished. AHB transfers to core registers during a core reset end with an ERROR response. The TAP and the fabric side are not affected.
+**Core reset.** Every core register returns to its reset value. ``mesh_up`` and ``mem_up`` fall within three core cycles of the assertion. The SRAMs keep their contents, but the tag rows are rewritten as invalid by the initialization walk (see below), so the cache is empty afterwards and dirty lines are lost. Fill and writeback buffer entries are freed, and every occupancy count returns to 0. Targets return to 4096. ``mesh_up`` and ``mem_up`` rise once the walk has finished. AHB transfers to core registers during a core reset end with an ERROR response. The TAP and the fabric side are not affected.
 
 **Fabric reset.** The AHB-Lite slave returns to idle and ``ahb_hreadyout`` is 1. A transfer in progress is abandoned, and a register write that had not yet reached the core domain is lost. A write that had reached it is carried out. Targets and every other core register keep their values. The mesh and memory ports are not affected.
 
@@ -102,7 +102,7 @@ Each channel carries at most one flit a cycle, and a sender needs one credit for
 Link up levels
 ~~~~~~~~~~~~~~
 
-``mesh_up`` is 0 from the assertion of core reset, while ``test_mode`` or ``bist_mode`` is 1, and until the initialization walk has finished. While either ``mesh_up`` or ``mesh_peer_up`` is 0:
+``mesh_up`` falls within three core cycles of the assertion of core reset, is 0 while ``test_mode`` or ``bist_mode`` is 1, and rises once the initialization walk has finished. While either ``mesh_up`` or ``mesh_peer_up`` is 0:
 
 - the slice ignores ``mesh_req_valid``, so flits sent then are dropped, and holds no response credits, so it sends nothing;
 - the slice returns no request credits.
@@ -195,7 +195,7 @@ ahb_hrdata          out     32     read data
 ahb_hresp           out     1      0 OKAY, 1 ERROR
 ==================  ======  =====  ============================================
 
-A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 1. IDLE and BUSY get a zero-wait OKAY. A transfer with ``ahb_hsize`` other than 2, a misaligned address, an address that holds no register, or any access to a core register while the core domain is in reset, ends with the two-cycle ERROR response (``ahb_hreadyout`` 0 then 1, with ``ahb_hresp`` 1 in both cycles). Registers in the core domain are reached through a request and acknowledge handshake, so those transfers take about 8 fabric cycles of wait states. ``ID`` answers with no wait state.
+A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 1. IDLE and BUSY get a zero-wait OKAY. A transfer with ``ahb_hsize`` other than 2, a misaligned address, an address that holds no register, or any access to a core register while the core domain is in reset, ends with the two-cycle ERROR response (``ahb_hreadyout`` 0 then 1, with ``ahb_hresp`` 1 in both cycles). Registers in the core domain are reached through a request and acknowledge handshake, so those transfers take 6 fabric cycles of wait states. ``ID`` answers with no wait state.
 
 Registers
 ~~~~~~~~~
@@ -255,7 +255,7 @@ Fail flag ``2+i`` belongs to macro ``i``: bank ``k`` holds ``23k`` to ``23k+22``
 Memory BIST
 ~~~~~~~~~~~
 
-With ``bist_mode`` 1, a start runs March C- on all 102 macros at once, at core speed: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), with data of all zeros or all ones. It takes about 2,600 core cycles for the 256-row macros, after which done is 1. A macro's fail flag is set on any read that differs from the expected data. Functional traffic is stopped while ``bist_mode`` is 1 (both links are down), and the macros' contents are lost. When ``bist_mode`` falls, the banks run their initialization walk and the links come up again.
+With ``bist_mode`` 1, a start runs March C- on all 102 macros at once, at core speed: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), with data of all zeros or all ones. It takes about 2,600 core cycles for the 256-row macros, after which done is 1. A macro's fail flag is set on any read that differs from the expected data. Functional traffic is stopped while ``bist_mode`` is 1 (both links are down), the top's datapath is held in reset, and the macros' contents are lost. BIST must be entered with the slice idle, since requests still inside are dropped. When ``bist_mode`` falls, the banks run their initialization walk and the links come up again.
 
 Scan (west edge)
 ----------------
@@ -269,7 +269,7 @@ scan_out            out     20     chain outputs
 scan_clk            out     1      shift phase 0 forwarded, so the tester can align its data
 ==================  ======  =====  ===========================================================
 
-Chains 0 to 3 belong to the top and shift on phase 0, chains ``4+4k`` to ``7+4k`` belong to bank ``k`` and shift on phase ``k``. In shift the four phases are core_clk pulses, one in every four cycles, in slot ``k`` for bank ``k``, so each group shifts at 250 MHz and phase ``k`` rises ``k`` ns after phase 0. The tester launches ``scan_in`` and samples ``scan_out`` against ``scan_clk``, which pulses with phase 0. The slice acts on a change of ``scan_en`` only at the end of a four-slot frame, so all groups always get the same number of shift pulses. After ``scan_en`` falls, every group gets two core_clk pulses at full speed (capture), and shifting starts again in the frame after ``scan_en`` rises. In functional mode ``scan_out`` is 0 and ``scan_clk`` is 0.
+Chains 0 to 3 belong to the top and shift on phase 0, chains ``4+4k`` to ``7+4k`` belong to bank ``k`` and shift on phase ``k``. In shift the four phases are core_clk pulses, one in every four cycles, in slot ``k`` for bank ``k``, so each group shifts at 250 MHz and phase ``k`` rises ``k`` ns after phase 0. The tester launches ``scan_in`` and samples ``scan_out`` against ``scan_clk``, which pulses with phase 0. The slice acts on a change of ``scan_en`` only at the end of a four-slot frame, so all groups always get the same number of shift pulses. After ``scan_en`` falls, every group gets two core_clk pulses at full speed (capture), and shifting starts again in the frame after ``scan_en`` rises. Outside shift ``scan_clk`` is 0. Outside test mode ``scan_out`` follows the last register of each chain and carries no meaning.
 
 After a test in scan mode the core state is arbitrary, so ``test_mode`` must be cleared and core reset applied before functional use.
 
@@ -310,7 +310,7 @@ Among the candidates of step 2 or 3, a 16-way tree pseudo-LRU chooses. Its 15 bi
 Errors
 ~~~~~~
 
-Every line is stored with a SEC-DED code on each 64-bit word. A single-bit error is corrected on a read and sets ERROR[0]; the stored line is not rewritten. A word with an uncorrectable error sets ERROR[1] and makes the read's ``mesh_rsp_error`` 1 on both beats. A fill flit with ``mem_fill_error`` 1 sets ERROR[3] and stores the line as poisoned, so every read of it answers with error 1 until a mesh write replaces it. A poisoned line from a fill is clean and is never written back. A dirty line that holds an uncorrectable word is written back with ``mem_wr_poison`` 1 on the beat that holds that word. A tag entry whose parity fails is treated as invalid and sets ERROR[2]; a line lost this way is not reported on the mesh.
+Every line is stored with a SEC-DED code on each 64-bit word. A single-bit error is corrected on a read and sets ERROR[0]; the stored line is not rewritten. A word with an uncorrectable error sets ERROR[1] and makes the read's ``mesh_rsp_error`` 1 on both beats. A fill flit with ``mem_fill_error`` 1 sets ERROR[3] and stores the line as poisoned, so every read of it answers with error 1 until a mesh write replaces it. A poisoned line from a fill is clean and is never written back. A dirty line that holds an uncorrectable word is written back with ``mem_wr_poison`` 1 on the beat that holds that word. A tag entry whose parity fails is treated as invalid and sets ERROR[2]. A line lost this way is not reported on the mesh, and its class count is not decremented, because its class is unknown. A pseudo-LRU parity failure also sets ERROR[2], and the bits are rewritten with good parity. Errors corrected or found on the way from the writeback buffer to memory set ERROR[0] and ERROR[1] too.
 
 Bank partition (``slc_bank``)
 -----------------------------
@@ -353,7 +353,7 @@ fill_done_valid               in    1      a fill has fully arrived in the fill 
 fill_done_id                  in    2      the bank's fill entry
 fill_done_error               in    1      memory reported an error on a beat of it
 pull_valid                    out   1      send me the line held in fill buffer entry pull_id
-pull_id                       out   5     fill buffer entry (0 to 31)
+pull_id                       out   5     fill buffer entry; for its own fill entry the bank sends 16+id
 line_valid                    in    1      a beat of the pulled line
 line_beat                     in    1      beat
 line_data                     in    288    256 data and 32 check bits (8 per word)
@@ -375,4 +375,4 @@ err_uncorrectable             out   1      pulse: an uncorrectable data word
 err_parity                    out   1      pulse: a tag parity error
 ============================  ====  =====  ==================================================================
 
-The bank owns fill buffer entries ``16+4k`` to ``19+4k`` for its read misses and writeback buffer entries ``8k`` to ``8k+7``, and tracks which are free. Fill buffer entries 0 to 15 hold mesh write data and are allocated by the top in arrival order. A pulled write entry is freed by the top after its second beat, and a bank's fill entry is free again once the bank has written the pulled line into its data array. The bank has at most one pull outstanding, and the top returns both beats of it on consecutive cycles. The top answers ``evict_grant`` only to a bank whose ``evict_valid`` is 1, and clears the bank's writeback entry with ``wb_ack_valid`` once memory has acknowledged it.
+The bank owns fill buffer entries ``16+4k`` to ``19+4k`` for its read misses (it names them ``16+id`` and the top adds ``4k``) and writeback buffer entries ``8k`` to ``8k+7``, and tracks which are free. Fill buffer entries 0 to 15 hold mesh write data and are allocated by the top in arrival order. A pulled write entry is freed by the top after its second beat, and a bank's fill entry is free again once the bank has written the pulled line into its data array. The bank has at most one pull outstanding, and the top returns both beats of it on consecutive cycles. The top answers ``evict_grant`` only to a bank whose ``evict_valid`` is 1, and clears the bank's writeback entry with ``wb_ack_valid`` once memory has acknowledged it.

@@ -102,7 +102,7 @@ module slc_bank_replay_queue (
                              && !(lookup_exclude_head && i == 0);
   end
 
-  overflow: assert property (@(posedge clk) disable iff (!rst_n) push |-> count != 4'd8);
-  push_with_shift: assert property (@(posedge clk) disable iff (!rst_n) !(push && shift));
+  overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> count != 4'd8);
+  push_with_shift: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && shift));
 
 endmodule

@@ -89,6 +89,6 @@ module slc_bank_request_buffer (
   assign head_txid = entry_txid[read_pointer];
   assign head_fb_id = entry_fb_id[read_pointer];
 
-  overflow: assert property (@(posedge clk) disable iff (!rst_n) push |-> count != 3'd4 || pop);
+  overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> count != 3'd4 || pop);
 
 endmodule

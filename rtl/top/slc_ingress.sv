@@ -9,7 +9,6 @@ module slc_ingress (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic         core_reset_n,
   input  logic         link_ready,
 
   input  logic         mesh_req_valid,
@@ -63,8 +62,7 @@ module slc_ingress (
     end
   end
 
-  // The reset pin clears mesh_up at once, before the synchronous reset reaches the register.
-  assign mesh_up = mesh_up_q && core_reset_n;
+  assign mesh_up = mesh_up_q;
   assign mesh_link_up = mesh_up_q && mesh_peer_up_q;
   assign mesh_active = active_q && mesh_link_up;
 

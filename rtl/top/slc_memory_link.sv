@@ -5,7 +5,6 @@
 module slc_memory_link (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              core_reset_n,
   input  logic              link_ready,
 
   output logic              mem_rd_valid,
@@ -75,8 +74,7 @@ module slc_memory_link (
     end
   end
 
-  // The reset pin clears mem_up at once, before the synchronous reset reaches the register.
-  assign mem_up = mem_up_q && core_reset_n;
+  assign mem_up = mem_up_q;
   assign mem_link_up = mem_up_q && mem_peer_up_q;
 
   // Fill and acknowledge pin registers

@@ -96,9 +96,10 @@ module slc_slice (
   logic       bist_mode;
   logic       bist_start;
 
+  // Test mode levels keep no core reset, so a core reset during a test leaves the mode alone.
   slc_sync #(.WIDTH(3)) u_mode_sync (
     .clk      (core_clk),
-    .rst_n    (core_rst_sync_n),
+    .rst_n    (1'b1),
     .data_in  ({tap_bist_start, tap_bist_mode, tap_test_mode}),
     .data_out ({bist_start, bist_mode, test_mode})
   );
@@ -154,14 +155,12 @@ module slc_slice (
     .err_fill                (err_fill)
   );
 
-  // Scan: chains 4+4k to 7+4k enter bank k, and scan_out is driven only by scan insertion
+  // Scan: chains 4+4k to 7+4k pass through bank k, and the top's chains 0 to 3 are stitched in layout
   logic [3:0][3:0] bank_scan_out;
   logic [3:0]      top_scan_in_unused;
-  logic [15:0]     bank_scan_out_unused;
 
   assign top_scan_in_unused = scan_in[3:0];
-  assign bank_scan_out_unused = bank_scan_out;
-  assign scan_out = 20'd0;
+  assign scan_out = {bank_scan_out, 4'd0};
 
   // Test access port and BIST
   logic              bist_op_valid;
@@ -347,7 +346,6 @@ module slc_slice (
     .clk              (top_clk),
     .rst_n            (datapath_rst_n),
     .scan_en          (top_scan_en),
-    .core_reset_n     (core_rst_n),
     .link_ready       (link_ready),
     .mesh_req_valid   (mesh_req_valid),
     .mesh_req_opcode  (mesh_req_opcode),
@@ -465,7 +463,6 @@ module slc_slice (
   slc_memory_link u_memory_link (
     .clk                 (top_clk),
     .rst_n               (datapath_rst_n),
-    .core_reset_n        (core_rst_n),
     .link_ready          (link_ready),
     .mem_rd_valid        (mem_rd_valid),
     .mem_rd_addr         (mem_rd_addr),
