@@ -28,6 +28,14 @@ sdc = ["constraints/slc_bank/signoff.sdc"]
 name = "bist"
 sdc = ["constraints/slc_bank/signoff.sdc"]
 
+# Port budgets: 300 ps inside the bank, 600 ps for the top's wires and far register, 100 ps for skew
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+
 # Macros: the kit ships no model of fakeram7_64x256, so every macro takes ours
 [[macro]]
 name = "fakeram7_64x256"

@@ -29,6 +29,32 @@ sdc = ["constraints/slc_slice/signoff.sdc"]
 name = "bist"
 sdc = ["constraints/slc_slice/signoff.sdc"]
 
+# Forwarded shift phase 0, against which the scan pins are timed
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 4.0
+uncertainty_ns = [0.010, 0.120]
+
+# Functional ports in shift keep their functional budgets, against shift_clk0
+[[timing.port]]
+name = "mesh_*"
+modes = ["shift"]
+input_ns = [0.0, 0.650]
+output_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = "mem_*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
 # Macros
 [[macro]]
 name = "fakeram7_64x256"

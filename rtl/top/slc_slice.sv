@@ -155,12 +155,26 @@ module slc_slice (
     .err_fill                (err_fill)
   );
 
-  // Scan: chains 4+4k to 7+4k pass through bank k, and the top's chains 0 to 3 are stitched in layout
+  // Scan: chains 4+4k to 7+4k pass through bank k, and the top's chains 0 to 3 are stitched in layout.
+  // Each bank chain enters and leaves through a register on phase 0, because the tester times
+  // every scan pin against scan_clk and bank k shifts k ns after it.
   logic [3:0][3:0] bank_scan_out;
+  logic [3:0][3:0] bank_scan_in;
+  logic [15:0]     bank_scan_out_q;
   logic [3:0]      top_scan_in_unused;
 
+  always_ff @(posedge top_clk) begin
+    if (!core_rst_n_q) begin
+      bank_scan_in <= '0;
+      bank_scan_out_q <= '0;
+    end else begin
+      bank_scan_in <= scan_in[19:4];
+      bank_scan_out_q <= bank_scan_out;
+    end
+  end
+
   assign top_scan_in_unused = scan_in[3:0];
-  assign scan_out = {bank_scan_out, 4'd0};
+  assign scan_out = {bank_scan_out_q, 4'd0};
 
   // Test access port and BIST
   logic              bist_op_valid;
@@ -634,7 +648,7 @@ module slc_slice (
     .clk               (bank_clk[0]),
     .rst_n             (bank_rst_n[0]),
     .scan_en           (bank_scan_en[0]),
-    .scan_in           (scan_in[4+:4]),
+    .scan_in           (bank_scan_in[0]),
     .scan_out          (bank_scan_out[0]),
     .bist_mode         (bank_bist_mode[0]),
     .bist_op_valid     (bank_bist_op_valid[0]),
@@ -693,7 +707,7 @@ module slc_slice (
     .clk               (bank_clk[1]),
     .rst_n             (bank_rst_n[1]),
     .scan_en           (bank_scan_en[1]),
-    .scan_in           (scan_in[8+:4]),
+    .scan_in           (bank_scan_in[1]),
     .scan_out          (bank_scan_out[1]),
     .bist_mode         (bank_bist_mode[1]),
     .bist_op_valid     (bank_bist_op_valid[1]),
@@ -752,7 +766,7 @@ module slc_slice (
     .clk               (bank_clk[2]),
     .rst_n             (bank_rst_n[2]),
     .scan_en           (bank_scan_en[2]),
-    .scan_in           (scan_in[12+:4]),
+    .scan_in           (bank_scan_in[2]),
     .scan_out          (bank_scan_out[2]),
     .bist_mode         (bank_bist_mode[2]),
     .bist_op_valid     (bank_bist_op_valid[2]),
@@ -811,7 +825,7 @@ module slc_slice (
     .clk               (bank_clk[3]),
     .rst_n             (bank_rst_n[3]),
     .scan_en           (bank_scan_en[3]),
-    .scan_in           (scan_in[16+:4]),
+    .scan_in           (bank_scan_in[3]),
     .scan_out          (bank_scan_out[3]),
     .bist_mode         (bank_bist_mode[3]),
     .bist_op_valid     (bank_bist_op_valid[3]),
