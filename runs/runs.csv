@@ -6,3 +6,5 @@ bank-4,slc_bank,1a127fb,place,-122,-286.6,-9,none,-,4946,54.2%,synthesis without
 bank-5,slc_bank,1a127fb,place,-137,-335.8,-9,none,-,4946,54.2%,M5 straps every 2.7 um; drop 0.40% (was 1.22%); worst slack without the scan enable -50
 slice-1,slc_slice,9174628 and edits,place,-839,-5535.2,40,-,-,-,87.7%,first placement of the top on bring-up constraints; unit bands lost by the scan swap
 slice-2,slc_slice,0369d72 and edits,place,-662,-4448.8,-9,-,-,-,88.5%,scan swap keeps each flop's unit band
+bank-6,slc_bank,eddfee2,place,-138,-335.8,-9,none,-,4946,54.2%,bank as built for the slice; static drop 0.40% and 0.39%; worst slack without the scan enable -50
+slice-3,slc_slice,eddfee2,place,-1004,-11335.2,-9,crowded,-,11014,88.7%,team constraints; 2046 crowded places along the spine; static drop 1.20% and 1.06% of the top's own cells

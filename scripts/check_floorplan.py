@@ -293,6 +293,7 @@ def check_power(check, facts, target):
 
 def check_flow(check, facts, logs):
     check.expect(facts["placement_legal"], "the placement is not legal (reports/place_legality.rpt)")
+    check.expect(facts["routable"], "global routing finds crowded places (reports/place_congestion.rpt)")
     check.expect(facts["endpoints_constrained"], "some endpoints are unconstrained (reports/place_check_setup.rpt)")
     check.expect(facts["unconnected_supply_pins"] == 0,
                  f"{facts['unconnected_supply_pins']} supply pins unconnected, such as {facts['unconnected_supply_examples']}")
