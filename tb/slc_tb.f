@@ -1,0 +1,45 @@
+tb/models/slc_fault_pkg.sv
+tb/slc_tb_pkg.sv
+tb/models/fakeram7_64x256.sv
+tb/models/fakeram_256x128.sv
+tb/models/fakeram_256x64.sv
+tb/models/fakeregfile_64x64.sv
+rtl/bank/slc_bank.sv
+rtl/bank/slc_bank_arrays.sv
+rtl/bank/slc_bank_data_path.sv
+rtl/bank/slc_bank_fill_table.sv
+rtl/bank/slc_bank_line_registers.sv
+rtl/bank/slc_bank_replay_queue.sv
+rtl/bank/slc_bank_request_buffer.sv
+rtl/bank/slc_bank_tag_compare.sv
+rtl/bank/slc_bank_tag_pipeline.sv
+rtl/bank/slc_bank_writeback_table.sv
+rtl/common/slc_clock_gate.sv
+rtl/common/slc_regfile_64x64.sv
+rtl/common/slc_reset_sync.sv
+rtl/common/slc_secded_decode.sv
+rtl/common/slc_secded_encode.sv
+rtl/common/slc_sram_256x128.sv
+rtl/common/slc_sram_256x64.sv
+rtl/common/slc_sram_64x256.sv
+rtl/common/slc_sync.sv
+rtl/top/slc_ahb_slave.sv
+rtl/top/slc_bank_queue.sv
+rtl/top/slc_bist_controller.sv
+rtl/top/slc_bist_op_stage.sv
+rtl/top/slc_buffer_array.sv
+rtl/top/slc_clkgen.sv
+rtl/top/slc_crossbar.sv
+rtl/top/slc_fill_buffer.sv
+rtl/top/slc_gated_register.sv
+rtl/top/slc_ingress.sv
+rtl/top/slc_memory_link.sv
+rtl/top/slc_occupancy.sv
+rtl/top/slc_registers.sv
+rtl/top/slc_response_queue.sv
+rtl/top/slc_slice.sv
+rtl/top/slc_tap.sv
+rtl/top/slc_top_control.sv
+rtl/top/slc_writeback_buffer.sv
+tb/slc_tb_memory.sv
+tb/slc_tb.sv
