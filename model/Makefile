@@ -10,7 +10,8 @@ PIPELINE = $(CHECK) pipeline.m --deadlock stuttering
 
 .PHONY: all self-test streams messages pipeline \
 	messages-slice-reset messages-mesh-reset messages-memory-reset messages-all-faults \
-	messages-as-written pipeline-small pipeline-large pipeline-as-written
+	messages-three-requesters messages-two-ways messages-three-lines messages-as-written \
+	pipeline-small pipeline-four-lines pipeline-large pipeline-as-written
 
 all: self-test streams messages pipeline
 
@@ -19,11 +20,10 @@ self-test:
 
 # The committed streams must be what the generator writes now.
 streams:
-	python3 make_streams.py $(BUILD)/cases
-	diff -r $(BUILD)/cases ../tests/cases
+	python3 make_streams.py --check ../tests/cases
 
 messages: messages-slice-reset messages-mesh-reset messages-memory-reset messages-all-faults \
-	messages-as-written
+	messages-three-requesters messages-two-ways messages-three-lines messages-as-written
 
 messages-slice-reset:
 	$(MESSAGES) $@ --set MESH_RESETS=0 --set MEMORY_RESETS=0
@@ -36,6 +36,15 @@ messages-memory-reset:
 
 messages-all-faults:
 	$(MESSAGES) $@ --set PROGRESS=0
+
+messages-three-requesters:
+	$(MESSAGES) $@ --set REQUESTERS=3 --set SLICE_RESETS=0 --set MESH_RESETS=0 --set MEMORY_RESETS=0
+
+messages-two-ways:
+	$(MESSAGES) $@ --set WAYS=2 --set SLICE_RESETS=0 --set MESH_RESETS=0 --set MEMORY_RESETS=0
+
+messages-three-lines:
+	$(MESSAGES) $@ --set LINES=3 --set SLICE_RESETS=0 --set MESH_RESETS=0 --set MEMORY_RESETS=0
 
 # The rules as the specification words them, each of which fails
 messages-as-written:
@@ -51,10 +60,13 @@ messages-as-written:
 		--set SLICE_RESETS=0 --set MEMORY_RESETS=0 \
 		--expect "transaction ID reused before its response"
 
-pipeline: pipeline-small pipeline-large pipeline-as-written
+pipeline: pipeline-small pipeline-four-lines pipeline-large pipeline-as-written
 
 pipeline-small:
 	$(PIPELINE) $@
+
+pipeline-four-lines:
+	$(PIPELINE) $@ --set LINES=4
 
 pipeline-large:
 	$(PIPELINE) $@ --set REQUESTS=4 --set REPLAY_DEPTH=3 --set FILL_ENTRIES=2

@@ -66,7 +66,8 @@ def main():
     with open(base + ".log") as handle:
         log = handle.read()
     explored = re.search(r"(\d+) states, (\d+) rules fired", log)
-    found = re.search(r"error trace for the error:\s*\n\s*(.+)", log)
+    found = (re.search(r"error trace for the error:\s*\n\s*(.+)", log)
+             or re.search(r"(liveness property .+ violated)", log))
     clean = "No error found." in log
     if explored is None or (not clean and found is None and "error(s) found" not in log):
         print("%s: FAIL, verifier output not understood (%s.log)" % (args.name, base))

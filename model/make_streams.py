@@ -1,5 +1,6 @@
 """Writes the shared request streams and their expected outcomes."""
 
+import argparse
 import os
 import random
 import sys
@@ -59,15 +60,15 @@ def run(stream):
     return responses, cache.memory_reads, cache.memory_writes, counts
 
 
-def write_stream(stream, folder):
+def stream_files(stream):
+    """Text of the .req and .exp files of a stream."""
     responses, reads, writes, counts = run(stream)
 
     lines = [HEADER, "// %s\n" % stream.description, "// op class txid addr seed\n"]
     for op, cls, txid, addr, seed in stream.requests:
         lines.append("%x %x %02x %012x %08x\n" % (op, cls, txid, addr, seed))
     lines.append("f 0 00 000000000000 00000000\n")
-    with open(os.path.join(folder, stream.name + ".req"), "w") as handle:
-        handle.writelines(lines)
+    request_text = "".join(lines)
 
     lines = [HEADER, "// %s\n" % stream.description, "// requests\n"]
     lines.append("%x\n" % len(stream.requests))
@@ -85,9 +86,9 @@ def write_stream(stream, folder):
     lines.append("// counts of classes 0 to 15\n")
     for count in counts:
         lines.append("%x\n" % count)
-    with open(os.path.join(folder, stream.name + ".exp"), "w") as handle:
-        handle.writelines(lines)
-    return len(stream.requests), len(reads), len(writes)
+    summary = "%-16s %4d requests %4d memory reads %4d writebacks" % (
+        stream.name, len(stream.requests), len(reads), len(writes))
+    return {stream.name + ".req": request_text, stream.name + ".exp": "".join(lines)}, summary
 
 
 def tag_for(index, high=0):
@@ -297,14 +298,36 @@ def all_streams():
 
 
 def main():
-    folder = sys.argv[1] if len(sys.argv) > 1 else os.path.join(
-        os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests", "cases")
-    os.makedirs(folder, exist_ok=True)
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folder", nargs="?", default=os.path.join(
+        os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests", "cases"))
+    parser.add_argument("--check", action="store_true",
+                        help="compare with the files in the folder instead of writing them")
+    args = parser.parse_args()
+
+    stale = []
+    os.makedirs(args.folder, exist_ok=True)
     for stream in all_streams():
-        requests, reads, writes = write_stream(stream, folder)
-        print("%-16s %4d requests %4d memory reads %4d writebacks" % (
-            stream.name, requests, reads, writes))
+        files, summary = stream_files(stream)
+        print(summary)
+        for name, text in files.items():
+            path = os.path.join(args.folder, name)
+            if args.check:
+                try:
+                    with open(path) as handle:
+                        same = handle.read() == text
+                except FileNotFoundError:
+                    same = False
+                if not same:
+                    stale.append(name)
+            else:
+                with open(path, "w") as handle:
+                    handle.write(text)
+    if stale:
+        print("not as generated: %s" % " ".join(stale))
+        return 1
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

@@ -309,6 +309,8 @@ procedure hit(r: req_id; w: way_id);
 var
   last: boolean;
 begin
+  cover "a hit moves a line to another class" ways[w].owner != class_of(r);
+  cover "a retried request hits the line filled for it" ways[w].state = Filled;
   if ways[w].owner != class_of(r) then
     counts[ways[w].owner] := counts[ways[w].owner] - 1;
     counts[class_of(r)] := counts[class_of(r)] + 1;
@@ -422,6 +424,10 @@ var
 begin
   e := free_wb();
   f := free_fill();
+  cover "a miss with a dirty victim waits for a writeback entry"
+    LINES < 3 | (ways[v].state = Dirty & e = WB_ENTRIES);
+  cover "a read miss waits for a fill entry" WAYS < 2 | (request[r].op = Read & f = FILL_ENTRIES);
+  cover "a dirty victim is written back" LINES <= WAYS | (ways[v].state = Dirty & e < WB_ENTRIES);
   if (ways[v].state = Dirty & e = WB_ENTRIES) | (request[r].op = Read & f = FILL_ENTRIES) then
     replay_push(r);
   else
@@ -458,6 +464,12 @@ var
   kind: 0..2;
 begin
   kind := outcome(r, fresh);
+  cover "a request waits for the writeback of its line"
+    LINES <= WAYS | (kind = 1 & wb_match(request[r].line));
+  cover "a request waits for the fill of its line"
+    kind = 1 & find_way(request[r].line) < WAYS & !wb_match(request[r].line);
+  cover "a miss waits because every way is pending or waiting"
+    LINES <= WAYS | (kind = 1 & find_way(request[r].line) = WAYS & !wb_match(request[r].line) & no_victim());
   if kind = 0 then
     hit(r, find_way(request[r].line));
   elsif kind = 1 then
@@ -1249,6 +1261,24 @@ begin
     & rd_credits = RD_SLOTS & wr_credits = WR_FLITS
     & fill_credits = FILL_FLITS & ack_credits = ACK_FLITS;
 end;
+
+cover "a new request waits at the head behind a queued request of its line"
+  SAME_LINE_TO_REPLAY = 1
+  | (ingress_count > 0 & request[ingress[0]].phase = SWhole & queued_for(request[ingress[0]].line));
+
+cover "a request accepted before the mesh link fell is still carried out"
+  MESH_RESETS = 0 | (exists r: req_id do request[r].phase != SNone & request[r].old end);
+
+cover "a read command waits for the memory link to be sent again"
+  MEMORY_RESETS = 0
+  | (memory.slice_level & !memory.slice_sees & (exists e: fill_id do fills[e].state = FToSend end));
+
+cover "a writeback waits for the memory link to be sent again"
+  MEMORY_RESETS = 0
+  | (memory.slice_level & !memory.slice_sees & (exists e: wb_id do wbs[e].state = WToSend end));
+
+cover "the slice is reset with lines in the cache"
+  SLICE_RESETS = 0 | (!mesh.slice_level & !mesh.peer_sees);
 
 liveness "every transaction ends and every credit comes home once faults stop"
   PROGRESS = 0 | (faults_off & quiet());

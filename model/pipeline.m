@@ -264,6 +264,7 @@ begin
     row := pipe[0].row;
   end;
   assert row = arch_row "compare saw a stale tag row";
+  cover "compare takes the bypassed row" pipe[2].valid;
 
   if pipe[0].kind = OFill then
     w := fills[pipe[0].fill].way;
@@ -276,12 +277,16 @@ begin
     if pipe[0].kind = ONew & SAME_LINE_TO_REPLAY = 1 & queued_for(request[r].line) then
       waits := true;
     elsif wb_match(request[r].line) then
+      cover "a lookup meets the writeback entry taken two edges before"
+        pipe[2].valid & pipe[2].victim_wb;
       waits := true;
     elsif w < 2 then
       if row.ways[w].state = FillPending then
+        cover "a request waits for the fill of its line" true;
         waits := true;
         request[r].waited_fill := true;
       else
+        cover "a retried request hits the line filled for it" row.ways[w].state = Filled;
         touch(row, w);
         last := !queued_for(request[r].line);
         if request[r].op = Write then
@@ -299,6 +304,11 @@ begin
       v := choose_victim(row);
       e := free_wb();
       f := free_fill();
+      cover "a miss waits because every way is pending or waiting" FILL_ENTRIES < 2 | v = 2;
+      cover "a miss with a dirty victim waits for the evict register"
+        LINES < 4 | (v < 2 & row.ways[v].state = Dirty & (e = WB_ENTRIES | evict_busy));
+      cover "a read miss waits for a fill entry"
+        FILL_ENTRIES >= 2 | (v < 2 & row.ways[v].state != Dirty & request[r].op = Read & f = FILL_ENTRIES);
       if v = 2 then
         waits := true;
       elsif row.ways[v].state = Dirty & (e = WB_ENTRIES | evict_busy) then
@@ -631,6 +641,9 @@ begin
     wake_all();
   end;
   if pushed then
+    cover "an op goes to the replay queue in a cycle with a change" event;
+    cover "a retried op must wait again" pipe[1].kind = OReplay;
+    cover "a write waits in the replay queue" request[pushed_req].op = Write;
     push_replay(pushed_req, PUSH_MISSES_EVENT = 0 & event);
   end;
 
@@ -678,6 +691,10 @@ begin
 end;
 
 -- Properties
+
+cover "a new request waits at the head behind a queued request of its line"
+  SAME_LINE_TO_REPLAY = 1
+  | (buffer_count > 0 & !pipe[0].valid & !pipe[2].valid & queued_for(request[buffer[0]].line));
 
 invariant "one tag per line"
   arch_row.ways[0].state = Invalid | arch_row.ways[1].state = Invalid
