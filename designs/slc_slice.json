@@ -90,7 +90,14 @@
       "+test=workload",
       "+test=latency",
       "+test=shift",
-      "+test=stream"
+      "+test=stream",
+      "+test=random",
+      "+test=hazards",
+      "+test=buffers",
+      "+test=errors",
+      "+test=resets",
+      "+test=regs",
+      "+test=bist"
     ]
   },
   "spec": "doc/plan.rst",
