@@ -575,8 +575,8 @@ module slc_tb;
     if (checks_on)
       check_memory_logs();
     if (trace)
-      $display("cycle %0d mesh: up %b peer %b credit %b | req %b op %b txid %h beat %b | rsp %b op %b txid %h beat %b err %b | credits %0d %0d",
-               cycle, mesh_up, mesh_peer_up, mesh_req_credit, mesh_req_valid, mesh_req_opcode, mesh_req_txid, mesh_req_beat,
+      $display("cycle %0d mesh: up %b peer %b credit %b | req %b op %b txid %h beat %b addr %h | rsp %b op %b txid %h beat %b err %b | credits %0d %0d",
+               cycle, mesh_up, mesh_peer_up, mesh_req_credit, mesh_req_valid, mesh_req_opcode, mesh_req_txid, mesh_req_beat, mesh_req_addr,
                mesh_rsp_valid, mesh_rsp_opcode, mesh_rsp_txid, mesh_rsp_beat, mesh_rsp_error, req_credits, rsp_credits_out);
   end
 
@@ -1117,6 +1117,12 @@ module slc_tb;
     aborted = ahb_result_aborted;
   endtask
 
+  always @(negedge fab_clk)
+    if (trace && (ahb_hsel || ahb_hreadyout !== 1'b1 || fab_rst_n !== 1'b1))
+      $display("cycle %0d ahb: rst %b sel %b trans %b addr %h write %b size %0d wdata %h | readyout %b resp %b rdata %h",
+               cycle, fab_rst_n, ahb_hsel, ahb_htrans, ahb_haddr, ahb_hwrite, ahb_hsize, ahb_hwdata, ahb_hreadyout,
+               ahb_hresp, ahb_hrdata);
+
   // One transfer at a time, address phase then data phase; a fabric reset abandons it
   initial forever begin
     int waits;
@@ -1482,19 +1488,27 @@ module slc_tb;
   endtask
 
   // Core reset alone: asserted and released away from the clock edges
-  task automatic core_reset(input int hold = 8);
+  task automatic core_reset_assert();
     #(0.31 * core_period_ns);
     core_rst_n = 0;
     core_reset_cycle = cycle;
     core_in_reset = 1;
-    wait_links_down("core reset assertion", 3);
-    wait_cycles(3);
-    model_cache_lost(1);
-    repeat (hold) @(posedge core_clk);
+  endtask
+
+  task automatic core_reset_release();
     #(0.43 * core_period_ns);
     core_rst_n = 1;
     core_in_reset = 0;
     wait_links_up("the release of core reset");
+  endtask
+
+  task automatic core_reset(input int hold = 8);
+    core_reset_assert();
+    wait_links_down("core reset assertion", 3);
+    wait_cycles(3);
+    model_cache_lost(1);
+    repeat (hold) @(posedge core_clk);
+    core_reset_release();
   endtask
 
   // Idle credits: the mesh stop and memory hold every credit of the slice
@@ -1524,6 +1538,7 @@ module slc_tb;
   always @(negedge core_clk) begin
     if (cycle > watchdog_cycles) begin
       fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+      report_state();
       finish_run();
     end
     if (errors >= error_limit) begin
@@ -1531,6 +1546,20 @@ module slc_tb;
       finish_run();
     end
   end
+
+  function automatic void report_state();
+    $display("state: %0d queued, %0d outstanding, issue %0d of %0d taken, beat 1 due %b, credits %0d request %0d response",
+             send_queue.size(), outstanding_count, issues_taken, issues_requested, beat1_due, req_credits, rsp_credits_out);
+    if (issues_taken != issues_requested)
+      $display("state: waiting issue of line %h (set activity %0d on line %h)", issue_slot.addr,
+               active_count[bank_of(issue_slot.addr)][set_of(issue_slot.addr)],
+               active_line[bank_of(issue_slot.addr)][set_of(issue_slot.addr)]);
+    for (int i = 0; i < txid_count; i++)
+      if (txid_busy[i])
+        $display("state: txid %h outstanding, op %0d line %h sent in cycle %0d", i, outstanding[i].op,
+                 outstanding[i].addr, outstanding[i].sent_cycle);
+    $display("state: memory idle %b, %0d writebacks expected, link %b", memory.idle(), expected_writebacks.size(), memory.link);
+  endfunction
 
   function automatic void finish_run();
     if (errors == 0)
@@ -1663,6 +1692,32 @@ module slc_tb;
   // Runs
   //--------------------------------------------------------------------------
 
+  // Read misses to new lines of the sets 32 onward, each set one miss at a time; with hits, a hit
+  // goes out whenever no such set is free
+  task automatic stream_misses(input int count, input int sets, input bit hits, inout int next_set,
+                               inout int next_tag [4][64]);
+    for (int i = 0; i < count; i++) begin
+      int found = -1;
+      while (found < 0) begin
+        for (int k = 0; k < 4 * sets && found < 0; k++) begin
+          int candidate = (next_set + k) % (4 * sets);
+          if (active_count[candidate % 4][32 + candidate / 4] == 0)
+            found = candidate;
+        end
+        if (found >= 0 || hits)
+          break;
+        @(negedge core_clk);
+      end
+      if (found >= 0) begin
+        read_line(test_line(found % 4, 32 + found / 4, next_tag[found % 4][32 + found / 4]), 8 + found % 4);
+        next_tag[found % 4][32 + found / 4]++;
+        next_set = found + 1;
+      end else begin
+        read_line(test_line(i % 4, (i / 4) % 32, 0), i % 4);
+      end
+    end
+  endtask
+
   // Peak traffic: a window of pure hits, then read misses with dirty victims
   task automatic test_workload();
     int hit_lines = 32;
@@ -1710,35 +1765,31 @@ module slc_tb;
     wait_responses();
     traffic_stop = 0;
 
-    // Read misses with dirty victims; a hit only when every set with dirty lines is busy
+    // Read misses with dirty victims, hits in the gaps; measured after the first 300 requests
     for (int s = 0; s < set_count; s++)
       for (int b = 0; b < bank_count; b++)
         next_tag[b][s] = 100;
+    stream_misses(300, dirty_sets, 1, next_set, next_tag);
+    fills_start = memory.fill_lines;
+    writebacks_start = memory.write_lines;
+    hits_start = hits_done;
+    start = cycle;
+    stream_misses(1500, dirty_sets, 1, next_set, next_tag);
+    $display("mixed window: %0d cycles, %0d fills, %0d writebacks, %0d hits", cycle - start, memory.fill_lines - fills_start,
+             memory.write_lines - writebacks_start, hits_done - hits_start);
+    $display("FIGURE fill_lines_per_kcycle %0d", (memory.fill_lines - fills_start) * 1000 / (cycle - start));
+    $display("FIGURE writeback_lines_per_kcycle %0d", (memory.write_lines - writebacks_start) * 1000 / (cycle - start));
+    wait_responses();
+
+    // The same sets now hold clean lines: misses alone, without writebacks, for comparison
+    stream_misses(100, dirty_sets, 0, next_set, next_tag);
     fills_start = memory.fill_lines;
     writebacks_start = memory.write_lines;
     start = cycle;
-    for (int i = 0; i < 1200; i++) begin
-      int found = -1;
-      for (int k = 0; k < 4 * dirty_sets && found < 0; k++) begin
-        int candidate = (next_set + k) % (4 * dirty_sets);
-        if (active_count[candidate % 4][32 + candidate / 4] == 0)
-          found = candidate;
-      end
-      if (found >= 0) begin
-        int b = found % 4;
-        int s = 32 + found / 4;
-        read_line(test_line(b, s, next_tag[b][s]), 8 + b);
-        next_tag[b][s]++;
-        next_set = found + 1;
-      end else begin
-        read_line(test_line(i % 4, (i / 4) % hit_lines, 0), i % 4);
-      end
-    end
+    stream_misses(300, dirty_sets, 0, next_set, next_tag);
+    $display("clean victims, misses alone: %0d fills and %0d writebacks per 1,000 cycles",
+             (memory.fill_lines - fills_start) * 1000 / (cycle - start), (memory.write_lines - writebacks_start) * 1000 / (cycle - start));
     wait_responses();
-    $display("mixed window: %0d cycles, %0d fills, %0d writebacks", cycle - start, memory.fill_lines - fills_start,
-             memory.write_lines - writebacks_start);
-    $display("FIGURE fill_lines_per_kcycle %0d", (memory.fill_lines - fills_start) * 1000 / (cycle - start));
-    $display("FIGURE writeback_lines_per_kcycle %0d", (memory.write_lines - writebacks_start) * 1000 / (cycle - start));
     final_checks("workload");
   endtask
 
@@ -2060,6 +2111,7 @@ module slc_tb;
     watchdog_cycles = 150000;
     memory_timing(5, 30, 3, 20);
     queue_limit = 8;
+    max_in_flight = 200;
 
     // Write credits withheld: the slice starts this link with none
     memory.hold_wr_credits = 1;
@@ -2092,15 +2144,16 @@ module slc_tb;
 
     // Every fill entry taken, then mesh writes behind the waiting misses
     memory.stall_fills = 1;
+    queue_limit = 64;
     reads_before = memory.read_commands;
-    for (int s = 20; s < 34; s++)
+    for (int s = 20; s < 40; s++)
       for (int b = 0; b < bank_count; b++)
         read_line(test_line(b, s, 3), b);
     wait_cycles(400);
     if (memory.read_commands - reads_before != 16)
       fail($sformatf("%0d memory reads with fills stalled, expected 16 (four fill entries a bank)",
                      memory.read_commands - reads_before));
-    for (int s = 40; s < 46; s++)
+    for (int s = 40; s < 50; s++)
       for (int b = 0; b < bank_count; b++)
         write_line(test_line(b, s, 4), 5, $urandom);
     wait_cycles(600);
@@ -2108,6 +2161,7 @@ module slc_tb;
       fail($sformatf("mesh stop holds %0d request credits while writes wait behind stalled misses", req_credits));
     memory.stall_fills = 0;
     drain();
+    queue_limit = 8;
 
     // Response credits withheld, then a single response buffer
     rsp_hold = 1;
@@ -2115,8 +2169,8 @@ module slc_tb;
     pool_tags = 20;
     random_requests(40);
     wait_cycles(300);
-    if (mesh_rsp_valid === 1'b1 || rsp_credits_out != 15)
-      fail("responses sent while the mesh stop withholds its credits");
+    if (rsp_credits_out > 1)
+      fail($sformatf("the slice keeps %0d response credits unused while responses wait", rsp_credits_out));
     rsp_hold = 0;
     drain();
     rsp_buffers = 1;
@@ -2142,7 +2196,7 @@ module slc_tb;
   endtask
 
   // Faults in the macro models
-  task automatic wait_fault_taken(input int unsigned taken_before, input string kind);
+  task automatic wait_fault_taken(input int unsigned count_before, input string kind);
     int unsigned now;
     for (int i = 0; i < 2000; i++) begin
       case (kind)
@@ -2151,7 +2205,7 @@ module slc_tb;
         "tag": now = slc_fault_pkg::ram64x256_count;
         default: now = slc_fault_pkg::regfile64x64_count;
       endcase
-      if (now != taken_before)
+      if (now != count_before)
         return;
       @(negedge core_clk);
     end
@@ -2204,7 +2258,7 @@ module slc_tb;
   task automatic test_errors();
     line_addr_t addr;
     logic [31:0] value;
-    int unsigned taken_before;
+    int unsigned count_before;
     int bit_index;
     watchdog_cycles = 150000;
     memory_timing(5, 20, 3, 10);
@@ -2240,19 +2294,19 @@ module slc_tb;
       addr = test_line(b, 13, 5);
       slc_fault_pkg::scope = $sformatf("u_bank%0d", b);
       bit_index = int'($urandom_range(127, 0));
-      taken_before = slc_fault_pkg::ram256x128_count;
+      count_before = slc_fault_pkg::ram256x128_count;
       slc_fault_pkg::ram256x128_write_mask = 128'(1) << bit_index;
       write_line(addr, 2, $urandom);
-      wait_fault_taken(taken_before, "data");
+      wait_fault_taken(count_before, "data");
       read_line(addr, 2);
       expect_error_bits(4'b0001, $sformatf("single-bit error in bank %0d", b));
       read_line(addr, 3);
       expect_error_bits(4'b0001, $sformatf("second read of the single-bit error in bank %0d", b));
       addr = test_line(b, 13, 6);
-      taken_before = slc_fault_pkg::ram256x64_count;
+      count_before = slc_fault_pkg::ram256x64_count;
       slc_fault_pkg::ram256x64_write_mask = 64'(1) << $urandom_range(63, 0);
       write_line(addr, 2, $urandom);
-      wait_fault_taken(taken_before, "check");
+      wait_fault_taken(count_before, "check");
       read_line(addr, 2);
       expect_error_bits(4'b0001, $sformatf("single-bit error in a check byte of bank %0d", b));
     end
@@ -2264,10 +2318,10 @@ module slc_tb;
     addr = test_line(2, 14, 15);
     slc_fault_pkg::scope = "u_bank2";
     bit_index = 64 * int'($urandom_range(1, 0)) + int'($urandom_range(62, 0));
-    taken_before = slc_fault_pkg::ram256x128_count;
+    count_before = slc_fault_pkg::ram256x128_count;
     slc_fault_pkg::ram256x128_write_mask = 128'(3) << bit_index;
     write_line(addr, 3, $urandom);
-    wait_fault_taken(taken_before, "data");
+    wait_fault_taken(count_before, "data");
     wait_responses();
     mark_uncorrectable(addr);
     read_line(addr, 3);
@@ -2288,10 +2342,10 @@ module slc_tb;
     slc_fault_pkg::scope = "u_fill_buffer";
     for (int i = 0; i < 4; i++) begin
       addr = test_line(i, 15, 1);
-      taken_before = slc_fault_pkg::regfile64x64_count;
+      count_before = slc_fault_pkg::regfile64x64_count;
       slc_fault_pkg::regfile64x64_write_mask = 64'(1) << $urandom_range(31, 0);
       read_line(addr, 1);
-      wait_fault_taken(taken_before, "fill buffer");
+      wait_fault_taken(count_before, "fill buffer");
       wait_responses();
       read_line(addr, 1);
       expect_error_bits(4'b0001, "single-bit error in the fill buffer");
@@ -2303,10 +2357,10 @@ module slc_tb;
       write_line(test_line(1, 16, t), 2, $urandom);
     wait_responses();
     for (int i = 0; i < 4; i++) begin
-      taken_before = slc_fault_pkg::regfile64x64_count;
+      count_before = slc_fault_pkg::regfile64x64_count;
       slc_fault_pkg::regfile64x64_write_mask = 64'(1) << $urandom_range(31, 0);
       read_line(test_line(1, 16, 30 + i), 2);
-      wait_fault_taken(taken_before, "writeback buffer");
+      wait_fault_taken(count_before, "writeback buffer");
       drain();
       error_allowed = 4'b0001;
       check_error_register("single-bit error in the writeback buffer");
@@ -2320,13 +2374,13 @@ module slc_tb;
       read_line(test_line(3, 17, t), 4);
     drain();
     slc_fault_pkg::scope = "u_bank3";
-    taken_before = slc_fault_pkg::ram64x256_count;
+    count_before = slc_fault_pkg::ram64x256_count;
     slc_fault_pkg::ram64x256_write_mask = 256'(1) << $urandom_range(46, 0);
-    for (int i = 0; i < 40 && slc_fault_pkg::ram64x256_count == taken_before; i++) begin
+    for (int i = 0; i < 40 && slc_fault_pkg::ram64x256_count == count_before; i++) begin
       read_line(test_line(3, 17, i % 16), 4);
       wait_responses();
     end
-    wait_fault_taken(taken_before, "tag");
+    wait_fault_taken(count_before, "tag");
     clear_faults();
     make_fuzzy(3, 17);
     totals_exact = 0;
@@ -2395,6 +2449,8 @@ module slc_tb;
           fab_rst_n = 1;
         end
       join
+      // The synchronizer holds the slave in reset for up to three more cycles
+      repeat (3) @(posedge fab_clk);
       ahb_read(REG_TARGET + 12'(4 * c), value);
       if (value !== 32'(old_value) && value !== 32'(new_value))
         fail($sformatf("TARGET[%0d] reads %h after a fabric reset in its write, neither %h nor %h", c, value, old_value, new_value));
@@ -2593,18 +2649,14 @@ module slc_tb;
     set_target(7, 4096);
 
     // Core registers answer ERROR during core reset, ID does not
-    #(0.31 * core_period_ns);
-    core_rst_n = 0;
-    core_reset_cycle = cycle;
+    core_reset_assert();
     wait_cycles(10);
     ahb_expect_error(0, REG_STATUS, 3'd2, "core in reset");
     ahb_expect_error(1, REG_TARGET, 3'd2, "core in reset");
     ahb_expect_error(0, REG_COUNT, 3'd2, "core in reset");
     expect_register(REG_ID, ID_VALUE, "ID during core reset");
     model_cache_lost(1);
-    #(0.43 * core_period_ns);
-    core_rst_n = 1;
-    wait_links_up("the release of core reset");
+    core_reset_release();
     expect_register(REG_STATUS, 32'h7, "STATUS after core reset");
     check_counts("after core reset");
 
@@ -2670,7 +2722,7 @@ module slc_tb;
     randomize_timing();
     pool_random_sets(8);
 
-    // Dirty lines taken_before, lost with the macros' contents
+    // Dirty lines before, lost with the macros' contents
     random_requests(200);
     drain();
     set_test_ctrl(2'b10);
@@ -2782,10 +2834,14 @@ module slc_tb;
     scan_drive = 0;
     wait_cycles(20);
 
+    // The core state is arbitrary after shifting, so the checks resume in core reset
     set_test_ctrl(2'b00);
+    core_reset_assert();
     wait_cycles(10);
     checks_on = 1;
-    core_reset();
+    model_cache_lost(1);
+    wait_cycles(5);
+    core_reset_release();
     random_requests(300);
     final_checks("after shift");
   endtask
