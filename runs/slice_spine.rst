@@ -33,4 +33,15 @@ y = 450    1,254
 
 Some 2,500 signal nets run north and south through a spine of 70 um. Its vertical tracks on M3, M5 and M7 number about 4,500 less the power straps, and the banks' 4,400 pins enter it sideways on M4 and M6. Most of the crossing follows from the plan: the north banks' evict data (576 bits) travels to the writeback buffer at the south end, the south banks' responses (512 bits) to the crossbar and the output register at the north end, and the fill buffer in the middle sends line data (1,152 bits) both ways.
 
-Nothing in the flow's settings changes this count. A spine of about 100 um, or the crossbar and writeback buffer split by bank half so that north banks talk to the north end and south banks to the south, would cut it. The check now holds the placement to a clean routability report, so the top fails it until then.
+A global route of the same placement shows where the tracks run short. The vertical layers that carry the north-south buses have little overflow, the horizontal ones have most of it::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+  M2             1609971        168384           10.46%            15 /  0 / 7510
+  M3             2172941        701865           32.30%             0 / 15 / 554
+  M4             1618163        294501           18.20%            11 /  0 / 7284
+  M5             1599431        520588           32.55%             0 / 10 / 485
+  M6             1127314        202959           18.00%             9 /  0 / 7046
+  M7             7294618        523658            7.18%             0 /  4 / 412
+  [INFO GRT-9011] Tightest area (314.6, 280.4) (316.9, 282.7) um: 1734% of what detailed routing can fill; 2.6% of the die is above 100%.
+
+Run slice-4 tried a spine of 100 um (a die of 590 um) to test the north-south count as the cause. It left 1,945 crowded places against 2,046, so the width of the spine is not what crowds it, and the spine stays at the plan's 70 um. The crowding is horizontal: the cells of the spine's units on M2, and the 1,100 pins of each bank, which enter from both sides within the same 85 um of height, since the mirrored banks have their pins at the same heights. The check holds the placement to a clean routability report, so the top fails it until this is solved.
