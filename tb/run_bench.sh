@@ -18,17 +18,20 @@ runs=(
   "+test=bist"
 )
 period_ns=1
+seed=${SEED:-1}
 
 # Kit cells instantiated by the RTL
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 if [ ! -f "$cells" ]; then
   echo "kit cell models not found: $cells"
-  echo "0 passed, 1 failed"
+  echo "0 passed, ${#runs[@]} failed"
   exit 1
 fi
 
+# Uninitialised state starts random, as in the gate-level runs
 mkdir -p "$build/logs"
-if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module slc_tb \
+if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+     --x-initial unique --x-assign unique --output-split-cfuncs 1000 --top-module slc_tb \
      -f tb/slc_tb.f -v "$cells" -Mdir "$build/obj" -o slc_tb > "$build/logs/build.log" 2>&1; then
   tail -20 "$build/logs/build.log"
   echo "bench build failed"
@@ -43,7 +46,7 @@ for plusargs in "${runs[@]}"; do
   name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
   log="$build/logs/$name.log"
   start=$(date +%s.%N)
-  timeout 300 "$build/obj/slc_tb" $plusargs +period_ns=$period_ns > "$log" 2>&1
+  timeout 300 "$build/obj/slc_tb" +verilator+seed+$seed $plusargs +period_ns=$period_ns > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$log" | tail -1)
@@ -54,7 +57,7 @@ for plusargs in "${runs[@]}"; do
     result=FAIL
     failed=$((failed + 1))
   fi
-  printf "%-24s %-5s %6.1f s  %s\n" "$name" "$result" "$seconds" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
+  printf "%-24s %-5s %6.1f s  %s\n" "$name" "$result" "$seconds" "$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')"
 done
 printf "total %.1f s\n" "$(echo "$(date +%s.%N) - $total_start" | bc)"
 echo "$passed passed, $failed failed"

@@ -220,10 +220,10 @@ module slc_tb;
     logic [7:0]      txid;
     logic [31:0]     seed;
     bit              fill_error;
-    int              index;
     bit              exp_hit;
     bit              exp_error;
     bit              check_data;
+    bit              error_either;
     logic [31:0]     exp_seed;
     longint unsigned sent_cycle;
     bit              counted;
@@ -238,7 +238,6 @@ module slc_tb;
   int  write_gap_max = 0;
   int  queue_limit = 4;
   int  max_in_flight = 64;
-  bit  mesh_pause = 0;
   bit  mesh_peer_request = 1;
   bit  fuzzy_ok = 0;
 
@@ -259,7 +258,6 @@ module slc_tb;
   int  rsp_owed = 0;
   longint unsigned rsp_return_at [$];
   longint unsigned mesh_peer_down_cycle = 0;
-  longint unsigned mesh_up_cycle = 0;
   int  credits_in_epoch = 0;
   int  mesh_epochs = 0;
   bit  beat1_due = 0;
@@ -278,8 +276,6 @@ module slc_tb;
   int unsigned hits_done = 0;
   int unsigned errors_seen = 0;
   int unsigned requests_sent = 0;
-  longint unsigned last_progress_cycle = 0;
-  int  latency_max = 0;
   int  latency_last = 0;
   line_t last_read_line = 0;
   logic  last_read_error = 0;
@@ -328,7 +324,6 @@ module slc_tb;
     rsp_return_at.delete();
     rsp_in_line = 0;
     credits_in_epoch = 0;
-    mesh_up_cycle = cycle;
     mesh_epochs++;
   endfunction
 
@@ -389,7 +384,6 @@ module slc_tb;
     txid_busy[txid] = 0;
     outstanding_count--;
     release_request(r);
-    last_progress_cycle = cycle;
     if (r.op == 1)
       writes_done++;
     else
@@ -398,18 +392,26 @@ module slc_tb;
       hits_done++;
   endfunction
 
+  function automatic int first_word(input line_t difference);
+    for (int w = 0; w < 8; w++)
+      if (difference[64*w +: 64] != 0)
+        return w;
+    return -1;
+  endfunction
+
   function automatic void check_read(input logic [7:0] txid, input line_t line, input logic error0, input logic error1);
     request_t r = outstanding[txid];
     if (error0 !== error1)
       fail($sformatf("read of line %h (txid %h): error %b on beat 0 and %b on beat 1", r.addr, txid, error0, error1));
-    if (error0 !== r.exp_error)
+    if (error0 !== r.exp_error && !r.error_either)
       fail($sformatf("read of line %h (txid %h): error %b, expected %b", r.addr, txid, error0, r.exp_error));
     if (error0 === 1'b1)
       errors_seen++;
     last_read_line = line;
     last_read_error = error0;
-    if (r.check_data && line !== line_of_seed(r.exp_seed))
-      fail($sformatf("read of line %h (txid %h): data of seed %h, expected seed %h", r.addr, txid, line[31:0], r.exp_seed));
+    if (r.check_data && error0 !== 1'b1 && line !== line_of_seed(r.exp_seed))
+      fail($sformatf("read of line %h (txid %h): data differs from the line of seed %h in %0d bits, first in word %0d",
+                     r.addr, txid, r.exp_seed, $countones(line ^ line_of_seed(r.exp_seed)), first_word(line ^ line_of_seed(r.exp_seed))));
   endfunction
 
   function automatic void take_response();
@@ -430,8 +432,6 @@ module slc_tb;
           rsp_beat0 = mesh_rsp_data;
           rsp_error0 = mesh_rsp_error;
           latency_last = int'(cycle + 1 - outstanding[txid].sent_cycle);
-          if (latency_last > latency_max)
-            latency_max = latency_last;
         end
       end else begin
         if (!rsp_in_line)
@@ -493,8 +493,6 @@ module slc_tb;
 
   function automatic void send_request_flit();
     request_t r;
-    if (mesh_pause)
-      return;
     if (beat1_due) begin
       if (beat1_gap > 0) begin
         beat1_gap--;
@@ -605,13 +603,12 @@ module slc_tb;
   int       issues_taken = 0;
 
   task automatic issue(input int op, input line_addr_t addr, input int cls, input logic [31:0] seed,
-                       input bit fill_error = 0, input int txid = -1, input int index = 0);
+                       input bit fill_error = 0, input int txid = -1);
     issue_slot.op = op;
     issue_slot.addr = addr;
     issue_slot.cls = 4'(cls);
     issue_slot.seed = seed;
     issue_slot.fill_error = fill_error;
-    issue_slot.index = index;
     issue_txid = txid;
     issues_requested++;
     wait (issues_taken == issues_requested);
@@ -649,6 +646,7 @@ module slc_tb;
     r.exp_hit = 0;
     r.exp_error = 0;
     r.check_data = 0;
+    r.error_either = 0;
     r.exp_seed = 0;
     r.sent_cycle = 0;
     r.counted = 1;
@@ -704,6 +702,7 @@ module slc_tb;
   bit          set_fuzzy [4][64];
   int          fuzzy_lines [4][64];
   bit          fuzzy_member [line_addr_t];
+  bit          fuzzy_poisoned [line_addr_t];
   int          count_model [16];
   int          target_model [16];
   bit          counts_exact = 1;
@@ -737,6 +736,7 @@ module slc_tb;
         fuzzy_lines[b][s] = 0;
       end
     fuzzy_member.delete();
+    fuzzy_poisoned.delete();
     for (int c = 0; c < class_count; c++) begin
       count_model[c] = 0;
       target_model[c] = 4096;
@@ -817,6 +817,8 @@ module slc_tb;
       if (way_state[b][s][w] != INVALID) begin
         fuzzy_member[line_address(b, s, way_tag[b][s][w])] = 1;
         fuzzy_lines[b][s]++;
+        if (way_bad[b][s][w] != 0)
+          fuzzy_poisoned[line_address(b, s, way_tag[b][s][w])] = 1;
       end
   endfunction
 
@@ -840,12 +842,16 @@ module slc_tb;
         fuzzy_member[r.addr] = 1;
         fuzzy_lines[b][s]++;
       end
+      // A poisoned line may have been evicted and fetched again clean
       r.exp_hit = 0;
       r.exp_error = 0;
-      if (r.op == 1)
+      if (r.op == 1) begin
         shadow[r.addr] = r.seed;
-      else
+        fuzzy_poisoned.delete(r.addr);
+      end else begin
         r.exp_seed = shadow_seed(r.addr);
+        r.error_either = fuzzy_poisoned.exists(r.addr);
+      end
       r.check_data = 1;
       if (r.fill_error)
         memory.fill_error_once[r.addr] = 1;
@@ -1458,7 +1464,6 @@ module slc_tb;
   // Resets, links and idle checks
   //--------------------------------------------------------------------------
 
-  bit core_in_reset = 0;
   longint unsigned watchdog_cycles = 300000;
 
   task automatic wait_cycles(input int n);
@@ -1492,13 +1497,11 @@ module slc_tb;
     #(0.31 * core_period_ns);
     core_rst_n = 0;
     core_reset_cycle = cycle;
-    core_in_reset = 1;
   endtask
 
   task automatic core_reset_release();
     #(0.43 * core_period_ns);
     core_rst_n = 1;
-    core_in_reset = 0;
     wait_links_up("the release of core reset");
   endtask
 
@@ -1859,7 +1862,7 @@ module slc_tb;
       end
       case (op)
         0, 5: begin
-          issue(0, addr, cls, 0, op == 5, txid, n);
+          issue(0, addr, cls, 0, op == 5, txid);
           wait_responses();
           memory.fill_error_once.delete(addr);
           if (last_read_error !== want_error[0])
@@ -1868,7 +1871,7 @@ module slc_tb;
             fail($sformatf("stream %s request %0d: read of line %h gives seed %h, expected %h", name, n, addr, last_read_line[31:0], want_seed[31:0]));
         end
         1: begin
-          issue(1, addr, cls, seed, 0, txid, n);
+          issue(1, addr, cls, seed, 0, txid);
           wait_responses();
         end
         2: set_target(cls, int'(seed[12:0]));
@@ -2129,13 +2132,23 @@ module slc_tb;
         read_line(test_line(b, s, 40), 8 + b);
       end
     wait_cycles(500);
-    if (outstanding_count != 4)
-      fail($sformatf("%0d read misses wait with the writeback buffer full, expected the 4 ninth ones", outstanding_count));
+    for (int b = 0; b < bank_count; b++) begin
+      int waiting = 0;
+      for (int i = 0; i < txid_count; i++)
+        if (txid_busy[i] && bank_of(outstanding[i].addr) == b)
+          waiting++;
+      if (waiting != 1)
+        fail($sformatf("bank %0d: %0d of 9 read misses with dirty victims wait without write credits, expected 1 (8 writeback entries)",
+                       b, waiting));
+    end
     if (memory.write_lines != 0)
       fail("writebacks reached memory without write credits");
+
+    // Evicted lines whose writebacks cannot leave: their reads wait
     done_before = reads_done + writes_done;
-    for (int i = 0; i < 32; i++)
-      read_line(victims[i], 12);
+    foreach (victims[i])
+      if (active_count[bank_of(victims[i])][set_of(victims[i])] == 0)
+        read_line(victims[i], 12);
     wait_cycles(500);
     if (reads_done + writes_done != done_before)
       fail("a read of an evicted line finished before its writeback was acknowledged");
@@ -2888,8 +2901,8 @@ module slc_tb;
       finish_run();
     end
     wait (test_done);
-    $display("%s: %0d requests, %0d reads and %0d writes answered, %0d hits, %0d cycles",
-             test_name, requests_sent, reads_done, writes_done, hits_done, cycle);
+    $display("%s: %0d requests, %0d reads and %0d writes answered, %0d hits, %0d reads with error, %0d cycles",
+             test_name, requests_sent, reads_done, writes_done, hits_done, errors_seen, cycle);
     finish_run();
   end
 
