@@ -1413,6 +1413,57 @@ module slc_tb;
       fail("TAP state machine of the bench lost");
   endtask
 
+  // IDCODE loaded and read with a pause inside both the instruction and the data scan
+  task automatic tap_paused_scans();
+    logic [127:0] tms = 0;
+    logic [127:0] tdi = 0;
+    logic [127:0] tdo;
+    logic [31:0] idcode = 0;
+    int n = 0;
+    tms[n++] = 1;
+    tms[n++] = 1;
+    tms[n++] = 0;
+    tms[n++] = 0;
+    tdi[n] = IR_IDCODE[0];
+    tms[n++] = 0;
+    tdi[n] = IR_IDCODE[1];
+    tms[n++] = 1;
+    tms[n++] = 0;
+    tms[n++] = 0;
+    tms[n++] = 1;
+    tms[n++] = 0;
+    tdi[n] = IR_IDCODE[2];
+    tms[n++] = 0;
+    tdi[n] = IR_IDCODE[3];
+    tms[n++] = 1;
+    tms[n++] = 1;
+    tms[n++] = 0;
+    tap_sequence(0, n, tms, tdi, tdo);
+    if ({tdo[11], tdo[10], tdo[5], tdo[4]} !== 4'b0101)
+      fail($sformatf("instruction register captures %b in a paused scan", {tdo[11], tdo[10], tdo[5], tdo[4]}));
+    tms = 0;
+    n = 0;
+    tms[n++] = 1;
+    tms[n++] = 0;
+    tms[n++] = 0;
+    for (int i = 0; i < 16; i++)
+      tms[n++] = i == 15;
+    tms[n++] = 0;
+    tms[n++] = 0;
+    tms[n++] = 1;
+    tms[n++] = 0;
+    for (int i = 16; i < 32; i++)
+      tms[n++] = i == 31;
+    tms[n++] = 1;
+    tms[n++] = 0;
+    tap_sequence(0, n, tms, 0, tdo);
+    idcode = {tdo[38:23], tdo[18:3]};
+    if (idcode !== IDCODE_VALUE)
+      fail($sformatf("IDCODE read with a pause in Pause-DR gives %h", idcode));
+    if (tap_state != TAP_IDLE)
+      fail("TAP state machine of the bench lost");
+  endtask
+
   task automatic tap_ir(input logic [3:0] code, output logic [3:0] captured);
     logic [127:0] out;
     if (tap_state != TAP_IDLE)
@@ -2431,7 +2482,18 @@ module slc_tb;
       check_credits_whole($sformatf("core reset %0d", i));
     end
     set_target(3, 100);
-    core_reset();
+    fork
+      begin
+        logic [31:0] unused;
+        bit error;
+        bit aborted;
+        ahb_transfer(0, REG_STATUS, 0, 3'd2, unused, error, aborted);
+      end
+      begin
+        repeat (3) @(posedge fab_clk);
+        core_reset(30);
+      end
+    join
     expect_register(REG_TARGET + 12'(4 * 3), 4096, "TARGET[3] after core reset");
     expect_register(REG_STATUS, 32'h7, "STATUS after core reset");
     expect_register(REG_ERROR, 0, "ERROR after core reset");
@@ -2525,8 +2587,19 @@ module slc_tb;
     drain();
     check_counts("mesh peer resets");
 
-    // Memory peer reset with fills and writebacks outstanding
+    // Memory peer reset with fills and writebacks outstanding; acknowledges held back so
+    // that writebacks wait unacknowledged at memory
     memory_timing(30, 120, 20, 80);
+    start_traffic();
+    memory.stall_acks = 1;
+    wait_cycles(400);
+    while (memory.write_lines == 0 || memory.idle())
+      @(negedge core_clk);
+    bounce_memory_link(20);
+    memory.stall_acks = 0;
+    wait_cycles(200);
+    stop_traffic();
+    drain();
     for (int i = 0; i < 4; i++) begin
       start_traffic();
       wait_cycles(int'($urandom_range(600, 200)));
@@ -2692,6 +2765,7 @@ module slc_tb;
           fail($sformatf("instruction %b is not a one-bit bypass: %h for %h", codes[i], out[32:0], pattern[32:0]));
       end
     end
+    tap_paused_scans();
     tap_ir(IR_TEST_CTRL, captured);
     tap_dr(2, 0, out);
     if (out[1:0] !== 2'b00)
@@ -2769,6 +2843,18 @@ module slc_tb;
     random_requests(200);
     drain();
 
+    // The same for a macro of the writeback buffer, flags 97 to 101
+    set_test_ctrl(2'b10);
+    wait_links_down("bist_mode set", 40);
+    slc_fault_pkg::scope = "u_writeback_buffer";
+    slc_fault_pkg::keep_masks = 1;
+    slc_fault_pkg::regfile64x64_read_mask = 64'h8000_0000_0000_0000;
+    run_bist(status);
+    clear_faults();
+    if (status[1] !== 1'b1 || status[2 + 97 +: 5] === '0 || (status[103:2] & ~(102'h1F << 97)) !== '0)
+      fail($sformatf("BIST fail flags %h, expected flags of the writeback buffer alone", status[103:2]));
+    leave_bist("the end of BIST");
+
     // TAP reset stops BIST at once
     set_test_ctrl(2'b10);
     wait_links_down("bist_mode set", 40);
@@ -2842,13 +2928,20 @@ module slc_tb;
     if (scan_edges.size() - first < 195)
       fail($sformatf("%0d scan_clk pulses in 800 cycles of the second shift", scan_edges.size() - first));
     check_shift_pulses("second shift", first);
+
+    // Test mode cleared in the middle of shifting; the shift pulses stop
+    set_test_ctrl(2'b00);
+    wait_cycles(20);
+    first = scan_edges.size();
+    wait_cycles(40);
+    if (scan_edges.size() != first)
+      fail($sformatf("%0d scan_clk pulses after test_mode was cleared", scan_edges.size() - first));
     scan_en = 0;
     scan_in = 0;
     scan_drive = 0;
     wait_cycles(20);
 
     // The core state is arbitrary after shifting, so the checks resume in core reset
-    set_test_ctrl(2'b00);
     core_reset_assert();
     wait_cycles(10);
     checks_on = 1;

@@ -47,7 +47,6 @@ module slc_tb_memory
   int ack_latency_max = 30;
   int free_latency_max = 3;
   bit in_order = 0;
-  bit hold_rd_credits = 0;
   bit hold_wr_credits = 0;
   bit stall_fills = 0;
   bit stall_acks = 0;
@@ -323,7 +322,7 @@ module slc_tb_memory
       void'(wr_free_at.pop_front());
       wr_owed++;
     end
-    if (!hold_rd_credits && rd_owed > 0) begin
+    if (rd_owed > 0) begin
       mem_rd_credit = 1;
       rd_owed--;
       slice_rd_credits++;
