@@ -578,7 +578,7 @@ module slc_tb;
                mesh_rsp_valid, mesh_rsp_opcode, mesh_rsp_txid, mesh_rsp_beat, mesh_rsp_error, req_credits, rsp_credits_out);
   end
 
-  // Issue one request; exact mode keeps one line per set in flight
+  // A transaction ID with no request queued or in flight
   function automatic int free_txid();
     int start = int'($urandom_range(255, 0));
     for (int i = 0; i < txid_count; i++) begin
@@ -1460,6 +1460,13 @@ module slc_tb;
     idcode = {tdo[38:23], tdo[18:3]};
     if (idcode !== IDCODE_VALUE)
       fail($sformatf("IDCODE read with a pause in Pause-DR gives %h", idcode));
+
+    // Capture and update with no shift: the instruction becomes the captured 0101, a bypass
+    tap_sequence(0, 6, 128'b011011, 0, tdo);
+    tap_sequence(0, 5, 128'b01101, 0, tdo);
+    tap_dr(9, 128'h1A5, tdo);
+    if (tdo[8:0] !== 9'h14A)
+      fail($sformatf("instruction 0101 from a capture without shift is not a bypass: %h", tdo[8:0]));
     if (tap_state != TAP_IDLE)
       fail("TAP state machine of the bench lost");
   endtask
