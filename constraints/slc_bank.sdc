@@ -7,3 +7,11 @@ set constraints_dir [file join [file dirname [info script]] slc_bank]
 source $constraints_dir/clocks.tcl
 source $constraints_dir/derates.tcl
 source $constraints_dir/ports.tcl
+
+# Scan enable
+# The scan enable gets two cycles for setup and keeps its hold check at the launch edge. The clock
+# generator changes a group's scan enable only while the group's clock is stopped, with no pulse at
+# the edge that changes it nor at the next one, as the clock generator's assertion
+# scan_enable_stopped checks.
+set_multicycle_path 2 -setup -from [get_ports scan_en]
+set_multicycle_path 1 -hold -from [get_ports scan_en]

@@ -165,6 +165,11 @@ module slc_clkgen (
   assign top_scan_en = group_scan_en;
   assign bank_scan_en = {4{group_scan_en}};
 
+  // The bank's constraints give the scan enable two cycles, which holds only if no group's clock
+  // pulses at the edge that changes it or at the next one.
+  scan_enable_stopped: assert property (@(posedge core_clk) disable iff (core_rst_sync_n !== 1'b1)
+    group_scan_en != $past(group_scan_en) |-> !$past(top_enable || |bank_enable) && !(top_enable || |bank_enable));
+
   // Clock gates
   slc_clock_gate u_top_gate (
     .clk         (core_clk),
