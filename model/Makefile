@@ -46,7 +46,9 @@ messages-two-ways:
 messages-three-lines:
 	$(MESSAGES) $@ --set LINES=3 --set SLICE_RESETS=0 --set MESH_RESETS=0 --set MEMORY_RESETS=0
 
-# The rules as the specification words them, each of which fails
+# The rules as the specification words them, each of which fails. One thread keeps the
+# search order, and so the first error found, the same from run to run.
+messages-as-written: MESSAGES += --threads 1
 messages-as-written:
 	$(MESSAGES) messages-same-line-to-replay --set SAME_LINE_TO_REPLAY=1 \
 		--set SLICE_RESETS=0 --set MESH_RESETS=0 --set MEMORY_RESETS=0 \
@@ -71,6 +73,7 @@ pipeline-four-lines:
 pipeline-large:
 	$(PIPELINE) $@ --set REQUESTS=4 --set REPLAY_DEPTH=3 --set FILL_ENTRIES=2
 
+pipeline-as-written: PIPELINE += --threads 1
 pipeline-as-written:
 	$(PIPELINE) pipeline-same-line-to-replay --set SAME_LINE_TO_REPLAY=1 \
 		--expect "same-line request overtook an older one"

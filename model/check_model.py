@@ -7,9 +7,6 @@ import subprocess
 import sys
 import time
 
-THREADS = 2
-
-
 def configure(source, settings):
     """The model text with each named constant set to a new value."""
     for setting in settings:
@@ -37,6 +34,8 @@ def main():
                         help="pass, or text of the error the verifier must report")
     parser.add_argument("--deadlock", default="stuck", choices=("stuck", "stuttering"))
     parser.add_argument("--timeout", type=int, default=300)
+    parser.add_argument("--threads", type=int, default=2, choices=(1, 2),
+                        help="1 makes the search order, and so the first error found, repeatable")
     args = parser.parse_args()
 
     os.makedirs(args.build, exist_ok=True)
@@ -46,7 +45,7 @@ def main():
     with open(base + ".m", "w") as handle:
         handle.write(source)
 
-    if run(["rumur", "--threads", str(THREADS), "--deadlock-detection", args.deadlock,
+    if run(["rumur", "--threads", str(args.threads), "--deadlock-detection", args.deadlock,
             "--output", base + ".c", base + ".m"], base + ".rumur.log", 120):
         print("%s: FAIL, the model does not compile (%s.rumur.log)" % (args.name, base))
         return 1
@@ -78,7 +77,8 @@ def main():
     if args.expect == "pass":
         passed = code == 0 and clean
     else:
-        passed = code != 0 and not clean and args.expect in error
+        passed = code != 0 and not clean and (error == args.expect or error.endswith(": " + args.expect)
+                                              or error == "invariant \"%s\" failed" % args.expect)
     print("%s: %s, %s" % (args.name, "pass" if passed else "FAIL", summary))
     if not passed and args.expect != "pass":
         print("%s: expected the error \"%s\"" % (args.name, args.expect))

@@ -715,7 +715,7 @@ invariant "a line newer than memory is dirty or on its way to memory"
   forall l: line_t do
     !memory_stale[l]
     | (exists w: way_id do
-         arch_row.ways[w].line = l & (arch_row.ways[w].state = Dirty | arch_row.ways[w].state = Filled)
+         (arch_row.ways[w].state = Dirty | arch_row.ways[w].state = Filled) & arch_row.ways[w].line = l
        end)
     | (exists e: wb_id do wbs[e].state != WFree & wbs[e].line = l end)
   end;
