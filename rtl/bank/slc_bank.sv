@@ -171,7 +171,7 @@ module slc_bank #(
   logic        respond_read;
   logic        respond_write;
   logic        evict_read;
-  logic [1:0]  read_group;
+  logic [GROUPS-1:0] read_select [9];
   logic [7:0]  respond_txid;
   logic        respond_poison;
 
@@ -384,7 +384,7 @@ module slc_bank #(
     .respond_read         (respond_read),
     .respond_write        (respond_write),
     .evict_read           (evict_read),
-    .read_group           (read_group),
+    .read_select          (read_select),
     .respond_txid         (respond_txid),
     .respond_poison       (respond_poison),
     .miss_valid           (miss_valid),
@@ -435,7 +435,7 @@ module slc_bank #(
     .respond_read      (respond_read),
     .respond_write     (respond_write),
     .evict_read        (evict_read),
-    .read_group        (read_group),
+    .read_select       (read_select),
     .respond_txid      (respond_txid),
     .respond_poison    (respond_poison),
     .rsp_valid         (rsp_valid),

@@ -16,7 +16,7 @@ module slc_bank_data_path #(
   input  logic         respond_read,
   input  logic         respond_write,
   input  logic         evict_read,
-  input  logic [1:0]   read_group,
+  input  logic [GROUPS-1:0] read_select [9],
   input  logic [7:0]   respond_txid,
   input  logic         respond_poison,
 
@@ -39,6 +39,7 @@ module slc_bank_data_path #(
   output logic [287:0] evict_data
 );
 
+  logic [575:0] group_next;
   logic [575:0] group_line;
   logic         group_read;
   logic         group_write;
@@ -67,8 +68,19 @@ module slc_bank_data_path #(
   logic         evict_shift_clk;
 
   // Group mux
+  // Copy w of the select picks word w of the line, and copy 8 its check bytes.
+  always_comb begin
+    group_next = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int w = 0; w < 8; w++)
+        group_next[288*(w/4) + 64*(w%4) +: 64] |= {64{read_select[w][g]}} & group_rdata[576*g + 288*(w/4) + 64*(w%4) +: 64];
+      group_next[256 +: 32] |= {32{read_select[8][g]}} & group_rdata[576*g + 256 +: 32];
+      group_next[544 +: 32] |= {32{read_select[8][g]}} & group_rdata[576*g + 544 +: 32];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    group_line <= group_rdata[576*read_group +: 576];
+    group_line <= group_next;
     group_txid <= respond_txid;
     group_poison <= respond_poison;
   end

@@ -91,7 +91,7 @@ module slc_bank_tag_pipeline #(
   output logic              respond_read,
   output logic              respond_write,
   output logic              evict_read,
-  output logic [1:0]        read_group,
+  output logic [GROUPS-1:0] read_select [9],
   output logic [7:0]        respond_txid,
   output logic              respond_poison,
 
@@ -210,6 +210,7 @@ module slc_bank_tag_pipeline #(
   logic [3:0]  pick_over_index;
   logic [3:0]  pick_available_index;
   logic [1:0]  read_way;
+  logic [GROUPS-1:0] way_group;
   logic        read_allowed;
   logic        hit_readable;
   logic [GROUPS-1:0] read_group_enable;
@@ -235,6 +236,7 @@ module slc_bank_tag_pipeline #(
   logic [14:0] lru_new;
   logic [5:0]  update_set;
   logic [3:0]  update_way;
+  logic [GROUPS-1:0] update_group [9];
   logic        update_data_write;
   logic        update_from_fill;
   logic        update_respond_read;
@@ -462,6 +464,10 @@ module slc_bank_tag_pipeline #(
                                                       : |(row_pick_available & way_dirty));
   assign way_index = any_hit ? hit_index : victim_index;
 
+  for (genvar g = 0; g < GROUPS; g++) begin : g_way_group
+    assign way_group[g] = way_index[3:2] == 2'(g);
+  end
+
   // Data read
   // The read is chosen from the registered tag matches and tree pick alone, ahead of
   // the decision, to leave the cycle for the wires to twenty macros. A dirty victim
@@ -571,6 +577,10 @@ module slc_bank_tag_pipeline #(
     update_replace <= select;
     update_set <= op_set;
     update_way <= way_index;
+    // The group mux takes a one-hot copy of the group for each word of the line and one for
+    // the check bytes, so no select drives more than 64 bits of the mux.
+    for (int copy = 0; copy < 9; copy++)
+      update_group[copy] <= way_group;
     update_data_write <= (proceed && op_write) || do_fill;
     update_from_fill <= !is_lookup;
     update_respond_read <= do_hit && !op_write;
@@ -628,7 +638,7 @@ module slc_bank_tag_pipeline #(
   assign respond_read = stage3_valid && update_respond_read;
   assign respond_write = stage3_valid && update_respond_write;
   assign evict_read = stage3_valid && update_evict;
-  assign read_group = update_way[3:2];
+  assign read_select = update_group;
   assign respond_txid = update_txid;
   assign respond_poison = update_poison;
 
