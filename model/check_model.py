@@ -20,8 +20,12 @@ def configure(source, settings):
 
 def run(command, log, timeout):
     with open(log, "w") as handle:
-        return subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT,
-                              timeout=timeout).returncode
+        try:
+            return subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT,
+                                  timeout=timeout).returncode
+        except FileNotFoundError:
+            raise SystemExit("%s not found; the models need the Debian package rumur and cc"
+                             % command[0])
 
 
 def main():
