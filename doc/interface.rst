@@ -109,6 +109,8 @@ Link up levels
 
 When both are 1 again, the slice returns its whole count of 8 credits, one a cycle, and then one for each flit buffer that it frees. The mesh stop does the same for responses, and the slice starts counting response credits from zero.
 
+Both ends run on the core clock and see each other's level through one register. So that no credit is lost when the link comes up, an end counts credits from the cycle in which the other end's level reaches it, and returns its first credit no earlier than the cycle in which it sees both levels high. A level that falls stays low for at least 2 core cycles, so the other end always sees the fall.
+
 What is lost when the link goes down:
 
 - A write whose beat 1 had not arrived is dropped. Its first beat is discarded and nothing is written.
@@ -173,7 +175,7 @@ Each read command is answered by two fill flits for its entry, and each write li
 Losing the memory link
 ~~~~~~~~~~~~~~~~~~~~~~
 
-While either end is down the slice sends nothing, returns no credits and drops fill and acknowledge flits. Every read command and writeback stays in its address table until it completes. When both ends are up again and credits have arrived, the slice sends again every read command whose fill had not fully arrived, and every writeback that had not been acknowledged, from its first beat. Fill beats of an entry received before the link went down are discarded. The banks only see longer latency, and no mesh request is lost. A writeback may reach memory twice with the same data, which is harmless.
+While either end is down the slice sends nothing, returns no credits and drops fill and acknowledge flits. Memory, for its part, never answers a command that it accepted before the link went down once the link is up again. Every read command and writeback stays in its address table until it completes. When both ends are up again and credits have arrived, the slice sends again every read command whose fill had not fully arrived, and every writeback that had not been acknowledged, from its first beat. Fill beats of an entry received before the link went down are discarded. The banks only see longer latency, and no mesh request is lost. A writeback may reach memory twice with the same data, which is harmless.
 
 AHB-Lite slave (west edge)
 --------------------------
