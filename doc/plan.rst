@@ -57,12 +57,12 @@ Operations, in the issue mux's priority order:
 
 #. initialization walk: writes a row every cycle after reset and after BIST, with no reads;
 #. fill complete: after a pulled fill line is in the line register, turns fill-pending into filled (or filled-poisoned) and writes the line;
-#. replay: the head of the replay queue;
+#. replay: the oldest armed entry of the replay queue;
 #. new request: the head of the request buffer (4 entries, whose credits go to the top).
 
 A write needs its data before it can issue, so a write at the head of the request buffer first pulls its fill buffer entry into the write register. The bank has two line registers (one for fills, one for mesh writes) so that a write that waits can never hold up the fill it waits for.
 
-An operation that must wait (see the ordering rules of the interface) goes to the tail of the replay queue (8 entries). Only the head of the queue is retried, and only after something has changed since its last try (a fill completed, a writeback was acknowledged, an entry was freed). A new request whose line matches an entry of the replay queue goes to its tail, so requests to one line keep their order. When the queue is full, the request buffer stops issuing. A filled line becomes clean (or poisoned) on the try of the last queued request for it; until then victim choice skips it.
+An operation that must wait (see the ordering rules of the interface) enters the replay queue (8 entries), which never holds two requests for one line. A new request whose line matches a queued entry stays at the head of the request buffer until that entry has left, so requests to one line keep their arrival order. An entry is armed by any change after its last try (a fill completed, a writeback was acknowledged, a fill or writeback entry or the evict register was freed, a request left the queue, or the change came in the cycle the entry was queued), and the oldest armed entry is retried. So a miss that waits for a writeback entry never holds back another whose fill has arrived. When the queue is full, the request buffer stops issuing. A filled line becomes clean (or poisoned) on the try of its queued request, and until then victim choice skips it. A write that hits a filled line makes it dirty.
 
 A miss with a dirty victim takes a free writeback entry and the evict register (576 bits plus check bits), reads the victim's line at edge 2, and records the victim's address in the bank's copy of its writeback entries. Later lookups compare their line against these eight entries and wait on a match until ``wb_ack`` clears it. A read miss takes a free fill entry, marks the way fill-pending with the new tag and class, and sends ``miss`` to the top. Without the entries it needs, an operation allocates nothing and waits.
 
