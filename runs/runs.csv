@@ -8,4 +8,6 @@ slice-1,slc_slice,9174628 and edits,place,-839,-5535.2,40,-,-,-,87.7%,first plac
 slice-2,slc_slice,0369d72 and edits,place,-662,-4448.8,-9,-,-,-,88.5%,scan swap keeps each flop's unit band
 bank-6,slc_bank,eddfee2,place,-138,-335.8,-9,none,-,4946,54.2%,bank as built for the slice; static drop 0.40% and 0.39%; worst slack without the scan enable -50
 slice-3,slc_slice,eddfee2,place,-1004,-11335.2,-9,crowded,-,11014,88.7%,team constraints; 2046 crowded places along the spine; static drop 1.20% and 1.06% of the top's own cells
-slice-4,slc_slice,eddfee2,place,-1081,-11000.0,-9,crowded,-,11225,84.0%,spine of 100 um (die 590 um wide) as a trial; 1945 crowded places; not kept
+slice-4,slc_slice,f873879,place,-1081,-11000.0,-9,crowded,-,11225,84.0%,spine of 100 um (die 590 um wide) as a trial; 1945 crowded places; not kept
+slice-5,slc_slice,f873879,place,-465,-3532.1,-9,crowded,-,10900,88.7%,placement density 0.40 (was 0.60); 1781 crowded places
+slice-6,slc_slice,f873879,place,-790,-7437.8,-9,crowded,-,11240,88.8%,signals kept off M7 over the banks; 1561 crowded places, all but 96 in the spine

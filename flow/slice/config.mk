@@ -13,7 +13,7 @@ slc_slice_SUPPLY_PIN_LAYER   := M9
 slc_slice_SCAN_CHAINS        := 4
 slc_slice_SCAN_EXCLUDE       := u_clkgen.* u_tap.* u_ahb_slave.* *.stage1*
 slc_slice_UTILIZATION        := 0.60
-slc_slice_PLACE_DENSITY      := 0.60
+slc_slice_PLACE_DENSITY      := 0.40
 slc_slice_MACRO_KEEPOUT      := 2.0
 slc_slice_KEEP_MODULES       := slc_ingress slc_bank_queue slc_crossbar slc_fill_buffer slc_writeback_buffer \
                                 slc_memory_link slc_occupancy slc_ahb_slave slc_registers slc_tap \

@@ -40,6 +40,17 @@ add_pdn_connect -grid buffers -layers {M5 M6}
 
 pdngen
 
+# Signals stay off M7 over the banks. With M2, M4 and M6 taken by the banks, a route there has no
+# horizontal layer to come back to the spine on; the supply straps were drawn above.
+set block [ord::get_db_block]
+set m7 [[[ord::get_db] getTech] findLayer M7]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "slc_bank"} {
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $m7 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
 # Bump feed points for the drop analysis: one at each bump, on its M9 strap, as wide as the pad
 set pad 16.0
 foreach supply {VDD VSS} volts {0.63 0.0} first {0 1} {
