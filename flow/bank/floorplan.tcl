@@ -57,7 +57,7 @@ set back_gap    1.08
 set macro_width [width_of [lindex $word_macros 0]]
 set channel [expr {($die_width - 2 * $edge_margin - 10 * $macro_width - 4 * $back_gap) / 5.0}]
 
-foreach {group row} {0 north 1 north 2 south 3 south} {
+foreach group {0 1 2 3} {
   set words [lrange $word_macros [expr {4 * $group}] [expr {4 * $group + 3}]]
   set pairs_$group [list [lrange $words 0 1] [lrange $words 2 3]]
 }
@@ -113,6 +113,7 @@ set bus_groups {
   {miss_*}
   {evict_* wb_ack_*}
 }
+# On two layers a pin every 0.08 um leaves each layer's pins two tracks apart or more.
 set pin_pitch 0.08
 set pin_count 0
 foreach patterns $bus_groups {
