@@ -32,16 +32,24 @@ module slc_bank_arrays #(
   output logic [MACROS-1:0]       bist_fail
 );
 
-  logic [GROUPS+1:0] collar_mode;
+  logic [GROUPS:0] collar_mode;
+  logic [5:0]  tag_collar;
+  logic [5:0]  tag_background;
+  logic [4:0]  data_collar;
+  logic [4:0]  data_background;
+  logic        pin_valid;
+  logic        pin_write;
+  logic [7:0]  pin_addr;
+  logic        pin_data;
   logic        op_valid;
   logic        op_write;
   logic [7:0]  op_addr;
-  logic        op_data;
   logic        op_clear;
   logic        tag_expect;
   logic        data_expect;
   logic        expect_data;
   logic [MACROS-1:0] mismatch;
+  logic [MACROS-1:0] fail_flags;
 
   logic        tag_macro_ce;
   logic        tag_macro_we;
@@ -49,31 +57,46 @@ module slc_bank_arrays #(
   logic [767:0] tag_macro_wdata;
   logic [575:0] data_macro_wdata;
 
-  // BIST operation register
-  // The tag macros, each data group and the shared data inputs have their own
-  // copy of the mode, as the mode selects a mux ahead of every macro input.
+  // BIST operation registers
+  // The operation passes a register at the pins and then the one that drives the
+  // macros, so that the background reaches the macros from copies next to them.
+  // The mode selects a mux ahead of every macro input, so the tag macros and each
+  // data group have their own copy of it for their controls. The write data takes
+  // a copy of the mode and of the background for every 128 bits of the tag row, for
+  // each data macro's words and for the check bytes.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       collar_mode <= '0;
-    else
-      collar_mode <= {(GROUPS+2){bist_mode}};
+      tag_collar <= '0;
+      data_collar <= '0;
+    end else begin
+      collar_mode <= {(GROUPS+1){bist_mode}};
+      tag_collar <= {6{bist_mode}};
+      data_collar <= {5{bist_mode}};
+    end
   end
 
   always_ff @(posedge clk) begin
-    op_write <= bist_op_write;
-    op_addr <= bist_op_addr;
-    op_data <= bist_op_data;
-    expect_data <= op_data;
+    pin_write <= bist_op_write;
+    pin_addr <= bist_op_addr;
+    pin_data <= bist_op_data;
+    op_write <= pin_write;
+    op_addr <= pin_addr;
+    tag_background <= {6{pin_data}};
+    data_background <= {5{pin_data}};
+    expect_data <= data_background[4];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      pin_valid <= 1'b0;
       op_valid <= 1'b0;
       op_clear <= 1'b0;
       tag_expect <= 1'b0;
       data_expect <= 1'b0;
     end else begin
-      op_valid <= bist_op_valid;
+      pin_valid <= bist_op_valid;
+      op_valid <= pin_valid;
       op_clear <= bist_op_clear;
       tag_expect <= collar_mode[0] && op_valid && !op_write && op_addr[7:6] == 2'b00;
       data_expect <= collar_mode[0] && op_valid && !op_write;
@@ -84,10 +107,20 @@ module slc_bank_arrays #(
   assign tag_macro_ce = collar_mode[0] ? op_valid && op_addr[7:6] == 2'b00 : tag_ce;
   assign tag_macro_we = collar_mode[0] ? op_write : tag_we;
   assign tag_macro_addr = collar_mode[0] ? op_addr[5:0] : tag_addr;
-  assign tag_macro_wdata = collar_mode[0] ? {768{op_data}} : tag_wdata;
+
+  for (genvar part = 0; part < 6; part++) begin : g_tag_wdata
+    assign tag_macro_wdata[128*part +: 128] = tag_collar[part] ? {128{tag_background[part]}} : tag_wdata[128*part +: 128];
+  end
 
   // Every group is written with the same line, so one mux serves their data inputs.
-  assign data_macro_wdata = collar_mode[GROUPS+1] ? {576{op_data}} : data_wdata;
+  for (genvar m = 0; m < 4; m++) begin : g_data_wdata
+    localparam int OFFSET = 288 * (m / 2) + 128 * (m % 2);
+
+    assign data_macro_wdata[OFFSET +: 128] = data_collar[m] ? {128{data_background[m]}} : data_wdata[OFFSET +: 128];
+  end
+
+  assign data_macro_wdata[256 +: 32] = data_collar[4] ? {32{data_background[4]}} : data_wdata[256 +: 32];
+  assign data_macro_wdata[544 +: 32] = data_collar[4] ? {32{data_background[4]}} : data_wdata[544 +: 32];
 
   // Tag macros
   for (genvar m = 0; m < 3; m++) begin : g_tag
@@ -100,7 +133,9 @@ module slc_bank_arrays #(
       .rdata (tag_rdata[256*m +: 256])
     );
 
-    assign mismatch[m] = tag_expect && tag_rdata[256*m +: 256] != {256{expect_data}};
+    // The background chooses between an AND and an OR of the read data, so it
+    // drives one mux per macro rather than every read bit.
+    assign mismatch[m] = tag_expect && (expect_data ? !(&tag_rdata[256*m +: 256]) : |tag_rdata[256*m +: 256]);
   end
 
   // Data groups: macro m holds words 2m and 2m+1, the check macro every check byte
@@ -126,7 +161,8 @@ module slc_bank_arrays #(
         .rdata (data_rdata[576*g + OFFSET +: 128])
       );
 
-      assign mismatch[3 + 5*g + m] = data_expect && data_rdata[576*g + OFFSET +: 128] != {128{expect_data}};
+      assign mismatch[3 + 5*g + m] = data_expect && (expect_data ? !(&data_rdata[576*g + OFFSET +: 128])
+                                                                 : |data_rdata[576*g + OFFSET +: 128]);
     end
 
     slc_sram_256x64 u_check (
@@ -140,15 +176,20 @@ module slc_bank_arrays #(
 
     assign data_rdata[576*g + 256 +: 32] = check_rdata[31:0];
     assign data_rdata[576*g + 544 +: 32] = check_rdata[63:32];
-    assign mismatch[3 + 5*g + 4] = data_expect && check_rdata != {64{expect_data}};
+    assign mismatch[3 + 5*g + 4] = data_expect && (expect_data ? !(&check_rdata) : |check_rdata);
   end
 
   // Fail flags
+  // The pins take their own copy of the sticky flags, so that it can sit at the
+  // pins while the copy that holds the flags stays by the compares.
   always_ff @(posedge clk) begin
-    if (!rst_n || op_clear)
+    if (!rst_n || op_clear) begin
+      fail_flags <= '0;
       bist_fail <= '0;
-    else
-      bist_fail <= bist_fail | mismatch;
+    end else begin
+      fail_flags <= fail_flags | mismatch;
+      bist_fail <= fail_flags | mismatch;
+    end
   end
 
 endmodule
