@@ -82,7 +82,7 @@ module slc_bank #(
   // Input registers
   logic        reset_n;
   logic        bist_mode_q;
-  logic [15:0] over_target_q;
+  logic [15:0] over_target_q [3];
   logic        rsp_credit_q;
   logic        fill_done_valid_q;
   logic [1:0]  fill_done_id_q;
@@ -184,7 +184,9 @@ module slc_bank #(
     fill_done_id_q <= fill_done_id;
     fill_done_error_q <= fill_done_error;
     wb_ack_id_q <= wb_ack_id;
-    over_target_q <= over_target;
+    // OVER flags, one copy for the ways of each tag macro
+    for (int copy = 0; copy < 3; copy++)
+      over_target_q[copy] <= over_target;
   end
 
   always_ff @(posedge clk) begin

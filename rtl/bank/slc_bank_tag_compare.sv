@@ -3,18 +3,22 @@
 // twice, over the ways of classes above target and over all replaceable ways.
 // Parity gates neither the hit nor the walks, and the choice between the walks
 // is left to the decision stage, which keeps both off this path.
-// Under the bypass the row is the previous operation's registered old row, and
-// its updated way and cleared ways are put in per way after the decode, which
-// keeps the select of that update off the wide row.
+// Under the bypass the row is the previous operation's old row, and its updated
+// way and cleared ways are put in per way after the decode, which keeps the
+// select of that update off the wide row. The updated way's tag is compared at
+// issue. The tag and the OVER flags come in three copies, one for the ways of
+// each tag macro.
 module slc_bank_tag_compare #(
   parameter int WAYS = 16
 ) (
   input  logic [767:0] row,
-  input  logic [37:0]  tag,
-  input  logic [15:0]  over_target,
+  input  logic [37:0]  tag [3],
+  input  logic [15:0]  over_target [3],
   input  logic [15:0]  replace,
   input  logic [15:0]  clear,
-  input  logic [44:0]  entry,
+  input  logic [2:0]   entry_state,
+  input  logic [3:0]   entry_class,
+  input  logic         entry_tag_match,
   output logic [15:0]  hit,
   output logic [15:0]  invalid,
   output logic [15:0]  bad,
@@ -34,19 +38,17 @@ module slc_bank_tag_compare #(
   logic [15:0] available;
   logic [15:0] over;
   logic [14:0] lru;
-  logic [2:0]  entry_state;
   logic        entry_hit;
   logic        entry_invalid;
   logic        entry_available;
   logic        entry_over;
 
   // Replacement entry
-  assign entry_state = entry[44:42];
-  assign entry_hit = entry[37:0] == tag && entry_state != STATE_INVALID;
+  assign entry_hit = entry_tag_match && entry_state != STATE_INVALID;
   assign entry_invalid = entry_state == STATE_INVALID;
   assign entry_available = entry_state == STATE_CLEAN || entry_state == STATE_DIRTY
                            || entry_state == STATE_POISONED;
-  assign entry_over = entry_available && over_target[entry[41:38]];
+  assign entry_over = entry_available && over_target[2][entry_class];
 
   // Per-way decode
   for (genvar w = 0; w < 16; w++) begin : g_way
@@ -65,7 +67,7 @@ module slc_bank_tag_compare #(
       assign way_state = row[47*w+42 +: 3];
       assign way_parity = row[47*w+45 +: 2];
 
-      assign way_hit = way_tag == tag && way_state != STATE_INVALID && way_state != STATE_UNUSED;
+      assign way_hit = way_tag == tag[3*w/16] && way_state != STATE_INVALID && way_state != STATE_UNUSED;
       assign way_invalid = way_state == STATE_INVALID;
       assign way_bad = (^way_tag != way_parity[0]) || (^{way_state, way_class} != way_parity[1])
                        || way_state == STATE_UNUSED;
@@ -76,7 +78,7 @@ module slc_bank_tag_compare #(
       assign invalid[w] = replace[w] ? entry_invalid : way_invalid || clear[w];
       assign bad[w] = way_bad && !replace[w] && !clear[w];
       assign available[w] = replace[w] ? entry_available : way_available && !clear[w];
-      assign over[w] = replace[w] ? entry_over : way_available && !clear[w] && over_target[way_class];
+      assign over[w] = replace[w] ? entry_over : way_available && !clear[w] && over_target[3*w/16][way_class];
     end else begin : g_absent
       assign hit[w] = 1'b0;
       assign invalid[w] = 1'b0;

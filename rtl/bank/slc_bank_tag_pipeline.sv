@@ -13,7 +13,7 @@ module slc_bank_tag_pipeline #(
   input  logic              rst_n,
   input  logic              scan_en,
   input  logic              bist_mode,
-  input  logic [15:0]       over_target,
+  input  logic [15:0]       over_target [3],
   input  logic              rsp_credit,
   output logic              walk_done,
 
@@ -119,6 +119,7 @@ module slc_bank_tag_pipeline #(
 
   // Walk
   logic        walking;
+  logic [11:0] walk_clear;
   logic [5:0]  walk_row;
   logic        bist_previous;
 
@@ -153,7 +154,10 @@ module slc_bank_tag_pipeline #(
   logic [3:0]  op_class;
   logic [7:0]  op_txid;
   logic        op_error;
-  logic        op_bypass;
+  logic [2:0]  compare_bypass;
+  logic        bypass_tag_match;
+  logic [16:0] row_bypass;
+  logic [37:0] compare_tag [3];
   logic [43:0] op_line;
   logic [15:0] bypass_replace;
   logic [15:0] bypass_clear;
@@ -270,6 +274,18 @@ module slc_bank_tag_pipeline #(
     end
   end
 
+  // The zeroing of the write data takes a copy of walking for every 64 bits of the row.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      walk_clear <= '1;
+    else if (bist_mode)
+      walk_clear <= '0;
+    else if (bist_previous)
+      walk_clear <= '1;
+    else if (walking && walk_row == 6'd63)
+      walk_clear <= '0;
+  end
+
   // Issue choice
   assign slot_free = !stage1_valid && !stage3_valid && !walking && !bist_mode;
   assign credit_available = response_credits != 3'd0;
@@ -325,7 +341,10 @@ module slc_bank_tag_pipeline #(
   // It loads at every edge that follows no issue, so it holds for the compare and
   // decision cycles of each operation without waiting for the issue choice. A
   // second copy of the line serves the replay and writeback lookups and the
-  // entries, which keeps the load on the tag compare's copy light.
+  // entries. The tag compare takes a copy of the tag and of the bypass flag for
+  // the ways of each tag macro, and the registered row a copy of the bypass flag
+  // per way. For the bypass, the tag is compared here with the one that the
+  // operation in the decision stage writes.
   slc_clock_gate u_operation_gate (
     .clk         (clk),
     .enable      (!stage1_valid),
@@ -341,7 +360,11 @@ module slc_bank_tag_pipeline #(
     op_class <= issue_class;
     op_txid <= issue_txid;
     op_error <= fill_entry_error || fill_poison;
-    op_bypass <= issue_bypass;
+    compare_bypass <= {3{issue_bypass}};
+    bypass_tag_match <= issue_line[43:6] == op_tag;
+    row_bypass <= {17{issue_bypass}};
+    for (int copy = 0; copy < 3; copy++)
+      compare_tag[copy] <= issue_line[43:6];
     op_line <= issue_line;
   end
 
@@ -369,31 +392,41 @@ module slc_bank_tag_pipeline #(
   assign operation_is_replay = op_kind == KIND_REPLAY;
 
   // Compare
-  assign compare_row = op_bypass ? {new_row[767:752], row[751:0]} : tag_rdata;
-  assign row_in = op_bypass ? new_row : tag_rdata;
+  // Under the bypass the macros return the previous operation's old row, as no
+  // write reaches the set between its read and this one. Only its updated and
+  // cleared ways and the LRU bits differ from the new row, so the compare takes
+  // the ways straight from the macros and the per-way override puts those in.
+  // The override has its own copy of the updated way, apart from the select that
+  // drives the wide row.
+  for (genvar w = 0; w < 16; w++) begin : g_bypass
+    assign row_in[47*w +: 47] = row_bypass[w] ? new_row[47*w +: 47] : tag_rdata[47*w +: 47];
+    assign bypass_replace[w] = compare_bypass[3*w/16] && update_replace[w];
+    assign bypass_clear[w] = compare_bypass[3*w/16] && row_scrub[w] && !update_replace[w];
+  end
 
-  // The per-way override takes its own copy of the updated way, apart from the
-  // select that drives the wide row.
-  assign bypass_replace = op_bypass ? update_replace : 16'd0;
-  assign bypass_clear = op_bypass ? row_scrub & ~update_replace : 16'd0;
+  assign compare_row[751:0] = tag_rdata[751:0];
+  assign compare_row[767:752] = compare_bypass[2] ? new_row[767:752] : tag_rdata[767:752];
+  assign row_in[767:752] = row_bypass[16] ? new_row[767:752] : tag_rdata[767:752];
 
   slc_bank_tag_compare #(
     .WAYS (WAYS)
   ) u_compare (
-    .row            (compare_row),
-    .tag            (op_tag),
-    .over_target    (over_target),
-    .replace        (bypass_replace),
-    .clear          (bypass_clear),
-    .entry          (update_entry[44:0]),
-    .hit            (compare_hit),
-    .invalid        (compare_invalid),
-    .bad            (compare_bad),
-    .pick_over      (compare_pick_over),
-    .pick_available (compare_pick_available),
-    .any_over       (compare_any_over),
-    .any_available  (compare_any_available),
-    .lru_bad        (compare_lru_bad)
+    .row             (compare_row),
+    .tag             (compare_tag),
+    .over_target     (over_target),
+    .replace         (bypass_replace),
+    .clear           (bypass_clear),
+    .entry_state     (update_entry[44:42]),
+    .entry_class     (update_entry[41:38]),
+    .entry_tag_match (bypass_tag_match),
+    .hit             (compare_hit),
+    .invalid         (compare_invalid),
+    .bad             (compare_bad),
+    .pick_over       (compare_pick_over),
+    .pick_available  (compare_pick_available),
+    .any_over        (compare_any_over),
+    .any_available   (compare_any_available),
+    .lru_bad         (compare_lru_bad)
   );
 
   slc_clock_gate u_row_gate (
@@ -622,7 +655,10 @@ module slc_bank_tag_pipeline #(
   assign tag_ce = walking || issue || stage3_valid;
   assign tag_we = walking || stage3_valid;
   assign tag_addr = walking ? walk_row : stage3_valid ? update_set : issue_line[5:0];
-  assign tag_wdata = walking ? 768'd0 : new_row;
+
+  for (genvar part = 0; part < 12; part++) begin : g_tag_wdata
+    assign tag_wdata[64*part +: 64] = walk_clear[part] ? 64'd0 : new_row[64*part +: 64];
+  end
 
   // Data macros
   for (genvar g = 0; g < GROUPS; g++) begin : g_data_enable
