@@ -22,6 +22,8 @@ module slc_bank_tag_compare #(
   output logic [15:0]  hit,
   output logic [15:0]  invalid,
   output logic [15:0]  bad,
+  output logic [15:0]  pending,
+  output logic [15:0]  dirty,
   output logic [15:0]  pick_over,
   output logic [15:0]  pick_available,
   output logic         any_over,
@@ -32,6 +34,7 @@ module slc_bank_tag_compare #(
   localparam logic [2:0] STATE_INVALID  = 3'd0;
   localparam logic [2:0] STATE_CLEAN    = 3'd1;
   localparam logic [2:0] STATE_DIRTY    = 3'd2;
+  localparam logic [2:0] STATE_PENDING  = 3'd3;
   localparam logic [2:0] STATE_POISONED = 3'd5;
   localparam logic [2:0] STATE_UNUSED   = 3'd7;
 
@@ -42,6 +45,8 @@ module slc_bank_tag_compare #(
   logic        entry_invalid;
   logic        entry_available;
   logic        entry_over;
+  logic        entry_pending;
+  logic        entry_dirty;
 
   // Replacement entry
   assign entry_hit = entry_tag_match && entry_state != STATE_INVALID;
@@ -49,6 +54,8 @@ module slc_bank_tag_compare #(
   assign entry_available = entry_state == STATE_CLEAN || entry_state == STATE_DIRTY
                            || entry_state == STATE_POISONED;
   assign entry_over = entry_available && over_target[2][entry_class];
+  assign entry_pending = entry_state == STATE_PENDING;
+  assign entry_dirty = entry_state == STATE_DIRTY;
 
   // Per-way decode
   for (genvar w = 0; w < 16; w++) begin : g_way
@@ -79,12 +86,16 @@ module slc_bank_tag_compare #(
       assign bad[w] = way_bad && !replace[w] && !clear[w];
       assign available[w] = replace[w] ? entry_available : way_available && !clear[w];
       assign over[w] = replace[w] ? entry_over : way_available && !clear[w] && over_target[3*w/16][way_class];
+      assign pending[w] = replace[w] ? entry_pending : way_state == STATE_PENDING && !clear[w];
+      assign dirty[w] = replace[w] ? entry_dirty : way_state == STATE_DIRTY && !clear[w];
     end else begin : g_absent
       assign hit[w] = 1'b0;
       assign invalid[w] = 1'b0;
       assign bad[w] = 1'b0;
       assign available[w] = 1'b0;
       assign over[w] = 1'b0;
+      assign pending[w] = 1'b0;
+      assign dirty[w] = 1'b0;
     end
   end
 

@@ -147,7 +147,9 @@ module slc_bank_tag_pipeline #(
 
   // Compare stage
   logic        stage1_valid;
-  logic [1:0]  op_kind;
+  logic        op_lookup;
+  logic        op_new;
+  logic        op_replay;
   logic        op_write;
   logic [37:0] op_tag;
   logic [5:0]  op_set;
@@ -169,6 +171,8 @@ module slc_bank_tag_pipeline #(
   logic [15:0] compare_hit;
   logic [15:0] compare_invalid;
   logic [15:0] compare_bad;
+  logic [15:0] compare_pending;
+  logic [15:0] compare_dirty;
   logic [15:0] compare_pick_over;
   logic [15:0] compare_pick_available;
   logic        compare_any_over;
@@ -187,11 +191,15 @@ module slc_bank_tag_pipeline #(
   logic        row_any_over;
   logic        row_any_available;
   logic        row_lru_bad;
-  logic [7:0]  row_replay_match;
-  logic [7:0]  row_writeback_match;
+  logic [15:0] row_pending;
+  logic        row_any_hit;
+  logic        row_hit_pending;
+  logic        row_hit_conflict;
+  logic        row_any_invalid;
+  logic [15:0] row_dirty;
   logic [15:0] row_pick;
   logic        line_match;
-  logic        writeback_wait;
+  logic        lookup_blocked;
   logic [15:0] hit;
   logic        any_hit;
   logic [15:0] invalid_all;
@@ -199,12 +207,15 @@ module slc_bank_tag_pipeline #(
   logic [15:0] lowest_invalid;
   logic [15:0] victim;
   logic        victim_exists;
-  logic [15:0] way_dirty;
-  logic [15:0] way_pending;
   logic [2:0]  hit_state;
   logic [3:0]  hit_class;
   logic [3:0]  pick_class;
   logic [37:0] pick_tag;
+  logic [3:0]  over_class;
+  logic [3:0]  available_class;
+  logic [37:0] over_tag;
+  logic [37:0] available_tag;
+  logic [3:0]  invalid_index;
   logic        hit_pending;
   logic        victim_dirty;
   logic [3:0]  hit_index;
@@ -226,7 +237,8 @@ module slc_bank_tag_pipeline #(
   logic        do_allocate;
   logic        do_fill;
   logic        proceed;
-  logic [15:0] select;
+  logic [15:0] way_pick;
+  logic        act;
   logic        lookup_waits;
   logic        class_moves;
   logic [2:0]  new_state;
@@ -234,6 +246,9 @@ module slc_bank_tag_pipeline #(
   // Update stage
   logic        stage3_valid;
   logic [15:0] update_select;
+  logic        update_select_act;
+  logic        update_touched_act;
+  logic        update_replace_act;
   logic [46:0] update_entry;
   logic [15:0] update_touched;
   logic [15:0] update_replace;
@@ -289,9 +304,9 @@ module slc_bank_tag_pipeline #(
   // Issue choice
   assign slot_free = !stage1_valid && !stage3_valid && !walking && !bist_mode;
   assign credit_available = response_credits != 3'd0;
-  assign replay_room = 5'(replay_count) + 5'(stage2_valid && op_kind == KIND_NEW) < 5'd8;
+  assign replay_room = 5'(replay_count) + 5'(stage2_valid && op_new) < 5'd8;
   assign replay_ready = replay_valid && replay_armed;
-  assign can_replay = credit_available && !(stage2_valid && op_kind == KIND_REPLAY);
+  assign can_replay = credit_available && !(stage2_valid && op_replay);
   assign can_new = request_valid && replay_room && credit_available && (!request_write || write_ready);
 
   // An armed replay head keeps new requests back until it has issued, so the
@@ -353,7 +368,9 @@ module slc_bank_tag_pipeline #(
   );
 
   always_ff @(posedge operation_clk) begin
-    op_kind <= issue_kind;
+    op_lookup <= issue_kind != KIND_FILL;
+    op_new <= issue_kind == KIND_NEW;
+    op_replay <= issue_kind == KIND_REPLAY;
     op_write <= issue_write;
     op_tag <= issue_line[43:6];
     op_set <= issue_line[5:0];
@@ -389,7 +406,7 @@ module slc_bank_tag_pipeline #(
   assign operation_line = op_line;
   assign operation_class = op_class;
   assign operation_txid = op_txid;
-  assign operation_is_replay = op_kind == KIND_REPLAY;
+  assign operation_is_replay = op_replay;
 
   // Compare
   // Under the bypass the macros return the previous operation's old row, as no
@@ -400,8 +417,8 @@ module slc_bank_tag_pipeline #(
   // drives the wide row.
   for (genvar w = 0; w < 16; w++) begin : g_bypass
     assign row_in[47*w +: 47] = row_bypass[w] ? new_row[47*w +: 47] : tag_rdata[47*w +: 47];
-    assign bypass_replace[w] = compare_bypass[3*w/16] && update_replace[w];
-    assign bypass_clear[w] = compare_bypass[3*w/16] && row_scrub[w] && !update_replace[w];
+    assign bypass_replace[w] = compare_bypass[3*w/16] && update_replace_act && update_replace[w];
+    assign bypass_clear[w] = compare_bypass[3*w/16] && row_scrub[w] && !(update_replace_act && update_replace[w]);
   end
 
   assign compare_row[751:0] = tag_rdata[751:0];
@@ -422,6 +439,8 @@ module slc_bank_tag_pipeline #(
     .hit             (compare_hit),
     .invalid         (compare_invalid),
     .bad             (compare_bad),
+    .pending         (compare_pending),
+    .dirty           (compare_dirty),
     .pick_over       (compare_pick_over),
     .pick_available  (compare_pick_available),
     .any_over        (compare_any_over),
@@ -447,35 +466,39 @@ module slc_bank_tag_pipeline #(
     row_any_over <= compare_any_over;
     row_any_available <= compare_any_available;
     row_lru_bad <= compare_lru_bad;
-    row_replay_match <= replay_match;
-    row_writeback_match <= writeback_match;
+    row_pending <= compare_pending;
+    row_dirty <= compare_dirty;
+    line_match <= |replay_match;
+    lookup_blocked <= (op_new && |replay_match) || |writeback_match;
+    row_any_hit <= |(compare_hit & ~compare_bad);
+    row_hit_pending <= |(compare_hit & ~compare_bad & compare_pending);
+    row_hit_conflict <= |(compare_hit & compare_bad);
+    row_any_invalid <= |(compare_invalid | compare_bad);
   end
 
   // Ways found
-  assign line_match = |row_replay_match;
-  assign writeback_wait = |row_writeback_match;
+  // The reductions over the ways are registered with the compare results, and
+  // the pick's tag, class and index are gathered for both walks and chosen after,
+  // which keeps the walk choice off the sixteen-way muxes.
   assign row_pick = row_any_over ? row_pick_over : row_pick_available;
   assign hit = row_hit & ~row_bad;
-  assign any_hit = |hit;
+  assign any_hit = row_any_hit;
   assign invalid_all = row_invalid | row_bad;
-  assign any_invalid = |invalid_all;
+  assign any_invalid = row_any_invalid;
   assign lowest_invalid = invalid_all & (~invalid_all + 16'd1);
   assign victim = any_invalid ? lowest_invalid : row_pick;
   assign victim_exists = any_invalid || row_any_available;
-  assign hit_conflict = |(row_hit & row_bad);
-
-  for (genvar w = 0; w < 16; w++) begin : g_way_state
-    assign way_dirty[w] = row[47*w+42 +: 3] == STATE_DIRTY;
-    assign way_pending[w] = row[47*w+42 +: 3] == STATE_PENDING;
-  end
+  assign hit_conflict = row_hit_conflict;
 
   always_comb begin
     hit_state = '0;
     hit_class = '0;
-    pick_class = '0;
-    pick_tag = '0;
+    over_class = '0;
+    available_class = '0;
+    over_tag = '0;
+    available_tag = '0;
     hit_index = '0;
-    victim_index = '0;
+    invalid_index = '0;
     raw_hit_index = '0;
     pick_over_index = '0;
     pick_available_index = '0;
@@ -485,16 +508,22 @@ module slc_bank_tag_pipeline #(
       pick_available_index |= {4{row_pick_available[w]}} & 4'(w);
       hit_state |= {3{hit[w]}} & row[47*w+42 +: 3];
       hit_class |= {4{hit[w]}} & row[47*w+38 +: 4];
-      pick_class |= {4{row_pick[w]}} & row[47*w+38 +: 4];
-      pick_tag |= {38{row_pick[w]}} & row[47*w +: 38];
+      over_class |= {4{row_pick_over[w]}} & row[47*w+38 +: 4];
+      available_class |= {4{row_pick_available[w]}} & row[47*w+38 +: 4];
+      over_tag |= {38{row_pick_over[w]}} & row[47*w +: 38];
+      available_tag |= {38{row_pick_available[w]}} & row[47*w +: 38];
       hit_index |= {4{hit[w]}} & 4'(w);
-      victim_index |= {4{victim[w]}} & 4'(w);
+      invalid_index |= {4{lowest_invalid[w]}} & 4'(w);
     end
   end
 
-  assign hit_pending = |(hit & way_pending);
-  assign victim_dirty = !any_invalid && (row_any_over ? |(row_pick_over & way_dirty)
-                                                      : |(row_pick_available & way_dirty));
+  assign pick_class = row_any_over ? over_class : available_class;
+  assign pick_tag = row_any_over ? over_tag : available_tag;
+  assign victim_index = any_invalid ? invalid_index
+                        : row_any_over ? pick_over_index : pick_available_index;
+  assign hit_pending = row_hit_pending;
+  assign victim_dirty = !any_invalid && (row_any_over ? |(row_pick_over & row_dirty)
+                                                      : |(row_pick_available & row_dirty));
   assign way_index = any_hit ? hit_index : victim_index;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_way_group
@@ -508,22 +537,22 @@ module slc_bank_tag_pipeline #(
   // wait, so a read that is used is always of the way the decision takes.
   assign read_way = |row_hit ? raw_hit_index[1:0]
                     : row_any_over ? pick_over_index[1:0] : pick_available_index[1:0];
-  assign read_allowed = stage2_valid && is_lookup && !(op_kind == KIND_NEW && line_match) && !writeback_wait;
-  assign hit_readable = !op_write && !(|(row_hit & way_pending));
+  assign read_allowed = stage2_valid && is_lookup && !lookup_blocked;
+  assign hit_readable = !op_write && !(|(row_hit & row_pending));
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_read_group
     logic dirty_over;
     logic dirty_available;
 
-    assign dirty_over = |(row_pick_over[4*g +: 4] & way_dirty[4*g +: 4]);
-    assign dirty_available = |(row_pick_available[4*g +: 4] & way_dirty[4*g +: 4]);
+    assign dirty_over = |(row_pick_over[4*g +: 4] & row_dirty[4*g +: 4]);
+    assign dirty_available = |(row_pick_available[4*g +: 4] & row_dirty[4*g +: 4]);
     assign read_group_enable[g] = read_allowed && (|row_hit ? hit_readable && |row_hit[4*g +: 4]
                                                   : !(|row_invalid) && (row_any_over ? dirty_over : dirty_available));
   end
 
   // Decision
-  assign is_lookup = op_kind != KIND_FILL;
-  assign forced_wait = (op_kind == KIND_NEW && line_match) || writeback_wait || hit_conflict;
+  assign is_lookup = op_lookup;
+  assign forced_wait = lookup_blocked || hit_conflict;
   assign allocation_possible = victim_exists && (!victim_dirty || (writeback_any_free && evict_free))
                                && (op_write || fill_any_free);
   assign do_hit = is_lookup && !forced_wait && any_hit && !hit_pending;
@@ -531,7 +560,8 @@ module slc_bank_tag_pipeline #(
   assign do_fill = !is_lookup && hit_pending;
   assign proceed = do_hit || (do_allocate && op_write);
   assign lookup_waits = is_lookup && !proceed;
-  assign select = (do_hit || do_fill) ? hit : do_allocate ? victim : 16'd0;
+  assign way_pick = any_hit ? hit : victim;
+  assign act = do_hit || do_fill || do_allocate;
   assign class_moves = do_hit && hit_class != op_class;
 
   // A hit on a filled line makes it clean once no other request for the line
@@ -552,8 +582,8 @@ module slc_bank_tag_pipeline #(
   end
 
   // Effects at the decision edge
-  assign replay_push = stage2_valid && lookup_waits && op_kind == KIND_NEW;
-  assign replay_pop = stage2_valid && proceed && op_kind == KIND_REPLAY;
+  assign replay_push = stage2_valid && lookup_waits && op_new;
+  assign replay_pop = stage2_valid && proceed && op_replay;
   assign retry_change = stage2_valid && (!is_lookup || hit_conflict);
   assign writeback_allocate = stage2_valid && do_allocate && victim_dirty;
   assign evict_allocate = writeback_allocate;
@@ -574,11 +604,13 @@ module slc_bank_tag_pipeline #(
     end
   end
 
+  // A decrement comes from a hit that moves the class or from an allocation,
+  // which finds no hit, so the hit alone picks its class, ahead of the decision.
   always_ff @(posedge clk) begin
     miss_id <= fill_free_index;
     miss_addr <= op_line;
     occ_inc_class <= op_class;
-    occ_dec_class <= do_allocate ? pick_class : hit_class;
+    occ_dec_class <= any_hit ? hit_class : pick_class;
   end
 
   // A dirty victim is always the tree pick, and the evict address loads while the
@@ -603,11 +635,16 @@ module slc_bank_tag_pipeline #(
     .gated_clk   (update_clk)
   );
 
+  // The way that an operation updates and whether it updates one are registered
+  // apart, so the late decision reaches three registers rather than 48 way selects.
   always_ff @(posedge update_clk) begin
-    update_select <= select;
+    update_select <= way_pick;
+    update_select_act <= act;
+    update_touched_act <= act && is_lookup;
+    update_replace_act <= act;
     update_entry <= {^{new_state, op_class}, ^op_tag, new_state, op_class, op_tag};
-    update_touched <= is_lookup ? select : 16'd0;
-    update_replace <= select;
+    update_touched <= way_pick;
+    update_replace <= way_pick;
     update_set <= op_set;
     update_way <= way_index;
     // The group mux takes a one-hot copy of the group for each word of the line and one for
@@ -627,7 +664,7 @@ module slc_bank_tag_pipeline #(
   // ways come from a copy kept apart from the decision's.
   for (genvar w = 0; w < 16; w++) begin : g_new_row
     if (w < WAYS) begin : g_used
-      assign new_row[47*w +: 47] = update_select[w] ? update_entry
+      assign new_row[47*w +: 47] = update_select_act && update_select[w] ? update_entry
                                    : row_scrub[w] ? 47'd0 : row[47*w +: 47];
     end else begin : g_absent
       assign new_row[47*w +: 47] = 47'd0;
@@ -641,8 +678,9 @@ module slc_bank_tag_pipeline #(
       localparam int NODE = (1 << depth) - 1 + prefix;
       localparam int HALF = 8 >> depth;
 
-      assign lru_new[NODE] = |update_touched[2*prefix*HALF +: HALF] ? 1'b1
-                             : |update_touched[(2*prefix+1)*HALF +: HALF] ? 1'b0 : row[752 + NODE];
+      assign lru_new[NODE] = update_touched_act && |update_touched[2*prefix*HALF +: HALF] ? 1'b1
+                             : update_touched_act && |update_touched[(2*prefix+1)*HALF +: HALF] ? 1'b0
+                             : row[752 + NODE];
     end
   end
 
