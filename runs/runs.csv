@@ -11,3 +11,5 @@ slice-3,slc_slice,eddfee2,place,-1004,-11335.2,-9,crowded,-,11014,88.7%,team con
 slice-4,slc_slice,f873879,place,-1081,-11000.0,-9,crowded,-,11225,84.0%,spine of 100 um (die 590 um wide) as a trial; 1945 crowded places; not kept
 slice-5,slc_slice,f873879,place,-465,-3532.1,-9,crowded,-,10900,88.7%,placement density 0.40 (was 0.60); 1781 crowded places
 slice-6,slc_slice,f873879,place,-790,-7437.8,-9,crowded,-,11240,88.8%,signals kept off M7 over the banks; 1561 crowded places, all but 96 in the spine
+bank-7,slc_bank,d96a5af,place,42,0.0,-9,none,-,4884,54.1%,scan enable on two cycles in the team's constraints; setup met at placement (+41 ps); drop 0.32% and 0.30%
+slice-7,slc_slice,d96a5af,place,-697,-6734.5,-9,crowded,-,11240,88.8%,density 0.40 and M7 kept off the banks on the current RTL; 1556 crowded places; worst slack without the scan enable -286
