@@ -84,7 +84,8 @@
   "macros": [
     "fakeram7_64x256",
     "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "fakeregfile_64x64"
   ],
   "platform": "asap7",
   "flow": {

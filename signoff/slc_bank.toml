@@ -49,6 +49,11 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# The register file stands only in the top, which the bank's bench simulates around it
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
