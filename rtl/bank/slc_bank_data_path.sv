@@ -48,12 +48,13 @@ module slc_bank_data_path #(
   logic         group_poison;
 
   logic [511:0] decoded;
-  logic [7:0]   word_corrected;
-  logic [7:0]   word_uncorrectable;
+  logic [7:0]   word_expected [8];
+  logic [7:0]   word_syndrome [8];
 
   logic [511:0] corrected_line;
   logic         corrected_read;
   logic         corrected_write;
+  logic [7:0]   corrected_syndromes [8];
   logic [7:0]   corrected_words;
   logic [7:0]   uncorrectable_words;
   logic         uncorrectable_any;
@@ -98,6 +99,10 @@ module slc_bank_data_path #(
   end
 
   // Correction
+  // The words are corrected in this cycle and their syndromes registered with
+  // them. The flags take the next cycle: decoding an all-zero word against a
+  // registered syndrome as its check bits gives that syndrome's flags.
+  /* verilator lint_off PINCONNECTEMPTY */
   for (genvar w = 0; w < 8; w++) begin : g_word
     localparam int BEAT = 288 * (w / 4);
 
@@ -105,10 +110,26 @@ module slc_bank_data_path #(
       .data           (group_line[BEAT + 64*(w%4) +: 64]),
       .check          (group_line[BEAT + 256 + 8*(w%4) +: 8]),
       .corrected_data (decoded[64*w +: 64]),
-      .corrected      (word_corrected[w]),
-      .uncorrectable  (word_uncorrectable[w])
+      .corrected      (),
+      .uncorrectable  ()
+    );
+
+    slc_secded_encode u_encode (
+      .data  (group_line[BEAT + 64*(w%4) +: 64]),
+      .check (word_expected[w])
+    );
+
+    assign word_syndrome[w] = word_expected[w] ^ group_line[BEAT + 256 + 8*(w%4) +: 8];
+
+    slc_secded_decode u_flags (
+      .data           (64'd0),
+      .check          (corrected_syndromes[w]),
+      .corrected_data (),
+      .corrected      (corrected_words[w]),
+      .uncorrectable  (uncorrectable_words[w])
     );
   end
+  /* verilator lint_on PINCONNECTEMPTY */
 
   slc_clock_gate u_corrected_gate (
     .clk         (clk),
@@ -119,8 +140,7 @@ module slc_bank_data_path #(
 
   always_ff @(posedge corrected_clk) begin
     corrected_line <= decoded;
-    corrected_words <= word_corrected;
-    uncorrectable_words <= word_uncorrectable;
+    corrected_syndromes <= word_syndrome;
     corrected_poison <= group_poison;
   end
 

@@ -3,8 +3,9 @@
 // compare result at edge 1, decides and reads the data array at edge 2, and
 // writes the new tag row and the data array at edge 3. Issue is refused at an
 // edge one or three edges after another issue, so reads and writes never meet on
-// a macro; an operation issued two edges after one of the same set takes that
-// operation's new row instead of the macro output.
+// a macro. An operation issued two edges after one of the same set reads the row
+// before that operation writes it, so its compare puts that operation's updated
+// ways into the macro output and its registered row takes the new row.
 module slc_bank_tag_pipeline #(
   parameter  int WAYS = 16,
   localparam int GROUPS = (WAYS + 3) / 4
