@@ -166,6 +166,7 @@ module slc_bank_tag_pipeline #(
   logic [15:0] bypass_clear;
   logic        credit_release;
   logic        issue_bypass;
+  logic        issue_tag_match;
   logic [767:0] compare_row;
   logic [767:0] row_in;
   logic [767:0] new_row;
@@ -193,6 +194,8 @@ module slc_bank_tag_pipeline #(
   logic        row_any_available;
   logic        row_lru_bad;
   logic [15:0] row_pending;
+  logic [15:0] row_tag_pick_over;
+  logic [15:0] row_tag_pick_available;
   logic        row_any_hit;
   logic        row_hit_pending;
   logic        row_hit_conflict;
@@ -379,17 +382,20 @@ module slc_bank_tag_pipeline #(
     op_txid <= issue_txid;
     op_error <= fill_entry_error || fill_poison;
     compare_bypass <= {3{issue_bypass}};
-    bypass_tag_match <= issue_line[43:6] == op_tag;
+    bypass_tag_match <= issue_tag_match;
     row_bypass <= {17{issue_bypass}};
     for (int copy = 0; copy < 3; copy++)
       compare_tag[copy] <= issue_line[43:6];
     op_line <= issue_line;
   end
 
-  // Same set as the operation in the decision stage, compared ahead of the issue mux
+  // Same set and tag as the operation in the decision stage, compared ahead of the issue mux
   assign issue_bypass = stage2_valid && (fill_ready ? fill_entry_line[5:0] == op_set
                                          : replay_ready ? replay_line[5:0] == op_set
                                          : request_line[5:0] == op_set);
+  assign issue_tag_match = fill_ready ? fill_entry_line[43:6] == op_tag
+                           : replay_ready ? replay_line[43:6] == op_tag
+                           : request_line[43:6] == op_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -464,6 +470,8 @@ module slc_bank_tag_pipeline #(
     row_scrub <= compare_bad;
     row_pick_over <= compare_pick_over;
     row_pick_available <= compare_pick_available;
+    row_tag_pick_over <= compare_pick_over;
+    row_tag_pick_available <= compare_pick_available;
     row_any_over <= compare_any_over;
     row_any_available <= compare_any_available;
     row_lru_bad <= compare_lru_bad;
@@ -480,7 +488,8 @@ module slc_bank_tag_pipeline #(
   // Ways found
   // The reductions over the ways are registered with the compare results, and
   // the pick's tag, class and index are gathered for both walks and chosen after,
-  // which keeps the walk choice off the sixteen-way muxes.
+  // which keeps the walk choice off the sixteen-way muxes. The tag and class
+  // gathers take their own copy of the picks, as each pick drives 42 of them.
   assign row_pick = row_any_over ? row_pick_over : row_pick_available;
   assign hit = row_hit & ~row_bad;
   assign any_hit = row_any_hit;
@@ -509,10 +518,10 @@ module slc_bank_tag_pipeline #(
       pick_available_index |= {4{row_pick_available[w]}} & 4'(w);
       hit_state |= {3{hit[w]}} & row[47*w+42 +: 3];
       hit_class |= {4{hit[w]}} & row[47*w+38 +: 4];
-      over_class |= {4{row_pick_over[w]}} & row[47*w+38 +: 4];
-      available_class |= {4{row_pick_available[w]}} & row[47*w+38 +: 4];
-      over_tag |= {38{row_pick_over[w]}} & row[47*w +: 38];
-      available_tag |= {38{row_pick_available[w]}} & row[47*w +: 38];
+      over_class |= {4{row_tag_pick_over[w]}} & row[47*w+38 +: 4];
+      available_class |= {4{row_tag_pick_available[w]}} & row[47*w+38 +: 4];
+      over_tag |= {38{row_tag_pick_over[w]}} & row[47*w +: 38];
+      available_tag |= {38{row_tag_pick_available[w]}} & row[47*w +: 38];
       hit_index |= {4{hit[w]}} & 4'(w);
       invalid_index |= {4{lowest_invalid[w]}} & 4'(w);
     end
