@@ -13,3 +13,4 @@ slice-5,slc_slice,f873879,place,-465,-3532.1,-9,crowded,-,10900,88.7%,placement 
 slice-6,slc_slice,f873879,place,-790,-7437.8,-9,crowded,-,11240,88.8%,signals kept off M7 over the banks; 1561 crowded places, all but 96 in the spine
 bank-7,slc_bank,d96a5af,place,42,0.0,-9,none,-,4884,54.1%,scan enable on two cycles in the team's constraints; setup met at placement (+41 ps); drop 0.32% and 0.30%
 slice-7,slc_slice,d96a5af,place,-697,-6734.5,-9,crowded,-,11240,88.8%,density 0.40 and M7 kept off the banks on the current RTL; 1556 crowded places; worst slack without the scan enable -286
+slice-8,slc_slice,d96a5af,place,-766,-7200.1,-9,crowded,-,11269,88.8%,routability-driven global placement as a trial; 1576 crowded places against 1556; not kept
