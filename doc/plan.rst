@@ -49,7 +49,7 @@ Edge   Stage                 Work
 2      data read             group of the hit or dirty victim latches {set, way[1:0]}
 3      tag write, data write  new row written; line register written into the data array
 3      group mux             selected group's 576 bits registered
-4      correction            eight words corrected, syndrome flags registered
+4      correction            eight words corrected, their syndromes registered
 5      output                beat 0 in the output register, beat 1 one cycle later
 =====  ====================  =================================================================
 
@@ -68,7 +68,7 @@ A miss with a dirty victim takes a free writeback entry and the evict register (
 
 The bank reserves a response entry at the hub for every operation that can answer, and frees the reservation if the operation waits. It emits at most one occupancy increment and one decrement per operation.
 
-BIST collar: in ``bist_mode`` a registered copy of the BIST operation drives all 23 macros through a mux ahead of every macro input. Read data is compared one cycle later against the background, and a mismatch sets that macro's sticky fail flag.
+BIST collar: in ``bist_mode`` the BIST operation, registered twice so that copies of the background sit next to the macros, drives all 23 macros through a mux ahead of every macro input. Read data is compared one cycle later against the background, and a mismatch sets that macro's sticky fail flag.
 
 Top
 ---
@@ -143,6 +143,20 @@ shift      shift_clk k at bank k, shift_clk0 at top    test_mode 1, scan_en 1
 capture    core_clk, two pulses                        test_mode 1, scan_en 0
 bist       core_clk                                    bist_mode 1
 =========  ==========================================  ==========================
+
+Cell counts
+~~~~~~~~~~~
+
+The first synthesis of each level at 1.0 GHz (SS, RVT and LVT cells, registers kept by name) gave these counts. ``WAYS`` stays at 16, since that bank comes nearest to its estimate.
+
+==========  ==========  ===========  ===============================================================
+Level       Estimate    Synthesized  Registers and main contributors
+==========  ==========  ===========  ===============================================================
+slc_bank    26,000      26,623       6,399 registers; tag pipeline, eight decoders, line and evict registers
+slc_slice   17,000      42,681       18,795 registers; response queues 15,700 cells (four responses of two 256-bit beats per bank), writeback buffer 7,200, ingress 4,800, fill buffer 4,400
+==========  ==========  ===========  ===============================================================
+
+The top is two and a half times its estimate. Its response queues hold four whole responses per bank, because the bank reserves one hub entry for every operation that can answer, and each read answers with two 256-bit beats. The count stays under the 51,000 that the sign-off limits allow a synthesized top (1.5 times twice the estimate), and no function was cut to reach it.
 
 Floorplan
 ---------
