@@ -34,6 +34,12 @@ CELL_LIBS_FF   = $(foreach vt,$(VT_LIST),\
                    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_FF_nldm_211120.lib.gz \
                    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_FF_nldm_211120.lib.gz \
                    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_FF_nldm_211120.lib.gz)
+CELL_LIBS_TT   = $(foreach vt,$(VT_LIST),\
+                   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_TT_nldm_220123.lib \
+                   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_TT_nldm_220122.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_TT_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_TT_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_TT_nldm_211120.lib.gz)
 MACRO_NAMES   := fakeram7_64x256 fakeram_256x128 fakeram_256x64 fakeregfile_64x64
 MACRO_LIBS     = $(foreach m,$(MACRO_NAMES),$(LIB_DIR)/$(m).lib)
 TECH_LEF       = $(LEF_DIR)/asap7_tech_1x_201209.lef
