@@ -154,13 +154,15 @@ $(BUILD)/slc_bank/abstract/views.sdc: $(call flow_sdc,slc_bank)
 	@mkdir -p $(dir $@)
 	grep -v set_driving_cell $< > $@
 
-$(BUILD)/slc_bank/abstract/slc_bank.lef $(BUILD)/slc_bank/abstract/slc_bank_ss.lib $(BUILD)/slc_bank/abstract/slc_bank_ff.lib &: \
+$(BUILD)/slc_bank/abstract/slc_bank.lef $(BUILD)/slc_bank/abstract/slc_bank_ss.lib $(BUILD)/slc_bank/abstract/slc_bank_ff.lib $(BUILD)/slc_bank/abstract/slc_bank_tt.lib &: \
     $(BUILD)/slc_bank/abstract.sum $(views_sdc)
 	@mkdir -p $(BUILD)/slc_bank/abstract
 	$(call level_env,slc_bank) FROM_DB=$(BUILD)/slc_bank/place.odb FLOW_SDC=$(views_sdc) CORNER=ss WRITE_LEF=1 \
 	  BLOCK_LEFS= BLOCK_LIBS= $(PNR_RUN) -log $(BUILD)/slc_bank/abstract_ss.log $(FLOW_DIR)/bank/abstract.tcl
 	$(call level_env,slc_bank) FROM_DB=$(BUILD)/slc_bank/place.odb FLOW_SDC=$(views_sdc) CORNER=ff WRITE_LEF=0 \
 	  CELL_LIBS='$(CELL_LIBS_FF)' BLOCK_LEFS= BLOCK_LIBS= $(PNR_RUN) -log $(BUILD)/slc_bank/abstract_ff.log $(FLOW_DIR)/bank/abstract.tcl
+	$(call level_env,slc_bank) FROM_DB=$(BUILD)/slc_bank/place.odb FLOW_SDC=$(views_sdc) CORNER=tt WRITE_LEF=0 \
+	  CELL_LIBS='$(CELL_LIBS_TT)' BLOCK_LEFS= BLOCK_LIBS= $(PNR_RUN) -log $(BUILD)/slc_bank/abstract_tt.log $(FLOW_DIR)/bank/abstract.tcl
 
 slc_bank-abstract: $(BUILD)/slc_bank/abstract/slc_bank.lef
 
