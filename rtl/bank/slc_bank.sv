@@ -119,7 +119,6 @@ module slc_bank #(
   logic [43:0] operation_line;
   logic [3:0]  operation_class;
   logic [7:0]  operation_txid;
-  logic        operation_is_replay;
 
   // Writeback and fill entries
   logic        writeback_any_free;
@@ -247,7 +246,7 @@ module slc_bank #(
     .head_txid           (replay_txid),
     .count               (replay_count),
     .lookup_line         (operation_line),
-    .lookup_exclude_head (operation_is_replay),
+    .lookup_exclude_head (1'b0),
     .lookup_match        (replay_match)
   );
 
@@ -352,7 +351,6 @@ module slc_bank #(
     .operation_line       (operation_line),
     .operation_class      (operation_class),
     .operation_txid       (operation_txid),
-    .operation_is_replay  (operation_is_replay),
     .writeback_any_free   (writeback_any_free),
     .writeback_free_index (writeback_free_index),
     .writeback_allocate   (writeback_allocate),

@@ -1,7 +1,8 @@
 // Four-entry request buffer at the bank's request pins. An arriving request is
 // written straight into an entry, which is the bank input register, so an idle
-// bank can issue it at the next edge. Each issue frees an entry and returns a
-// credit to the top.
+// bank can issue it at the next edge. A request leaves at the end of its compare
+// cycle, unless the replay queue holds its line, and each pop frees an entry and
+// returns a credit to the top.
 module slc_bank_request_buffer (
   input  logic        clk,
   input  logic        rst_n,

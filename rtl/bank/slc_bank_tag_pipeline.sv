@@ -46,7 +46,6 @@ module slc_bank_tag_pipeline #(
   output logic [43:0]       operation_line,
   output logic [3:0]        operation_class,
   output logic [7:0]        operation_txid,
-  output logic              operation_is_replay,
 
   // Writeback and fill entries
   input  logic              writeback_any_free,
@@ -130,6 +129,9 @@ module slc_bank_tag_pipeline #(
   logic        credit_available;
   logic        replay_room;
   logic        replay_ready;
+  logic        replay_left;
+  logic        request_held;
+  logic        request_queued;
   logic        can_replay;
   logic        can_new;
   logic        issue_new;
@@ -202,7 +204,7 @@ module slc_bank_tag_pipeline #(
   logic        row_any_invalid;
   logic [15:0] row_dirty;
   logic [15:0] row_pick;
-  logic        line_match;
+  logic        push_allowed;
   logic        lookup_blocked;
   logic [15:0] hit;
   logic        any_hit;
@@ -311,16 +313,36 @@ module slc_bank_tag_pipeline #(
   assign replay_room = 5'(replay_count) + 5'(stage2_valid && op_new) < 5'd8;
   assign replay_ready = replay_valid && replay_armed;
   assign can_replay = credit_available && !(stage2_valid && op_replay);
-  assign can_new = request_valid && replay_room && credit_available && (!request_write || write_ready);
+  assign can_new = request_valid && !request_held && replay_room && credit_available
+                   && (!request_write || write_ready);
 
-  // An armed replay head keeps new requests back until it has issued, so the
+  // An armed replay entry keeps new requests back until it has issued, so the
   // operation register's input mux follows registers alone.
   assign fill_issue = slot_free && fill_ready;
   assign replay_retry = slot_free && !fill_ready && replay_ready && can_replay;
   assign issue_new = slot_free && !fill_ready && !replay_ready && can_new;
   assign issue = fill_issue || replay_retry || issue_new;
-  assign request_pop = issue_new;
-  assign write_issue = issue_new && request_write;
+
+  // Same line as a queued request
+  // A new request is issued without waiting for the line compare against the
+  // replay queue, and leaves the request buffer at the end of its compare cycle
+  // only if no queued entry holds its line. Otherwise it does nothing, stays at
+  // the head, and is held there until a request has left the queue. A request
+  // that leaves in the cycle of that compare clears the hold, since its entry
+  // may be the one that matched.
+  assign request_queued = |replay_match;
+  assign request_pop = stage1_valid && op_new && !request_queued;
+  assign write_issue = request_pop && op_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_held <= 1'b0;
+      replay_left <= 1'b0;
+    end else begin
+      request_held <= !replay_left && (request_held || (stage1_valid && op_new && request_queued));
+      replay_left <= replay_pop;
+    end
+  end
 
   always_comb begin
     if (fill_ready) begin
@@ -413,7 +435,6 @@ module slc_bank_tag_pipeline #(
   assign operation_line = op_line;
   assign operation_class = op_class;
   assign operation_txid = op_txid;
-  assign operation_is_replay = op_replay;
 
   // Compare
   // Under the bypass the macros return the previous operation's old row, as no
@@ -477,8 +498,8 @@ module slc_bank_tag_pipeline #(
     row_lru_bad <= compare_lru_bad;
     row_pending <= compare_pending;
     row_dirty <= compare_dirty;
-    line_match <= |replay_match;
-    lookup_blocked <= (op_new && |replay_match) || |writeback_match;
+    push_allowed <= op_new && !request_queued;
+    lookup_blocked <= (op_new && request_queued) || |writeback_match;
     row_any_hit <= |(compare_hit & ~compare_bad);
     row_hit_pending <= |(compare_hit & ~compare_bad & compare_pending);
     row_hit_conflict <= |(compare_hit & compare_bad);
@@ -574,8 +595,8 @@ module slc_bank_tag_pipeline #(
   assign act = do_hit || do_fill || do_allocate;
   assign class_moves = do_hit && hit_class != op_class;
 
-  // A hit on a filled line makes it clean once no other request for the line
-  // waits in the replay queue.
+  // Only the request that waited for a fill can hit its filled line, as the
+  // queue holds one request a line, so the hit makes the line clean.
   always_comb begin
     if (!is_lookup)
       new_state = op_error ? STATE_FILLED_POISONED : STATE_FILLED;
@@ -583,16 +604,16 @@ module slc_bank_tag_pipeline #(
       new_state = STATE_DIRTY;
     else if (!any_hit)
       new_state = STATE_PENDING;
-    else if (hit_state == STATE_FILLED && !line_match)
+    else if (hit_state == STATE_FILLED)
       new_state = STATE_CLEAN;
-    else if (hit_state == STATE_FILLED_POISONED && !line_match)
+    else if (hit_state == STATE_FILLED_POISONED)
       new_state = STATE_POISONED;
     else
       new_state = hit_state;
   end
 
   // Effects at the decision edge
-  assign replay_push = stage2_valid && lookup_waits && op_new;
+  assign replay_push = stage2_valid && lookup_waits && push_allowed;
   assign replay_pop = stage2_valid && proceed && op_replay;
   assign retry_change = stage2_valid && (!is_lookup || hit_conflict);
   assign writeback_allocate = stage2_valid && do_allocate && victim_dirty;
