@@ -100,16 +100,17 @@ module slc_bank #(
   logic        request_pop;
 
   // Replay queue
-  logic        replay_valid;
-  logic        replay_armed;
+  logic        replay_ready;
   logic        replay_write;
   logic [43:0] replay_line;
   logic [3:0]  replay_class;
   logic [7:0]  replay_txid;
   logic [3:0]  replay_count;
   logic        replay_push;
-  logic        replay_pop;
   logic        replay_retry;
+  logic        replay_tried;
+  logic        replay_leave;
+  logic        replay_left;
   logic        replay_change;
   logic [7:0]  replay_match;
   logic        retry_change;
@@ -227,27 +228,27 @@ module slc_bank #(
   assign replay_change = retry_change || fill_release || wb_ack_valid_q || evict_freed;
 
   slc_bank_replay_queue u_replay_queue (
-    .clk                 (clk),
-    .rst_n               (reset_n),
-    .scan_en             (scan_en),
-    .push                (replay_push),
-    .push_write          (operation_write),
-    .push_line           (operation_line),
-    .push_class          (operation_class),
-    .push_txid           (operation_txid),
-    .pop                 (replay_pop),
-    .retry               (replay_retry),
-    .change              (replay_change),
-    .head_valid          (replay_valid),
-    .head_armed          (replay_armed),
-    .head_write          (replay_write),
-    .head_line           (replay_line),
-    .head_class          (replay_class),
-    .head_txid           (replay_txid),
-    .count               (replay_count),
-    .lookup_line         (operation_line),
-    .lookup_exclude_head (1'b0),
-    .lookup_match        (replay_match)
+    .clk          (clk),
+    .rst_n        (reset_n),
+    .scan_en      (scan_en),
+    .push         (replay_push),
+    .push_write   (operation_write),
+    .push_line    (operation_line),
+    .push_class   (operation_class),
+    .push_txid    (operation_txid),
+    .retry        (replay_retry),
+    .tried        (replay_tried),
+    .leave        (replay_leave),
+    .change       (replay_change),
+    .left         (replay_left),
+    .ready        (replay_ready),
+    .ready_write  (replay_write),
+    .ready_line   (replay_line),
+    .ready_class  (replay_class),
+    .ready_txid   (replay_txid),
+    .count        (replay_count),
+    .lookup_line  (operation_line),
+    .lookup_match (replay_match)
   );
 
   // Writeback entries
@@ -334,16 +335,17 @@ module slc_bank #(
     .request_class        (request_class),
     .request_txid         (request_txid),
     .request_pop          (request_pop),
-    .replay_valid         (replay_valid),
-    .replay_armed         (replay_armed),
+    .replay_ready         (replay_ready),
     .replay_write         (replay_write),
     .replay_line          (replay_line),
     .replay_class         (replay_class),
     .replay_txid          (replay_txid),
     .replay_count         (replay_count),
     .replay_push          (replay_push),
-    .replay_pop           (replay_pop),
     .replay_retry         (replay_retry),
+    .replay_tried         (replay_tried),
+    .replay_leave         (replay_leave),
+    .replay_left          (replay_left),
     .retry_change         (retry_change),
     .replay_match         (replay_match),
     .writeback_match      (writeback_match),

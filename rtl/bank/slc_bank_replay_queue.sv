@@ -1,10 +1,8 @@
-// Eight-entry queue of operations that had to wait, retried from the head only.
-// A head that waits again stays at the head, so requests to one line leave in
-// arrival order. The head is armed by any change that may let it proceed and
-// disarmed when it issues; a change during its flight arms it again.
-// Entry 0 is the head. The entry above the last takes the operation in the
-// decision stage every cycle and push only counts it in, so the decision reaches
-// just the count; a pop shifts the entries down one cycle after the decision.
+// Eight-entry queue of operations that had to wait, at most one per line. Entries
+// keep their slot from push to leave and an age matrix orders them, so the oldest
+// armed entry that is not in flight is retried, and one that waits again keeps its
+// age. That entry is registered as the candidate, so the issue choice follows
+// registers alone, and the end of a try takes effect one cycle after the decision.
 module slc_bank_replay_queue (
   input  logic        clk,
   input  logic        rst_n,
@@ -16,19 +14,20 @@ module slc_bank_replay_queue (
   input  logic [3:0]  push_class,
   input  logic [7:0]  push_txid,
 
-  input  logic        pop,
   input  logic        retry,
+  input  logic        tried,
+  input  logic        leave,
   input  logic        change,
-  output logic        head_valid,
-  output logic        head_armed,
-  output logic        head_write,
-  output logic [43:0] head_line,
-  output logic [3:0]  head_class,
-  output logic [7:0]  head_txid,
+  output logic        left,
+
+  output logic        ready,
+  output logic        ready_write,
+  output logic [43:0] ready_line,
+  output logic [3:0]  ready_class,
+  output logic [7:0]  ready_txid,
   output logic [3:0]  count,
 
   input  logic [43:0] lookup_line,
-  input  logic        lookup_exclude_head,
   output logic [7:0]  lookup_match
 );
 
@@ -36,14 +35,34 @@ module slc_bank_replay_queue (
   logic [43:0] entry_line [8];
   logic [3:0]  entry_class [8];
   logic [7:0]  entry_txid [8];
-  logic        shift;
-  logic        armed;
-  logic        armed_next;
-  logic        ready;
+  logic [7:0]  valid;
+  logic [7:0]  armed;
+  logic [7:0]  flight;
+  logic [7:0]  free;
+  logic [7:0]  chosen;
+  logic [7:0]  ahead [8];
+  logic [7:0]  eligible;
+  logic [7:0]  pick;
+  logic [7:0]  candidate;
+  logic [7:0]  tried_slot;
+  logic [7:0]  done_slot;
+  logic        done;
+  logic        changed;
+  logic        change_1;
+  logic        change_2;
+  logic        candidate_write;
+  logic [43:0] candidate_line;
+  logic [3:0]  candidate_class;
+  logic [7:0]  candidate_txid;
+  logic        candidate_clk;
+
+  assign free = ~valid;
 
   // Entries
+  // The lowest free slot, chosen one cycle ahead, takes the operation in the
+  // decision stage every cycle, and push only marks it valid. Pushes come at
+  // least two cycles apart, so the choice is always fresh when it is used.
   for (genvar i = 0; i < 8; i++) begin : g_entry
-    localparam int ABOVE = (i + 1) % 8;
     logic        entry_clk;
     logic        write;
     logic [43:0] line;
@@ -52,16 +71,16 @@ module slc_bank_replay_queue (
 
     slc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (shift ? i < 7 : count == 4'(i)),
+      .enable      (chosen[i] && free[i]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      write <= shift ? entry_write[ABOVE] : push_write;
-      line <= shift ? entry_line[ABOVE] : push_line;
-      class_of <= shift ? entry_class[ABOVE] : push_class;
-      txid <= shift ? entry_txid[ABOVE] : push_txid;
+      write <= push_write;
+      line <= push_line;
+      class_of <= push_class;
+      txid <= push_txid;
     end
 
     assign entry_write[i] = write;
@@ -70,39 +89,149 @@ module slc_bank_replay_queue (
     assign entry_txid[i] = txid;
   end
 
-  // Count and arming
-  // The head is not offered while the entries shift, and a registered copy of
-  // that keeps the shift out of the issue choice.
-  assign armed_next = change || shift || (armed && !retry);
-
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      count <= '0;
-      shift <= 1'b0;
-      armed <= 1'b0;
-      ready <= 1'b0;
-    end else begin
-      count <= push ? count + 4'd1 : shift ? count - 4'd1 : count;
-      shift <= pop;
-      armed <= armed_next;
-      ready <= armed_next && !pop;
+    if (!rst_n)
+      chosen <= '0;
+    else
+      chosen <= free & (~free + 8'd1);
+  end
+
+  // Age matrix
+  // ahead[i][j] for i < j: slot i was pushed before slot j. The chosen free slot
+  // is made the youngest every cycle, ready for its push.
+  for (genvar i = 0; i < 8; i++) begin : g_age_row
+    for (genvar j = 0; j < 8; j++) begin : g_age
+      if (i < j) begin : g_pair
+        logic first;
+
+        always_ff @(posedge clk) begin
+          if (chosen[i] && free[i])
+            first <= 1'b0;
+          else if (chosen[j] && free[j])
+            first <= 1'b1;
+        end
+
+        assign ahead[i][j] = first;
+      end else begin : g_none
+        assign ahead[i][j] = 1'b0;
+      end
     end
   end
 
-  assign head_valid = count != 4'd0;
-  assign head_armed = ready;
-  assign head_write = entry_write[0];
-  assign head_line = entry_line[0];
-  assign head_class = entry_class[0];
-  assign head_txid = entry_txid[0];
+  // Valid, arming and flight
+  // A request that left the queue counts as a change, as its line may have
+  // become clean and so open a way to victim choice. An entry that is about to
+  // be pushed is armed by a change in any cycle from its issue to its push, as
+  // its try may have missed it. A retried entry is armed by a change in its
+  // issue cycle or later.
+  assign changed = change || left;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+      armed <= '0;
+      flight <= '0;
+      count <= '0;
+      tried_slot <= '0;
+      done_slot <= '0;
+      done <= 1'b0;
+      left <= 1'b0;
+      change_1 <= 1'b0;
+      change_2 <= 1'b0;
+    end else begin
+      change_1 <= changed;
+      change_2 <= change_1;
+      done <= tried;
+      left <= leave;
+      if (tried)
+        done_slot <= tried_slot;
+      if (retry)
+        tried_slot <= candidate;
+      count <= count + 4'(push) - 4'(left);
+      for (int i = 0; i < 8; i++) begin
+        if (push && chosen[i] && free[i])
+          valid[i] <= 1'b1;
+        else if (left && done_slot[i])
+          valid[i] <= 1'b0;
+
+        if (chosen[i] && free[i])
+          armed[i] <= changed || change_1 || change_2;
+        else if (retry && candidate[i])
+          armed[i] <= changed;
+        else
+          armed[i] <= armed[i] || changed;
+
+        if (retry && candidate[i])
+          flight[i] <= 1'b1;
+        else if (done && done_slot[i])
+          flight[i] <= 1'b0;
+      end
+    end
+  end
+
+  // Candidate
+  // The oldest valid, armed entry not in flight, with this cycle's change
+  // counted in. The candidate registered at an issue edge cannot be used at the
+  // next edge, so the retry itself need not reach the choice.
+  assign eligible = valid & ~flight & (armed | {8{changed}});
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      pick[i] = eligible[i];
+      for (int j = 0; j < 8; j++) begin
+        if (j < i && eligible[j] && ahead[j][i])
+          pick[i] = 1'b0;
+        if (j > i && eligible[j] && !ahead[i][j])
+          pick[i] = 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    candidate_write = 1'b0;
+    candidate_line = '0;
+    candidate_class = '0;
+    candidate_txid = '0;
+    for (int i = 0; i < 8; i++) begin
+      candidate_write |= pick[i] && entry_write[i];
+      candidate_line |= {44{pick[i]}} & entry_line[i];
+      candidate_class |= {4{pick[i]}} & entry_class[i];
+      candidate_txid |= {8{pick[i]}} & entry_txid[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+      candidate <= '0;
+    end else begin
+      ready <= |eligible;
+      candidate <= pick;
+    end
+  end
+
+  slc_clock_gate u_candidate_gate (
+    .clk         (clk),
+    .enable      (|eligible),
+    .test_enable (scan_en),
+    .gated_clk   (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk) begin
+    ready_write <= candidate_write;
+    ready_line <= candidate_line;
+    ready_class <= candidate_class;
+    ready_txid <= candidate_txid;
+  end
 
   // Line match, per entry
   for (genvar i = 0; i < 8; i++) begin : g_match
-    assign lookup_match[i] = count > 4'(i) && entry_line[i] == lookup_line
-                             && !(lookup_exclude_head && i == 0);
+    assign lookup_match[i] = valid[i] && entry_line[i] == lookup_line;
   end
 
-  overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> count != 4'd8);
-  push_with_shift: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && shift));
+  overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> count != 4'd8 && |(chosen & free));
+  push_with_leave: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && left));
+  retry_offered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) retry |-> ready && |(candidate & valid & ~flight));
+  one_line_each: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> !(|lookup_match));
 
 endmodule

@@ -27,16 +27,17 @@ module slc_bank_tag_pipeline #(
   output logic              request_pop,
 
   // Replay queue
-  input  logic              replay_valid,
-  input  logic              replay_armed,
+  input  logic              replay_ready,
   input  logic              replay_write,
   input  logic [43:0]       replay_line,
   input  logic [3:0]        replay_class,
   input  logic [7:0]        replay_txid,
   input  logic [3:0]        replay_count,
   output logic              replay_push,
-  output logic              replay_pop,
   output logic              replay_retry,
+  output logic              replay_tried,
+  output logic              replay_leave,
+  input  logic              replay_left,
   output logic              retry_change,
   input  logic [7:0]        replay_match,
   input  logic [7:0]        writeback_match,
@@ -128,8 +129,6 @@ module slc_bank_tag_pipeline #(
   logic        slot_free;
   logic        credit_available;
   logic        replay_room;
-  logic        replay_ready;
-  logic        replay_left;
   logic        request_held;
   logic        request_queued;
   logic        can_replay;
@@ -311,8 +310,7 @@ module slc_bank_tag_pipeline #(
   assign slot_free = !stage1_valid && !stage3_valid && !walking && !bist_mode;
   assign credit_available = response_credits != 3'd0;
   assign replay_room = 5'(replay_count) + 5'(stage2_valid && op_new) < 5'd8;
-  assign replay_ready = replay_valid && replay_armed;
-  assign can_replay = credit_available && !(stage2_valid && op_replay);
+  assign can_replay = credit_available;
   assign can_new = request_valid && !request_held && replay_room && credit_available
                    && (!request_write || write_ready);
 
@@ -335,13 +333,10 @@ module slc_bank_tag_pipeline #(
   assign write_issue = request_pop && op_write;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       request_held <= 1'b0;
-      replay_left <= 1'b0;
-    end else begin
+    else
       request_held <= !replay_left && (request_held || (stage1_valid && op_new && request_queued));
-      replay_left <= replay_pop;
-    end
   end
 
   always_comb begin
@@ -614,7 +609,8 @@ module slc_bank_tag_pipeline #(
 
   // Effects at the decision edge
   assign replay_push = stage2_valid && lookup_waits && push_allowed;
-  assign replay_pop = stage2_valid && proceed && op_replay;
+  assign replay_tried = stage2_valid && op_replay;
+  assign replay_leave = stage2_valid && proceed && op_replay;
   assign retry_change = stage2_valid && (!is_lookup || hit_conflict);
   assign writeback_allocate = stage2_valid && do_allocate && victim_dirty;
   assign evict_allocate = writeback_allocate;
