@@ -35,3 +35,19 @@ if {$timing_mode in {func capture bist}} {
   set_false_path -from [get_ports scan_in*]
   set_false_path -to [get_ports scan_out*]
 }
+
+# Group scan enables
+# The clock generator's scan enable register is u_clkgen/group_scan_en in synthesis, which keeps
+# the generator's border, and u_clkgen.group_scan_en in the flat netlist.
+set scan_enable_register [get_cells -quiet {u_clkgen/group_scan_en* u_clkgen.group_scan_en*}]
+if {[llength $scan_enable_register] != 1} {
+  error "the scan enable register matches [llength $scan_enable_register] cells, not one"
+}
+set scan_enable_pins [get_pins -hierarchical -quiet {*/SE u_bank*/scan_en}]
+# The register reaches the scan enables of the flops, the clock gates and the banks with two cycles
+# for setup, and keeps its hold check at the launch edge. The clock generator changes it only while
+# every group's clock is stopped, with no pulse at the edge that changes it nor at the next one, as
+# the clock generator's assertion scan_enable_stopped checks. The cycles are counted on the launching
+# core_clk, since in shift the capturing clocks are the 4 ns phases.
+set_multicycle_path 2 -setup -start -from $scan_enable_register -to $scan_enable_pins
+set_multicycle_path 1 -hold -start -from $scan_enable_register -to $scan_enable_pins
