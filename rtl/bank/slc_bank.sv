@@ -120,6 +120,7 @@ module slc_bank #(
   logic [43:0] operation_line;
   logic [3:0]  operation_class;
   logic [7:0]  operation_txid;
+  logic [43:0] operation_queue_line;
 
   // Writeback and fill entries
   logic        writeback_any_free;
@@ -247,7 +248,7 @@ module slc_bank #(
     .ready_class  (replay_class),
     .ready_txid   (replay_txid),
     .count        (replay_count),
-    .lookup_line  (operation_line),
+    .lookup_line  (operation_queue_line),
     .lookup_match (replay_match)
   );
 
@@ -353,6 +354,7 @@ module slc_bank #(
     .operation_line       (operation_line),
     .operation_class      (operation_class),
     .operation_txid       (operation_txid),
+    .operation_queue_line (operation_queue_line),
     .writeback_any_free   (writeback_any_free),
     .writeback_free_index (writeback_free_index),
     .writeback_allocate   (writeback_allocate),

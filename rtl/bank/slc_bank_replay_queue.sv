@@ -170,10 +170,11 @@ module slc_bank_replay_queue (
   end
 
   // Candidate
-  // The oldest valid, armed entry not in flight, with this cycle's change
-  // counted in. The candidate registered at an issue edge cannot be used at the
-  // next edge, so the retry itself need not reach the choice.
-  assign eligible = valid & ~flight & (armed | {8{changed}});
+  // The oldest valid, armed entry not in flight, from registers alone, so a
+  // change reaches the candidate one cycle after it arms the entry. The
+  // candidate registered at an issue edge cannot be used at the next edge, so
+  // the retry itself need not reach the choice.
+  assign eligible = valid & ~flight & armed;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin

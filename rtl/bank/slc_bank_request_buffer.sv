@@ -69,6 +69,8 @@ module slc_bank_request_buffer (
   end
 
   // Pointers
+  // The pop comes late in the cycle, at the end of its request's line compare,
+  // so it selects between next states formed without it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
@@ -77,8 +79,8 @@ module slc_bank_request_buffer (
       credit <= 1'b0;
     end else begin
       write_pointer <= write_pointer + 2'(push);
-      read_pointer <= read_pointer + 2'(pop);
-      count <= count + 3'(push) - 3'(pop);
+      read_pointer <= pop ? read_pointer + 2'd1 : read_pointer;
+      count <= pop ? count + 3'(push) - 3'd1 : count + 3'(push);
       credit <= pop;
     end
   end

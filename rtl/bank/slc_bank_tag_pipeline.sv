@@ -47,6 +47,7 @@ module slc_bank_tag_pipeline #(
   output logic [43:0]       operation_line,
   output logic [3:0]        operation_class,
   output logic [7:0]        operation_txid,
+  output logic [43:0]       operation_queue_line,
 
   // Writeback and fill entries
   input  logic              writeback_any_free,
@@ -163,6 +164,7 @@ module slc_bank_tag_pipeline #(
   logic [16:0] row_bypass;
   logic [37:0] compare_tag [3];
   logic [43:0] op_line;
+  logic [43:0] op_queue_line;
   logic [15:0] bypass_replace;
   logic [15:0] bypass_clear;
   logic        credit_release;
@@ -376,11 +378,12 @@ module slc_bank_tag_pipeline #(
   // Operation register
   // It loads at every edge that follows no issue, so it holds for the compare and
   // decision cycles of each operation without waiting for the issue choice. A
-  // second copy of the line serves the replay and writeback lookups and the
-  // entries. The tag compare takes a copy of the tag and of the bypass flag for
-  // the ways of each tag macro, and the registered row a copy of the bypass flag
-  // per way. For the bypass, the tag is compared here with the one that the
-  // operation in the decision stage writes.
+  // second copy of the line serves the writeback lookup and the entries, and a
+  // third the replay queue's lookup, whose result pops the request buffer late
+  // in the compare cycle. The tag compare takes a copy of the tag and of the
+  // bypass flag for the ways of each tag macro, and the registered row a copy of
+  // the bypass flag per way. For the bypass, the tag is compared here with the
+  // one that the operation in the decision stage writes.
   slc_clock_gate u_operation_gate (
     .clk         (clk),
     .enable      (!stage1_valid),
@@ -404,6 +407,7 @@ module slc_bank_tag_pipeline #(
     for (int copy = 0; copy < 3; copy++)
       compare_tag[copy] <= issue_line[43:6];
     op_line <= issue_line;
+    op_queue_line <= issue_line;
   end
 
   // Same set and tag as the operation in the decision stage, compared ahead of the issue mux
@@ -430,6 +434,7 @@ module slc_bank_tag_pipeline #(
   assign operation_line = op_line;
   assign operation_class = op_class;
   assign operation_txid = op_txid;
+  assign operation_queue_line = op_queue_line;
 
   // Compare
   // Under the bypass the macros return the previous operation's old row, as no
@@ -742,5 +747,10 @@ module slc_bank_tag_pipeline #(
   assign read_select = update_group;
   assign respond_txid = update_txid;
   assign respond_poison = update_poison;
+
+  // The lookup issued two edges after a dirty victim is taken must find it in the
+  // writeback entries, as the tag row it reads no longer holds the victim.
+  victim_recorded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(writeback_allocate) && stage1_valid && op_lookup && op_line == $past(victim_line) |-> |writeback_match);
 
 endmodule
