@@ -20,4 +20,4 @@ crowded places                    2,046      1,781        1,561
 crowded places outside the spine  555        not counted  96
 ================================  =========  ===========  =========
 
-Both settings stay. The setup figures of these runs moved with the top's RTL, which changed between them, and do not judge the settings. What remains crowded is the spine's own traffic, which needs a change of the plan (see the record of the crowded spine).
+Both settings stay. The setup figures of these runs moved with the top's RTL, which changed between them, and do not judge the settings. What remained crowded came from buffers in the channels, which run slice-9 removed (see the record of rows in the spine alone).

@@ -46,4 +46,4 @@ A global route of the same placement shows where the tracks run short. The verti
 
 Run slice-4 tried a spine of 100 um (a die of 590 um) to test the north-south count as the cause. It left 1,945 crowded places against 2,046, so the width of the spine is not what crowds it, and the spine stays at the plan's 70 um. The crowding is horizontal: the cells of the spine's units on M2, and the 1,100 pins of each bank, which enter from both sides within the same 85 um of height, since the mirrored banks have their pins at the same heights. The check holds the placement to a clean routability report, so the top fails it until this is solved.
 
-Two later trials on the same plan moved the count little: a placement density of 0.40 with signals kept off M7 over the banks (runs slice-5 to slice-7, 1,556 crowded places, see their record), and routability-driven global placement on top of that (run slice-8, 1,576). The spine's traffic needs a change of the plan, such as a spine of about 100 um together with the split of the crossbar and writeback buffer by bank half, or signal routes on M8.
+Two later trials on the same plan moved the count little: a placement density of 0.40 with signals kept off M7 over the banks (runs slice-5 to slice-7, 1,556 crowded places, see their record), and routability-driven global placement on top of that (run slice-8, 1,576). The cause was found in run slice-9: buffers that repair had put into the channels (see the record of rows in the spine alone). With rows in the spine alone the top passes the routability check at the plan's spine of 70 um.

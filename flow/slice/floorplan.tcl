@@ -90,19 +90,25 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Rows stand in the spine alone. The channels between north and south banks and the strips at
+# the die's edges carry wires only: with rows there, repair put over a thousand buffers of the
+# spine's nets into the channels and crowded their mouths.
+foreach row [$block getRows] {
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set first [expr {int(ceil([ord::microns_to_dbu [expr {$spine_west + $halo}]] / double($site_width)))}]
+  set last [expr {int(floor([ord::microns_to_dbu [expr {$spine_east - $halo}]] / double($site_width)))}]
+  set name [$row getName]
+  set orientation [$row getOrient]
+  set y [lindex [$row getOrigin] 1]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site [expr {$first * $site_width}] $y $orientation HORIZONTAL \
+    [expr {$last - $first}] $site_width
+}
+
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo
-
-# The channels between north and south banks and the strips at the die's east and west edges
-# carry wires and their repeaters only.
-foreach region [list \
-  [list 0 $bank_height $spine_west $y_north] \
-  [list $spine_east $bank_height $die_width $y_north] \
-  [list 0 0 $x_west $die_height] \
-  [list [expr {$x_east + $bank_width}] 0 $die_width $die_height]] {
-  create_blockage -region $region -soft
-}
 
 # Units along the spine by module instance, in fenced bands from north to south. The bands
 # leave two stretches free for the crossbar's queues and the cells that belong to no unit; the
