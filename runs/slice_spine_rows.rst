@@ -1,7 +1,7 @@
 Slice: rows in the spine alone
 ==============================
 
-The crowded places of runs slice-3 to slice-8 carried almost all of their overflow at the height of the channels: of some 400,000 tracks short in run slice-7, 392,000 lay between y 250 and 300 um, and the tightest gcells sat at the corners of the banks beside the channel mouths. The nets through them ended in buffers that repair had placed in the channels::
+The crowded places of runs slice-3 to slice-8 carried almost all of their overflow at the height of the channels: of the 400,000 violations that run slice-7's report counts, 392,000 lay between y 250 and 300 um, and the tightest gcells sat at the corners of the banks beside the channel mouths. The nets through them ended in buffers that repair had placed in the channels::
 
   net2908: rebuffer2908/Y(310.338,365.85) load_slew17952/A(321.732,274.86)
   net13982: rebuffer13982/Y(309.744,199.26) load_slew18812/A(320.976,272.43)
@@ -13,7 +13,7 @@ Figure                            slice-7         slice-9
 ================================  ==============  ==============
 cells in channels and strips      1,682           0
 crowded places                    1,556           775
-tracks short                      about 400,000   2,933
+violations counted               about 400,000   2,933
 routability check                 fails           passes
 static drop, VDD and VSS          1.23%, 1.11%    1.25%, 1.11%
 time of the placement stage       15 min          3 min
