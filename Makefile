@@ -202,9 +202,22 @@ check-floorplan-bad: $(BUILD)/slc_bank/place.odb
 	    --facts $(CASES_DIR)/flipped/reports/flipped_facts.json > $(CASES_DIR)/flipped/check.log; then\
 	  echo "floorplan_bank_flipped: the check passed on a bad input"; exit 1; fi
 	@grep -q 'not a mirrored pair' $(CASES_DIR)/flipped/check.log &&\
-	  grep -q 'inside the keep-out' $(CASES_DIR)/flipped/check.log ||\
+	  grep -q 'inside the keep-out' $(CASES_DIR)/flipped/check.log &&\
+	  grep -q 'overlap' $(CASES_DIR)/flipped/check.log &&\
+	  grep -q 'supply pins unconnected' $(CASES_DIR)/flipped/check.log ||\
 	  { echo "floorplan_bank_flipped: failed for another reason, see $(CASES_DIR)/flipped/check.log"; exit 1; }
 	@echo "floorplan_bank_flipped: the check failed on its bad input, as it should"
+	@mkdir -p $(CASES_DIR)/constraints
+	$(call level_env,slc_bank) $(call block_env,slc_bank) STAGE_DIR=$(CASES_DIR)/constraints FROM_DB=$(BUILD)/slc_bank/place.odb \
+	  FLOW_SDC=tests/cases/floorplan_bank_constraints.sdc $(PNR_RUN) -log $(CASES_DIR)/constraints/constraints.log \
+	  tests/cases/floorplan_bank_constraints.tcl
+	@if $(PYTHON) scripts/check_floorplan.py --level slc_bank --build $(CASES_DIR)/constraints --stages constraints \
+	    --facts $(CASES_DIR)/constraints/reports/constraints_facts.json > $(CASES_DIR)/constraints/check.log; then\
+	  echo "floorplan_bank_constraints: the check passed on a bad input"; exit 1; fi
+	@grep -q 'a constraint matches nothing' $(CASES_DIR)/constraints/check.log &&\
+	  grep -q 'some endpoints are unconstrained' $(CASES_DIR)/constraints/check.log ||\
+	  { echo "floorplan_bank_constraints: failed for another reason, see $(CASES_DIR)/constraints/check.log"; exit 1; }
+	@echo "floorplan_bank_constraints: the check failed on its bad input, as it should"
 
 ci-flow:
 	$(MAKE) slc_bank-place

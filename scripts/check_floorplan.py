@@ -286,8 +286,10 @@ def check_scan(check, facts, settings, target):
 
 def check_power(check, facts, target):
     for supply, drop in facts["drop_pct"].items():
-        check.expect(drop is not None, f"the drop analysis of {supply} did not run")
-        check.expect(drop is not None and drop <= target["max_drop_pct"],
+        if drop is None:
+            check.failures.append(f"the drop analysis of {supply} did not run")
+            continue
+        check.expect(drop <= target["max_drop_pct"],
                      f"{supply} drops {drop}% at placement, over the level's {target['max_drop_pct']}%")
 
 
