@@ -62,7 +62,7 @@ Operations, in the issue mux's priority order:
 
 A write needs its data before it can issue, so a write at the head of the request buffer first pulls its fill buffer entry into the write register. The bank has two line registers (one for fills, one for mesh writes) so that a write that waits can never hold up the fill it waits for.
 
-An operation that must wait (see the ordering rules of the interface) enters the replay queue (8 entries), which never holds two requests for one line. A new request whose line matches a queued entry stays at the head of the request buffer until that entry has left, so requests to one line keep their arrival order. An entry is armed by any change after its last try (a fill completed, a writeback was acknowledged, a fill or writeback entry or the evict register was freed, a request left the queue, or the change came in the cycle the entry was queued), and the oldest armed entry is retried. So a miss that waits for a writeback entry never holds back another whose fill has arrived. When the queue is full, the request buffer stops issuing. A filled line becomes clean (or poisoned) on the try of its queued request, and until then victim choice skips it. A write that hits a filled line makes it dirty.
+An operation that must wait (see the ordering rules of the interface) enters the replay queue (8 entries), which never holds two requests for one line. A new request whose line matches a queued entry stays at the head of the request buffer until that entry has left, so requests to one line keep their arrival order. An entry is armed by any change after its last try (a fill completed, a writeback was acknowledged, a fill or writeback entry or the evict register was freed, a request left the queue, or a change while the entry's first try was in flight), and the oldest armed entry of the previous cycle is retried. So a miss that waits for a writeback entry never holds back another whose fill has arrived. When the queue is full, the request buffer stops issuing. A filled line becomes clean (or poisoned) on the try of its queued request, and until then victim choice skips it. A write that hits a filled line makes it dirty.
 
 A miss with a dirty victim takes a free writeback entry and the evict register (576 bits plus check bits), reads the victim's line at edge 2, and records the victim's address in the bank's copy of its writeback entries. Later lookups compare their line against these eight entries and wait on a match until ``wb_ack`` clears it. A read miss takes a free fill entry, marks the way fill-pending with the new tag and class, and sends ``miss`` to the top. Without the entries it needs, an operation allocates nothing and waits.
 
