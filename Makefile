@@ -60,7 +60,10 @@ rtl_files = $(if $(RTL_FILES),$(RTL_FILES),$(sort $(foreach d,$($(1)_RTL_DIRS),$
 # Blocks that the top takes as hardened views
 slc_slice_BLOCK_LEFS := $(BUILD)/slc_bank/abstract/slc_bank.lef
 slc_slice_BLOCK_LIBS := $(BUILD)/slc_bank/abstract/slc_bank_ss.lib
-block_env = BLOCK_LEFS='$($(1)_BLOCK_LEFS)' BLOCK_LIBS='$($(1)_BLOCK_LIBS)'
+slc_slice_BLOCK_FACTS := $(BUILD)/slc_bank/reports/place_facts.json
+slc_slice_BLOCK_NAME  := slc_bank
+block_env = BLOCK_LEFS='$($(1)_BLOCK_LEFS)' BLOCK_LIBS='$($(1)_BLOCK_LIBS)' BLOCK_FACTS='$($(1)_BLOCK_FACTS)' \
+            BLOCK_NAME='$($(1)_BLOCK_NAME)'
 
 define level_rules
 $(BUILD)/$(1)/rtl.f: FORCE
@@ -111,7 +114,7 @@ $(BUILD)/$(1)/power.odb: $(BUILD)/$(1)/power.sum
 
 $(1)-power: $(BUILD)/$(1)/power.odb
 
-$(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/power.odb $$(call sdc_files,$(1)) FORCE
+$(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/power.odb $$(call sdc_files,$(1)) $$($(1)_BLOCK_FACTS) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/place.tcl \
 	  $(FLOW_DIR)/common/scan_stitch.tcl $(FLOW_DIR)/common/timing.tcl $(FLOW_DIR)/common/facts.tcl \
 	  $(FLOW_DIR)/common/drop.tcl,\

@@ -344,6 +344,8 @@ def main():
     check_power(check, facts, target)
     check_flow(check, facts, [build / f"{stage}.log" for stage in args.stages.split()])
 
+    if "drop_with_blocks_pct" in facts:
+        print(f"  note: with the blocks' power at one node each, the drop reads {facts['drop_with_blocks_pct']}%")
     for failure in check.failures[:60]:
         print(f"  {failure}")
     if len(check.failures) > 60:

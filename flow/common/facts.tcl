@@ -184,7 +184,11 @@ puts $out "  \"endpoints_constrained\": [expr {[check_setup -unconstrained_endpo
 puts $out "  \"setup_wns_ps\": [format %.1f [sta::worst_slack -max]],"
 puts $out "  \"setup_tns_ps\": [format %.1f [sta::total_negative_slack -max]],"
 puts $out "  \"hold_wns_ps\": [format %.1f [sta::worst_slack -min]],"
+puts $out "  \"power_w\": [format %.4f $total_power],"
 puts $out "  \"drop_pct\": \{\"VDD\": [dict get $drop_pct VDD], \"VSS\": [dict get $drop_pct VSS]\},"
+if {[dict size $drop_with_blocks_pct] > 0} {
+  puts $out "  \"drop_with_blocks_pct\": \{\"VDD\": [dict get $drop_with_blocks_pct VDD], \"VSS\": [dict get $drop_with_blocks_pct VSS]\},"
+}
 puts $out "  \"sdc\": [quoted $::env(FLOW_SDC)]"
 puts $out "\}"
 close $out

@@ -16,8 +16,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $strap_width -pitch [expr {2 * $bump_pitch}] \
-  -spacing [expr {$bump_pitch - $strap_width}] -offset [expr {$bump_pitch / 2 - $strap_width / 2}]
+# M8 straps every 25 um, VDD and VSS in turn, as wide as the layer allows: at every 50 um the
+# bank's current reached the M9 straps through M8 with 6.5% of drop.
+set m8_width 2.0
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $bump_pitch \
+  -spacing [expr {$bump_pitch / 2 - $m8_width}] -offset [expr {$bump_pitch / 2 - $m8_width / 2}]
 add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch [expr {2 * $bump_pitch}] \
   -spacing [expr {$bump_pitch - $strap_width}] -offset [expr {$bump_pitch / 2 - $strap_width / 2}]
 add_pdn_connect -grid core -layers {M1 M2}
@@ -28,9 +31,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Banks: their M6 pins meet the M7 straps.
-define_pdn_grid -name banks -voltage_domains CORE -macro -cells {slc_bank} -halo {0}
+# Banks: wide M7 straps over them meet their M6 pins. Signals do not use M7 there (see below).
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells {slc_bank} -halo {0} -grid_over_pg_pins
+add_pdn_stripe -grid banks -layer M7 -width 2.0 -spacing 0.7 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid banks -layers {M7 M8}
 
 # Buffer macros: supply pins on M4, crossed by M5 straps.
 define_pdn_grid -name buffers -voltage_domains CORE -macro -cells {fakeregfile.*} -halo {0.5}
