@@ -14,5 +14,6 @@ slice-6,slc_slice,f873879,place,-790,-7437.8,-9,crowded,-,11240,88.8%,signals ke
 bank-7,slc_bank,d96a5af,place,42,0.0,-9,none,-,4884,54.1%,scan enable on two cycles in the team's constraints; setup met at placement (+41 ps); drop 0.32% and 0.30%
 slice-7,slc_slice,d96a5af,place,-697,-6734.5,-9,crowded,-,11240,88.8%,density 0.40 and M7 kept off the banks on the current RTL; 1556 crowded places; worst slack without the scan enable -286
 slice-8,slc_slice,d96a5af,place,-766,-7200.1,-9,crowded,-,11269,88.8%,routability-driven global placement as a trial; 1576 crowded places against 1556; not kept
+slice-8b,slc_slice,4fac699,place,-1008,-10585.5,-9,crowded,-,11042,84.2%,spine of 100 um again with density 0.40 and M7 kept off the banks; 1948 crowded places; not kept
 slice-9,slc_slice,aabb3fd,place,-842,-8863.4,-9,none,-,11088,88.8%,"rows in the spine alone, none in the channels and edge strips; routable; worst slack without the scan enable -324 (scan ports)"
 slice-10,slc_slice,e236724,place,-680,-8763.0,-9,none,-,10842,88.7%,M8 straps every 25 um and 2 um M7 straps over the banks; drop of the top's cells 0.63% and 0.69% (was 1.25% and 1.11%)

@@ -19,4 +19,4 @@ static drop, VDD and VSS          1.23%, 1.11%    1.25%, 1.11%
 time of the placement stage       15 min          3 min
 ================================  ==============  ==============
 
-The rows stay in the spine alone. The floorplan check now passes the top but for one unconstrained endpoint, ``scan_clk``, which has no output delay in the top's constraints. The earlier trials of a wider spine and of routability-driven placement (slice-4, slice-8) were judged while the channels held these buffers, so they said nothing about the spine's width.
+The rows stay in the spine alone. The floorplan check now passes the top but for one unconstrained endpoint, ``scan_clk``, which has no output delay in the top's constraints. The earlier trials of a wider spine and of routability-driven placement (slice-4, slice-8 and slice-8b, the last a spine of 100 um with the settings of slice-6, 1,948 crowded places) were judged while the channels held these buffers, so they said nothing about the spine's width.
