@@ -17,3 +17,4 @@ slice-8,slc_slice,d96a5af,place,-766,-7200.1,-9,crowded,-,11269,88.8%,routabilit
 slice-8b,slc_slice,4fac699,place,-1008,-10585.5,-9,crowded,-,11042,84.2%,spine of 100 um again with density 0.40 and M7 kept off the banks; 1948 crowded places; not kept
 slice-9,slc_slice,aabb3fd,place,-842,-8863.4,-9,none,-,11088,88.8%,"rows in the spine alone, none in the channels and edge strips; routable; worst slack without the scan enable -324 (scan ports)"
 slice-10,slc_slice,e236724,place,-680,-8763.0,-9,none,-,10842,88.7%,M8 straps every 25 um and 2 um M7 straps over the banks; drop of the top's cells 0.63% and 0.69% (was 1.25% and 1.11%)
+bank-8,slc_bank,e236724,place,57,0.0,-9,none,-,4984,54.2%,bank as built for slice-10; setup met at placement (+57 ps); drop 0.26% and 0.26% at 82 mW
