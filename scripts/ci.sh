@@ -27,9 +27,9 @@ step() {
 step model python3 model/test_model.py
 
 # Bench, coverage and mutants at both levels
-function_checks=${CI_FUNCTION_CHECKS:-lock,design,bench}
-step bank-function signoff run signoff/slc_bank.toml -j "$jobs" --only "$function_checks" --out build/ci/bank_function
-step slice-function signoff run signoff/slc_slice.toml -j "$jobs" --only lock,design,bench --out build/ci/slice_function
+# Mutants are drawn at the slice, over the bank's modules too, so the bank runs without them
+step bank-function signoff run signoff/slc_bank.toml -j "$jobs" --only lock,design,bench,coverage --out build/ci/bank_function
+step slice-function signoff run signoff/slc_slice.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/slice_function
 
 # Bank through global placement, floorplan check, equivalence of the placed netlist
 step bank-flow make ci-flow THREADS="$jobs"
