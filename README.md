@@ -4,25 +4,30 @@
 
 ![Placed bank partition](doc/images/slc_bank_place.png)
 
-*The bank partition after placement (run bank-7): data groups in two macro rows with mirrored pairs facing shared pin channels, the tag macros and logic in the middle band, pins on the spine edge.*
+*The bank partition after placement (run bank-8), drawn from the placed DEF by OpenROAD's save_image: data groups in two macro rows with mirrored pairs facing shared pin channels, the tag macros and logic in the middle band, pins on the spine edge.*
 
 ## Status
 
-This is the trial netlist: full-size RTL (WAYS = 16, 4 x 23 + 10 macros), the testbench, the constraints of all four modes, and the flow through placement at both levels. Nothing is signed off. The figures below come from commit `FIGURES_COMMIT` unless a row says otherwise. What is not met stands in `signoff/pending` and `tb/pending` with its figure.
+This is the trial netlist: full-size RTL (WAYS = 16, 4 x 23 + 10 macros), the testbench, the constraints of all four modes, and the flow through placement at both levels. Nothing is signed off, and the RTL is not frozen. Layout figures come from runs bank-8 and slice-10 (commit e236724, see runs/runs.csv), bench figures from `signoff run signoff/slc_slice.toml --only lock,design,bench,coverage,mutants` at commit 15005f6. What is not met stands in `signoff/pending` and `tb/pending` with its figure.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
 | Read hit latency, at most 12 cycles | 11 cycles | bench `+test=latency` | met |
 | One 64-byte hit every two cycles (500 per 1,000 cycles) | 500 | bench `+test=workload` | met |
-| Fills and writebacks at the memory port's full rate | 173 fill and 148 writeback lines per 1,000 cycles | bench `+test=workload` | open |
-| Bank placed setup WNS at SS within 5% of the period | -3 ps (TNS -9 ps) | bank placement at 4fac699 | met |
-| Top placed setup WNS at SS within 5% of the period | -697 ps | slice-7 | open |
-| Top global routing without overflow | 1,556 crowded places in the spine | slice-7 | open |
-| Bank static drop, 0.6% share | 0.32% VDD, 0.30% VSS at placement (estimate) | bank-7 | met at placement |
+| Fills and writebacks at the memory port's full rate (500 per 1,000 cycles each) | 293 fill and 179 writeback lines | bench `+test=workload` | open |
+| Bench runs | 11 of 11 pass; coverage passes | sign-off bench and coverage | met |
+| Mutants, 26 of 30 and 14 of 20 in control | 23 of 30; control passes | sign-off mutants | open |
+| Bank placed setup WNS at SS, within 5% of the period | +57 ps | bank-8 | met |
+| Top placed setup WNS at SS, within 5% of the period | -680 ps (-377 ps without the scan enable and scan ports) | slice-10 | open |
+| Top routability at placement | no crowded place left in the check | slice-10 | met |
+| Bank static drop, 0.6% share (estimate at placement) | 0.26% on each supply at 82 mW | bank-8 | met at placement |
+| Top static drop, 1.8% share (estimate, top's own cells) | 0.63% VDD, 0.69% VSS | slice-10 | met at placement |
+| Scan chains within 10% in each phase group | phase 0: top chains of 4,723 flops, bank 0's of 1,647 | slice-10, bank-8 | open |
 | Bank cells, estimate 26,000 | 26,623 after synthesis | first synthesis | recorded |
-| Top cells, estimate 17,000 | 42,681 after synthesis | first synthesis | recorded; see the plan |
-| Setup and hold in every mode at SS and FF | not yet run (no routed layout) | | open |
-| Clock skew, SLVT share, scan balance, IR maps | not yet run | | open |
+| Top cells, estimate 17,000 | 42,681 after synthesis | first synthesis | recorded, see the plan |
+| Setup and hold in every mode at SS and FF, skew, SLVT share, IR maps | not run: no clock tree or routing yet | | open |
+
+The SRAM macros have typical-corner models only, so every timing and power figure that includes them is an estimate.
 
 ## Running it
 
