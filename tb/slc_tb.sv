@@ -2153,6 +2153,29 @@ module slc_tb;
       read_line(test_line(3, 50, 100 + t), 10);
     drain();
 
+    // A miss right behind a read miss in its set, whose new class is over target: the
+    // fill-pending way is no victim, although its class is the only one over target
+    memory_timing(100, 150, 5, 20);
+    issue_gap_max = 0;
+    for (b = 0; b < bank_count; b++)
+      for (int t = 0; t < 16; t++)
+        read_line(test_line(b, 54, 200 + t), 1);
+    for (b = 0; b < bank_count; b++)
+      read_line(test_line(b, 55, 200), 11);
+    drain();
+    set_target(11, 0);
+    for (int round = 0; round < 3; round++)
+      for (b = 0; b < bank_count; b++) begin
+        read_line(test_line(b, 54, 220 + 2 * round), 11);
+        if (round == 1)
+          write_line(test_line(b, 54, 221 + 2 * round), 1, $urandom);
+        else
+          read_line(test_line(b, 54, 221 + 2 * round), 1);
+        wait_cycles(30);
+      end
+    drain();
+    set_target(11, 4096);
+
     // Random traffic on few sets, lines meeting in any order
     randomize_timing();
     pool_random_sets(2);
@@ -2174,13 +2197,14 @@ module slc_tb;
     queue_limit = 8;
     max_in_flight = 200;
 
-    // Write credits withheld: the slice starts this link with none
+    // Write credits withheld: the slice starts this link with none. The lines' tags have
+    // their high bits set, so that every writeback entry carries ones in its address.
     memory.hold_wr_credits = 1;
     bounce_memory_link(10);
     for (int t = 0; t < 16; t++)
       for (int s = 0; s < 9; s++)
         for (int b = 0; b < bank_count; b++)
-          write_line(test_line(b, s, t), b, $urandom);
+          write_line(line_address(b, s, ~38'(t)), b, $urandom);
     wait_responses();
     victims.delete();
     for (int s = 0; s < 9; s++)
@@ -2249,6 +2273,17 @@ module slc_tb;
     randomize_timing();
     random_requests(300);
     drain();
+
+    // One response buffer returned slowly, reads from every bank arriving apart, so that a
+    // bank's response is ready while another's read waits for the credit of its second beat
+    rsp_delay_max = 30;
+    issue_gap_max = 12;
+    write_percent = 0;
+    max_in_flight = 8;
+    random_requests(300);
+    drain();
+    write_percent = 40;
+    max_in_flight = 200;
     rsp_buffers = 15;
     bounce_mesh_link(5);
 
@@ -2834,23 +2869,37 @@ module slc_tb;
     drain();
     check_counts("traffic after BIST");
 
-    // A macro that reads wrong is flagged in its bank alone
+    // Every macro of bank 1 reads one bit wrong; each is flagged, in its bank alone
     set_test_ctrl(2'b10);
     wait_links_down("bist_mode set", 40);
     slc_fault_pkg::scope = "u_bank1";
     slc_fault_pkg::keep_masks = 1;
     slc_fault_pkg::ram256x128_read_mask = 128'h1;
+    slc_fault_pkg::ram256x64_read_mask = 64'h1;
+    slc_fault_pkg::ram64x256_read_mask = 256'h1;
     run_bist(status);
     clear_faults();
     if (status[1] !== 1'b1)
       fail("BIST misses a data macro that reads one bit wrong");
-    if (status[2 + 23 +: 23] === '0 || (status[103:2] & ~(102'h7F_FFFF << 23)) !== '0)
-      fail($sformatf("BIST fail flags %h, expected flags of bank 1 alone", status[103:2]));
+    if (status[2 + 23 +: 23] !== 23'h7F_FFFF || (status[103:2] & ~(102'h7F_FFFF << 23)) !== '0)
+      fail($sformatf("BIST fail flags %h, expected every flag of bank 1 alone", status[103:2]));
     leave_bist("the end of BIST");
     random_requests(200);
     drain();
 
-    // The same for a macro of the writeback buffer, flags 97 to 101
+    // The same for the macros of the fill buffer, flags 92 to 96
+    set_test_ctrl(2'b10);
+    wait_links_down("bist_mode set", 40);
+    slc_fault_pkg::scope = "u_fill_buffer";
+    slc_fault_pkg::keep_masks = 1;
+    slc_fault_pkg::regfile64x64_read_mask = 64'h1;
+    run_bist(status);
+    clear_faults();
+    if (status[1] !== 1'b1 || status[2 + 92 +: 5] !== 5'h1F || (status[103:2] & ~(102'h1F << 92)) !== '0)
+      fail($sformatf("BIST fail flags %h, expected every flag of the fill buffer alone", status[103:2]));
+    leave_bist("the end of BIST");
+
+    // And of the writeback buffer, flags 97 to 101
     set_test_ctrl(2'b10);
     wait_links_down("bist_mode set", 40);
     slc_fault_pkg::scope = "u_writeback_buffer";
@@ -2858,8 +2907,8 @@ module slc_tb;
     slc_fault_pkg::regfile64x64_read_mask = 64'h8000_0000_0000_0000;
     run_bist(status);
     clear_faults();
-    if (status[1] !== 1'b1 || status[2 + 97 +: 5] === '0 || (status[103:2] & ~(102'h1F << 97)) !== '0)
-      fail($sformatf("BIST fail flags %h, expected flags of the writeback buffer alone", status[103:2]));
+    if (status[1] !== 1'b1 || status[2 + 97 +: 5] !== 5'h1F || (status[103:2] & ~(102'h1F << 97)) !== '0)
+      fail($sformatf("BIST fail flags %h, expected every flag of the writeback buffer alone", status[103:2]));
     leave_bist("the end of BIST");
 
     // TAP reset stops BIST at once
