@@ -8,7 +8,7 @@
 
 ## Status
 
-This is the trial netlist: full-size RTL (WAYS = 16, 4 x 23 + 10 macros), the testbench, the constraints of all four modes, and the flow through placement at both levels. Nothing is signed off, and the RTL is not frozen. Layout figures come from runs bank-8 and slice-10 (commit e236724, see runs/runs.csv), bench figures from `signoff run signoff/slc_slice.toml --only lock,design,bench,coverage,mutants` at commit 15005f6. What is not met stands in `signoff/pending` and `tb/pending` with its figure.
+This is the trial netlist: full-size RTL (WAYS = 16, 4 x 23 + 10 macros), the testbench, the constraints of all four modes, and the flow through placement at both levels. Nothing is signed off, and the RTL is not frozen. Layout figures come from runs bank-8 and slice-10 (commit e236724, see runs/runs.csv), bench figures from `signoff run signoff/slc_slice.toml --only lock,design,bench,coverage,mutants` at commit 15005f6. What is not met stands in `signoff/pending` with its figure.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
