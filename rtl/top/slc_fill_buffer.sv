@@ -5,7 +5,9 @@
 // has fully arrived, and marks it for a new read command whenever the memory link is down.
 // The next read command is chosen here, banks in turn, and registered toward the memory
 // link. The read port serves the banks' pulls in turn, both beats on consecutive cycles,
-// onto a line bus shared by the four banks.
+// onto a line bus shared by the four banks. A fill beat waits a cycle in a stage register
+// before it takes the write port, so that the ingress at the north edge learns a cycle
+// ahead, from its own copy of the fill's valid bit, that the port is taken.
 module slc_fill_buffer (
   input  logic                clk,
   input  logic                rst_n,
@@ -25,7 +27,7 @@ module slc_fill_buffer (
   input  logic                fill_beat,
   input  logic                fill_error,
   input  logic [255:0]        fill_data,
-  output logic                fill_port_busy,
+  output logic                fill_port_claim,
   output logic                fill_error_event,
 
   input  logic                mesh_write_valid,
@@ -55,6 +57,29 @@ module slc_fill_buffer (
   output logic                line_poison
 );
 
+  // Fill stage
+  logic         stage_valid;
+  logic [4:0]   stage_id;
+  logic         stage_beat;
+  logic         stage_error;
+  logic [255:0] stage_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      stage_valid <= 1'b0;
+    else
+      stage_valid <= fill_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    stage_id    <= fill_id;
+    stage_beat  <= fill_beat;
+    stage_error <= fill_error;
+    stage_data  <= fill_data;
+  end
+
+  assign fill_port_claim = fill_valid;
+
   // Read entry table
   logic [15:0]       outstanding;
   logic [15:0]       pending;
@@ -66,11 +91,10 @@ module slc_fill_buffer (
   logic             fill_accept;
   logic             fill_complete;
 
-  assign fill_entry = fill_id[3:0];
-  assign fill_accept = fill_valid && mem_link_up && fill_id[4] && outstanding[fill_entry];
-  assign fill_complete = fill_accept && beat_seen[fill_entry][!fill_beat];
-  assign fill_port_busy = fill_valid;
-  assign fill_error_event = fill_accept && fill_error;
+  assign fill_entry = stage_id[3:0];
+  assign fill_accept = stage_valid && mem_link_up && stage_id[4] && outstanding[fill_entry];
+  assign fill_complete = fill_accept && beat_seen[fill_entry][!stage_beat];
+  assign fill_error_event = fill_accept && stage_error;
 
   for (genvar r = 0; r < 16; r++) begin : g_read_entry
     assign allocate[r] = miss_valid[r / 4] && miss_id[r / 4] == 2'(r % 4);
@@ -104,9 +128,9 @@ module slc_fill_buffer (
         if (command_issue && command_entry == 4'(r))
           pending[r] <= 1'b0;
         if (fill_accept && fill_entry == 4'(r)) begin
-          beat_seen[r][fill_beat] <= 1'b1;
-          error[r] <= error[r] || fill_error;
-          if (beat_seen[r][!fill_beat])
+          beat_seen[r][stage_beat] <= 1'b1;
+          error[r] <= error[r] || stage_error;
+          if (beat_seen[r][!stage_beat])
             outstanding[r] <= 1'b0;
         end
       end
@@ -177,7 +201,7 @@ module slc_fill_buffer (
 
   always_ff @(posedge clk) begin
     fill_done_id    <= fill_entry[1:0];
-    fill_done_error <= error[fill_entry] || fill_error;
+    fill_done_error <= error[fill_entry] || stage_error;
   end
 
   // Write port: fills first, mesh beats when no fill is waiting
@@ -195,10 +219,10 @@ module slc_fill_buffer (
   end
 
   always_ff @(posedge clk) begin
-    if (fill_valid) begin
-      write_row  <= {fill_id, fill_beat};
-      write_flag <= error[fill_entry] || fill_error;
-      write_data <= fill_data;
+    if (stage_valid) begin
+      write_row  <= {stage_id, stage_beat};
+      write_flag <= error[fill_entry] || stage_error;
+      write_data <= stage_data;
     end else begin
       write_row  <= {1'b0, mesh_write_entry, mesh_write_beat};
       write_flag <= 1'b0;

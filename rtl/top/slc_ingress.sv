@@ -38,7 +38,7 @@ module slc_ingress (
   output logic [3:0]   mesh_write_entry,
   output logic         mesh_write_beat,
   output logic [255:0] mesh_write_data,
-  input  logic         fill_port_busy,
+  input  logic         fill_port_claim,
 
   input  logic         write_free_valid,
   input  logic [3:0]   write_free_entry
@@ -124,6 +124,16 @@ module slc_ingress (
   assign {head_write, head_beat, head_addr, head_class, head_txid} = head_header;
   assign head_bank = head_addr[1:0];
   assign follower = count > 4'd1 || (count == 4'd1 && in_valid);
+
+  // Fill buffer write port, taken by a fill one cycle after its claim
+  logic fill_port_busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      fill_port_busy <= 1'b0;
+    else
+      fill_port_busy <= fill_port_claim;
+  end
 
   // Work on the head
   logic       orphan;

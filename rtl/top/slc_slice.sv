@@ -352,7 +352,7 @@ module slc_slice (
   logic [3:0]        mesh_write_entry;
   logic              mesh_write_beat;
   logic [255:0]      mesh_write_data;
-  logic              fill_port_busy;
+  logic              fill_port_claim;
   logic              write_free_valid;
   logic [3:0]        write_free_entry;
 
@@ -385,7 +385,7 @@ module slc_slice (
     .mesh_write_entry (mesh_write_entry),
     .mesh_write_beat  (mesh_write_beat),
     .mesh_write_data  (mesh_write_data),
-    .fill_port_busy   (fill_port_busy),
+    .fill_port_claim  (fill_port_claim),
     .write_free_valid (write_free_valid),
     .write_free_entry (write_free_entry)
   );
@@ -401,7 +401,7 @@ module slc_slice (
   for (genvar k = 0; k < 4; k++) begin : g_bank_queue
     slc_bank_queue u_queue (
       .clk        (top_clk),
-      .rst_n      (datapath_rst_n),
+      .rst_n       (datapath_rst_n),
       .scan_en    (top_scan_en),
       .push       (queue_push[k]),
       .push_write (queue_write),
@@ -553,7 +553,7 @@ module slc_slice (
     .fill_beat           (fill_beat),
     .fill_error          (fill_error),
     .fill_data           (fill_data),
-    .fill_port_busy      (fill_port_busy),
+    .fill_port_claim     (fill_port_claim),
     .fill_error_event    (fill_error_event),
     .mesh_write_valid    (mesh_write_valid),
     .mesh_write_entry    (mesh_write_entry),
