@@ -91,8 +91,13 @@ module slc_ingress (
   // Request buffer
   logic [7:0][WIDTH-1:0] entry;
   logic [2:0]            write_pointer;
-  logic [2:0]            read_pointer;
+  logic [7:0]            header_select;
+  logic [7:0]            data_select;
+  logic [HEADER-1:0]     read_header;
+  logic [255:0]          read_data;
   logic [3:0]            count;
+  logic [3:0]            count_next;
+  logic                  empty;
   logic                  store;
   logic                  take;
 
@@ -104,6 +109,17 @@ module slc_ingress (
       .data_in  ({in_header, in_data}),
       .data_out (entry[i])
     );
+  end
+
+  // Oldest flit, picked by a one-hot pointer kept in two copies, one for the header bits
+  // and one for the data bits, so that each drives fewer loads
+  always_comb begin
+    read_header = '0;
+    read_data   = '0;
+    for (int i = 0; i < 8; i++) begin
+      read_header = read_header | (entry[i][WIDTH-1:256] & {HEADER{header_select[i]}});
+      read_data   = read_data | (entry[i][255:0] & {256{data_select[i]}});
+    end
   end
 
   // Head flit: the pin register when the buffer is empty, which serves reads only
@@ -118,9 +134,9 @@ module slc_ingress (
   logic [1:0]        head_bank;
   logic              follower;
 
-  assign head_from_pin = count == 4'd0;
+  assign head_from_pin = empty;
   assign head_valid = !head_from_pin || in_valid;
-  assign head_header = head_from_pin ? in_header : entry[read_pointer][WIDTH-1:256];
+  assign head_header = head_from_pin ? in_header : read_header;
   assign {head_write, head_beat, head_addr, head_class, head_txid} = head_header;
   assign head_bank = head_addr[1:0];
   assign follower = count > 4'd1 || (count == 4'd1 && in_valid);
@@ -154,20 +170,29 @@ module slc_ingress (
 
   assign store = in_valid && !(head_from_pin && do_read);
   assign take = pop && !head_from_pin;
+  assign count_next = count + 4'(store) - 4'(take);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 3'd0;
-      read_pointer  <= 3'd0;
+      header_select <= 8'b0000_0001;
+      data_select   <= 8'b0000_0001;
       count         <= 4'd0;
+      empty         <= 1'b1;
     end else begin
       if (store)
         write_pointer <= write_pointer + 3'd1;
-      if (take)
-        read_pointer <= read_pointer + 3'd1;
-      count <= count + 4'(store) - 4'(take);
+      if (take) begin
+        header_select <= {header_select[6:0], header_select[7]};
+        data_select   <= {data_select[6:0], data_select[7]};
+      end
+      count <= count_next;
+      empty <= count_next == 4'd0;
     end
   end
+
+  empty_follows_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    empty == (count == 4'd0));
 
   // To the bank queues
   assign queue_push = (do_read || do_second) ? 4'b0001 << head_bank : 4'b0000;
@@ -181,7 +206,7 @@ module slc_ingress (
   assign mesh_write_valid = do_first || do_second;
   assign mesh_write_entry = do_first ? free_entry : open_entry;
   assign mesh_write_beat = head_beat;
-  assign mesh_write_data = entry[read_pointer][255:0];
+  assign mesh_write_data = read_data;
 
   // Write entries 0 to 15, lowest free first
   logic [15:0] free;
@@ -236,7 +261,7 @@ module slc_ingress (
   logic       drained;
 
   assign whole = in_valid && (!in_write || in_beat);
-  assign drained = outstanding == 9'd0 && count == 4'd0 && !in_valid;
+  assign drained = outstanding == 9'd0 && empty && !in_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
