@@ -1,7 +1,9 @@
 // Request queue of one bank, four entries deep, ahead of the register that drives the
 // bank's request port. A request reaching an empty queue goes straight to that register,
 // so the queue costs one cycle. A request leaves only while the bank has a free request
-// buffer, and the bank returns a credit for each buffer it frees.
+// buffer, and the bank returns a credit for each buffer it frees. The push arrives late
+// from the ingress, so the queue keeps its conditions in registers and works out its next
+// count and credits both with and without a push.
 module slc_bank_queue (
   input  logic        clk,
   input  logic        rst_n,
@@ -32,20 +34,28 @@ module slc_bank_queue (
   logic [1:0]            write_pointer;
   logic [1:0]            read_pointer;
   logic [2:0]            count;
+  logic [2:0]            count_next;
   logic [2:0]            credits;
+  logic [2:0]            credits_next;
   logic                  credit_returned;
+  logic                  queued;
+  logic                  full;
+  logic                  credit_ok;
   logic                  send;
   logic                  store;
   logic                  take;
 
   assign push_entry = {push_write, push_addr, push_class, push_txid, push_fb_id};
-  assign ready = count != 3'd4;
+  assign ready = !full;
 
   // Send from the queue head, or bypass an empty queue
-  assign send = credits != 3'd0 && (count != 3'd0 || push);
-  assign take = send && count != 3'd0;
-  assign store = push && !(send && count == 3'd0);
-  assign send_entry = count != 3'd0 ? entry[read_pointer] : push_entry;
+  assign send = credit_ok && (queued || push);
+  assign take = credit_ok && queued;
+  assign store = push && (queued || !credit_ok);
+  assign send_entry = queued ? entry[read_pointer] : push_entry;
+
+  assign count_next = push ? count + 3'(queued || !credit_ok) - 3'(take) : count - 3'(take);
+  assign credits_next = credits + 3'(credit_returned) - 3'(push ? credit_ok : take);
 
   // Entries
   for (genvar i = 0; i < 4; i++) begin : g_entry
@@ -63,12 +73,16 @@ module slc_bank_queue (
       write_pointer <= 2'd0;
       read_pointer  <= 2'd0;
       count         <= 3'd0;
+      queued        <= 1'b0;
+      full          <= 1'b0;
     end else begin
       if (store)
         write_pointer <= write_pointer + 2'd1;
       if (take)
         read_pointer <= read_pointer + 2'd1;
-      count <= count + 3'(store) - 3'(take);
+      count  <= count_next;
+      queued <= count_next != 3'd0;
+      full   <= count_next == 3'd4;
     end
   end
 
@@ -77,11 +91,16 @@ module slc_bank_queue (
     if (!rst_n) begin
       credit_returned <= 1'b0;
       credits         <= 3'd4;
+      credit_ok       <= 1'b1;
     end else begin
       credit_returned <= req_credit;
-      credits         <= credits + 3'(credit_returned) - 3'(send);
+      credits         <= credits_next;
+      credit_ok       <= credits_next != 3'd0;
     end
   end
+
+  flags_follow_counts: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    queued == (count != 3'd0) && full == (count == 3'd4) && credit_ok == (credits != 3'd0));
 
   // Request port register
   always_ff @(posedge clk) begin
