@@ -22,6 +22,8 @@ module slc_response_queue (
   output logic         head_beat,
   output logic         head_error,
   output logic [255:0] head_data,
+  output logic         refill_valid,
+  output logic         refill_write,
   input  logic         pop
 );
 
@@ -29,9 +31,12 @@ module slc_response_queue (
 
   logic [WIDTH-1:0]      incoming;
   logic [6:0][WIDTH-1:0] slot;
+  logic [WIDTH-1:0]      oldest;
   logic [2:0]            write_pointer;
-  logic [2:0]            read_pointer;
+  logic [6:0]            read_select;
   logic [2:0]            count;
+  logic [2:0]            count_next;
+  logic                  queued;
   logic                  head_free;
   logic                  head_load;
   logic                  from_slot;
@@ -39,9 +44,12 @@ module slc_response_queue (
 
   assign incoming = {rsp_write, rsp_txid, rsp_beat, rsp_error, rsp_data};
   assign head_free = !head_valid || pop;
-  assign from_slot = head_free && count != 3'd0;
+  assign from_slot = head_free && queued;
   assign head_load = from_slot || (head_free && rsp_valid);
-  assign to_slot = rsp_valid && !(head_free && count == 3'd0);
+  assign to_slot = rsp_valid && !(head_free && !queued);
+  assign count_next = count + 3'(to_slot) - 3'(from_slot);
+  assign refill_valid = queued || rsp_valid;
+  assign refill_write = queued ? oldest[WIDTH-1] : rsp_write;
 
   // Overflow slots
   for (genvar i = 0; i < 7; i++) begin : g_slot
@@ -54,17 +62,27 @@ module slc_response_queue (
     );
   end
 
+  // Oldest slot, picked by a one-hot pointer; queued is the registered count != 0
+  always_comb begin
+    oldest = '0;
+    for (int i = 0; i < 7; i++) begin
+      oldest = oldest | (slot[i] & {WIDTH{read_select[i]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 3'd0;
-      read_pointer  <= 3'd0;
+      read_select   <= 7'b000_0001;
       count         <= 3'd0;
+      queued        <= 1'b0;
     end else begin
       if (to_slot)
         write_pointer <= write_pointer == 3'd6 ? 3'd0 : write_pointer + 3'd1;
       if (from_slot)
-        read_pointer <= read_pointer == 3'd6 ? 3'd0 : read_pointer + 3'd1;
-      count <= count + 3'(to_slot) - 3'(from_slot);
+        read_select <= {read_select[5:0], read_select[6]};
+      count  <= count_next;
+      queued <= count_next != 3'd0;
     end
   end
 
@@ -73,7 +91,7 @@ module slc_response_queue (
     .clk      (clk),
     .scan_en  (scan_en),
     .enable   (head_load),
-    .data_in  (count != 3'd0 ? slot[read_pointer] : incoming),
+    .data_in  (queued ? oldest : incoming),
     .data_out ({head_write, head_txid, head_beat, head_error, head_data})
   );
 
