@@ -1,7 +1,7 @@
-// Sixteen 13-bit per-class line counters. The cycle that takes the banks' events works
-// out each class's net change, up to four increments less up to four decrements, so no
-// event waits and each counter adds one small signed value. OVER is registered one cycle
-// after the count and drives the banks' over_target ports.
+// Sixteen 13-bit per-class line counters. The cycle that takes the banks' events counts
+// each class's increments and decrements, up to four of each, so no event waits, and the
+// next cycle adds the first and takes away the second. OVER is registered one cycle after
+// the count and drives the banks' over_target ports.
 module slc_occupancy (
   input  logic              clk,
   input  logic              rst_n,
@@ -19,9 +19,10 @@ module slc_occupancy (
   for (genvar c = 0; c < 16; c++) begin : g_class
     logic [2:0] increments;
     logic [2:0] decrements;
-    logic [3:0] change;
+    logic [2:0] added;
+    logic [2:0] removed;
 
-    // Net change of the banks' events this cycle
+    // Events of the banks this cycle
     always_comb begin
       increments = 3'd0;
       decrements = 3'd0;
@@ -33,12 +34,14 @@ module slc_occupancy (
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        change    <= 4'd0;
+        added     <= 3'd0;
+        removed   <= 3'd0;
         counts[c] <= 13'd0;
         over[c]   <= 1'b0;
       end else begin
-        change    <= 4'(increments) - 4'(decrements);
-        counts[c] <= counts[c] + {{9{change[3]}}, change};
+        added     <= increments;
+        removed   <= decrements;
+        counts[c] <= counts[c] + 13'(added) - 13'(removed);
         over[c]   <= counts[c] > targets[c];
       end
     end
