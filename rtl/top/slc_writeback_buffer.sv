@@ -1,7 +1,7 @@
 // Writeback buffer: entry 8k+i holds bank k's writeback entry i. The banks' evict
-// registers are granted in turn, at most one grant every two cycles so that the beats of
-// two victims never meet, and each victim's address is taken into the writeback table at
-// the grant. Lines go to memory in the order their data arrived, corrected on the way out,
+// requests are registered where they arrive and granted in turn, at most one grant every
+// two cycles so that the beats of two victims never meet, and each victim's address is
+// taken into the writeback table at the grant. Lines go to memory in the order their data arrived, corrected on the way out,
 // with poison on a beat that holds an uncorrectable word. A line stays in the table until
 // memory acknowledges it, and is sent again if the memory link goes down first.
 module slc_writeback_buffer (
@@ -42,6 +42,23 @@ module slc_writeback_buffer (
   output logic                uncorrectable_event
 );
 
+  // Evict requests, registered as they arrive from the banks
+  logic [3:0]       request_valid;
+  logic [3:0][2:0]  request_id;
+  logic [3:0][43:0] request_addr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      request_valid <= 4'b0000;
+    else
+      request_valid <= evict_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    request_id   <= evict_id;
+    request_addr <= evict_addr;
+  end
+
   // Evict grants. A granted bank is passed over until its second beat, since its
   // evict_valid falls only with the first.
   logic [3:0]      busy;
@@ -54,7 +71,7 @@ module slc_writeback_buffer (
   logic            grant_gap;
 
   for (genvar k = 0; k < 4; k++) begin : g_eligible
-    assign eligible[k] = evict_valid[k] && !busy[k];
+    assign eligible[k] = request_valid[k] && !busy[k];
   end
 
   always_comb begin
@@ -94,7 +111,7 @@ module slc_writeback_buffer (
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       if (grant && grant_bank == 2'(k))
-        grant_id[k] <= evict_id[k];
+        grant_id[k] <= request_id[k];
     end
   end
 
@@ -105,8 +122,8 @@ module slc_writeback_buffer (
     slc_gated_register #(.WIDTH(44)) u_addr (
       .clk      (clk),
       .scan_en  (scan_en),
-      .enable   (grant && grant_bank == 2'(e / 8) && evict_id[e / 8] == 3'(e % 8)),
-      .data_in  (evict_addr[e / 8]),
+      .enable   (grant && grant_bank == 2'(e / 8) && request_id[e / 8] == 3'(e % 8)),
+      .data_in  (request_addr[e / 8]),
       .data_out (table_addr[e])
     );
   end
