@@ -6,7 +6,7 @@
 // count and credits both with and without a push.
 module slc_bank_queue (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        rst_level_n,
   input  logic        scan_en,
 
   input  logic        push,
@@ -25,6 +25,14 @@ module slc_bank_queue (
   output logic [3:0]  req_fb_id,
   input  logic        req_credit
 );
+
+  // Datapath reset, registered inside the unit so that its fanout stays local. Every
+  // unit's copy and the one in the top control take the same level on the same edge.
+  logic rst_n;
+
+  always_ff @(posedge clk) begin
+    rst_n <= rst_level_n;
+  end
 
   localparam int WIDTH = 61;
 

@@ -6,7 +6,7 @@
 // wide multiplexer at the hub and its wires to the north edge start from a register.
 module slc_crossbar (
   input  logic                clk,
-  input  logic                rst_n,
+  input  logic                rst_level_n,
   input  logic                scan_en,
 
   input  logic [3:0]          rsp_valid,
@@ -29,6 +29,14 @@ module slc_crossbar (
   input  logic                mesh_active,
   output logic                response_done
 );
+
+  // Datapath reset, registered inside the unit so that its fanout stays local. Every
+  // unit's copy and the one in the top control take the same level on the same edge.
+  logic rst_n;
+
+  always_ff @(posedge clk) begin
+    rst_n <= rst_level_n;
+  end
 
   logic [3:0]        head_valid;
   logic [3:0]        head_write;

@@ -10,7 +10,7 @@
 // ahead, from its own copy of the fill's valid bit, that the port is taken.
 module slc_fill_buffer (
   input  logic                clk,
-  input  logic                rst_n,
+  input  logic                rst_level_n,
   input  logic                scan_en,
 
   input  logic                bist_mode,
@@ -56,6 +56,14 @@ module slc_fill_buffer (
   output logic [287:0]        line_data,
   output logic                line_poison
 );
+
+  // Datapath reset, registered inside the unit so that its fanout stays local. Every
+  // unit's copy and the one in the top control take the same level on the same edge.
+  logic rst_n;
+
+  always_ff @(posedge clk) begin
+    rst_n <= rst_level_n;
+  end
 
   // Fill stage
   logic         stage_valid;

@@ -7,7 +7,7 @@
 // link level, the count of requests not yet answered, and the request credits.
 module slc_ingress (
   input  logic         clk,
-  input  logic         rst_n,
+  input  logic         rst_level_n,
   input  logic         scan_en,
   input  logic         link_ready,
 
@@ -43,6 +43,14 @@ module slc_ingress (
   input  logic         write_free_valid,
   input  logic [3:0]   write_free_entry
 );
+
+  // Datapath reset, registered inside the unit so that its fanout stays local. Every
+  // unit's copy and the one in the top control take the same level on the same edge.
+  logic rst_n;
+
+  always_ff @(posedge clk) begin
+    rst_n <= rst_level_n;
+  end
 
   localparam int HEADER = 60;
   localparam int WIDTH = HEADER + 256;

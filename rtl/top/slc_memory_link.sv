@@ -4,7 +4,7 @@
 // the next cycle, so each frees its flit buffer at once.
 module slc_memory_link (
   input  logic              clk,
-  input  logic              rst_n,
+  input  logic              rst_level_n,
   input  logic              link_ready,
 
   output logic              mem_rd_valid,
@@ -59,6 +59,14 @@ module slc_memory_link (
   input  logic              write_poison,
   input  logic [255:0]      write_data
 );
+
+  // Datapath reset, registered inside the unit so that its fanout stays local. Every
+  // unit's copy and the one in the top control take the same level on the same edge.
+  logic rst_n;
+
+  always_ff @(posedge clk) begin
+    rst_n <= rst_level_n;
+  end
 
   // Link level
   logic mem_up_q;

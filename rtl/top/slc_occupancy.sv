@@ -4,7 +4,7 @@
 // the count and drives the banks' over_target ports.
 module slc_occupancy (
   input  logic              clk,
-  input  logic              rst_n,
+  input  logic              rst_level_n,
 
   input  logic [3:0]        occ_inc_valid,
   input  logic [3:0][3:0]   occ_inc_class,
@@ -15,6 +15,14 @@ module slc_occupancy (
   output logic [15:0][12:0] counts,
   output logic [15:0]       over
 );
+
+  // Datapath reset, registered inside the unit so that its fanout stays local. Every
+  // unit's copy and the one in the top control take the same level on the same edge.
+  logic rst_n;
+
+  always_ff @(posedge clk) begin
+    rst_n <= rst_level_n;
+  end
 
   for (genvar c = 0; c < 16; c++) begin : g_class
     logic [2:0] increments;

@@ -86,7 +86,7 @@ module slc_slice (
   logic [3:0] bank_scan_en;
   logic       core_rst_sync_n;
   logic       core_rst_n_q;
-  logic       datapath_rst_n;
+  logic       datapath_rst_level_n;
   logic [3:0] bank_rst_n;
   logic [3:0] bank_bist_mode;
   logic       tap_test_mode;
@@ -138,7 +138,7 @@ module slc_slice (
     .test_mode               (test_mode),
     .bist_mode               (bist_mode),
     .core_rst_n              (core_rst_n_q),
-    .datapath_rst_n          (datapath_rst_n),
+    .datapath_rst_level_n    (datapath_rst_level_n),
     .bank_rst_n              (bank_rst_n),
     .walk_done               (bank_walk_done),
     .walk_done_all           (walk_done_all),
@@ -358,7 +358,7 @@ module slc_slice (
 
   slc_ingress u_ingress (
     .clk              (top_clk),
-    .rst_n            (datapath_rst_n),
+    .rst_level_n      (datapath_rst_level_n),
     .scan_en          (top_scan_en),
     .link_ready       (link_ready),
     .mesh_req_valid   (mesh_req_valid),
@@ -401,7 +401,7 @@ module slc_slice (
   for (genvar k = 0; k < 4; k++) begin : g_bank_queue
     slc_bank_queue u_queue (
       .clk        (top_clk),
-      .rst_n       (datapath_rst_n),
+      .rst_level_n (datapath_rst_level_n),
       .scan_en    (top_scan_en),
       .push       (queue_push[k]),
       .push_write (queue_write),
@@ -431,7 +431,7 @@ module slc_slice (
 
   slc_crossbar u_crossbar (
     .clk             (top_clk),
-    .rst_n           (datapath_rst_n),
+    .rst_level_n     (datapath_rst_level_n),
     .scan_en         (top_scan_en),
     .rsp_valid       (bank_rsp_valid),
     .rsp_write       (bank_rsp_write),
@@ -476,7 +476,7 @@ module slc_slice (
 
   slc_memory_link u_memory_link (
     .clk                 (top_clk),
-    .rst_n               (datapath_rst_n),
+    .rst_level_n         (datapath_rst_level_n),
     .link_ready          (link_ready),
     .mem_rd_valid        (mem_rd_valid),
     .mem_rd_addr         (mem_rd_addr),
@@ -538,7 +538,7 @@ module slc_slice (
 
   slc_fill_buffer u_fill_buffer (
     .clk                 (top_clk),
-    .rst_n               (datapath_rst_n),
+    .rst_level_n         (datapath_rst_level_n),
     .scan_en             (top_scan_en),
     .bist_mode           (buffer_bist_mode[0]),
     .bist_op_valid       (buffer_bist_op_valid[0]),
@@ -592,7 +592,7 @@ module slc_slice (
 
   slc_writeback_buffer u_writeback_buffer (
     .clk                 (top_clk),
-    .rst_n               (datapath_rst_n),
+    .rst_level_n         (datapath_rst_level_n),
     .scan_en             (top_scan_en),
     .bist_mode           (buffer_bist_mode[1]),
     .bist_op_valid       (buffer_bist_op_valid[1]),
@@ -633,7 +633,7 @@ module slc_slice (
 
   slc_occupancy u_occupancy (
     .clk           (top_clk),
-    .rst_n         (datapath_rst_n),
+    .rst_level_n   (datapath_rst_level_n),
     .occ_inc_valid (bank_occ_inc_valid),
     .occ_inc_class (bank_occ_inc_class),
     .occ_dec_valid (bank_occ_dec_valid),

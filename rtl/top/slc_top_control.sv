@@ -1,5 +1,6 @@
 // Resets, link readiness and error events of the top. The datapath units stay in reset
 // while bist_mode is 1, so they start empty together with the banks' initialization walk.
+// Each datapath unit registers the datapath reset level itself, alongside the copy here.
 // The links may rise once every bank reports its walk done, outside test and BIST.
 module slc_top_control (
   input  logic       clk,
@@ -8,7 +9,7 @@ module slc_top_control (
   input  logic       bist_mode,
 
   output logic       core_rst_n,
-  output logic       datapath_rst_n,
+  output logic       datapath_rst_level_n,
   output logic [3:0] bank_rst_n,
 
   input  logic [3:0] walk_done,
@@ -28,9 +29,13 @@ module slc_top_control (
 );
 
   // Reset levels, registered near their loads
+  logic datapath_rst_n;
+
+  assign datapath_rst_level_n = core_rst_sync_n && !bist_mode;
+
   always_ff @(posedge clk) begin
     core_rst_n     <= core_rst_sync_n;
-    datapath_rst_n <= core_rst_sync_n && !bist_mode;
+    datapath_rst_n <= datapath_rst_level_n;
     bank_rst_n     <= {4{core_rst_sync_n}};
   end
 

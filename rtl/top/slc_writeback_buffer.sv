@@ -6,7 +6,7 @@
 // memory acknowledges it, and is sent again if the memory link goes down first.
 module slc_writeback_buffer (
   input  logic                clk,
-  input  logic                rst_n,
+  input  logic                rst_level_n,
   input  logic                scan_en,
 
   input  logic                bist_mode,
@@ -41,6 +41,14 @@ module slc_writeback_buffer (
   output logic                corrected_event,
   output logic                uncorrectable_event
 );
+
+  // Datapath reset, registered inside the unit so that its fanout stays local. Every
+  // unit's copy and the one in the top control take the same level on the same edge.
+  logic rst_n;
+
+  always_ff @(posedge clk) begin
+    rst_n <= rst_level_n;
+  end
 
   // Evict requests, registered as they arrive from the banks
   logic [3:0]       request_valid;
