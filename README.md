@@ -8,17 +8,17 @@
 
 ## Status
 
-This is the trial netlist: full-size RTL (WAYS = 16, 4 x 23 + 10 macros), the testbench, the constraints of all four modes, and the flow through placement at both levels. Nothing is signed off, and the RTL is not frozen. Layout figures come from runs bank-8 and slice-10 (commit e236724, see runs/runs.csv), bench, coverage and mutant figures from the CI run (`scripts/ci.sh`, `signoff run signoff/slc_slice.toml --only lock,design,bench,coverage,mutants`) at commit f9d4bdb. What is not met stands in `signoff/pending` with its figure.
+This is the trial netlist: full-size RTL (WAYS = 16, 4 x 23 + 10 macros), the testbench, the constraints of all four modes, and the flow through placement at both levels. Nothing is signed off, and the RTL is not frozen. Layout figures come from runs bank-8 and slice-10 (commit e236724, see runs/runs.csv), bench, coverage and mutant figures from the CI run (`scripts/ci.sh`, `signoff run signoff/slc_slice.toml --only lock,design,bench,coverage,mutants`) at commit 69a4aef. What is not met stands in `signoff/pending` with its figure.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
 | Read hit latency, at most 12 cycles | 11 cycles | bench `+test=latency` | met |
 | One 64-byte hit every two cycles (500 per 1,000 cycles) | 500 | bench `+test=workload` | met |
-| Fills and writebacks at the memory port's full rate (500 per 1,000 cycles each) | 301 fill and 179 writeback lines | bench `+test=workload` | open |
+| Fills and writebacks at the memory port's full rate (500 per 1,000 cycles each) | 293 fill and 179 writeback lines | bench `+test=workload` | open |
 | Bench runs | 11 of 11 pass; coverage passes | sign-off bench and coverage | met |
-| Mutants, 26 of 30 and 14 of 20 in control | 26 of 30 and 18 of 20 | sign-off mutants | met |
+| Mutants, 26 of 30 and 14 of 20 in control | 26 of 30 and 17 of 20 | sign-off mutants | met |
 | Bank placed setup WNS at SS, within 5% of the period | +57 ps | bank-8 | met |
-| Top placed setup WNS at SS, within 5% of the period | -680 ps (-377 ps without the scan enable and scan ports) | slice-10 | open |
+| Top placed setup WNS at SS, within 5% of the period | -680 ps at slice-10; at 69a4aef -757 ps, every failing path a scan path (scan_en pin to the flops' scan enables, scan ports), and no register-to-register path failing | slice-10, placement at 69a4aef | open |
 | Top routability at placement | no crowded place left in the check | slice-10 | met |
 | Bank static drop, 0.6% share (estimate at placement) | 0.26% on each supply at 82 mW | bank-8 | met at placement |
 | Top static drop, 1.8% share (estimate, top's own cells) | 0.63% VDD, 0.69% VSS | slice-10 | met at placement |
