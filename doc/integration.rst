@@ -34,4 +34,4 @@ The hand-off views of the slice (GDS, LEF abstract, final netlist, SPEF for each
 Test
 ----
 
-The chain description (chain, scan-in and scan-out ports, phase group, length) is written by ``make slc_slice-chains`` to build/slc_slice/scan_chains.txt. There are 20 chains: chains 0 to 3 in the top shift on phase 0, and chains ``4+4k`` to ``7+4k`` in bank ``k`` on phase ``k``. Memory BIST is started over the TAP, and its result is read back in the BIST status register, one fail flag per macro.
+The chain description (chain, scan-in and scan-out ports, phase group, length) is written by ``make slc_slice-chains`` to build/slc_slice/scan_chains.txt. There are 28 chains: chains 0 to 11 in the top shift on phase 0, and chains ``12+4k`` to ``15+4k`` in bank ``k`` on phase ``k``. Memory BIST is started over the TAP, and its result is read back in the BIST status register, one fail flag per macro.

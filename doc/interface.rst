@@ -266,12 +266,12 @@ Scan (west edge)
 Port                Dir     Width  Description
 ==================  ======  =====  ===========================================================
 scan_en             in      1      shift when 1, capture when it falls, while test_mode is 1
-scan_in             in      20     chain inputs
-scan_out            out     20     chain outputs
+scan_in             in      28     chain inputs
+scan_out            out     28     chain outputs
 scan_clk            out     1      shift phase 0 forwarded, so the tester can align its data
 ==================  ======  =====  ===========================================================
 
-Chains 0 to 3 belong to the top and shift on phase 0, chains ``4+4k`` to ``7+4k`` belong to bank ``k`` and shift on phase ``k``. In shift the four phases are core_clk pulses, one in every four cycles, in slot ``k`` for bank ``k``, so each group shifts at 250 MHz and phase ``k`` rises ``k`` ns after phase 0. The tester launches ``scan_in`` and samples ``scan_out`` against ``scan_clk``, which pulses with phase 0. Each bank chain enters and leaves the bank through a register of the top on phase 0, so a bank chain is two registers longer than the bank's part of it. The slice acts on a change of ``scan_en`` only at the end of a four-slot frame, so all groups always get the same number of shift pulses. After ``scan_en`` falls, every group gets two core_clk pulses at full speed (capture), and shifting starts again in the frame after ``scan_en`` rises. Outside shift ``scan_clk`` is 0. Outside test mode ``scan_out`` follows the last register of each chain and carries no meaning.
+Chains 0 to 11 belong to the top and shift on phase 0, chains ``12+4k`` to ``15+4k`` belong to bank ``k`` and shift on phase ``k``. For example, chain 2 of bank 1 is chain 18, on ``scan_in[18]`` and ``scan_out[18]``. In shift the four phases are core_clk pulses, one in every four cycles, in slot ``k`` for bank ``k``, so each group shifts at 250 MHz and phase ``k`` rises ``k`` ns after phase 0. The tester launches ``scan_in`` and samples ``scan_out`` against ``scan_clk``, which pulses with phase 0. Each bank chain enters and leaves the bank through a register of the top on phase 0, so a bank chain is two registers longer than the bank's part of it. The slice acts on a change of ``scan_en`` only at the end of a four-slot frame, so all groups always get the same number of shift pulses. After ``scan_en`` falls, every group gets two core_clk pulses at full speed (capture), and shifting starts again in the frame after ``scan_en`` rises. Outside shift ``scan_clk`` is 0. Outside test mode ``scan_out`` follows the last register of each chain and carries no meaning.
 
 After a test in scan mode the core state is arbitrary, so ``test_mode`` must be cleared and core reset applied before functional use.
 

@@ -205,4 +205,4 @@ Bumps stand on a 50 um pitch over the whole slice. The top's grid is M8 and M9 s
 Test
 ----
 
-Scan flops are mux-D. Each bank's four chains stay in the bank, and the top's four stay in the top (phase 0, with bank 0). Chains are balanced within 10% inside each phase group. A chain that must cross phases gets a lockup latch. Flops of the clock generator, the synchronizers' first stages, the TAP and the fabric domain are not scanned.
+Scan flops are mux-D. Each bank's four chains stay in the bank, and the top's twelve stay in the top (phase 0, with bank 0). Chains are balanced within 10% inside each phase group. The top has about 18,900 scan flops, and a chain of bank 0 is about 1,649 flops long (1,647 in the bank and the two phase-0 registers at its ends). Twelve top chains of about 1,575 keep phase group 0 within 10%, where four would be about 4,723 long. A chain that must cross phases gets a lockup latch. Flops of the clock generator, the synchronizers' first stages, the TAP and the fabric domain are not scanned.

@@ -7,18 +7,23 @@ import re
 import sys
 
 BANKS = 4
-CHAINS_PER_GROUP = 4
+TOP_CHAINS = 12
+BANK_CHAINS = 4
+
+# Each bank chain passes through one phase-0 register of the top on its way in and one on its
+# way out, which the bank's own facts do not see.
+BANK_PORT_REGISTERS = 2
 
 
-def chain_lengths(facts, label):
+def chain_lengths(facts, label, count):
     lengths = {}
     for chain in facts["chains"]:
         index = int(re.match(r"scan_in\[(\d+)\]", chain["in"]).group(1))
         if chain["out"] != f"scan_out[{index}]":
             sys.exit(f"{label}: chain from {chain['in']} ends at '{chain['out']}'")
         lengths[index] = chain["length"]
-    if sorted(lengths) != list(range(CHAINS_PER_GROUP)):
-        sys.exit(f"{label}: chains {sorted(lengths)}, not 0 to {CHAINS_PER_GROUP - 1}")
+    if sorted(lengths) != list(range(count)):
+        sys.exit(f"{label}: chains {sorted(lengths)}, not 0 to {count - 1}")
     return lengths
 
 
@@ -28,17 +33,18 @@ def main():
     parser.add_argument("--bank", required=True, help="facts of the placed bank")
     args = parser.parse_args()
 
-    top = chain_lengths(json.load(open(args.top)), "slice")
-    bank = chain_lengths(json.load(open(args.bank)), "bank")
+    top = chain_lengths(json.load(open(args.top)), "slice", TOP_CHAINS)
+    bank = chain_lengths(json.load(open(args.bank)), "bank", BANK_CHAINS)
 
     print("# Scan chains of the placed slice, written by the flow from its facts")
     print("# chain phase length scan-in scan-out")
-    for index in range(CHAINS_PER_GROUP):
+    for index in range(TOP_CHAINS):
         print(f"{index} 0 {top[index]} scan_in[{index}] scan_out[{index}]")
     for number in range(BANKS):
-        for index in range(CHAINS_PER_GROUP):
-            chain = CHAINS_PER_GROUP * (number + 1) + index
-            print(f"{chain} {number} {bank[index]} scan_in[{chain}] scan_out[{chain}]")
+        for index in range(BANK_CHAINS):
+            chain = TOP_CHAINS + BANK_CHAINS * number + index
+            length = bank[index] + BANK_PORT_REGISTERS
+            print(f"{chain} {number} {length} scan_in[{chain}] scan_out[{chain}]")
 
 
 if __name__ == "__main__":

@@ -2,7 +2,8 @@
 `timescale 1ns/1ps
 module slc_scan_tb;
 
-  localparam int CHAINS = 20;
+  localparam int CHAINS = 28;
+  localparam int TOP_CHAINS = 12;
   localparam int GROUPS = 5;
   localparam int MARGIN_FRAMES = 32;
   localparam int CLOCK_FRAMES = 64;
@@ -86,8 +87,8 @@ module slc_scan_tb;
   logic         jtag_tdi;
   logic         jtag_tdo;
   logic         scan_en = 1'b0;
-  logic [19:0]  scan_in = '0;
-  logic [19:0]  scan_out;
+  logic [27:0]  scan_in = '0;
+  logic [27:0]  scan_out;
   logic         scan_clk;
 
   slc_tap_driver tap (.*);
@@ -103,7 +104,7 @@ module slc_scan_tb;
 
   // Chain description
   // One line a chain gives its index, phase, length, scan-in bit and scan-out bit, such as
-  // "4 0 3120 scan_in[4] scan_out[4]". Blank lines and lines starting with # are skipped.
+  // "12 0 1649 scan_in[12] scan_out[12]". Blank lines and lines starting with # are skipped.
   bit use_chains;
   int chain_phase [CHAINS];
   int chain_length [CHAINS];
@@ -112,7 +113,7 @@ module slc_scan_tb;
   int longest_chain = 0;
 
   function automatic int chain_group(input int chain);
-    return (chain < 4) ? 0 : 1 + (chain - 4) / 4;
+    return (chain < TOP_CHAINS) ? 0 : 1 + (chain - TOP_CHAINS) / 4;
   endfunction
 
   function automatic int group_phase(input int group);
@@ -182,11 +183,11 @@ module slc_scan_tb;
   // Cycle count and samples
   // The count steps on the falling edge, so it is stable at every rising clock edge. Pins are
   // sampled a quarter period before each rising edge, and a sample carries that edge's count.
-  int          cycle = 0;
-  logic [19:0] in_sample;
-  logic [19:0] out_sample;
-  logic [19:0] out_history [int];
-  bit          sampling = 1'b0;
+  int                cycle = 0;
+  logic [CHAINS-1:0] in_sample;
+  logic [CHAINS-1:0] out_sample;
+  logic [CHAINS-1:0] out_history [int];
+  bit                sampling = 1'b0;
 
   always @(negedge core_clk) begin
     cycle++;
@@ -203,9 +204,9 @@ module slc_scan_tb;
 
   // Group clocks: the top's phase is scan_clk at the pin, bank k's is the clock pin of its partition
   typedef struct {
-    int          cycle;
-    logic [19:0] in_bits;
-    logic [19:0] out_bits;
+    int                cycle;
+    logic [CHAINS-1:0] in_bits;
+    logic [CHAINS-1:0] out_bits;
   } pulse_t;
 
   logic [GROUPS-1:0] group_clk;
