@@ -233,3 +233,4 @@ clean-flow:
 
 FORCE:
 include tests/checks.mk
+include tests/reports.mk
