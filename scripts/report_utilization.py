@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Standard-cell utilization of a level's free rows: cell area over the core less its macros and keep-outs."""
+"""Standard-cell utilization of a level: cell area over the rows' area outside the blocks and their keep-outs."""
 
 import argparse
 import sys
@@ -25,11 +25,6 @@ def union_area(boxes):
     return area
 
 
-def clip(box, limit):
-    clipped = (max(box[0], limit[0]), max(box[1], limit[1]), min(box[2], limit[2]), min(box[3], limit[3]))
-    return clipped if clipped[0] < clipped[2] and clipped[1] < clipped[3] else None
-
-
 def measure(design, masters, sites, keepout):
     masters_of(design, masters)
     scale = 1.0 / design.units
@@ -44,9 +39,6 @@ def measure(design, masters, sites, keepout):
         x1 = x0 + (row["count_x"] - 1) * row["step_x"] * scale + width
         y1 = y0 + (row["count_y"] - 1) * row["step_y"] * scale + height
         row_boxes.append((x0, y0, x1, y1))
-    core = (min(b[0] for b in row_boxes), min(b[1] for b in row_boxes),
-            max(b[2] for b in row_boxes), max(b[3] for b in row_boxes))
-
     areas = {"logic": 0.0, "tap": 0.0, "fill and decap": 0.0, "blocks": 0.0}
     blocked = []
     unplaced = 0
@@ -74,11 +66,12 @@ def measure(design, masters, sites, keepout):
         else:
             areas["logic"] += width * height
 
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
-    blocked_area = union_area([box for box in (clip(b, core) for b in blocked) if box])
-    row_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in row_boxes)
-    return {"core": core, "core_area": core_area, "blocked_area": blocked_area, "free_area": core_area - blocked_area,
-            "row_area": row_area, "areas": areas, "blocks": len(blocked), "unplaced": unplaced}
+    # Rows under a block or its keep-out: rows plus blocks less their union
+    row_area = union_area(row_boxes)
+    covered = row_area + union_area(blocked) - union_area(row_boxes + blocked) if blocked else 0.0
+    die = tuple(value * scale for value in design.die)
+    return {"die_area": (die[2] - die[0]) * (die[3] - die[1]), "row_area": row_area, "covered_area": covered,
+            "free_area": row_area - covered, "areas": areas, "blocks": len(blocked), "unplaced": unplaced}
 
 
 def main():
@@ -98,38 +91,36 @@ def main():
         print(f"error: {error}", file=sys.stderr)
         return 2
     if result["free_area"] <= 0:
-        print(f"error: {design.path}: the blocks and keep-outs cover the whole core", file=sys.stderr)
+        print(f"error: {design.path}: the blocks and keep-outs cover every row", file=sys.stderr)
         return 2
 
     areas = result["areas"]
     cells = areas["logic"] + areas["tap"]
     utilization = cells / result["free_area"]
-    overall = (cells + areas["blocks"]) / result["core_area"]
-    core = result["core"]
+    overall = (cells + areas["blocks"]) / result["die_area"]
     failures = []
     if result["unplaced"]:
         failures.append(f"{result['unplaced']} components are not placed")
     if utilization > args.max_utilization:
         failures.append(f"utilization {utilization:.1%} is above the target of {args.max_utilization:.0%}")
 
-    core_label = "core ({:.3f} {:.3f} {:.3f} {:.3f})".format(*core)
-    blocks_label = f"blocks and macros ({result['blocks']}) with keep-outs"
+    blocks_label = f"rows under blocks and macros ({result['blocks']}) and keep-outs"
     lines = [
         f"Utilization of {design.name} from {design.path}",
         "",
-        f"{'item':<44} {'area (um2)':>12}",
-        "-" * 57,
-        f"{core_label:<44} {result['core_area']:>12.2f}",
-        f"{blocks_label:<44} {result['blocked_area']:>12.2f}",
-        f"{'free area':<44} {result['free_area']:>12.2f}",
-        f"{'rows, for comparison':<44} {result['row_area']:>12.2f}",
-        f"{'logic cells':<44} {areas['logic']:>12.2f}",
-        f"{'tap cells':<44} {areas['tap']:>12.2f}",
-        f"{'fill and decap cells, not counted':<44} {areas['fill and decap']:>12.2f}",
-        f"{'blocks and macros, own area':<44} {areas['blocks']:>12.2f}",
+        f"{'item':<52} {'area (um2)':>12}",
+        "-" * 65,
+        f"{'die':<52} {result['die_area']:>12.2f}",
+        f"{'rows':<52} {result['row_area']:>12.2f}",
+        f"{blocks_label:<52} {result['covered_area']:>12.2f}",
+        f"{'free rows':<52} {result['free_area']:>12.2f}",
+        f"{'logic cells':<52} {areas['logic']:>12.2f}",
+        f"{'tap cells':<52} {areas['tap']:>12.2f}",
+        f"{'fill and decap cells, not counted':<52} {areas['fill and decap']:>12.2f}",
+        f"{'blocks and macros':<52} {areas['blocks']:>12.2f}",
         "",
-        f"Utilization (logic and tap cells over the free area): {utilization:.1%}",
-        f"Cells and blocks over the core, for comparison: {overall:.1%}",
+        f"Utilization (logic and tap cells over the free rows): {utilization:.1%}",
+        f"Cells, blocks and macros over the die, for comparison: {overall:.1%}",
         f"Limit: at most the target of {args.max_utilization:.0%}",
     ]
     lines.extend(f"FAIL {failure}" for failure in failures)
