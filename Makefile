@@ -1,22 +1,23 @@
 # Implementation of the slice: synthesis to placement for the bank and the top
 
 include tools/tools.mk
+include flow/kit.mk
 include flow/bank/config.mk
 include flow/slice/config.mk
 
 SHELL        := /bin/bash
 .SHELLFLAGS  := -o pipefail -c
 LEVELS       := slc_bank slc_slice
-STAGES       := synth floorplan scan power place
+STAGES       := synth floorplan scan power place cts grt route final
 BUILD        := build
 FLOW_DIR     := flow
 PYTHON       ?= python3
 
 export FLOW_DIR PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS CELL_LIBS MACRO_LIBS RC_SCRIPT
-export DONT_USE_CELLS THREADS SIGNOFF_HOME SYNTH_EFFORT
+export DONT_USE_CELLS THREADS SIGNOFF_HOME SYNTH_EFFORT CELL_LIBS_FF RCX_RULES HOOKS_DIR
 export TMPDIR := /tmp
 
-.PHONY: all model ci-flow clean-flow slc_slice-chains slc_bank-abstract slc_bank-equiv check-floorplan-bad FORCE $(foreach l,$(LEVELS),$(foreach s,$(STAGES) run check picture,$(l)-$(s)))
+.PHONY: all model ci-flow clean-flow slc_slice-chains slc_bank-abstract slc_bank-equiv check-floorplan-bad FORCE $(foreach l,$(LEVELS),$(foreach s,$(STAGES) run check picture gds,$(l)-$(s)))
 all: slc_bank-place slc_slice-place
 
 model:
@@ -30,9 +31,12 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-level_vars = MACRO_KEEPOUT SCAN_CLOCK_ROOT DESIGN_TOP DIE_WIDTH DIE_HEIGHT MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_EDGE \
+level_vars = MACRO_KEEPOUT SCAN_CLOCK_ROOT SCAN_ENABLE_PIN DESIGN_TOP DIE_WIDTH DIE_HEIGHT MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_EDGE \
              PIN_LAYERS SUPPLY_PIN_LAYER SCAN_CHAINS SCAN_EXCLUDE UTILIZATION PLACE_DENSITY
-level_env  = $(foreach v,$(level_vars),$(v)='$($(1)_$(v))') LEVEL=$(1) STAGE_DIR=$(BUILD)/$(1)
+late_vars  = CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN CLOCK_MIN_LAYER ROUTING_ADJUSTMENT \
+             FILL_CELLS
+level_env  = $(foreach v,$(level_vars) $(late_vars),$(v)='$($(1)_$(v))') LEVEL=$(1) STAGE_DIR=$(BUILD)/$(1)
+stamp_env  = $(foreach v,$(level_vars),$(v)='$($(1)_$(v))') LEVEL=$(1)
 
 # Constraints: the team's SDC once it exists, else a bare clock for bring-up. The files that it
 # sources count among a stage's inputs.
@@ -60,9 +64,12 @@ rtl_files = $(if $(RTL_FILES),$(RTL_FILES),$(sort $(foreach d,$($(1)_RTL_DIRS),$
 # Blocks that the top takes as hardened views
 slc_slice_BLOCK_LEFS := $(BUILD)/slc_bank/abstract/slc_bank.lef
 slc_slice_BLOCK_LIBS := $(BUILD)/slc_bank/abstract/slc_bank_ss.lib
+slc_slice_BLOCK_LIBS_FF := $(BUILD)/slc_bank/abstract/slc_bank_ff.lib
 slc_slice_BLOCK_FACTS := $(BUILD)/slc_bank/reports/place_facts.json
 slc_slice_BLOCK_NAME  := slc_bank
-block_env = BLOCK_LEFS='$($(1)_BLOCK_LEFS)' BLOCK_LIBS='$($(1)_BLOCK_LIBS)' BLOCK_FACTS='$($(1)_BLOCK_FACTS)' \
+slc_slice_BLOCK_GDS   := $(BUILD)/slc_bank/final.gds
+block_env = BLOCK_LEFS='$($(1)_BLOCK_LEFS)' BLOCK_LIBS='$($(1)_BLOCK_LIBS)' BLOCK_LIBS_FF='$($(1)_BLOCK_LIBS_FF)' \
+            BLOCK_FACTS='$($(1)_BLOCK_FACTS)' \
             BLOCK_NAME='$($(1)_BLOCK_NAME)'
 
 define level_rules
@@ -86,7 +93,7 @@ $(1)-synth: $(BUILD)/$(1)/synth/$(1).v
 
 $(BUILD)/$(1)/floorplan.sum: $(BUILD)/$(1)/synth/$(1).v $$(call sdc_files,$(1)) $$($(1)_BLOCK_LEFS) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/$($(1)_FLOW)/floorplan.tcl,\
-	  $$(call level_env,$(1)))
+	  $$(call stamp_env,$(1)))
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.sum
 	$$(call level_env,$(1)) $$(call block_env,$(1)) NETLIST=$(BUILD)/$(1)/synth/$(1).v FLOW_SDC=$$(call flow_sdc,$(1)) \
@@ -96,7 +103,7 @@ $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
 
 $(BUILD)/$(1)/scan.sum: $(BUILD)/$(1)/floorplan.odb $$(call sdc_files,$(1)) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/scan_swap.tcl \
-	  $(FLOW_DIR)/common/supply.tcl,$$(call level_env,$(1)))
+	  $(FLOW_DIR)/common/supply.tcl,$$(call stamp_env,$(1)))
 
 $(BUILD)/$(1)/scan.odb: $(BUILD)/$(1)/scan.sum
 	$$(call level_env,$(1)) $$(call block_env,$(1)) FROM_DB=$(BUILD)/$(1)/floorplan.odb FLOW_SDC=$$(call flow_sdc,$(1)) \
@@ -106,7 +113,7 @@ $(1)-scan: $(BUILD)/$(1)/scan.odb
 
 $(BUILD)/$(1)/power.sum: $(BUILD)/$(1)/scan.odb $$(call sdc_files,$(1)) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/supply.tcl \
-	  $(FLOW_DIR)/$($(1)_FLOW)/power.tcl,$$(call level_env,$(1)))
+	  $(FLOW_DIR)/$($(1)_FLOW)/power.tcl,$$(call stamp_env,$(1)))
 
 $(BUILD)/$(1)/power.odb: $(BUILD)/$(1)/power.sum
 	$$(call level_env,$(1)) $$(call block_env,$(1)) FROM_DB=$(BUILD)/$(1)/scan.odb FLOW_SDC=$$(call flow_sdc,$(1)) \
@@ -118,13 +125,54 @@ $(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/power.odb $$(call sdc_files,$(1)) $$($(1)
 	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/place.tcl \
 	  $(FLOW_DIR)/common/scan_stitch.tcl $(FLOW_DIR)/common/timing.tcl $(FLOW_DIR)/common/facts.tcl \
 	  $(FLOW_DIR)/common/drop.tcl,\
-	  $$(call level_env,$(1)))
+	  $$(call stamp_env,$(1)))
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sum
 	$$(call level_env,$(1)) $$(call block_env,$(1)) FROM_DB=$(BUILD)/$(1)/power.odb FLOW_SDC=$$(call flow_sdc,$(1)) \
 	  $$(PNR_RUN) -log $(BUILD)/$(1)/place.log $(FLOW_DIR)/common/place.tcl
 
 $(1)-place: $(BUILD)/$(1)/place.odb
+
+# Clock tree, global route, detailed route and the finished layout: each from the stage before
+$(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/place.odb $$(call sdc_files,$(1)) $$($(1)_BLOCK_LIBS_FF) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/cts.tcl \
+	  $(FLOW_DIR)/common/timing.tcl $(FLOW_DIR)/common/facts.tcl $(HOOKS_DIR)/*.tcl,$$(call level_env,$(1)))
+
+$(BUILD)/$(1)/grt.sum: $(BUILD)/$(1)/cts.odb FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/grt.tcl,$$(call level_env,$(1)))
+
+$(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/grt.odb FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/route.tcl,$$(call level_env,$(1)))
+
+$(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/route.odb FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/final.tcl,$$(call level_env,$(1)))
+
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sum
+	$$(call level_env,$(1)) $$(call block_env,$(1)) FROM_DB=$(BUILD)/$(1)/place.odb FLOW_SDC=$$(call flow_sdc,$(1)) \
+	  $$(PNR_RUN) -log $(BUILD)/$(1)/cts.log $(FLOW_DIR)/common/cts.tcl
+
+$(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/grt.sum
+	$$(call level_env,$(1)) $$(call block_env,$(1)) FROM_DB=$(BUILD)/$(1)/cts.odb FLOW_SDC=$$(call flow_sdc,$(1)) \
+	  $$(PNR_RUN) -log $(BUILD)/$(1)/grt.log $(FLOW_DIR)/common/grt.tcl
+
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sum
+	$$(call level_env,$(1)) $$(call block_env,$(1)) FROM_DB=$(BUILD)/$(1)/grt.odb FLOW_SDC=$$(call flow_sdc,$(1)) \
+	  $$(PNR_RUN) -log $(BUILD)/$(1)/route.log $(FLOW_DIR)/common/route.tcl
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sum
+	$$(call level_env,$(1)) $$(call block_env,$(1)) FROM_DB=$(BUILD)/$(1)/route.odb FLOW_SDC=$$(call flow_sdc,$(1)) \
+	  $$(PNR_RUN) -log $(BUILD)/$(1)/final.log $(FLOW_DIR)/common/final.tcl
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb scripts/stream_gds.py $$($(1)_BLOCK_GDS)
+	$$(KLAYOUT_PYTHON) scripts/stream_gds.py --def $(BUILD)/$(1)/final.def --tech-lef $$(TECH_LEF) \
+	  --lef $$(CELL_LEFS) $$(MACRO_LEFS) $$($(1)_BLOCK_LEFS) --gds $$(CELL_GDS) $$($(1)_BLOCK_GDS) \
+	  --layer-map $$(LAYER_MAP) --out $$@
+
+$(1)-cts: $(BUILD)/$(1)/cts.odb
+$(1)-grt: $(BUILD)/$(1)/grt.odb
+$(1)-route: $(BUILD)/$(1)/route.odb
+$(1)-final: $(BUILD)/$(1)/final.odb
+$(1)-gds: $(BUILD)/$(1)/final.gds
 
 # A script of one's own on a saved stage: make LEVEL-run FROM=place SCRIPT=file.tcl
 $(1)-run:
@@ -150,7 +198,8 @@ $(foreach l,$(LEVELS),$(eval $(call level_rules,$(l))))
 # without port drivers: a driver on the clock port would add its delay to every arc of the model.
 views_sdc := $(firstword $(wildcard constraints/slc_bank/views.sdc) $(BUILD)/slc_bank/abstract/views.sdc)
 
-$(BUILD)/slc_bank/abstract.sum: $(BUILD)/slc_bank/place.odb $(views_sdc) $(call sdc_files,slc_bank) FORCE
+ABSTRACT_FROM ?= final
+$(BUILD)/slc_bank/abstract.sum: $(BUILD)/slc_bank/$(ABSTRACT_FROM).odb $(views_sdc) $(call sdc_files,slc_bank) FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(FLOW_DIR)/bank/abstract.tcl,$(call level_env,slc_bank))
 
 $(BUILD)/slc_bank/abstract/views.sdc: $(call flow_sdc,slc_bank)
@@ -160,11 +209,11 @@ $(BUILD)/slc_bank/abstract/views.sdc: $(call flow_sdc,slc_bank)
 $(BUILD)/slc_bank/abstract/slc_bank.lef $(BUILD)/slc_bank/abstract/slc_bank_ss.lib $(BUILD)/slc_bank/abstract/slc_bank_ff.lib $(BUILD)/slc_bank/abstract/slc_bank_tt.lib &: \
     $(BUILD)/slc_bank/abstract.sum $(views_sdc)
 	@mkdir -p $(BUILD)/slc_bank/abstract
-	$(call level_env,slc_bank) FROM_DB=$(BUILD)/slc_bank/place.odb FLOW_SDC=$(views_sdc) CORNER=ss WRITE_LEF=1 \
+	$(call level_env,slc_bank) FROM_DB=$(BUILD)/slc_bank/$(ABSTRACT_FROM).odb FLOW_SDC=$(views_sdc) CORNER=ss WRITE_LEF=1 \
 	  BLOCK_LEFS= BLOCK_LIBS= $(PNR_RUN) -log $(BUILD)/slc_bank/abstract_ss.log $(FLOW_DIR)/bank/abstract.tcl
-	$(call level_env,slc_bank) FROM_DB=$(BUILD)/slc_bank/place.odb FLOW_SDC=$(views_sdc) CORNER=ff WRITE_LEF=0 \
+	$(call level_env,slc_bank) FROM_DB=$(BUILD)/slc_bank/$(ABSTRACT_FROM).odb FLOW_SDC=$(views_sdc) CORNER=ff WRITE_LEF=0 \
 	  CELL_LIBS='$(CELL_LIBS_FF)' BLOCK_LEFS= BLOCK_LIBS= $(PNR_RUN) -log $(BUILD)/slc_bank/abstract_ff.log $(FLOW_DIR)/bank/abstract.tcl
-	$(call level_env,slc_bank) FROM_DB=$(BUILD)/slc_bank/place.odb FLOW_SDC=$(views_sdc) CORNER=tt WRITE_LEF=0 \
+	$(call level_env,slc_bank) FROM_DB=$(BUILD)/slc_bank/$(ABSTRACT_FROM).odb FLOW_SDC=$(views_sdc) CORNER=tt WRITE_LEF=0 \
 	  CELL_LIBS='$(CELL_LIBS_TT)' BLOCK_LEFS= BLOCK_LIBS= $(PNR_RUN) -log $(BUILD)/slc_bank/abstract_tt.log $(FLOW_DIR)/bank/abstract.tcl
 
 slc_bank-abstract: $(BUILD)/slc_bank/abstract/slc_bank.lef
@@ -234,3 +283,4 @@ clean-flow:
 FORCE:
 include tests/checks.mk
 include tests/reports.mk
+include tests/timing.mk

@@ -36,8 +36,9 @@ step bank-flow make ci-flow THREADS="$jobs"
 
 # Constraints and taps before routing
 step bank-early signoff run signoff/slc_bank.toml -j "$jobs" --early build/slc_bank/place.def --out build/ci/bank_early
-step bank-views make slc_bank-abstract THREADS="$jobs"
-step slice-synth make slc_slice-synth THREADS="$jobs"
+# The top is built on views of the placed bank here, since CI does not route
+step bank-views make slc_bank-abstract THREADS="$jobs" ABSTRACT_FROM=place
+step slice-synth make slc_slice-synth THREADS="$jobs" ABSTRACT_FROM=place
 step slice-early signoff run signoff/slc_slice.toml -j "$jobs" --early build/slc_slice/synth/slc_slice.v --out build/ci/slice_early
 
 echo "failed steps: ${failures[*]:-none}"

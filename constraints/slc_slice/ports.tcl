@@ -28,9 +28,14 @@ port_budget [at_mean_arrival fab_clk] 1000 {ahb_*}
 port_budget [at_mean_arrival jtag_tck] [expr {0.4 * 20000}] {jtag_tms jtag_tdi jtag_tdo}
 
 # Scan ports, against the forwarded scan clock where it runs
-if {$timing_mode in {shift flow}} {
+# The flow closes them within one core cycle with nothing outside, which is stricter than a
+# shift phase of 4 ns with 40% outside.
+if {$timing_mode eq "shift"} {
   set scan_outside [at_mean_arrival scan_clk]
   set scan_delay [expr {0.4 * [dict get $periods scan_clk]}]
+} elseif {$timing_mode eq "flow"} {
+  set scan_outside $core_outside
+  set scan_delay 0
 } else {
   set scan_outside $core_outside
   set scan_delay [expr {0.4 * 1000}]

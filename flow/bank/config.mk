@@ -18,3 +18,16 @@ slc_bank_MACRO_KEEPOUT       := 1.08
 slc_bank_KEEP_MODULES        :=
 slc_bank_CLOCKS              := clk:1000
 slc_bank_SCAN_CLOCK_ROOT     := clk
+slc_bank_SCAN_ENABLE_PIN      := scan_en
+
+# Clock tree and repair (times in ps)
+slc_bank_CTS_ROOT_BUFFER     := BUFx16f_ASAP7_75t_R
+slc_bank_CTS_BUFFERS         := BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+slc_bank_CTS_MAX_SKEW        := 40
+slc_bank_SETUP_MARGIN        := 10
+slc_bank_HOLD_MARGIN         := 15
+
+# Routing and fill
+slc_bank_CLOCK_MIN_LAYER     := M3
+slc_bank_ROUTING_ADJUSTMENT  :=
+slc_bank_FILL_CELLS          := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R

@@ -179,14 +179,20 @@ puts $out "  \"chained_flops\": $chained,"
 
 # Legality, constraints and timing at SS
 puts $out "  \"placement_legal\": [expr {$placement_fault ? "false" : "true"}],"
-puts $out "  \"routable\": [expr {$routable ? "true" : "false"}],"
+if {[info exists ::routable]} {
+  puts $out "  \"routable\": [expr {$::routable ? "true" : "false"}],"
+} else {
+  puts $out "  \"routable\": null,"
+}
 puts $out "  \"endpoints_constrained\": [expr {[check_setup -unconstrained_endpoints] ? "true" : "false"}],"
 puts $out "  \"setup_wns_ps\": [format %.1f [sta::worst_slack -max]],"
 puts $out "  \"setup_tns_ps\": [format %.1f [sta::total_negative_slack -max]],"
 puts $out "  \"hold_wns_ps\": [format %.1f [sta::worst_slack -min]],"
-puts $out "  \"power_w\": [format %.4f $total_power],"
-puts $out "  \"drop_pct\": \{\"VDD\": [dict get $drop_pct VDD], \"VSS\": [dict get $drop_pct VSS]\},"
-if {[dict size $drop_with_blocks_pct] > 0} {
+if {[info exists drop_pct]} {
+  puts $out "  \"power_w\": [format %.4f $total_power],"
+  puts $out "  \"drop_pct\": \{\"VDD\": [dict get $drop_pct VDD], \"VSS\": [dict get $drop_pct VSS]\},"
+}
+if {[info exists drop_with_blocks_pct] && [dict size $drop_with_blocks_pct] > 0} {
   puts $out "  \"drop_with_blocks_pct\": \{\"VDD\": [dict get $drop_with_blocks_pct VDD], \"VSS\": [dict get $drop_with_blocks_pct VSS]\},"
 }
 puts $out "  \"sdc\": [quoted $::env(FLOW_SDC)]"

@@ -18,7 +18,7 @@ set placement_fault [catch {check_placement -verbose -report_file_name $::env(ST
 source $::env(FLOW_DIR)/common/timing.tcl
 
 file delete $::env(STAGE_DIR)/reports/place_congestion.rpt
-set routable [check_routability -allow_congestion -report_file $::env(STAGE_DIR)/reports/place_congestion.rpt]
+run_hook routability
 source $::env(FLOW_DIR)/common/drop.tcl
 source $::env(FLOW_DIR)/common/facts.tcl
 

@@ -4,7 +4,18 @@ source $::env(FLOW_DIR)/common/open.tcl
 
 # SDFHx<n> has the pins of DFFHQNx<n> and adds SE and SI; QN is the same function with SE at 0.
 set block [ord::get_db_block]
-set scan_enable [[$block findBTerm scan_en] getNet]
+# The scan enable comes from a port, or from the net on a pin that the clock generator's
+# frame-aligned enable drives (SCAN_ENABLE_PIN as instance/pin).
+set enable_source $::env(SCAN_ENABLE_PIN)
+if {[regexp {^(.+)/([^/]+)$} $enable_source -> enable_inst enable_pin]} {
+  set scan_enable [[[$block findInst $enable_inst] findITerm $enable_pin] getNet]
+} else {
+  set scan_enable [[$block findBTerm $enable_source] getNet]
+}
+if {$scan_enable eq "NULL"} {
+  error "no scan enable net on $enable_source"
+}
+puts "scan enable: [$scan_enable getName] from $enable_source"
 set excluded $::env(SCAN_EXCLUDE)
 set swapped 0
 set kept 0

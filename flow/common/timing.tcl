@@ -1,6 +1,13 @@
 # Timing at SS; derates and uncertainty come with the constraints
 
-estimate_parasitics -placement
+if {![info exists parasitics]} {
+  set parasitics placement
+}
+if {$parasitics eq "placement"} {
+  estimate_parasitics -placement
+} elseif {$parasitics eq "global_routing"} {
+  estimate_parasitics -global_routing
+}
 
 set reports $::env(STAGE_DIR)/reports
 report_checks -path_delay max -group_path_count 30 -fields {fanout capacitance slew} -digits 1 > $reports/${stage}_setup.rpt

@@ -11,7 +11,7 @@ slc_slice_PIN_EDGE           := top
 slc_slice_PIN_LAYERS         := M5 M7
 slc_slice_SUPPLY_PIN_LAYER   := M9
 slc_slice_SCAN_CHAINS        := 12
-slc_slice_SCAN_EXCLUDE       := u_clkgen.* u_tap.* u_ahb_slave.* *.stage1*
+slc_slice_SCAN_EXCLUDE       := u_clkgen.* u_tap.* u_ahb_slave.* *.stage1* bank_scan_*
 slc_slice_UTILIZATION        := 0.60
 slc_slice_PLACE_DENSITY      := 0.40
 slc_slice_MACRO_KEEPOUT      := 2.0
@@ -20,3 +20,16 @@ slc_slice_KEEP_MODULES       := slc_ingress slc_bank_queue slc_crossbar slc_fill
                                 slc_bist_controller slc_clkgen slc_top_control
 slc_slice_CLOCKS             := core_clk:1000 fab_clk:2000 jtag_tck:20000
 slc_slice_SCAN_CLOCK_ROOT    := u_clkgen.u_top_gate.u_icg
+slc_slice_SCAN_ENABLE_PIN    := u_bank0/scan_en
+
+# Clock tree and repair (times in ps)
+slc_slice_CTS_ROOT_BUFFER     := BUFx16f_ASAP7_75t_R
+slc_slice_CTS_BUFFERS         := BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+slc_slice_CTS_MAX_SKEW        := 40
+slc_slice_SETUP_MARGIN        := 10
+slc_slice_HOLD_MARGIN         := 15
+
+# Routing and fill
+slc_slice_CLOCK_MIN_LAYER     := M3
+slc_slice_ROUTING_ADJUSTMENT  :=
+slc_slice_FILL_CELLS          := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R

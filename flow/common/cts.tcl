@@ -1,0 +1,38 @@
+# Clock tree, then setup and hold repair against the built tree at SS and FF
+
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/common/open.tcl
+set stage cts
+file mkdir $::env(STAGE_DIR)/reports
+
+# Clock wires
+# The kit's estimate for clock wires is M2-like; the tree is routed on M5 and above where it can.
+set_wire_rc -clock -layer M5
+
+# Tree
+# Skew is bounded so that the tree builder does not trade it for data path slack: the partitions
+# must stay within 80 ps, and the bound leaves room for routing.
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -max_skew $::env(CTS_MAX_SKEW) -apply_ndr root_only
+set_propagated_clock [all_clocks]
+
+# The port budgets follow the mean clock arrival, which is known only now.
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+report_clock_skew > $::env(STAGE_DIR)/reports/cts_skew_before_repair.rpt
+
+# Setup, then hold at both corners
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+file delete $::env(STAGE_DIR)/reports/cts_legality.rpt
+set placement_fault [catch {check_placement -verbose -report_file_name $::env(STAGE_DIR)/reports/cts_legality.rpt}]
+
+source $::env(FLOW_DIR)/common/timing.tcl
+report_clock_skew > $::env(STAGE_DIR)/reports/cts_skew.rpt
+source $::env(FLOW_DIR)/common/facts.tcl
+
+write_db $::env(STAGE_DIR)/cts.odb
+write_def $::env(STAGE_DIR)/cts.def

@@ -1,0 +1,61 @@
+#!/usr/bin/env python3
+"""Streams a routed DEF to GDS, with each cell's own layout in place of its LEF view."""
+import argparse
+import os
+import sys
+
+import klayout.db as db
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--lef", nargs="+", default=[])
+    parser.add_argument("--gds", nargs="+", default=[])
+    parser.add_argument("--layer-map", required=True, help="KLayout technology file with the LEF/DEF layer map")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    for path in [args.def_file, args.tech_lef, args.layer_map, *args.lef, *args.gds]:
+        if not os.path.isfile(path):
+            sys.exit(f"stream_gds: missing input {path}")
+
+    technology = db.Technology()
+    technology.load(os.path.abspath(args.layer_map))
+    options = technology.load_layout_options
+    config = options.lefdef_config
+    config.lef_files = [os.path.abspath(p) for p in [args.tech_lef, *args.lef]]
+    config.read_lef_with_def = False
+    # LEF geometry stands for a macro that has no layout of its own (the SRAM abstracts).
+    config.macro_resolution_mode = 1
+
+    layout = db.Layout()
+    layout.read(args.def_file, options)
+    top = layout.top_cells()
+    if len(top) != 1:
+        sys.exit(f"stream_gds: the DEF gives {len(top)} top cells")
+    top = top[0]
+
+    # Each cell with a layout of its own gets that layout in place of its LEF view.
+    replaced = set()
+    for gds in args.gds:
+        library = db.Layout()
+        library.read(gds)
+        for library_cell in library.each_cell():
+            cell = layout.cell(library_cell.name)
+            if cell is None or cell.cell_index() == top.cell_index() or library_cell.name in replaced:
+                continue
+            cell.clear()
+            cell.copy_tree(library_cell)
+            replaced.add(library_cell.name)
+
+    used = {layout.cell(index).name for index in top.each_child_cell()}
+    missing = sorted(name for name in used if name not in replaced)
+    print(f"stream_gds: {len(replaced & used)} cells from GDS, {len(missing)} from LEF only: {' '.join(missing)}")
+
+    layout.write(args.out)
+
+
+if __name__ == "__main__":
+    main()
