@@ -230,9 +230,17 @@ module slc_bank_replay_queue (
     assign lookup_match[i] = valid[i] && entry_line[i] == lookup_line;
   end
 
-  overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> count != 4'd8 && |(chosen & free));
-  push_with_leave: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && left));
-  retry_offered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) retry |-> ready && |(candidate & valid & ~flight));
-  one_line_each: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> !(|lookup_match));
+`ifndef SYNTHESIS
+  // The checks start once the unit has seen its reset, because the state before it is arbitrary.
+  logic reset_seen = 1'b0;
+  always @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) push |-> count != 4'd8 && |(chosen & free));
+  push_with_leave: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(push && left));
+  retry_offered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) retry |-> ready && |(candidate & valid & ~flight));
+  one_line_each: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) push |-> !(|lookup_match));
+`endif
 
 endmodule

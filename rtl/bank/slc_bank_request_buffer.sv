@@ -92,6 +92,14 @@ module slc_bank_request_buffer (
   assign head_txid = entry_txid[read_pointer];
   assign head_fb_id = entry_fb_id[read_pointer];
 
-  overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> count != 3'd4 || pop);
+`ifndef SYNTHESIS
+  // The checks start once the unit has seen its reset, because the state before it is arbitrary.
+  logic reset_seen = 1'b0;
+  always @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) push |-> count != 3'd4 || pop);
+`endif
 
 endmodule

@@ -748,9 +748,17 @@ module slc_bank_tag_pipeline #(
   assign respond_txid = update_txid;
   assign respond_poison = update_poison;
 
+`ifndef SYNTHESIS
+  // The checks start once the unit has seen its reset, because the state before it is arbitrary.
+  logic reset_seen = 1'b0;
+  always @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   // The lookup issued two edges after a dirty victim is taken must find it in the
   // writeback entries, as the tag row it reads no longer holds the victim.
-  victim_recorded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  victim_recorded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     $past(writeback_allocate) && stage1_valid && op_lookup && op_line == $past(victim_line) |-> |writeback_match);
+`endif
 
 endmodule

@@ -107,8 +107,16 @@ module slc_bank_queue (
     end
   end
 
-  flags_follow_counts: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // The checks start once the unit has seen its reset, because the state before it is arbitrary.
+  logic reset_seen = 1'b0;
+  always @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  flags_follow_counts: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     queued == (count != 3'd0) && full == (count == 3'd4) && credit_ok == (credits != 3'd0));
+`endif
 
   // Request port register
   always_ff @(posedge clk) begin

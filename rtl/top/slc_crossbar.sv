@@ -177,11 +177,19 @@ module slc_crossbar (
     end
   end
 
-  choice_in_turn: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // The checks start once the unit has seen its reset, because the state before it is arbitrary.
+  logic reset_seen = 1'b0;
+  always @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  choice_in_turn: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     choice == in_turn(candidate, turn));
 
-  data_select_chosen: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  data_select_chosen: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     |(choice & head_valid) |-> data_select == {4{choice & ~head_write}});
+`endif
 
   // Output register; a completion carries zero data, and the data register loads only
   // with a flit

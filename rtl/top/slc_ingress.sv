@@ -199,8 +199,16 @@ module slc_ingress (
     end
   end
 
-  empty_follows_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // The checks start once the unit has seen its reset, because the state before it is arbitrary.
+  logic reset_seen = 1'b0;
+  always @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  empty_follows_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     empty == (count == 4'd0));
+`endif
 
   // To the bank queues
   assign queue_push = (do_read || do_second) ? 4'b0001 << head_bank : 4'b0000;
