@@ -1,4 +1,4 @@
-# Layout reports of both levels: threshold voltage mix, utilization, scan chain balance and drop maps
+# Layout reports of both levels
 
 .PHONY: reports report-cells report-utilization report-scan-balance ir-maps reports-bad
 
