@@ -1,6 +1,7 @@
 # Tools of the implementation flow and their options
 
-THREADS       ?= 6
+# Results repeat exactly only at one thread count, so every run uses this one.
+THREADS       := 8
 
 SYNTH         := gatesyn
 PNR           := laypnr
