@@ -8,7 +8,7 @@ include flow/slice/config.mk
 SHELL        := /bin/bash
 .SHELLFLAGS  := -o pipefail -c
 LEVELS       := slc_bank slc_slice
-STAGES       := synth floorplan scan power place cts grt route final
+STAGES       := synth floorplan scan power place cts grt route eco final
 BUILD        := build
 FLOW_DIR     := flow
 PYTHON       ?= python3
@@ -34,9 +34,10 @@ endef
 level_vars = MACRO_KEEPOUT SCAN_CLOCK_ROOT SCAN_ENABLE_PIN DESIGN_TOP DIE_WIDTH DIE_HEIGHT MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_EDGE \
              PIN_LAYERS SUPPLY_PIN_LAYER SCAN_CHAINS SCAN_EXCLUDE UTILIZATION PLACE_DENSITY
 late_vars  = CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN CLOCK_MIN_LAYER ROUTING_ADJUSTMENT \
-             FILL_CELLS
+             ECO_HOLD_MARGIN FILL_CELLS
 level_env  = $(foreach v,$(level_vars) $(late_vars),$(v)='$($(1)_$(v))') LEVEL=$(1) STAGE_DIR=$(BUILD)/$(1)
 stamp_env  = $(foreach v,$(level_vars),$(v)='$($(1)_$(v))') LEVEL=$(1)
+late_stamp = $(foreach v,$(2),$(v)='$($(1)_$(v))') LEVEL=$(1)
 
 # Constraints: the team's SDC once it exists, else a bare clock for bring-up. The files that it
 # sources count among a stage's inputs.
@@ -136,16 +137,22 @@ $(1)-place: $(BUILD)/$(1)/place.odb
 # Clock tree, global route, detailed route and the finished layout: each from the stage before
 $(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/place.odb $$(call sdc_files,$(1)) $$($(1)_BLOCK_LIBS_FF) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/cts.tcl \
-	  $(FLOW_DIR)/common/timing.tcl $(FLOW_DIR)/common/facts.tcl $(HOOKS_DIR)/*.tcl,$$(call level_env,$(1)))
+	  $(FLOW_DIR)/common/timing.tcl $(FLOW_DIR)/common/facts.tcl $(HOOKS_DIR)/*.tcl,\
+	  $$(call late_stamp,$(1),CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN))
 
 $(BUILD)/$(1)/grt.sum: $(BUILD)/$(1)/cts.odb FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/grt.tcl,$$(call level_env,$(1)))
+	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/grt.tcl,\
+	  $$(call late_stamp,$(1),CLOCK_MIN_LAYER ROUTING_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN))
 
 $(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/grt.odb FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/route.tcl,$$(call level_env,$(1)))
+	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/route.tcl,$$(call late_stamp,$(1),CLOCK_MIN_LAYER ROUTING_ADJUSTMENT))
 
-$(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/route.odb FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/final.tcl,$$(call level_env,$(1)))
+$(BUILD)/$(1)/eco.sum: $(BUILD)/$(1)/route.odb FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/eco.tcl,\
+	  $$(call late_stamp,$(1),CLOCK_MIN_LAYER ROUTING_ADJUSTMENT ECO_HOLD_MARGIN))
+
+$(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/eco.odb FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/final.tcl,$$(call late_stamp,$(1),FILL_CELLS))
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sum
 	$$(call level_env,$(1)) $$(call block_env,$(1)) FROM_DB=$(BUILD)/$(1)/place.odb FLOW_SDC=$$(call flow_sdc,$(1)) \
@@ -159,8 +166,12 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sum
 	$$(call level_env,$(1)) $$(call block_env,$(1)) FROM_DB=$(BUILD)/$(1)/grt.odb FLOW_SDC=$$(call flow_sdc,$(1)) \
 	  $$(PNR_RUN) -log $(BUILD)/$(1)/route.log $(FLOW_DIR)/common/route.tcl
 
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sum
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sum
 	$$(call level_env,$(1)) $$(call block_env,$(1)) FROM_DB=$(BUILD)/$(1)/route.odb FLOW_SDC=$$(call flow_sdc,$(1)) \
+	  $$(PNR_RUN) -log $(BUILD)/$(1)/eco.log $(FLOW_DIR)/common/eco.tcl
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sum
+	$$(call level_env,$(1)) $$(call block_env,$(1)) FROM_DB=$(BUILD)/$(1)/eco.odb FLOW_SDC=$$(call flow_sdc,$(1)) \
 	  $$(PNR_RUN) -log $(BUILD)/$(1)/final.log $(FLOW_DIR)/common/final.tcl
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb scripts/stream_gds.py $$($(1)_BLOCK_GDS)
@@ -171,6 +182,7 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb scripts/stream_gds.py $$($(1)_B
 $(1)-cts: $(BUILD)/$(1)/cts.odb
 $(1)-grt: $(BUILD)/$(1)/grt.odb
 $(1)-route: $(BUILD)/$(1)/route.odb
+$(1)-eco: $(BUILD)/$(1)/eco.odb
 $(1)-final: $(BUILD)/$(1)/final.odb
 $(1)-gds: $(BUILD)/$(1)/final.gds
 
@@ -182,12 +194,13 @@ $(1)-run:
 $(1)-check: $(BUILD)/$(1)/place.odb
 	$(PYTHON) scripts/check_floorplan.py --level $(1) --build $(BUILD)/$(1)
 
-$(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb
-	$(PYTHON) scripts/picture_def.py < $(BUILD)/$(1)/place.def > $(BUILD)/$(1)/picture.def
-	TECH_LEF=$$(TECH_LEF) LEFS='$$(CELL_LEFS) $$(MACRO_LEFS) $$($(1)_BLOCK_LEFS)' DEF=$(BUILD)/$(1)/picture.def IMAGE=$$@ \
+$(BUILD)/$(1)/%.png: $(BUILD)/$(1)/%.odb
+	$(PYTHON) scripts/picture_def.py < $(BUILD)/$(1)/$$*.def > $(BUILD)/$(1)/picture_$$*.def
+	TECH_LEF=$$(TECH_LEF) LEFS='$$(CELL_LEFS) $$(MACRO_LEFS) $$($(1)_BLOCK_LEFS)' DEF=$(BUILD)/$(1)/picture_$$*.def IMAGE=$$@ \
 	  $$(PICTURE_RUN) $(FLOW_DIR)/common/picture.tcl
 
 $(1)-picture: $(BUILD)/$(1)/place.png
+$(1)-final-picture: $(BUILD)/$(1)/final.png
 endef
 
 slc_bank_FLOW  := bank

@@ -27,7 +27,7 @@ def main():
     config = options.lefdef_config
     config.lef_files = [os.path.abspath(p) for p in [args.tech_lef, *args.lef]]
     config.read_lef_with_def = False
-    # LEF geometry stands for a macro that has no layout of its own (the SRAM abstracts).
+    # Cells come in as their LEF views, which the layouts below replace.
     config.macro_resolution_mode = 1
 
     layout = db.Layout()
@@ -50,9 +50,17 @@ def main():
             cell.copy_tree(library_cell)
             replaced.add(library_cell.name)
 
+    # A macro with no layout of its own stays an empty cell (a black box): its LEF pins and the
+    # supply rails beside them are an abstract, not drawn metal.
+    macros = set()
+    for lef in args.lef:
+        with open(lef) as handle:
+            macros.update(line.split()[1] for line in handle if line.startswith("MACRO "))
     used = {layout.cell(index).name for index in top.each_child_cell()}
-    missing = sorted(name for name in used if name not in replaced)
-    print(f"stream_gds: {len(replaced & used)} cells from GDS, {len(missing)} from LEF only: {' '.join(missing)}")
+    black_boxes = sorted(name for name in used if name in macros and name not in replaced)
+    for name in black_boxes:
+        layout.cell(name).clear()
+    print(f"stream_gds: {len(replaced & used)} cells from GDS, black boxes: {' '.join(black_boxes) or 'none'}")
 
     layout.write(args.out)
 

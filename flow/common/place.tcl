@@ -9,6 +9,8 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed 1
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
 global_placement -incremental -density $::env(PLACE_DENSITY) -random_seed 1
 
+# Every port meets a buffer of its own, so that the partition's ports see one known load and driver.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -27,9 +27,10 @@ slc_slice_CTS_ROOT_BUFFER     := BUFx16f_ASAP7_75t_R
 slc_slice_CTS_BUFFERS         := BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 slc_slice_CTS_MAX_SKEW        := 40
 slc_slice_SETUP_MARGIN        := 10
-slc_slice_HOLD_MARGIN         := 15
+slc_slice_HOLD_MARGIN         := 5
 
-# Routing and fill
+# Routing, ECO and fill
 slc_slice_CLOCK_MIN_LAYER     := M3
 slc_slice_ROUTING_ADJUSTMENT  :=
-slc_slice_FILL_CELLS          := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+slc_slice_ECO_HOLD_MARGIN     := 3
+slc_slice_FILL_CELLS          := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
