@@ -165,10 +165,18 @@ module slc_clkgen (
   assign top_scan_en = group_scan_en;
   assign bank_scan_en = {4{group_scan_en}};
 
-  // The bank's constraints give the scan enable two cycles, which holds only if no group's clock
-  // pulses at the edge that changes it or at the next one.
-  scan_enable_stopped: assert property (@(posedge core_clk) disable iff (core_rst_sync_n !== 1'b1)
+`ifndef SYNTHESIS
+  // The check starts once the generator has seen its reset, because the state before it is
+  // arbitrary. The bank's constraints give the scan enable two cycles, which holds only if no
+  // group's clock pulses at the edge that changes it or at the next one.
+  logic reset_seen = 1'b0;
+  always @(posedge core_clk)
+    if (!core_rst_sync_n)
+      reset_seen <= 1'b1;
+
+  scan_enable_stopped: assert property (@(posedge core_clk) disable iff (core_rst_sync_n !== 1'b1 || !reset_seen)
     group_scan_en != $past(group_scan_en) |-> !$past(top_enable || |bank_enable) && !(top_enable || |bank_enable));
+`endif
 
   // Clock gates
   slc_clock_gate u_top_gate (

@@ -178,11 +178,14 @@ module slc_crossbar (
   end
 
 `ifndef SYNTHESIS
-  // The checks start once the unit has seen its reset, because the state before it is arbitrary.
+  // The checks run from the unit's reset until the next scan shift, because the state before
+  // the reset is arbitrary, and in shift the banks' outputs carry scan data.
   logic reset_seen = 1'b0;
   always @(posedge clk)
     if (!rst_n)
       reset_seen <= 1'b1;
+    else if (scan_en)
+      reset_seen <= 1'b0;
 
   choice_in_turn: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     choice == in_turn(candidate, turn));
