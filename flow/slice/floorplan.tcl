@@ -110,10 +110,13 @@ tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo
 
-# Units along the spine by module instance, in fenced bands from north to south. The bands
-# leave two stretches free for the crossbar's queues and the cells that belong to no unit; the
-# crossbar's output register joins the mesh ports. The clock generator holds the middle of the
-# spine, so that its gates lie as far from the north banks' clock pins as from the south ones.
+# Units along the spine by module instance, in bands from north to south. The bands leave two
+# stretches free for the crossbar's queues and the cells that belong to no unit; the crossbar's
+# output register joins the mesh ports. The clock generator holds the middle of the spine, so
+# that its gates lie as far from the north banks' clock pins as from the south ones. The bands
+# keep their units in, but other cells may enter them: clock and repair buffers join no group,
+# and with exclusive bands the tree builder put the leaf buffers of banded registers up to 70 um
+# away in the free stretches, one register each.
 set spine_box [list [expr {$spine_west + $halo}] [expr {$spine_east - $halo}]]
 set bands {
   north  {{0.80 1.00}}              {u_ingress.* g_bank_queue\[* u_crossbar.mesh_rsp_*}
@@ -123,7 +126,7 @@ set bands {
 }
 foreach {name spans patterns} $bands {
   set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
+  $region setRegionType INCLUSIVE
   foreach span $spans {
     lassign $span bottom top
     odb::dbBox_create $region \
