@@ -18,3 +18,9 @@ slice-8b,slc_slice,4fac699,place,-1008,-10585.5,-9,crowded,-,11042,84.2%,spine o
 slice-9,slc_slice,aabb3fd,place,-842,-8863.4,-9,none,-,11088,88.8%,"rows in the spine alone, none in the channels and edge strips; routable; worst slack without the scan enable -324 (scan ports)"
 slice-10,slc_slice,e236724,place,-680,-8763.0,-9,none,-,10842,88.7%,M8 straps every 25 um and 2 um M7 straps over the banks; drop of the top's cells 0.63% and 0.69% (was 1.25% and 1.11%)
 bank-8,slc_bank,e236724,place,57,0.0,-9,none,-,4984,54.2%,bank as built for slice-10; setup met at placement (+57 ps); drop 0.26% and 0.26% at 82 mW
+slice-11,slc_slice,bfa6a8b,place,-31,-0.1,-9,none,-,10858,89%,scan enable from the clock generator's enable net; twelve top chains of 1574 to 1575 flops; scan ports closed within a core cycle; misses only on mesh_rsp_data outputs before repair
+bank-9,slc_bank,bfa6a8b,final,-3,-0.0,-,none,0,-,56%,"first route of the bank; sign-off setup -14.5 ps and hold -3.1 ps on req_valid, 330 M4.S.2 markers from SRAM LEF pins streamed into the GDS, 8 ports without a buffer"
+bank-10,slc_bank,b1b44ff and edits,final,-30,-0.2,11,none,0,-,56%,port buffers with a hold margin of 15 ps: two hold buffers on the req_valid path cost 30 ps of setup; not kept
+bank-11,slc_bank,b1b44ff,final,2,0.0,0,none,0,5720,56%,"hold margin 5 ps (ECO 3 ps); sign-off slack 72 of 72 (setup +2.9 ps, hold +1.8 ps), drc, lvs, routing, ir pass; only gatesim failed, on an RTL assertion since fixed"
+slice-12,slc_slice,b77bcda,cts,-92,-18.4,-63,-,-,-,90%,"exclusive unit bands: 5,235 clock buffers, one register each for 2,715 leaves, 307 mm of clock wire, latency 406 to 882 ps; global route did not converge (40,000 tracks over); stopped"
+slice-13,slc_slice,667f638,grt,-364,-78.0,-277,3 tracks,-,-,90%,"inclusive unit bands: 2,286 clock buffers and 90 mm of clock wire, but register latency 890 to 980 ps against 811 in the banks; detailed route left 98,951 violations beside the fill buffer's macros"
