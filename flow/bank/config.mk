@@ -24,6 +24,7 @@ slc_bank_SCAN_ENABLE_PIN      := scan_en
 slc_bank_CTS_ROOT_BUFFER     := BUFx16f_ASAP7_75t_R
 slc_bank_CTS_BUFFERS         := BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 slc_bank_CTS_MAX_SKEW        := 40
+slc_bank_CTS_OPTIONS         :=
 slc_bank_SETUP_MARGIN        := 10
 slc_bank_HOLD_MARGIN         := 5
 

@@ -13,7 +13,7 @@ set_wire_rc -clock -layer M5
 # Skew is bounded so that the tree builder does not trade it for data path slack: the partitions
 # must stay within 80 ps, and the bound leaves room for routing.
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -max_skew $::env(CTS_MAX_SKEW) -apply_ndr root_only
+  -max_skew $::env(CTS_MAX_SKEW) -apply_ndr root_only {*}$::env(CTS_OPTIONS)
 set_propagated_clock [all_clocks]
 
 # The port budgets follow the mean clock arrival, which is known only now.

@@ -26,11 +26,14 @@ slc_slice_SCAN_ENABLE_PIN    := u_bank0/scan_en
 slc_slice_CTS_ROOT_BUFFER     := BUFx16f_ASAP7_75t_R
 slc_slice_CTS_BUFFERS         := BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 slc_slice_CTS_MAX_SKEW        := 40
+# A 70 ps slew aim at the registers: at the default 39 ps the top's 19,000 registers spread from
+# 890 to 980 ps of latency (sampled, SS), at 70 ps from 815 to 875 ps with a third fewer buffers.
+slc_slice_CTS_OPTIONS         := -max_slew 70
 slc_slice_SETUP_MARGIN        := 10
 slc_slice_HOLD_MARGIN         := 5
 
 # Routing, ECO and fill
 slc_slice_CLOCK_MIN_LAYER     := M3
-slc_slice_ROUTING_ADJUSTMENT  :=
+slc_slice_ROUTING_ADJUSTMENT  := M2-M7 0.25
 slc_slice_ECO_HOLD_MARGIN     := 3
 slc_slice_FILL_CELLS          := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L

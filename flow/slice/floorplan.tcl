@@ -110,45 +110,26 @@ tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo
 
-# Units along the spine by module instance, in bands from north to south. The bands leave two
-# stretches free for the crossbar's queues and the cells that belong to no unit; the crossbar's
-# output register joins the mesh ports. The clock generator holds the middle of the spine, so
-# that its gates lie as far from the north banks' clock pins as from the south ones. The bands
-# keep their units in, but other cells may enter them: clock and repair buffers join no group,
-# and with exclusive bands the tree builder put the leaf buffers of banded registers up to 70 um
-# away in the free stretches, one register each.
+# Only the clock generator is fenced, in the middle of the spine, so that its gates lie as far
+# from the north banks' clock pins as from the south ones. The other units are placed by their
+# nets: in bands along the spine (slice-9 to slice-13) every net between two units crossed the
+# band edges, and detailed routing there left 98,951 violations. Clock and repair buffers join
+# no group, so the fence lets other cells in.
 set spine_box [list [expr {$spine_west + $halo}] [expr {$spine_east - $halo}]]
-set bands {
-  north  {{0.80 1.00}}              {u_ingress.* g_bank_queue\[* u_crossbar.mesh_rsp_*}
-  middle {{0.38 0.495} {0.505 0.62}} {u_fill_buffer.* u_occupancy.* u_ahb_slave.* u_registers.* u_tap.* u_bist_controller.* u_control.*}
-  centre {{0.495 0.505}}            {u_clkgen.*}
-  south  {{0.00 0.20}}              {u_writeback_buffer.* u_memory_link.*}
-}
-foreach {name spans patterns} $bands {
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  foreach span $spans {
-    lassign $span bottom top
-    odb::dbBox_create $region \
-      [ord::microns_to_dbu [lindex $spine_box 0]] [ord::microns_to_dbu [expr {$bottom * $die_height}]] \
-      [ord::microns_to_dbu [lindex $spine_box 1]] [ord::microns_to_dbu [expr {$top * $die_height}]]
+set region [odb::dbRegion_create $block centre]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region \
+  [ord::microns_to_dbu [lindex $spine_box 0]] [ord::microns_to_dbu [expr {0.495 * $die_height}]] \
+  [ord::microns_to_dbu [lindex $spine_box 1]] [ord::microns_to_dbu [expr {0.505 * $die_height}]]
+set group [odb::dbGroup_create $region centre]
+set members 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE" && [string match u_clkgen.* [$inst getName]]} {
+    $group addInst $inst
+    incr members
   }
-  set group [odb::dbGroup_create $region $name]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
-      continue
-    }
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        $group addInst $inst
-        incr members
-        break
-      }
-    }
-  }
-  puts "region $name: $members cells"
 }
+puts "region centre: $members cells"
 
 # Pins: the mesh and core_clk on the north edge of the spine, memory on the south edge,
 # the rest on the west edge at the mouth of the channel, each bus in its own stretch.
