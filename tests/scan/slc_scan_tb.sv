@@ -120,6 +120,14 @@ module slc_scan_tb;
     return (group == 0) ? 0 : group - 1;
   endfunction
 
+  // Frames from scan_in to scan_out. A bank chain enters and leaves through registers of the
+  // top on phase 0. Bank k > 0 shifts later in the same frame, so its first register takes the
+  // bit that the top's input register took in slot 0, and the chain is one frame shorter than
+  // its length. Bank 0 shifts at the same edge as the top, so its chains are not.
+  function automatic int chain_latency(input int chain);
+    return (chain_phase[chain] > 0) ? chain_length[chain] - 1 : chain_length[chain];
+  endfunction
+
   task automatic read_chains(input string path);
     int    file;
     int    line_number = 0;
@@ -223,7 +231,9 @@ module slc_scan_tb;
     end
   end
 
-  // Unknown clocks and functional pins, each reported at its first sample
+  // Unknown clocks, and scan_clk in functional mode, each reported at its first sample. Outside
+  // test mode scan_out follows the last register of each chain and carries no meaning, so only
+  // scan_clk is checked there.
   bit functional_check = 1'b0;
   bit clock_check = 1'b0;
   int functional_faults = 0;
@@ -237,9 +247,9 @@ module slc_scan_tb;
       end
       clock_faults++;
     end
-    if (functional_check && (scan_clk !== 1'b0 || scan_out !== '0)) begin
+    if (functional_check && scan_clk !== 1'b0) begin
       if (functional_faults == 0) begin
-        fail($sformatf("functional mode: scan_clk %b, scan_out %h at cycle %0d", scan_clk, scan_out, cycle));
+        fail($sformatf("functional mode: scan_clk %b at cycle %0d", scan_clk, cycle));
       end
       functional_faults++;
     end
@@ -332,58 +342,59 @@ module slc_scan_tb;
     end
   endtask
 
-  // Chains: before the n-th shift pulse of its group a chain of length L shows at scan_out the bit
-  // that entered at pulse n-L, or its complement throughout when the chain ends on an inverting stage.
+  // Chains, as the tester sees them at scan_clk: before the n-th scan_clk pulse a chain of latency
+  // F shows at scan_out the bit taken at pulse n-F, or its complement throughout when the chain
+  // ends on an inverting stage.
   task automatic check_chains(input string name, input int first_cycle, input int last_cycle);
     for (int c = 0; c < CHAINS; c++) begin
-      int   group = chain_group(c);
-      int   length = chain_length[c];
+      int   latency = chain_latency(c);
       logic in_bits [$];
       logic out_bits [$];
       logic invert;
       int   compared = 0;
       int   mismatches = 0;
 
-      for (int i = 0; i < pulses[group].size(); i++) begin
-        if (pulses[group][i].cycle > first_cycle && pulses[group][i].cycle <= last_cycle) begin
-          in_bits.push_back(pulses[group][i].in_bits[chain_in[c]]);
-          out_bits.push_back(pulses[group][i].out_bits[chain_out[c]]);
+      for (int i = 0; i < pulses[0].size(); i++) begin
+        if (pulses[0][i].cycle > first_cycle && pulses[0][i].cycle <= last_cycle) begin
+          in_bits.push_back(pulses[0][i].in_bits[chain_in[c]]);
+          out_bits.push_back(pulses[0][i].out_bits[chain_out[c]]);
         end
       end
-      if (in_bits.size() < length + MARGIN_FRAMES) begin
+      if (in_bits.size() < latency + MARGIN_FRAMES) begin
         fail($sformatf("%s: chain %0d got %0d shift pulses, needs %0d", name, c, in_bits.size(),
-                       length + MARGIN_FRAMES));
+                       latency + MARGIN_FRAMES));
         continue;
       end
-      invert = out_bits[length] ^ in_bits[0];
+      invert = out_bits[latency] ^ in_bits[0];
       if ($isunknown(invert)) begin
-        fail($sformatf("%s: chain %0d shows %b at scan_out[%0d] after %0d pulses", name, c, out_bits[length],
-                       chain_out[c], length));
+        fail($sformatf("%s: chain %0d shows %b at scan_out[%0d] after %0d pulses", name, c, out_bits[latency],
+                       chain_out[c], latency));
         continue;
       end
-      for (int n = length; n < in_bits.size(); n++) begin
+      for (int n = latency; n < in_bits.size(); n++) begin
         compared++;
-        if (out_bits[n] !== (in_bits[n - length] ^ invert)) begin
+        if (out_bits[n] !== (in_bits[n - latency] ^ invert)) begin
           if (mismatches == 0) begin
-            fail($sformatf("%s: chain %0d (phase %0d, length %0d) shows %b at scan_out[%0d] before pulse %0d, expected %b",
-                           name, c, chain_phase[c], length, out_bits[n], chain_out[c], n, in_bits[n - length] ^ invert));
+            fail($sformatf("%s: chain %0d (phase %0d, length %0d, %0d frames) shows %b at scan_out[%0d] before pulse %0d, expected %b",
+                           name, c, chain_phase[c], chain_length[c], latency, out_bits[n], chain_out[c], n,
+                           in_bits[n - latency] ^ invert));
           end
           mismatches++;
         end
       end
-      $display("scan: %s: chain %0d, phase %0d, length %0d: %0d of %0d bits compared wrong%s", name, c,
-               chain_phase[c], length, mismatches, compared, invert ? ", inverted" : "");
+      $display("scan: %s: chain %0d, phase %0d, length %0d, %0d frames: %0d of %0d bits compared wrong%s", name, c,
+               chain_phase[c], chain_length[c], latency, mismatches, compared, invert ? ", inverted" : "");
     end
 
-    // A chain output changes only at a pulse of its group. The samples before cycles at-1 and at
-    // differ when the edge of cycle at-1 changed it.
+    // Every chain ends on a register of the top, so its output changes only in slot 0, at a
+    // scan_clk pulse. The samples before cycles at-1 and at differ when the edge of cycle at-1
+    // changed it.
     foreach (out_history[at]) begin
       if (at > first_cycle && at <= last_cycle + 1 && out_history.exists(at - 1)) begin
         for (int c = 0; c < CHAINS; c++) begin
-          if (out_history[at][chain_out[c]] !== out_history[at - 1][chain_out[c]]
-              && !pulsed(chain_group(c), at - 1)) begin
-            fail($sformatf("%s: scan_out[%0d] of chain %0d changed in cycle %0d, outside slot %0d", name,
-                           chain_out[c], c, at - 1, chain_phase[c]));
+          if (out_history[at][chain_out[c]] !== out_history[at - 1][chain_out[c]] && !pulsed(0, at - 1)) begin
+            fail($sformatf("%s: scan_out[%0d] of chain %0d changed in cycle %0d, outside slot 0", name,
+                           chain_out[c], c, at - 1));
           end
         end
       end
@@ -529,7 +540,7 @@ module slc_scan_tb;
     functional_check = 1'b0;
 
     if (clock_faults != 0 || functional_faults != 0) begin
-      $display("scan: %0d samples with unknown group clocks, %0d with scan pins active in functional mode",
+      $display("scan: %0d samples with unknown group clocks, %0d with scan_clk active in functional mode",
                clock_faults, functional_faults);
     end
     if (errors != 0) begin
