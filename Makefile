@@ -231,12 +231,38 @@ $(BUILD)/slc_bank/abstract/slc_bank.lef $(BUILD)/slc_bank/abstract/slc_bank_ss.l
 
 slc_bank-abstract: $(BUILD)/slc_bank/abstract/slc_bank.lef
 
-# Scan chains of the placed slice, for the scan shift simulation
-$(BUILD)/slc_slice/scan_chains.txt: $(BUILD)/slc_slice/place.odb $(BUILD)/slc_bank/place.odb scripts/chain_description.py
-	$(PYTHON) scripts/chain_description.py --top $(BUILD)/slc_slice/reports/place_facts.json \
-	  --bank $(BUILD)/slc_bank/reports/place_facts.json > $@
+# Scan chains of the routed slice, for the scan shift simulation: lengths from the facts, and the
+# order of the flops traced through the final netlists (final.v comes with final.odb)
+$(BUILD)/slc_slice/scan_chains.txt: $(BUILD)/slc_slice/final.odb $(BUILD)/slc_bank/final.odb scripts/chain_description.py
+	$(PYTHON) scripts/chain_description.py --top $(BUILD)/slc_slice/reports/final_facts.json \
+	  --bank $(BUILD)/slc_bank/reports/final_facts.json --top-netlist $(BUILD)/slc_slice/final.v \
+	  --bank-netlist $(BUILD)/slc_bank/final.v --out $@
 
 slc_slice-chains: $(BUILD)/slc_slice/scan_chains.txt
+
+# The committed copy of the description
+.PHONY: scan-chain-description chains-bad
+scan-chain-description: $(BUILD)/slc_slice/scan_chains.txt
+	@mkdir -p views
+	cp $< views/slc_slice_scan_chains.txt
+
+# A netlist pair with a bank chain broken after its first flop, two top flops looped on no chain
+# and a top chain one flop shorter than its facts
+CHAINS_BAD_DIR = $(CHECKS_DIR)/chains-bad
+chains-bad:
+	@mkdir -p $(CHAINS_BAD_DIR)
+	@rm -f $(CHAINS_BAD_DIR)/scan_chains.txt
+	@if $(PYTHON) scripts/chain_description.py --top tests/cases/chains_broken_slice_facts.json \
+	    --bank tests/cases/chains_broken_bank_facts.json --top-netlist tests/cases/chains_broken_slice.v \
+	    --bank-netlist tests/cases/chains_broken_bank.v --top-chains 2 --banks 2 --bank-chains 2 \
+	    --out $(CHAINS_BAD_DIR)/scan_chains.txt 2> $(CHAINS_BAD_DIR)/check.log; then\
+	  echo "chains_broken: the check passed on a bad input"; exit 1; fi
+	@grep -q 'bank chain 1: broken link: QN of u_tag_pipeline.hit' $(CHAINS_BAD_DIR)/check.log &&\
+	  grep -q 'slice: loop of 2 flops on no chain' $(CHAINS_BAD_DIR)/check.log &&\
+	  grep -q 'chain 0: 2 flops traced, the flow recorded 3' $(CHAINS_BAD_DIR)/check.log &&\
+	  test ! -e $(CHAINS_BAD_DIR)/scan_chains.txt ||\
+	  { echo "chains_broken: failed for another reason, see $(CHAINS_BAD_DIR)/check.log"; exit 1; }
+	@echo "chains_broken: the check failed on its bad input, as it should"
 
 # Equivalence of the placed bank with its RTL, scan held off
 EQUIV_DIR = $(realpath $(BUILD))/slc_bank/equiv
