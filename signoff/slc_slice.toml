@@ -84,3 +84,55 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+
+# Clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_controller.bist_done", "u_bist_controller.bist_fail", "u_bist_controller.bist_fail_any", "u_registers.core_ready", "u_registers.reg_ack", "u_tap.start", "u_tap.test_control"]
+reason = "two-flop synchronizers (slc_sync) in the receiving domain: BIST status levels into the TAP, the register block's ready and acknowledge into the fabric domain, the TAP's start and test control levels into the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.reg_req"]
+reason = "the AHB request level, synchronized into the core domain before the register block acts on it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.reg_addr", "u_ahb_slave.reg_wdata", "u_ahb_slave.reg_write"]
+reason = "held in the fabric domain while the request is high; the core registers load them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.reg_rdata"]
+reason = "registered before the acknowledge rises and held until the next request; the AHB block samples it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n", "jtag_trst_n"]
+reason = "each reset asserts at once and is released through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_tap.u_reset_sync.stage2"]
+reason = "the TAP's reset clears the core-side mode synchronizer, so that test and BIST modes fall with it"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+reason = "scan data is driven by the tester only in shift, where the scan pins are timed against scan_clk; outside shift no register takes its scan input"
+
+# Inputs that the interface specification leaves unread
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]"]
+reason = "only haddr[11:0] is decoded; the fabric selects the slave with hsel"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "bursts and protection are ignored, each beat being a single transfer; a transfer is taken on htrans[1] alone, since IDLE and BUSY both get a zero-wait OKAY and NONSEQ and SEQ are taken alike"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the writable registers are the 13-bit class targets and the error flags, so write data above bit 12 is not stored"
