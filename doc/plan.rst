@@ -144,6 +144,11 @@ capture    core_clk, two pulses                        test_mode 1, scan_en 0
 bist       core_clk                                    bist_mode 1
 =========  ==========================================  ==========================
 
+Clock trees
+~~~~~~~~~~~
+
+Each level has one tree for core_clk. In the bank it starts at the clock pin on the spine edge and reaches about 6,600 registers and the 23 SRAMs, with a latency of about 400 ps at SS. In the top the clock enters at the north pin, runs down the spine to the clock generator, and leaves its five gates for the four banks' clock pins and the top's own registers. The top's tree is built against the bank's timing views, which carry the bank's own latency, so the top's registers are balanced with the bank's registers rather than with the bank's pins. The top aims at 70 ps of slew at its registers, which takes a third fewer buffers than the default. The skew limits are 80 ps within a partition and 100 ps across the slice, for core_clk and for each shift phase, as measured by the skew script on the routed levels (``make slc_slice-skew``).
+
 Cell counts
 ~~~~~~~~~~~
 
@@ -171,6 +176,8 @@ spine, middle       fill buffer, occupancy counters, crossbar hub, AHB-Lite bloc
 spine, south end    writeback buffer, memory command and fill registers at the pins
 banks               quadrants; pins on the spine edge, centred on the middle band
 ==================  ============================================================================
+
+The table gives where the units end up, not fences. Only the clock generator is fenced, in the middle of the spine, so that its gates lie as far from the north banks' clock pins as from the south ones. The other units are placed by their nets, and the mesh and memory pins pull them to the ends of the spine. With every unit fenced in a band, each net between two units crossed a band edge, and the detailed router could not close the spine (run slice-13 in runs/).
 
 Bank size
 ~~~~~~~~~
@@ -205,4 +212,4 @@ Bumps stand on a 50 um pitch over the whole slice. The top's grid is M8 and M9 s
 Test
 ----
 
-Scan flops are mux-D. Each bank's four chains stay in the bank, and the top's twelve stay in the top (phase 0, with bank 0). Chains are balanced within 10% inside each phase group. The top has about 18,900 scan flops, and a chain of bank 0 is about 1,649 flops long (1,647 in the bank and the two phase-0 registers at its ends). Twelve top chains of about 1,575 keep phase group 0 within 10%, where four would be about 4,723 long. A chain that must cross phases gets a lockup latch. Flops of the clock generator, the synchronizers' first stages, the TAP and the fabric domain are not scanned.
+Scan flops are mux-D. Each bank's four chains stay in the bank, and the top's twelve stay in the top (phase 0, with bank 0). Chains are balanced within 10% inside each phase group. The top has about 18,900 scan flops, and a chain of bank 0 is about 1,649 flops long (1,647 in the bank and the two phase-0 registers at its ends). Twelve top chains of about 1,575 keep phase group 0 within 10%, where four would be about 4,723 long. No chain needs a lockup latch. A bank chain meets the top's phase only at the phase-0 registers at its ends: bank ``k`` shifts in slot ``k``, a whole nanosecond or more after them, and bank 0 shifts on the same edge, where the paths to and from those registers are timed in shift mode. Flops of the clock generator, the synchronizers' first stages, the TAP and the fabric domain are not scanned, and neither are the top's registered reset level (``u_control.core_rst_n``) and the 32 phase-0 registers at the ends of the bank chains. The phase-0 registers take their reset from that level, which must therefore hold still while the chains shift.

@@ -6,4 +6,8 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(DEF)
 
-save_image -resolution 0.25 $::env(IMAGE)
+set resolution 0.25
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(IMAGE)
