@@ -93,11 +93,14 @@ module slc_bank_request_buffer (
   assign head_fb_id = entry_fb_id[read_pointer];
 
 `ifndef SYNTHESIS
-  // The checks start once the unit has seen its reset, because the state before it is arbitrary.
+  // The checks run from the unit's reset until the next scan shift, because the state before
+  // the reset is arbitrary, and in shift the top's registers send scan data.
   logic reset_seen = 1'b0;
   always @(posedge clk)
     if (!rst_n)
       reset_seen <= 1'b1;
+    else if (scan_en)
+      reset_seen <= 1'b0;
 
   overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) push |-> count != 3'd4 || pop);
 `endif

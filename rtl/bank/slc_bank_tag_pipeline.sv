@@ -749,11 +749,14 @@ module slc_bank_tag_pipeline #(
   assign respond_poison = update_poison;
 
 `ifndef SYNTHESIS
-  // The checks start once the unit has seen its reset, because the state before it is arbitrary.
+  // The checks run from the unit's reset until the next scan shift, because the state before
+  // the reset is arbitrary, and in shift the top's registers send scan data.
   logic reset_seen = 1'b0;
   always @(posedge clk)
     if (!rst_n)
       reset_seen <= 1'b1;
+    else if (scan_en)
+      reset_seen <= 1'b0;
 
   // The lookup issued two edges after a dirty victim is taken must find it in the
   // writeback entries, as the tag row it reads no longer holds the victim.
