@@ -80,10 +80,10 @@ lib = { slow = "build/slc_bank/abstract/slc_bank_ss.lib", fast = "build/slc_bank
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "SDFH*/SE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement; the top's scan flops take their scan enable from the clock generator's group scan enable register, so their scan enable pins are held at 0 too"
 
 # Clock domain crossings
 [[crossing]]
@@ -95,6 +95,18 @@ reason = "two-flop synchronizers (slc_sync) in the receiving domain: BIST status
 scheme = "synchroniser"
 from = ["u_ahb_slave.reg_req"]
 reason = "the AHB request level, synchronized into the core domain before the register block acts on it"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ahb_slave.reg_req"]
+modes = ["shift"]
+reason = "in shift the synchronizer's second stage is a scan flop that takes its chain's data, and the core registers act on no request while the chains shift"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ahb_slave.reg_addr", "u_ahb_slave.reg_wdata", "u_ahb_slave.reg_write"]
+modes = ["shift"]
+reason = "in shift the request's synchronizer carries scan data, so nothing qualifies the held request, and no core register acts on it while the chains shift"
 
 [[crossing]]
 scheme = "qualified"

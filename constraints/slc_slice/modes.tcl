@@ -14,6 +14,10 @@ proc register_case {value register} {
 set test_mode_register {u_mode_sync.stage2[0]*}
 set bist_mode_register {u_mode_sync.stage2[1]*}
 set scan_clock_enable {u_clkgen.scan_clk_enable*}
+# The clock generator's group scan enable (u_clkgen/ in synthesis, which keeps the generator's
+# border), which drives the scan enables of the top's flops. It is 0 whenever test mode is off, and
+# in capture the clocks pulse only in the frames where it is 0.
+set group_scan_enable [get_full_name [get_cells {u_clkgen/group_scan_en* u_clkgen.group_scan_en*}]]
 
 switch -exact -- $timing_mode {
   func {
@@ -23,6 +27,7 @@ switch -exact -- $timing_mode {
     register_case 0 $bist_mode_register
     # Outside shift the generator holds the scan clock's gate shut, so scan_clk stays low.
     register_case 0 $scan_clock_enable
+    register_case 0 $group_scan_enable
   }
   shift {
     # Shift: test mode with the scan enable high. Test mode excludes BIST.
@@ -37,6 +42,7 @@ switch -exact -- $timing_mode {
     register_case 0 $bist_mode_register
     # Outside shift the generator holds the scan clock's gate shut, so scan_clk stays low.
     register_case 0 $scan_clock_enable
+    register_case 0 $group_scan_enable
   }
   bist {
     # BIST: bist_mode excludes test mode, and the scan enable acts only in test mode.
@@ -45,6 +51,7 @@ switch -exact -- $timing_mode {
     set_case_analysis 0 [get_ports scan_en]
     # Outside shift the generator holds the scan clock's gate shut, so scan_clk stays low.
     register_case 0 $scan_clock_enable
+    register_case 0 $group_scan_enable
   }
   default {
     error "unknown timing mode '$timing_mode' (func, shift, capture or bist)"
