@@ -2957,6 +2957,9 @@ module slc_tb;
     drain();
 
     set_test_ctrl(2'b01);
+    // The design's own assertions describe functional operation. In test mode the groups' clocks
+    // pulse in different slots and the chains carry scan data, so they are off until the reset.
+    $assertoff(0, dut);
     wait_links_down("test_mode set", 40);
     checks_on = 0;
     wait_cycles(10);
@@ -3002,6 +3005,7 @@ module slc_tb;
     // The core state is arbitrary after shifting, so the checks resume in core reset
     core_reset_assert();
     wait_cycles(10);
+    $asserton(0, dut);
     checks_on = 1;
     model_cache_lost(1);
     wait_cycles(5);
