@@ -292,21 +292,21 @@ Ordering and hazards
 
 Requests that meet on one line are carried out in arrival order, whatever makes the earlier one wait (a fill in progress, a full buffer or a writeback not yet acknowledged). A read returns the data of the last write to that line that arrived before it. A write that arrives after another write to the same line is never overtaken by it. Requests to different lines may finish in any order, also within one bank and one set.
 
-==========================================================  ==========================================================
-Case                                                        Outcome
-==========================================================  ==========================================================
-read of a line being filled                                 waits, then hits on the filled line after the fill
-second read of a line with a read miss waiting              waits behind it, in arrival order
-write to a line with an older request waiting               waits behind it, in arrival order
-read or write of a line whose writeback is not acknowledged  waits until memory acknowledges it, then misses and fetches
-miss in a set where every way is pending or waiting          waits until a way can be chosen
+==============================================================  ===========================================================
+Case                                                            Outcome
+==============================================================  ===========================================================
+read of a line being filled                                     waits, then hits on the filled line after the fill
+second read of a line with a read miss waiting                  waits behind it, in arrival order
+write to a line with an older request waiting                   waits behind it, in arrival order
+read or write of a line whose writeback is not acknowledged     waits until memory acknowledges it, then misses and fetches
+miss in a set where every way is pending or waiting             waits until a way can be chosen
 miss with a dirty victim and the bank's writeback entries full  allocates nothing, waits and is retried in order
-read miss with the bank's fill entries full                  allocates nothing, waits and is retried in order
-mesh write with the write part of the fill buffer full       the flit stays in the request buffer, holding its credit
-two banks answering in the same cycle                         the crossbar takes them in turn; order is free
-occupancy events of four banks in one cycle                   all counted in that cycle
-AHB target write while lookups run                            see Occupancy; order free within the stated window
-==========================================================  ==========================================================
+read miss with the bank's fill entries full                     allocates nothing, waits and is retried in order
+mesh write with the write part of the fill buffer full          the flit stays in the request buffer, holding its credit
+two banks answering in the same cycle                           the crossbar takes them in turn; order is free
+occupancy events of four banks in one cycle                     all counted in that cycle
+AHB target write while lookups run                              see Occupancy; order free within the stated window
+==============================================================  ===========================================================
 
 A line whose fill has been written stays out of victim choice until every request that waited for it has been retried (it is "filled, waiting for replay"), so a retried miss always hits.
 
@@ -331,62 +331,62 @@ Bank partition (``slc_bank``)
 
 The bank's ports face the spine and are registered within a few microns of the pin. All are on ``clk``. Widths below are for ``WAYS`` = 16.
 
-============================  ====  =====  ==================================================================
-Port                          Dir   Width  Description
-============================  ====  =====  ==================================================================
-clk                           in    1      core clock, or shift phase k in shift mode
-rst_n                         in    1      synchronous reset, already synchronized, active low
-scan_en                       in    1      this group's scan enable
-scan_in, scan_out             in/out 4     the bank's chains
-bist_mode                     in    1      the collar drives the macros
-bist_op_valid                 in    1      BIST operation this cycle
-bist_op_write                 in    1      1 write, 0 read and compare
-bist_op_addr                  in    8      row; macros with 64 rows ignore ops with addr[7:6] not 0
-bist_op_data                  in    1      data background (every bit equal to it)
-bist_fail                     out   23     sticky fail flag of each macro, cleared by bist_op_clear
-bist_op_clear                 in    1      clears bist_fail
-walk_done                     out   1      the initialization walk has finished
-req_valid                     in    1      request from the bank's queue
-req_write                     in    1      1 write line
-req_addr                      in    44     tag and set (PA[51:14] and PA[13:8])
-req_class                     in    4      requester's class
-req_txid                      in    8      transaction ID
-req_fb_id                     in    4      write: fill buffer write entry holding the data (0 to 15)
-req_credit                    out   1      a request buffer has been freed (4 buffers)
-rsp_valid                     out   1      response flit
-rsp_write                     out   1      1 completion, 0 read data
-rsp_txid                      out   8      transaction ID
-rsp_beat                      out   1      beat
-rsp_error                     out   1      poisoned line or uncorrectable word
-rsp_data                      out   256    corrected data
-rsp_credit                    in    1      the hub freed one response entry (4 entries)
-miss_valid                    out   1      read miss: fetch this line
-miss_id                       out   2      the bank's fill entry (fill buffer entry 16+4k+id)
-miss_addr                     out   44     tag and set
-fill_done_valid               in    1      a fill has fully arrived in the fill buffer
-fill_done_id                  in    2      the bank's fill entry
-fill_done_error               in    1      memory reported an error on a beat of it
-pull_valid                    out   1      send me the line held in fill buffer entry pull_id
-pull_id                       out   5     fill buffer entry; for its own fill entry the bank sends 16+id
-line_valid                    in    1      a beat of the pulled line
-line_beat                     in    1      beat
-line_data                     in    288    256 data and 32 check bits (8 per word)
-line_poison                   in    1      the entry's error flag
-evict_valid                   out   1      the evict register holds a dirty victim
-evict_id                      out   3      the bank's writeback entry (writeback buffer entry 8k+id)
-evict_addr                    out   44     tag and set of the victim
-evict_grant                   in    1      send the two beats in the next two cycles
-evict_beat_valid              out   1      a beat of the victim
-evict_beat                    out   1      beat
-evict_data                    out   288    raw stored data and check bits
-wb_ack_valid                  in    1      memory acknowledged one of the bank's writebacks
-wb_ack_id                     in    3      the bank's writeback entry
-occ_inc_valid, occ_inc_class  out   1, 4   one increment this cycle
-occ_dec_valid, occ_dec_class  out   1, 4   one decrement this cycle
-over_target                   in    16     OVER flags
-err_corrected                 out   1      pulse: a corrected data word
-err_uncorrectable             out   1      pulse: an uncorrectable data word
-err_parity                    out   1      pulse: a tag parity error
-============================  ====  =====  ==================================================================
+============================  ======  =====  ==================================================================
+Port                          Dir     Width  Description
+============================  ======  =====  ==================================================================
+clk                           in      1      core clock, or shift phase k in shift mode
+rst_n                         in      1      synchronous reset, already synchronized, active low
+scan_en                       in      1      this group's scan enable
+scan_in, scan_out             in/out  4      the bank's chains
+bist_mode                     in      1      the collar drives the macros
+bist_op_valid                 in      1      BIST operation this cycle
+bist_op_write                 in      1      1 write, 0 read and compare
+bist_op_addr                  in      8      row; macros with 64 rows ignore ops with addr[7:6] not 0
+bist_op_data                  in      1      data background (every bit equal to it)
+bist_fail                     out     23     sticky fail flag of each macro, cleared by bist_op_clear
+bist_op_clear                 in      1      clears bist_fail
+walk_done                     out     1      the initialization walk has finished
+req_valid                     in      1      request from the bank's queue
+req_write                     in      1      1 write line
+req_addr                      in      44     tag and set (PA[51:14] and PA[13:8])
+req_class                     in      4      requester's class
+req_txid                      in      8      transaction ID
+req_fb_id                     in      4      write: fill buffer write entry holding the data (0 to 15)
+req_credit                    out     1      a request buffer has been freed (4 buffers)
+rsp_valid                     out     1      response flit
+rsp_write                     out     1      1 completion, 0 read data
+rsp_txid                      out     8      transaction ID
+rsp_beat                      out     1      beat
+rsp_error                     out     1      poisoned line or uncorrectable word
+rsp_data                      out     256    corrected data
+rsp_credit                    in      1      the hub freed one response entry (4 entries)
+miss_valid                    out     1      read miss: fetch this line
+miss_id                       out     2      the bank's fill entry (fill buffer entry 16+4k+id)
+miss_addr                     out     44     tag and set
+fill_done_valid               in      1      a fill has fully arrived in the fill buffer
+fill_done_id                  in      2      the bank's fill entry
+fill_done_error               in      1      memory reported an error on a beat of it
+pull_valid                    out     1      send me the line held in fill buffer entry pull_id
+pull_id                       out     5      fill buffer entry; for its own fill entry the bank sends 16+id
+line_valid                    in      1      a beat of the pulled line
+line_beat                     in      1      beat
+line_data                     in      288    256 data and 32 check bits (8 per word)
+line_poison                   in      1      the entry's error flag
+evict_valid                   out     1      the evict register holds a dirty victim
+evict_id                      out     3      the bank's writeback entry (writeback buffer entry 8k+id)
+evict_addr                    out     44     tag and set of the victim
+evict_grant                   in      1      send the two beats in the next two cycles
+evict_beat_valid              out     1      a beat of the victim
+evict_beat                    out     1      beat
+evict_data                    out     288    raw stored data and check bits
+wb_ack_valid                  in      1      memory acknowledged one of the bank's writebacks
+wb_ack_id                     in      3      the bank's writeback entry
+occ_inc_valid, occ_inc_class  out     1, 4   one increment this cycle
+occ_dec_valid, occ_dec_class  out     1, 4   one decrement this cycle
+over_target                   in      16     OVER flags
+err_corrected                 out     1      pulse: a corrected data word
+err_uncorrectable             out     1      pulse: an uncorrectable data word
+err_parity                    out     1      pulse: a tag parity error
+============================  ======  =====  ==================================================================
 
 The bank owns fill buffer entries ``16+4k`` to ``19+4k`` for its read misses (it names them ``16+id`` and the top adds ``4k``) and writeback buffer entries ``8k`` to ``8k+7``, and tracks which are free. Fill buffer entries 0 to 15 hold mesh write data and are allocated by the top in arrival order. A pulled write entry is freed by the top after its second beat, and a bank's fill entry is free again once the bank has written the pulled line into its data array. The bank has at most one pull outstanding, and the top returns both beats of it on consecutive cycles. The top answers ``evict_grant`` only to a bank whose ``evict_valid`` is 1, and clears the bank's writeback entry with ``wb_ack_valid`` once memory has acknowledged it.

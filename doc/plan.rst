@@ -8,27 +8,27 @@ What is seen at the pins, the registers and the ordering rules are in the slice 
 Arrays
 ------
 
-==========  ============================================  =============  ==========================================================
-Array       Macros per bank                               Row            Contents
-==========  ============================================  =============  ==========================================================
-tag         3 x ``fakeram7_64x256``                       one set        16 ways x 47 bits, then 15 pseudo-LRU bits and their parity
-data        16 x ``fakeram_256x128``, 4 x ``fakeram_256x64``  {set, way[1:0]}  group way[3:2]: 4 x 256x128 for words 0 to 7, 1 x 256x64 for their check bytes
-==========  ============================================  =============  ==========================================================
+=====  ================================================  ===============  ==============================================================================
+Array  Macros per bank                                   Row              Contents
+=====  ================================================  ===============  ==============================================================================
+tag    3 x ``fakeram7_64x256``                           one set          16 ways x 47 bits, then 15 pseudo-LRU bits and their parity
+data   16 x ``fakeram_256x128``, 4 x ``fakeram_256x64``  {set, way[1:0]}  group way[3:2]: 4 x 256x128 for words 0 to 7, 1 x 256x64 for their check bytes
+=====  ================================================  ===============  ==============================================================================
 
 A way's tag entry is ``{parity[1:0], state[2:0], class[3:0], tag[37:0]}``, way ``w`` at bits ``47w+46 : 47w`` of the 768-bit row, with the pseudo-LRU bits at [766:752] and their parity at [767]. Parity is even: ``parity[0]`` covers the tag and ``parity[1]`` covers class and state, so an all-zero entry is a good invalid one.
 
-=====  ===================  =============================================================
-Code   State                Meaning
-=====  ===================  =============================================================
-0      invalid              holds nothing
-1      clean                same as memory
-2      dirty                newer than memory
-3      fill-pending         allocated by a read miss, waiting for its fill
-4      filled               filled, waiting for the requests that waited on it
-5      poisoned             clean, but memory reported an error for it
-6      filled-poisoned      as 4, for a fill with an error
-7      (unused)             treated as a parity error
-=====  ===================  =============================================================
+====  ===============  ==================================================
+Code  State            Meaning
+====  ===============  ==================================================
+0     invalid          holds nothing
+1     clean            same as memory
+2     dirty            newer than memory
+3     fill-pending     allocated by a read miss, waiting for its fill
+4     filled           filled, waiting for the requests that waited on it
+5     poisoned         clean, but memory reported an error for it
+6     filled-poisoned  as 4, for a fill with an error
+7     (unused)         treated as a parity error
+====  ===============  ==================================================
 
 Data macro ``m`` (0 to 3) of a group holds words ``2m`` and ``2m+1``, and the 256x64 holds the eight check bytes, word ``w`` at bits ``8w+7 : 8w``. The code is a (72,64) Hsiao SEC-DED code. Only the group of the way being read is enabled, so a read costs five macro accesses.
 
@@ -41,17 +41,17 @@ Bank
 
 The bank runs at most one tag operation every two cycles. An operation issued at edge 0 reads the set's tag row at edge 0, computes hit, victim and the new row during the next cycle, and writes the row at edge 3. Its data read takes edge 2 and its data write edge 3. An operation may issue at any edge at which none issued one or three edges before, so reads and writes never meet on a macro and an idle bank starts a request at once. A next operation issued at edge 2 reads before the write at edge 3, so a one-deep bypass hands it the registered new row when it names the same set.
 
-=====  ====================  =================================================================
-Edge   Stage                 Work
-=====  ====================  =================================================================
-0      tag read              issue mux picks an operation; tag macros latch the set
-1      compare               parity, 16 tag compares, victim choice and new row, from macro output or bypass; registered
-2      data read             group of the hit or dirty victim latches {set, way[1:0]}
-3      tag write, data write  new row written; line register written into the data array
-3      group mux             selected group's 576 bits registered
-4      correction            eight words corrected, their syndromes registered
-5      output                beat 0 in the output register, beat 1 one cycle later
-=====  ====================  =================================================================
+====  =====================  ===========================================================================================
+Edge  Stage                  Work
+====  =====================  ===========================================================================================
+0     tag read               issue mux picks an operation; tag macros latch the set
+1     compare                parity, 16 tag compares, victim choice and new row, from macro output or bypass; registered
+2     data read              group of the hit or dirty victim latches {set, way[1:0]}
+3     tag write, data write  new row written; line register written into the data array
+3     group mux              selected group's 576 bits registered
+4     correction             eight words corrected, their syndromes registered
+5     output                 beat 0 in the output register, beat 1 one cycle later
+====  =====================  ===========================================================================================
 
 Operations, in the issue mux's priority order:
 
@@ -73,42 +73,42 @@ BIST collar: in ``bist_mode`` the BIST operation, registered twice so that copie
 Top
 ---
 
-====================  =======================================================================================
-Unit                  Job
-====================  =======================================================================================
-ingress               request buffer (8 flits), SEC-DED encoding of write data, write entry allocation, credits and link state
-bank queues           4 entries per bank, with a bypass so an empty queue adds one cycle
-fill buffer           fill data from memory encoded on entry, mesh write data, error flags; one write port shared by fills and mesh writes, one read port serving pulls in turn
-fill address table    line address of each read entry, for commands and reissue after a memory link loss
-writeback buffer      victims from the evict registers, in turn; correction toward memory with poison per beat
-writeback table       line address and state of each writeback entry
-memory arbitration    read commands from four bank queues in turn; writebacks in the order their data arrived
-crossbar              4-entry response queue per bank, line-granular round robin, output register at the north edge
-occupancy counters    sixteen 13-bit counters, each adding up to four increments and four decrements a cycle
-AHB-Lite block        decode in the fabric domain, request and acknowledge handshake to the core registers
-TAP                   IEEE 1149.1 controller and its data registers on jtag_tck
-BIST controller       March C- sequencer, registered operation buses to the four bank collars and the two buffer collars
-clock generator       one clock gate per group, slot counter, per-group scan enables, capture pulses, forwarded scan_clk
-====================  =======================================================================================
+==================  =========================================================================================================================================================
+Unit                Job
+==================  =========================================================================================================================================================
+ingress             request buffer (8 flits), SEC-DED encoding of write data, write entry allocation, credits and link state
+bank queues         4 entries per bank, with a bypass so an empty queue adds one cycle
+fill buffer         fill data from memory encoded on entry, mesh write data, error flags; one write port shared by fills and mesh writes, one read port serving pulls in turn
+fill address table  line address of each read entry, for commands and reissue after a memory link loss
+writeback buffer    victims from the evict registers, in turn; correction toward memory with poison per beat
+writeback table     line address and state of each writeback entry
+memory arbitration  read commands from four bank queues in turn; writebacks in the order their data arrived
+crossbar            4-entry response queue per bank, line-granular round robin, output register at the north edge
+occupancy counters  sixteen 13-bit counters, each adding up to four increments and four decrements a cycle
+AHB-Lite block      decode in the fabric domain, request and acknowledge handshake to the core registers
+TAP                 IEEE 1149.1 controller and its data registers on jtag_tck
+BIST controller     March C- sequencer, registered operation buses to the four bank collars and the two buffer collars
+clock generator     one clock gate per group, slot counter, per-group scan enables, capture pulses, forwarded scan_clk
+==================  =========================================================================================================================================================
 
 Read hit latency
 ~~~~~~~~~~~~~~~~
 
 A read hit without contention takes 11 cycles from the edge that takes the request at the pin to the edge that launches the first response beat at the pin, against the specification's 12:
 
-==  ========================================
- 1  ingress register
- 2  bank queue register (bank select)
- 3  bank input register
- 4  tag read
- 5  compare
- 6  data read
- 7  group mux
- 8  correction
- 9  bank output register
+==  =================================
+1   ingress register
+2   bank queue register (bank select)
+3   bank input register
+4   tag read
+5   compare
+6   data read
+7   group mux
+8   correction
+9   bank output register
 10  crossbar register at the hub
 11  output register at the north edge
-==  ========================================
+==  =================================
 
 Throughput
 ~~~~~~~~~~
@@ -118,14 +118,14 @@ One bank alone accepts a lookup every two cycles, which is the slice's rate of o
 Clocks, resets and modes
 ------------------------
 
-=================  ============  ==========  =====================================================
-Clock              Source        Period      Domain
-=================  ============  ==========  =====================================================
-core_clk           pin           1.0 ns      banks, request and response paths, counters, buffers, BIST
-fab_clk            pin           2.0 ns      AHB-Lite slave
-jtag_tck           pin           20 ns       TAP and its data registers
-shift_clk0 to 3    clock gates   4.0 ns      shift mode; bank k on phase k, the top on phase 0
-=================  ============  ==========  =====================================================
+===============  ===========  ======  ==========================================================
+Clock            Source       Period  Domain
+===============  ===========  ======  ==========================================================
+core_clk         pin          1.0 ns  banks, request and response paths, counters, buffers, BIST
+fab_clk          pin          2.0 ns  AHB-Lite slave
+jtag_tck         pin          20 ns   TAP and its data registers
+shift_clk0 to 3  clock gates  4.0 ns  shift mode; bank k on phase k, the top on phase 0
+===============  ===========  ======  ==========================================================
 
 The clock generator runs on core_clk directly and gates one clock for each group (the top and the four banks). In ``func`` and ``bist`` every gate is open. In ``shift`` a two-bit slot counter opens gate ``k`` in slot ``k`` only, and the top's gate in slot 0, so each group sees one pulse in four. In ``capture`` every gate passes two consecutive pulses. These gates take no test enable, because their enables already encode the mode. Functional clock gates inside the units take the group's scan enable as their test enable.
 
@@ -135,14 +135,14 @@ Each reset asserts asynchronously and is released through a two-flop synchronize
 
 Modes for timing:
 
-=========  ==========================================  ==========================
-Mode       Clocks at the banks                         Case analysis
-=========  ==========================================  ==========================
-func       core_clk                                    test_mode 0, scan_en 0, bist_mode 0
-shift      shift_clk k at bank k, shift_clk0 at top    test_mode 1, scan_en 1
-capture    core_clk, two pulses                        test_mode 1, scan_en 0
-bist       core_clk                                    bist_mode 1
-=========  ==========================================  ==========================
+=======  ========================================  ===================================
+Mode     Clocks at the banks                       Case analysis
+=======  ========================================  ===================================
+func     core_clk                                  test_mode 0, scan_en 0, bist_mode 0
+shift    shift_clk k at bank k, shift_clk0 at top  test_mode 1, scan_en 1
+capture  core_clk, two pulses                      test_mode 1, scan_en 0
+bist     core_clk                                  bist_mode 1
+=======  ========================================  ===================================
 
 Clock trees
 ~~~~~~~~~~~
@@ -154,12 +154,12 @@ Cell counts
 
 The first synthesis of each level at 1.0 GHz (SS, RVT and LVT cells, registers kept by name) gave these counts. ``WAYS`` stays at 16, since that bank comes nearest to its estimate.
 
-==========  ==========  ===========  ===============================================================
-Level       Estimate    Synthesized  Registers and main contributors
-==========  ==========  ===========  ===============================================================
-slc_bank    26,000      26,623       6,399 registers; tag pipeline, eight decoders, line and evict registers
-slc_slice   17,000      42,681       18,795 registers; response queues 15,700 cells (four responses of two 256-bit beats per bank), writeback buffer 7,200, ingress 4,800, fill buffer 4,400
-==========  ==========  ===========  ===============================================================
+=========  ========  ===========  =======================================================================================================================================================
+Level      Estimate  Synthesized  Registers and main contributors
+=========  ========  ===========  =======================================================================================================================================================
+slc_bank   26,000    26,623       6,399 registers; tag pipeline, eight decoders, line and evict registers
+slc_slice  17,000    42,681       18,795 registers; response queues 15,700 cells (four responses of two 256-bit beats per bank), writeback buffer 7,200, ingress 4,800, fill buffer 4,400
+=========  ========  ===========  =======================================================================================================================================================
 
 The top is two and a half times its estimate. Its response queues hold four whole responses per bank, because the bank reserves one hub entry for every operation that can answer, and each read answers with two 256-bit beats. The count stays under the 51,000 that the sign-off limits allow a synthesized top (1.5 times twice the estimate), and no function was cut to reach it.
 
@@ -168,32 +168,32 @@ Floorplan
 
 The slice is about 560 x 550 um. The four banks take the quadrants, NW and SW at R0, NE and SE mirrored about the vertical axis, so every bank's pins face the spine. The spine of top logic, about 70 um wide, runs from the north edge to the south edge between the west and east banks and carries every north-south bus of the top on its own tracks. The gaps between north and south banks are plain channels of 10 um that carry only wires and their repeaters.
 
-==================  ============================================================================
-Place               Contents
-==================  ============================================================================
-spine, north end    mesh ingress and output registers at the pins, bank queues, response output
-spine, middle       fill buffer, occupancy counters, crossbar hub, AHB-Lite block, TAP, BIST controller, clock generator
-spine, south end    writeback buffer, memory command and fill registers at the pins
-banks               quadrants; pins on the spine edge, centred on the middle band
-==================  ============================================================================
+================  ====================================================================================================
+Place             Contents
+================  ====================================================================================================
+spine, north end  mesh ingress and output registers at the pins, bank queues, response output
+spine, middle     fill buffer, occupancy counters, crossbar hub, AHB-Lite block, TAP, BIST controller, clock generator
+spine, south end  writeback buffer, memory command and fill registers at the pins
+banks             quadrants; pins on the spine edge, centred on the middle band
+================  ====================================================================================================
 
 The table gives where the units end up, not fences. Only the clock generator is fenced, in the middle of the spine, so that its gates lie as far from the north banks' clock pins as from the south ones. The other units are placed by their nets, and the mesh and memory pins pull them to the ends of the spine. With every unit fenced in a band, each net between two units crossed a band edge, and the detailed router could not close the spine (run slice-13 in runs/).
 
 Bank size
 ~~~~~~~~~
 
-===================================  ===============
-Item                                 Area (um2)
-===================================  ===============
-16 x 256x128 (16.72 x 84.0 um)       22,472
-4 x 256x64 (16.72 x 42.0 um)         2,809
-3 x 64x256 (33.25 x 46.8 um)         4,668
-macros                               29,949
-standard cells, about 26,000         about 4,000
-total                                about 34,000
-outline 240 x 270 um                 64,800
-utilization                          about 53%
-===================================  ===============
+==============================  ============
+Item                            Area (um2)
+==============================  ============
+16 x 256x128 (16.72 x 84.0 um)  22,472
+4 x 256x64 (16.72 x 42.0 um)    2,809
+3 x 64x256 (33.25 x 46.8 um)    4,668
+macros                          29,949
+standard cells, about 26,000    about 4,000
+total                           about 34,000
+outline 240 x 270 um            64,800
+utilization                     about 53%
+==============================  ============
 
 The data groups stand in two rows of macros along the bank's north and south edges, with macro pairs mirrored so their pin edges face a shared channel. The three tag macros and the bank logic lie in the middle band between the rows. Banks route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power.
 
@@ -213,3 +213,8 @@ Test
 ----
 
 Scan flops are mux-D. Each bank's four chains stay in the bank, and the top's twelve stay in the top (phase 0, with bank 0). Chains are balanced within 10% inside each phase group. The top has about 18,900 scan flops, and a chain of bank 0 is about 1,649 flops long (1,647 in the bank and the two phase-0 registers at its ends). Twelve top chains of about 1,575 keep phase group 0 within 10%, where four would be about 4,723 long. No chain needs a lockup latch. A bank chain meets the top's phase only at the phase-0 registers at its ends: bank ``k`` shifts in slot ``k``, a whole nanosecond or more after them, and bank 0 shifts on the same edge, where the paths to and from those registers are timed in shift mode. Flops of the clock generator, the synchronizers' first stages, the TAP and the fabric domain are not scanned, and neither are the top's registered reset level (``u_control.core_rst_n``) and the 32 phase-0 registers at the ends of the bank chains. The phase-0 registers take their reset from that level, which must therefore hold still while the chains shift.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9aded25, after the first pass of both levels through layout and a whole sign-off run. The changes that pass called for were to assertions alone: they wait for a unit's reset and stop at a scan shift. A later RTL change must give its reason (a report, a review finding or a failing test) in its commit message.

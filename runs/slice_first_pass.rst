@@ -18,13 +18,13 @@ Global routing then did not converge (about 40,000 tracks of overflow) and was s
 
 A global route with a quarter of every layer kept back brought the detailed route to about 10,000 violations after six rounds, where it was stopped. Two trials from the same netlist, judged at global route, then decided the floorplan:
 
-==================================  ==================  ===================
-Figure                              bands, spine 90 um  no bands, spine 70 um
-==================================  ==================  ===================
-clock tree stage setup WNS          -67 ps              -23 ps
-clock tree stage hold WNS           -203 ps             -116 ps
-global route overflow, first pass   5,587 tracks        529 tracks
-==================================  ==================  ===================
+=================================  ==================  =====================
+Figure                             bands, spine 90 um  no bands, spine 70 um
+=================================  ==================  =====================
+clock tree stage setup WNS         -67 ps              -23 ps
+clock tree stage hold WNS          -203 ps             -116 ps
+global route overflow, first pass  5,587 tracks        529 tracks
+=================================  ==================  =====================
 
 Run slice-14 keeps only the clock generator fenced in the middle of the spine and places the other units by their nets. Its clock tree aims at 70 ps of slew at the registers: at the default the registers spread from 890 to 980 ps of latency in a sampled trial, at 70 ps from 815 to 875 ps, with a third fewer buffers. The detailed route closed with no violation after seven rounds, in about two minutes.
 
@@ -36,23 +36,23 @@ The scan shift simulation on the final netlists failed on all sixteen bank chain
 Figures of slice-14
 -------------------
 
-====================================  ===========================================
-Figure                                Value
-====================================  ===========================================
-placed setup WNS, flow constraints    -23.3 ps
-final setup WNS, flow constraints     -36.6 ps (u_ingress.in_data, mesh inputs)
-final hold WNS, flow constraints      -2.3 ps
-clock buffers                         1,310
+======================================  ==============================================
+Figure                                  Value
+======================================  ==============================================
+placed setup WNS, flow constraints      -23.3 ps
+final setup WNS, flow constraints       -36.6 ps (u_ingress.in_data, mesh inputs)
+final hold WNS, flow constraints        -2.3 ps
+clock buffers                           1,310
 hold buffers (tree, global route, ECO)  about 35,000
-router violations                     0
-wire length                           1,277 mm
-flat setup and hold, func SS          -0.4 ps and -32.2 ps
-flat across the bank boundaries, SS   setup +4.3 ps, hold +27.3 ps
-flat, shift SS                        setup -17.4 ps, hold -110.0 ps
-skew, core_clk at SS                  52.6 ps in the top, 100.2 ps across the slice
-skew, core_clk at FF                  33.4 ps in the top, 39.2 ps across the slice
-skew, shift phases                    at most 52.6 ps in a partition, 93.7 ps across
-====================================  ===========================================
+router violations                       0
+wire length                             1,277 mm
+flat setup and hold, func SS            -0.4 ps and -32.2 ps
+flat across the bank boundaries, SS     setup +4.3 ps, hold +27.3 ps
+flat, shift SS                          setup -17.4 ps, hold -110.0 ps
+skew, core_clk at SS                    52.6 ps in the top, 100.2 ps across the slice
+skew, core_clk at FF                    33.4 ps in the top, 39.2 ps across the slice
+skew, shift phases                      at most 52.6 ps in a partition, 93.7 ps across
+======================================  ==============================================
 
 The flat and skew figures come from ``make slc_slice-flat`` and ``make slc_slice-skew`` on the routed netlists with their extracted SPEF. The sign-off figures are in the pending list and in runs/signoff.csv.
 

@@ -13,7 +13,7 @@ Figure                            slice-7         slice-9
 ================================  ==============  ==============
 cells in channels and strips      1,682           0
 crowded places                    1,556           775
-violations counted               about 400,000   2,933
+violations counted                about 400,000   2,933
 routability check                 fails           passes
 static drop, VDD and VSS          1.23%, 1.11%    1.25%, 1.11%
 time of the placement stage       15 min          3 min
