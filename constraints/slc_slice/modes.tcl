@@ -17,7 +17,11 @@ set scan_clock_enable {u_clkgen.scan_clk_enable*}
 # The clock generator's group scan enable (u_clkgen/ in synthesis, which keeps the generator's
 # border), which drives the scan enables of the top's flops. It is 0 whenever test mode is off, and
 # in capture the clocks pulse only in the frames where it is 0.
-set group_scan_enable [get_full_name [get_cells {u_clkgen/group_scan_en* u_clkgen.group_scan_en*}]]
+set group_scan_enable [get_cells -quiet {u_clkgen/group_scan_en* u_clkgen.group_scan_en*}]
+if {[llength $group_scan_enable] != 1} {
+  error "the group scan enable register matches [llength $group_scan_enable] cells, not one"
+}
+set group_scan_enable [get_full_name $group_scan_enable]
 
 switch -exact -- $timing_mode {
   func {
