@@ -24,3 +24,4 @@ bank-10,slc_bank,b1b44ff and edits,final,-30,-0.2,11,none,0,-,56%,port buffers w
 bank-11,slc_bank,b1b44ff,final,2,0.0,0,none,0,5720,56%,"hold margin 5 ps (ECO 3 ps); sign-off slack 72 of 72 (setup +2.9 ps, hold +1.8 ps), drc, lvs, routing, ir pass; only gatesim failed, on an RTL assertion since fixed"
 slice-12,slc_slice,b77bcda,cts,-92,-18.4,-63,-,-,-,90%,"exclusive unit bands: 5,235 clock buffers, one register each for 2,715 leaves, 307 mm of clock wire, latency 406 to 882 ps; global route did not converge (40,000 tracks over); stopped"
 slice-13,slc_slice,667f638,grt,-364,-78.0,-277,3 tracks,-,-,90%,"inclusive unit bands: 2,286 clock buffers and 90 mm of clock wire, but register latency 890 to 980 ps against 811 in the banks; detailed route left 98,951 violations beside the fill buffer's macros"
+slice-14,slc_slice,8c5b3cf,final,-37,-6.3,-2,none,0,-,90%,"units placed by their nets with only the clock generator fenced, clock slew aim 70 ps, a quarter of each layer kept back in global routing: detailed route clean in seven rounds; sign-off setup -26.6 ps and hold -11.0 ps on mesh inputs, slew 0.674 ns on 55 pins, lvs passes; skew 100.2 ps across the slice at SS"
