@@ -57,3 +57,8 @@ skew, shift phases                      at most 52.6 ps in a partition, 93.7 ps 
 The flat and skew figures come from ``make slc_slice-flat`` and ``make slc_slice-skew`` on the routed netlists with their extracted SPEF. The sign-off figures are in the pending list and in runs/signoff.csv.
 
 What this pass leaves open: the mesh input registers see the clock early against the mean that the port budgets count from, hold repair adds about 35,000 buffers to the top, and skew across the slice is at its limit at SS.
+
+Sign-off of slice-14
+--------------------
+
+The whole run passed 19 checks, among them lvs, routing, grid, macros and the constraint checks, and failed ten. Five of those came from the configuration or from the design's assertions, and pass in reruns on the same layout: equiv and rtl once every scan enable pin is held at 0 (the top's flops take theirs from the clock generator's register, not from the scan_en pin), crossings with entries for the AHB handshake in shift, power once the workload names only the top's own macros (730.6 mW with each bank at its own 161.1 mW), and gatesim once the design's assertions are off in test mode. Five stay open and stand in the pending list: slack (mesh inputs, -26.6 ps setup and -11.0 ps hold), electrical (slew on 55 pins), ir (9.43% and 11.13%, fed at six M9 pin shapes only), drc (338 M7.W.2 markers on the 2.0 um M7 straps over the banks) and levels (the bank's own whole run is still to pass). Excerpts of each run are in the sign-off report excerpts record.

@@ -1,0 +1,167 @@
+Sign-off report excerpts of the first pass
+==========================================
+
+Lines of `signoff run` on the layouts of runs bank-11 and slice-14: each check's verdict, and the first lines of what failed. The full reports are report.json in each run's output folder under build/signoff/, which is not kept. Rows of the pending list that were since removed show as 'nothing fails under the pending row'.
+
+Bank, whole run on bank-11 (func workload)
+------------------------------------------
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  size         2 of 2 items passed, 58 s
+  PASS  structure    6 of 6 items passed, 60 s
+  PASS  design       14 of 14 items passed, 137 s
+  PASS  equiv        6 of 6 items passed, 147 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  bench        14 of 14 items passed, 154 s
+  PASS  coverage     3 of 3 items passed, 215 s
+  PASS  placement    4 of 4 items passed, 526 s
+  PASS  grid         7 of 7 items passed, 575 s
+  PASS  lvs          7 of 7 items passed, 580 s
+  PASS  rtl          7 of 7 items passed, 590 s
+  PASS  power        3 of 3 items passed, 992 s
+  PASS  crossings    6 of 6 items passed, 1136 s
+  FAIL  gatesim      0 of 22 items passed, 1375 s
+          fail synth/test=workload: fails from ones: %Error: slc_clkgen.sv:170: Assertion failed in slc_tb.dut.u_clkgen.scan_enable_stopped: 'assert' failed.; see build/signoff/bank-func/
+          fail synth/test=latency: fails from ones: %Error: slc_clkgen.sv:170: Assertion failed in slc_tb.dut.u_clkgen.scan_enable_stopped: 'assert' failed.; see build/signoff/bank-func/g
+          fail synth/test=shift: fails from ones: %Error: slc_clkgen.sv:170: Assertion failed in slc_tb.dut.u_clkgen.scan_enable_stopped: 'assert' failed.; see build/signoff/bank-func/gat
+          fail synth/test=stream: fails from ones: %Error: slc_clkgen.sv:170: Assertion failed in slc_tb.dut.u_clkgen.scan_enable_stopped: 'assert' failed.; see build/signoff/bank-func/ga
+          fail synth/test=random: fails from ones: %Error: slc_clkgen.sv:170: Assertion failed in slc_tb.dut.u_clkgen.scan_enable_stopped: 'assert' failed.; see build/signoff/bank-func/ga
+          fail synth/test=hazards: fails from ones: %Error: slc_clkgen.sv:170: Assertion failed in slc_tb.dut.u_clkgen.scan_enable_stopped: 'assert' failed.; see build/signoff/bank-func/g
+          fail synth/test=buffers: fails from ones: %Error: slc_clkgen.sv:170: Assertion failed in slc_tb.dut.u_clkgen.scan_enable_stopped: 'assert' failed.; see build/signoff/bank-func/g
+          fail synth/test=errors: fails from ones: %Error: slc_clkgen.sv:170: Assertion failed in slc_tb.dut.u_clkgen.scan_enable_stopped: 'assert' failed.; see build/signoff/bank-func/ga
+          fail synth/test=resets: fails from ones: %Error: slc_clkgen.sv:170: Assertion failed in slc_tb.dut.u_clkgen.scan_enable_stopped: 'assert' failed.; see build/signoff/bank-func/ga
+          fail synth/test=regs: fails from ones: %Error: slc_clkgen.sv:170: Assertion failed in slc_tb.dut.u_clkgen.scan_enable_stopped: 'assert' failed.; see build/signoff/bank-func/gate
+          fail synth/test=bist: fails from ones: %Error: slc_clkgen.sv:170: Assertion failed in slc_tb.dut.u_clkgen.scan_enable_stopped: 'assert' failed.; see build/signoff/bank-func/gate
+          fail final/test=workload: fails from ones: %Error: slc_clkgen.sv:170: Assertion failed in slc_tb.dut.u_clkgen.scan_enable_stopped: 'assert' failed.; see build/signoff/bank-func/
+  PASS  parasitics   3 of 3 items passed, 1483 s
+  PASS  electrical   25 of 25 items passed, 1484 s
+  PASS  corners      17 of 17 items passed, 1486 s
+  PASS  slack        72 of 72 items passed, 1487 s
+  PASS  macros       15 of 15 items passed, 1588 s
+  PASS  ir           2 of 2 items passed, 1665 s
+  PASS  drc          3 of 3 items passed, 2607 s
+  PASS  routing      6 of 6 items passed, 2635 s
+  PASS  mutants      2 of 2 items passed, 2653 s
+  PASS  exceptions   3 of 3 items passed, 2860 s
+  PASS  constrained  33 of 33 items passed, 2861 s
+  PASS  clocks       20 of 20 items passed, 2861 s
+  PASS  sdc          42 of 42 items passed, 2863 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  N/A   goals        no [[goal]] has a bound
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL slc_bank-func (not signed off): 26 passed; failed: gatesim; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Bank, gatesim alone after the assertion changes
+-----------------------------------------------
+
+::
+
+  PASS  gatesim      22 of 22 items passed, 450 s
+  SIGNOFF PARTIAL slc_bank-func (not signed off): 1 passed; not run: lock, design, bench, coverage, mutants, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, po
+
+Slice, whole run on slice-14 (func workload, with --record)
+-----------------------------------------------------------
+
+::
+
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  size         2 of 2 items passed, 73 s
+  PASS  design       14 of 14 items passed, 85 s
+  PASS  structure    7 of 7 items passed, 88 s
+  PASS  bench        16 of 16 items passed, 146 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  coverage     3 of 3 items passed, 262 s
+  FAIL  crossings    14 of 15 items passed, 1075 s
+          fail synchroniser/u_ahb_slave.reg_req: u_ahb_slave.reg_req to u_registers.u_req_sync.stage1: logic between stage 1 (u_registers.u_req_sync.stage1) and u_registers.u_req_sync.stage2 takes u_clk
+  FAIL  gatesim      21 of 22 items passed, 1329 s
+          fail final/test=shift: fails from seed1, seed2, seed3, ones: %Error: slc_bank_request_buffer.sv:102: Assertion failed in slc_tb.dut.u_u_bank1.u_request_buffer.overflow: 'assert' failed.; see /
+  PASS  mutants      2 of 2 items passed, 1946 s
+  PASS  grid         7 of 7 items passed, 2042 s
+  PASS  macros       11 of 11 items passed, 2211 s
+  PASS  placement    4 of 4 items passed, 2214 s
+  FAIL  equiv        5 of 6 items passed, 2391 s
+          fail registers: 18895 of 19366 registers' next states differ from the synthesised netlist: g_bank_bist[0].u_stage.bist_mode_out, g_bank_bist[0].u_stage.fail_out[0], g_bank_bist[0].u_stage.fail
+  ERROR power        0 of 1 items passed, 2475 s
+  ERROR ir           0 of 1 items passed, 2475 s
+  PASS  parasitics   3 of 3 items passed, 2684 s
+  FAIL  electrical   12 of 25 items passed, 2685 s
+          fail slew/func/SS: 55 pins over; worst load_slew12430/A 0.6742 ns (at most 0.32), load_slew12441/A 0.6502 ns (at most 0.32)
+          fail slew/func/TT: 52 pins over; worst load_slew12430/A 0.6226 ns (at most 0.32), load_slew12441/A 0.5984 ns (at most 0.32)
+          fail slew/func/FF: 52 pins over; worst load_slew12430/A 0.5952 ns (at most 0.32), _5647_/A 0.5755 ns (at most 0.32)
+          fail slew/shift/SS: 55 pins over; worst load_slew12430/A 0.6742 ns (at most 0.32), load_slew12441/A 0.6502 ns (at most 0.32)
+          fail slew/shift/TT: 52 pins over; worst load_slew12430/A 0.6226 ns (at most 0.32), load_slew12441/A 0.5984 ns (at most 0.32)
+          fail slew/shift/FF: 52 pins over; worst load_slew12430/A 0.5952 ns (at most 0.32), _5647_/A 0.5755 ns (at most 0.32)
+          fail slew/capture/SS: 55 pins over; worst load_slew12430/A 0.6742 ns (at most 0.32), load_slew12441/A 0.6502 ns (at most 0.32)
+          fail slew/capture/TT: 52 pins over; worst load_slew12430/A 0.6226 ns (at most 0.32), load_slew12441/A 0.5984 ns (at most 0.32)
+          fail slew/capture/FF: 52 pins over; worst load_slew12430/A 0.5952 ns (at most 0.32), _5647_/A 0.5755 ns (at most 0.32)
+          fail slew/bist/SS: 55 pins over; worst load_slew12430/A 0.6742 ns (at most 0.32), load_slew12441/A 0.6502 ns (at most 0.32)
+          fail slew/bist/TT: 52 pins over; worst load_slew12430/A 0.6226 ns (at most 0.32), load_slew12441/A 0.5984 ns (at most 0.32)
+          fail slew/bist/FF: 52 pins over; worst load_slew12430/A 0.5952 ns (at most 0.32), _5647_/A 0.5755 ns (at most 0.32)
+  PASS  corners      17 of 17 items passed, 2717 s
+  FAIL  slack        68 of 84 items passed, 2722 s
+          fail setup/func/SS: -0.026615 ns (at least 0), mesh_req_addr[38] to u_ingress.in_header[50]$_DFF_P_/D; 178 of 59709 endpoints miss, by 1.863 ns in all
+          fail hold/func/SS: -0.010964 ns (at least 0), mesh_req_data[139] to u_ingress.in_data[139]$_DFF_P_/D; 1 of 59704 endpoints miss, by 0.01096 ns in all
+          fail hold/func/TT: -0.006066 ns (at least 0), mesh_req_data[139] to u_ingress.in_data[139]$_DFF_P_/D; 50 of 59704 endpoints miss, by 0.04697 ns in all
+          fail hold/func/FF: -0.010874 ns (at least 0), mesh_req_addr[9] to u_ingress.in_header[21]$_DFF_P_/D; 251 of 59704 endpoints miss, by 1.515 ns in all
+          fail setup/shift/SS: -0.014276 ns (at least 0), u_fill_buffer.line_data[22]$_DFF_P_/QN to u_bank1/line_data[22]; 3 of 59722 endpoints miss, by 0.02279 ns in all
+          fail output_hold/shift/SS: -0.11026 ns (at least 0), u_crossbar.g_queue[3].u_queue.g_slot[0].u_slot.data_out[94]$_DFF_P_/QN to scan_out[5]; 8 of 698 endpoints miss, by 0.5463 ns in all
+          fail output_hold/shift/TT: -0.069436 ns (at least 0), u_crossbar.g_queue[3].u_queue.g_slot[0].u_slot.data_out[94]$_DFF_P_/QN to scan_out[5]; 7 of 698 endpoints miss, by 0.2621 ns in all
+          fail output_hold/shift/FF: -0.047981 ns (at least 0), u_crossbar.g_queue[3].u_queue.g_slot[0].u_slot.data_out[94]$_DFF_P_/QN to scan_out[5]; 5 of 698 endpoints miss, by 0.1384 ns in all
+          fail setup/capture/SS: -0.026615 ns (at least 0), mesh_req_addr[38] to u_ingress.in_header[50]$_DFF_P_/D; 178 of 59709 endpoints miss, by 1.863 ns in all
+          fail hold/capture/SS: -0.010964 ns (at least 0), mesh_req_data[139] to u_ingress.in_data[139]$_DFF_P_/D; 1 of 59704 endpoints miss, by 0.01096 ns in all
+          fail hold/capture/TT: -0.006066 ns (at least 0), mesh_req_data[139] to u_ingress.in_data[139]$_DFF_P_/D; 50 of 59704 endpoints miss, by 0.04697 ns in all
+          fail hold/capture/FF: -0.010874 ns (at least 0), mesh_req_addr[9] to u_ingress.in_header[21]$_DFF_P_/D; 251 of 59704 endpoints miss, by 1.515 ns in all
+  PASS  lvs          7 of 7 items passed, 2996 s
+  FAIL  rtl          3 of 6 items passed, 3159 s
+          fail outputs: 5 of 671 outputs differ from the RTL: mem_rd_id[0], mem_rd_id[1], mem_rd_id[2], mem_rd_id[3], mem_rd_id[4]
+          fail registers: 18591 of 19046 registers' next states differ from the RTL: g_bank_bist[0].u_stage.bist_mode_out, g_bank_bist[0].u_stage.fail_out[0], g_bank_bist[0].u_stage.fail_out[10], g_bank
+          fail macros: 190 of 3036 macro inputs differ from the RTL: u_writeback_buffer.u_array.g_macro[4].u_regfile.u_macro/raddr_in[0], u_writeback_buffer.u_array.g_macro[4].u_regfile.u_macro/raddr_in
+  PASS  exceptions   3 of 3 items passed, 5949 s
+  PASS  clocks       44 of 44 items passed, 5953 s
+  PASS  constrained  33 of 33 items passed, 5954 s
+  PASS  sdc          44 of 44 items passed, 5961 s
+  PASS  routing      6 of 6 items passed, 7037 s
+  FAIL  drc          3 of 4 items passed, 7584 s
+          fail rule/M7.W.2: 338 of 'Max. horizontal width of M7 : 640nm' at (315.98, 413.40) in slc_slice, (321.38, 413.40) in slc_slice, (318.68, 413.79) in slc_slice and 335 more; stock blocks have no
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail slc_bank: build/signoff/bank-func/report.json says FAIL, but changed since: rtl/bank/slc_bank_replay_queue.sv, rtl/bank/slc_bank_request_buffer.sv, rtl/bank/slc_bank_tag_pipeline.sv
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL slc_slice-func (not signed off): 19 passed; failed: gatesim, equiv, rtl, crossings, power, ir, drc, slack, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Slice, equiv and rtl with the scan enable pins held
+---------------------------------------------------
+
+::
+
+  PASS  equiv        6 of 6 items passed, 232 s
+  FAIL  crossings    15 of 16 items passed, 249 s
+          fail qualified/u_ahb_slave.reg_addr: in mode shift, u_registers.error_flags[0] takes u_ahb_slave.reg_addr with no select, enable or clock gate that follows from a listed synchroniser out of fa
+  PASS  rtl          7 of 7 items passed, 984 s
+  FAIL  gatesim      21 of 22 items passed, 1060 s
+          fail final/test=shift: fails from seed1, seed2, seed3, ones: %Error: slc_bank_request_buffer.sv:105: Assertion failed in slc_tb.dut.u_u_bank1.u_request_buffer.overflow: 'assert' failed.; see /
+  SIGNOFF FAIL slc_slice-func (not signed off): 2 passed; failed: gatesim, crossings; not run: lock, design, bench, coverage, mutants, size, structure, frozen, placement, macros, grid, routing, antenna,
+
+Slice, crossings, gatesim, power and ir after the configuration and bench changes
+---------------------------------------------------------------------------------
+
+::
+
+  FAIL  crossings    17 of 18 items passed, 461 s
+          fail pending/*: nothing fails under the pending row slc_slice:crossings: remove the row
+  FAIL  power        5 of 6 items passed, 1392 s
+          fail pending/*: nothing fails under the pending row slc_slice:power: remove the row
+  FAIL  gatesim      22 of 23 items passed, 1446 s
+          fail pending/*: nothing fails under the pending row slc_slice:gatesim: remove the row
+  OPEN  ir           0 of 2 items passed, 2330 s
+          fail drop/VDD: 9.4289 % (at most 1.8), 66 mV at u_writeback_buffer.u_array.g_macro[1].u_regfile.u_macro (308.802, 52.944) [open: sign-off slice-14: not yet run, as for power]
+          fail drop/VSS: 11.128 % (at most 1.8), 77.9 mV at u_bank2 (125.01, 133.083) [open: sign-off slice-14: not yet run, as for power]
+  SIGNOFF FAIL slc_slice-func (not signed off): 0 passed; failed: gatesim, crossings, power; open: ir; not run: lock, design, bench, coverage, mutants, size, equiv, rtl, structure, frozen, placement, ma

@@ -2,32 +2,37 @@
 
 `slc_slice` is one 256 KB slice of a QoS-partitioned system cache, built for ASAP7 at 1.0 GHz. It holds four set-interleaved 16-way banks of 64 sets of 64-byte lines. The bank (`slc_bank`) is one partition, hardened once and placed four times, and the top holds the mesh ingress, per-bank queues, the 32-line fill and writeback buffers, the response crossbar, sixteen per-class occupancy counters behind AHB-Lite, an IEEE 1149.1 TAP and a March C- BIST controller. There are 102 SRAM macros. The slice answers line reads and writes from the mesh on its north edge and fetches and writes back lines over the memory port on its south edge, with SEC-DED on every stored word.
 
-![Placed bank partition](doc/images/slc_bank_place.png)
+![Routed slice](doc/images/slc_slice_final.png)
 
-*The bank partition after placement (run bank-8), drawn from the placed DEF by OpenROAD's save_image: data groups in two macro rows with mirrored pairs facing shared pin channels, the tag macros and logic in the middle band, pins on the spine edge.*
+*The routed slice (run slice-14), drawn from its final DEF by OpenROAD's save_image: the four banks as hardened blocks in the quadrants, the spine of top logic between them with its north-south buses on M7, mesh pins on the north edge and memory pins on the south edge.*
 
 ## Status
 
-This is the trial netlist: full-size RTL (WAYS = 16, 4 x 23 + 10 macros), the testbench, the constraints of all four modes, and the flow through placement at both levels. Nothing is signed off, and the RTL is not frozen. Layout figures come from runs bank-8 and slice-10 (commit e236724, see runs/runs.csv), bench, coverage and mutant figures from the CI run (`scripts/ci.sh`, `signoff run signoff/slc_slice.toml --only lock,design,bench,coverage,mutants`) at commit 69a4aef. What is not met stands in `signoff/pending` with its figure.
+Both levels have been through every stage to GDS and through a whole `signoff run`: this is the first full pass. Nothing is signed off yet. The layout figures come from run bank-11 (flow at commit b1b44ff) and run slice-14 (flow at commit 8c5b3cf), and the sign-off figures from whole and `--only` runs of `signoff` on those two layouts, with the configuration of commit 45cd5a9 or the commit that each record names (runs/runs.csv, runs/bank_first_pass.rst, runs/slice_first_pass.rst, runs/signoff.csv). Every miss stands in `signoff/pending` with its figure.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
 | Read hit latency, at most 12 cycles | 11 cycles | bench `+test=latency` | met |
 | One 64-byte hit every two cycles (500 per 1,000 cycles) | 500 | bench `+test=workload` | met |
 | Fills and writebacks at the memory port's full rate (500 per 1,000 cycles each) | 293 fill and 179 writeback lines | bench `+test=workload` | open |
-| Bench runs | 11 of 11 pass; coverage passes | sign-off bench and coverage | met |
-| Mutants, 26 of 30 and 14 of 20 in control | 26 of 30 and 17 of 20 | sign-off mutants | met |
-| Bank placed setup WNS at SS, within 5% of the period | +57 ps | bank-8 | met |
-| Top placed setup WNS at SS, within 5% of the period | -680 ps at slice-10; at 69a4aef -757 ps, every failing path a scan path (scan_en pin to the flops' scan enables, scan ports), and no register-to-register path failing | slice-10, placement at 69a4aef | open |
-| Top routability at placement | no crowded place left in the check | slice-10 | met |
-| Bank static drop, 0.6% share (estimate at placement) | 0.26% on each supply at 82 mW | bank-8 | met at placement |
-| Top static drop, 1.8% share (estimate, top's own cells) | 0.63% VDD, 0.69% VSS | slice-10 | met at placement |
-| Scan chains within 10% in each phase group | phase 0: top chains of 4,723 flops, bank 0's of 1,647 | slice-10, bank-8 | open |
-| Bank cells, estimate 26,000 | 26,623 after synthesis | first synthesis | recorded |
-| Top cells, estimate 17,000 | 42,681 after synthesis | first synthesis | recorded, see the plan |
-| Setup and hold in every mode at SS and FF, skew, SLVT share, IR maps | not run: no clock tree or routing yet | | open |
+| Bank: setup and hold in every mode at SS and FF | setup +2.9 ps, hold +1.8 ps, 72 of 72 slack items | sign-off bank-11 | met |
+| Bank: whole sign-off | 26 checks pass (among them slack, drc, lvs, routing, ir); gatesim failed on two RTL assertions, since mended, and then passed 22 of 22 alone on the same layout | sign-off bank-11, whole and `--only gatesim` | open until a whole run passes |
+| Slice: whole sign-off | lock, size, design, structure, bench, coverage, mutants, equiv, rtl, crossings, gatesim, placement, macros, grid, parasitics, corners, lvs and the constraint checks pass; slack, electrical, ir, drc (338 M7.W.2 markers on the wide M7 straps over the banks) and levels (the bank's own run) fail and are pending | sign-off slice-14, whole and `--only` | open |
+| Slice: setup and hold in every mode at SS and FF | setup -26.6 ps (mesh inputs), hold -11.0 ps; 68 of 84 slack items | sign-off slice-14 | open |
+| Slice timed flat with the banks' netlists and parasitics (R8) | across the bank boundaries setup +4.3 ps and hold +27.3 ps in func at SS, setup -17.4 ps in shift; inside the top hold -32.2 ps (func) and -110 ps (shift) at SS | `make slc_slice-flat` on slice-14 | open |
+| Clock skew: 80 ps within a partition, 100 ps across the slice | core_clk 52.6 ps in the top, 37.1 ps in a bank, 100.2 ps across the slice at SS (39.2 ps at FF); shift phases at most 93.7 ps across | `make slc_slice-skew` on slice-14 | open (0.2 ps over at SS) |
+| Static drop, 0.6% in the bank and 1.8% in the top (func workload) | bank 0.21% and 0.22% (bank-11); top 9.43% and 11.13% with the grid fed only at its six M9 pin shapes (slice-14) | sign-off | bank met, top open |
+| Scan chains within 10% in each phase group | 4.8% in phase 0 (1,574 to 1,649), 0.1% elsewhere | `make report-scan-balance` on slice-14 | met |
+| Scan shift through every chain on the final netlists, each group in its own slot (R12) | 28 of 28 chains | `make scan-sim-netlist` on slice-14 | met |
+| SLVT share of cells, at most 35% | 0% (RVT and LVT only) | `make report-cells` | met |
+| Bank cells, estimate 26,000 | 26,120 after synthesis | sign-off bank-11 | recorded |
+| Top cells, estimate 17,000 | 42,681 at the first synthesis, 43,529 in slice-14 | first synthesis, sign-off slice-14 | recorded, see the plan |
 
 The SRAM macros have typical-corner models only, so every timing and power figure that includes them is an estimate.
+
+### RTL freeze
+
+The RTL is frozen at commit 9aded25 (see the plan's section on RTL freeze). The first pass called only for changes to assertions. A later RTL change names its reason (a report, a review finding or a failing test) in its commit message.
 
 ## Running it
 
@@ -35,26 +40,30 @@ The test command, which CI runs from `.ci/run`:
 
     bash scripts/ci.sh
 
-It runs the reference model's self-test, `signoff run --only lock,design,bench` at both levels, the bank's flow through global placement with the floorplan check and the equivalence of the placed netlist with the RTL, the top's synthesis, and `signoff run --early` on both levels. It ends with a line `N passed, N failed`.
+It runs the reference model's self-test, `signoff run --only lock,design,bench,coverage` at both levels and the mutants at the top, the bank's flow through global placement with the floorplan check and the equivalence of the placed netlist with the RTL, the top's synthesis on the placed bank's views, and `signoff run --early` on both levels. It ends with a line `N passed, N failed`.
 
-Other targets:
+Other targets (see flow/README.rst and tests/checks.rst):
 
 | Command | What it does |
 |---|---|
-| `make slc_bank-place`, `make slc_slice-place` | synthesis, floorplan, scan swap, power grid and placement of a level, each stage saved under build/ and redone when its inputs' content changes |
-| `make slc_bank-check` | the floorplan and settings check of the placed bank |
+| `make slc_bank-gds`, `make slc_slice-gds` | every stage of a level from synthesis to `build/<level>/final.gds`, each stage saved under build/ and redone when its inputs' content changes |
+| `signoff run signoff/slc_bank.toml`, `signoff run signoff/slc_slice.toml` | the whole sign-off of a level (`-D workload=shift` for the shift power workload) |
+| `make slc_slice-flat`, `make slc_slice-skew` | the slice timed flat in every mode at SS and FF, and the clock skew by partition |
+| `make reports` | SLVT share, utilization, scan balance and IR maps |
+| `make scan-sim-netlist`, `make xcheck` | the scan shift simulation on the final netlists and the four-state reset check |
 | `bash tb/run_bench.sh` | the eleven testbench runs in the simulator |
-| `make xcheck`, `make scan-sim` | the four-state reset check and the scan shift simulation |
 | `make model` | the two Murphi models and the reference model's checks (outside CI; needs the Debian package rumur) |
 
 ## Tools
 
-The project needs the `signoff` command, which is its sign-off, and the synthesis, place-and-route, simulation and equivalence tools listed with their versions in [tools/README.rst](tools/README.rst), together with OpenROAD, Verilator, Python 3 and the ASAP7 kit in `$FLOW_HOME/platforms/asap7`.
+The project needs the `signoff` command, which is its sign-off, and the synthesis, place-and-route, simulation and equivalence tools listed with their versions in [tools/README.rst](tools/README.rst), together with OpenROAD, KLayout's Python module, Verilator, Python 3 and the ASAP7 kit in `$FLOW_HOME/platforms/asap7`.
 
 ## Documents
 
 - [doc/plan.rst](doc/plan.rst): the specification, with floorplan, clocking, budgets and cell counts
 - [doc/interface.rst](doc/interface.rst): ports, registers, protocols and ordering rules
 - [doc/design_review.rst](doc/design_review.rst): review findings and the runs that cover them
-- [runs/](runs/): the table of layout runs and a record of each run that decided something
+- [doc/integration.rst](doc/integration.rst): notes for chip integration
+- [runs/](runs/): the table of layout runs, a record of each run that decided something, and excerpts of the sign-off reports
+- [views/](views/): the scan chain description of the routed slice
 - [model/README.rst](model/README.rst): the protocol models and the reference model
