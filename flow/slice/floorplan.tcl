@@ -90,20 +90,47 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Rows stand in the spine alone. The channels between north and south banks and the strips at
-# the die's edges carry wires only: with rows there, repair put over a thousand buffers of the
-# spine's nets into the channels and crowded their mouths.
+# Rows stand in the spine, and in two short stretches of the west channel. The channels and the
+# strips at the die's edges carry wires otherwise: with rows along them, repair put over a
+# thousand buffers of the spine's nets into the channels and crowded their mouths. The west
+# channel's pins (AHB, TAP, scan, resets) lie 260 um from the spine; with no row on the way,
+# their first buffers stood in the spine and the wires from the pins reached 0.67 ns of slew
+# (slice-14). A stretch at the channel's mouth takes the port buffers, one half-way the repeaters.
+set channel_low [expr {$bank_height + $halo}]
+set channel_high [expr {$y_north - $halo}]
+set channel_stretches [list \
+  [list [expr {$x_west + $halo}] [expr {$x_west + $halo + 12.0}]] \
+  [list [expr {$x_west + $bank_width / 2.0 - 6.0}] [expr {$x_west + $bank_width / 2.0 + 6.0}]]]
+set channel_rows 0
 foreach row [$block getRows] {
   set site [$row getSite]
   set site_width [$site getWidth]
-  set first [expr {int(ceil([ord::microns_to_dbu [expr {$spine_west + $halo}]] / double($site_width)))}]
-  set last [expr {int(floor([ord::microns_to_dbu [expr {$spine_east - $halo}]] / double($site_width)))}]
   set name [$row getName]
   set orientation [$row getOrient]
   set y [lindex [$row getOrigin] 1]
+  set row_top [expr {$y + [$site getHeight]}]
   odb::dbRow_destroy $row
-  odb::dbRow_create $block $name $site [expr {$first * $site_width}] $y $orientation HORIZONTAL \
-    [expr {$last - $first}] $site_width
+  set stretches [list [list [expr {$spine_west + $halo}] [expr {$spine_east - $halo}]]]
+  if {$y >= [ord::microns_to_dbu $channel_low] && $row_top <= [ord::microns_to_dbu $channel_high]} {
+    set stretches [concat $stretches $channel_stretches]
+  }
+  set part 0
+  foreach stretch $stretches {
+    lassign $stretch from to
+    set first [expr {int(ceil([ord::microns_to_dbu $from] / double($site_width)))}]
+    set last [expr {int(floor([ord::microns_to_dbu $to] / double($site_width)))}]
+    set row_name [expr {$part == 0 ? $name : "${name}_channel$part"}]
+    odb::dbRow_create $block $row_name $site [expr {$first * $site_width}] $y $orientation HORIZONTAL \
+      [expr {$last - $first}] $site_width
+    if {$part > 0} {
+      incr channel_rows
+    }
+    incr part
+  }
+}
+puts "channel rows: $channel_rows"
+if {$channel_rows == 0} {
+  error "no row fits the west channel between [format %.3f $channel_low] and [format %.3f $channel_high] um"
 }
 
 tapcell -distance 25 \
