@@ -42,6 +42,19 @@ if {$timing_mode eq "shift"} {
 }
 port_budget $scan_outside $scan_delay {scan_en scan_in* scan_out*}
 
+# The flow times one mode. Two checks of the shift mode bind harder than the func mode's, so the
+# flow's constraints take them in too:
+# - Shift hold at the scan outputs counts against the forwarded scan clock at its pin, which the
+#   clock generator's scan gate reaches late in the tree: the outputs need that much delay
+#   (slice-14: -110 ps at SS with none).
+# - In shift the top's phase launches into bank 1 one core cycle before bank 1's phase captures,
+#   with the shift clocks' setup uncertainty of 120 ps in place of the core clock's 30 ps
+#   (slice-14: -14.3 ps at SS from the fill buffer). Bank 1's clock pin takes that uncertainty.
+if {$timing_mode eq "flow"} {
+  set_output_delay -clock scan_clk -min 0 -add_delay [get_ports scan_out*]
+  set_clock_uncertainty -setup 120 [get_pins u_bank1/clk]
+}
+
 # Asynchronous resets, bounded from the pin by a maximum delay
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock fab_clk [get_ports fab_rst_n]
