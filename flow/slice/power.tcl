@@ -31,9 +31,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Banks: wide M7 straps over them meet their M6 pins. Signals do not use M7 there (see below).
+# Banks: dense M7 straps over them meet their M6 pins. Signals do not use M7 there (see below).
+# The kit allows M7 640 nm wide at most (M7.W.2), in odd multiples of 32 nm: straps of 544 nm
+# every 1.6 um give each supply 34% of the layer, as the 2.0 um straps every 5.4 um of slice-14
+# did (37%), which broke that rule 338 times.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells {slc_bank} -halo {0} -grid_over_pg_pins
-add_pdn_stripe -grid banks -layer M7 -width 2.0 -spacing 0.7 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid banks -layer M7 -width 0.544 -spacing 0.256 -pitch 1.6 -offset 0.4
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid banks -layers {M7 M8}
 
