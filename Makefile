@@ -240,6 +240,14 @@ $(BUILD)/slc_slice/scan_chains.txt: $(BUILD)/slc_slice/final.odb $(BUILD)/slc_ba
 
 slc_slice-chains: $(BUILD)/slc_slice/scan_chains.txt
 
+# Feed points of the slice's sign-off drop analysis, from the power stage's bump lists: a
+# configuration include, committed with this generator
+.PHONY: slc_slice-bump-sources
+slc_slice-bump-sources: $(BUILD)/slc_slice/power.odb scripts/bump_sources.py
+	$(PYTHON) scripts/bump_sources.py --die $(slc_slice_DIE_WIDTH) $(slc_slice_DIE_HEIGHT) \
+	  --supply VDD=$(BUILD)/slc_slice/bumps_VDD.csv --supply VSS=$(BUILD)/slc_slice/bumps_VSS.csv \
+	  --out signoff/slc_slice_bumps.toml
+
 # The committed copy of the description
 .PHONY: scan-chain-description chains-bad
 scan-chain-description: $(BUILD)/slc_slice/scan_chains.txt

@@ -1,5 +1,5 @@
 # Slice top with its four bank partitions
-include = ["signoff/slc_slice.limits.toml", "signoff/workload/slc_slice_$workload.toml"]
+include = ["signoff/slc_slice.limits.toml", "signoff/workload/slc_slice_$workload.toml", "signoff/slc_slice_bumps.toml"]
 name = "slc_slice-$workload"
 design = "designs/slc_slice.json"
 patience = 3

@@ -74,6 +74,9 @@ reports-bad:
 	  --keepout $(slc_bank_MACRO_KEEPOUT) --max-utilization $(slc_bank_UTILIZATION))
 	$(call expect_report_failure,scan_unbalanced,FAIL phase 0: chain 13 \(1649\) is 323.9% longer than chain 11 \(389\),\
 	  $(PYTHON) scripts/report_scan_balance.py $(REPORT_CASES)/scan_unbalanced.txt --max-spread $(SCAN_SPREAD_MAX_PCT))
+	$(call expect_report_failure,bumps_short_line,bumps_short_line.csv:2: expected x. y. pad. volts,\
+	  $(PYTHON) scripts/bump_sources.py --die 560 550 --supply VDD=$(REPORT_CASES)/bumps_short_line.csv \
+	  --out $(BAD_DIR)/bumps_short_line.toml)
 	$(call expect_report_failure,ir_truncated,VDD.voltage.csv:7: cannot read,\
 	  $(PYTHON) scripts/ir_map.py --run $(REPORT_CASES)/ir_truncated --nets $(IR_NETS) --supply $(IR_SUPPLY) \
 	  --label truncated --out-dir $(BAD_DIR)/ir_truncated)
