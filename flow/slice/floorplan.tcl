@@ -158,6 +158,37 @@ foreach inst [$block getInsts] {
 }
 puts "region centre: $members cells"
 
+# The registers that capture the mesh inputs stand in a band a quarter of the die south of the
+# north pins. Their ports' budgets count from the mean clock arrival at the registers, with 5% of
+# derate on a clock of some 850 ps. These registers reach the mean later at SS than at FF in
+# proportion, so hold buffers for FF take the setup margin at SS. Next to the pins (slice-15)
+# that left setup -33.9 ps with hold -10.6 ps, each corner timed alone; in the band the two misses
+# come out even, at -21.6 ps and -18.2 ps (slice-17). Neither place closes both.
+# The registers are found as the endpoints that the mesh inputs reach.
+set capture_low 0.76
+set capture_high 0.82
+set capture_region [odb::dbRegion_create $block mesh_capture]
+$capture_region setRegionType INCLUSIVE
+odb::dbBox_create $capture_region \
+  [ord::microns_to_dbu [lindex $spine_box 0]] [ord::microns_to_dbu [expr {$capture_low * $die_height}]] \
+  [ord::microns_to_dbu [lindex $spine_box 1]] [ord::microns_to_dbu [expr {$capture_high * $die_height}]]
+set capture_group [odb::dbGroup_create $capture_region mesh_capture]
+set captured {}
+set mesh_inputs [get_ports -filter "direction == input" {mesh_*}]
+foreach pin [get_fanout -from $mesh_inputs -endpoints_only -flat] {
+  set cell [get_cells -of_objects $pin]
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $captured [$inst getName]]} {
+    continue
+  }
+  dict set captured [$inst getName] 1
+  $capture_group addInst $inst
+}
+puts "region mesh_capture: [dict size $captured] registers"
+if {[dict size $captured] < 300} {
+  error "the mesh inputs reach [dict size $captured] registers; the ingress captures over 300"
+}
+
 # Pins: the mesh and core_clk on the north edge of the spine, memory on the south edge,
 # the rest on the west edge at the mouth of the channel, each bus in its own stretch.
 proc place_bus_pins {edge from to buses} {
