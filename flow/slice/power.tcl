@@ -8,7 +8,6 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Bumps stand on a 50 um pitch, in columns and rows of one supply each, VDD first.
 set bump_pitch 50.0
-set strap_width 1.6
 
 define_pdn_grid -name core -voltage_domains CORE -pins $::env(SUPPLY_PIN_LAYER) -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -16,13 +15,20 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-# M8 straps every 25 um, VDD and VSS in turn, as wide as the layer allows: at every 50 um the
-# bank's current reached the M9 straps through M8 with 6.5% of drop.
-set m8_width 2.0
-add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $bump_pitch \
-  -spacing [expr {$bump_pitch / 2 - $m8_width}] -offset [expr {$bump_pitch / 2 - $m8_width / 2}]
-add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch [expr {2 * $bump_pitch}] \
-  -spacing [expr {$bump_pitch - $strap_width}] -offset [expr {$bump_pitch / 2 - $strap_width / 2}]
+
+# M8 carries no signal, so it is filled with straps as wide (2.0 um) and as close (1.0 um) as
+# the kit allows, VDD and VSS in turn. The drop analysis takes each bank's current at one node in
+# its middle, and with M8 straps only every 25 um that node dropped 106 mV on VSS; with these,
+# 13 mV (power stage of slice-17, banks at 161 mW each, nothing else drawing).
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 0.5
+
+# Each bump column is five M9 straps of its supply under the 16 um pads, where one 1.6 um strap
+# was: each bump then reaches five times as many M8 straps (VSS at the bank's node 10.6 mV).
+# scripts/bump_sources.py puts the sign-off's feed points on the same five lanes.
+foreach lane {-6 -3 0 3 6} {
+  add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch [expr {2 * $bump_pitch}] \
+    -spacing [expr {$bump_pitch - 2.0}] -offset [expr {$bump_pitch / 2 + $lane - 1.0}]
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -59,7 +65,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Bump feed points for the drop analysis: one at each bump, on its M9 strap, as wide as the pad
+# Bump feed points for the drop analysis, a square as wide as the pad at each bump
 set pad 16.0
 foreach supply {VDD VSS} volts {0.63 0.0} first {0 1} {
   set feeds [open $::env(STAGE_DIR)/bumps_$supply.csv w]
