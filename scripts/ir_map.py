@@ -155,6 +155,8 @@ def render(worst, scale_mv, title, pixels):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--run", required=True, help="output folder of a sign-off run that made the IR check")
+    parser.add_argument("--voltages", default="ir/{net}.voltage.csv",
+                        help="node voltage file of each net within the run's folder")
     parser.add_argument("--nets", nargs="+", required=True, help="supply nets, NET or NET:ground")
     parser.add_argument("--supply", type=float, required=True, help="supply voltage of the power nets, V")
     parser.add_argument("--def", dest="def_path", help="DEF whose die outline the maps take")
@@ -170,7 +172,7 @@ def main():
         maps = []
         for entry in args.nets:
             net, _, role = entry.partition(":")
-            nodes = read_nodes(Path(args.run) / "ir" / f"{net}.voltage.csv")
+            nodes = read_nodes(Path(args.run) / args.voltages.format(net=net))
             maps.append((net, role == "ground", nodes))
 
         # One outline and one scale for every net of the run, so the maps compare
@@ -192,7 +194,7 @@ def main():
         results.append((net, worst, drop))
     scale_mv = max(1000.0 * drop.max() for _, _, drop in results)
 
-    lines = [f"Static drop maps of {args.label} from {Path(args.run) / 'ir'}", "",
+    lines = [f"Static drop maps of {args.label} from {Path(args.run) / args.voltages}", "",
              f"{'net':<8} {'nodes':>9} {'worst (mV)':>11} {'worst (%)':>10} {'mean (mV)':>10}  picture"]
     for net, worst, drop in results:
         if drop.min() < -1e-6:

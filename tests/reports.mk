@@ -48,10 +48,16 @@ report-scan-balance:
 # and workload (signoff/LEVEL.toml -D workload=W, in its default folder or as SIGNOFF_RUNS/LEVEL-W)
 ir-maps: $(foreach l,$(REPORT_LEVELS),$(foreach w,$(IR_WORKLOADS),ir-map-$(l)-$(w)))
 
+# The bank's shift workload is drawn from the project's own check, which stands in for the
+# sign-off's power check there (tests/checks.rst).
+ir_run      = $(if $(filter slc_bank-shift,$(1)),$(CHECKS_DIR)/bank-shift-drop,$(SIGNOFF_RUNS)/$(1))
+ir_voltages = $(if $(filter slc_bank-shift,$(1)),drop_{net}.csv,ir/{net}.voltage.csv)
+
 ir-map-%:
 	@mkdir -p $(REPORT_DIR)
-	$(PYTHON) scripts/ir_map.py --run $(SIGNOFF_RUNS)/$* --nets $(IR_NETS) --supply $(IR_SUPPLY) \
-	  --def $(call level_def,$(firstword $(subst -, ,$*))) --label $(subst -,_,$*) --out-dir $(REPORT_DIR)
+	$(PYTHON) scripts/ir_map.py --run $(call ir_run,$*) --voltages '$(call ir_voltages,$*)' --nets $(IR_NETS) \
+	  --supply $(IR_SUPPLY) --def $(call level_def,$(firstword $(subst -, ,$*))) --label $(subst -,_,$*) \
+	  --out-dir $(REPORT_DIR)
 
 # Each report on a bad input: passes only when the report fails, with its reason
 REPORT_CASES := tests/cases/reports
