@@ -243,7 +243,7 @@ slc_slice-chains: $(BUILD)/slc_slice/scan_chains.txt
 # Feed points of the slice's sign-off drop analysis, from the power stage's bump lists: a
 # configuration include, committed with this generator. The lanes are those of the M9 straps
 # under each bump in flow/slice/power.tcl.
-BUMP_LANES := -6 -3 0 3 6
+BUMP_LANES := -6 0 6
 .PHONY: slc_slice-bump-sources
 slc_slice-bump-sources: $(BUILD)/slc_slice/power.odb scripts/bump_sources.py
 	$(PYTHON) scripts/bump_sources.py --die $(slc_slice_DIE_WIDTH) $(slc_slice_DIE_HEIGHT) --lanes $(BUMP_LANES) \

@@ -27,5 +27,5 @@ slice-13,slc_slice,667f638,grt,-364,-78.0,-277,3 tracks,-,-,90%,"inclusive unit 
 slice-14,slc_slice,8c5b3cf,final,-37,-6.3,-2,none,0,-,90%,"units placed by their nets with only the clock generator fenced, clock slew aim 70 ps, a quarter of each layer kept back in global routing: detailed route clean in seven rounds; sign-off setup -26.6 ps and hold -11.0 ps on mesh inputs, slew 0.674 ns on 55 pins, lvs passes; skew 100.2 ps across the slice at SS"
 slice-15,slc_slice,66739c6,final,-54,-11.0,-6,none,0,-,90%,"rows at the west channel's mouth and half-way, M7 straps of 544 nm over the banks, the shift mode's scan_out hold and bank 1 uncertainty in the flow's constraints: no slew violator; timed one corner a session the mesh capture registers miss setup by 33.9 ps and hold by 10.6 ps; drop fed at the bumps 9.53% (VDD) and 25.53% (VSS, at bank 3's node)"
 slice-16,slc_slice,66739c6 and edits,final,-1,-0.0,-50,none,0,-,90%,"experiment: the mesh header and data registers fenced 130 um south of the pins; one corner a session setup -11.2 ps, hold -24.5 ps (pin_write_open, not fenced)"
-slice-17,slc_slice,66739c6 and edits,final,-1,-0.0,-39,none,0,-,90%,"experiment: the 320 registers that the mesh inputs reach fenced in that band; one corner a session setup -21.6 ps, hold -18.2 ps; on its power stage the bank nodes' drop fell from 106 to 10.6 mV (VSS) with M8 filled and five M9 straps a bump column"
-slice-18,slc_slice,2cc6f21,final,0,-0.0,-52,none,0,-,90%,"capture band, M8 filled, five M9 straps a bump column; one corner a session setup -21.5 ps and hold -15.2 ps on the mesh capture registers; clock skew 117.5 ps in the top and 143.9 ps across the slice at SS (clock generator's registers 65 ps early); whole sign-off in the README"
+slice-17,slc_slice,66739c6 and edits,final,-1,-0.0,-39,none,0,-,90%,"experiment: the 320 registers that the mesh inputs reach fenced in that band; one corner a session setup -21.6 ps, hold -18.2 ps; on its power stage the bank nodes' drop fell from 106 to 10.6 mV (VSS) with M8 filled and three M9 straps a bump column (five asked for, two dropped by the grid generator)"
+slice-18,slc_slice,2cc6f21,final,0,-0.0,-52,none,0,-,90%,"capture band, M8 filled, three M9 straps a bump column (five asked for, two dropped by the grid generator); one corner a session setup -21.5 ps and hold -15.2 ps on the mesh capture registers; clock skew 117.5 ps in the top and 143.9 ps across the slice at SS (clock generator's registers 65 ps early); whole sign-off in the README"

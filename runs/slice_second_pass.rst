@@ -43,7 +43,7 @@ Grid                                                        VDD         VSS
 ==========================================================  ==========  ==========
 M8 every 25 um, one 1.6 um M9 strap a bump column           26.5 mV     106 mV
 M8 filled (2.0 um straps, 1.0 um apart)                     6.2 mV      13.1 mV
-as above, five 2.0 um M9 straps under each bump column      4.4 mV      10.6 mV
+as above, three 2.0 um M9 straps under each bump column     4.4 mV      10.6 mV
 ==========================================================  ==========  ==========
 
 Moving the bump columns by 10 or 20 um did not help (VSS 13.3 and 16.4 mV). The M7 straps over the banks are now 544 nm wide every 1.6 um, since the kit allows 640 nm at most (338 markers of M7.W.2 in the first sign-off).

@@ -22,10 +22,11 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -off
 # 13 mV (power stage of slice-17, banks at 161 mW each, nothing else drawing).
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 0.5
 
-# Each bump column is five M9 straps of its supply under the 16 um pads, where one 1.6 um strap
-# was: each bump then reaches five times as many M8 straps (VSS at the bank's node 10.6 mV).
-# scripts/bump_sources.py puts the sign-off's feed points on the same five lanes.
-foreach lane {-6 -3 0 3 6} {
+# Each bump column is three M9 straps of its supply under the 16 um pads, 6 um apart, where one
+# 1.6 um strap was: each bump then reaches three times as many M8 straps (VSS at the bank's node
+# 10.6 mV). Straps 3 um apart were dropped by the grid generator, so only these three are asked
+# for. scripts/bump_sources.py puts the sign-off's feed points on the same lanes.
+foreach lane {-6 0 6} {
   add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch [expr {2 * $bump_pitch}] \
     -spacing [expr {$bump_pitch - 2.0}] -offset [expr {$bump_pitch / 2 + $lane - 1.0}]
 }
