@@ -220,6 +220,7 @@ module slc_tb;
     logic [7:0]      txid;
     logic [31:0]     seed;
     bit              fill_error;
+    bit              pair;
     bit              exp_hit;
     bit              exp_error;
     bit              check_data;
@@ -240,6 +241,7 @@ module slc_tb;
   int  max_in_flight = 64;
   bit  mesh_peer_request = 1;
   bit  fuzzy_ok = 0;
+  bit  pair_ok = 0;
 
   // Requests
   request_t send_queue [$];
@@ -623,7 +625,7 @@ module slc_tb;
     r = issue_slot;
     b = bank_of(r.addr);
     s = set_of(r.addr);
-    while (!fuzzy_ok && active_count[b][s] > 0 && active_line[b][s] != r.addr)
+    while (!fuzzy_ok && !pair_ok && active_count[b][s] > 0 && active_line[b][s] != r.addr)
       @(negedge core_clk);
     while (send_queue.size() >= queue_limit || outstanding_count + send_queue.size() >= max_in_flight)
       @(negedge core_clk);
@@ -638,7 +640,9 @@ module slc_tb;
         t = free_txid();
       end
     end
-    if (active_count[b][s] > 0 && active_line[b][s] != r.addr)
+    // A pair whose outcome is the same in either order leaves the set exact
+    r.pair = pair_ok && active_count[b][s] > 0 && active_line[b][s] != r.addr;
+    if (active_count[b][s] > 0 && active_line[b][s] != r.addr && !r.pair)
       make_fuzzy(b, s);
     active_count[b][s]++;
     active_line[b][s] = r.addr;
@@ -775,16 +779,26 @@ module slc_tb;
     return flags;
   endfunction
 
-  function automatic int choose_victim(input int b, input int s);
+  function automatic int choose_victim(input int b, input int s, input logic [15:0] pending = 0);
     logic [15:0] over = 0;
     for (int w = 0; w < way_count; w++)
       if (way_state[b][s][w] == INVALID)
         return w;
     for (int w = 0; w < way_count; w++)
-      over[w] = over_target(int'(way_class[b][s][w]));
+      over[w] = over_target(int'(way_class[b][s][w])) && !pending[w];
     if (over == 0)
-      over = 16'hFFFF;
+      over = ~pending;
     return plru_pick(set_plru[b][s], over);
+  endfunction
+
+  // Ways of the set that read misses in flight have taken
+  function automatic logic [15:0] pending_ways(input int b, input int s);
+    logic [15:0] ways = 0;
+    for (int t = 0; t < txid_count; t++)
+      if (txid_busy[t] && outstanding[t].op == 0 && !outstanding[t].exp_hit
+          && bank_of(outstanding[t].addr) == b && set_of(outstanding[t].addr) == s && find_way(outstanding[t].addr) >= 0)
+        ways[find_way(outstanding[t].addr)] = 1;
+    return ways;
   endfunction
 
   function automatic int find_way(input line_addr_t addr);
@@ -878,7 +892,7 @@ module slc_tb;
     end else begin
       r.exp_hit = 0;
       model_misses++;
-      w = choose_victim(b, s);
+      w = choose_victim(b, s, r.pair ? pending_ways(b, s) : 16'h0);
       if (way_state[b][s][w] != INVALID) begin
         line_addr_t victim = line_address(b, s, way_tag[b][s][w]);
         count_model[way_class[b][s][w]]--;
@@ -2144,6 +2158,38 @@ module slc_tb;
     memory.stall_acks = 0;
     drain();
 
+    // A miss right behind a read miss in its set, whose new class is the only one over
+    // target: the fill-pending way is no victim. Either order of the two misses evicts the
+    // same two clean lines and reads each new line once, so the set stays exact for the
+    // pair and goes fuzzy only once both are answered.
+    memory_timing(100, 150, 5, 20);
+    issue_gap_max = 0;
+    for (b = 0; b < bank_count; b++) begin
+      read_line(test_line(b, 55, 200), 11);
+      for (s = 56; s < 59; s++)
+        for (int t = 0; t < 16; t++)
+          read_line(test_line(b, s, 200 + t), 1);
+    end
+    drain();
+    set_target(11, 0);
+    for (s = 56; s < 59; s++)
+      for (b = 0; b < bank_count; b++) begin
+        read_line(test_line(b, s, 220), 11);
+        pair_ok = 1;
+        if (s == 57)
+          write_line(test_line(b, s, 221), 1, $urandom);
+        else
+          read_line(test_line(b, s, 221), s == 58 ? 11 : 1);
+        pair_ok = 0;
+        wait_cycles(30);
+      end
+    drain();
+    check_counts("misses behind a fill-pending way");
+    for (s = 56; s < 59; s++)
+      for (b = 0; b < bank_count; b++)
+        make_fuzzy(b, s);
+    set_target(11, 4096);
+
     // Many lines of one set in flight, slow fills
     fuzzy_ok = 1;
     memory_timing(60, 200, 5, 40);
@@ -2154,29 +2200,6 @@ module slc_tb;
     for (int t = 0; t < 20; t++)
       read_line(test_line(3, 50, 100 + t), 10);
     drain();
-
-    // A miss right behind a read miss in its set, whose new class is over target: the
-    // fill-pending way is no victim, although its class is the only one over target
-    memory_timing(100, 150, 5, 20);
-    issue_gap_max = 0;
-    for (b = 0; b < bank_count; b++)
-      for (int t = 0; t < 16; t++)
-        read_line(test_line(b, 54, 200 + t), 1);
-    for (b = 0; b < bank_count; b++)
-      read_line(test_line(b, 55, 200), 11);
-    drain();
-    set_target(11, 0);
-    for (int round = 0; round < 3; round++)
-      for (b = 0; b < bank_count; b++) begin
-        read_line(test_line(b, 54, 220 + 2 * round), 11);
-        if (round == 1)
-          write_line(test_line(b, 54, 221 + 2 * round), 1, $urandom);
-        else
-          read_line(test_line(b, 54, 221 + 2 * round), 1);
-        wait_cycles(30);
-      end
-    drain();
-    set_target(11, 4096);
 
     // Random traffic on few sets, lines meeting in any order
     randomize_timing();
@@ -2238,6 +2261,32 @@ module slc_tb;
       fail("a read of an evicted line finished before its writeback was acknowledged");
     memory.hold_wr_credits = 0;
     drain();
+
+    // The memory link lost in each cycle of a burst of 32 writebacks, one drop a round.
+    // Each round starts the link with no write credits and every writeback entry taken by
+    // a write miss with a dirty victim. Credits then return one a cycle, so the burst keeps
+    // the same timing from round to round and each drop meets a different flit. Whatever
+    // was in flight is sent again from its first beat.
+    memory.free_latency_max = 0;
+    for (int t = 0; t < 16; t++)
+      for (int s = 56; s < 64; s++)
+        for (int b = 0; b < bank_count; b++)
+          write_line(test_line(b, s, t), 3, $urandom);
+    wait_responses();
+    for (int delay = 0; delay < 72; delay++) begin
+      memory.hold_wr_credits = 1;
+      bounce_memory_link(10);
+      for (int s = 56; s < 64; s++)
+        for (int b = 0; b < bank_count; b++)
+          write_line(test_line(b, s, 16 + delay), 3, $urandom);
+      wait_responses();
+      wait_cycles(20);
+      memory.hold_wr_credits = 0;
+      wait_cycles(delay);
+      bounce_memory_link(3);
+      drain(20000);
+    end
+    memory.free_latency_max = 3;
 
     // Every fill entry taken, then mesh writes behind the waiting misses
     memory.stall_fills = 1;
@@ -2418,6 +2467,26 @@ module slc_tb;
       read_line(addr, 2);
       expect_error_bits(4'b0001, $sformatf("single-bit error in a check byte of bank %0d", b));
     end
+
+    // Every data bit read wrong in turn. A read mask hits the same bit of each data macro
+    // of the way's group, which is one bit in each of four words, so every read is
+    // corrected and returns the line as written.
+    addr = test_line(0, 18, 1);
+    write_line(addr, 2, $urandom);
+    wait_responses();
+    slc_fault_pkg::scope = "u_bank0";
+    slc_fault_pkg::keep_masks = 1;
+    for (int i = 0; i < 128; i++) begin
+      count_before = slc_fault_pkg::ram256x128_count;
+      slc_fault_pkg::ram256x128_read_mask = 128'(1) << i;
+      read_line(addr, 2);
+      wait_responses();
+      slc_fault_pkg::ram256x128_read_mask = '0;
+      if (slc_fault_pkg::ram256x128_count == count_before)
+        fail($sformatf("the read fault on data bit %0d was never taken by a macro", i));
+    end
+    clear_faults();
+    expect_error_bits(4'b0001, "single-bit read errors in every data bit");
 
     // Double-bit error in a dirty line: error on both beats, poisoned writeback, poisoned refetch
     for (int t = 0; t < 15; t++)
@@ -2871,21 +2940,23 @@ module slc_tb;
     drain();
     check_counts("traffic after BIST");
 
-    // Every macro of bank 1 reads one bit wrong; each is flagged, in its bank alone
-    set_test_ctrl(2'b10);
-    wait_links_down("bist_mode set", 40);
-    slc_fault_pkg::scope = "u_bank1";
-    slc_fault_pkg::keep_masks = 1;
-    slc_fault_pkg::ram256x128_read_mask = 128'h1;
-    slc_fault_pkg::ram256x64_read_mask = 64'h1;
-    slc_fault_pkg::ram64x256_read_mask = 256'h1;
-    run_bist(status);
-    clear_faults();
-    if (status[1] !== 1'b1)
-      fail("BIST misses a data macro that reads one bit wrong");
-    if (status[2 + 23 +: 23] !== 23'h7F_FFFF || (status[103:2] & ~(102'h7F_FFFF << 23)) !== '0)
-      fail($sformatf("BIST fail flags %h, expected every flag of bank 1 alone", status[103:2]));
-    leave_bist("the end of BIST");
+    // Every macro of one bank reads one bit wrong; each is flagged, in its bank alone
+    for (int k = 0; k < bank_count; k++) begin
+      set_test_ctrl(2'b10);
+      wait_links_down("bist_mode set", 40);
+      slc_fault_pkg::scope = $sformatf("u_bank%0d", k);
+      slc_fault_pkg::keep_masks = 1;
+      slc_fault_pkg::ram256x128_read_mask = 128'h1;
+      slc_fault_pkg::ram256x64_read_mask = 64'h1;
+      slc_fault_pkg::ram64x256_read_mask = 256'h1;
+      run_bist(status);
+      clear_faults();
+      if (status[1] !== 1'b1)
+        fail($sformatf("BIST misses the macros of bank %0d that read one bit wrong", k));
+      if (status[2 + 23 * k +: 23] !== 23'h7F_FFFF || (status[103:2] & ~(102'h7F_FFFF << (23 * k))) !== '0)
+        fail($sformatf("BIST fail flags %h, expected every flag of bank %0d alone", status[103:2], k));
+      leave_bist("the end of BIST");
+    end
     random_requests(200);
     drain();
 
