@@ -19,16 +19,17 @@ slc_slice-func,bench_fill_lines_per_kcycle,293
 slc_slice-func,bench_hits_per_kcycle,500
 slc_slice-func,bench_read_hit_latency_cycles,11
 slc_slice-func,bench_writeback_lines_per_kcycle,179
-slc_slice-func,cell_area_um2,13599.3
-slc_slice-func,core_area_um2,36185.9
+slc_slice-func,cell_area_um2,14100.4
+slc_slice-func,core_area_um2,168165
 slc_slice-func,die_area_um2,308198
-slc_slice-func,excepted_endpoints,155208
-slc_slice-func,exceptions,29
-slc_slice-func,hold_slack_ns,-0.110256
+slc_slice-func,excepted_endpoints,41184
+slc_slice-func,exceptions,32
+slc_slice-func,hold_slack_ns,-0.030611
 slc_slice-func,max_delays_ns,1
 slc_slice-func,multicycles,3
 slc_slice-func,period_ns,1
-slc_slice-func,setup_slack_ns,-0.026615
-slc_slice-func,synth_cells,43529
-slc_slice-func,timed_endpoints,241579
-slc_slice-func,wire_length_um,1.28359e+06
+slc_slice-func,power_mw,730.621
+slc_slice-func,setup_slack_ns,-0.028042
+slc_slice-func,synth_cells,43497
+slc_slice-func,timed_endpoints,184567
+slc_slice-func,wire_length_um,1.32557e+06

@@ -1,7 +1,7 @@
-Sign-off report excerpts of the first pass
-==========================================
+Sign-off report excerpts
+========================
 
-Lines of `signoff run` on the layouts of runs bank-11 and slice-14: each check's verdict, and the first lines of what failed. The full reports are report.json in each run's output folder under build/signoff/, which is not kept. Rows of the pending list that were since removed show as 'nothing fails under the pending row'.
+Lines of `signoff run` on the layouts of runs bank-11, slice-14 and slice-18: each check's verdict, and the first lines of what failed. The full reports are report.json in each run's output folder under build/signoff/, which is not kept. Rows of the pending list that were since removed show as 'nothing fails under the pending row'.
 
 Bank, whole run on bank-11 (func workload)
 ------------------------------------------
@@ -165,3 +165,148 @@ Slice, crossings, gatesim, power and ir after the configuration and bench change
           fail drop/VDD: 9.4289 % (at most 1.8), 66 mV at u_writeback_buffer.u_array.g_macro[1].u_regfile.u_macro (308.802, 52.944) [open: sign-off slice-14: not yet run, as for power]
           fail drop/VSS: 11.128 % (at most 1.8), 77.9 mV at u_bank2 (125.01, 133.083) [open: sign-off slice-14: not yet run, as for power]
   SIGNOFF FAIL slc_slice-func (not signed off): 0 passed; failed: gatesim, crossings, power; open: ir; not run: lock, design, bench, coverage, mutants, size, equiv, rtl, structure, frozen, placement, ma
+
+
+Second pass
+===========
+
+Bank, whole run on bank-11 after the assertion changes (func workload)
+----------------------------------------------------------------------
+
+The layout is that of bank-11, unchanged; the RTL is that of the freeze, whose later changes touch only assertions, which synthesis leaves out (the netlist's checksum is unchanged).
+
+::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  size         2 of 2 items passed, 49 s
+  PASS  structure    6 of 6 items passed, 52 s
+  PASS  equiv        6 of 6 items passed, 119 s
+          note: compared only with scan_en = 0
+          note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+  PASS  bench        14 of 14 items passed, 124 s
+          note: tested through a level above, as slc_tb.dut.u_bank0, slc_tb.dut.u_bank1, slc_tb.dut.u_bank2, slc_tb.dut.u_bank3
+  N/A   antenna      the kit has no antenna rules
+  PASS  design       14 of 14 items passed, 134 s
+  PASS  coverage     3 of 3 items passed, 186 s
+          note: 18 points in constant functions, or in code that constants switch off, are not counted
+  PASS  placement    4 of 4 items passed, 325 s
+  PASS  crossings    6 of 6 items passed, 412 s
+          note: mode shift only shifts scan chains, and was not searched
+          note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+  PASS  lvs          7 of 7 items passed, 485 s
+          note: black boxes with no layout, taken as their LEF pins: fakeram7_64x256, fakeram_256x128, fakeram_256x64
+          note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+  PASS  rtl          7 of 7 items passed, 502 s
+          note: compared only with scan_en = 0
+          note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+          note: not a full proof: 613 of 24197 compare points rest on 20000 random cycles (u_arrays.g_tag[2].u_tag.u_macro/wd_in[255], u_data_path.corrected_line[0], u_data_path.corrected_line[100] and 
+  PASS  grid         7 of 7 items passed, 576 s
+  PASS  gatesim      22 of 22 items passed, 962 s
+  PASS  power        3 of 3 items passed, 1080 s
+          note: activity comes from a run without cell delays, so glitch power is left out
+          note: the power of fakeram_256x128, fakeram_256x64, fakeram7_64x256 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+  PASS  electrical   25 of 25 items passed, 1337 s
+          note: neither Liberty nor the SDC limits fanout
+  PASS  parasitics   3 of 3 items passed, 1339 s
+  PASS  corners      17 of 17 items passed, 1343 s
+          note: one set of RC rules serves the slow and the fast corner
+  PASS  slack        72 of 72 items passed, 1343 s
+          note: paths that touch fakeram7_64x256, fakeram_256x128, fakeram_256x64 are estimates: the timing views are typical only
+  PASS  macros       15 of 15 items passed, 1397 s
+          note: fakeregfile_64x64 is not placed at this level, so its views were not compared
+  PASS  ir           2 of 2 items passed, 1528 s
+          note: static, with ideal supplies: VDD over its 50 pin shapes on M6; VSS over its 50 pin shapes on M6
+  PASS  mutants      2 of 2 items passed, 2309 s
+          note: survivor 6 (all): rtl/common/slc_secded_encode.sv:42: u_data_path.g_word[2].u_decode.u_encode.check[7] stuck at 1
+          note: survivor 7 (all): rtl/common/slc_secded_decode.sv:47: bit 3 of a constant inverted in 'syndrome == COLUMN', in the logic of u_data_path.g_word[6].u_decode.flip (Yosys's $eq, pin B, bit 3
+          note: survivor 12 (all): rtl/common/slc_clock_gate.sv:8: u_arrays.g_group[0].g_data[0].u_data.clk inverted at pin CLK of u_request_buffer.g_entry[0].u_gate.u_icg
+          note: survivor 25 (all): rtl/bank/slc_bank_tag_compare.sv:54: 'entry_state == STATE_CLEAN' stuck at 1 in 'entry_state == STATE_CLEAN || entry_state == STATE_DIRTY', in the logic of u_tag_pipel
+  PASS  drc          3 of 3 items passed, 2346 s
+          note: black boxes with no layout, taken as their LEF pins: fakeram7_64x256, fakeram_256x128, fakeram_256x64
+          note: the deck ran on 135 of the die's 675 windows; --seed draws others
+          note: 84405 markers lie in 12 rules that stock blocks break too, and are not judged
+  PASS  routing      6 of 6 items passed, 2458 s
+          note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+  PASS  exceptions   3 of 3 items passed, 2691 s
+  PASS  clocks       20 of 20 items passed, 2692 s
+  PASS  constrained  33 of 33 items passed, 2692 s
+  PASS  sdc          42 of 42 items passed, 2695 s
+          note: the design's flow.sdc names constraints/slc_bank.sdc, which the main [[mode]] does not list
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  N/A   goals        no [[goal]] has a bound
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS slc_bank-func: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Slice, whole run on slice-18 (func workload)
+--------------------------------------------
+
+Notes are left out. drc, electrical and levels failed only on rows of the pending list under which nothing failed any more (the M7 straps, the slew at the west pins and the bank's own run); those rows are gone. The ir check stopped on feed points that lay on no wire (two of the five M9 lanes had been dropped by the grid generator); the points were mended and ir was run again alone, below.
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  size         2 of 2 items passed, 68 s
+  PASS  structure    7 of 7 items passed, 83 s
+  PASS  design       14 of 14 items passed, 111 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  bench        16 of 16 items passed, 145 s
+  PASS  coverage     3 of 3 items passed, 283 s
+  PASS  equiv        6 of 6 items passed, 295 s
+  PASS  placement    4 of 4 items passed, 587 s
+  PASS  gatesim      22 of 22 items passed, 1284 s
+  PASS  rtl          7 of 7 items passed, 1601 s
+  PASS  mutants      2 of 2 items passed, 1611 s
+  PASS  power        5 of 5 items passed, 2092 s
+  PASS  crossings    17 of 17 items passed, 2222 s
+  PASS  grid         7 of 7 items passed, 2408 s
+  OPEN  ir           0 of 2 items passed, 2408 s
+          error drop/VDD: power.sources: ['M9', 22.0, 17.5] lies on no wire of VDD [open: sign-off slice-14: static drop 9.43% on VDD (66 mV at the writeback buffer's regfile, 308.8, 52.9) and 11.13% on VSS (77.9 mV at u_bank2) agai ...
+          error drop/VSS: power.sources: ['M9', 72.0, 17.5] lies on no wire of VSS [open: sign-off slice-14: static drop 9.43% on VDD (66 mV at the writeback buffer's regfile, 308.8, 52.9) and 11.13% on VSS (77.9 mV at u_bank2) agai ...
+  PASS  macros       11 of 11 items passed, 2530 s
+  PASS  parasitics   3 of 3 items passed, 2555 s
+  FAIL  electrical   25 of 26 items passed, 2556 s
+          fail pending/*: nothing fails under the pending row slc_slice:electrical: remove the row
+  PASS  corners      17 of 17 items passed, 2568 s
+  OPEN  slack        72 of 84 items passed, 2569 s
+          fail setup/func/SS: -0.028042 ns (at least 0), mesh_req_data[140] to u_ingress.in_data[140]$_DFF_P_/D; 408 of 40705 endpoints miss, by 4.131 ns in all [open: sign-off slice-14: setup -26.6 ps at SS in func and capture (mes ...
+          fail hold/func/SS: -0.030611 ns (at least 0), mesh_req_data[64] to u_ingress.in_data[64]$_DFF_P_/D; 232 of 40700 endpoints miss, by 2.201 ns in all [open: sign-off slice-14: setup -26.6 ps at SS in func and capture (mesh_r ...
+          fail hold/func/TT: -0.017673 ns (at least 0), mesh_req_data[171] to u_ingress.in_data[171]$_DFF_P_/D; 180 of 40700 endpoints miss, by 0.942 ns in all [open: sign-off slice-14: setup -26.6 ps at SS in func and capture (mesh ...
+          fail hold/func/FF: -0.015427 ns (at least 0), mesh_req_data[171] to u_ingress.in_data[171]$_DFF_P_/D; 197 of 40700 endpoints miss, by 0.8674 ns in all [open: sign-off slice-14: setup -26.6 ps at SS in func and capture (mes ...
+          fail setup/capture/SS: -0.028042 ns (at least 0), mesh_req_data[140] to u_ingress.in_data[140]$_DFF_P_/D; 408 of 40705 endpoints miss, by 4.131 ns in all [open: sign-off slice-14: setup -26.6 ps at SS in func and capture ( ...
+          fail hold/capture/SS: -0.030611 ns (at least 0), mesh_req_data[64] to u_ingress.in_data[64]$_DFF_P_/D; 232 of 40700 endpoints miss, by 2.201 ns in all [open: sign-off slice-14: setup -26.6 ps at SS in func and capture (mes ...
+          fail hold/capture/TT: -0.017673 ns (at least 0), mesh_req_data[171] to u_ingress.in_data[171]$_DFF_P_/D; 180 of 40700 endpoints miss, by 0.942 ns in all [open: sign-off slice-14: setup -26.6 ps at SS in func and capture (m ...
+          fail hold/capture/FF: -0.015427 ns (at least 0), mesh_req_data[171] to u_ingress.in_data[171]$_DFF_P_/D; 197 of 40700 endpoints miss, by 0.8674 ns in all [open: sign-off slice-14: setup -26.6 ps at SS in func and capture ( ...
+          fail setup/bist/SS: -0.028042 ns (at least 0), mesh_req_data[140] to u_ingress.in_data[140]$_DFF_P_/D; 408 of 40703 endpoints miss, by 4.131 ns in all [open: sign-off slice-14: setup -26.6 ps at SS in func and capture (mes ...
+          fail hold/bist/SS: -0.030611 ns (at least 0), mesh_req_data[64] to u_ingress.in_data[64]$_DFF_P_/D; 232 of 40698 endpoints miss, by 2.201 ns in all [open: sign-off slice-14: setup -26.6 ps at SS in func and capture (mesh_r ...
+          fail hold/bist/TT: -0.017673 ns (at least 0), mesh_req_data[171] to u_ingress.in_data[171]$_DFF_P_/D; 180 of 40698 endpoints miss, by 0.942 ns in all [open: sign-off slice-14: setup -26.6 ps at SS in func and capture (mesh ...
+          fail hold/bist/FF: -0.015427 ns (at least 0), mesh_req_data[171] to u_ingress.in_data[171]$_DFF_P_/D; 197 of 40698 endpoints miss, by 0.8674 ns in all [open: sign-off slice-14: setup -26.6 ps at SS in func and capture (mes ...
+  PASS  lvs          7 of 7 items passed, 2866 s
+  PASS  exceptions   3 of 3 items passed, 5851 s
+  PASS  clocks       44 of 44 items passed, 5853 s
+  PASS  constrained  33 of 33 items passed, 5853 s
+  PASS  sdc          44 of 44 items passed, 5859 s
+  FAIL  drc          3 of 4 items passed, 6284 s
+          fail pending/*: nothing fails under the pending row slc_slice:drc: remove the row
+  PASS  routing      6 of 6 items passed, 6672 s
+  FAIL  levels       1 of 2 items passed, 0 s
+          fail pending/*: nothing fails under the pending row slc_slice:levels: remove the row
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL slc_slice-func (not signed off): 24 passed; failed: drc, electrical, levels; open: ir, slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+Slice, ir alone on slice-18 with the mended feed points (func workload)
+-----------------------------------------------------------------------
+
+::
+
+  PASS  power        5 of 5 items passed, 1127 s
+  OPEN  ir           0 of 2 items passed, 2472 s
+          fail drop/VDD: 2.4153 % (at most 1.8), 16.9 mV at u_writeback_buffer.u_array.g_macro[2].u_regfile.u_macro (308.802, 84.96) [open: sign-off slice-14: static drop 9.43% on VDD (66 mV at the writeback buffer's regfile, 308.8, ...
+          fail drop/VSS: 3.1707 % (at most 1.8), 22.2 mV at u_bank2 (125.01, 133.083) [open: sign-off slice-14: static drop 9.43% on VDD (66 mV at the writeback buffer's regfile, 308.8, 52.9) and 11.13% on VSS (77.9 mV at u_bank2) a ...
+  SIGNOFF PARTIAL slc_slice-func (not signed off): 1 passed; open: ir; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, drc, lvs, co ...
