@@ -4,29 +4,31 @@
 
 ![Routed slice](doc/images/slc_slice_final.png)
 
-*The routed slice (run slice-14), drawn from its final DEF by OpenROAD's save_image: the four banks as hardened blocks in the quadrants, the spine of top logic between them with its north-south buses on M7, mesh pins on the north edge and memory pins on the south edge.*
+*The routed slice (run slice-18), drawn from its final DEF by OpenROAD's save_image: the four banks as hardened blocks in the quadrants, the spine of top logic between them with its north-south buses on M7, the band of mesh capture registers in the north half of the spine, mesh pins on the north edge, memory pins on the south edge, and the AHB, TAP and scan pins at the west channel's mouth.*
 
 ## Status
 
-Both levels have been through every stage to GDS and through a whole `signoff run`: this is the first full pass. Nothing is signed off yet. The layout figures come from run bank-11 (flow at commit b1b44ff) and run slice-14 (flow at commit 8c5b3cf), and the sign-off figures from whole and `--only` runs of `signoff` on those two layouts, with the configuration of commit 45cd5a9 or the commit that each record names (runs/runs.csv, runs/bank_first_pass.rst, runs/slice_first_pass.rst, runs/signoff.csv). Every miss stands in `signoff/pending` with its figure.
+The bank is signed off: its whole `signoff run` on run bank-11 ends in SIGNOFF PASS (27 checks). The slice is not signed off. Its whole run on run slice-18 (flow at commit 2cc6f21, grid script as of 3ae6612, which builds the same layout) passes every check but two: slack on the registers that capture the mesh inputs, and static drop. Three further checks of that run failed only on rows of the pending list under which nothing failed any more, and those rows are gone. Every miss stands in `signoff/pending` with its figure; runs/ holds the table of runs, the records of the first and second pass, and excerpts of the sign-off reports.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
 | Read hit latency, at most 12 cycles | 11 cycles | bench `+test=latency` | met |
 | One 64-byte hit every two cycles (500 per 1,000 cycles) | 500 | bench `+test=workload` | met |
 | Fills and writebacks at the memory port's full rate (500 per 1,000 cycles each) | 293 fill and 179 writeback lines | bench `+test=workload` | open |
-| Bank: setup and hold in every mode at SS and FF | setup +2.9 ps, hold +1.8 ps, 72 of 72 slack items | sign-off bank-11 | met |
-| Bank: whole sign-off | 26 checks pass (among them slack, drc, lvs, routing, ir); gatesim failed on two RTL assertions, since mended, and then passed 22 of 22 alone on the same layout | sign-off bank-11, whole and `--only gatesim` | open until a whole run passes |
-| Slice: whole sign-off | lock, size, design, structure, bench, coverage, mutants, equiv, rtl, crossings, gatesim, placement, macros, grid, parasitics, corners, lvs and the constraint checks pass; slack, electrical, ir, drc (338 M7.W.2 markers on the wide M7 straps over the banks) and levels (the bank's own run) fail and are pending | sign-off slice-14, whole and `--only` | open |
-| Slice: setup and hold in every mode at SS and FF | setup -26.6 ps (mesh inputs), hold -11.0 ps; 68 of 84 slack items | sign-off slice-14 | open |
-| Slice timed flat with the banks' netlists and parasitics (R8) | across the bank boundaries setup +4.3 ps and hold +27.3 ps in func at SS, setup -17.4 ps in shift; inside the top hold -32.2 ps (func) and -110 ps (shift) at SS | `make slc_slice-flat` on slice-14 | open |
-| Clock skew: 80 ps within a partition, 100 ps across the slice | core_clk 52.6 ps in the top, 37.1 ps in a bank, 100.2 ps across the slice at SS (39.2 ps at FF); shift phases at most 93.7 ps across | `make slc_slice-skew` on slice-14 | open (0.2 ps over at SS) |
-| Static drop, 0.6% in the bank and 1.8% in the top (func workload) | bank 0.21% and 0.22% (bank-11); top 9.43% and 11.13% with the grid fed only at its six M9 pin shapes (slice-14) | sign-off | bank met, top open |
-| Scan chains within 10% in each phase group | 4.8% in phase 0 (1,574 to 1,649), 0.1% elsewhere | `make report-scan-balance` on slice-14 | met |
-| Scan shift through every chain on the final netlists, each group in its own slot (R12) | 28 of 28 chains | `make scan-sim-netlist` on slice-14 | met |
+| Bank: whole sign-off | SIGNOFF PASS, 27 checks (slack 72 of 72, setup +2.9 ps, hold +1.8 ps; drc, lvs, routing, ir 0.21% and 0.22%, power 161.1 mW) | sign-off bank-11 | met |
+| Bank: shift workload's power and drop | 17.76 mW, drop 0.101% and 0.106% (the sign-off's power check refuses the bank's 4 ns shift clock behind the bench's 1 ns clock; an own check stands in) | `make bank-shift-drop` on bank-11 | met by the own check, open in the sign-off |
+| Slice: whole sign-off | 24 checks pass, among them lvs, routing, clocks, crossings, gatesim, equiv and rtl; drc, electrical and levels failed only on pending rows that no longer had a miss under them (removed since); slack and ir are open | sign-off slice-18 | open |
+| Slice: setup and hold in every mode at SS and FF | setup -28.0 ps and hold -30.6 ps at SS on the mesh capture registers (408 and 232 endpoints); shift mode meets | sign-off slice-18 | open |
+| Slice timed flat with the banks' netlists and parasitics (R8) | across the bank boundaries setup +7.6 ps and hold +32.3 ps (func SS); inside the top setup -13.9 ps and hold -67.8 ps (func SS), shift setup +16.4 ps and hold -49.9 ps (SS) | `make slc_slice-flat` on slice-18 | boundaries met, top open |
+| Clock skew: 80 ps within a partition, 100 ps across the slice | core_clk 117.5 ps in the top, 37.1 ps in a bank, 143.9 ps across the slice at SS (93.6 ps at FF) | `make slc_slice-skew` on slice-18 | open |
+| Static drop, 0.6% in the bank and 1.8% in the top (func workload) | bank 0.21% and 0.22%; top 2.42% (VDD, at a regfile of the writeback buffer) and 3.17% (VSS, at a bank's node), fed at the bumps | sign-off bank-11, sign-off slice-18 (ir alone) | bank met, top open |
+| Scan chains within 10% in each phase group | 4.8% in phase 0 (1,574 to 1,649), 0.1% elsewhere | `make report-scan-balance` on slice-18 | met |
+| Scan shift through every chain on the final netlists, each group in its own slot (R12) | 28 of 28 chains | `make scan-sim-netlist` on slice-18 | met |
 | SLVT share of cells, at most 35% | 0% (RVT and LVT only) | `make report-cells` | met |
 | Bank cells, estimate 26,000 | 26,120 after synthesis | sign-off bank-11 | recorded |
-| Top cells, estimate 17,000 | 42,681 at the first synthesis, 43,529 in slice-14 | first synthesis, sign-off slice-14 | recorded, see the plan |
+| Top cells, estimate 17,000 | 43,497 after synthesis | sign-off slice-18 | recorded, see the plan |
+
+The bench's checks for the mutants that survived the sign-off's draws came after the whole runs. With them, `signoff run --only bench,coverage,mutants` on the slice passes 16 of 16 bench runs and catches 27 of 30 and 20 of 20 mutants, and `--only bench,mutants` on the bank passes 14 of 14 runs with one survivor of 50. The three survivors left at the slice and the one at the bank change nothing at the ports in zero-delay simulation (pending row bench-mutants-unseen).
 
 The SRAM macros have typical-corner models only, so every timing and power figure that includes them is an estimate.
 
@@ -50,6 +52,8 @@ Other targets (see flow/README.rst and tests/checks.rst):
 | `signoff run signoff/slc_bank.toml`, `signoff run signoff/slc_slice.toml` | the whole sign-off of a level (`-D workload=shift` for the shift power workload) |
 | `make slc_slice-flat`, `make slc_slice-skew` | the slice timed flat in every mode at SS and FF, and the clock skew by partition |
 | `make reports` | SLVT share, utilization, scan balance and IR maps |
+| `make bank-shift-drop` | the bank's power and drop under the shift workload, from the routed bank (tests/checks.rst) |
+| `make slc_slice-bump-sources` | the slice's sign-off feed points at the bumps, from the power stage |
 | `make scan-sim-netlist`, `make xcheck` | the scan shift simulation on the final netlists and the four-state reset check |
 | `bash tb/run_bench.sh` | the eleven testbench runs in the simulator |
 | `make model` | the two Murphi models and the reference model's checks (outside CI; needs the Debian package rumur) |
