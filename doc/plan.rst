@@ -177,7 +177,7 @@ spine, south end  writeback buffer, memory command and fill registers at the pin
 banks             quadrants; pins on the spine edge, centred on the middle band
 ================  ====================================================================================================
 
-The table gives where the units end up, not fences. Only the clock generator is fenced, in the middle of the spine, so that its gates lie as far from the north banks' clock pins as from the south ones. The other units are placed by their nets, and the mesh and memory pins pull them to the ends of the spine. With every unit fenced in a band, each net between two units crossed a band edge, and the detailed router could not close the spine (run slice-13 in runs/).
+The table gives where the units end up, not fences. The clock generator is fenced in the middle of the spine, so that its gates lie as far from the north banks' clock pins as from the south ones. The 320 registers that capture the mesh inputs stand in a band about 130 um south of the north pins, where their misses of setup at SS and hold at FF come out even (the second pass in runs/). The other units are placed by their nets, and the mesh and memory pins pull them to the ends of the spine. The west channel has rows in two 12 um stretches, at its mouth for the buffers of the AHB, TAP and scan pins and half-way for their repeaters. With every unit fenced in a band, each net between two units crossed a band edge, and the detailed router could not close the spine (run slice-13 in runs/).
 
 Bank size
 ~~~~~~~~~
@@ -207,7 +207,7 @@ The mesh port leaves 350 ps inside the slice on each side (1.0 ns less the speci
 Power
 -----
 
-Bumps stand on a 50 um pitch over the whole slice. The top's grid is M8 and M9 straps under the bumps, with M7 straps down to the banks' M6 pins. A bank has M1 and M2 rails, M5 and M6 straps, and M5 straps over its macros, whose supply pins are on M4. The specification's 3% static drop at 1.25 times the workload power is shared out as 2.25% for the top and 0.75% for the bank, which is 1.8% and 0.6% at the workload's own power.
+Bumps stand on a 50 um pitch over the whole slice, in columns of one supply each. Under each bump column stand three 2 um M9 straps of its supply, and M8, which carries no signal, is filled with 2 um straps of both supplies in turn. M7 straps 544 nm wide every 1.6 um reach down to the banks' M6 pins. A bank has M1 and M2 rails, M5 and M6 straps, and M5 straps over its macros, whose supply pins are on M4. The specification's 3% static drop at 1.25 times the workload power is shared out as 2.25% for the top and 0.75% for the bank, which is 1.8% and 0.6% at the workload's own power.
 
 Test
 ----
