@@ -75,3 +75,19 @@ skew, core_clk at SS                        117.5 ps in the top, 143.9 ps across
 skew, core_clk at FF                        93.6 ps in the top and across the slice
 scan chains                                 4.8% spread in phase 0; 28 of 28 shift through
 ==========================================  ===============================================
+
+Drop maps
+---------
+
+``make ir-maps`` draws the node voltages of each supply and workload, from the sign-off's IR check (the bank's shift workload from ``make bank-shift-drop``). The pictures of bank-11 and slice-18 are in doc/images/ir/; each map of a run shares one scale.
+
+=====================  ==========  ==========
+Level and workload     VDD         VSS
+=====================  ==========  ==========
+bank, func             0.205%      0.188%
+bank, shift            0.101%      0.106%
+slice, func            2.415%      3.171%
+slice, shift           1.166%      3.170%
+=====================  ==========  ==========
+
+In the slice's maps the worst nodes are the single nodes at which the analysis takes each bank's and each buffer regfile's power; the spine's own cells stay within about 8 mV.
