@@ -29,3 +29,5 @@ slice-15,slc_slice,66739c6,final,-54,-11.0,-6,none,0,-,90%,"rows at the west cha
 slice-16,slc_slice,66739c6 and edits,final,-1,-0.0,-50,none,0,-,90%,"experiment: the mesh header and data registers fenced 130 um south of the pins; one corner a session setup -11.2 ps, hold -24.5 ps (pin_write_open, not fenced)"
 slice-17,slc_slice,66739c6 and edits,final,-1,-0.0,-39,none,0,-,90%,"experiment: the 320 registers that the mesh inputs reach fenced in that band; one corner a session setup -21.6 ps, hold -18.2 ps; on its power stage the bank nodes' drop fell from 106 to 10.6 mV (VSS) with M8 filled and three M9 straps a bump column (five asked for, two dropped by the grid generator)"
 slice-18,slc_slice,2cc6f21,final,0,-0.0,-52,none,0,-,90%,"capture band, M8 filled, three M9 straps a bump column (five asked for, two dropped by the grid generator); one corner a session setup -21.5 ps and hold -15.2 ps on the mesh capture registers; clock skew 117.5 ps in the top and 143.9 ps across the slice at SS (clock generator's registers 65 ps early); whole sign-off in the README"
+slice-19a,slc_slice,3fa6159 and edits,final,-4,-0.0,-40,none,0,-,90%,"experiment, not kept: M7 straps in the spine every 5.4 um for each supply in place of 10.8 um; routes clean; sign-off drop alone VDD 1.69% (11.8 mV, was 2.42% at a regfile), VSS 3.17% at bank 2's node, unchanged"
+slice-19b,slc_slice,3fa6159 and edits,final,-45,-0.0,0,none,0,-,90%,"experiment, not kept: bump columns with the supplies swapped; sign-off drop alone VDD 3.23% at bank 2's node, VSS 2.28% at a regfile: the bank node drops 22 mV on whichever supply's bump column stands 50 um from it"

@@ -91,3 +91,18 @@ slice, shift           1.166%      3.170%
 =====================  ==========  ==========
 
 In the slice's maps the worst nodes are the single nodes at which the analysis takes each bank's and each buffer regfile's power; the spine's own cells stay within about 8 mV.
+
+Two trials on the drop
+----------------------
+
+Two trials after slice-18, each routed and then checked by the sign-off's drop check alone, show where the remaining drop comes from. Neither is kept, since neither had a whole sign-off run.
+
+==============================================================  ==================================  ==================================
+Trial                                                           VDD                                 VSS
+==============================================================  ==================================  ==================================
+slice-18 as built                                               2.42%, at a writeback regfile       3.17%, at bank 2's node
+slice-19a: M7 straps in the spine every 5.4 um a supply         1.69%                               3.17%, at bank 2's node
+slice-19b: bump columns with the supplies swapped               3.23%, at bank 2's node             2.28%, at a writeback regfile
+==============================================================  ==================================  ==================================
+
+The regfiles' drop falls with a denser M7 grid in the spine, which still routed clean. The bank's node drops about 22 mV on the supply whose bump column stands 50 um from it, and far less on the supply whose column runs over it. Closing the drop therefore needs the denser M7 grid and a bump plan with columns of both supplies near each bank's middle.
