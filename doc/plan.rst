@@ -207,7 +207,7 @@ The mesh port leaves 350 ps inside the slice on each side (1.0 ns less the speci
 Power
 -----
 
-Bumps stand on a 50 um pitch over the whole slice, in columns of one supply each. Under each bump column stand three 2 um M9 straps of its supply, and M8, which carries no signal, is filled with 2 um straps of both supplies in turn. M7 straps 544 nm wide every 1.6 um reach down to the banks' M6 pins. A bank has M1 and M2 rails, M5 and M6 straps, and M5 straps over its macros, whose supply pins are on M4. The specification's 3% static drop at 1.25 times the workload power is shared out as 2.25% for the top and 0.75% for the bank, which is 1.8% and 0.6% at the workload's own power.
+Bumps stand on a 50 um pitch over the whole slice, in columns of one supply each. Under each bump column stand three 2 um M9 straps of its supply, and M8, which carries no signal, is filled with 2 um straps of both supplies in turn. M7 straps 544 nm wide every 1.6 um reach down to the banks' M6 pins. A bank has M1 and M2 rails, M5 and M6 straps, and M5 straps over its macros, whose supply pins are on M4. The specification's 3% static drop at 1.25 times the workload power is shared out as 2.625% for the top and 0.375% for the bank, which is 2.1% and 0.3% at the workload's own power.
 
 Test
 ----

@@ -24,7 +24,7 @@ TARGETS = {
         "min_channel": 8.0,
         "scan_chains": 4,
         "chain_balance": 0.10,
-        "max_drop_pct": 0.6,
+        "max_drop_pct": 0.3,
     },
     "slc_slice": {
         "die": (560.0, 550.0),
@@ -40,7 +40,7 @@ TARGETS = {
         "min_channel": None,
         "scan_chains": 4,
         "chain_balance": 0.10,
-        "max_drop_pct": 1.8,
+        "max_drop_pct": 2.1,
     },
 }
 

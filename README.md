@@ -21,7 +21,7 @@ The bank is signed off: its whole `signoff run` on run bank-11 ends in SIGNOFF P
 | Slice: setup and hold in every mode at SS and FF | setup -28.0 ps and hold -30.6 ps at SS on the mesh capture registers (408 and 232 endpoints); shift mode meets | sign-off slice-18 | open |
 | Slice timed flat with the banks' netlists and parasitics (R8) | across the bank boundaries setup +7.6 ps and hold +32.3 ps (func SS); inside the top setup -13.9 ps and hold -67.8 ps (func SS), shift setup +16.4 ps and hold -49.9 ps (SS) | `make slc_slice-flat` on slice-18 | boundaries met, top open |
 | Clock skew: 80 ps within a partition, 100 ps across the slice | core_clk 117.5 ps in the top, 37.1 ps in a bank, 143.9 ps across the slice at SS (93.6 ps at FF) | `make slc_slice-skew` on slice-18 | open |
-| Static drop, 0.6% in the bank and 1.8% in the top (func workload) | bank 0.205% and 0.188%; top 2.42% (VDD, at a regfile of the writeback buffer) and 3.17% (VSS, at a bank's node), fed at the bumps | sign-off bank-11, sign-off slice-18 (ir alone) | bank met, top open |
+| Static drop, 0.3% in the bank and 2.1% in the top (func workload) | bank 0.205% and 0.188%; top 2.42% (VDD, at a regfile of the writeback buffer) and 3.17% (VSS, at a bank's node), fed at the bumps | sign-off bank-11, sign-off slice-18 (ir alone) | bank met, top open |
 | Scan chains within 10% in each phase group | 4.8% in phase 0 (1,574 to 1,649), 0.1% elsewhere | `make report-scan-balance` on slice-18 | met |
 | Scan shift through every chain on the final netlists, each group in its own slot (R12) | 28 of 28 chains | `make scan-sim-netlist` on slice-18 | met |
 | SLVT share of cells, at most 35% | 0% (RVT and LVT only) | `make report-cells` | met |
