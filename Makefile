@@ -125,7 +125,7 @@ $(1)-power: $(BUILD)/$(1)/power.odb
 $(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/power.odb $$(call sdc_files,$(1)) $$($(1)_BLOCK_FACTS) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/place.tcl \
 	  $(FLOW_DIR)/common/scan_stitch.tcl $(FLOW_DIR)/common/timing.tcl $(FLOW_DIR)/common/facts.tcl \
-	  $(FLOW_DIR)/common/drop.tcl,\
+	  $(FLOW_DIR)/common/drop.tcl $(FLOW_DIR)/common/constraints.tcl,\
 	  $$(call stamp_env,$(1)))
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sum
@@ -137,22 +137,24 @@ $(1)-place: $(BUILD)/$(1)/place.odb
 # Clock tree, global route, detailed route and the finished layout: each from the stage before
 $(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/place.odb $$(call sdc_files,$(1)) $$($(1)_BLOCK_LIBS_FF) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/cts.tcl \
-	  $(FLOW_DIR)/common/timing.tcl $(FLOW_DIR)/common/facts.tcl $(HOOKS_DIR)/*.tcl,\
+	  $(FLOW_DIR)/common/timing.tcl $(FLOW_DIR)/common/constraints.tcl $(FLOW_DIR)/common/facts.tcl $(HOOKS_DIR)/*.tcl,\
 	  $$(call late_stamp,$(1),CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_OPTIONS SETUP_MARGIN HOLD_MARGIN))
 
 $(BUILD)/$(1)/grt.sum: $(BUILD)/$(1)/cts.odb FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/grt.tcl,\
+	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/grt.tcl $(FLOW_DIR)/common/timing.tcl \
+	  $(FLOW_DIR)/common/constraints.tcl,\
 	  $$(call late_stamp,$(1),CLOCK_MIN_LAYER ROUTING_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN))
 
 $(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/grt.odb FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/route.tcl,$$(call late_stamp,$(1),CLOCK_MIN_LAYER ROUTING_ADJUSTMENT))
 
 $(BUILD)/$(1)/eco.sum: $(BUILD)/$(1)/route.odb FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/eco.tcl,\
+	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/constraints.tcl,\
 	  $$(call late_stamp,$(1),CLOCK_MIN_LAYER ROUTING_ADJUSTMENT ECO_HOLD_MARGIN))
 
 $(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/eco.odb FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/final.tcl,$$(call late_stamp,$(1),FILL_CELLS))
+	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/final.tcl $(FLOW_DIR)/common/corner_timing.tcl \
+	  $(FLOW_DIR)/common/timing.tcl $(FLOW_DIR)/common/constraints.tcl $$($(1)_BLOCK_LIBS_FF),$$(call late_stamp,$(1),FILL_CELLS))
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sum
 	$$(call level_env,$(1)) $$(call block_env,$(1)) FROM_DB=$(BUILD)/$(1)/place.odb FLOW_SDC=$$(call flow_sdc,$(1)) \
@@ -170,9 +172,14 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sum
 	$$(call level_env,$(1)) $$(call block_env,$(1)) FROM_DB=$(BUILD)/$(1)/route.odb FLOW_SDC=$$(call flow_sdc,$(1)) \
 	  $$(PNR_RUN) -log $(BUILD)/$(1)/eco.log $(FLOW_DIR)/common/eco.tcl
 
+# The finished layout is timed one corner a session, as the sign-off does: with both loaded, a
+# clock's latency and the constraints' reference register mix the corners.
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sum
-	$$(call level_env,$(1)) $$(call block_env,$(1)) FROM_DB=$(BUILD)/$(1)/eco.odb FLOW_SDC=$$(call flow_sdc,$(1)) \
+	$$(call level_env,$(1)) $$(call block_env,$(1)) FROM_DB=$(BUILD)/$(1)/eco.odb FLOW_SDC=$$(call flow_sdc,$(1)) CORNER=ss \
 	  $$(PNR_RUN) -log $(BUILD)/$(1)/final.log $(FLOW_DIR)/common/final.tcl
+	$$(call level_env,$(1)) $$(call block_env,$(1)) FROM_DB=$(BUILD)/$(1)/final.odb FLOW_SDC=$$(call flow_sdc,$(1)) CORNER=ff \
+	  CELL_LIBS='$$(CELL_LIBS_FF)' BLOCK_LIBS='$$($(1)_BLOCK_LIBS_FF)' \
+	  $$(PNR_RUN) -log $(BUILD)/$(1)/final_ff.log $(FLOW_DIR)/common/corner_timing.tcl
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb scripts/stream_gds.py $$($(1)_BLOCK_GDS)
 	$$(KLAYOUT_PYTHON) scripts/stream_gds.py --def $(BUILD)/$(1)/final.def --tech-lef $$(TECH_LEF) \
@@ -334,3 +341,4 @@ include tests/checks.mk
 include tests/reports.mk
 include tests/timing.mk
 include tests/power.mk
+include signoff.mk

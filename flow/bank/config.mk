@@ -21,8 +21,8 @@ slc_bank_SCAN_CLOCK_ROOT     := clk
 slc_bank_SCAN_ENABLE_PIN      := scan_en
 
 # Clock tree and repair (times in ps)
-slc_bank_CTS_ROOT_BUFFER     := BUFx16f_ASAP7_75t_R
-slc_bank_CTS_BUFFERS         := BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+slc_bank_CTS_ROOT_BUFFER     := BUFx16f_ASAP7_75t_L
+slc_bank_CTS_BUFFERS         := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 slc_bank_CTS_MAX_SKEW        := 40
 slc_bank_CTS_OPTIONS         :=
 slc_bank_SETUP_MARGIN        := 10

@@ -16,11 +16,9 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -max_skew $::env(CTS_MAX_SKEW) -apply_ndr root_only {*}$::env(CTS_OPTIONS)
 set_propagated_clock [all_clocks]
 
-# The port budgets follow the mean clock arrival, which is known only now.
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-
+# The port budgets follow the mean clock arrival, which is known only now, on these wires.
 estimate_parasitics -placement
+source $::env(FLOW_DIR)/common/constraints.tcl
 report_clock_skew > $::env(STAGE_DIR)/reports/cts_skew_before_repair.rpt
 
 # Setup, then hold at both corners

@@ -15,6 +15,7 @@ foreach {layers adjustment} $::env(ROUTING_ADJUSTMENT) {
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(STAGE_DIR)/eco_before.spef
 read_spef $::env(STAGE_DIR)/eco_before.spef
+source $::env(FLOW_DIR)/common/constraints.tcl
 set before [list [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Only the cells that the repair adds or resizes may move.
@@ -45,6 +46,7 @@ write_db $::env(STAGE_DIR)/eco.odb
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(STAGE_DIR)/eco_after.spef
 read_spef $::env(STAGE_DIR)/eco_after.spef
+source $::env(FLOW_DIR)/common/constraints.tcl
 set out [open $::env(STAGE_DIR)/reports/eco_summary.rpt w]
 puts $out [format "setup WNS %.1f -> %.1f ps" [lindex $before 0] [sta::worst_slack -max]]
 puts $out [format "hold WNS %.1f -> %.1f ps" [lindex $before 1] [sta::worst_slack -min]]

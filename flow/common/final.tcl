@@ -18,7 +18,6 @@ write_sdc $::env(STAGE_DIR)/final.sdc
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(STAGE_DIR)/final.spef
-# Extraction fills the first corner alone; the file serves both.
 read_spef $::env(STAGE_DIR)/final.spef
 set parasitics extracted
 source $::env(FLOW_DIR)/common/timing.tcl

@@ -16,6 +16,7 @@ global_route -congestion_report_file $::env(STAGE_DIR)/reports/grt_congestion.rp
 
 # Repair on the routes
 estimate_parasitics -global_routing
+source $::env(FLOW_DIR)/common/constraints.tcl
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)

@@ -1,4 +1,4 @@
-# Timing at SS; derates and uncertainty come with the constraints
+# Timing reports; derates and uncertainty come with the constraints
 
 if {![info exists parasitics]} {
   set parasitics placement
@@ -8,6 +8,7 @@ if {$parasitics eq "placement"} {
 } elseif {$parasitics eq "global_routing"} {
   estimate_parasitics -global_routing
 }
+source $::env(FLOW_DIR)/common/constraints.tcl
 
 set reports $::env(STAGE_DIR)/reports
 report_checks -path_delay max -group_path_count 30 -fields {fanout capacitance slew} -digits 1 > $reports/${stage}_setup.rpt
