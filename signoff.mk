@@ -1,0 +1,49 @@
+# Sign-off of the whole slice: every level to GDS, the sign-off runs of both levels with both
+# workloads, and the project's own checks on the final netlists and layouts
+
+.PHONY: signoff signoff-summary
+
+SIGNOFF       := signoff
+SUMMARY_DIR   := $(BUILD)/signoff-summary
+comma         := ,
+
+# step: name, command. Each step runs even after another has failed, and leaves its log and
+# exit status for the summary.
+define step
+	@echo "== $(1)"
+	@{ $(2); } > $(SUMMARY_DIR)/$(1).log 2>&1; echo $$? > $(SUMMARY_DIR)/$(1).status; tail -3 $(SUMMARY_DIR)/$(1).log
+
+endef
+
+# Generated files that are committed must come out the same from this build.
+committed_same = $(MAKE) $(1) && git diff --exit-code --stat -- $(2)
+
+signoff:
+	@rm -rf $(SUMMARY_DIR) && mkdir -p $(SUMMARY_DIR)
+	$(call step,build,$(MAKE) slc_bank-gds slc_bank-abstract slc_slice-gds slc_slice-final-picture)
+	$(call step,bump-sources,$(call committed_same,slc_slice-bump-sources,signoff/slc_slice_bumps.toml))
+	$(call step,slc_bank-func,$(SIGNOFF) run signoff/slc_bank.toml)
+	$(call step,slc_bank-shift,$(SIGNOFF) run signoff/slc_bank.toml -D workload=shift --only power$(comma)ir \
+	  --out $(BUILD)/signoff/slc_bank-shift)
+	$(call step,slc_slice-func,$(SIGNOFF) run signoff/slc_slice.toml)
+	$(call step,slc_slice-shift,$(SIGNOFF) run signoff/slc_slice.toml -D workload=shift --only power$(comma)ir \
+	  --out $(BUILD)/signoff/slc_slice-shift)
+	$(call step,scan-chain-description,$(call committed_same,scan-chain-description,views/slc_slice_scan_chains.txt))
+	$(call step,scan-sim-netlist,$(MAKE) scan-sim-netlist)
+	$(call step,xcheck-netlist,$(MAKE) xcheck-netlist XCHECK_NETLIST=$(BUILD)/slc_slice/final.v \
+	  XCHECK_BANK=$(BUILD)/slc_bank/final.v)
+	$(call step,flat-timing,$(MAKE) slc_slice-flat)
+	$(call step,skew,$(MAKE) slc_slice-skew)
+	$(call step,slvt-share,$(MAKE) report-cells)
+	$(call step,utilization,$(MAKE) report-utilization)
+	$(call step,scan-balance,$(MAKE) report-scan-balance)
+	$(call step,bank-shift-drop,$(MAKE) bank-shift-drop)
+	$(call step,ir-maps,$(MAKE) ir-maps)
+	@$(MAKE) --no-print-directory signoff-summary
+
+# One line a check: each sign-off run's checks from its report, then each own step
+signoff-summary:
+	@$(PYTHON) scripts/signoff_summary.py --steps $(SUMMARY_DIR) \
+	  --run slc_bank-func=$(BUILD)/signoff/slc_bank-func --run slc_bank-shift=$(BUILD)/signoff/slc_bank-shift \
+	  --run slc_slice-func=$(BUILD)/signoff/slc_slice-func --run slc_slice-shift=$(BUILD)/signoff/slc_slice-shift \
+	  --pending signoff/pending | tee $(SUMMARY_DIR)/summary.txt
