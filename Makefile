@@ -342,3 +342,4 @@ include tests/reports.mk
 include tests/timing.mk
 include tests/power.mk
 include signoff.mk
+include flow/handoff.mk

@@ -1,0 +1,7 @@
+# Constraints of the slice in one mode, as the sign-off reads them, written flat to one SDC
+
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/common/open.tcl
+
+file mkdir $::env(HANDOFF_DIR)/sdc
+write_sdc -no_timestamp -digits 3 $::env(HANDOFF_DIR)/sdc/slc_slice_$::env(SIGNOFF_MODE).sdc

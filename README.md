@@ -49,6 +49,7 @@ Other targets (see flow/README.rst and tests/checks.rst):
 | Command | What it does |
 |---|---|
 | `make signoff` | the whole sign-off from a clean checkout: every level to GDS with its timing ECO, `signoff run` on each level (the shift workload's power and drop by `--only power,ir`), and the project's own checks on the final netlists and layouts; it ends with one line a check in `build/signoff-summary/summary.txt` (about four hours at 8 threads) |
+| `make handoff` | the views of the routed slice for chip integration in `build/handoff/`, from the final databases as they stand: GDS with fill and the bank merged in, LEF abstract, Liberty models at SS, FF and TT, netlists and SPEF of both levels at each corner, one flat SDC a mode, the scan chain and BIST descriptions, and the drop maps (flow/handoff/README.rst); `make handoff-check` compares the models with flat timing of the routed slice within 10 ps |
 | `make slc_bank-gds`, `make slc_slice-gds` | every stage of a level from synthesis to `build/<level>/final.gds`, each stage saved under build/ and redone when its inputs' content changes |
 | `signoff run signoff/slc_bank.toml`, `signoff run signoff/slc_slice.toml` | the whole sign-off of a level (`-D workload=shift` for the shift power workload) |
 | `make slc_slice-flat`, `make slc_slice-skew` | the slice timed flat in every mode at SS and FF, and the clock skew by partition |
@@ -70,5 +71,5 @@ The project needs the `signoff` command, which is its sign-off, and the synthesi
 - [doc/design_review.rst](doc/design_review.rst): review findings and the runs that cover them
 - [doc/integration.rst](doc/integration.rst): notes for chip integration
 - [runs/](runs/): the table of layout runs, a record of each run that decided something, and excerpts of the sign-off reports
-- [views/](views/): the scan chain description of the routed slice
+- [views/](views/): the scan chain description of the routed slice and the memory BIST description, both generated
 - [model/README.rst](model/README.rst): the protocol models and the reference model
