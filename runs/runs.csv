@@ -31,3 +31,6 @@ slice-17,slc_slice,66739c6 and edits,final,-1,-0.0,-39,none,0,-,90%,"experiment:
 slice-18,slc_slice,2cc6f21,final,0,-0.0,-52,none,0,-,90%,"capture band, M8 filled, three M9 straps a bump column (five asked for, two dropped by the grid generator); one corner a session setup -21.5 ps and hold -15.2 ps on the mesh capture registers; clock skew 117.5 ps in the top and 143.9 ps across the slice at SS (clock generator's registers 65 ps early); whole sign-off in the README"
 slice-19a,slc_slice,3fa6159 and edits,final,-4,-0.0,-40,none,0,-,90%,"experiment, not kept: M7 straps in the spine every 5.4 um for each supply in place of 10.8 um; routes clean; sign-off drop alone VDD 1.69% (11.8 mV, was 2.42% at a regfile), VSS 3.17% at bank 2's node, unchanged"
 slice-19b,slc_slice,3fa6159 and edits,final,-45,-0.0,0,none,0,-,90%,"experiment, not kept: bump columns with the supplies swapped; sign-off drop alone VDD 3.23% at bank 2's node, VSS 2.28% at a regfile: the bank node drops 22 mV on whichever supply's bump column stands 50 um from it"
+bank-12,slc_bank,d888f44 and edits,final,-6,-0.0,7,none,0,5949,56%,"the flow reads the constraints again after the parasitics and times the finished layout one corner a session; port paths then count from the sign-off's reference register and setup misses at SS (req_valid, line_data inputs), FF hold +6.6 ps; not kept"
+bank-13,slc_bank,5862edf,final,16,0.0,7,none,0,5666,55%,"as bank-12 with LVT clock buffers: latency 437 to 314 ps at SS, setup +15.4 ps after the ECO, hold +28.6 ps (SS) and +7.0 ps (FF)"
+slice-20,slc_slice,4d81daa and edits,final,-17,-0.1,1,none,0,13417,90%,"new flow timing and LVT clock buffers at both levels (bank-13): top registers at 628 to 744 ps (SS, with derate); skew 57.3 ps in the top and 89.9 ps across at SS; hold buffers 28,543 (39,136 in slice-18); SS setup -17.4 ps on 16 mesh inputs, hold +20.3 ps (SS) and +1.4 ps (FF); flat func SS setup +9.8 ps, hold -3.8 ps, FF hold -8.9 ps on mesh inputs"

@@ -23,8 +23,8 @@ slc_slice_SCAN_CLOCK_ROOT    := u_clkgen.u_top_gate.u_icg
 slc_slice_SCAN_ENABLE_PIN    := u_bank0/scan_en
 
 # Clock tree and repair (times in ps)
-slc_slice_CTS_ROOT_BUFFER     := BUFx16f_ASAP7_75t_R
-slc_slice_CTS_BUFFERS         := BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+slc_slice_CTS_ROOT_BUFFER     := BUFx16f_ASAP7_75t_L
+slc_slice_CTS_BUFFERS         := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 slc_slice_CTS_MAX_SKEW        := 40
 # A 70 ps slew aim at the registers: at the default 39 ps the top's 19,000 registers spread from
 # 890 to 980 ps of latency (sampled, SS), at 70 ps from 815 to 875 ps with a third fewer buffers.

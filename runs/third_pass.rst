@@ -1,0 +1,72 @@
+Third pass: closure by class
+============================
+
+The third pass works through the misses of slice-18 by class: the flow's own timing first, then the clock trees, the ports, the grid and the spare cells. Each stage of the bank takes about three minutes at eight threads and the slice about twelve, so ideas were judged on the routed layout.
+
+Flow timing against the sign-off's
+----------------------------------
+
+The port budgets count from the register nearest the mean clock arrival, which the constraints pick when they are read. The flow read them once per stage, before any parasitics, and timed both corners in one session, so its port paths counted from another register than the sign-off's. On the routed slice-18 the mesh capture registers read:
+
+=========================================================  ===========  ==========  ==========
+Session                                                    Setup (SS)   Hold (SS)   Hold (FF)
+=========================================================  ===========  ==========  ==========
+flow's final stage: both corners, constraints first        -0.2 ps      -51.6 ps    (mixed)
+both corners, SPEF first, constraints after                -20.5 ps     -31.3 ps    (mixed)
+one corner a session, SPEF first, constraints after        -21.5 ps     -32.0 ps    -15.2 ps
+sign-off                                                   -28.0 ps     -30.6 ps    -15.4 ps
+=========================================================  ===========  ==========  ==========
+
+Reading the constraints again after the parasitics accounts for nearly all of the difference; the corners mixed in one session move the figures by about 1 ps. The flow now reads the constraints again wherever parasitics are estimated or read (flow/common/constraints.tcl), and the final stage times the layout at SS and at FF in sessions of their own (final and final_ff reports). The repair stages keep both corners loaded, since hold repair at FF must see setup at SS. The remaining 6.5 ps on setup at SS was not traced.
+
+The bank under the new flow
+---------------------------
+
+With its ports timed from the sign-off's register, the bank rebuilt on the new flow missed setup at SS (bank-12, -6.4 ps on ``req_valid`` and ``line_data`` inputs). Its tree reached the registers at up to 437 ps at SS, so the 5% derate on the reference and on the capture clock took about 60 ps from each port path::
+
+  442.7  442.7   clock network delay (propagated)     reference, late
+  380.8 1380.8   clock network delay (propagated)     capture, early
+
+The tree was built of RVT buffers. LVT clock buffers (the same sizes) shortened the tree to 314 ps and gave the port paths back about 25 ps (bank-13):
+
+=======  ==============  ===============  ===========  ==========  ===========
+Run      Clock buffers   Latency (SS)     Setup (SS)   Hold (FF)   Area (um2)
+=======  ==============  ===============  ===========  ==========  ===========
+bank-12  RVT             437 ps           -6.4 ps      +6.6 ps     5,949
+bank-13  LVT             314 ps           +15.4 ps     +7.0 ps     5,666
+=======  ==============  ===============  ===========  ==========  ===========
+
+The bank's shift workload in the sign-off
+-----------------------------------------
+
+The sign-off's power check reads the bench's 1 ns period and refuses the shift mode's 4 ns clock at the bank. A bench of the bank alone, with its clock at 4 ns and scan enable high, was tried as an extra bench of the bank's shift configuration. The check refused it as a workload (signoff 1.6d)::
+
+  error run: power.workload is plusargs, or one of the bench's runs: test=workload, test=latency, test=shift, ...
+
+Running the main bench at 4 ns would give each bank one pulse in 16 ns and quarter its shift activity. The row stays open as a fault of the command, and the own check ``make bank-shift-drop`` stands in.
+
+The forwarded scan clock in the flow
+------------------------------------
+
+``scan_clk`` carries the generated clock of that name, against which the scan ports are timed. The timer leaves an output delay on a clock's own source pin out (STA-0441), so check_setup keeps listing the pin. An output delay against core_clk instead times the tree as data from scan_clk's own edge (-794 ps at SS on slice-18), which checks nothing. The row stays open.
+
+The slice on LVT clock buffers
+------------------------------
+
+The slice's tree takes LVT buffers too (slice-20, on bank-13). Its registers now see the clock at 628 to 744 ps at SS (derated), against 846 to 964 ps in slice-18, and every skew limit is met:
+
+==========================================  ===============  ===============
+Figure (SS unless named)                    slice-18         slice-20
+==========================================  ===============  ===============
+skew in the top, core_clk                   117.5 ps         57.3 ps
+skew across the slice, core_clk             143.9 ps         89.9 ps
+skew across the slice at FF                 93.6 ps          61.6 ps
+hold buffers in the top                     39,136           28,543
+mesh inputs, setup (flow, one corner)       -21.5 ps         -17.4 ps
+mesh inputs, hold at FF (flow)              -15.2 ps         +1.4 ps
+flat, func: setup / hold                    -13.9 / -67.8    +9.8 / -3.8 ps
+flat, func at FF: hold                      -32.0 ps         -8.9 ps
+flat, shift: hold at SS / FF                -49.9 / -25.3    +8.6 / -3.7 ps
+==========================================  ===============  ===============
+
+Per bit, the window between setup at SS and the smaller hold slack is now positive for all but four of the 319 mesh inputs (median +25 ps). The misses that are left are bits whose hold buffers leave setup short while hold has margin (``mesh_req_data[54]``: setup -17.4 ps, hold +22.8 ps at FF), and four control bits whose window is closed by up to 6.5 ps (``mesh_req_opcode``, ``mesh_req_valid``, ``mesh_req_addr[6]``, ``mesh_req_addr[20]``).
