@@ -389,4 +389,4 @@ err_uncorrectable             out     1      pulse: an uncorrectable data word
 err_parity                    out     1      pulse: a tag parity error
 ============================  ======  =====  ==================================================================
 
-The bank owns fill buffer entries ``16+4k`` to ``19+4k`` for its read misses (it names them ``16+id`` and the top adds ``4k``) and writeback buffer entries ``8k`` to ``8k+7``, and tracks which are free. Fill buffer entries 0 to 15 hold mesh write data and are allocated by the top in arrival order. A pulled write entry is freed by the top after its second beat, and a bank's fill entry is free again once the bank has written the pulled line into its data array. The bank has at most one pull outstanding, and the top returns both beats of it on consecutive cycles. The top answers ``evict_grant`` only to a bank whose ``evict_valid`` is 1, and clears the bank's writeback entry with ``wb_ack_valid`` once memory has acknowledged it.
+The bank owns fill buffer entries ``16+4k`` to ``19+4k`` for its read misses (it names them ``16+id`` and the top adds ``4k``) and writeback buffer entries ``8k`` to ``8k+7``, and tracks which are free. Fill buffer entries 0 to 15 hold mesh write data and are allocated by the top in arrival order. A pulled write entry is freed by the top after its second beat, and a bank's fill entry is free again once both beats of its pull have reached the bank, so the bank may name the entry in a new ``miss`` while the pulled line still waits to be written into its data array. The bank has at most one pull outstanding, and the top returns both beats of it on consecutive cycles. The top answers ``evict_grant`` only to a bank whose ``evict_valid`` is 1, and the bank may raise ``evict_valid`` for its next victim from the cycle after the second beat. The top clears the bank's writeback entry with ``wb_ack_valid`` once memory has acknowledged it.

@@ -60,11 +60,22 @@ Operations, in the issue mux's priority order:
 #. replay: the oldest armed entry of the replay queue;
 #. new request: the head of the request buffer (4 entries, whose credits go to the top).
 
-A write needs its data before it can issue, so a write at the head of the request buffer first pulls its fill buffer entry into the write register. The bank has two line registers (one for fills, one for mesh writes) so that a write that waits can never hold up the fill it waits for.
+A write needs its data before it can issue, so a write at the head of the request buffer first pulls its fill buffer entry into the write register. The bank has two line registers (one for fills, one for mesh writes) so that a write that waits can never hold up the fill it waits for. The next fill is pulled as soon as the previous fill's operation has issued. Its beats come back from the top through six registers, later than the data write that the operation makes three edges after its issue, so they never meet (an assertion in the line registers checks this).
 
-An operation that must wait (see the ordering rules of the interface) enters the replay queue (8 entries), which never holds two requests for one line. A new request whose line matches a queued entry stays at the head of the request buffer until that entry has left, so requests to one line keep their arrival order. An entry is armed by any change after its last try (a fill completed, a writeback was acknowledged, a fill or writeback entry or the evict register was freed, a request left the queue, or a change while the entry's first try was in flight), and the oldest armed entry of the previous cycle is retried. So a miss that waits for a writeback entry never holds back another whose fill has arrived. When the queue is full, the request buffer stops issuing. A filled line becomes clean (or poisoned) on the try of its queued request, and until then victim choice skips it. A write that hits a filled line makes it dirty.
+An operation that must wait (see the ordering rules of the interface) enters the replay queue (8 entries), which never holds two requests for one line. A new request whose line matches a queued entry stays at the head of the request buffer until that entry has left, so requests to one line keep their arrival order. Each entry records what its last try waited for, and only a change of that kind arms it:
 
-A miss with a dirty victim takes a free writeback entry and the evict register (576 bits plus check bits), reads the victim's line at edge 2, and records the victim's address in the bank's copy of its writeback entries. Later lookups compare their line against these eight entries and wait on a match until ``wb_ack`` clears it. A read miss takes a free fill entry, marks the way fill-pending with the new tag and class, and sends ``miss`` to the top. Without the entries it needs, an operation allocates nothing and waits.
+=================================================  ===========================================================================
+Waits for                                          Armed by
+=================================================  ===========================================================================
+its own fill (a read miss that took a fill entry)  the fill operation of that entry
+a free fill entry                                  a fill operation
+a writeback entry or the evict register            an acknowledge or the evict register's grant
+anything else                                      any change (one of the above, a request left the queue, a fill operation)
+=================================================  ===========================================================================
+
+A change in the two cycles between an entry's issue and its decision arms it at once, since its try may have missed it. The oldest armed entry of the previous cycle is retried, so a miss that waits for a writeback entry never holds back another whose fill has arrived. A miss waiting for its fill is never retried before the fill has been written, because such a retry finds the way still pending and spends a tag slot for nothing. With every entry armed by any change, more than half of a bank's tag slots went to retries that had to wait again in the workload run (275 of 500 per 1,000 cycles, counted at the bank's issue choice), and they capped the fill rate at 293 lines per 1,000 cycles. When the queue is full, the request buffer stops issuing. A filled line becomes clean (or poisoned) on the try of its queued request, and until then victim choice skips it. A write that hits a filled line makes it dirty.
+
+A miss with a dirty victim takes a free writeback entry and the evict register (576 bits plus check bits), reads the victim's line at edge 2, and records the victim's address in the bank's copy of its writeback entries. Later lookups compare their line against these eight entries and wait on a match until ``wb_ack`` clears it. A read miss takes a free fill entry, marks the way fill-pending with the new tag and class, and sends ``miss`` to the top. The fill entry is free again when the fill's operation issues, because by then the line is in the line register and the operation carries the line's address and class. The evict register is free again at its grant. The next victim is loaded two cycles after its decision, so at the earliest one edge after the top has taken the second beat of the previous one (an assertion in the data path checks this). Without the entries it needs, an operation allocates nothing and waits.
 
 The bank reserves a response entry at the hub for every operation that can answer, and frees the reservation if the operation waits. It emits at most one occupancy increment and one decrement per operation.
 
@@ -114,6 +125,42 @@ Throughput
 ~~~~~~~~~~
 
 One bank alone accepts a lookup every two cycles, which is the slice's rate of one hit every two cycles and also the response channel's limit (two beats a line). The memory port carries a fill line and a writeback line every two cycles each, since read commands and acknowledges have their own narrow channels. The fill buffer's single write port takes one beat a cycle, shared between memory fills and mesh writes.
+
+With rates in lines per 1,000 cycles, read hits ``H``, read misses ``F`` (each one a fill), mesh writes ``W`` and writebacks ``B``, the ports allow at once:
+
+========================  ================  =========================================
+Port                      Carries           Limit
+========================  ================  =========================================
+mesh request              one flit a cycle  ``H + F + 2W <= 1000``
+mesh response             one beat a cycle  ``2(H + F) + W <= 1000``
+fill buffer write port    one beat a cycle  ``2F + 2W <= 1000``
+memory fill channel       one beat a cycle  ``F <= 500``
+memory write channel      one beat a cycle  ``B <= 500``
+========================  ================  =========================================
+
+A writeback needs a dirty line, and only a mesh write makes one, so over a long run ``B <= W``, and the fill buffer's write port then bounds the memory traffic to ``F + B <= 500``. The memory port can run at full rate both ways only while the victims are lines that were written earlier. We take that case as the peak functional workload: every request is a read miss with a dirty victim, and fills and writebacks each run at 500. The response port is then full of miss data, so no hits fit beside it.
+
+=====================  ===  ===  ===  ===  ========  ===========  ======================
+Workload               H    F    W    B    Response  Fill write   Memory (fill, write)
+=====================  ===  ===  ===  ===  ========  ===========  ======================
+peak functional        0    500  0    500  100%      100%         100%, 100%
+sustained, mixed       125  250  250  250  100%      100%         50%, 50%
+hits alone             500  0    0    0    100%      0            0, 0
+=====================  ===  ===  ===  ===  ========  ===========  ======================
+
+At the peak each bank takes 125 misses per 1,000 cycles. Each costs three tag operations (lookup, fill and the replayed hit), 375 of the bank's 500 slots, so futile retries must stay well below one per miss. Each of the bank's four fill entries is held from the miss's decision to its fill operation's issue, so the entries carry the peak only if that takes at most 32 cycles on average. The fill buffer's read port and the crossbar also run at one beat a cycle at the peak.
+
+The workload run (``+test=workload``, seed 1) measures a window of 1,500 requests: read misses with dirty victims, and a hit whenever every set that it uses has a request in flight. It then sends misses alone, with clean victims and no hits:
+
+==========================================  ===================  ==========================
+Per 1,000 cycles                            Armed by any change  Armed by what it waits for
+==========================================  ===================  ==========================
+fill lines (``fill_lines_per_kcycle``)      293                  357
+writeback lines                             179                  265
+misses alone, clean victims                 316                  401
+==========================================  ===================  ==========================
+
+With entries armed by what they wait for, the window holds 1,127 misses and 364 hits in 3,150 cycles, so the response port carries 473 lines per 1,000 cycles of its 500. The writeback figure is lower than the fill figure because the 1,024 dirty lines that the run writes beforehand run out within the window. While they last, writebacks go at the fill rate.
 
 Clocks, resets and modes
 ------------------------

@@ -83,3 +83,5 @@ pipeline-as-written:
 	$(PIPELINE) pipeline-push-misses-event --set PUSH_MISSES_EVENT=1 --expect deadlock
 	$(PIPELINE) pipeline-late-writeback-record --set WB_RECORD_EDGE=3 \
 		--expect "writeback in flight means the line is not cached"
+	$(PIPELINE) pipeline-wake-on-any-change --set WAKE_ON_ANY_CHANGE=1 \
+		--expect "a miss was retried before its fill was written"

@@ -14,6 +14,7 @@ const
   -- Variants of the rules: 1 takes the rule as written, 0 the proposed one
   SAME_LINE_TO_REPLAY: 0;
   PUSH_MISSES_EVENT: 0;
+  WAKE_ON_ANY_CHANGE: 0;
 
   -- 0 lets a run go past an order violation to the data loss behind it
   CHECK_ORDER: 1;
@@ -27,6 +28,7 @@ type
   wb_id: 0..WB_ENTRIES-1;
   age_t: 0..3;
   op_t: enum { Read, Write };
+  wait_kind: enum { WAny, WOwnFill, WFillEntry, WWriteback };
 
   tag_state: enum { Invalid, Clean, Dirty, FillPending, Filled };
   entry_t: record
@@ -45,6 +47,8 @@ type
     line: line_t;
     wake: boolean;
     waited_fill: boolean;
+    kind: wait_kind;
+    own_fill: fill_id;
   end;
 
   slot_kind: enum { OFill, OReplay, ONew };
@@ -53,13 +57,15 @@ type
     kind: slot_kind;
     req: req_id;
     fill: fill_id;
+    fill_line: line_t;
+    fill_way: way_id;
     row: row_t;
     victim_wb: boolean;
     wb: wb_id;
     writes_data: boolean;
   end;
 
-  fill_state: enum { FFree, FWait, FArrived, FPull, FReady, FOp };
+  fill_state: enum { FFree, FWait, FArrived, FPull, FReady };
   fill_t: record
     state: fill_state;
     line: line_t;
@@ -204,7 +210,7 @@ end;
 function fill_register_busy(): boolean;
 begin
   for e: fill_id do
-    if fills[e].state = FPull | fills[e].state = FReady | fills[e].state = FOp then
+    if fills[e].state = FPull | fills[e].state = FReady then
       return true;
     end;
   end;
@@ -232,6 +238,8 @@ begin
   undefine pipe[a].kind;
   undefine pipe[a].req;
   undefine pipe[a].fill;
+  undefine pipe[a].fill_line;
+  undefine pipe[a].fill_way;
   undefine pipe[a].row;
   pipe[a].victim_wb := false;
   undefine pipe[a].wb;
@@ -245,7 +253,7 @@ end;
 
 -- Compare stage: the op issued at the last edge registers its result at this edge.
 -- Returns whether the op went to the replay queue.
-procedure compare(var waits: boolean; var performed: boolean; var filled: boolean);
+procedure compare(var waits: boolean; var performed: boolean; var filled: boolean; var kind: wait_kind);
 var
   row: row_t;
   r: req_id;
@@ -258,6 +266,7 @@ begin
   waits := false;
   performed := false;
   filled := false;
+  kind := WAny;
   if pipe[2].valid then
     row := pipe[2].row;
   else
@@ -267,8 +276,8 @@ begin
   cover "compare takes the bypassed row" pipe[2].valid;
 
   if pipe[0].kind = OFill then
-    w := fills[pipe[0].fill].way;
-    assert row.ways[w].state = FillPending & row.ways[w].line = fills[pipe[0].fill].line "fill for a way that is not pending";
+    w := pipe[0].fill_way;
+    assert row.ways[w].state = FillPending & row.ways[w].line = pipe[0].fill_line "fill for a way that is not pending";
     row.ways[w].state := Filled;
     filled := true;
   else
@@ -282,7 +291,9 @@ begin
       waits := true;
     elsif w < 2 then
       if row.ways[w].state = FillPending then
-        cover "a request waits for the fill of its line" true;
+        -- Only a request in the queue can meet its line pending, and the miss that
+        -- took the fill sleeps until the fill is written.
+        assert SAME_LINE_TO_REPLAY = 1 "a miss was retried before its fill was written";
         waits := true;
         request[r].waited_fill := true;
       else
@@ -311,10 +322,12 @@ begin
         FILL_ENTRIES >= 2 | (v < 2 & row.ways[v].state != Dirty & request[r].op = Read & f = FILL_ENTRIES);
       if v = 2 then
         waits := true;
-      elsif row.ways[v].state = Dirty & (e = WB_ENTRIES | evict_busy) then
-        waits := true;
       elsif request[r].op = Read & f = FILL_ENTRIES then
         waits := true;
+        kind := WFillEntry;
+      elsif row.ways[v].state = Dirty & (e = WB_ENTRIES | evict_busy) then
+        waits := true;
+        kind := WWriteback;
       else
         if row.ways[v].state = Dirty then
           wbs[e].state := WEvict;
@@ -340,7 +353,9 @@ begin
           fills[f].line := request[r].line;
           fills[f].way := v;
           request[r].waited_fill := true;
+          request[r].own_fill := f;
           waits := true;
+          kind := WOwnFill;
         end;
       end;
     end;
@@ -349,19 +364,25 @@ begin
       request[r].place := RDone;
       request[r].wake := false;
       request[r].waited_fill := false;
+      request[r].kind := WAny;
+      undefine request[r].own_fill;
     end;
   end;
   pipe[0].row := row;
   arch_row := row;
 end;
 
-procedure push_replay(r: req_id; woken: boolean);
+procedure push_replay(r: req_id; kind: wait_kind; woken: boolean);
 begin
   assert replay_count < REPLAY_DEPTH "replay queue overflow";
   replay[replay_count] := r;
   replay_count := replay_count + 1;
   request[r].place := RQueue;
   request[r].wake := woken;
+  request[r].kind := kind;
+  if kind != WOwnFill then
+    undefine request[r].own_fill;
+  end;
 end;
 
 procedure pop_replay();
@@ -386,11 +407,35 @@ begin
   undefine buffer[buffer_count];
 end;
 
-procedure wake_all();
+-- Each queued op is woken by the kind of change it waits for
+procedure wake(any_change: boolean; released: boolean; released_fill: fill_id; writeback_change: boolean);
+var
+  q: req_id;
 begin
   for i := 0 to REPLAY_DEPTH - 1 do
     if i < replay_count then
-      request[replay[i]].wake := true;
+      q := replay[i];
+      if WAKE_ON_ANY_CHANGE = 1 & any_change then
+        request[q].wake := true;
+      end;
+      switch request[q].kind
+      case WAny:
+        if any_change then
+          request[q].wake := true;
+        end;
+      case WOwnFill:
+        if released & request[q].own_fill = released_fill then
+          request[q].wake := true;
+        end;
+      case WFillEntry:
+        if released then
+          request[q].wake := true;
+        end;
+      case WWriteback:
+        if writeback_change then
+          request[q].wake := true;
+        end;
+      end;
     end;
   end;
 end;
@@ -438,6 +483,8 @@ begin
     undefine request[r].line;
     request[r].wake := false;
     request[r].waited_fill := false;
+    request[r].kind := WAny;
+    undefine request[r].own_fill;
   end;
   arrived := 0;
   arrival_this_cycle := false;
@@ -537,6 +584,10 @@ rule "clock"
 ==>
 var
   event: boolean;
+  released: boolean;
+  released_fill: fill_id;
+  writeback_event: boolean;
+  kind: wait_kind;
   waits: boolean;
   performed: boolean;
   filled: boolean;
@@ -548,11 +599,14 @@ var
   r: req_id;
 begin
   event := false;
+  released := false;
+  undefine released_fill;
+  writeback_event := false;
   pushed := false;
 
   -- Compare of the op issued at the last edge
   if pipe[0].valid then
-    compare(waits, performed, filled);
+    compare(waits, performed, filled, kind);
     if pipe[0].kind = OFill then
       event := true;
     else
@@ -582,21 +636,21 @@ begin
       undefine write_owner;
     end;
     if pipe[2].kind = OFill then
-      fills[pipe[2].fill].state := FFree;
-      undefine fills[pipe[2].fill].line;
-      undefine fills[pipe[2].fill].way;
+      released := true;
+      released_fill := pipe[2].fill;
       event := true;
     end;
   end;
 
-  -- Evict register: two beats after the grant, then the entry waits for its acknowledge
+  -- Evict register: free from the grant, two beats, then the entry waits for its acknowledge
   for e: wb_id do
     if wbs[e].state = WSend1 then
       wbs[e].state := WWaitAck;
-      evict_busy := false;
-      event := true;
     elsif wbs[e].state = WSend0 then
       wbs[e].state := WSend1;
+      evict_busy := false;
+      event := true;
+      writeback_event := true;
     elsif wbs[e].state = WWaitAck & wbs[e].ack_in then
       memory_stale[wbs[e].line] := false;
       wbs[e].state := WFree;
@@ -604,6 +658,7 @@ begin
       wbs[e].visible := false;
       wbs[e].ack_in := false;
       event := true;
+      writeback_event := true;
     end;
   end;
 
@@ -636,15 +691,23 @@ begin
   pipe[1] := pipe[0];
   clear_slot(0);
 
-  -- Replay queue: the op that must wait goes to the tail, and any change wakes the queue
-  if event then
-    wake_all();
-  end;
+  -- Replay queue: the op that must wait goes to the tail, woken by changes of its kind
+  wake(event, released, released_fill, writeback_event);
   if pushed then
     cover "an op goes to the replay queue in a cycle with a change" event;
     cover "a retried op must wait again" pipe[1].kind = OReplay;
     cover "a write waits in the replay queue" request[pushed_req].op = Write;
-    push_replay(pushed_req, PUSH_MISSES_EVENT = 0 & event);
+    cover "a miss sleeps until its own fill is written" kind = WOwnFill;
+    switch kind
+    case WOwnFill:
+      push_replay(pushed_req, kind, false);
+    case WFillEntry:
+      push_replay(pushed_req, kind, PUSH_MISSES_EVENT = 0 & released);
+    case WWriteback:
+      push_replay(pushed_req, kind, PUSH_MISSES_EVENT = 0 & writeback_event);
+    else
+      push_replay(pushed_req, kind, PUSH_MISSES_EVENT = 0 & event);
+    end;
   end;
 
   -- Issue: not one or three edges after another issue
@@ -656,7 +719,12 @@ begin
       pipe[0].valid := true;
       pipe[0].kind := OFill;
       pipe[0].fill := f;
-      fills[f].state := FOp;
+      pipe[0].fill_line := fills[f].line;
+      pipe[0].fill_way := fills[f].way;
+      -- The entry is free from the issue, as the op carries its line and way
+      fills[f].state := FFree;
+      undefine fills[f].line;
+      undefine fills[f].way;
       issued := true;
     elsif replay_count > 0 then
       if request[replay[0]].wake then
@@ -667,6 +735,8 @@ begin
         pipe[0].req := r;
         request[r].place := RPipe;
         request[r].wake := false;
+        request[r].kind := WAny;
+        undefine request[r].own_fill;
         issued := true;
       end;
     end;
@@ -705,10 +775,11 @@ invariant "writeback in flight means the line is not cached"
     wbs[e].state = WFree | !wbs[e].visible | find_way(arch_row, wbs[e].line) = 2
   end;
 
-invariant "a fill-pending way has its fill entry"
+invariant "a fill-pending way has its fill entry or its fill op"
   forall w: way_id do
     arch_row.ways[w].state != FillPending
     | (exists e: fill_id do fills[e].state != FFree & fills[e].way = w end)
+    | (pipe[0].valid & pipe[0].kind = OFill & pipe[0].fill_way = w)
   end;
 
 invariant "a line newer than memory is dirty or on its way to memory"

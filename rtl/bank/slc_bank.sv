@@ -107,6 +107,7 @@ module slc_bank #(
   logic [7:0]  replay_txid;
   logic [3:0]  replay_count;
   logic        replay_push;
+  logic [1:0]  replay_wait;
   logic        replay_retry;
   logic        replay_tried;
   logic        replay_leave;
@@ -141,6 +142,7 @@ module slc_bank #(
   // Line registers
   logic         fill_ready;
   logic [1:0]   fill_index;
+  logic [1:0]   fill_release_index;
   logic         fill_poison;
   logic [575:0] fill_line;
   logic         fill_issue;
@@ -237,10 +239,15 @@ module slc_bank #(
     .push_line    (operation_line),
     .push_class   (operation_class),
     .push_txid    (operation_txid),
+    .push_wait    (replay_wait),
+    .push_fill_id (fill_free_index),
     .retry        (replay_retry),
     .tried        (replay_tried),
     .leave        (replay_leave),
     .change       (replay_change),
+    .fill_release (fill_release),
+    .fill_release_id (fill_release_index),
+    .writeback_change (wb_ack_valid_q || evict_freed),
     .left         (replay_left),
     .ready        (replay_ready),
     .ready_write  (replay_write),
@@ -287,7 +294,7 @@ module slc_bank #(
     .read_line      (fill_entry_line),
     .read_class     (fill_entry_class),
     .read_error     (fill_entry_error),
-    .release_entry  (fill_release),
+    .release_entry  (fill_issue),
     .release_index  (fill_index)
   );
 
@@ -307,6 +314,7 @@ module slc_bank #(
     .fill_take            (fill_take),
     .fill_ready           (fill_ready),
     .fill_index           (fill_index),
+    .fill_release_index   (fill_release_index),
     .fill_poison          (fill_poison),
     .fill_line            (fill_line),
     .fill_issue           (fill_issue),
@@ -343,6 +351,7 @@ module slc_bank #(
     .replay_txid          (replay_txid),
     .replay_count         (replay_count),
     .replay_push          (replay_push),
+    .replay_wait          (replay_wait),
     .replay_retry         (replay_retry),
     .replay_tried         (replay_tried),
     .replay_leave         (replay_leave),

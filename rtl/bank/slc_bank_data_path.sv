@@ -215,6 +215,9 @@ module slc_bank_data_path #(
     evict_data <= group_evict ? group_line[287:0] : evict_high;
   end
 
+  // The register is free for the next victim from its grant on. That victim's line
+  // is loaded two cycles after its decision, so at the earliest one edge after the
+  // top has taken the second beat of this one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       evict_busy <= 1'b0;
@@ -229,6 +232,8 @@ module slc_bank_data_path #(
       if (group_evict)
         evict_valid <= 1'b1;
       if (evict_valid && evict_grant) begin
+        evict_busy <= 1'b0;
+        evict_freed <= 1'b1;
         evict_valid <= 1'b0;
         evict_beat_valid <= 1'b1;
         evict_beat <= 1'b0;
@@ -237,12 +242,22 @@ module slc_bank_data_path #(
       end else if (evict_beat_valid) begin
         evict_beat_valid <= 1'b0;
         evict_beat <= 1'b0;
-        evict_busy <= 1'b0;
-        evict_freed <= 1'b1;
       end
     end
   end
 
   assign evict_free = !evict_busy;
+
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+  always @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    else if (scan_en)
+      reset_seen <= 1'b0;
+
+  evict_load_after_send: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    group_evict |-> !evict_valid && !(evict_beat_valid && !evict_beat));
+`endif
 
 endmodule

@@ -1,6 +1,7 @@
 // The bank's four fill entries, one per outstanding read miss. An entry holds
-// the line and class of its miss from allocation until the fill has been written
-// into the data array. Entries whose fill has arrived are offered for a pull.
+// the line and class of its miss from allocation until the fill's operation
+// issues, by which time the line has been pulled out of the fill buffer. Entries
+// whose fill has arrived are offered for a pull.
 // The lowest free entry, chosen one cycle ahead, takes the line of the operation
 // in the decision stage every cycle, and allocate only marks it pending.
 module slc_bank_fill_table (

@@ -2,6 +2,8 @@
 // writes, so a write that waits never holds up the fill it waits for. One pull is
 // outstanding at a time and fills take precedence. A line register is free,
 // pulling, ready for its operation, or busy until that operation has written it.
+// The next fill may be pulled once the previous fill's operation has issued,
+// because its beats cannot reach the register before that operation's data write.
 module slc_bank_line_registers (
   input  logic         clk,
   input  logic         rst_n,
@@ -20,6 +22,7 @@ module slc_bank_line_registers (
   output logic         fill_take,
   output logic         fill_ready,
   output logic [1:0]   fill_index,
+  output logic [1:0]   fill_release_index,
   output logic         fill_poison,
   output logic [575:0] fill_line,
   input  logic         fill_issue,
@@ -65,7 +68,7 @@ module slc_bank_line_registers (
 
   // Pull choice
   assign pulling = fill_state == PULLING || write_state == PULLING;
-  assign fill_take = !pulling && fill_state == FREE && fill_candidate;
+  assign fill_take = !pulling && (fill_state == FREE || fill_state == BUSY) && fill_candidate;
   assign write_take = !pulling && !fill_take && write_state == FREE && write_waiting;
   assign last_beat = beat_valid && first_beat_seen;
 
@@ -101,7 +104,7 @@ module slc_bank_line_registers (
         fill_state <= READY;
       end else if (fill_issue) begin
         fill_state <= BUSY;
-      end else if (fill_release) begin
+      end else if (fill_release && fill_state == BUSY) begin
         fill_state <= FREE;
       end
 
@@ -117,6 +120,12 @@ module slc_bank_line_registers (
       else if (write_release)
         write_state <= FREE;
     end
+  end
+
+  // Entry released by the fill operation in flight
+  always_ff @(posedge clk) begin
+    if (fill_issue)
+      fill_release_index <= fill_index;
   end
 
   // Line registers, one clock gate per beat
@@ -154,5 +163,25 @@ module slc_bank_line_registers (
 
   assign fill_ready = fill_state == READY;
   assign write_ready = write_state == READY;
+
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+  always @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    else if (scan_en)
+      reset_seen <= 1'b0;
+
+  // A fill operation is in flight from its issue to its data write
+  logic fill_in_flight = 1'b0;
+  always @(posedge clk)
+    if (!rst_n || fill_release)
+      fill_in_flight <= 1'b0;
+    else if (fill_issue)
+      fill_in_flight <= 1'b1;
+
+  fill_beat_after_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    beat_valid && fill_state == PULLING |-> !fill_in_flight);
+`endif
 
 endmodule

@@ -1,7 +1,11 @@
 // Eight-entry queue of operations that had to wait, at most one per line. Entries
 // keep their slot from push to leave and an age matrix orders them, so the oldest
 // armed entry that is not in flight is retried, and one that waits again keeps its
-// age. That entry is registered as the candidate, so the issue choice follows
+// age. Each entry is armed by the kind of change it waits for: a read miss that took
+// a fill entry by the release of that entry, a miss short of a fill entry by any fill
+// release, a miss short of a writeback entry or the evict register by an acknowledge
+// or a freed evict register, and every other entry by any change. The
+// oldest armed entry is registered as the candidate, so the issue choice follows
 // registers alone, and the end of a try takes effect one cycle after the decision.
 module slc_bank_replay_queue (
   input  logic        clk,
@@ -13,11 +17,16 @@ module slc_bank_replay_queue (
   input  logic [43:0] push_line,
   input  logic [3:0]  push_class,
   input  logic [7:0]  push_txid,
+  input  logic [1:0]  push_wait,
+  input  logic [1:0]  push_fill_id,
 
   input  logic        retry,
   input  logic        tried,
   input  logic        leave,
   input  logic        change,
+  input  logic        fill_release,
+  input  logic [1:0]  fill_release_id,
+  input  logic        writeback_change,
   output logic        left,
 
   output logic        ready,
@@ -31,11 +40,27 @@ module slc_bank_replay_queue (
   output logic [7:0]  lookup_match
 );
 
+  localparam logic [1:0] WAIT_ANY = 2'd0;
+  localparam logic [1:0] WAIT_OWN_FILL = 2'd1;
+  localparam logic [1:0] WAIT_FILL_ENTRY = 2'd2;
+  localparam logic [1:0] WAIT_WRITEBACK = 2'd3;
+
   logic        entry_write [8];
   logic [43:0] entry_line [8];
   logic [3:0]  entry_class [8];
   logic [7:0]  entry_txid [8];
+  logic [1:0]  entry_fill_id [8];
   logic [7:0]  valid;
+  logic [1:0]  entry_wait [8];
+  logic [7:0]  woken;
+  logic        window_any;
+  logic        window_fill;
+  logic        window_writeback;
+  logic        push_armed;
+  logic        release_1;
+  logic        release_2;
+  logic        writeback_1;
+  logic        writeback_2;
   logic [7:0]  armed;
   logic [7:0]  flight;
   logic [7:0]  free;
@@ -126,6 +151,51 @@ module slc_bank_replay_queue (
   // issue cycle or later.
   assign changed = change || left;
 
+  // An operation is pushed, or ends its try, at its decision, two cycles after its
+  // issue. Changes of its kind in those cycles may have come too late for its try, so
+  // they arm it at once. A miss that took a fill entry in its decision cannot see that
+  // fill released before, so it starts unarmed.
+  assign window_any = changed || change_1 || change_2;
+  assign window_fill = fill_release || release_1 || release_2;
+  assign window_writeback = writeback_change || writeback_1 || writeback_2;
+
+  always_comb begin
+    case (push_wait)
+      WAIT_OWN_FILL:   push_armed = 1'b0;
+      WAIT_FILL_ENTRY: push_armed = window_fill;
+      WAIT_WRITEBACK:  push_armed = window_writeback;
+      default:         push_armed = window_any;
+    endcase
+  end
+
+  // The kind selects each entry's arming, so it is reset for the four-state runs
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      if (!rst_n)
+        entry_wait[i] <= WAIT_ANY;
+      else if ((chosen[i] && free[i]) || (tried && tried_slot[i]))
+        entry_wait[i] <= push_wait;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      if ((chosen[i] && free[i]) || (tried && tried_slot[i]))
+        entry_fill_id[i] <= push_fill_id;
+    end
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_woken
+    always_comb begin
+      case (entry_wait[i])
+        WAIT_OWN_FILL:   woken[i] = fill_release && fill_release_id == entry_fill_id[i];
+        WAIT_FILL_ENTRY: woken[i] = fill_release;
+        WAIT_WRITEBACK:  woken[i] = writeback_change;
+        default:         woken[i] = changed;
+      endcase
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
@@ -138,9 +208,17 @@ module slc_bank_replay_queue (
       left <= 1'b0;
       change_1 <= 1'b0;
       change_2 <= 1'b0;
+      release_1 <= 1'b0;
+      release_2 <= 1'b0;
+      writeback_1 <= 1'b0;
+      writeback_2 <= 1'b0;
     end else begin
       change_1 <= changed;
       change_2 <= change_1;
+      release_1 <= fill_release;
+      release_2 <= release_1;
+      writeback_1 <= writeback_change;
+      writeback_2 <= writeback_1;
       done <= tried;
       left <= leave;
       if (tried)
@@ -154,12 +232,10 @@ module slc_bank_replay_queue (
         else if (left && done_slot[i])
           valid[i] <= 1'b0;
 
-        if (chosen[i] && free[i])
-          armed[i] <= changed || change_1 || change_2;
-        else if (retry && candidate[i])
-          armed[i] <= changed;
+        if ((chosen[i] && free[i]) || (tried && tried_slot[i]))
+          armed[i] <= push_armed;
         else
-          armed[i] <= armed[i] || changed;
+          armed[i] <= armed[i] || woken[i];
 
         if (retry && candidate[i])
           flight[i] <= 1'b1;

@@ -34,6 +34,7 @@ module slc_bank_tag_pipeline #(
   input  logic [7:0]        replay_txid,
   input  logic [3:0]        replay_count,
   output logic              replay_push,
+  output logic [1:0]        replay_wait,
   output logic              replay_retry,
   output logic              replay_tried,
   output logic              replay_leave,
@@ -225,6 +226,8 @@ module slc_bank_tag_pipeline #(
   logic [3:0]  invalid_index;
   logic        hit_pending;
   logic        victim_dirty;
+  logic        waits_fill_entry;
+  logic        waits_writeback;
   logic [3:0]  hit_index;
   logic [3:0]  victim_index;
   logic [3:0]  way_index;
@@ -621,6 +624,14 @@ module slc_bank_tag_pipeline #(
   assign evict_allocate = writeback_allocate;
   assign victim_line = {pick_tag, op_set};
   assign fill_allocate = stage2_valid && do_allocate && !op_write;
+
+  // What a waiting lookup waits for, so that the queue retries it only when that may
+  // have changed: 1 its own fill, 2 a fill entry, 3 a writeback entry or the evict
+  // register, 0 anything else
+  assign waits_fill_entry = !forced_wait && !any_hit && victim_exists && !op_write && !fill_any_free;
+  assign waits_writeback = !forced_wait && !any_hit && victim_exists && victim_dirty
+                           && !(writeback_any_free && evict_free) && (op_write || fill_any_free);
+  assign replay_wait = fill_allocate ? 2'd1 : waits_fill_entry ? 2'd2 : waits_writeback ? 2'd3 : 2'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

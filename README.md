@@ -14,7 +14,7 @@ The bank is signed off: its whole `signoff run` on run bank-11 ends in SIGNOFF P
 |---|---|---|---|
 | Read hit latency, at most 12 cycles | 11 cycles | bench `+test=latency` | met |
 | One 64-byte hit every two cycles (500 per 1,000 cycles) | 500 | bench `+test=workload` | met |
-| Fills and writebacks at the memory port's full rate (500 per 1,000 cycles each) | 293 fill and 179 writeback lines | bench `+test=workload` | open |
+| Fills and writebacks at the memory port's full rate (500 per 1,000 cycles each) | 357 fill and 265 writeback lines | bench `+test=workload` | open |
 | Bank: whole sign-off | SIGNOFF PASS, 27 checks (slack 72 of 72, setup +2.9 ps, hold +1.8 ps; drc, lvs, routing, ir 0.205% and 0.188%, power 161.1 mW) | sign-off bank-11 | met |
 | Bank: shift workload's power and drop | 17.76 mW, drop 0.101% and 0.106% (the sign-off's power check refuses the bank's 4 ns shift clock behind the bench's 1 ns clock; an own check stands in) | `make bank-shift-drop` on bank-11 | met by the own check, open in the sign-off |
 | Slice: whole sign-off | 24 checks pass, among them lvs, routing, clocks, crossings, gatesim, equiv and rtl; drc, electrical and levels failed only on pending rows that no longer had a miss under them (removed since); slack and ir are open | sign-off slice-18 | open |
