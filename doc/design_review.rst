@@ -106,3 +106,38 @@ Second review
      - A newer write to a line overtakes an older write that waits (full writeback buffer, or a line filled and waiting for replay), and is then overwritten by it.
      - Every request to a line with an older waiting request queues behind it, whatever the reason for the wait, and the queue is retried in arrival order.
      - ``+test=hazards``; pipeline model
+
+Review of the replay and entry release change
+---------------------------------------------
+
+The bank's replay entries were changed to be armed only by the kind of change they wait for, with fill entries freed at the fill's issue and the evict register at its grant (the bench's fill rate of 293 per 1,000 cycles). The change was reviewed in the same way, from the requirements, the plan and the change alone. No entry was found that can sleep forever, no request to one line is lost or reordered, and the reused fill entry, fill line register and evict register were each traced safe at their new release points. The bench and the pipeline model were run again (all 11 runs at seed 1, every model run with its expected outcome).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - R3-1
+     - The plan's port table leaves out the bank's pull path. A bank has one fill line register and one pull at a time, and pulls the next fill only when the last fill's operation has issued, 9 or 10 cycles after its own pull. So a bank takes at most 111 fills per 1,000 cycles and the slice 444, below the memory port's 500. In the workload run 396 of bank 0's 478 pulls came 10 cycles after the one before, and the misses-alone figure of 401 is 4 x 1000 / 10.
+     - high
+     - Open. Two fill line registers in each bank with two pulls outstanding would carry the full rate; starting the next pull in the ready cycle would reach 500 exactly, with no margin. The limit stands in the pending list with its figure.
+     - ``+test=workload`` (``fill_lines_per_kcycle``)
+   * - R3-2
+     - The memory link falls between the two beats of a fill (seed 2: beat 0 taken at cycle 14825, link down at 14826). The slice sends the read again when the link returns, as the interface requires, but the bench's memory model had freed the read when it sent the last beat, and reports a read of a line that it holds.
+     - medium
+     - The RTL and the interface are right. The bench's memory model counts a read as lost unless both beats were sent while the slice still saw the memory's level high.
+     - ``+test=resets`` on seeds 2, 3, 4 and 6
+   * - R3-3
+     - The pipeline model retries only the head of the replay queue and puts a waiting operation back at the tail, where the RTL retries the oldest armed entry and keeps its age. With arming by kind, a miss waiting for its own fill at the head blocks every other entry in the model, so the model does not check that a miss waiting for a writeback entry never holds back one whose fill has arrived.
+     - low
+     - Open. The model is to retry the oldest armed entry and keep its age. Until then the bench alone checks this arbitration.
+     - pipeline model, once changed; ``+test=hazards``
+   * - R3-4
+     - A queued miss waiting for a free fill entry is armed three cycles after the entry is freed. A new miss issued in between takes the entry, and the queued miss waits for the next fill, so a stream of new misses can keep overtaking it.
+     - low
+     - Open. Arming such entries at the fill's issue, when the entry is freed, would let the queued miss win. No deadlock follows, and the bench's watchdog never fired.
+     - ``+test=buffers`` and ``+test=workload``
