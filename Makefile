@@ -125,11 +125,13 @@ $(1)-power: $(BUILD)/$(1)/power.odb
 $(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/power.odb $$(call sdc_files,$(1)) $$($(1)_BLOCK_FACTS) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/place.tcl \
 	  $(FLOW_DIR)/common/scan_stitch.tcl $(FLOW_DIR)/common/timing.tcl $(FLOW_DIR)/common/facts.tcl \
-	  $(FLOW_DIR)/common/drop.tcl $(FLOW_DIR)/common/constraints.tcl,\
+	  $(FLOW_DIR)/common/drop.tcl $(FLOW_DIR)/common/constraints.tcl $(FLOW_DIR)/common/spare.tcl \
+	  $(wildcard $(FLOW_DIR)/$($(1)_FLOW)/spare.tcl),\
 	  $$(call stamp_env,$(1)))
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sum
 	$$(call level_env,$(1)) $$(call block_env,$(1)) FROM_DB=$(BUILD)/$(1)/power.odb FLOW_SDC=$$(call flow_sdc,$(1)) \
+	  SPARE_PLAN='$(wildcard $(FLOW_DIR)/$($(1)_FLOW)/spare.tcl)' \
 	  $$(PNR_RUN) -log $(BUILD)/$(1)/place.log $(FLOW_DIR)/common/place.tcl
 
 $(1)-place: $(BUILD)/$(1)/place.odb

@@ -251,10 +251,34 @@ Every bank port is registered within a few microns of its pin. Of the 1.0 ns per
 
 The mesh port leaves 350 ps inside the slice on each side (1.0 ns less the specification's 650 ps), which is why the ingress and output registers sit at the north pins.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare gates and flops for metal-only changes. They stand in clusters of eleven cells side by side in one row, 5.18 um long and 1.40 um2 in area:
+
+=============================================  ===========================
+Cells                                          Inputs tied to
+=============================================  ===========================
+``NAND2x1``, ``AOI22x1``, ``AO22x1``           the cluster's ``TIEHIx1``
+``NOR2x1``, ``OAI22x1``, ``INVx2``, ``BUFx2``  the cluster's ``TIELOx1``
+two ``DFFHQNx1``                               ``TIELOx1``, clock and data
+=============================================  ===========================
+
+The kit has no 2:1 mux, so ``AO22x1`` with the spare inverter stands in for one. Outputs are left open. Every cluster thus offers both constants to a later change. The flops take no clock from the tree and are not scan flops, so they are in no chain.
+
+=========  ===================  =====  ==========  ======================  =========  =================================
+Level      Grid                 Cells  Area (um2)  Placed cell area (um2)  Share      Region
+=========  ===================  =====  ==========  ======================  =========  =================================
+slc_bank   3 rows x 6 columns   198    25.2        5,099                   0.49%      middle band between the data rows
+slc_slice  13 rows x 3 columns  429    54.6        11,039                  0.49%      spine between the banks
+=========  ===================  =====  ==========  ======================  =========  =================================
+
+The place stage puts them in from ``flow/<level>/spare.tcl``, after the scan swap and before global placement. Each cluster goes to the free stretch of row nearest its grid point, outside every macro's keep-out, and a cluster that a macro pushes aside keeps half a grid pitch from the others. In the bank the middle grid row meets the tag macros, so three of its clusters stand 18 to 25 um from their points, in the channel between the first two tag macros, east of the third and above the second. The cells are fixed in place and marked dont_touch with their tie nets, so that placement works around them and repair, the tree builder and the scan stitch leave them alone. They are named ``spare_<row>_<column>_<cell>`` (``spare_1_3_nand2``, ``spare_0_5_flop1``).
+
 Power
 -----
 
-Bumps stand on a 50 um pitch over the whole slice, in columns of one supply each. Under each bump column stand three 2 um M9 straps of its supply, and M8, which carries no signal, is filled with 2 um straps of both supplies in turn. M7 straps 544 nm wide every 1.6 um reach down to the banks' M6 pins. A bank has M1 and M2 rails, M5 and M6 straps, and M5 straps over its macros, whose supply pins are on M4. The specification's 3% static drop at 1.25 times the workload power is shared out as 2.625% for the top and 0.375% for the bank, which is 2.1% and 0.3% at the workload's own power.
+Bumps stand on a 50 um pitch over the whole slice, in columns of one supply each. Under each bump column stand three 2 um M9 straps of its supply, and M8, which carries no signal, is filled with 2 um straps of both supplies in turn. M7 straps 544 nm wide every 1.6 um reach down to the banks' M6 pins. A bank has M1 and M2 rails, M5 straps every 1.8 um and M6 straps every 5.4 um, and M5 straps over its macros, whose supply pins are on M4. The bank's drop lies in the rails between M5 straps under its densest cells, so their pitch sets it (0.32% at 2.7 um with the spare cells in, 0.23% at 1.8 um, at placement). The specification's 3% static drop at 1.25 times the workload power is shared out as 2.625% for the top and 0.375% for the bank, which is 2.1% and 0.3% at the workload's own power.
 
 Test
 ----

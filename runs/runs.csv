@@ -34,3 +34,6 @@ slice-19b,slc_slice,3fa6159 and edits,final,-45,-0.0,0,none,0,-,90%,"experiment,
 bank-12,slc_bank,d888f44 and edits,final,-6,-0.0,7,none,0,5949,56%,"the flow reads the constraints again after the parasitics and times the finished layout one corner a session; port paths then count from the sign-off's reference register and setup misses at SS (req_valid, line_data inputs), FF hold +6.6 ps; not kept"
 bank-13,slc_bank,5862edf,final,16,0.0,7,none,0,5666,55%,"as bank-12 with LVT clock buffers: latency 437 to 314 ps at SS, setup +15.4 ps after the ECO, hold +28.6 ps (SS) and +7.0 ps (FF)"
 slice-20,slc_slice,4d81daa and edits,final,-17,-0.1,1,none,0,13417,90%,"new flow timing and LVT clock buffers at both levels (bank-13): top registers at 628 to 744 ps (SS, with derate); skew 57.3 ps in the top and 89.9 ps across at SS; hold buffers 28,543 (39,136 in slice-18); SS setup -17.4 ps on 16 mesh inputs, hold +20.3 ps (SS) and +1.4 ps (FF); flat func SS setup +9.8 ps, hold -3.8 ps, FF hold -8.9 ps on mesh inputs"
+bank-14,slc_bank,d7841de,final,16,0.0,9,none,0,5672,55%,"bank RTL with replay entries armed by the kind of change they wait for; 27,098 cells after synthesis (26,143 before); setup +15.8 ps, hold +30.0 ps (SS) and +8.9 ps (FF)"
+bank-15,slc_bank,d7841de and edits,final,16,0.0,9,none,0,5694,55%,"spare cells, 18 clusters of 11 in the middle band; the flow's drop at placement rose to 0.32% and 0.31% against the bank's 0.3%; not kept"
+bank-16,slc_bank,d7841de and edits,final,19,0.0,9,none,0,5681,55%,"as bank-15 with the core's M5 straps every 1.8 um in place of 2.7 um: drop at placement 0.21% and 0.23%, routing clean; setup +19.0 ps, hold +31.3 ps (SS) and +8.6 ps (FF)"

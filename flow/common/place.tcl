@@ -1,8 +1,13 @@
-# Placement: global placement, scan chains by place, buffering, legal placement, timing and congestion
+# Placement: spare cells, global placement, scan chains by place, buffering, legal placement, timing and congestion
 
 source $::env(FLOW_DIR)/common/open.tcl
 set stage place
 file mkdir $::env(STAGE_DIR)/reports
+
+# Spare cells, on the levels that plan them
+if {[info exists ::env(SPARE_PLAN)] && $::env(SPARE_PLAN) ne ""} {
+  source $::env(SPARE_PLAN)
+}
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed 1
 
