@@ -35,7 +35,8 @@ level_vars = MACRO_KEEPOUT SCAN_CLOCK_ROOT SCAN_ENABLE_PIN DESIGN_TOP DIE_WIDTH 
              PIN_LAYERS SUPPLY_PIN_LAYER SCAN_CHAINS SCAN_EXCLUDE UTILIZATION PLACE_DENSITY
 late_vars  = CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_OPTIONS SETUP_MARGIN HOLD_MARGIN CLOCK_MIN_LAYER ROUTING_ADJUSTMENT \
              ECO_HOLD_MARGIN FILL_CELLS
-level_env  = $(foreach v,$(level_vars) $(late_vars),$(v)='$($(1)_$(v))') LEVEL=$(1) STAGE_DIR=$(BUILD)/$(1)
+level_env  = $(foreach v,$(level_vars) $(late_vars),$(v)='$($(1)_$(v))') LEVEL=$(1) STAGE_DIR=$(BUILD)/$(1) \
+             LEVEL_FLOW_DIR=$(FLOW_DIR)/$($(1)_FLOW)
 stamp_env  = $(foreach v,$(level_vars),$(v)='$($(1)_$(v))') LEVEL=$(1)
 late_stamp = $(foreach v,$(2),$(v)='$($(1)_$(v))') LEVEL=$(1)
 
@@ -139,7 +140,8 @@ $(1)-place: $(BUILD)/$(1)/place.odb
 # Clock tree, global route, detailed route and the finished layout: each from the stage before
 $(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/place.odb $$(call sdc_files,$(1)) $$($(1)_BLOCK_LIBS_FF) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/cts.tcl \
-	  $(FLOW_DIR)/common/timing.tcl $(FLOW_DIR)/common/constraints.tcl $(FLOW_DIR)/common/facts.tcl $(HOOKS_DIR)/*.tcl,\
+	  $(FLOW_DIR)/common/timing.tcl $(FLOW_DIR)/common/constraints.tcl $(FLOW_DIR)/common/facts.tcl $(HOOKS_DIR)/*.tcl \
+	  $(wildcard $(FLOW_DIR)/$($(1)_FLOW)/cts_*.tcl),\
 	  $$(call late_stamp,$(1),CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_OPTIONS SETUP_MARGIN HOLD_MARGIN))
 
 $(BUILD)/$(1)/grt.sum: $(BUILD)/$(1)/cts.odb FORCE

@@ -37,6 +37,7 @@ signoff:
 	$(call step,slvt-share,$(MAKE) report-cells)
 	$(call step,utilization,$(MAKE) report-utilization)
 	$(call step,scan-balance,$(MAKE) report-scan-balance)
+	$(call step,hold-classes,$(MAKE) report-hold-classes)
 	$(call step,bank-shift-drop,$(MAKE) bank-shift-drop)
 	$(call step,ir-maps,$(MAKE) ir-maps)
 	@$(MAKE) --no-print-directory signoff-summary

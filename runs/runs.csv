@@ -37,3 +37,5 @@ slice-20,slc_slice,4d81daa and edits,final,-17,-0.1,1,none,0,13417,90%,"new flow
 bank-14,slc_bank,d7841de,final,16,0.0,9,none,0,5672,55%,"bank RTL with replay entries armed by the kind of change they wait for; 27,098 cells after synthesis (26,143 before); setup +15.8 ps, hold +30.0 ps (SS) and +8.9 ps (FF)"
 bank-15,slc_bank,d7841de and edits,final,16,0.0,9,none,0,5694,55%,"spare cells, 18 clusters of 11 in the middle band; the flow's drop at placement rose to 0.32% and 0.31% against the bank's 0.3%; not kept"
 bank-16,slc_bank,d7841de and edits,final,19,0.0,9,none,0,5681,55%,"as bank-15 with the core's M5 straps every 1.8 um in place of 2.7 um: drop at placement 0.21% and 0.23%, routing clean; setup +19.0 ps, hold +31.3 ps (SS) and +8.6 ps (FF)"
+slice-21,slc_slice,d7841de,final,0,0.0,-13,none,0,13518,90%,"the new bank RTL (bank-14) under slice-20's settings: setup met at SS, hold +11.8 ps (SS) and -13.3 ps (FF) on ten mesh inputs; not kept"
+slice-22,slc_slice,ecc48f9 and edits,final,0,0.0,1,none,0,11966,89%,"spare cells, and the top's chains stitched again in the order of the tree's leaves after the tree (18,299 of 18,895 links within one leaf): hold buffers 7,327 (39,136 in slice-18); setup met at SS, hold +13.5 ps (SS) and +0.8 ps (FF); skew 59.1 ps in the top and 69.9 ps across at SS; every mesh input's window positive (at least +13.0 ps); flat SS meets, flat FF hold -5.2 ps (mesh inputs) and -3.3 ps (shift, scan_out)"

@@ -70,3 +70,27 @@ flat, shift: hold at SS / FF                -49.9 / -25.3    +8.6 / -3.7 ps
 ==========================================  ===============  ===============
 
 Per bit, the window between setup at SS and the smaller hold slack is now positive for all but four of the 319 mesh inputs (median +25 ps). The misses that are left are bits whose hold buffers leave setup short while hold has margin (``mesh_req_data[54]``: setup -17.4 ps, hold +22.8 ps at FF), and four control bits whose window is closed by up to 6.5 ps (``mesh_req_opcode``, ``mesh_req_valid``, ``mesh_req_addr[6]``, ``mesh_req_addr[20]``).
+
+Scan chains in the order of the tree
+------------------------------------
+
+The chains were stitched by place before the tree existed, so that three links in four joined registers on different leaves, and hold repair put buffers on those links (slice-18: 22,648 of its 39,136 hold buffers). After the tree, the top's chains are now stitched again in the order of its leaves (``flow/slice/cts_scan_order.tcl``): the leaves are walked in a serpentine over bands of 20 um, and the registers of each leaf by nearest neighbour. Each chain keeps its ports and its length. In slice-22 18,299 of the 18,895 links join two registers of one leaf. The hold buffers by class (``make report-hold-classes``):
+
+==========================================  ===========  ===========
+Class                                       slice-18     slice-22
+==========================================  ===========  ===========
+scan links                                  22,648       578
+functional paths inside the top             9,394        2,910
+paths from the banks into the top           5,693        2,968
+mixed (scan and functional loads)           848          2
+mesh inputs                                 466          563
+outputs (scan_out against scan_clk)         61           251
+other inputs                                26           55
+total                                       39,136       7,327
+==========================================  ===========  ===========
+
+Slice-22 also carries the new bank RTL (bank-16, with its spare cells and denser M5) and the top's spare cells. Its clock skew is 59.1 ps in the top and 69.9 ps across the slice at SS (38.1 and 40.3 ps at FF), and every mesh input now has a positive window: its setup slack at SS and its smaller hold slack add up to at least 13.0 ps (``mesh_req_opcode``) and 37.8 ps at the median. The flow's final timing meets at both corners, with 0.8 ps of hold to spare at FF.
+
+Timed flat, slice-22 meets at SS in every mode and misses hold at FF by 5.2 ps on a few mesh inputs (func) and by 3.3 ps at ``scan_out[11]`` (shift). In the flat netlist the mean clock arrival, from which the port budgets count, includes the banks' registers, so its reference register is another one than the hierarchical timing's. An ECO hold margin of 10 ps in place of 3 left the flow's FF hold at +0.7 ps (the repair stopped on ``u_ingress.in_data[245]``) and cost 0.8 ps of setup, so it was not kept.
+
+A scripted trunk from the pin through the clock generator, with an H-tree down the spine and pad buffers balanced on global routes, was also built on slice-18's placement with RVT leaves. It reached the top's registers at 726 to 812 ps at SS and left the top's skew at 86.1 ps. The tree builder with LVT buffers alone reached 628 to 744 ps (slice-20) and met skew, so the scripted trunk was not kept.

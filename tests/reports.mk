@@ -1,6 +1,6 @@
 # Layout reports of both levels
 
-.PHONY: reports report-cells report-utilization report-scan-balance ir-maps reports-bad
+.PHONY: reports report-cells report-utilization report-scan-balance report-hold-classes ir-maps reports-bad
 
 LEVEL_STAGE    ?= final
 REPORT_LEVELS  ?= slc_bank slc_slice
@@ -23,7 +23,7 @@ IR_NETS             := VDD VSS:ground
 # The sign-off drop is taken at the typical corner, whose Liberty gives 0.7 V
 IR_SUPPLY           := 0.7
 
-reports: report-cells report-utilization report-scan-balance ir-maps
+reports: report-cells report-utilization report-scan-balance report-hold-classes ir-maps
 
 report-cells:
 	@mkdir -p $(REPORT_DIR)
@@ -43,6 +43,15 @@ report-scan-balance:
 	@mkdir -p $(REPORT_DIR)
 	$(PYTHON) scripts/report_scan_balance.py $(REPORT_CHAINS) --max-spread $(SCAN_SPREAD_MAX_PCT) \
 	  --out $(REPORT_DIR)/scan_balance.txt
+
+# Hold buffers of the top by the class of path they serve (scan links, mesh inputs, paths from the
+# banks, functional paths, outputs)
+report-hold-classes:
+	@mkdir -p $(REPORT_DIR)
+	$(call level_env,slc_slice) $(call block_env,slc_slice) FROM_DB=$(REPORT_SOURCE)/slc_slice/$(LEVEL_STAGE).odb \
+	  FLOW_SDC=$(call flow_sdc,slc_slice) REPORT_FILE=$(REPORT_DIR)/hold_classes_slc_slice.txt \
+	  $(PNR_RUN) -log $(REPORT_DIR)/hold_classes_slc_slice.log $(FLOW_DIR)/common/hold_classes.tcl > /dev/null
+	cat $(REPORT_DIR)/hold_classes_slc_slice.txt
 
 # Drop maps from the node voltages that a sign-off run leaves in its ir folder, one run a level
 # and workload (signoff/LEVEL.toml -D workload=W, in its default folder or as SIGNOFF_RUNS/LEVEL-W)

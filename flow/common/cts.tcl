@@ -12,9 +12,21 @@ set_wire_rc -clock -layer M5
 # Tree
 # Skew is bounded so that the tree builder does not trade it for data path slack: the partitions
 # must stay within 80 ps, and the bound leaves room for routing.
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -max_skew $::env(CTS_MAX_SKEW) -apply_ndr root_only {*}$::env(CTS_OPTIONS)
+# A level with a trunk of its own builds it in its flow folder and runs the tree builder below it.
+set trunk_script [file join $::env(LEVEL_FLOW_DIR) cts_trunk.tcl]
+if {[file exists $trunk_script]} {
+  source $trunk_script
+} else {
+  clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+    -max_skew $::env(CTS_MAX_SKEW) -apply_ndr root_only {*}$::env(CTS_OPTIONS)
+}
 set_propagated_clock [all_clocks]
+
+# Chains in the order of the tree's leaves, where the level asks for it
+set scan_order_script [file join $::env(LEVEL_FLOW_DIR) cts_scan_order.tcl]
+if {[file exists $scan_order_script]} {
+  source $scan_order_script
+}
 
 # The port budgets follow the mean clock arrival, which is known only now, on these wires.
 estimate_parasitics -placement
