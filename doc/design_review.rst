@@ -129,8 +129,8 @@ The bank's replay entries were changed to be armed only by the kind of change th
    * - R3-2
      - The memory link falls between the two beats of a fill (seed 2: beat 0 taken at cycle 14825, link down at 14826). The slice sends the read again when the link returns, as the interface requires, but the bench's memory model had freed the read when it sent the last beat, and reports a read of a line that it holds.
      - medium
-     - The RTL and the interface are right. The bench's memory model counts a read as lost unless both beats were sent while the slice still saw the memory's level high.
-     - ``+test=resets`` on seeds 2, 3, 4 and 6
+     - The RTL and the interface are right. The bench's memory model now allows a read whose last beat went out in the two cycles before the link fell to be sent once more.
+     - ``+test=resets``, seeds 1 to 30
    * - R3-3
      - The pipeline model retries only the head of the replay queue and puts a waiting operation back at the tail, where the RTL retries the oldest armed entry and keeps its age. With arming by kind, a miss waiting for its own fill at the head blocks every other entry in the model, so the model does not check that a miss waiting for a writeback entry never holds back one whose fill has arrived.
      - low

@@ -250,6 +250,8 @@ module slc_tb;
   bit       txid_stale [256];
   request_t stale_requests [$];
   int       outstanding_count = 0;
+  bit       answers_timed = 0;
+  longint unsigned answered_at [line_addr_t];
   int       active_count [4][64];
   line_addr_t active_line [4][64];
 
@@ -386,6 +388,8 @@ module slc_tb;
     txid_busy[txid] = 0;
     outstanding_count--;
     release_request(r);
+    if (answers_timed)
+      answered_at[r.addr] = cycle;
     if (r.op == 1)
       writes_done++;
     else
@@ -720,6 +724,7 @@ module slc_tb;
   writeback_t  expected_writebacks [$];
   int          reissue_reads [line_addr_t];
   int          reissue_writes [line_addr_t];
+  int          late_reads [line_addr_t];
   line_t       last_writeback [line_addr_t];
   int          read_log_seen = 0;
   int          write_log_seen = 0;
@@ -754,6 +759,7 @@ module slc_tb;
     expected_writebacks.delete();
     reissue_reads.delete();
     reissue_writes.delete();
+    late_reads.delete();
   endfunction
 
   initial model_reset();
@@ -943,6 +949,10 @@ module slc_tb;
       expected_reads[addr]--;
       return;
     end
+    if (late_reads.exists(addr) && late_reads[addr] > 0) begin
+      late_reads[addr]--;
+      return;
+    end
     if (!set_fuzzy[b][s])
       fail($sformatf("memory read of line %h, which the model holds or never missed", addr));
   endfunction
@@ -993,6 +1003,13 @@ module slc_tb;
         reissue_reads[addr]++;
       else
         reissue_reads[addr] = 1;
+    end
+    while (memory.late_reads.size() > 0) begin
+      line_addr_t addr = memory.late_reads.pop_front();
+      if (late_reads.exists(addr))
+        late_reads[addr]++;
+      else
+        late_reads[addr] = 1;
     end
     while (memory.lost_writes.size() > 0) begin
       line_addr_t addr = memory.lost_writes.pop_front();
@@ -1075,6 +1092,7 @@ module slc_tb;
         finish_run();
       end
     end
+    late_reads.delete();
     repeat (20) @(negedge core_clk);
   endtask
 
@@ -2095,6 +2113,15 @@ module slc_tb;
     foreach (lines[i]) read_line(lines[i], 1);
     drain();
 
+    // The same lines evicted and read back from memory, so that a write lost on a filled
+    // line shows as a missing writeback or stale data
+    memory_timing(5, 20, 3, 15);
+    for (int t = 0; t < 16; t++)
+      foreach (lines[i]) read_line(line_address(bank_of(lines[i]), set_of(lines[i]), 38'(500 + t)), 2);
+    foreach (lines[i]) read_line(lines[i], 2);
+    drain();
+    check_counts("stacked lines evicted and read back");
+
     // Back-to-back writes and reads of one line at full rate
     memory_timing(3, 10, 2, 10);
     issue_gap_max = 0;
@@ -2190,8 +2217,148 @@ module slc_tb;
         make_fuzzy(b, s);
     set_target(11, 4096);
 
-    // Many lines of one set in flight, slow fills
+    // A read of a dirty victim right behind the miss that evicts it. Its lookup comes two
+    // edges after the eviction's and must already find the writeback entry, so memory sees
+    // the writeback before the read. Every other line of the set is clean, so the read has
+    // a victim of its own at once and would fetch the line from memory on a missed entry.
+    // The other ways are read in order of their distance from the dirty one in the tree,
+    // which leaves the pseudo-LRU bits pointing at it.
+    memory_timing(20, 40, 30, 60);
+    for (b = 0; b < bank_count; b++)
+      for (int t = 0; t < 16; t++)
+        read_line(test_line(b, 12, t, 7), 4);
+    drain();
+    for (b = 0; b < bank_count; b++) begin
+      int dirty_way = find_way(test_line(b, 12, 0, 7));
+      if (dirty_way < 0) begin
+        fail($sformatf("bank %0d lost line %h of its set 12 while filling it", b, test_line(b, 12, 0, 7)));
+        continue;
+      end
+      write_line(test_line(b, 12, 0, 7), 4, $urandom);
+      for (int d = 1; d < 16; d++)
+        read_line(line_address(b, 12, way_tag[b][12][dirty_way ^ d]), 4);
+    end
+    drain();
+    for (b = 0; b < bank_count; b++) begin
+      w = choose_victim(b, 12);
+      victim = line_address(b, 12, way_tag[b][12][w]);
+      if (way_state[b][12][w] != DIRTY)
+        fail($sformatf("set 12 of bank %0d evicts the clean line %h next, not its dirty one", b, victim));
+      read_line(test_line(b, 12, 40, 7), 4);
+      pair_ok = 1;
+      read_line(victim, 5);
+      pair_ok = 0;
+    end
+    drain();
+    check_counts("a dirty victim read right behind its eviction");
+
+    // A read of a line whose writeback is acknowledged while the read is being tried. The
+    // read goes to the replay queue in the cycle of the acknowledge or just after it, and
+    // must be woken by it, as nothing else happens in the bank afterwards. Each round evicts
+    // a dirty line with acknowledges held, sends the read of that line once memory has the
+    // writeback, and lets the acknowledge go one cycle later than in the round before.
+    for (s = 44; s < 48; s++)
+      for (int t = 0; t < 16; t++)
+        for (b = 0; b < bank_count; b++)
+          write_line(test_line(b, s, t, 8), 4, $urandom);
+    drain();
+    memory_timing(2, 4, 1, 1);
+    for (int round = 0; round < 24; round++) begin
+      b = round % 4;
+      s = 44 + round / 4 % 4;
+      memory.stall_acks = 1;
+      w = choose_victim(b, s);
+      victim = line_address(b, s, way_tag[b][s][w]);
+      read_line(test_line(b, s, 60 + round, 8), 2);
+      wait_responses();
+      while (memory.write_lines == 0 || memory.write_log[memory.write_log.size() - 1] !== victim)
+        @(negedge core_clk);
+      wait_cycles(10);
+      read_line(victim, 3);
+      wait_cycles(round);
+      memory.stall_acks = 0;
+      wait_responses(2000);
+    end
+    drain();
+
+    // A read that waits for a writeback's acknowledge leaves the bank's issue slots to
+    // others until the acknowledge comes. Each bank answers a stream of hits once alone and
+    // once with such a read in its queue, and must take no longer the second time.
+    for (b = 0; b < bank_count; b++) begin
+      for (int t = 0; t < 16; t++)
+        write_line(test_line(b, 40, t, 9), 4, $urandom);
+      for (s = 48; s < 56; s++)
+        read_line(test_line(b, s, 0, 9), 4);
+    end
+    drain();
+    for (b = 0; b < bank_count; b++) begin
+      longint unsigned stream_cycles [2];
+      for (int i = 0; i < 16; i++) begin
+        w = choose_victim(b, 40);
+        if (way_state[b][40][w] == DIRTY)
+          break;
+        write_line(line_address(b, 40, way_tag[b][40][w]), 4, $urandom);
+        drain();
+      end
+      for (int pass = 0; pass < 2; pass++) begin
+        longint unsigned start;
+        int unsigned hits_before;
+        if (pass == 1) begin
+          memory.stall_acks = 1;
+          w = choose_victim(b, 40);
+          victim = line_address(b, 40, way_tag[b][40][w]);
+          read_line(test_line(b, 40, 20, 9), 4);
+          wait_responses();
+          while (memory.write_lines == 0 || memory.write_log[memory.write_log.size() - 1] !== victim)
+            @(negedge core_clk);
+          read_line(victim, 5);
+          wait_cycles(20);
+        end
+        hits_before = hits_done;
+        start = cycle;
+        for (int i = 0; i < 200; i++)
+          read_line(test_line(b, 48 + i % 8, 0, 9), 4);
+        while (hits_done - hits_before < 200)
+          @(negedge core_clk);
+        stream_cycles[pass] = cycle - start;
+      end
+      memory.stall_acks = 0;
+      wait_responses();
+      if (stream_cycles[1] > stream_cycles[0] + 8)
+        fail($sformatf("bank %0d answers 200 hits in %0d cycles with a read waiting for an acknowledge, %0d without",
+                       b, stream_cycles[1], stream_cycles[0]));
+      $display("bank %0d, hits behind a read waiting for an acknowledge: %0d cycles, %0d alone", b, stream_cycles[1], stream_cycles[0]);
+    end
+    drain();
+
+    // A miss looked up after the last fill of its set, while the filled lines still wait
+    // for their requests' replays (the counterexample of the protocol models' wake rule).
+    // Each round stalls seven misses in a full set of every bank, releases the fills and
+    // sends one more miss to each of those sets, four cycles later than in the round
+    // before. The late miss must finish once the replays have left, with nothing else
+    // going on in the bank.
     fuzzy_ok = 1;
+    memory_timing(6, 6, 3, 10);
+    for (int t = 0; t < 16; t++)
+      for (s = 0; s < 16; s++)
+        for (b = 0; b < bank_count; b++)
+          read_line(test_line(b, s, t, 6), 1);
+    drain();
+    for (int round = 0; round < 16; round++) begin
+      memory.stall_fills = 1;
+      for (int t = 0; t < 7; t++)
+        for (b = 0; b < bank_count; b++)
+          read_line(test_line(b, round, 100 + t, 6), 2);
+      wait_cycles(100);
+      memory.stall_fills = 0;
+      wait_cycles(4 * round);
+      for (b = 0; b < bank_count; b++)
+        read_line(test_line(b, round, 120, 6), 3);
+      wait_responses(3000);
+    end
+    drain();
+
+    // Many lines of one set in flight, slow fills
     memory_timing(60, 200, 5, 40);
     for (int t = 0; t < 20; t++)
       read_line(test_line(3, 50, 100 + t), t % 16);
@@ -2588,6 +2755,7 @@ module slc_tb;
       start_traffic();
       wait_cycles(int'($urandom_range(700, 200)));
       core_reset(int'($urandom_range(20, 2)));
+      expect_register(REG_STATUS, 32'h7, "STATUS in the first fabric cycle after core reset");
       wait_cycles(300);
       stop_traffic();
       drain();
@@ -2637,8 +2805,9 @@ module slc_tb;
           fab_rst_n = 1;
         end
       join
-      // The synchronizer holds the slave in reset for up to three more cycles
-      repeat (3) @(posedge fab_clk);
+      // The synchronizer holds the slave in reset for two more cycles, and the read's address
+      // phase comes at the first edge after that
+      repeat (2) @(posedge fab_clk);
       ahb_read(REG_TARGET + 12'(4 * c), value);
       if (value !== 32'(old_value) && value !== 32'(new_value))
         fail($sformatf("TARGET[%0d] reads %h after a fabric reset in its write, neither %h nor %h", c, value, old_value, new_value));
@@ -2739,6 +2908,135 @@ module slc_tb;
     ahb_idle();
     if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
       fail($sformatf("%s transfer not answered by a zero-wait OKAY", trans == 2'b01 ? "BUSY" : "IDLE"));
+  endtask
+
+  // Every bank counting for one class in one cycle. The mesh brings one flit a cycle, and a
+  // bank issues at most every two cycles and never three cycles after its last issue, so
+  // reads that arrive one after the other reach the counters apart. What brings them
+  // together is a write of the bank's own line ahead of a read, as the read then waits
+  // for the write's pull. Banks D, C and B each take such a write, in that order, and then
+  // D two reads, C one and B none ahead of its counted read; A (bank 0) takes only its
+  // counted read, behind some reads of its own line. In one round of two the counted reads are of class 2
+  // against lines of class 1: read misses that evict a line of class 1 in A and C, reads
+  // that move a line of class 1 in B and D. In the other they are read misses of class 1
+  // that evict lines of class 1, so that each counter sees four increments and four
+  // decrements at once. Steps change the number of A's reads and one read of A between
+  // the writes and the others. COUNT is read after every round against the model.
+  //
+  // The counters have no way to make a bank wait. Every round is therefore run a second
+  // time on a copy of its sets 24 higher, whose lines belong to class 4 + bank and whose
+  // counted reads are of class 4 + bank or 8 + bank, so that no two banks count for one
+  // class. With fixed memory latency the two must answer every counted read in the same
+  // cycle after the round's start.
+  task automatic occupancy_round(input int step, input bit same, input bit apart, output longint unsigned answered [4]);
+    int bank_a = 0;
+    int bank_b = 1;
+    int bank_c = 2;
+    int bank_d = 3;
+    int middle = step % 2;
+    int ahead = step / 2 % 8;
+    int shift = apart ? 24 : 0;
+    int counted_class [4];
+    line_addr_t counted [4];
+    longint unsigned start;
+    string where;
+    for (int b = 0; b < bank_count; b++) begin
+      counted_class[b] = apart ? (same ? 4 + b : 8 + b) : (same ? 1 : 2);
+      if (same)
+        counted[b] = test_line(b, shift + 8 + step % 8, 200 + step, 3);
+      else if (b == bank_a || b == bank_c)
+        counted[b] = test_line(b, shift + step % 8, 100 + step, 3);
+      else
+        counted[b] = test_line(b, shift + 16 + step % 8, 0, 3);
+    end
+
+    drain();
+    while (cycle % 4 != 0)
+      @(negedge core_clk);
+    start = cycle;
+    write_line(test_line(bank_d, 60, 0, 3), 1, $urandom);
+    write_line(test_line(bank_c, 60, 0, 3), 1, $urandom);
+    write_line(test_line(bank_b, 60, 0, 3), 1, $urandom);
+    for (int i = 0; i < middle; i++)
+      read_line(test_line(bank_a, 60, 0, 3), 1);
+    read_line(test_line(bank_d, 60, 0, 3), 1);
+    read_line(test_line(bank_d, 60, 0, 3), 1);
+    read_line(counted[bank_b], counted_class[bank_b]);
+    read_line(test_line(bank_c, 60, 0, 3), 1);
+    read_line(counted[bank_c], counted_class[bank_c]);
+    read_line(counted[bank_d], counted_class[bank_d]);
+    for (int i = 0; i < ahead; i++)
+      read_line(test_line(bank_a, 60, 0, 3), 1);
+    read_line(counted[bank_a], counted_class[bank_a]);
+    wait_responses();
+    for (int b = 0; b < bank_count; b++)
+      answered[b] = answered_at[counted[b]] - start;
+    where = $sformatf("occupancy step %0d", step);
+    if (same)
+      where = {where, ", one class evicting itself"};
+    if (apart)
+      where = {where, ", classes apart"};
+    check_counts(where);
+  endtask
+
+  task automatic occupancy_burst();
+    int fill_min = memory.fill_latency_min;
+    int fill_max = memory.fill_latency_max;
+    int ack_min = memory.ack_latency_min;
+    int ack_max = memory.ack_latency_max;
+    int free_max = memory.free_latency_max;
+    bit in_order = memory.in_order;
+    longint unsigned together [4];
+    longint unsigned apart [4];
+    int moved = 0;
+    memory_timing(4, 4, 2, 2);
+    memory.free_latency_max = 0;
+    memory.in_order = 1;
+    queue_limit = 64;
+    max_in_flight = 200;
+    answers_timed = 1;
+
+    // Sets 0 to 15 full, half of them dirty, and eight lines in each of sets 16 to 23, all
+    // of class 1; the same in sets 24 to 47 for class 4 + bank; one line of class 1 in set
+    // 60 for the uncounted reads and writes
+    for (int t = 0; t < 16; t++)
+      for (int s = 0; s < 16; s++)
+        for (int shift = 0; shift <= 24; shift += 24)
+          for (int b = 0; b < bank_count; b++)
+            if ((s + t) % 2 == 0)
+              read_line(test_line(b, shift + s, t, 3), shift == 0 ? 1 : 4 + b);
+            else
+              write_line(test_line(b, shift + s, t, 3), shift == 0 ? 1 : 4 + b, $urandom);
+    for (int t = 0; t < 8; t++)
+      for (int s = 16; s < 24; s++)
+        for (int shift = 0; shift <= 24; shift += 24)
+          for (int b = 0; b < bank_count; b++)
+            read_line(test_line(b, shift + s, t, 3), shift == 0 ? 1 : 4 + b);
+    for (int b = 0; b < bank_count; b++)
+      read_line(test_line(b, 60, 0, 3), 1);
+    drain();
+    check_counts("occupancy warm-up");
+
+    for (int step = 0; step < 8; step++)
+      for (int same = 0; same < 2; same++) begin
+        occupancy_round(step, same, 0, together);
+        occupancy_round(step, same, 1, apart);
+        for (int b = 0; b < bank_count; b++)
+          if (together[b] != apart[b]) begin
+            moved++;
+            fail($sformatf("occupancy step %0d, %0s: bank %0d answers its counted read %0d cycles after the start with one class, %0d with classes apart",
+                           step, same ? "one class evicting itself" : "classes 2 over 1", b, together[b], apart[b]));
+          end
+      end
+    $display("occupancy: 16 rounds with one class against their copies with classes apart, %0d counted reads answered in other cycles", moved);
+
+    answers_timed = 0;
+    answered_at.delete();
+    memory_timing(fill_min, fill_max, ack_min, ack_max);
+    memory.free_latency_max = free_max;
+    memory.in_order = in_order;
+    queue_limit = 4;
+    max_in_flight = 64;
   endtask
 
   task automatic test_regs();
@@ -2846,6 +3144,7 @@ module slc_tb;
     check_counts("ownership moved to class 7");
     set_target(2, 4096);
     set_target(7, 4096);
+    occupancy_burst();
 
     // Core registers answer ERROR during core reset, ID does not
     core_reset_assert();

@@ -63,6 +63,7 @@ module slc_tb_memory
   line_t      write_data_log [$];
   logic [1:0] write_poison_log [$];
   line_addr_t lost_reads [$];
+  line_addr_t late_reads [$];
   line_addr_t lost_writes [$];
   int unsigned read_commands = 0;
   int unsigned fill_lines = 0;
@@ -90,6 +91,7 @@ module slc_tb_memory
   logic [1:0]      rd_sent [32];
   longint unsigned rd_ready [32];
   longint unsigned rd_order [32];
+  longint unsigned rd_done_at [32];
   longint unsigned rd_sequence = 0;
 
   // Write entries by writeback buffer id
@@ -115,6 +117,7 @@ module slc_tb_memory
       rd_sent[i] = 0;
       rd_ready[i] = 0;
       rd_order[i] = 0;
+      rd_done_at[i] = 0;
       ack_ready[i] = 0;
     end
     mem_peer_up = 1;
@@ -153,6 +156,7 @@ module slc_tb_memory
     write_data_log.delete();
     write_poison_log.delete();
     lost_reads.delete();
+    late_reads.delete();
     lost_writes.delete();
   endfunction
 
@@ -177,12 +181,16 @@ module slc_tb_memory
     return int'($urandom_range(high, low));
   endfunction
 
-  // Link loss: forget everything in flight, the slice sends it again
+  // Link loss: forget everything in flight, the slice sends it again. A fill whose last
+  // beat went out in the two cycles before the fall may still be in the slice's receiver
+  // when the slice sees the fall, so the slice may drop that beat and send the read again.
   function automatic void drop_link();
     link_losses++;
     for (int i = 0; i < entry_count; i++) begin
       if (rd_busy[i])
         lost_reads.push_back(rd_addr[i]);
+      else if (rd_done_at[i] != 0 && rd_done_at[i] + 2 >= cycle)
+        late_reads.push_back(rd_addr[i]);
       if (wr_busy[i])
         lost_writes.push_back(wr_addr[i]);
       rd_busy[i] = 0;
@@ -213,6 +221,7 @@ module slc_tb_memory
       fill_error_once.delete(mem_rd_addr);
     end
     rd_sent[id] = 2'b00;
+    rd_done_at[id] = 0;
     rd_ready[id] = cycle + longint'(draw(fill_latency_min, fill_latency_max));
     rd_order[id] = rd_sequence++;
     if (write_unacked(mem_rd_addr))
@@ -287,6 +296,7 @@ module slc_tb_memory
     fill_credits--;
     if (rd_sent[pick] == 2'b11) begin
       rd_busy[pick] = 0;
+      rd_done_at[pick] = cycle;
       fill_lines++;
     end
   endfunction
