@@ -252,12 +252,12 @@ $(BUILD)/slc_slice/scan_chains.txt: $(BUILD)/slc_slice/final.odb $(BUILD)/slc_ba
 slc_slice-chains: $(BUILD)/slc_slice/scan_chains.txt
 
 # Feed points of the slice's sign-off drop analysis, from the power stage's bump lists: a
-# configuration include, committed with this generator. The lanes are those of the M9 straps
-# under each bump in flow/slice/power.tcl.
-BUMP_LANES := -6 0 6
+# configuration include, committed with this generator. The lanes are those of each supply's M9
+# straps in a bump column in flow/slice/power.tcl.
+BUMP_LANES := VDD=-7,7 VSS=-2.5,2.5
 .PHONY: slc_slice-bump-sources
 slc_slice-bump-sources: $(BUILD)/slc_slice/power.odb scripts/bump_sources.py
-	$(PYTHON) scripts/bump_sources.py --die $(slc_slice_DIE_WIDTH) $(slc_slice_DIE_HEIGHT) --lanes $(BUMP_LANES) \
+	$(PYTHON) scripts/bump_sources.py --die $(slc_slice_DIE_WIDTH) $(slc_slice_DIE_HEIGHT) $(addprefix --lanes ,$(BUMP_LANES)) \
 	  --supply VDD=$(BUILD)/slc_slice/bumps_VDD.csv --supply VSS=$(BUILD)/slc_slice/bumps_VSS.csv \
 	  --out signoff/slc_slice_bumps.toml
 

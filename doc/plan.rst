@@ -278,7 +278,7 @@ The place stage puts them in from ``flow/<level>/spare.tcl``, after the scan swa
 Power
 -----
 
-Bumps stand on a 50 um pitch over the whole slice, in columns of one supply each. Under each bump column stand three 2 um M9 straps of its supply, and M8, which carries no signal, is filled with 2 um straps of both supplies in turn. M7 straps 544 nm wide every 1.6 um reach down to the banks' M6 pins. A bank has M1 and M2 rails, M5 straps every 1.8 um and M6 straps every 5.4 um, and M5 straps over its macros, whose supply pins are on M4. The bank's drop lies in the rails between M5 straps under its densest cells, so their pitch sets it (0.32% at 2.7 um with the spare cells in, 0.23% at 1.8 um, at placement). The specification's 3% static drop at 1.25 times the workload power is shared out as 2.625% for the top and 0.375% for the bank, which is 2.1% and 0.3% at the workload's own power.
+Bumps stand on a 50 um pitch over the whole slice, with the supplies in turn along each row and column, and the first column at x = 30 um, so that each bank's middle lies 5 um from a column. Under every bump column stand two 2 um M9 straps of each supply, and M8, which carries no signal, is filled with 2 um straps of both supplies in turn. M7 straps 544 nm wide every 1.6 um reach down to the banks' M6 pins, and every 5.4 um for each supply in the spine. The buffer regfiles' M4 pins are crossed by M5 straps every 0.96 um. The sign-off's analysis takes a bank's current along a line down its middle, and a regfile's in the middle of each supply pin, so the grid must bring both supplies close to those lines: with columns of one supply the far supply's column stood 50 um from a bank's middle and dropped 22 mV there. A bank has M1 and M2 rails, M5 straps every 1.8 um and M6 straps every 5.4 um, and M5 straps over its macros, whose supply pins are on M4. The bank's drop lies in the rails between M5 straps under its densest cells, so their pitch sets it (0.32% at 2.7 um with the spare cells in, 0.23% at 1.8 um, at placement). The specification's 3% static drop at 1.25 times the workload power is shared out as 2.625% for the top and 0.375% for the bank, which is 2.1% and 0.3% at the workload's own power.
 
 Test
 ----

@@ -94,3 +94,23 @@ Slice-22 also carries the new bank RTL (bank-16, with its spare cells and denser
 Timed flat, slice-22 meets at SS in every mode and misses hold at FF by 5.2 ps on a few mesh inputs (func) and by 3.3 ps at ``scan_out[11]`` (shift). In the flat netlist the mean clock arrival, from which the port budgets count, includes the banks' registers, so its reference register is another one than the hierarchical timing's. An ECO hold margin of 10 ps in place of 3 left the flow's FF hold at +0.7 ps (the repair stopped on ``u_ingress.in_data[245]``) and cost 0.8 ps of setup, so it was not kept.
 
 A scripted trunk from the pin through the clock generator, with an H-tree down the spine and pad buffers balanced on global routes, was also built on slice-18's placement with RVT leaves. It reached the top's registers at 726 to 812 ps at SS and left the top's skew at 86.1 ps. The tree builder with LVT buffers alone reached 628 to 744 ps (slice-20) and met skew, so the scripted trunk was not kept.
+
+Static drop of the top
+----------------------
+
+The sign-off takes each bank's current along a line down the bank's middle, on each of its M6 pin straps, and a regfile's in the middle of each of its M4 pins. With bump columns of one supply, a bank's middle stood 50 um from its far supply's column, and the writeback regfiles hung on M5 straps 120 nm wide every 2.7 um. Tries on the power stage of slice-18 were ranked with OpenROAD's grid analysis (banks at 161.1 mW and regfiles at 5.5 mW, no other cells), which read about 3 mV below the sign-off on the old grid. Figures are the worst drop in mV at a bank, a fill buffer regfile and a writeback buffer regfile:
+
+=====================================================================  ===================  ===================
+Grid and bumps                                                         VDD                  VSS
+=====================================================================  ===================  ===================
+slice-18: columns of one supply, three M9 lanes                        7.6 / 10.5 / 13.3    19.8 / 11.5 / 11.2
+supplies in turn along rows and columns, first column at x = 30 um     8.8 / 10.9 / 14.8    10.1 / 11.7 / 10.5
+and M7 every 5.4 um for each supply in the spine                       8.8 / 9.4 / 10.1     10.1 / 9.3 / 9.3
+and regfile M5 straps 408 nm wide every 1.8 um                         8.8 / 7.1 / 7.4      10.1 / 6.5 / 6.4
+as above with M9 columns every 25 um                                   8.8 / 6.9 / 7.1      9.9 / 6.3 / 6.3
+as above with the first column at x = 25 um                           10.0 / 7.3 / 7.4     12.8 / 6.7 / 6.6
+regfile M5 straps wide, spine M7 unchanged                             8.8 / 8.4 / 12.9     10.1 / 8.7 / 7.2
+regfile M5 straps 120 nm wide every 0.96 um (kept)                     8.8 / 6.8 / 7.4      10.1 / 7.2 / 7.2
+=====================================================================  ===================  ===================
+
+The kept grid was routed and checked by the sign-off's power and ir checks alone, on slice-18's netlist and the bank's own power (``--only power,ir``): 729.9 mW, VDD 1.24% (8.7 mV at a writeback regfile) and VSS 1.54% (10.8 mV at bank 2), against 2.1%. Wide regfile straps were not kept, as they make seven-cut V4 and V5 arrays next to the pins. M9 columns every 25 um gained too little to keep. The grid generator drops a strap that stands 4 um from another of its net, so each column's VSS pair is 5 um apart. No option of the sign-off spreads a hardened block's current over its supply pins (``signoff help layout``, ``function``, ``levels``, ``settings``).
