@@ -33,7 +33,7 @@ endef
 
 level_vars = MACRO_KEEPOUT SCAN_CLOCK_ROOT SCAN_ENABLE_PIN DESIGN_TOP DIE_WIDTH DIE_HEIGHT MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_EDGE \
              PIN_LAYERS SUPPLY_PIN_LAYER SCAN_CHAINS SCAN_EXCLUDE UTILIZATION PLACE_DENSITY
-late_vars  = CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_OPTIONS SETUP_MARGIN HOLD_MARGIN CLOCK_MIN_LAYER ROUTING_ADJUSTMENT \
+late_vars  = CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_OPTIONS CTS_BANK_TREE BANK_CLOCK_LEAD SETUP_MARGIN HOLD_MARGIN CLOCK_MIN_LAYER ROUTING_ADJUSTMENT \
              ECO_HOLD_MARGIN FILL_CELLS
 level_env  = $(foreach v,$(level_vars) $(late_vars),$(v)='$($(1)_$(v))') LEVEL=$(1) STAGE_DIR=$(BUILD)/$(1) \
              LEVEL_FLOW_DIR=$(FLOW_DIR)/$($(1)_FLOW)
@@ -142,7 +142,8 @@ $(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/place.odb $$(call sdc_files,$(1)) $$($(1)_B
 	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/cts.tcl \
 	  $(FLOW_DIR)/common/timing.tcl $(FLOW_DIR)/common/constraints.tcl $(FLOW_DIR)/common/facts.tcl $(HOOKS_DIR)/*.tcl \
 	  $(wildcard $(FLOW_DIR)/$($(1)_FLOW)/cts_*.tcl),\
-	  $$(call late_stamp,$(1),CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_OPTIONS SETUP_MARGIN HOLD_MARGIN))
+	  $$(call late_stamp,$(1),CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_OPTIONS CTS_BANK_TREE BANK_CLOCK_LEAD SETUP_MARGIN HOLD_MARGIN \
+	    CLOCK_MIN_LAYER ROUTING_ADJUSTMENT))
 
 $(BUILD)/$(1)/grt.sum: $(BUILD)/$(1)/cts.odb FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/grt.tcl $(FLOW_DIR)/common/timing.tcl \
@@ -153,7 +154,8 @@ $(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/grt.odb FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/route.tcl,$$(call late_stamp,$(1),CLOCK_MIN_LAYER ROUTING_ADJUSTMENT))
 
 $(BUILD)/$(1)/eco.sum: $(BUILD)/$(1)/route.odb FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/constraints.tcl,\
+	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/constraints.tcl \
+	  $(wildcard $(FLOW_DIR)/$($(1)_FLOW)/eco_*.tcl),\
 	  $$(call late_stamp,$(1),CLOCK_MIN_LAYER ROUTING_ADJUSTMENT ECO_HOLD_MARGIN))
 
 $(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/eco.odb FORCE

@@ -194,7 +194,20 @@ bist     core_clk                                  bist_mode 1
 Clock trees
 ~~~~~~~~~~~
 
-Each level has one tree for core_clk. In the bank it starts at the clock pin on the spine edge and reaches about 6,600 registers and the 23 SRAMs, with a latency of about 400 ps at SS. In the top the clock enters at the north pin, runs down the spine to the clock generator, and leaves its five gates for the four banks' clock pins and the top's own registers. The top's tree is built against the bank's timing views, which carry the bank's own latency, so the top's registers are balanced with the bank's registers rather than with the bank's pins. The top aims at 70 ps of slew at its registers, which takes a third fewer buffers than the default. The skew limits are 80 ps within a partition and 100 ps across the slice, for core_clk and for each shift phase, as measured by the skew script on the routed levels (``make slc_slice-skew``).
+Each level has one tree for core_clk, built of LVT buffers. The bank's tree starts at its clock pin on the spine edge and reaches about 6,600 registers and the 23 SRAMs. It is hardened with the bank, and its registers sit 261 ps after the pin at SS, within 40 ps of each other (bank-16 in slice-23, timed flat). In the top the clock enters at the north pin and must pass the clock generator in the middle of the spine, since every group's clock comes from one of its five gates. The tree builder makes the top's tree, and two steps of the tree stage follow it:
+
+#. Pads ahead of each bank's clock pin bring the bank's registers, taken as the pin's arrival plus the bank's 261 ps, to 10 ps before the mean of the top's registers, measured at SS on global routes. The tree builder balances the pins, not the registers behind them, and left the banks' registers up to 55 ps early.
+#. The top's scan chains are stitched again in the order of the tree's leaves, so that a link joins two registers of one leaf wherever it can. A link between leaves took 1.6 hold buffers on average, a link within one leaf none.
+
+============================================  ===========  ===================================
+Latency at SS, midway between early and late  Aim          slice-25, timed flat
+============================================  ===========  ===================================
+bank's own tree, pin to registers             fixed        261 ps
+top's registers                               as built     617 to 693 ps (mean 652 ps)
+banks' registers                              top - 10 ps  610 to 676 ps (means 630 to 656 ps)
+============================================  ===========  ===================================
+
+The latency matters most on the port paths. Their budgets count from the mean clock arrival, and the sign-off derates both that reference and the capturing clock by 5%, so a port path loses about a tenth of the latency: 65 ps at 650 ps, against 92 ps at 920 ps with RVT buffers (slice-18). The skew limits are 80 ps within a partition and 100 ps across the slice, for core_clk and for each shift phase, as measured by the skew script (``make slc_slice-skew``). They are shared out at SS as 60 to 75 ps for the top's own tree, 40 ps for a bank's, and 10 to 20 ps for the banks against the top. Slice-25 reads 75.7 ps in the top and 83.2 ps across at SS (56.9 ps at FF). The top aims at 70 ps of slew at its registers, which takes a third fewer buffers than the default.
 
 Cell counts
 ~~~~~~~~~~~

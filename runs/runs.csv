@@ -39,3 +39,6 @@ bank-15,slc_bank,d7841de and edits,final,16,0.0,9,none,0,5694,55%,"spare cells, 
 bank-16,slc_bank,d7841de and edits,final,19,0.0,9,none,0,5681,55%,"as bank-15 with the core's M5 straps every 1.8 um in place of 2.7 um: drop at placement 0.21% and 0.23%, routing clean; setup +19.0 ps, hold +31.3 ps (SS) and +8.6 ps (FF)"
 slice-21,slc_slice,d7841de,final,0,0.0,-13,none,0,13518,90%,"the new bank RTL (bank-14) under slice-20's settings: setup met at SS, hold +11.8 ps (SS) and -13.3 ps (FF) on ten mesh inputs; not kept"
 slice-22,slc_slice,ecc48f9 and edits,final,0,0.0,1,none,0,11966,89%,"spare cells, and the top's chains stitched again in the order of the tree's leaves after the tree (18,299 of 18,895 links within one leaf): hold buffers 7,327 (39,136 in slice-18); setup met at SS, hold +13.5 ps (SS) and +0.8 ps (FF); skew 59.1 ps in the top and 69.9 ps across at SS; every mesh input's window positive (at least +13.0 ps); flat SS meets, flat FF hold -5.2 ps (mesh inputs) and -3.3 ps (shift, scan_out)"
+slice-23,slc_slice,c021a20,final,11,0.0,4,none,0,12083,89%,"the new grid (bumps with the supplies in turn, spine M7 every 5.4 um, regfile M5 every 0.96 um) on slice-22's settings: setup +11.2 ps, hold +25.5 ps (SS) and +3.9 ps (FF); skew 60.9 ps in the top but 105.4 ps across at SS, the banks' registers 20 to 55 ps before the top's mean (657 ps); not kept"
+slice-24,slc_slice,c021a20 and edits,final,1,0.0,10,none,0,12109,89%,"pads ahead of the bank pins, measured on global routes in the tree stage, bring the banks' registers to the top's mean less 10 ps (seven pads): skew 75.7 ps in the top and 83.2 ps across at SS; mesh inputs left 0.6 ps of setup at SS with 25 to 35 ps of hold at FF"
+slice-25,slc_slice,c021a20 and edits,final,7,0.0,7,none,0,12106,89%,"the ECO takes one hold buffer off each mesh input path short of setup whose hold keeps 33 ps at SS and 15 ps at FF (34 paths): setup +7.3 ps, hold +25.9 ps (SS) and +7.5 ps (FF); whole sign-off in the README"

@@ -114,3 +114,26 @@ regfile M5 straps 120 nm wide every 0.96 um (kept)                     8.8 / 6.8
 =====================================================================  ===================  ===================
 
 The kept grid was routed and checked by the sign-off's power and ir checks alone, on slice-18's netlist and the bank's own power (``--only power,ir``): 729.9 mW, VDD 1.24% (8.7 mV at a writeback regfile) and VSS 1.54% (10.8 mV at bank 2), against 2.1%. Wide regfile straps were not kept, as they make seven-cut V4 and V5 arrays next to the pins. M9 columns every 25 um gained too little to keep. The grid generator drops a strap that stands 4 um from another of its net, so each column's VSS pair is 5 um apart. No option of the sign-off spreads a hardened block's current over its supply pins (``signoff help layout``, ``function``, ``levels``, ``settings``).
+
+Banks against the top's registers
+---------------------------------
+
+On the new grid the tree builder gave the same skew inside the top (60.9 ps) but put the banks' registers 20 to 55 ps before the top's mean, so the skew across the slice reached 105.4 ps at SS (slice-23)::
+
+  core_clk     top        18951     625.5     686.4     657.3      60.9      80  pass
+  core_clk     u_bank2     6625     581.0     621.4     601.9      40.4      80  pass
+  core_clk     slice      45451     581.0     686.4     632.1     105.4     100  FAIL
+
+The tree builder balances a bank's clock pin, not the registers behind it. Timed flat, a bank's registers sit 261 ps after its pin at SS. The tree stage now takes the top's mean on global routes, adds those 261 ps to each bank pin's arrival, and puts LVT pads ahead of the pins until the banks' registers stand 10 ps before the top's mean (``flow/slice/cts_balance.tcl``). Seven pads of about 33 ps brought them to 672 to 685 ps against an aim of 674 ps, and the skew across the slice to 83.2 ps (slice-24).
+
+The mesh inputs then left 0.6 ps of setup at SS while their hold at FF kept 25 to 35 ps: the windows had grown (at least 27.7 ps, median 42.9 ps), but repair cannot take a hold buffer out again. The ECO now takes one hold buffer off each mesh input path that is short of 8 ps of setup, where its hold keeps 33 ps at SS and 15 ps at FF beyond the buffer's delay (``flow/slice/eco_trim.tcl``). On slice-25 it took 34 buffers off, and setup at SS rose to +7.3 ps with hold at +7.5 ps at FF.
+
+==========================================  ==========  ==========  ==========
+Figure (flow, one corner a session)         slice-23    slice-24    slice-25
+==========================================  ==========  ==========  ==========
+skew in the top, SS                         60.9 ps     75.7 ps     75.7 ps
+skew across the slice, SS                   105.4 ps    83.2 ps     83.2 ps
+setup at SS                                 +11.2 ps    +0.6 ps     +7.3 ps
+hold at SS                                  +25.5 ps    +28.6 ps    +25.9 ps
+hold at FF                                  +3.9 ps     +9.6 ps     +7.5 ps
+==========================================  ==========  ==========  ==========

@@ -22,6 +22,12 @@ if {[file exists $trunk_script]} {
 }
 set_propagated_clock [all_clocks]
 
+# Hardened blocks against the level's own registers, where the level asks for it
+set balance_script [file join $::env(LEVEL_FLOW_DIR) cts_balance.tcl]
+if {[file exists $balance_script]} {
+  source $balance_script
+}
+
 # Chains in the order of the tree's leaves, where the level asks for it
 set scan_order_script [file join $::env(LEVEL_FLOW_DIR) cts_scan_order.tcl]
 if {[file exists $scan_order_script]} {

@@ -18,23 +18,29 @@ read_spef $::env(STAGE_DIR)/eco_before.spef
 source $::env(FLOW_DIR)/common/constraints.tcl
 set before [list [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# Only the cells that the repair adds or resizes may move.
+# Only the cells that the repair adds or resizes may move. They are kept by name, since a level's
+# own step may remove some.
 set block [ord::get_db_block]
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend locked [$inst getName]
   }
 }
 
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+set trim_script [file join $::env(LEVEL_FLOW_DIR) eco_trim.tcl]
+if {[file exists $trim_script]} {
+  source $trim_script
+}
 detailed_placement
 global_route -end_incremental
-foreach inst $locked {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
 }

@@ -29,6 +29,10 @@ slc_slice_CTS_MAX_SKEW        := 40
 # A 70 ps slew aim at the registers: at the default 39 ps the top's 19,000 registers spread from
 # 890 to 980 ps of latency (sampled, SS), at 70 ps from 815 to 875 ps with a third fewer buffers.
 slc_slice_CTS_OPTIONS         := -max_slew 70
+# The bank's own tree at SS, from its clock pin to the mean of its registers (bank-16 in slice-23,
+# timed flat), and how far the banks' registers are aimed ahead of the top's mean
+slc_slice_CTS_BANK_TREE       := 261
+slc_slice_BANK_CLOCK_LEAD     := 10
 slc_slice_SETUP_MARGIN        := 10
 slc_slice_HOLD_MARGIN         := 5
 
