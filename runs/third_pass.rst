@@ -137,3 +137,16 @@ setup at SS                                 +11.2 ps    +0.6 ps     +7.3 ps
 hold at SS                                  +25.5 ps    +28.6 ps    +25.9 ps
 hold at FF                                  +3.9 ps     +9.6 ps     +7.5 ps
 ==========================================  ==========  ==========  ==========
+
+Timed flat, slice-25 meets setup and hold in every mode at both corners (``make slc_slice-flat``):
+
+========  ======  ==========  =========  ===========  ==========
+Mode      Corner  Setup (ps)  Hold (ps)  Cross setup  Cross hold
+========  ======  ==========  =========  ===========  ==========
+func      SS      +9.9        +22.1      +125.2       +40.9
+func      FF      +141.0      +6.1       +520.1       +22.7
+shift     SS      +37.8       +19.3      +37.8        +41.5
+shift     FF      +447.4      +4.8       +447.4       +22.7
+========  ======  ==========  =========  ===========  ==========
+
+Capture and bist read as func. The scan shift simulation on slice-25's netlists passes through all 28 chains, with the top's chains in their new order (``make scan-sim-netlist``).
