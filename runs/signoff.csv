@@ -1,20 +1,20 @@
 name,figure,value
-slc_bank-func,bench_fill_lines_per_kcycle,293
+slc_bank-func,bench_fill_lines_per_kcycle,357
 slc_bank-func,bench_hits_per_kcycle,500
 slc_bank-func,bench_read_hit_latency_cycles,11
-slc_bank-func,bench_writeback_lines_per_kcycle,179
-slc_bank-func,cell_area_um2,5719.53
+slc_bank-func,bench_writeback_lines_per_kcycle,265
+slc_bank-func,cell_area_um2,5424.71
 slc_bank-func,core_area_um2,64402
 slc_bank-func,die_area_um2,64822.7
 slc_bank-func,excepted_endpoints,0
 slc_bank-func,exceptions,8
-slc_bank-func,hold_slack_ns,0.001771
+slc_bank-func,hold_slack_ns,0.008497
 slc_bank-func,period_ns,1
-slc_bank-func,power_mw,161.134
-slc_bank-func,setup_slack_ns,0.002887
-slc_bank-func,synth_cells,26120
-slc_bank-func,timed_endpoints,68825
-slc_bank-func,wire_length_um,936460
+slc_bank-func,power_mw,160.5
+slc_bank-func,setup_slack_ns,0.022167
+slc_bank-func,synth_cells,27075
+slc_bank-func,timed_endpoints,69129
+slc_bank-func,wire_length_um,938353
 slc_slice-func,bench_fill_lines_per_kcycle,293
 slc_slice-func,bench_hits_per_kcycle,500
 slc_slice-func,bench_read_hit_latency_cycles,11
