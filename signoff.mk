@@ -1,7 +1,7 @@
 # Sign-off of the whole slice: every level to GDS, the sign-off runs of both levels with both
 # workloads, and the project's own checks on the final netlists and layouts
 
-.PHONY: signoff signoff-summary
+.PHONY: signoff signoff-summary signoff-summary-bad
 
 SIGNOFF       := signoff
 SUMMARY_DIR   := $(BUILD)/signoff-summary
@@ -48,3 +48,18 @@ signoff-summary:
 	  --run slc_bank-func=$(BUILD)/signoff/slc_bank-func --run slc_bank-shift=$(BUILD)/signoff/slc_bank-shift \
 	  --run slc_slice-func=$(BUILD)/signoff/slc_slice-func --run slc_slice-shift=$(BUILD)/signoff/slc_slice-shift \
 	  --pending signoff/pending | tee $(SUMMARY_DIR)/summary.txt
+
+# The summary on a bad input: a run left open and a step that failed must give no pass
+SUMMARY_CASES := tests/cases/signoff_summary
+signoff-summary-bad:
+	@mkdir -p $(BUILD)/checks/signoff-summary-bad
+	@if $(PYTHON) scripts/signoff_summary.py --steps $(SUMMARY_CASES)/steps --run slc_bank-func=$(SUMMARY_CASES)/run \
+	    --run slc_slice-func=$(SUMMARY_CASES)/missing --pending $(SUMMARY_CASES)/pending \
+	    > $(BUILD)/checks/signoff-summary-bad/summary.txt; then\
+	  echo "signoff_summary: the summary passed on a bad input"; exit 1; fi
+	@grep -q 'slc_bank-func    verdict      OPEN' $(BUILD)/checks/signoff-summary-bad/summary.txt &&\
+	  grep -q 'slc_slice-func   -            FAIL     no report' $(BUILD)/checks/signoff-summary-bad/summary.txt &&\
+	  grep -q 'flat-timing.*FAIL' $(BUILD)/checks/signoff-summary-bad/summary.txt &&\
+	  grep -q 'MAKE SIGNOFF FAIL' $(BUILD)/checks/signoff-summary-bad/summary.txt ||\
+	  { echo "signoff_summary: failed for another reason, see $(BUILD)/checks/signoff-summary-bad/summary.txt"; exit 1; }
+	@echo "signoff_summary: the summary failed on its bad input, as it should"
