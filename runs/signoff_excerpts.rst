@@ -1,7 +1,48 @@
 Sign-off report excerpts
 ========================
 
-Lines of `signoff run` on the layouts of runs bank-11, slice-14 and slice-18: each check's verdict, and the first lines of what failed. The full reports are report.json in each run's output folder under build/signoff/, which is not kept. Rows of the pending list that were since removed show as 'nothing fails under the pending row'.
+Lines of `signoff run` on the layouts of runs bank-16 and slice-25 (the third pass), and of bank-11, slice-14 and slice-18 before them: each check's verdict, and the first lines of what failed. The full reports are report.json in each run's output folder under build/signoff/, which is not kept. Rows of the pending list that were since removed show as 'nothing fails under the pending row'.
+
+Bank, whole run on bank-16 (func workload, commit 0c9412b)
+----------------------------------------------------------
+
+::
+
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  size         2 of 2 items passed, 44 s
+  PASS  structure    6 of 6 items passed, 48 s
+  PASS  design       14 of 14 items passed, 92 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  equiv        6 of 6 items passed, 121 s
+  PASS  bench        14 of 14 items passed, 121 s
+  PASS  coverage     3 of 3 items passed, 154 s
+  PASS  lvs          7 of 7 items passed, 497 s
+  PASS  rtl          7 of 7 items passed, 521 s
+  PASS  placement    4 of 4 items passed, 586 s
+  PASS  crossings    6 of 6 items passed, 796 s
+  PASS  gatesim      22 of 22 items passed, 827 s
+  PASS  grid         7 of 7 items passed, 1031 s
+  PASS  power        3 of 3 items passed, 1095 s
+  PASS  parasitics   3 of 3 items passed, 1143 s
+  PASS  electrical   25 of 25 items passed, 1143 s
+  PASS  slack        72 of 72 items passed, 1145 s
+  PASS  corners      17 of 17 items passed, 1145 s
+  PASS  mutants      2 of 2 items passed, 1570 s
+  PASS  drc          3 of 3 items passed, 1602 s
+  PASS  macros       15 of 15 items passed, 1612 s
+  PASS  ir           2 of 2 items passed, 1699 s
+  PASS  exceptions   3 of 3 items passed, 1707 s
+  PASS  constrained  33 of 33 items passed, 1708 s
+  PASS  clocks       20 of 20 items passed, 1708 s
+  PASS  sdc          42 of 42 items passed, 1710 s
+  PASS  routing      6 of 6 items passed, 2004 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        1 of 1 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS slc_bank-func: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Bank, whole run on bank-11 (func workload)
 ------------------------------------------
