@@ -175,7 +175,7 @@ Each read command is answered by two fill flits for its entry, and each write li
 Losing the memory link
 ~~~~~~~~~~~~~~~~~~~~~~
 
-While either end is down the slice sends nothing, returns no credits and drops fill and acknowledge flits. Memory, for its part, never answers a command that it accepted before the link went down once the link is up again. Every read command and writeback stays in its address table until it completes. When both ends are up again and credits have arrived, the slice sends again every read command whose fill had not fully arrived, and every writeback that had not been acknowledged, from its first beat. Fill beats of an entry received before the link went down are discarded. The banks only see longer latency, and no mesh request is lost. A writeback may reach memory twice with the same data, which is harmless.
+While either end is down the slice sends nothing, returns no credits and drops fill and acknowledge flits. Memory, for its part, never answers a command that it accepted before the link went down once the link is up again. Every read command and writeback stays in its address table until it completes. When both ends are up again and credits have arrived, the slice sends again every read command whose fill had not fully arrived, and every writeback that had not been acknowledged, from its first beat. Fill beats of an entry received before the link went down are discarded. The slice sees the memory's level one cycle late, so a read whose last fill beat memory sent in the cycle before its level fell may also be sent again, and memory must answer it like any other read. The banks only see longer latency, and no mesh request is lost. A writeback may reach memory twice with the same data, which is harmless.
 
 AHB-Lite slave (west edge)
 --------------------------
