@@ -237,7 +237,7 @@ spine, south end  writeback buffer, memory command and fill registers at the pin
 banks             quadrants; pins on the spine edge, centred on the middle band
 ================  ====================================================================================================
 
-The table gives where the units end up, not fences. The clock generator is fenced in the middle of the spine, so that its gates lie as far from the north banks' clock pins as from the south ones. The 320 registers that capture the mesh inputs stand in a band about 130 um south of the north pins, where their misses of setup at SS and hold at FF come out even (the second pass in runs/). The other units are placed by their nets, and the mesh and memory pins pull them to the ends of the spine. The west channel has rows in two 12 um stretches, at its mouth for the buffers of the AHB, TAP and scan pins and half-way for their repeaters. With every unit fenced in a band, each net between two units crossed a band edge, and the detailed router could not close the spine (run slice-13 in runs/).
+The table gives where the units end up, not fences. The clock generator is fenced in the middle of the spine, so that its gates lie as far from the north banks' clock pins as from the south ones. The 320 registers that capture the mesh inputs stand in a band about 130 um south of the north pins, where their setup at SS and hold at FF come out even (the second pass in runs/). With the shorter LVT tree each of their windows is open (at least 27.7 ps in slice-24), and the ECO takes a hold buffer off a path that is short of setup where its hold has room (the third pass). The other units are placed by their nets, and the mesh and memory pins pull them to the ends of the spine. The west channel has rows in two 12 um stretches, at its mouth for the buffers of the AHB, TAP and scan pins and half-way for their repeaters. With every unit fenced in a band, each net between two units crossed a band edge, and the detailed router could not close the spine (run slice-13 in runs/).
 
 Bank size
 ~~~~~~~~~
