@@ -8,27 +8,25 @@
 
 ## Status
 
-The bank is signed off: its whole `signoff run` on run bank-11 ends in SIGNOFF PASS (27 checks). The slice is not signed off. Its whole run on run slice-18 (flow at commit 2cc6f21, grid script as of 3ae6612, which builds the same layout) passes every check but two: slack on the registers that capture the mesh inputs, and static drop. Three further checks of that run failed only on rows of the pending list under which nothing failed any more, and those rows are gone. Every miss stands in `signoff/pending` with its figure; runs/ holds the table of runs, the records of the first and second pass, and excerpts of the sign-off reports.
+The bank is signed off: its whole `signoff run` on run bank-16 (commit 0c9412b, RTL d7841de) ends in SIGNOFF PASS with 29 checks. The slice's whole run on run slice-25 (commit 0c9412b) is in the table below, with every own check of the project on the same layouts. Whatever is still open stands in `signoff/pending` with its figure, and runs/ holds the table of runs, the records of each pass (the third in [runs/third_pass.rst](runs/third_pass.rst)) and excerpts of the sign-off reports.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
 | Read hit latency, at most 12 cycles | 11 cycles | bench `+test=latency` | met |
 | One 64-byte hit every two cycles (500 per 1,000 cycles) | 500 | bench `+test=workload` | met |
-| Fills and writebacks at the memory port's full rate (500 per 1,000 cycles each) | 357 fill and 265 writeback lines | bench `+test=workload` | open |
-| Bank: whole sign-off | SIGNOFF PASS, 27 checks (slack 72 of 72, setup +2.9 ps, hold +1.8 ps; drc, lvs, routing, ir 0.205% and 0.188%, power 161.1 mW) | sign-off bank-11 | met |
-| Bank: shift workload's power and drop | 17.76 mW, drop 0.101% and 0.106% (the sign-off's power check refuses the bank's 4 ns shift clock behind the bench's 1 ns clock; an own check stands in) | `make bank-shift-drop` on bank-11 | met by the own check, open in the sign-off |
-| Slice: whole sign-off | 24 checks pass, among them lvs, routing, clocks, crossings, gatesim, equiv and rtl; drc, electrical and levels failed only on pending rows that no longer had a miss under them (removed since); slack and ir are open | sign-off slice-18 | open |
-| Slice: setup and hold in every mode at SS and FF | setup -28.0 ps and hold -30.6 ps at SS on the mesh capture registers (408 and 232 endpoints); shift mode meets | sign-off slice-18 | open |
-| Slice timed flat with the banks' netlists and parasitics (R8) | across the bank boundaries setup +7.6 ps and hold +32.3 ps (func SS); inside the top setup -13.9 ps and hold -67.8 ps (func SS), shift setup +16.4 ps and hold -49.9 ps (SS) | `make slc_slice-flat` on slice-18 | boundaries met, top open |
-| Clock skew: 80 ps within a partition, 100 ps across the slice | core_clk 117.5 ps in the top, 37.1 ps in a bank, 143.9 ps across the slice at SS (93.6 ps at FF) | `make slc_slice-skew` on slice-18 | open |
-| Static drop, 0.3% in the bank and 2.1% in the top (func workload) | bank 0.205% and 0.188%; top 2.42% (VDD, at a regfile of the writeback buffer) and 3.17% (VSS, at a bank's node), fed at the bumps | sign-off bank-11, sign-off slice-18 (ir alone) | bank met, top open |
-| Scan chains within 10% in each phase group | 4.8% in phase 0 (1,574 to 1,649), 0.1% elsewhere | `make report-scan-balance` on slice-18 | met |
-| Scan shift through every chain on the final netlists, each group in its own slot (R12) | 28 of 28 chains | `make scan-sim-netlist` on slice-18 | met |
-| SLVT share of cells, at most 35% | 0% (RVT and LVT only) | `make report-cells` | met |
-| Bank cells, estimate 26,000 | 26,120 after synthesis | sign-off bank-11 | recorded |
-| Top cells, estimate 17,000 | 43,497 after synthesis | sign-off slice-18 | recorded, see the plan |
-
-The bench's checks for the mutants that survived the sign-off's draws came after the whole runs. With them, `signoff run --only bench,coverage,mutants` on the slice passes 16 of 16 bench runs and catches 27 of 30 and 20 of 20 mutants, and `--only bench,mutants` on the bank passes 14 of 14 runs with one survivor of 50. The three survivors left at the slice and the one at the bank change nothing at the ports in zero-delay simulation (pending row bench-mutants-unseen).
+| Fills and writebacks at the memory port's full rate (500 per 1,000 cycles each) | 357 fill and 265 writeback lines; one fill line register a bank caps fills at 444 (design review R3-1) | bench `+test=workload` at d7841de | open |
+| Bank: whole sign-off | SIGNOFF PASS, 29 checks (slack 72 of 72, setup +22.2 ps, hold +8.5 ps; drc, lvs, routing, ir, power 160.5 mW, record) | sign-off bank-16 | met |
+| Bank: shift workload's power and drop | 16.71 mW, drop 0.060% on VDD and 0.069% on VSS against 0.3% (the sign-off's power check refuses the bank's 4 ns shift clock behind the bench's 1 ns clock, and an extra bench of the bank alone as a workload; the own check stands in) | `make bank-shift-drop` on bank-16 | met by the own check, open in the sign-off (tool) |
+SLICE_ROWS
+| Slice timed flat with the banks' netlists and parasitics (R8) | every mode meets at SS and FF: func setup +9.9 ps and hold +22.1 ps (SS), hold +6.1 ps (FF); shift hold +19.3 ps (SS) and +4.8 ps (FF); across the bank boundaries setup +125.2 ps and hold +22.7 ps | `make slc_slice-flat` on slice-25 | met |
+| Clock skew: 80 ps within a partition, 100 ps across the slice | core_clk 75.7 ps in the top, 40.4 ps in a bank, 83.2 ps across the slice at SS (56.9 ps at FF); every shift phase within them | `make slc_slice-skew` on slice-25 | met |
+| Scan chains within 10% in each phase group | 5.4% in phase 0 (1,574 to 1,659), 0.1% elsewhere | `make report-scan-balance` on slice-25 | met |
+| Scan shift through every chain on the final netlists, each group in its own slot (R12) | 28 of 28 chains | `make scan-sim-netlist` on slice-25 | met |
+| No control output unknown after reset, four-state, on the final netlists | 22 of the 28 `scan_out` bits unknown after reset, since most chains now end on a register without reset; the other 12 control outputs known | `make xcheck-netlist` on slice-25 | open |
+| SLVT share of cells, at most 35% | 0% (RVT and LVT only) | `make report-cells` on slice-25 | met |
+| Hold buffers in the top | 7,122 (39,136 in slice-18): scan links 1,001, paths from the banks 1,121, functional 4,049, mesh inputs 460, outputs 430 | `make report-hold-classes` on slice-25 | recorded |
+| Bank cells, estimate 26,000 | 27,075 after synthesis | sign-off bank-16 | recorded |
+| Top cells, estimate 17,000 | TOP_CELLS after synthesis | sign-off slice-25 | recorded, see the plan |
 
 The SRAM macros have typical-corner models only, so every timing and power figure that includes them is an estimate.
 
