@@ -8,7 +8,7 @@
 
 ## Status
 
-The bank is signed off: its whole `signoff run` on run bank-16 (commit 0c9412b, RTL d7841de) ends in SIGNOFF PASS with 29 checks. The slice's whole run on run slice-25 (commit 0c9412b) is in the table below, with every own check of the project on the same layouts. Whatever is still open stands in `signoff/pending` with its figure, and runs/ holds the table of runs, the records of each pass (the third in [runs/third_pass.rst](runs/third_pass.rst)) and excerpts of the sign-off reports.
+The bank is signed off: its whole `signoff run` on run bank-16 (commit 0c9412b, RTL d7841de) ends in SIGNOFF PASS with 29 checks. The slice's layout of run slice-25 is in the table below, with every own check of the project on it. Whatever is still open stands in `signoff/pending` with its figure, and runs/ holds the table of runs, the records of each pass (the third in [runs/third_pass.rst](runs/third_pass.rst)) and excerpts of the sign-off reports.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
@@ -17,7 +17,7 @@ The bank is signed off: its whole `signoff run` on run bank-16 (commit 0c9412b, 
 | Fills and writebacks at the memory port's full rate (500 per 1,000 cycles each) | 357 fill and 265 writeback lines; one fill line register a bank caps fills at 444 (design review R3-1) | bench `+test=workload` at d7841de | open |
 | Bank: whole sign-off | SIGNOFF PASS, 29 checks (slack 72 of 72, setup +22.2 ps, hold +8.5 ps; drc, lvs, routing, ir, power 160.5 mW, record) | sign-off bank-16 | met |
 | Bank: shift workload's power and drop | 16.71 mW, drop 0.060% on VDD and 0.069% on VSS against 0.3% (the sign-off's power check refuses the bank's 4 ns shift clock behind the bench's 1 ns clock, and an extra bench of the bank alone as a workload; the own check stands in) | `make bank-shift-drop` on bank-16 | met by the own check, open in the sign-off (tool) |
-SLICE_ROWS
+| Slice: whole sign-off | the whole run on slice-25 had not ended when this README was last written; the flow's own timing of slice-25, one corner a session: setup +7.3 ps and hold +25.9 ps at SS, hold +7.5 ps at FF; drop on the new grid by the sign-off's power and ir checks alone: VDD 1.24% and VSS 1.54% against 2.1% | flow and sign-off (ir alone) | open until its run |
 | Slice timed flat with the banks' netlists and parasitics (R8) | every mode meets at SS and FF: func setup +9.9 ps and hold +22.1 ps (SS), hold +6.1 ps (FF); shift hold +19.3 ps (SS) and +4.8 ps (FF); across the bank boundaries setup +125.2 ps and hold +22.7 ps | `make slc_slice-flat` on slice-25 | met |
 | Clock skew: 80 ps within a partition, 100 ps across the slice | core_clk 75.7 ps in the top, 40.4 ps in a bank, 83.2 ps across the slice at SS (56.9 ps at FF); every shift phase within them | `make slc_slice-skew` on slice-25 | met |
 | Scan chains within 10% in each phase group | 5.4% in phase 0 (1,574 to 1,659), 0.1% elsewhere | `make report-scan-balance` on slice-25 | met |
@@ -26,7 +26,7 @@ SLICE_ROWS
 | SLVT share of cells, at most 35% | 0% (RVT and LVT only) | `make report-cells` on slice-25 | met |
 | Hold buffers in the top | 7,122 (39,136 in slice-18): scan links 1,001, paths from the banks 1,121, functional 4,049, mesh inputs 460, outputs 430 | `make report-hold-classes` on slice-25 | recorded |
 | Bank cells, estimate 26,000 | 27,075 after synthesis | sign-off bank-16 | recorded |
-| Top cells, estimate 17,000 | TOP_CELLS after synthesis | sign-off slice-25 | recorded, see the plan |
+| Top cells, estimate 17,000 | 43,497 after synthesis (slice-18) | sign-off slice-18 | recorded, see the plan |
 
 The SRAM macros have typical-corner models only, so every timing and power figure that includes them is an estimate.
 
