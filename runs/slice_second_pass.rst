@@ -79,7 +79,7 @@ scan chains                                 4.8% spread in phase 0; 28 of 28 shi
 Drop maps
 ---------
 
-``make ir-maps`` draws the node voltages of each supply and workload, from the sign-off's IR check (the bank's shift workload from ``make bank-shift-drop``). The pictures of bank-11 and slice-18 are in doc/images/ir/; each map of a run shares one scale.
+``make ir-maps`` draws the node voltages of each supply and workload, from the sign-off's IR check (the bank's shift workload from ``make bank-shift-drop``). The pictures of bank-11 and slice-18 were in doc/images/ir/ until the third pass replaced them with those of bank-16 and slice-25; each map of a run shares one scale.
 
 =====================  ==========  ==========
 Level and workload     VDD         VSS

@@ -51,10 +51,10 @@ Other targets (see flow/README.rst and tests/checks.rst):
 | `make slc_bank-gds`, `make slc_slice-gds` | every stage of a level from synthesis to `build/<level>/final.gds`, each stage saved under build/ and redone when its inputs' content changes |
 | `signoff run signoff/slc_bank.toml`, `signoff run signoff/slc_slice.toml` | the whole sign-off of a level (`-D workload=shift` for the shift power workload) |
 | `make slc_slice-flat`, `make slc_slice-skew` | the slice timed flat in every mode at SS and FF, and the clock skew by partition |
-| `make reports` | SLVT share, utilization, scan balance and IR maps |
+| `make reports` | SLVT share, utilization, scan balance, hold buffers by path class and IR maps |
 | `make bank-shift-drop` | the bank's power and drop under the shift workload, from the routed bank (tests/checks.rst) |
 | `make slc_slice-bump-sources` | the slice's sign-off feed points at the bumps, from the power stage |
-| `make scan-sim-netlist`, `make xcheck` | the scan shift simulation on the final netlists and the four-state reset check |
+| `make scan-sim-netlist`, `make xcheck`, `make xcheck-netlist` | the scan shift simulation on the final netlists, and the four-state reset check on the RTL and on netlists (`XCHECK_NETLIST`, `XCHECK_BANK`) |
 | `bash tb/run_bench.sh` | the eleven testbench runs in the simulator |
 | `make model` | the two Murphi models and the reference model's checks (outside CI; needs the Debian package rumur) |
 
