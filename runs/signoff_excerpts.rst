@@ -3,6 +3,35 @@ Sign-off report excerpts
 
 Lines of `signoff run` on the layouts of runs bank-16 and slice-25 (the third pass), and of bank-11, slice-14 and slice-18 before them: each check's verdict, and the first lines of what failed. The full reports are report.json in each run's output folder under build/signoff/, which is not kept. Rows of the pending list that were since removed show as 'nothing fails under the pending row'.
 
+Slice, whole run on slice-25 (func workload, commit 0ea9d92), as far as it had gone
+-----------------------------------------------------------------------------------
+
+::
+
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  size         2 of 2 items passed, 66 s
+  PASS  structure    7 of 7 items passed, 80 s
+  PASS  design       14 of 14 items passed, 85 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  bench        16 of 16 items passed, 139 s
+  PASS  equiv        6 of 6 items passed, 289 s
+  PASS  coverage     3 of 3 items passed, 307 s
+  PASS  crossings    17 of 17 items passed, 382 s
+  PASS  gatesim      22 of 22 items passed, 1059 s
+  PASS  placement    4 of 4 items passed, 1272 s
+  PASS  mutants      2 of 2 items passed, 1452 s
+  PASS  rtl          7 of 7 items passed, 1509 s
+  PASS  power        5 of 5 items passed, 1967 s
+  PASS  grid         7 of 7 items passed, 2291 s
+  PASS  parasitics   3 of 3 items passed, 2512 s
+  PASS  electrical   25 of 25 items passed, 2514 s
+  PASS  corners      17 of 17 items passed, 2531 s
+  PASS  slack        84 of 84 items passed, 2535 s
+  PASS  lvs          7 of 7 items passed, 2568 s
+  PASS  macros       11 of 11 items passed, 2846 s
+
 Bank, whole run on bank-16 (func workload, commit 0c9412b)
 ----------------------------------------------------------
 
