@@ -41,7 +41,7 @@ The three resets may be applied in any order and alone. After ``core_rst_n`` ris
 Power
 -----
 
-The supply pins are VDD and VSS on M9. Bumps stand on a 50 um pitch over the whole block with the supplies in turn along each row and column, the first column at x = 30 um and the first row at y = 25 um, so that each bank's middle lies 5 um from a bump column. The chip may not route signals on M8 or M9 over the block. Under the full-rate shift workload the slice draws 693.2 mW at TT, with each bank counted at its own peak functional run's 160.5 mW, and its static drop is 1.17% on VDD and 1.54% on VSS (slice-25). At the peak functional workload the same grid dropped 1.24% and 1.54% with slice-18's netlist. These figures rest on the SRAMs' typical-corner models and are estimates.
+The supply pins are VDD and VSS on M9. Bumps stand on a 50 um pitch over the whole block with the supplies in turn along each row and column, the first column at x = 30 um and the first row at y = 25 um, so that each bank's middle lies 5 um from a bump column. The chip may not route signals on M8 or M9 over the block. Under the full-rate shift workload the slice draws 693.2 mW at TT, with each bank counted at its own peak functional run's 160.5 mW, and its static drop is 1.17% on VDD and 1.54% on VSS (slice-25). At the peak functional workload it draws 729.1 mW and drops 1.34% on VDD and 1.66% on VSS (slice-25). These figures rest on the SRAMs' typical-corner models and are estimates.
 
 Views
 -----

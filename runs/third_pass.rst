@@ -159,3 +159,5 @@ The bank's whole run on bank-16 first failed only its record check, since runs/s
 The slice's first whole run on slice-25 was stopped after 28 minutes: its lvs check found the GDS of slice-18 (``gds/wires: 3455874 wires, vias or pins of the database are missing from the GDS``), because the layout had been rebuilt to its final stage without the GDS stage after it. Up to then slack (84 of 84), electrical, power, gatesim, mutants and every function check had passed. ``make signoff`` builds the GDS in its first step, so it does not meet this. The GDS was written again and the whole run started anew.
 
 The shift workload on slice-25, by the power and ir checks alone, draws 693.2 mW at TT with each bank at its func run's 160.5 mW, and drops 1.17% on VDD (at bank 3) and 1.54% on VSS (at bank 2) against 2.1%.
+
+The peak functional workload on slice-25, by the power and ir checks alone, draws 729.1 mW and drops 1.34% on VDD and 1.66% on VSS, at clock leaf buffers of the spine.

@@ -19,8 +19,8 @@ The bank is signed off: its whole `signoff run` on run bank-16 (commit 0c9412b, 
 | Bank: shift workload's power and drop | 16.71 mW, drop 0.060% on VDD and 0.069% on VSS against 0.3% (the sign-off's power check refuses the bank's 4 ns shift clock behind the bench's 1 ns clock, and an extra bench of the bank alone as a workload; the own check stands in) | `make bank-shift-drop` on bank-16 | met by the own check, open in the sign-off (tool) |
 | Slice: whole sign-off | the whole run on slice-25 (commit 0ea9d92) had passed 20 checks and failed none when this README was written: lock, size, structure, design, bench (16 runs), equiv, coverage, crossings, gatesim, placement, mutants (27 of 30, 20 of 20), rtl, power, grid, parasitics, electrical, corners, slack, lvs and macros; drc, routing, ir, clocks, constrained, sdc, exceptions, levels, goals and record had not ended | sign-off slice-25 | open until its run ends |
 | Slice: setup and hold in every mode at SS and FF | slack 84 of 84: func setup +1.9 ps and hold +22.7 ps at SS, hold +4.4 ps at FF; shift setup +43.9 ps, hold +33.3 ps (SS) and +9.4 ps (FF) | sign-off slice-25 | met |
-| Static drop, 0.3% in the bank and 2.1% in the top | bank 0.203% and 0.186% (func); top, shift workload 1.17% (VDD) and 1.54% (VSS); top, func workload not yet measured on slice-25 (1.24% and 1.54% on the same grid with slice-18's netlist) | sign-off bank-16; sign-off slice-25 (power and ir alone for each workload) | met |
-| Power at TT, peak functional and full-rate shift workloads | bank 160.5 mW (func); slice 693.2 mW (shift), each bank counted at its func run's 160.5 mW | sign-off bank-16, sign-off slice-25 | estimates (typical SRAM models) |
+| Static drop, 0.3% in the bank and 2.1% in the top | bank 0.203% and 0.186% (func); top, shift workload 1.17% (VDD) and 1.54% (VSS); top, func workload 1.34% (VDD) and 1.66% (VSS), at clock leaf buffers of the spine | sign-off bank-16; sign-off slice-25 (power and ir alone for each workload) | met |
+| Power at TT, peak functional and full-rate shift workloads | bank 160.5 mW (func); slice 729.1 mW (func) and 693.2 mW (shift), each bank counted at its func run's 160.5 mW | sign-off bank-16, sign-off slice-25 | estimates (typical SRAM models) |
 | Slice timed flat with the banks' netlists and parasitics (R8) | every mode meets at SS and FF: func setup +9.9 ps and hold +22.1 ps (SS), hold +6.1 ps (FF); shift hold +19.3 ps (SS) and +4.8 ps (FF); across the bank boundaries setup +125.2 ps and hold +22.7 ps | `make slc_slice-flat` on slice-25 | met |
 | Clock skew: 80 ps within a partition, 100 ps across the slice | core_clk 75.7 ps in the top, 40.4 ps in a bank, 83.2 ps across the slice at SS (56.9 ps at FF); every shift phase within them | `make slc_slice-skew` on slice-25 | met |
 | Scan chains within 10% in each phase group | 5.4% in phase 0 (1,574 to 1,659), 0.1% elsewhere | `make report-scan-balance` on slice-25 | met |
