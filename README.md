@@ -8,7 +8,7 @@
 
 ## Status
 
-The bank is signed off: its whole `signoff run` on run bank-16 (commit 0c9412b, RTL d7841de) ends in SIGNOFF PASS with 29 checks. The slice is not signed off. Its layout of run slice-25, which the flow at commit 0ea9d92 builds, is in the table below with every own check of the project on it: every check of its whole sign-off run that ended passed, but the run had not ended when this README was written, and the four-state reset check on the final netlists fails on `scan_out`. `make signoff` and `make handoff` exist and each of their steps was run on these layouts, but `make signoff` has not yet been run from a clean checkout, so there is no release yet. The slice's recorded figures in runs/signoff.csv are still those of slice-18 and are renewed by its next whole run with `--record`. Whatever is still open stands in `signoff/pending` with its figure, and runs/ holds the table of runs, the records of each pass (the third in [runs/third_pass.rst](runs/third_pass.rst)) and excerpts of the sign-off reports.
+The bank is signed off: its whole `signoff run` on run bank-16 (commit 0c9412b, RTL d7841de) ends in SIGNOFF PASS with 29 checks. The slice is not signed off. Its layout of run slice-25, which the flow at commit 0ea9d92 builds, is in the table below with every own check of the project on it: every check of its whole sign-off run that ended passed, but the run had not ended when this README was written, and the four-state reset check on the final netlists fails on `scan_out`. `make signoff` and `make handoff` exist, and most of their steps were run one by one on these layouts (the views, the Liberty check and every own check; not the sign-off command's power run of the bank's shift workload, which it refuses), but `make signoff` has not yet been run from a clean checkout, so there is no release yet. The slice's recorded figures in runs/signoff.csv are still those of slice-18 and are renewed by its next whole run with `--record`. Whatever is still open stands in `signoff/pending` with its figure, and runs/ holds the table of runs, the records of each pass (the third in [runs/third_pass.rst](runs/third_pass.rst)) and excerpts of the sign-off reports.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
