@@ -26,6 +26,7 @@ The bank is signed off: its whole `signoff run` on run bank-16 (commit 0c9412b, 
 | Scan chains within 10% in each phase group | 5.4% in phase 0 (1,574 to 1,659), 0.1% elsewhere | `make report-scan-balance` on slice-25 | met |
 | Scan shift through every chain on the final netlists, each group in its own slot (R12) | 28 of 28 chains | `make scan-sim-netlist` on slice-25 | met |
 | No control output unknown after reset, four-state, on the final netlists | 22 of the 28 `scan_out` bits unknown after reset, since most chains now end on a register without reset; the other 12 control outputs known | `make xcheck-netlist` on slice-25 | open |
+| Hand-off Liberty models against flat timing of the routed slice | 228 port arcs at SS, FF and TT within 1.2 ps (10 ps allowed) | `make handoff-check` on slice-25 | met |
 | SLVT share of cells, at most 35% | 0% (RVT and LVT only) | `make report-cells` on slice-25 | met |
 | Hold buffers in the top | 7,122 (39,136 in slice-18): scan links 1,001, paths from the banks 1,121, functional 4,049, mesh inputs 460, outputs 430 | `make report-hold-classes` on slice-25 | recorded |
 | Bank cells, estimate 26,000 | 27,075 after synthesis | sign-off bank-16 | recorded |
