@@ -31,6 +31,12 @@ Slice, whole run on slice-25 (func workload, commit 0ea9d92), as far as it had g
   PASS  slack        84 of 84 items passed, 2535 s
   PASS  lvs          7 of 7 items passed, 2568 s
   PASS  macros       11 of 11 items passed, 2846 s
+  PASS  ir           2 of 2 items passed, 4873 s
+  PASS  drc          3 of 3 items passed, 4945 s
+  PASS  exceptions   3 of 3 items passed, 5031 s
+  PASS  clocks       44 of 44 items passed, 5032 s
+  PASS  constrained  33 of 33 items passed, 5033 s
+  PASS  sdc          44 of 44 items passed, 5036 s
 
 Bank, whole run on bank-16 (func workload, commit 0c9412b)
 ----------------------------------------------------------
