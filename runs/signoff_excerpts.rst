@@ -3,8 +3,8 @@ Sign-off report excerpts
 
 Lines of `signoff run` on the layouts of runs bank-16 and slice-25 (the third pass), and of bank-11, slice-14 and slice-18 before them: each check's verdict, and the first lines of what failed. The full reports are report.json in each run's output folder under build/signoff/, which is not kept. Rows of the pending list that were since removed show as 'nothing fails under the pending row'.
 
-Slice, whole run on slice-25 (func workload, commit 0ea9d92), as far as it had gone
------------------------------------------------------------------------------------
+Slice, whole run on slice-25 (func workload, commit 0ea9d92, with --record)
+---------------------------------------------------------------------------
 
 ::
 
@@ -37,6 +37,12 @@ Slice, whole run on slice-25 (func workload, commit 0ea9d92), as far as it had g
   PASS  clocks       44 of 44 items passed, 5032 s
   PASS  constrained  33 of 33 items passed, 5033 s
   PASS  sdc          44 of 44 items passed, 5036 s
+  PASS  routing      6 of 6 items passed, 6203 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS slc_slice-func: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Bank, whole run on bank-16 (func workload, commit 0c9412b)
 ----------------------------------------------------------

@@ -8,7 +8,7 @@
 
 ## Status
 
-The bank is signed off: its whole `signoff run` on run bank-16 (commit 0c9412b, RTL d7841de) ends in SIGNOFF PASS with 29 checks. The slice is not signed off. Its layout of run slice-25, which the flow at commit 0ea9d92 builds, is in the table below with every own check of the project on it: every check of its whole sign-off run that ended passed (26, drc and ir among them), but the run had not ended when this README was written, and the four-state reset check on the final netlists fails on `scan_out`. `make signoff` and `make handoff` exist, and most of their steps were run one by one on these layouts (the views, the Liberty check and every own check; not the sign-off command's power run of the bank's shift workload, which it refuses), but `make signoff` has not yet been run from a clean checkout, so there is no release yet. The slice's recorded figures in runs/signoff.csv are still those of slice-18 and are renewed by its next whole run with `--record`. Whatever is still open stands in `signoff/pending` with its figure, and runs/ holds the table of runs, the records of each pass (the third in [runs/third_pass.rst](runs/third_pass.rst)) and excerpts of the sign-off reports.
+The bank is signed off: its whole `signoff run` on run bank-16 (commit 0c9412b, RTL d7841de) ends in SIGNOFF PASS with 29 checks. The slice's whole `signoff run` on run slice-25 (commit 0ea9d92) ends in SIGNOFF PASS too (29 checks). The table below has it with every own check of the project on the same layouts. One own check fails, the four-state reset check on the final netlists (on `scan_out`), so the slice is not yet signed off as a whole. `make signoff` and `make handoff` exist, and most of their steps were run one by one on these layouts (the views, the Liberty check and every own check; not the sign-off command's power run of the bank's shift workload, which it refuses), but `make signoff` has not yet been run from a clean checkout, so there is no release yet. The run recorded its figures in runs/signoff.csv (`--record`). Whatever is still open stands in `signoff/pending` with its figure, and runs/ holds the table of runs, the records of each pass (the third in [runs/third_pass.rst](runs/third_pass.rst)) and excerpts of the sign-off reports.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
@@ -17,7 +17,7 @@ The bank is signed off: its whole `signoff run` on run bank-16 (commit 0c9412b, 
 | Fills and writebacks at the memory port's full rate (500 per 1,000 cycles each) | 357 fill and 265 writeback lines; one fill line register a bank caps fills at 444 (design review R3-1) | bench `+test=workload` at d7841de | open |
 | Bank: whole sign-off | SIGNOFF PASS, 29 checks (slack 72 of 72, setup +22.2 ps, hold +8.5 ps; drc, lvs, routing, ir, power 160.5 mW, record) | sign-off bank-16 | met |
 | Bank: shift workload's power and drop | 16.71 mW, drop 0.060% on VDD and 0.069% on VSS against 0.3% (the sign-off's power check refuses the bank's 4 ns shift clock behind the bench's 1 ns clock, and an extra bench of the bank alone as a workload; the own check stands in) | `make bank-shift-drop` on bank-16 | met by the own check, open in the sign-off (tool) |
-| Slice: whole sign-off | the whole run on slice-25 (commit 0ea9d92) had passed 26 checks and failed none when this README was written: lock, size, structure, design, bench, equiv, coverage, crossings, gatesim, placement, mutants (27 of 30, 20 of 20), rtl, power, grid, parasitics, electrical, corners, slack, lvs, macros, ir, drc, exceptions, clocks, constrained and sdc; routing, levels, goals and record had not ended | sign-off slice-25 | open until its run ends |
+| Slice: whole sign-off | SIGNOFF PASS, 29 checks (slack 84 of 84, drc, lvs, routing, ir, power, gatesim, mutants 27 of 30 and 20 of 20, levels; its figures recorded) | sign-off slice-25 | met |
 | Slice: setup and hold in every mode at SS and FF | slack 84 of 84: func setup +1.9 ps and hold +22.7 ps at SS, hold +4.4 ps at FF; shift setup +43.9 ps, hold +33.3 ps (SS) and +9.4 ps (FF) | sign-off slice-25 | met |
 | Static drop, 0.3% in the bank and 2.1% in the top | bank 0.203% and 0.186% (func); top, shift workload 1.17% (VDD) and 1.54% (VSS); top, func workload 1.34% (VDD) and 1.66% (VSS), at clock leaf buffers of the spine | sign-off bank-16; sign-off slice-25 (power and ir alone for each workload) | met |
 | Power at TT, peak functional and full-rate shift workloads | bank 160.5 mW (func); slice 729.1 mW (func) and 693.2 mW (shift), each bank counted at its func run's 160.5 mW | sign-off bank-16, sign-off slice-25 | estimates (typical SRAM models) |
