@@ -33,7 +33,7 @@ endef
 
 level_vars = MACRO_KEEPOUT SCAN_CLOCK_ROOT SCAN_ENABLE_PIN DESIGN_TOP DIE_WIDTH DIE_HEIGHT MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_EDGE \
              PIN_LAYERS SUPPLY_PIN_LAYER SCAN_CHAINS SCAN_EXCLUDE UTILIZATION PLACE_DENSITY
-late_vars  = CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_OPTIONS CTS_BANK_TREE BANK_CLOCK_LEAD SETUP_MARGIN HOLD_MARGIN CLOCK_MIN_LAYER ROUTING_ADJUSTMENT \
+late_vars  = CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_OPTIONS BANK_CLOCK_LEAD SETUP_MARGIN HOLD_MARGIN CLOCK_MIN_LAYER ROUTING_ADJUSTMENT \
              ECO_HOLD_MARGIN FILL_CELLS
 level_env  = $(foreach v,$(level_vars) $(late_vars),$(v)='$($(1)_$(v))') LEVEL=$(1) STAGE_DIR=$(BUILD)/$(1) \
              LEVEL_FLOW_DIR=$(FLOW_DIR)/$($(1)_FLOW)
@@ -68,10 +68,11 @@ slc_slice_BLOCK_LEFS := $(BUILD)/slc_bank/abstract/slc_bank.lef
 slc_slice_BLOCK_LIBS := $(BUILD)/slc_bank/abstract/slc_bank_ss.lib
 slc_slice_BLOCK_LIBS_FF := $(BUILD)/slc_bank/abstract/slc_bank_ff.lib
 slc_slice_BLOCK_FACTS := $(BUILD)/slc_bank/reports/place_facts.json
+slc_slice_BLOCK_TREE  := $(BUILD)/slc_bank/abstract/slc_bank_tree_ss.txt
 slc_slice_BLOCK_NAME  := slc_bank
 slc_slice_BLOCK_GDS   := $(BUILD)/slc_bank/final.gds
 block_env = BLOCK_LEFS='$($(1)_BLOCK_LEFS)' BLOCK_LIBS='$($(1)_BLOCK_LIBS)' BLOCK_LIBS_FF='$($(1)_BLOCK_LIBS_FF)' \
-            BLOCK_FACTS='$($(1)_BLOCK_FACTS)' \
+            BLOCK_FACTS='$($(1)_BLOCK_FACTS)' BLOCK_TREE='$($(1)_BLOCK_TREE)' \
             BLOCK_NAME='$($(1)_BLOCK_NAME)'
 
 define level_rules
@@ -125,7 +126,8 @@ $(1)-power: $(BUILD)/$(1)/power.odb
 
 $(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/power.odb $$(call sdc_files,$(1)) $$($(1)_BLOCK_FACTS) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/place.tcl \
-	  $(FLOW_DIR)/common/scan_stitch.tcl $(FLOW_DIR)/common/timing.tcl $(FLOW_DIR)/common/facts.tcl \
+	  $(FLOW_DIR)/common/scan_stitch.tcl $(FLOW_DIR)/common/scan_tail.tcl $(FLOW_DIR)/common/timing.tcl \
+	  $(FLOW_DIR)/common/facts.tcl \
 	  $(FLOW_DIR)/common/drop.tcl $(FLOW_DIR)/common/constraints.tcl $(FLOW_DIR)/common/spare.tcl \
 	  $(wildcard $(FLOW_DIR)/$($(1)_FLOW)/spare.tcl),\
 	  $$(call stamp_env,$(1)))
@@ -138,11 +140,11 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sum
 $(1)-place: $(BUILD)/$(1)/place.odb
 
 # Clock tree, global route, detailed route and the finished layout: each from the stage before
-$(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/place.odb $$(call sdc_files,$(1)) $$($(1)_BLOCK_LIBS_FF) FORCE
+$(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/place.odb $$(call sdc_files,$(1)) $$($(1)_BLOCK_LIBS_FF) $$($(1)_BLOCK_TREE) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/cts.tcl \
 	  $(FLOW_DIR)/common/timing.tcl $(FLOW_DIR)/common/constraints.tcl $(FLOW_DIR)/common/facts.tcl $(HOOKS_DIR)/*.tcl \
-	  $(wildcard $(FLOW_DIR)/$($(1)_FLOW)/cts_*.tcl),\
-	  $$(call late_stamp,$(1),CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_OPTIONS CTS_BANK_TREE BANK_CLOCK_LEAD SETUP_MARGIN HOLD_MARGIN \
+	  $(FLOW_DIR)/common/scan_tail.tcl $(wildcard $(FLOW_DIR)/$($(1)_FLOW)/cts_*.tcl),\
+	  $$(call late_stamp,$(1),CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_OPTIONS BANK_CLOCK_LEAD SETUP_MARGIN HOLD_MARGIN \
 	    CLOCK_MIN_LAYER ROUTING_ADJUSTMENT))
 
 $(BUILD)/$(1)/grt.sum: $(BUILD)/$(1)/cts.odb FORCE
@@ -232,7 +234,8 @@ $(BUILD)/slc_bank/abstract/views.sdc: $(call flow_sdc,slc_bank)
 	@mkdir -p $(dir $@)
 	grep -v set_driving_cell $< > $@
 
-$(BUILD)/slc_bank/abstract/slc_bank.lef $(BUILD)/slc_bank/abstract/slc_bank_ss.lib $(BUILD)/slc_bank/abstract/slc_bank_ff.lib $(BUILD)/slc_bank/abstract/slc_bank_tt.lib &: \
+$(BUILD)/slc_bank/abstract/slc_bank.lef $(BUILD)/slc_bank/abstract/slc_bank_ss.lib $(BUILD)/slc_bank/abstract/slc_bank_ff.lib \
+    $(BUILD)/slc_bank/abstract/slc_bank_tt.lib $(BUILD)/slc_bank/abstract/slc_bank_tree_ss.txt &: \
     $(BUILD)/slc_bank/abstract.sum $(views_sdc)
 	@mkdir -p $(BUILD)/slc_bank/abstract
 	$(call level_env,slc_bank) FROM_DB=$(BUILD)/slc_bank/$(ABSTRACT_FROM).odb FLOW_SDC=$(views_sdc) CORNER=ss WRITE_LEF=1 \

@@ -194,9 +194,10 @@ bist     core_clk                                  bist_mode 1
 Clock trees
 ~~~~~~~~~~~
 
-Each level has one tree for core_clk, built of LVT buffers. The bank's tree starts at its clock pin on the spine edge and reaches about 6,600 registers and the 23 SRAMs. It is hardened with the bank, and its registers sit 261 ps after the pin at SS, within 40 ps of each other (bank-16 in slice-23, timed flat). In the top the clock enters at the north pin and must pass the clock generator in the middle of the spine, since every group's clock comes from one of its five gates. The tree builder makes the top's tree, and two steps of the tree stage follow it:
+Each level has one tree for core_clk, built of LVT buffers. The bank's tree starts at its clock pin on the spine edge and reaches about 6,600 registers and the 23 SRAMs. It is hardened with the bank, and its registers sit 280 ps after the pin at SS on average, within 40 ps of each other (bank-17). The bank's views carry that mean (``slc_bank_tree_ss.txt``, written with the SS timing model). In the top the clock enters at the north pin and must pass the clock generator in the middle of the spine, since every group's clock comes from one of its five gates. The tree builder makes the top's tree, and three steps of the tree stage follow it:
 
-#. Pads ahead of each bank's clock pin bring the bank's registers, taken as the pin's arrival plus the bank's 261 ps, to 10 ps before the mean of the top's registers, measured at SS on global routes. The tree builder balances the pins, not the registers behind them, and left the banks' registers up to 55 ps early.
+#. The top's gate moves to the net of the four bank gates, so that the gated trees of the top and the banks start together. The generator's 22 ungated registers hang on a chain of buffers that delays them to the gated trees' latency, and the tree builder may hang the top's gate on that chain, two buffers down (slice-26: 85 ps more on every register of the top). Buffers come off the chain while the ungated registers stand 20 ps or more after the top's mean.
+#. Pads ahead of each bank's clock pin bring the bank's registers, taken as the pin's arrival plus the bank's mean latency from its views, to 10 ps before the mean of the top's registers, measured at SS on global routes. The tree builder balances the pins, not the registers behind them, and left the banks' registers up to 55 ps early.
 #. The top's scan chains are stitched again in the order of the tree's leaves, so that a link joins two registers of one leaf wherever it can. A link between leaves took 1.6 hold buffers on average, a link within one leaf none.
 
 ============================================  ===========  ===================================
@@ -297,6 +298,8 @@ Test
 ----
 
 Scan flops are mux-D. Each bank's four chains stay in the bank, and the top's twelve stay in the top (phase 0, with bank 0). Chains are balanced within 10% inside each phase group. The top has about 18,900 scan flops, and a chain of bank 0 is about 1,649 flops long (1,647 in the bank and the two phase-0 registers at its ends). Twelve top chains of about 1,575 keep phase group 0 within 10%, where four would be about 4,723 long. No chain needs a lockup latch. A bank chain meets the top's phase only at the phase-0 registers at its ends: bank ``k`` shifts in slot ``k``, a whole nanosecond or more after them, and bank 0 shifts on the same edge, where the paths to and from those registers are timed in shift mode. Flops of the clock generator, the synchronizers' first stages, the TAP and the fabric domain are not scanned, and neither are the top's registered reset level (``u_control.core_rst_n``) and the 32 phase-0 registers at the ends of the bank chains. The phase-0 registers take their reset from that level, which must therefore hold still while the chains shift.
+
+Outside test mode ``scan_out`` follows the last register of each chain, and the four-state reset check wants every output known after reset. Every chain therefore ends on a register with a synchronous reset, the one nearest its ``scan_out`` pin (flow/common/scan_tail.tcl), both when the chains are first stitched and when the top's are stitched again in leaf order. In the bank these are BIST collar and mode registers 10 to 61 um from the pins, and in the top BIST result and credit registers of the spine.
 
 RTL freeze
 ----------

@@ -17,13 +17,27 @@ foreach inst [$block getInsts] {
 set flops [lsort -integer -index 1 $flops]
 set flops [lsort -integer -index 0 $flops]
 
+source $::env(FLOW_DIR)/common/scan_tail.tcl
+
 set total [llength $flops]
+set chains {}
+set targets {}
 set first 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set last [expr {($chain + 1) * $total / $chain_count - 1}]
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set members {}
   foreach entry [lrange $flops $first $last] {
-    set inst [lindex $entry 3]
+    lappend members [lindex $entry 3]
+  }
+  lappend chains $members
+  lappend targets [$block findBTerm "scan_out\[$chain\]"]
+  set first [expr {$last + 1}]
+}
+set chains [end_chains_on_reset $chains $targets]
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach inst [lindex $chains $chain] {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
     if {$previous eq "NULL"} {
@@ -54,6 +68,5 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       odb::dbNet_destroy $old_net
     }
   }
-  puts "scan chain $chain: [expr {$last - $first + 1}] flops"
-  set first [expr {$last + 1}]
+  puts "scan chain $chain: [llength [lindex $chains $chain]] flops"
 }

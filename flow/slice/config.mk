@@ -31,7 +31,6 @@ slc_slice_CTS_MAX_SKEW        := 40
 slc_slice_CTS_OPTIONS         := -max_slew 70
 # The bank's own tree at SS, from its clock pin to the mean of its registers (bank-16 in slice-23,
 # timed flat), and how far the banks' registers are aimed ahead of the top's mean
-slc_slice_CTS_BANK_TREE       := 261
 slc_slice_BANK_CLOCK_LEAD     := 10
 slc_slice_SETUP_MARGIN        := 10
 slc_slice_HOLD_MARGIN         := 5

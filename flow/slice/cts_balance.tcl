@@ -2,11 +2,17 @@
 # The tree builder balances each bank's clock pin, not the registers behind it, so the banks'
 # registers came 20 to 45 ps before the top's (slice-22, slice-23) and the skew across the slice
 # reached 105 ps. Pads ahead of each bank pin bring the bank's registers, taken at the pin's
-# arrival plus the bank's own tree (CTS_BANK_TREE), to the top's mean less BANK_CLOCK_LEAD. The
-# means are taken at SS on global routes, since the trunk's long wires are slower there than in
-# the placement's estimate.
+# arrival plus the bank's own mean latency at SS (written with its views), to the top's mean less
+# BANK_CLOCK_LEAD. The means are taken at SS on global routes, since the trunk's long wires are
+# slower there than in the placement's estimate. A fixed latency of 261 ps, right for bank-16,
+# left bank-17's registers 25 ps late (slice-27).
 set block [ord::get_db_block]
-set bank_tree $::env(CTS_BANK_TREE)
+set tree_file [open $::env(BLOCK_TREE)]
+set bank_tree [string trim [read $tree_file]]
+close $tree_file
+if {![string is double -strict $bank_tree]} {
+  error "bank clock balance: no latency in $::env(BLOCK_TREE)"
+}
 set bank_lead $::env(BANK_CLOCK_LEAD)
 set pad_cell BUFx4_ASAP7_75t_L
 
@@ -56,6 +62,86 @@ foreach {layers adjustment} $::env(ROUTING_ADJUSTMENT) {
 set banks {u_bank0 u_bank1 u_bank2 u_bank3}
 set pads 0
 global_route -allow_congestion
+
+# The top's gate beside the bank gates
+# The tree builder sometimes hangs the top's gate two buffers down the chain that delays the
+# generator's ungated registers (slice-26: 85 ps more on every register of the top, and windows
+# of 5 ps on mesh inputs). The plan puts it beside the bank gates. The chain then loses buffers
+# until the ungated registers stand within a buffer of the top's mean again.
+proc chain_registers {net} {
+  set registers {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {[string match *DFF* [$master getName]] || [string match SDF* [$master getName]]} {
+        lappend registers [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $registers
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [mid_arrival $pin]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+set top_gate [[$block findInst u_clkgen.u_top_gate.u_icg] findITerm CLK]
+set gate_net [[[$block findInst {u_clkgen.g_bank_gate[0].u_gate.u_icg}] findITerm CLK] getNet]
+set chain_net [$top_gate getNet]
+if {$chain_net ne $gate_net} {
+  global_route -start_incremental
+  $top_gate disconnect
+  $top_gate connect $gate_net
+  global_route -end_incremental
+  set registers [chain_registers $chain_net]
+  foreach iterm [$chain_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set chain_head [$iterm getInst]
+    }
+  }
+  set removed 0
+  while {1} {
+    estimate_parasitics -global_routing
+    set offset [expr {[mean_arrival $registers] - [top_mean]}]
+    puts [format "top gate beside the bank gates: %d ungated registers %.1f ps after the top's mean, %d chain buffers removed" \
+      [llength $registers] $offset $removed]
+    if {$offset < 20.0} {
+      break
+    }
+    set loads [[$chain_head findITerm Y] getNet]
+    set loads [$loads getITerms]
+    set next ""
+    foreach iterm $loads {
+      if {[$iterm isInputSignal]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 2 || $next eq "" || ![string match BUF* [[$next getMaster] getName]]} {
+      break
+    }
+    global_route -start_incremental
+    remove_buffers [list [get_cells [$next getName]]]
+    global_route -end_incremental
+    incr removed
+  }
+}
 for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -global_routing
   set target [expr {[top_mean] - $bank_lead}]

@@ -125,13 +125,21 @@ set old_nets {}
 foreach flop $flops {
   lappend old_nets [[[$flop findITerm SI] getNet] getName]
 }
+source [file join $::env(FLOW_DIR) common scan_tail.tcl]
+set chains {}
 set first 0
+foreach length $lengths {
+  lappend chains [lrange $order $first [expr {$first + $length - 1}]]
+  incr first $length
+}
+set chains [end_chains_on_reset $chains $tails]
+
 set links 0
 set shared 0
-foreach head $heads tail $tails length $lengths {
+foreach head $heads tail $tails chain $chains {
   set previous $head
   set previous_leaf ""
-  foreach flop [lrange $order $first [expr {$first + $length - 1}]] {
+  foreach flop $chain {
     [$flop findITerm SI] connect $previous
     set leaf [[$flop findITerm CLK] getNet]
     if {$leaf eq $previous_leaf} {
@@ -149,7 +157,6 @@ foreach head $heads tail $tails length $lengths {
     $tail disconnect
   }
   $tail connect $previous
-  incr first $length
 }
 
 set removed 0
