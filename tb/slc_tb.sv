@@ -2331,6 +2331,179 @@ module slc_tb;
     end
     drain();
 
+    // A miss that waits for a writeback entry is armed only by an acknowledge or the evict
+    // register's grant, so with acknowledges held it takes no tag slot. Each bank holds its
+    // eight writeback entries and answers a stream of hits and read misses to empty sets
+    // once alone and once with such a miss queued. The fills and replays of the stream are
+    // changes of other kinds, and the stream must take no longer the second time.
+    memory_timing(6, 6, 1, 1);
+    for (b = 0; b < bank_count; b++) begin
+      for (int t = 0; t < 16; t++)
+        write_line(test_line(b, 41, t, 9), 4, $urandom);
+      for (s = 48; s < 56; s++)
+        read_line(test_line(b, s, 0, 9), 4);
+    end
+    drain();
+    for (b = 0; b < bank_count; b++) begin
+      longint unsigned stream_cycles [2];
+      int held = 0;
+      line_addr_t evicted [$];
+      memory.stall_acks = 1;
+      for (int t = 16; t < 32 && held < 8; t++) begin
+        w = choose_victim(b, 41);
+        if (way_state[b][41][w] == DIRTY) begin
+          held++;
+          evicted.push_back(line_address(b, 41, way_tag[b][41][w]));
+        end
+        read_line(test_line(b, 41, t, 9), 4);
+        wait_responses();
+      end
+      for (int i = 0; i < 16; i++) begin
+        w = choose_victim(b, 41);
+        if (way_state[b][41][w] == DIRTY)
+          break;
+        write_line(line_address(b, 41, way_tag[b][41][w]), 4, $urandom);
+        wait_responses();
+      end
+      if (held != 8 || way_state[b][41][w] != DIRTY) begin
+        fail($sformatf("bank %0d: set 41 gave %0d dirty victims of 8 and no dirty one next", b, held));
+        memory.stall_acks = 0;
+        continue;
+      end
+      for (int pass = 0; pass < 2; pass++) begin
+        longint unsigned start;
+        int unsigned done_start;
+        if (pass == 1) begin
+          read_line(test_line(b, 41, 40, 9), 4);
+          wait_cycles(20);
+        end
+        done_start = reads_done;
+        start = cycle;
+        for (int i = 0; i < 200; i++)
+          if (i % 10 == 9)
+            read_line(test_line(b, 59 + i / 10 % 5, 100 + 20 * pass + i / 10, 9), 4);
+          else
+            read_line(test_line(b, 48 + i % 8, 0, 9), 4);
+        while (reads_done - done_start < 200)
+          @(negedge core_clk);
+        stream_cycles[pass] = cycle - start;
+      end
+
+      // A read miss pushed into the replay queue right behind a replay that leaves. Two
+      // reads of evicted lines join the waiting miss in the queue. Each round then sends a
+      // miss with a slow fill, which takes the fourth entry and the lowest fill entry, and a
+      // miss with a fast fill, which replays from the fifth entry while the slow one still
+      // holds its fill entry. A third miss follows two cycles later each round, so that in
+      // one round it reaches the queue right behind the slow miss's replay and takes the
+      // fifth entry. Every round must finish, as nothing else goes on in the bank.
+      fuzzy_ok = 1;
+      read_line(evicted[0], 4);
+      read_line(evicted[1], 4);
+      fuzzy_ok = 0;
+      wait_cycles(20);
+      for (int delay = 0; delay < 64; delay += 2) begin
+        int unsigned done_start = reads_done;
+        int unsigned commands = memory.read_commands;
+        longint unsigned start;
+        memory_timing(60, 60, 1, 1);
+        read_line(test_line(b, 16 + delay / 2 % 4, 40 + delay, 9), 4);
+        while (memory.read_commands == commands)
+          @(negedge core_clk);
+        memory_timing(4, 4, 1, 1);
+        read_line(test_line(b, 28 + delay / 2 % 2, 40 + delay, 9), 4);
+        while (reads_done == done_start)
+          @(negedge core_clk);
+        wait_cycles(delay);
+        read_line(test_line(b, 36 + delay / 2 % 4, 40 + delay, 9), 4);
+        start = cycle;
+        while (reads_done - done_start < 3 && cycle - start < 1000)
+          @(negedge core_clk);
+        if (reads_done - done_start < 3) begin
+          fail($sformatf("bank %0d: a read miss sent %0d cycles after a fast miss was answered is unanswered after 1000 cycles",
+                         b, delay));
+          break;
+        end
+      end
+
+      memory.stall_acks = 0;
+      wait_responses();
+      if (stream_cycles[1] > stream_cycles[0] + 8)
+        fail($sformatf("bank %0d answers 200 reads in %0d cycles with a miss waiting for a writeback entry, %0d without",
+                       b, stream_cycles[1], stream_cycles[0]));
+      $display("bank %0d, reads behind a miss waiting for a writeback entry: %0d cycles, %0d alone", b, stream_cycles[1], stream_cycles[0]);
+    end
+    drain();
+
+    // A miss waiting for its own fill takes no tag slot before that fill is written, so a
+    // younger miss whose fill comes first is answered as fast as alone. The older miss is
+    // placed in each queue entry in turn, below it only misses waiting for a writeback
+    // entry, which sleep while acknowledges are held. The younger miss needs the entry
+    // above, so the last entry is not reached.
+    memory_timing(6, 6, 1, 1);
+    for (b = 0; b < bank_count; b++)
+      for (int t = 0; t < 16; t++)
+        write_line(test_line(b, 42, t, 9), 4, $urandom);
+    drain();
+    for (b = 0; b < bank_count; b++) begin
+      int held = 0;
+      memory.stall_acks = 1;
+      for (int t = 16; t < 32 && held < 8; t++) begin
+        w = choose_victim(b, 42);
+        if (way_state[b][42][w] == DIRTY)
+          held++;
+        read_line(test_line(b, 42, t, 9), 4);
+        wait_responses();
+      end
+      for (int i = 0; i < 16; i++) begin
+        w = choose_victim(b, 42);
+        if (way_state[b][42][w] == DIRTY)
+          break;
+        write_line(line_address(b, 42, way_tag[b][42][w]), 4, $urandom);
+        wait_responses();
+      end
+      if (held != 8 || way_state[b][42][w] != DIRTY) begin
+        fail($sformatf("bank %0d: set 42 gave %0d dirty victims of 8 and no dirty one next", b, held));
+        memory.stall_acks = 0;
+        continue;
+      end
+      for (int entry = 0; entry < 7; entry++) begin
+        int miss_latency [2];
+        int unsigned answered;
+        for (int pass = 0; pass < 2; pass++) begin
+          int unsigned done_start;
+          int unsigned commands = memory.read_commands;
+          if (pass == 1) begin
+            memory_timing(300, 300, 1, 1);
+            read_line(test_line(b, 17, 200 + entry, 9), 4);
+            while (memory.read_commands == commands)
+              @(negedge core_clk);
+            wait_cycles(20);
+          end
+          memory_timing(6, 6, 1, 1);
+          done_start = reads_done;
+          read_line(test_line(b, 18 + entry % 2, 200 + 2 * entry + pass, 9), 4);
+          while (reads_done == done_start)
+            @(negedge core_clk);
+          miss_latency[pass] = latency_last;
+        end
+        if (miss_latency[1] > miss_latency[0])
+          fail($sformatf("bank %0d answers a read miss in %0d cycles behind an older miss waiting for its fill in entry %0d, %0d alone",
+                         b, miss_latency[1], entry, miss_latency[0]));
+        $display("bank %0d, read miss behind a miss waiting for its fill in entry %0d: %0d cycles, %0d alone",
+                 b, entry, miss_latency[1], miss_latency[0]);
+        answered = reads_done;
+        while (reads_done == answered)
+          @(negedge core_clk);
+        fuzzy_ok = 1;
+        read_line(test_line(b, 42, 40 + entry, 9), 4);
+        fuzzy_ok = 0;
+        wait_cycles(20);
+      end
+      memory.stall_acks = 0;
+      wait_responses();
+    end
+    drain();
+
     // A miss looked up after the last fill of its set, while the filled lines still wait
     // for their requests' replays (the counterexample of the protocol models' wake rule).
     // Each round stalls seven misses in a full set of every bank, releases the fills and
