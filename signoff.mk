@@ -9,37 +9,38 @@ comma         := ,
 
 # step: name, command. Each step runs even after another has failed, and leaves its log and
 # exit status for the summary.
-define step
-	@echo "== $(1)"
-	@{ $(2); } > $(SUMMARY_DIR)/$(1).log 2>&1; echo $$? > $(SUMMARY_DIR)/$(1).status; tail -3 $(SUMMARY_DIR)/$(1).log
-
-endef
+step = { echo "== $(1)"; { $(2); } > $(SUMMARY_DIR)/$(1).log 2>&1; echo $$? > $(SUMMARY_DIR)/$(1).status;\
+  tail -3 $(SUMMARY_DIR)/$(1).log; }
 
 # Generated files that are committed must come out the same from this build.
 committed_same = $(MAKE) $(1) && git diff --exit-code --stat -- $(2)
 
+# One whole sign-off run at a time. The shift workload's power and drop, and the own checks that
+# read only the layouts, run beside it. The whole runs record their figures in runs/signoff.csv.
 signoff:
 	@rm -rf $(SUMMARY_DIR) && mkdir -p $(SUMMARY_DIR)
-	$(call step,build,$(MAKE) slc_bank-gds slc_bank-abstract slc_slice-gds slc_slice-final-picture)
-	$(call step,bump-sources,$(call committed_same,slc_slice-bump-sources,signoff/slc_slice_bumps.toml))
-	$(call step,slc_bank-func,$(SIGNOFF) run signoff/slc_bank.toml)
-	$(call step,slc_bank-shift,$(SIGNOFF) run signoff/slc_bank.toml -D workload=shift --only power$(comma)ir \
-	  --out $(BUILD)/signoff/slc_bank-shift)
-	$(call step,slc_slice-func,$(SIGNOFF) run signoff/slc_slice.toml)
-	$(call step,slc_slice-shift,$(SIGNOFF) run signoff/slc_slice.toml -D workload=shift --only power$(comma)ir \
-	  --out $(BUILD)/signoff/slc_slice-shift)
-	$(call step,scan-chain-description,$(call committed_same,scan-chain-description,views/slc_slice_scan_chains.txt))
-	$(call step,scan-sim-netlist,$(MAKE) scan-sim-netlist)
-	$(call step,xcheck-netlist,$(MAKE) xcheck-netlist XCHECK_NETLIST=$(BUILD)/slc_slice/final.v \
-	  XCHECK_BANK=$(BUILD)/slc_bank/final.v)
-	$(call step,flat-timing,$(MAKE) slc_slice-flat)
-	$(call step,skew,$(MAKE) slc_slice-skew)
-	$(call step,slvt-share,$(MAKE) report-cells)
-	$(call step,utilization,$(MAKE) report-utilization)
-	$(call step,scan-balance,$(MAKE) report-scan-balance)
-	$(call step,hold-classes,$(MAKE) report-hold-classes)
-	$(call step,bank-shift-drop,$(MAKE) bank-shift-drop)
-	$(call step,ir-maps,$(MAKE) ir-maps)
+	@$(call step,build,$(MAKE) slc_bank-gds slc_bank-abstract slc_slice-gds slc_slice-final-picture)
+	@$(call step,bump-sources,$(call committed_same,slc_slice-bump-sources,signoff/slc_slice_bumps.toml))
+	@$(call step,slc_bank-func,$(SIGNOFF) run signoff/slc_bank.toml --record) &\
+	  $(call step,slc_bank-shift,$(SIGNOFF) run signoff/slc_bank.toml -D workload=shift --only power$(comma)ir \
+	    --out $(BUILD)/signoff/slc_bank-shift) &\
+	  wait
+	@$(call step,slc_slice-func,$(SIGNOFF) run signoff/slc_slice.toml --record) &\
+	  { $(call step,slc_slice-shift,$(SIGNOFF) run signoff/slc_slice.toml -D workload=shift --only power$(comma)ir \
+	      --out $(BUILD)/signoff/slc_slice-shift);\
+	    $(call step,scan-chain-description,$(call committed_same,scan-chain-description,views/slc_slice_scan_chains.txt));\
+	    $(call step,scan-sim-netlist,$(MAKE) scan-sim-netlist);\
+	    $(call step,xcheck-netlist,$(MAKE) xcheck-netlist XCHECK_NETLIST=$(BUILD)/slc_slice/final.v \
+	      XCHECK_BANK=$(BUILD)/slc_bank/final.v);\
+	    $(call step,flat-timing,$(MAKE) slc_slice-flat);\
+	    $(call step,skew,$(MAKE) slc_slice-skew);\
+	    $(call step,slvt-share,$(MAKE) report-cells);\
+	    $(call step,utilization,$(MAKE) report-utilization);\
+	    $(call step,scan-balance,$(MAKE) report-scan-balance);\
+	    $(call step,hold-classes,$(MAKE) report-hold-classes);\
+	    $(call step,bank-shift-drop,$(MAKE) bank-shift-drop); } &\
+	  wait
+	@$(call step,ir-maps,$(MAKE) ir-maps)
 	@$(MAKE) --no-print-directory signoff-summary
 
 # One line a check: each sign-off run's checks from its report, then each own step

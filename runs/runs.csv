@@ -42,3 +42,7 @@ slice-22,slc_slice,ecc48f9 and edits,final,0,0.0,1,none,0,11966,89%,"spare cells
 slice-23,slc_slice,c021a20,final,11,0.0,4,none,0,12083,89%,"the new grid (bumps with the supplies in turn, spine M7 every 5.4 um, regfile M5 every 0.96 um) on slice-22's settings: setup +11.2 ps, hold +25.5 ps (SS) and +3.9 ps (FF); skew 60.9 ps in the top but 105.4 ps across at SS, the banks' registers 20 to 55 ps before the top's mean (657 ps); not kept"
 slice-24,slc_slice,c021a20 and edits,final,1,0.0,10,none,0,12109,89%,"pads ahead of the bank pins, measured on global routes in the tree stage, bring the banks' registers to the top's mean less 10 ps (seven pads): skew 75.7 ps in the top and 83.2 ps across at SS; mesh inputs left 0.6 ps of setup at SS with 25 to 35 ps of hold at FF"
 slice-25,slc_slice,c021a20 and edits,final,7,0.0,7,none,0,12106,89%,"the ECO takes one hold buffer off each mesh input path short of setup whose hold keeps 33 ps at SS and 15 ps at FF (34 paths): setup +7.3 ps, hold +25.9 ps (SS) and +7.5 ps (FF); whole sign-off in the README"
+bank-17,slc_bank,ee1be46 and edits,final,16,0.0,7,none,0,5712,55%,"every chain ends on the register with a reset nearest its scan_out pin (BIST collar and mode registers 10 to 61 um away), so that scan_out is known after reset: setup +16.0 ps, hold +20.9 ps (SS) and +6.6 ps (FF)"
+slice-26,slc_slice,ee1be46 and edits,final,-6,-0.0,-2,none,0,11717,89%,"bank-17, and the top's chains end on registers with a reset too; the tree builder hung the top's gate two buffers down the generator's delay chain, so every register of the top came 77 ps later at SS (reference 776 ps, 699 in slice-25) and the mesh input windows narrowed to 5 ps: setup -6.1 ps at SS, hold -2.3 ps at FF; not kept"
+slice-27,slc_slice,ee1be46 and edits,final,6,0.0,9,none,0,11675,89%,"the top's gate moved beside the bank gates after the tree (reference 730 ps at SS, five bank pads), and a last ECO step per mesh input (buffers to LVT on the setup side, one buffer at the register on the hold side): setup +6.2 ps, hold +26.1 ps (SS) and +9.0 ps (FF); timed flat, func setup -5.7 ps at SS on one mesh input, with the banks' registers 21 to 30 ps after the top's mean; not kept"
+slice-28,slc_slice,ee1be46 and edits,final,14,0.0,8,none,0,11672,89%,"the bank pads take the bank's own mean latency from its views (280.2 ps for bank-17, where a fixed 261 ps stood), three pads; the ECO's last step also sizes gates up on the setup side: setup +14.5 ps, hold +19.4 ps (SS) and +8.2 ps (FF)"
