@@ -32,7 +32,7 @@ Serious
      - ``+test=errors``
    * - R5
      - Fill data from memory has no check bits and the only encoder was at mesh ingress, so a read miss decodes garbage. Data for memory was never corrected.
-     - SEC-DED encoder on the memory fill path before the fill buffer; correction between the writeback buffer and the memory write channel.
+     - SEC-DED encoder on the memory fill path before the fill buffer, and correction between the writeback buffer and the memory write channel.
      - ``+test=errors`` (single-bit errors injected in each buffer); every run with read misses
 
 Minor
@@ -124,7 +124,7 @@ The bank's replay entries were changed to be armed only by the kind of change th
    * - R3-1
      - The plan's port table leaves out the bank's pull path. A bank has one fill line register and one pull at a time, and pulls the next fill only when the last fill's operation has issued, 9 or 10 cycles after its own pull. So a bank takes at most 111 fills per 1,000 cycles and the slice 444, below the memory port's 500. In the workload run 396 of bank 0's 478 pulls came 10 cycles after the one before, and the misses-alone figure of 401 is 4 x 1000 / 10.
      - high
-     - Open. Two fill line registers in each bank with two pulls outstanding would carry the full rate; starting the next pull in the ready cycle would reach 500 exactly, with no margin. The limit stands in the pending list with its figure.
+     - Open. Two fill line registers in each bank with two pulls outstanding would carry the full rate. Starting the next pull in the ready cycle would reach 500 exactly, with no margin. The limit stands in the pending list with its figure.
      - ``+test=workload`` (``fill_lines_per_kcycle``)
    * - R3-2
      - The memory link falls between the two beats of a fill (seed 2: beat 0 taken at cycle 14825, link down at 14826). The slice sends the read again when the link returns, as the interface requires, but the bench's memory model had freed the read when it sent the last beat, and reports a read of a line that it holds.

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The slice is delivered as one hard block, ``slc_slice``, about 560 x 550 um, with its four bank partitions already placed inside. Chip integration places 128 copies on the mesh. This page lists what the chip needs to know to place, connect, time and test it. Ports, registers and protocols are in the slice interface document.
+The slice is delivered as one hard block, ``slc_slice``, about 560 x 550 um, with its four bank partitions already placed inside. Chip integration places 128 copies on the mesh. Ports, registers and protocols are given in the slice interface document.
 
 Placement and pins
 ------------------
@@ -14,7 +14,7 @@ south      memory read command, write, fill and acknowledge channels, ``mem_up``
 west       AHB-Lite, TAP, scan ports, ``scan_clk``, ``fab_clk``, ``fab_rst_n``
 =========  ====================================================================
 
-The block uses M1 to M7 for signals. M8 and M9 carry only the supply grid, and the chip's bumps land on it at a 50 um pitch over the whole block, so the chip may not route signals over the block on M8 or M9.
+The block uses M1 to M7 for signals. M8 and M9 carry only the supply grid, and the chip's bumps land on it at a 50 um pitch over the whole block, so the chip must not route signals over the block on M8 or M9.
 
 Clocks
 ------
@@ -31,7 +31,7 @@ Ports               Clock       Outside the slice                   Hold budget
 ``scan_*``          scan_clk    40% of the 4 ns shift period        0 ps
 ==================  ==========  ==================================  ===========
 
-``fab_clk`` and ``jtag_tck`` are asynchronous to the core clock and to each other. In test mode the slice makes its own shift clocks from ``core_clk``, one pulse in four for each group, and forwards phase 0 on ``scan_clk``. The tester launches ``scan_in`` and samples ``scan_out`` against ``scan_clk``, which has no output budget of its own: its pin is where the clock starts.
+``fab_clk`` and ``jtag_tck`` are asynchronous to the core clock and to each other. In test mode the slice makes its own shift clocks from ``core_clk``, one pulse in four for each group, and forwards phase 0 on ``scan_clk``. The tester launches ``scan_in`` and samples ``scan_out`` against ``scan_clk``, which has no output budget of its own because its pin is where the clock starts.
 
 Resets and link start-up
 ------------------------
@@ -41,7 +41,7 @@ The three resets may be applied in any order and alone. After ``core_rst_n`` ris
 Power
 -----
 
-The supply pins are VDD and VSS on M9. Bumps stand on a 50 um pitch over the whole block with the supplies in turn along each row and column, the first column at x = 30 um and the first row at y = 25 um, so that each bank's middle lies 5 um from a bump column. The chip may not route signals on M8 or M9 over the block. Under the full-rate shift workload the slice draws 693.2 mW at TT, with each bank counted at its own peak functional run's 160.5 mW, and its static drop is 1.17% on VDD and 1.54% on VSS (slice-25). At the peak functional workload it draws 729.1 mW and drops 1.34% on VDD and 1.66% on VSS (slice-25). These figures rest on the SRAMs' typical-corner models and are estimates.
+The supply pins are VDD and VSS on M9. Bumps stand on a 50 um pitch over the whole block with the supplies in turn along each row and column, the first column at x = 30 um and the first row at y = 25 um, so that each bank's middle lies 5 um from a bump column. Under the full-rate shift workload the slice draws 693.2 mW at TT, with each bank counted at its own peak functional run's 160.5 mW, and its static drop is 1.17% on VDD and 1.54% on VSS (slice-25). At the peak functional workload it draws 729.1 mW and drops 1.34% on VDD and 1.66% on VSS (slice-25). These figures rest on the SRAMs' typical-corner models and are estimates.
 
 Views
 -----

@@ -168,7 +168,7 @@ mem_ack_id          in      5      the writeback buffer entry written
 mem_ack_credit      out     1      one credit returned
 ==================  ======  =====  ===========================================================
 
-Link: ``mem_up`` (out) and ``mem_peer_up`` (in), with the same rules as the mesh link. The fill and acknowledge receivers each have 4 flit buffers, so memory holds at most 4 credits on each. The slice counts up to 15 read command credits and 15 write credits.
+The link levels are ``mem_up`` (out) and ``mem_peer_up`` (in), and they follow the same rules as the mesh link. The fill and acknowledge receivers each have 4 flit buffers, so memory holds at most 4 credits on each. The slice counts up to 15 read command credits and 15 write credits.
 
 Each read command is answered by two fill flits for its entry, and each write line (two write flits) by one acknowledge. Memory may answer in any order. The two beats of one write line go out with no other write flit between them.
 
@@ -202,7 +202,7 @@ A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 
 Registers
 ~~~~~~~~~
 
-Offsets are in bytes from the slave's base; only ``haddr[11:0]`` is decoded.
+Offsets are in bytes from the slave's base, and only ``haddr[11:0]`` is decoded.
 
 ==========  ==============  ======  ===========  =====================================================
 Offset      Name            Access  Reset        Contents
@@ -217,7 +217,7 @@ Offset      Name            Access  Reset        Contents
 
 Unused bits read as 0 and ignore writes. ERROR bits are set by the core when the event happens and cleared by writing 1. The ID register lives in the fabric domain, and every other register in the core domain.
 
-A write to TARGET takes effect in the core within 10 core cycles of the end of its data phase. The OVER flags follow one cycle after a count or target changes, and victim choice in the banks sees them two cycles later. So a lookup that meets a target write in that window may choose either way; the order is free. A read of COUNT returns the count at one cycle during the transfer.
+A write to TARGET takes effect in the core within 10 core cycles of the end of its data phase. The OVER flags follow one cycle after a count or target changes, and victim choice in the banks sees them two cycles later. A lookup that meets a target write in that window may therefore choose either way, and the order is free. A read of COUNT returns the count at one cycle during the transfer.
 
 Occupancy
 ~~~~~~~~~
@@ -271,7 +271,7 @@ scan_out            out     28     chain outputs
 scan_clk            out     1      shift phase 0 forwarded, so the tester can align its data
 ==================  ======  =====  ===========================================================
 
-Chains 0 to 11 belong to the top and shift on phase 0, chains ``12+4k`` to ``15+4k`` belong to bank ``k`` and shift on phase ``k``. For example, chain 2 of bank 1 is chain 18, on ``scan_in[18]`` and ``scan_out[18]``. In shift the four phases are core_clk pulses, one in every four cycles, in slot ``k`` for bank ``k``, so each group shifts at 250 MHz and phase ``k`` rises ``k`` ns after phase 0. The tester launches ``scan_in`` and samples ``scan_out`` against ``scan_clk``, which pulses with phase 0. Each bank chain enters and leaves the bank through a register of the top on phase 0, so a bank chain is two registers longer than the bank's part of it. The slice acts on a change of ``scan_en`` only at the end of a four-slot frame, so all groups always get the same number of shift pulses. After ``scan_en`` falls, every group gets two core_clk pulses at full speed (capture), and shifting starts again in the frame after ``scan_en`` rises. Outside shift ``scan_clk`` is 0. Outside test mode ``scan_out`` follows the last register of each chain and carries no meaning.
+Chains 0 to 11 belong to the top and shift on phase 0, and chains ``12+4k`` to ``15+4k`` belong to bank ``k`` and shift on phase ``k``. For example, chain 2 of bank 1 is chain 18, on ``scan_in[18]`` and ``scan_out[18]``. In shift the four phases are core_clk pulses, one in every four cycles, in slot ``k`` for bank ``k``, so each group shifts at 250 MHz and phase ``k`` rises ``k`` ns after phase 0. The tester launches ``scan_in`` and samples ``scan_out`` against ``scan_clk``, which pulses with phase 0. Each bank chain enters and leaves the bank through a register of the top on phase 0, so a bank chain is two registers longer than the bank's part of it. The slice acts on a change of ``scan_en`` only at the end of a four-slot frame, so all groups always get the same number of shift pulses. After ``scan_en`` falls, every group gets two core_clk pulses at full speed (capture), and shifting starts again in the frame after ``scan_en`` rises. Outside shift ``scan_clk`` is 0. Outside test mode ``scan_out`` follows the last register of each chain and carries no meaning.
 
 Every chain, the banks' included, ends on a register of the top, so each ``scan_out`` bit changes just after a ``scan_clk`` pulse (slot 0). On a chain of ``L`` registers a bit taken from ``scan_in`` at pulse ``n`` reaches the last register at pulse ``n+L-1`` and is sampled before pulse ``n+L``. Chains of banks 1 to 3 take one frame less, because their bank shifts in slot ``k`` of the same frame in which the top's input register took the bit. Bank 0 shifts at the same edge as the top, so its chains take the full ``L`` frames.
 
@@ -319,12 +319,12 @@ A miss picks a way of its set in this order:
 #. otherwise, the ways whose class is over target (OVER bit 1), never a fill-pending or waiting way;
 #. otherwise, all ways that are not fill-pending or waiting.
 
-Among the candidates of step 2 or 3, a 16-way tree pseudo-LRU chooses. Its 15 bits form a binary tree, node 0 at the root and node ``n`` having children ``2n+1`` and ``2n+2``; at each node the walk goes to the right subtree when the bit is 1 and to the left when it is 0, unless that subtree holds no candidate, in which case it goes to the other. Every hit and every allocation sets the bits on the way's path to point away from it. If no way can be chosen the request waits.
+Among the candidates of step 2 or 3, a 16-way tree pseudo-LRU chooses. Its 15 bits form a binary tree, node 0 at the root and node ``n`` having children ``2n+1`` and ``2n+2``. At each node the walk goes to the right subtree when the bit is 1 and to the left when it is 0, unless that subtree holds no candidate, in which case it goes to the other. Every hit and every allocation sets the bits on the way's path to point away from it. If no way can be chosen the request waits.
 
 Errors
 ~~~~~~
 
-Every line is stored with a SEC-DED code on each 64-bit word. A single-bit error is corrected on a read and sets ERROR[0]; the stored line is not rewritten. A word with an uncorrectable error sets ERROR[1] and makes the read's ``mesh_rsp_error`` 1 on both beats. A fill flit with ``mem_fill_error`` 1 sets ERROR[3] and stores the line as poisoned, so every read of it answers with error 1 until a mesh write replaces it. A poisoned line from a fill is clean and is never written back. A dirty line that holds an uncorrectable word is written back with ``mem_wr_poison`` 1 on the beat that holds that word. A tag entry whose parity fails is treated as invalid and sets ERROR[2]. A line lost this way is not reported on the mesh, and its class count is not decremented, because its class is unknown. A pseudo-LRU parity failure also sets ERROR[2], and the bits are rewritten with good parity. Errors corrected or found on the way from the writeback buffer to memory set ERROR[0] and ERROR[1] too.
+Every line is stored with a SEC-DED code on each 64-bit word. A single-bit error is corrected on a read and sets ERROR[0], but the stored line is not rewritten. A word with an uncorrectable error sets ERROR[1] and makes the read's ``mesh_rsp_error`` 1 on both beats. A fill flit with ``mem_fill_error`` 1 sets ERROR[3] and stores the line as poisoned, so every read of it answers with error 1 until a mesh write replaces it. A poisoned line from a fill is clean and is never written back. A dirty line that holds an uncorrectable word is written back with ``mem_wr_poison`` 1 on the beat that holds that word. A tag entry whose parity fails is treated as invalid and sets ERROR[2]. A line lost this way is not reported on the mesh, and its class count is not decremented, because its class is unknown. A pseudo-LRU parity failure also sets ERROR[2], and the bits are rewritten with good parity. Errors corrected or found on the way from the writeback buffer to memory set ERROR[0] and ERROR[1] too.
 
 Bank partition (``slc_bank``)
 -----------------------------
@@ -366,7 +366,7 @@ miss_addr                     out     44     tag and set
 fill_done_valid               in      1      a fill has fully arrived in the fill buffer
 fill_done_id                  in      2      the bank's fill entry
 fill_done_error               in      1      memory reported an error on a beat of it
-pull_valid                    out     1      send me the line held in fill buffer entry pull_id
+pull_valid                    out     1      request for the line held in fill buffer entry pull_id
 pull_id                       out     5      fill buffer entry; for its own fill entry the bank sends 16+id
 line_valid                    in      1      a beat of the pulled line
 line_beat                     in      1      beat
@@ -384,9 +384,9 @@ wb_ack_id                     in      3      the bank's writeback entry
 occ_inc_valid, occ_inc_class  out     1, 4   one increment this cycle
 occ_dec_valid, occ_dec_class  out     1, 4   one decrement this cycle
 over_target                   in      16     OVER flags
-err_corrected                 out     1      pulse: a corrected data word
-err_uncorrectable             out     1      pulse: an uncorrectable data word
-err_parity                    out     1      pulse: a tag parity error
+err_corrected                 out     1      pulse on a corrected data word
+err_uncorrectable             out     1      pulse on an uncorrectable data word
+err_parity                    out     1      pulse on a tag parity error
 ============================  ======  =====  ==================================================================
 
 The bank owns fill buffer entries ``16+4k`` to ``19+4k`` for its read misses (it names them ``16+id`` and the top adds ``4k``) and writeback buffer entries ``8k`` to ``8k+7``, and tracks which are free. Fill buffer entries 0 to 15 hold mesh write data and are allocated by the top in arrival order. A pulled write entry is freed by the top after its second beat, and a bank's fill entry is free again once both beats of its pull have reached the bank, so the bank may name the entry in a new ``miss`` while the pulled line still waits to be written into its data array. The bank has at most one pull outstanding, and the top returns both beats of it on consecutive cycles. The top answers ``evict_grant`` only to a bank whose ``evict_valid`` is 1, and the bank may raise ``evict_valid`` for its next victim from the cycle after the second beat. The top clears the bank's writeback entry with ``wb_ack_valid`` once memory has acknowledged it.
