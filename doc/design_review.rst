@@ -134,8 +134,8 @@ The bank's replay entries were changed to be armed only by the kind of change th
    * - R3-3
      - The pipeline model retries only the head of the replay queue and puts a waiting operation back at the tail, where the RTL retries the oldest armed entry and keeps its age. With arming by kind, a miss waiting for its own fill at the head blocks every other entry in the model, so the model does not check that a miss waiting for a writeback entry never holds back one whose fill has arrived.
      - low
-     - Open. The model is to retry the oldest armed entry and keep its age. Until then the bench alone checks this arbitration.
-     - pipeline model, once changed; ``+test=hazards``
+     - The pipeline model's replay queue now keeps its entries in age order, as the RTL does. A try takes the oldest armed entry, and an entry that must wait again keeps its place. An assertion checks that an armed entry gives its issue slot only to a fill or to an older armed entry, and it fails when only the head may be tried (``pipeline-head-only``). The runs reach armed entries passing an older miss that waits for its fill or for a writeback entry. No run up to four lines and four requests reaches a miss whose fill has been written passing one that waits for a writeback entry, so that pair is checked only through the assertion.
+     - pipeline model (``pipeline-small``, ``pipeline-four-lines``, ``pipeline-large``, ``pipeline-head-only``); ``+test=hazards``
    * - R3-4
      - A queued miss waiting for a free fill entry is armed three cycles after the entry is freed. A new miss issued in between takes the entry, and the queued miss waits for the next fill, so a stream of new misses can keep overtaking it.
      - low

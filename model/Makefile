@@ -85,3 +85,5 @@ pipeline-as-written:
 		--expect "writeback in flight means the line is not cached"
 	$(PIPELINE) pipeline-wake-on-any-change --set WAKE_ON_ANY_CHANGE=1 \
 		--expect "a miss was retried before its fill was written"
+	$(PIPELINE) pipeline-head-only --set HEAD_ONLY=1 \
+		--expect "an armed entry was held back"

@@ -16,6 +16,9 @@ const
   PUSH_MISSES_EVENT: 0;
   WAKE_ON_ANY_CHANGE: 0;
 
+  -- 1 tries only the head of the replay queue, as the model did before design review R3-3
+  HEAD_ONLY: 0;
+
   -- 0 lets a run go past an order violation to the data loss behind it
   CHECK_ORDER: 1;
 
@@ -143,16 +146,43 @@ begin
   return 2;
 end;
 
-function queued_for(line: line_t): boolean;
+-- Another entry of the replay queue holds a request to r's line
+function queued_for(r: req_id): boolean;
 begin
   for i := 0 to REPLAY_DEPTH - 1 do
     if i < replay_count then
-      if request[replay[i]].line = line then
+      if replay[i] != r & request[replay[i]].line = request[r].line then
         return true;
       end;
     end;
   end;
   return false;
+end;
+
+-- Queue position of r, which is in the queue
+function replay_index(r: req_id): 0..REPLAY_DEPTH-1;
+begin
+  for i := 0 to REPLAY_DEPTH - 1 do
+    if i < replay_count then
+      if replay[i] = r then
+        return i;
+      end;
+    end;
+  end;
+  error "request is not in the replay queue";
+end;
+
+-- The oldest armed entry that is not being tried
+function oldest_armed(): 0..REPLAY_DEPTH;
+begin
+  for i := 0 to REPLAY_DEPTH - 1 do
+    if i < replay_count then
+      if (HEAD_ONLY = 0 | i = 0) & request[replay[i]].place = RQueue & request[replay[i]].wake then
+        return i;
+      end;
+    end;
+  end;
+  return REPLAY_DEPTH;
 end;
 
 function wb_match(line: line_t): boolean;
@@ -283,7 +313,7 @@ begin
   else
     r := pipe[0].req;
     w := find_way(row, request[r].line);
-    if pipe[0].kind = ONew & SAME_LINE_TO_REPLAY = 1 & queued_for(request[r].line) then
+    if pipe[0].kind = ONew & SAME_LINE_TO_REPLAY = 1 & queued_for(r) then
       waits := true;
     elsif wb_match(request[r].line) then
       cover "a lookup meets the writeback entry taken two edges before"
@@ -299,7 +329,7 @@ begin
       else
         cover "a retried request hits the line filled for it" row.ways[w].state = Filled;
         touch(row, w);
-        last := !queued_for(request[r].line);
+        last := !queued_for(r);
         if request[r].op = Write then
           memory_stale[request[r].line] := true;
           if row.ways[w].state != Filled | last then
@@ -372,11 +402,14 @@ begin
   arch_row := row;
 end;
 
-procedure push_replay(r: req_id; kind: wait_kind; woken: boolean);
+-- A new op joins the tail, and a retried one keeps its place and so its age.
+procedure push_replay(r: req_id; kind: wait_kind; woken: boolean; retried: boolean);
 begin
-  assert replay_count < REPLAY_DEPTH "replay queue overflow";
-  replay[replay_count] := r;
-  replay_count := replay_count + 1;
+  if !retried then
+    assert replay_count < REPLAY_DEPTH "replay queue overflow";
+    replay[replay_count] := r;
+    replay_count := replay_count + 1;
+  end;
   request[r].place := RQueue;
   request[r].wake := woken;
   request[r].kind := kind;
@@ -385,10 +418,13 @@ begin
   end;
 end;
 
-procedure pop_replay();
+procedure leave_replay(r: req_id);
+var
+  at: 0..REPLAY_DEPTH-1;
 begin
+  at := replay_index(r);
   for i := 0 to REPLAY_DEPTH - 2 do
-    if i + 1 < replay_count then
+    if i >= at & i + 1 < replay_count then
       replay[i] := replay[i + 1];
     end;
   end;
@@ -413,7 +449,7 @@ var
   q: req_id;
 begin
   for i := 0 to REPLAY_DEPTH - 1 do
-    if i < replay_count then
+    if i < replay_count & request[replay[i]].place = RQueue then
       q := replay[i];
       if WAKE_ON_ANY_CHANGE = 1 & any_change then
         request[q].wake := true;
@@ -593,6 +629,8 @@ var
   filled: boolean;
   pushed: boolean;
   pushed_req: req_id;
+  retried: boolean;
+  oldest: 0..REPLAY_DEPTH;
   may_issue: boolean;
   issued: boolean;
   f: 0..FILL_ENTRIES;
@@ -611,10 +649,12 @@ begin
       event := true;
     else
       r := pipe[0].req;
+      retried := pipe[0].kind = OReplay;
       if waits then
         pushed := true;
         pushed_req := r;
-      elsif performed & pipe[0].kind = OReplay then
+      elsif performed & retried then
+        leave_replay(r);
         event := true;
       end;
       pipe[0].writes_data := performed & request[r].op = Write;
@@ -691,7 +731,7 @@ begin
   pipe[1] := pipe[0];
   clear_slot(0);
 
-  -- Replay queue: the op that must wait goes to the tail, woken by changes of its kind
+  -- Replay queue in age order, each entry woken by changes of its kind
   wake(event, released, released_fill, writeback_event);
   if pushed then
     cover "an op goes to the replay queue in a cycle with a change" event;
@@ -700,13 +740,13 @@ begin
     cover "a miss sleeps until its own fill is written" kind = WOwnFill;
     switch kind
     case WOwnFill:
-      push_replay(pushed_req, kind, false);
+      push_replay(pushed_req, kind, false, retried);
     case WFillEntry:
-      push_replay(pushed_req, kind, PUSH_MISSES_EVENT = 0 & released);
+      push_replay(pushed_req, kind, PUSH_MISSES_EVENT = 0 & released, retried);
     case WWriteback:
-      push_replay(pushed_req, kind, PUSH_MISSES_EVENT = 0 & writeback_event);
+      push_replay(pushed_req, kind, PUSH_MISSES_EVENT = 0 & writeback_event, retried);
     else
-      push_replay(pushed_req, kind, PUSH_MISSES_EVENT = 0 & event);
+      push_replay(pushed_req, kind, PUSH_MISSES_EVENT = 0 & event, retried);
     end;
   end;
 
@@ -726,10 +766,16 @@ begin
       undefine fills[f].line;
       undefine fills[f].way;
       issued := true;
-    elsif replay_count > 0 then
-      if request[replay[0]].wake then
-        r := replay[0];
-        pop_replay();
+    else
+      oldest := oldest_armed();
+      if oldest < REPLAY_DEPTH then
+        r := replay[oldest];
+        cover "an armed entry is tried past an older miss that waits for its fill"
+          exists i: 0..REPLAY_DEPTH-1 do i < oldest & request[replay[i]].kind = WOwnFill end;
+        cover "an armed entry is tried past an older miss that waits for a writeback entry"
+          LINES < 4 | (exists i: 0..REPLAY_DEPTH-1 do i < oldest & request[replay[i]].kind = WWriteback end);
+        cover "a miss with its fill written is tried past an older entry that sleeps"
+          LINES < 4 | (oldest > 0 & request[r].kind = WOwnFill);
         pipe[0].valid := true;
         pipe[0].kind := OReplay;
         pipe[0].req := r;
@@ -743,7 +789,7 @@ begin
     if !issued & buffer_count > 0 & replay_count < REPLAY_DEPTH then
       r := buffer[0];
       if (request[r].op = Read | (write_reg = WRFull & write_owner = r))
-         & (SAME_LINE_TO_REPLAY = 1 | !queued_for(request[r].line)) then
+         & (SAME_LINE_TO_REPLAY = 1 | !queued_for(r)) then
         pop_buffer();
         pipe[0].valid := true;
         pipe[0].kind := ONew;
@@ -755,6 +801,17 @@ begin
     if issued then
       pipe[0].row := tag_row;
     end;
+
+    -- An armed entry gives its slot only to a fill or to an older armed entry
+    for i := 0 to REPLAY_DEPTH - 1 do
+      if i < replay_count then
+        if request[replay[i]].place = RQueue & request[replay[i]].wake then
+          assert issued
+            & (pipe[0].kind = OFill | (pipe[0].kind = OReplay & replay_index(pipe[0].req) < i))
+            "an armed entry was held back";
+        end;
+      end;
+    end;
   end;
 
   arrival_this_cycle := false;
@@ -764,7 +821,7 @@ end;
 
 cover "a new request waits at the head behind a queued request of its line"
   SAME_LINE_TO_REPLAY = 1
-  | (buffer_count > 0 & !pipe[0].valid & !pipe[2].valid & queued_for(request[buffer[0]].line));
+  | (buffer_count > 0 & !pipe[0].valid & !pipe[2].valid & queued_for(buffer[0]));
 
 invariant "one tag per line"
   arch_row.ways[0].state = Invalid | arch_row.ways[1].state = Invalid
