@@ -3,33 +3,33 @@ slc_bank-func,bench_fill_lines_per_kcycle,357
 slc_bank-func,bench_hits_per_kcycle,500
 slc_bank-func,bench_read_hit_latency_cycles,11
 slc_bank-func,bench_writeback_lines_per_kcycle,265
-slc_bank-func,cell_area_um2,5424.71
+slc_bank-func,cell_area_um2,5456.38
 slc_bank-func,core_area_um2,64402
 slc_bank-func,die_area_um2,64822.7
 slc_bank-func,excepted_endpoints,0
 slc_bank-func,exceptions,8
-slc_bank-func,hold_slack_ns,0.008497
+slc_bank-func,hold_slack_ns,0.004872
 slc_bank-func,period_ns,1
-slc_bank-func,power_mw,160.5
-slc_bank-func,setup_slack_ns,0.022167
+slc_bank-func,power_mw,160.664
+slc_bank-func,setup_slack_ns,0.018423
 slc_bank-func,synth_cells,27075
 slc_bank-func,timed_endpoints,69129
-slc_bank-func,wire_length_um,938353
+slc_bank-func,wire_length_um,940432
 slc_slice-func,bench_fill_lines_per_kcycle,357
 slc_slice-func,bench_hits_per_kcycle,500
 slc_slice-func,bench_read_hit_latency_cycles,11
 slc_slice-func,bench_writeback_lines_per_kcycle,265
-slc_slice-func,cell_area_um2,11925
+slc_slice-func,cell_area_um2,11490.5
 slc_slice-func,core_area_um2,168165
 slc_slice-func,die_area_um2,308198
 slc_slice-func,excepted_endpoints,41184
 slc_slice-func,exceptions,32
-slc_slice-func,hold_slack_ns,0.004369
+slc_slice-func,hold_slack_ns,0.00426
 slc_slice-func,max_delays_ns,1
 slc_slice-func,multicycles,3
 slc_slice-func,period_ns,1
-slc_slice-func,power_mw,729.11
-slc_slice-func,setup_slack_ns,0.001876
-slc_slice-func,synth_cells,43553
+slc_slice-func,power_mw,729.448
+slc_slice-func,setup_slack_ns,0.011576
+slc_slice-func,synth_cells,43566
 slc_slice-func,timed_endpoints,184567
-slc_slice-func,wire_length_um,1.35582e+06
+slc_slice-func,wire_length_um,1.37316e+06
