@@ -64,3 +64,15 @@ signoff-summary-bad:
 	  grep -q 'MAKE SIGNOFF FAIL' $(BUILD)/checks/signoff-summary-bad/summary.txt ||\
 	  { echo "signoff_summary: failed for another reason, see $(BUILD)/checks/signoff-summary-bad/summary.txt"; exit 1; }
 	@echo "signoff_summary: the summary failed on its bad input, as it should"
+	@if $(PYTHON) scripts/signoff_summary.py --steps $(SUMMARY_CASES)/steps_pass \
+	    --run slc_bank-shift=$(SUMMARY_CASES)/partial_fail --pending $(SUMMARY_CASES)/pending \
+	    > $(BUILD)/checks/signoff-summary-bad/partial_fail.txt; then\
+	  echo "signoff_summary: a run with --only and a failed check passed"; exit 1; fi
+	@grep -q 'MAKE SIGNOFF FAIL' $(BUILD)/checks/signoff-summary-bad/partial_fail.txt ||\
+	  { echo "signoff_summary: see $(BUILD)/checks/signoff-summary-bad/partial_fail.txt"; exit 1; }
+	@$(PYTHON) scripts/signoff_summary.py --steps $(SUMMARY_CASES)/steps_pass \
+	  --run slc_bank-shift=$(SUMMARY_CASES)/partial_open --pending $(SUMMARY_CASES)/pending \
+	  > $(BUILD)/checks/signoff-summary-bad/partial_open.txt
+	@grep -q 'MAKE SIGNOFF OPEN' $(BUILD)/checks/signoff-summary-bad/partial_open.txt ||\
+	  { echo "signoff_summary: a run with --only and open checks alone is not open, see $(BUILD)/checks/signoff-summary-bad/partial_open.txt"; exit 1; }
+	@echo "signoff_summary: a run with --only fails on a failed check and stays open on open ones, as it should"

@@ -15,20 +15,37 @@ def read_pending(path):
 
 
 def run_lines(name, folder):
+    """Lines of one run, and its state: pass, open (only pending rows fail) or fail.
+
+    A run with --only ends in PARTIAL at best, so such a run passes when every check it ran
+    passed or had nothing to judge.
+    """
     report = pathlib.Path(folder) / "report.json"
     if not report.is_file():
-        return [f"{name:<16} {'-':<12} FAIL     no report at {report}"], False
+        return [f"{name:<16} {'-':<12} FAIL     no report at {report}"], "fail"
     data = json.loads(report.read_text())
     lines = []
+    states = set()
     for check, result in data["checks"].items():
         status = result["status"].upper()
         failed = [item for item in result.get("items", []) if item["status"] not in ("pass", "n/a")]
         detail = failed[0]["text"] if failed else ""
         lines.append(f"{name:<16} {check:<12} {status:<8} {detail[:110]}")
+        states.add(status)
     for check in data.get("not_run", []):
         lines.append(f"{name:<16} {check:<12} NOT RUN")
-    lines.append(f"{name:<16} {'verdict':<12} {data['verdict']}")
-    return lines, data["verdict"] == "PASS"
+    verdict = data["verdict"]
+    lines.append(f"{name:<16} {'verdict':<12} {verdict}")
+    if verdict == "PASS":
+        return lines, "pass"
+    if verdict == "OPEN":
+        return lines, "open"
+    if verdict == "PARTIAL" and states:
+        if states <= {"PASS", "N/A"}:
+            return lines, "pass"
+        if states <= {"PASS", "N/A", "OPEN"}:
+            return lines, "open"
+    return lines, "fail"
 
 
 def step_lines(folder, pending):
@@ -56,21 +73,28 @@ def main():
     args = parser.parse_args()
 
     pending = read_pending(args.pending)
-    all_passed = True
+    states = set()
     for entry in args.run:
         name, _, folder = entry.partition("=")
-        lines, passed = run_lines(name, folder)
+        lines, state = run_lines(name, folder)
         print("\n".join(lines))
-        all_passed &= passed
+        states.add(state)
     lines, passed = step_lines(args.steps, pending)
     if not lines:
         print(f"no steps in {args.steps}")
         passed = False
     print("\n".join(lines))
-    all_passed &= passed
+    if not passed:
+        states.add("fail")
     print(f"{len(pending)} rows in {args.pending}")
-    print("MAKE SIGNOFF PASS" if all_passed else "MAKE SIGNOFF FAIL")
-    return 0 if all_passed else 1
+    if "fail" in states:
+        print("MAKE SIGNOFF FAIL")
+        return 1
+    if "open" in states:
+        print("MAKE SIGNOFF OPEN (only rows of the pending list fail)")
+        return 0
+    print("MAKE SIGNOFF PASS")
+    return 0
 
 
 if __name__ == "__main__":
