@@ -201,14 +201,14 @@ Each level has one tree for core_clk, built of LVT buffers. The bank's tree star
 #. The top's scan chains are stitched again in the order of the tree's leaves, so that a link joins two registers of one leaf wherever it can. A link between leaves took 1.6 hold buffers on average, a link within one leaf none.
 
 ============================================  ===========  ===================================
-Latency at SS, midway between early and late  Aim          slice-25, timed flat
+Latency at SS, midway between early and late  Aim          slice-28, timed flat
 ============================================  ===========  ===================================
-bank's own tree, pin to registers             fixed        261 ps
-top's registers                               as built     617 to 693 ps (mean 652 ps)
-banks' registers                              top - 10 ps  610 to 676 ps (means 630 to 656 ps)
+bank's own tree, pin to registers             as built     280 ps (bank-17, its views)
+top's registers                               as built     648 to 702 ps (mean 673 ps)
+banks' registers                              top - 10 ps  658 to 712 ps (means 680 to 698 ps)
 ============================================  ===========  ===================================
 
-The latency matters most on the port paths. Their budgets count from the mean clock arrival, and the sign-off derates both that reference and the capturing clock by 5%, so a port path loses about a tenth of the latency: 65 ps at 650 ps, against 92 ps at 920 ps with RVT buffers (slice-18). The skew limits are 80 ps within a partition and 100 ps across the slice, for core_clk and for each shift phase, as measured by the skew script (``make slc_slice-skew``). They are shared out at SS as 60 to 75 ps for the top's own tree, 40 ps for a bank's, and 10 to 20 ps for the banks against the top. Slice-25 reads 75.7 ps in the top and 83.2 ps across at SS (56.9 ps at FF). The top aims at 70 ps of slew at its registers, which takes a third fewer buffers than the default.
+The latency matters most on the port paths. Their budgets count from the mean clock arrival, and the sign-off derates both that reference and the capturing clock by 5%, so a port path loses about a tenth of the latency: 65 ps at 650 ps, against 92 ps at 920 ps with RVT buffers (slice-18). The skew limits are 80 ps within a partition and 100 ps across the slice, for core_clk and for each shift phase, as measured by the skew script (``make slc_slice-skew``). They are shared out at SS as 60 to 75 ps for the top's own tree, 40 ps for a bank's, and 10 to 20 ps for the banks against the top. Slice-28 reads 54.1 ps in the top and 64.8 ps across at SS (38.6 and 47.0 ps at FF). The pads come in steps of about 33 ps, so the banks' registers land between 7 ps and 25 ps after the top's mean rather than 10 ps before it. The top aims at 70 ps of slew at its registers, which takes a third fewer buffers than the default.
 
 Cell counts
 ~~~~~~~~~~~

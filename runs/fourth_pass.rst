@@ -66,7 +66,10 @@ bank pads                                   5           3
 setup at SS                                 +6.2 ps     +14.5 ps
 hold at SS                                  +26.1 ps    +19.4 ps
 hold at FF                                  +9.0 ps     +8.2 ps
-flat, func setup at SS                      -5.7 ps     see below
+flat, func setup at SS                      -5.7 ps     +3.3 ps
+flat, func hold at FF                       +3.8 ps     +0.8 ps
+skew in the top, SS                         59.7 ps     54.1 ps
+skew across the slice, SS                   72.8 ps     64.8 ps
 ==========================================  ==========  ==========
 
 The bench's mutant cases
@@ -100,3 +103,30 @@ bank registers                              6,625       7,223
 ==========================================  ==========  ==========
 
 The pull path then no longer binds. In the workload run's mixed window the response port does (97% busy with hits and miss responses), and with misses alone the bank's four fill entries do, each held about 29 cycles from the miss to the fill's issue. Reaching 500 with margin needs more read entries a bank in the top's fill buffer or a shorter trip through the top, both changes of the top. The experiment was not kept for this release, and the limit stays in the pending row bench-miss-rate.
+
+The release run
+---------------
+
+``make signoff`` ran from a clean clone of commit 1829850 with an empty build folder, in 155 minutes at 8 threads. The layouts that it built are those of bank-17 and slice-28 (final DEF and netlist checksums equal to the working build's). Its summary, one line a check:
+
+=========================  ==============================================================================
+Step                       Result
+=========================  ==============================================================================
+build, bump-sources        pass; the feed points equal the committed ones
+slc_bank-func              SIGNOFF PASS, 28 checks: setup +18.4 ps, hold +4.9 ps, 160.7 mW, drop 0.203% and 0.186%, mutants 28 of 30
+slc_bank-shift             SIGNOFF FAIL: power open ('tool:'), drop stopped without the power figure
+slc_slice-func             SIGNOFF PASS, 29 checks: func setup +11.6 ps, hold +17.1 ps (SS) and +4.3 ps (FF), 729.4 mW, drop 1.49% and 1.54%, mutants 27 of 30
+slc_slice-shift            power and drop pass: 693.2 mW, drop 1.17% and 1.54%
+scan-chain-description     pass; the description equals the committed one
+scan-sim-netlist           pass, 28 of 28 chains
+xcheck-netlist             pass, no control output unknown
+flat-timing                pass in every mode at SS and FF (func setup +3.3 ps, FF hold +0.8 ps)
+skew                       pass: 54.1 ps in the top, 64.8 ps across the slice at SS
+slvt-share, utilization    pass
+scan-balance               pass, 6.5% in phase 0
+hold-classes               5,589 hold buffers in the top
+bank-shift-drop            pass: 16.82 mW, drop 0.067% and 0.064%
+ir-maps                    pass, eight maps
+=========================  ==============================================================================
+
+The summary ended in MAKE SIGNOFF FAIL, for two reasons. The bank's shift step failed: its drop check stops with "the workload's power is not known", for the same fault of the command as the power check, and had no pending row. And the summary took any verdict but PASS as a failure, so the shift runs with ``--only``, which end in PARTIAL at best, could never pass. The drop check now has a 'tool:' row of its own beside the project's own check, and the summary passes a run with ``--only`` when every check it ran passed, and ends in OPEN when only pending rows fail (cases in tests/cases/signoff_summary, ``make signoff-summary-bad``). On the same build, the bank's shift step run again ends in SIGNOFF PARTIAL with power and ir open as 'tool:' rows, and the summary made again reads MAKE SIGNOFF OPEN.

@@ -1,7 +1,109 @@
 Sign-off report excerpts
 ========================
 
-Lines of `signoff run` on the layouts of runs bank-16 and slice-25 (the third pass), and of bank-11, slice-14 and slice-18 before them: each check's verdict, and the first lines of what failed. The full reports are report.json in each run's output folder under build/signoff/, which is not kept. Rows of the pending list that were since removed show as 'nothing fails under the pending row'.
+Lines of `signoff run` on the layouts of release 1.0 (bank-17 and slice-28, the fourth pass, from ``make signoff`` on a clean checkout of commit 1829850), and of the runs before them: each check's verdict, and the first lines of what failed. The full reports are report.json in each run's output folder under build/signoff/, which is not kept. Rows of the pending list that were since removed show as 'nothing fails under the pending row'.
+
+Slice, whole run on slice-28 (func workload, make signoff at 1829850, with --record)
+------------------------------------------------------------------------------------
+
+::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  size         2 of 2 items passed, 48 s
+  PASS  structure    7 of 7 items passed, 53 s
+  PASS  design       14 of 14 items passed, 70 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  bench        16 of 16 items passed, 125 s
+  PASS  placement    4 of 4 items passed, 225 s
+  PASS  coverage     3 of 3 items passed, 251 s
+  PASS  equiv        6 of 6 items passed, 251 s
+  PASS  crossings    17 of 17 items passed, 391 s
+  PASS  gatesim      22 of 22 items passed, 1101 s
+  PASS  power        5 of 5 items passed, 1295 s
+  PASS  rtl          7 of 7 items passed, 1479 s
+  PASS  mutants      2 of 2 items passed, 1538 s
+  PASS  grid         7 of 7 items passed, 1785 s
+  PASS  macros       11 of 11 items passed, 1819 s
+  PASS  electrical   25 of 25 items passed, 2050 s
+  PASS  parasitics   3 of 3 items passed, 2054 s
+  PASS  corners      17 of 17 items passed, 2067 s
+  PASS  slack        84 of 84 items passed, 2071 s
+  PASS  ir           2 of 2 items passed, 2601 s
+  PASS  lvs          7 of 7 items passed, 2635 s
+  PASS  drc          3 of 3 items passed, 5312 s
+  PASS  exceptions   3 of 3 items passed, 5601 s
+  PASS  constrained  33 of 33 items passed, 5604 s
+  PASS  clocks       44 of 44 items passed, 5604 s
+  PASS  sdc          44 of 44 items passed, 5606 s
+  PASS  routing      6 of 6 items passed, 6451 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS slc_slice-func: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Bank, whole run on bank-17 (func workload, make signoff at 1829850, with --record)
+----------------------------------------------------------------------------------
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  size         2 of 2 items passed, 44 s
+  PASS  structure    6 of 6 items passed, 48 s
+  PASS  design       14 of 14 items passed, 120 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  bench        14 of 14 items passed, 126 s
+  PASS  equiv        6 of 6 items passed, 128 s
+  PASS  coverage     3 of 3 items passed, 156 s
+  PASS  crossings    6 of 6 items passed, 445 s
+  PASS  rtl          7 of 7 items passed, 567 s
+  PASS  lvs          7 of 7 items passed, 601 s
+  PASS  gatesim      22 of 22 items passed, 754 s
+  PASS  placement    4 of 4 items passed, 943 s
+  PASS  grid         7 of 7 items passed, 976 s
+  PASS  mutants      2 of 2 items passed, 1021 s
+  PASS  parasitics   3 of 3 items passed, 1171 s
+  PASS  electrical   25 of 25 items passed, 1171 s
+  PASS  corners      17 of 17 items passed, 1173 s
+  PASS  slack        72 of 72 items passed, 1175 s
+  PASS  macros       15 of 15 items passed, 1192 s
+  PASS  power        3 of 3 items passed, 1239 s
+  PASS  drc          3 of 3 items passed, 1260 s
+  PASS  exceptions   3 of 3 items passed, 1574 s
+  PASS  constrained  33 of 33 items passed, 1574 s
+  PASS  clocks       20 of 20 items passed, 1574 s
+  PASS  sdc          42 of 42 items passed, 1576 s
+  PASS  ir           2 of 2 items passed, 1829 s
+  PASS  routing      6 of 6 items passed, 1893 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        1 of 1 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS slc_bank-func: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Slice, shift workload on slice-28 (power and ir alone, make signoff at 1829850)
+-------------------------------------------------------------------------------
+
+::
+
+  PASS  power        5 of 5 items passed, 828 s
+  PASS  ir           2 of 2 items passed, 2046 s
+  SIGNOFF PARTIAL slc_slice-shift (not signed off): 2 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+Bank, shift workload on bank-17 (power and ir alone, make signoff at 1829850)
+-----------------------------------------------------------------------------
+
+The drop check had no pending row yet, so the step failed::
+
+  OPEN  power        2 of 3 items passed, 674 s
+          fail period/clk: the workload test=shift runs clk at 1 ns, and the mode shift signs it off at 4 ns; pass the bench that period in power.workload [open: tool: ...]
+  ERROR ir           0 of 1 items passed, 674 s
+          error run: the workload's power is not known (period/clk: the workload test=shift runs clk at 1 ns, and the mode shift signs it off at 4 ns; pass the bench that period in power.workload)
+  SIGNOFF FAIL slc_bank-shift (not signed off): 0 passed; failed: ir; open: power; not run: lock, design, ...
 
 Slice, whole run on slice-25 (func workload, commit 0ea9d92, with --record)
 ---------------------------------------------------------------------------
