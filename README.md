@@ -44,7 +44,7 @@ The SRAM macros have typical-corner models only, so every timing and power figur
 
 | Item | Value |
 |---|---|
-| Tag | `v1.0`, the commit that adds this section |
+| Tag | `v1.0`, on the commit that carries this section and the run's records |
 | `make signoff` | from a clean clone of commit 1829850 with an empty build folder, 155 minutes at 8 threads: every step passes but `slc_bank-shift`, whose drop check stopped without the power figure, and the summary ends in MAKE SIGNOFF FAIL |
 | Again on the same build | `slc_bank-shift` after its drop check's pending row (commit 5a2fbb6): SIGNOFF PARTIAL with power and ir open as 'tool:' rows; the summary after its fix for runs with `--only` (commit ca44c0c): MAKE SIGNOFF OPEN |
 | Layouts | bank-17 and slice-28; the clean build's final DEF and netlists have the same checksums as the working build's |
