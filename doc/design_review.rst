@@ -124,8 +124,8 @@ The bank's replay entries were changed to be armed only by the kind of change th
    * - R3-1
      - The plan's port table leaves out the bank's pull path. A bank has one fill line register and one pull at a time, and pulls the next fill only when the last fill's operation has issued, 9 or 10 cycles after its own pull. So a bank takes at most 111 fills per 1,000 cycles and the slice 444, below the memory port's 500. In the workload run 396 of bank 0's 478 pulls came 10 cycles after the one before, and the misses-alone figure of 401 is 4 x 1000 / 10.
      - high
-     - Open. Two fill line registers in each bank with two pulls outstanding would carry the full rate. Starting the next pull in the ready cycle would reach 500 exactly, with no margin. The limit stands in the pending list with its figure.
-     - ``+test=workload`` (``fill_lines_per_kcycle``)
+     - A bank now has two fill line registers and sends its next pull at the last one's first beat (review of the two fill line registers, below). The pull path no longer bounds the fills. The fill entries do (R4-1), and the peak run measures 458 fills and 458 writebacks per 1,000 cycles, 400 and 400 with one register. Open, in the pending list with its figure.
+     - ``+test=peak``; ``+test=workload`` (``fill_lines_per_kcycle``)
    * - R3-2
      - The memory link falls between the two beats of a fill (seed 2: beat 0 taken at cycle 14825, link down at 14826). The slice sends the read again when the link returns, as the interface requires, but the bench's memory model had freed the read when it sent the last beat, and reports a read of a line that it holds.
      - medium
@@ -139,5 +139,36 @@ The bank's replay entries were changed to be armed only by the kind of change th
    * - R3-4
      - A queued miss waiting for a free fill entry is armed three cycles after the entry is freed. A new miss issued in between takes the entry, and the queued miss waits for the next fill, so a stream of new misses can keep overtaking it.
      - low
-     - Open. Arming such entries at the fill's issue, when the entry is freed, would let the queued miss win. No deadlock follows, and the bench's watchdog never fired.
+     - Such entries are now armed at the fill's issue, when the entry is freed, together with the two fill line registers. The arming window at push covers the two cycles to the decision as before.
      - ``+test=buffers`` and ``+test=workload``
+
+Review of the two fill line registers
+-------------------------------------
+
+The bank was given two fill line registers, with the next pull sent in the cycle in which the last pull's first beat arrives, so that the pull path no longer bounds the fills (R3-1). A miss that waits for a free fill entry is armed at the fill's issue (R3-4). The change was reviewed from the requirements, the plan and the change alone. No fault was found in the RTL. Two pulls are never outstanding at the top, beats of a fill pull and a write pull never go to the wrong register, a register is never pulled again before its operation's data write, and no wake-up is lost. The reviewer's bench runs (seed 1, and workload, random, hazards, buffers, errors, resets and bist at seeds 2 to 11) passed, with scratch assertions and counters bound into a copy of the bench that are not part of the project. The findings are all in the plan's throughput figures and in logic that a case never reaches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - R4-1
+     - The plan's budget of 32 cycles for a fill entry's hold leaves out the time that an entry sits free. A fill issues at edge x and frees its entry, and the first lookup that can take it issues at x+2 and decides at x+4, so each use of an entry costs its hold and at least four cycles. At the peak of 125 misses a bank per 1,000 cycles the hold must be at most 28 cycles. The workload run holds an entry 28.8 cycles on average and 29.6 in its misses-alone window, which caps the fills at 16,000 / (29.6 + 4) = 476 per 1,000 cycles.
+     - medium
+     - The plan now gives 28 cycles with this reason. The target stays open with its figure (R3-1). More margin needs the entry freed earlier or more entries a bank, and both change the top.
+     - ``+test=peak``; ``+test=workload``
+   * - R4-2
+     - A bank's pull loop of six cycles would carry 167 lines per 1,000 cycles a bank, but the top's read port grants one pull every other cycle to all four banks and to mesh write pulls, so the slice's pulls are bounded at 500, exactly the peak's need.
+     - low
+     - The plan's port table now lists the fill buffer's read port (``2F + 2W <= 1000``), which the peak fills exactly.
+     - reading of the fill buffer's read port
+   * - R4-3
+     - The line registers carry a fill operation's register and entry down a pipeline so that two fill operations can issue two edges apart, and the operation takes the second beat's poison flag from the input register when it issues in that beat's cycle. Neither case occurs. A bank's pulls are at least six cycles apart and a ready fill issues within two, so fill operations are at least four edges apart, and the entry's error flag already holds the poison of both beats.
+     - low
+     - None needed, the logic is correct as written and costs a few registers. The plan does not rely on two fill operations two edges apart.
+     - scratch cover counters in the reviewer's copy of the bench (none reached)
+

@@ -60,7 +60,7 @@ Operations, in the issue mux's priority order:
 #. replay: the oldest armed entry of the replay queue;
 #. new request: the head of the request buffer (4 entries, whose credits go to the top).
 
-A write needs its data before it can issue, so a write at the head of the request buffer first pulls its fill buffer entry into the write register. The bank has two line registers (one for fills, one for mesh writes) so that a write that waits can never hold up the fill it waits for. The next fill is pulled as soon as the previous fill's operation has issued. Its beats come back from the top through six registers, later than the data write that the operation makes three edges after its issue, so they never meet (an assertion in the line registers checks this).
+A write needs its data before it can issue, so a write at the head of the request buffer first pulls its fill buffer entry into the write register. The bank has three line registers, two for fills and one for mesh writes. A write that waits can then never hold up the fill it waits for, and one fill can be pulled while the other waits for its operation. Fills are pulled first. The top holds one pull per bank and clears it at its grant, three cycles before the bank sees the first beat, so the bank sends its next pull in the cycle in which the last one's first beat arrives. A line register is ready for its operation from its first beat, because the second beat arrives in the next cycle and the operation writes the line three edges after its issue. Fill register 0 issues first. A fill line register can be pulled again once its operation has issued. The new beats come back through six registers, later than that operation's data write, so they never meet (an assertion in the line registers checks this, for each register).
 
 An operation that must wait (see the ordering rules of the interface) enters the replay queue (8 entries), which never holds two requests for one line. A new request whose line matches a queued entry stays at the head of the request buffer until that entry has left, so requests to one line keep their arrival order. Each entry records what its last try waited for, and only a change of that kind arms it:
 
@@ -68,7 +68,7 @@ An operation that must wait (see the ordering rules of the interface) enters the
 Waits for                                          Armed by
 =================================================  ===========================================================================
 its own fill (a read miss that took a fill entry)  the fill operation of that entry
-a free fill entry                                  a fill operation
+a free fill entry                                  the issue of a fill operation, which frees its entry
 a writeback entry or the evict register            an acknowledge or the evict register's grant
 anything else                                      any change (one of the above, a request left the queue, a fill operation)
 =================================================  ===========================================================================
@@ -134,6 +134,7 @@ Port                      Carries           Limit
 mesh request              one flit a cycle  ``H + F + 2W <= 1000``
 mesh response             one beat a cycle  ``2(H + F) + W <= 1000``
 fill buffer write port    one beat a cycle  ``2F + 2W <= 1000``
+fill buffer read port     one beat a cycle  ``2F + 2W <= 1000``
 memory fill channel       one beat a cycle  ``F <= 500``
 memory write channel      one beat a cycle  ``B <= 500``
 ========================  ================  =========================================
@@ -148,19 +149,32 @@ sustained, mixed       125  250  250  250  100%      100%         50%, 50%
 hits alone             500  0    0    0    100%      0            0, 0
 =====================  ===  ===  ===  ===  ========  ===========  ======================
 
-At the peak each bank takes 125 misses per 1,000 cycles. Each costs three tag operations (lookup, fill and the replayed hit), 375 of the bank's 500 slots, so futile retries must stay well below one per miss. Each of the bank's four fill entries is held from the miss's decision to its fill operation's issue, so the entries carry the peak only if that takes at most 32 cycles on average. The fill buffer's read port and the crossbar also run at one beat a cycle at the peak.
+At the peak each bank takes 125 misses per 1,000 cycles. Each costs three tag operations (lookup, fill and the replayed hit), 375 of the bank's 500 slots, so futile retries must stay well below one per miss. Each of the bank's four fill entries is held from the miss's decision to its fill operation's issue. An entry freed at a fill's issue is taken again by a lookup that decides four cycles later at the earliest, so the entries carry the peak only if the hold takes at most 28 cycles on average (design review R4-1). The fill buffer's read port and the crossbar also run at one beat a cycle at the peak.
+
+A bank alone can pull one fill every six cycles, and the fill buffer's read port grants one pull every other cycle to the four banks and the mesh write pulls, so the pulls carry 500 fills per 1,000 cycles for the slice, exactly the peak's need. Each fill line register is ready seven cycles after its pull and can be pulled again after its operation issues, so two registers do not limit the path. With one fill line register the next pull waited for the last fill's operation, 9 or 10 cycles after its own pull, and the slice could take at most 444 fills per 1,000 cycles (design review R3-1). The fill entries are now the closer limit. In the workload run, traced in a copy of the fill table that is not kept, an entry is held 28.8 cycles on average from the miss's decision to its fill operation's issue (35.0 with one register), and 18.7 of those cycles are the way to memory and back through the top. That is just over the 28 cycles that the peak allows.
 
 The workload run (``+test=workload``, seed 1) measures a window of 1,500 requests: read misses with dirty victims, and a hit whenever every set that it uses has a request in flight. It then sends misses alone, with clean victims and no hits:
 
-==========================================  ===================  ==========================
-Per 1,000 cycles                            Armed by any change  Armed by what it waits for
-==========================================  ===================  ==========================
-fill lines (``fill_lines_per_kcycle``)      293                  357
-writeback lines                             179                  265
-misses alone, clean victims                 316                  401
-==========================================  ===================  ==========================
+==========================================  ===================  ==========================  =======================
+Per 1,000 cycles                            Armed by any change  Armed by what it waits for  Two fill line registers
+==========================================  ===================  ==========================  =======================
+fill lines (``fill_lines_per_kcycle``)      293                  357                         392
+writeback lines                             179                  265                         266
+misses alone, clean victims                 316                  401                         465
+==========================================  ===================  ==========================  =======================
 
-With entries armed by what they wait for, the window holds 1,127 misses and 364 hits in 3,150 cycles, so the response port carries 473 lines per 1,000 cycles of its 500. The writeback figure is lower than the fill figure because the 1,024 dirty lines that the run writes beforehand run out within the window. While they last, writebacks go at the fill rate.
+With two fill line registers the window holds 1,210 misses and 289 hits in 3,083 cycles, so the response port carries 486 lines per 1,000 cycles of its 500, and in this window the response port bounds the fills, not the bank. With one register it held 1,127 misses and 364 hits in 3,150 cycles (473 lines). The writeback figure is lower than the fill figure because the 1,024 dirty lines that the run writes beforehand run out within the window. While they last, writebacks go at the fill rate. With misses alone, 13.9 of the slice's 16 fill entries are busy on average, so the fill entries bound that part.
+
+The peak run (``+test=peak``, seed 1) measures the peak itself. It first makes all 16 ways of 32 sets dirty in every bank, then sends 200 read misses to settle and measures a window of 1,500, each of which evicts a dirty line, with no hits. The run fails if a hit falls in the window or a miss evicts a clean line:
+
+=====================================================  ==================  =======================
+Per 1,000 cycles                                       One fill register   Two fill line registers
+=====================================================  ==================  =======================
+fill lines (``peak_fill_lines_per_kcycle``)            400                 458
+writeback lines (``peak_writeback_lines_per_kcycle``)  400                 458
+=====================================================  ==================  =======================
+
+A probe in a copy of the bench, not kept in the project, counted 13.1 of the 16 fill entries busy on average in the peak window while the bench always had requests waiting, so the fill entries bound it.
 
 Clocks, resets and modes
 ------------------------

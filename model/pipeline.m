@@ -4,6 +4,7 @@ const
   LINES: 3;
   REQUESTS: 3;
   FILL_ENTRIES: 1;
+  FILL_REGISTERS: 2;
   WB_ENTRIES: 1;
   BUFFER_DEPTH: 2;
   REPLAY_DEPTH: 2;
@@ -28,6 +29,7 @@ type
   line_t: 0..LINES-1;
   way_id: 0..1;
   fill_id: 0..FILL_ENTRIES-1;
+  register_id: 0..FILL_REGISTERS-1;
   wb_id: 0..WB_ENTRIES-1;
   age_t: 0..3;
   op_t: enum { Read, Write };
@@ -73,6 +75,7 @@ type
     state: fill_state;
     line: line_t;
     way: way_id;
+    register: register_id;
   end;
 
   wb_state: enum { WFree, WEvict, WSend0, WSend1, WWaitAck };
@@ -217,14 +220,20 @@ begin
   return WB_ENTRIES;
 end;
 
+-- Register 0 issues first
 function ready_fill(): 0..FILL_ENTRIES;
+var
+  found: 0..FILL_ENTRIES;
 begin
+  found := FILL_ENTRIES;
   for e: fill_id do
     if fills[e].state = FReady then
-      return e;
+      if found = FILL_ENTRIES | fills[e].register < fills[found].register then
+        found := e;
+      end;
     end;
   end;
-  return FILL_ENTRIES;
+  return found;
 end;
 
 function arrived_fill(): 0..FILL_ENTRIES;
@@ -237,14 +246,35 @@ begin
   return FILL_ENTRIES;
 end;
 
-function fill_register_busy(): boolean;
+-- A fill line register can be pulled again once its op has issued
+function holds_line(g: register_id): boolean;
 begin
-  for e: fill_id do
-    if fills[e].state = FPull | fills[e].state = FReady then
-      return true;
+  return exists e: fill_id do
+    (fills[e].state = FPull | fills[e].state = FReady) & fills[e].register = g
+  end;
+end;
+
+function open_register(): 0..FILL_REGISTERS;
+begin
+  for g: register_id do
+    if !holds_line(g) then
+      return g;
     end;
   end;
-  return false;
+  return FILL_REGISTERS;
+end;
+
+function ready_count(): 0..FILL_ENTRIES;
+var
+  n: 0..FILL_ENTRIES;
+begin
+  n := 0;
+  for e: fill_id do
+    if fills[e].state = FReady then
+      n := n + 1;
+    end;
+  end;
+  return n;
 end;
 
 function buffer_head_write(): boolean;
@@ -444,7 +474,8 @@ begin
 end;
 
 -- Each queued op is woken by the kind of change it waits for
-procedure wake(any_change: boolean; released: boolean; released_fill: fill_id; writeback_change: boolean);
+procedure wake(any_change: boolean; released: boolean; released_fill: fill_id; freed: boolean;
+               writeback_change: boolean);
 var
   q: req_id;
 begin
@@ -464,7 +495,7 @@ begin
           request[q].wake := true;
         end;
       case WFillEntry:
-        if released then
+        if freed then
           request[q].wake := true;
         end;
       case WWriteback:
@@ -532,6 +563,7 @@ begin
     fills[e].state := FFree;
     undefine fills[e].line;
     undefine fills[e].way;
+    undefine fills[e].register;
   end;
   for e: wb_id do
     wbs[e].state := WFree;
@@ -634,6 +666,8 @@ var
   may_issue: boolean;
   issued: boolean;
   f: 0..FILL_ENTRIES;
+  g: 0..FILL_REGISTERS;
+  line_in: boolean;
   r: req_id;
 begin
   event := false;
@@ -703,6 +737,9 @@ begin
   end;
 
   -- Pull port: one pull at a time, fills first
+  -- The top clears its pull at the grant, ahead of the first beat, so the next pull
+  -- may leave at the edge at which the last line is in.
+  line_in := false;
   if pull != PIdle & pull_done then
     if pull = PFill then
       fills[pull_fill].state := FReady;
@@ -712,12 +749,19 @@ begin
     pull := PIdle;
     undefine pull_fill;
     pull_done := false;
-  elsif pull = PIdle then
+    line_in := true;
+  end;
+  cover "both fill line registers hold a line"
+    FILL_ENTRIES < 2 | FILL_REGISTERS < 2 | ready_count() = 2;
+  if pull = PIdle then
     f := arrived_fill();
-    if f < FILL_ENTRIES & !fill_register_busy() then
+    g := open_register();
+    if f < FILL_ENTRIES & g < FILL_REGISTERS then
+      cover "a fill is pulled at the edge at which the last line is in" line_in;
       pull := PFill;
       pull_fill := f;
       fills[f].state := FPull;
+      fills[f].register := g;
     elsif buffer_head_write() & write_reg = WREmpty then
       pull := PWrite;
       write_reg := WRPull;
@@ -732,7 +776,7 @@ begin
   clear_slot(0);
 
   -- Replay queue in age order, each entry woken by changes of its kind
-  wake(event, released, released_fill, writeback_event);
+  wake(event, released, released_fill, false, writeback_event);
   if pushed then
     cover "an op goes to the replay queue in a cycle with a change" event;
     cover "a retried op must wait again" pipe[1].kind = OReplay;
@@ -742,7 +786,7 @@ begin
     case WOwnFill:
       push_replay(pushed_req, kind, false, retried);
     case WFillEntry:
-      push_replay(pushed_req, kind, PUSH_MISSES_EVENT = 0 & released, retried);
+      push_replay(pushed_req, kind, false, retried);
     case WWriteback:
       push_replay(pushed_req, kind, PUSH_MISSES_EVENT = 0 & writeback_event, retried);
     else
@@ -761,10 +805,17 @@ begin
       pipe[0].fill := f;
       pipe[0].fill_line := fills[f].line;
       pipe[0].fill_way := fills[f].way;
-      -- The entry is free from the issue, as the op carries its line and way
+      -- The entry is free from the issue, as the op carries its line and way, and it
+      -- arms the misses short of an entry. A miss pushed at this edge would be armed
+      -- too, but the issue spacing keeps pushes off issue edges.
       fills[f].state := FFree;
       undefine fills[f].line;
       undefine fills[f].way;
+      undefine fills[f].register;
+      wake(false, false, f, true, false);
+      if PUSH_MISSES_EVENT = 1 & pushed then
+        request[pushed_req].wake := false;
+      end;
       issued := true;
     else
       oldest := oldest_armed();

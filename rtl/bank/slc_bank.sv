@@ -247,6 +247,7 @@ module slc_bank #(
     .change       (replay_change),
     .fill_release (fill_release),
     .fill_release_id (fill_release_index),
+    .fill_free    (fill_issue),
     .writeback_change (wb_ack_valid_q || evict_freed),
     .left         (replay_left),
     .ready        (replay_ready),

@@ -1,7 +1,7 @@
 // The bank's four fill entries, one per outstanding read miss. An entry holds
 // the line and class of its miss from allocation until the fill's operation
 // issues, by which time the line has been pulled out of the fill buffer. Entries
-// whose fill has arrived are offered for a pull.
+// whose fill has arrived are offered for a pull, from the cycle of the arrival on.
 // The lowest free entry, chosen one cycle ahead, takes the line of the operation
 // in the decision stage every cycle, and allocate only marks it pending.
 module slc_bank_fill_table (
@@ -80,7 +80,7 @@ module slc_bank_fill_table (
           entry_state[i] <= PENDING;
           entry_error[i] <= 1'b0;
         end else if (done_valid && done_id == 2'(i)) begin
-          entry_state[i] <= ARRIVED;
+          entry_state[i] <= take && pull_index == 2'(i) ? TAKEN : ARRIVED;
           entry_error[i] <= done_error;
         end else if (take && pull_index == 2'(i)) begin
           entry_state[i] <= TAKEN;
@@ -106,7 +106,7 @@ module slc_bank_fill_table (
 
   always_comb begin
     free_index = '0;
-    pull_index = '0;
+    pull_index = done_id;
     for (int i = 3; i >= 0; i--) begin
       if (chosen[i])
         free_index = 2'(i);
@@ -116,7 +116,7 @@ module slc_bank_fill_table (
   end
 
   assign any_free = |(chosen & free);
-  assign pull_candidate = |arrived;
+  assign pull_candidate = |arrived || done_valid;
 
   assign read_line = entry_line[read_index];
   assign read_class = entry_class[read_index];

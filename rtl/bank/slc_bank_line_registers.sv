@@ -1,9 +1,9 @@
-// Pull control and the two line registers, one for fills and one for mesh
-// writes, so a write that waits never holds up the fill it waits for. One pull is
-// outstanding at a time and fills take precedence. A line register is free,
-// pulling, ready for its operation, or busy until that operation has written it.
-// The next fill may be pulled once the previous fill's operation has issued,
-// because its beats cannot reach the register before that operation's data write.
+// Pull control and the three line registers: two for fills, so that one can be
+// pulled while the other waits for its operation, and one for mesh writes, so a
+// write that waits never holds up the fill it waits for. Fills take precedence.
+// The top keeps one pull a bank, so the next pull is sent once the last one's first
+// beat is back. A line register is free, pulling, ready for its operation from its
+// first beat on, or busy until that operation has written it.
 module slc_bank_line_registers (
   input  logic         clk,
   input  logic         rst_n,
@@ -41,16 +41,37 @@ module slc_bank_line_registers (
   localparam logic [1:0] READY = 2'd2;
   localparam logic [1:0] BUSY = 2'd3;
 
+  // Beat destinations, one-hot: fill register 0, fill register 1, write register
+  localparam logic [2:0] TO_FILL0 = 3'b001;
+  localparam logic [2:0] TO_FILL1 = 3'b010;
+  localparam logic [2:0] TO_WRITE = 3'b100;
+
   logic         beat_valid;
   logic         beat;
   logic [287:0] beat_data;
   logic         beat_poison;
-  logic         first_beat_seen;
-  logic [1:0]   fill_state;
+  logic [1:0]   fill_state [2];
+  logic [1:0]   fill_entry [2];
+  logic [1:0]   fill_poisoned;
+  logic [1:0]   fill_state_next [2];
+  logic [1:0]   fill_entry_next [2];
+  logic [1:0]   fill_poisoned_next;
   logic [1:0]   write_state;
-  logic         pulling;
+  logic         awaiting;
+  logic [2:0]   first_target;
+  logic [2:0]   second_target;
+  logic         port_open;
+  logic [1:0]   fill_open;
+  logic         take_register;
   logic         write_take;
-  logic         last_beat;
+  logic [2:0]   first_write;
+  logic [2:0]   second_write;
+  logic         issue_register;
+  logic         issue_next;
+  logic         issue_poison;
+  logic         issued_register [3];
+  logic [1:0]   issued_entry [3];
+  logic [575:0] fill_lines [2];
 
   // Line input register
   always_ff @(posedge clk) begin
@@ -67,10 +88,18 @@ module slc_bank_line_registers (
   end
 
   // Pull choice
-  assign pulling = fill_state == PULLING || write_state == PULLING;
-  assign fill_take = !pulling && (fill_state == FREE || fill_state == BUSY) && fill_candidate;
-  assign write_take = !pulling && !fill_take && write_state == FREE && write_waiting;
-  assign last_beat = beat_valid && first_beat_seen;
+  // The top holds one pull a bank and clears it at its grant, which comes at least
+  // three cycles ahead of the first beat. So the next pull may leave in the cycle of
+  // that beat, and beats of two pulls never interleave.
+  assign port_open = !awaiting || (beat_valid && !beat);
+
+  for (genvar r = 0; r < 2; r++) begin : g_open
+    assign fill_open[r] = fill_state[r] == FREE || fill_state[r] == BUSY;
+  end
+
+  assign take_register = !fill_open[0];
+  assign fill_take = port_open && |fill_open && fill_candidate;
+  assign write_take = port_open && !fill_take && write_state == FREE && write_waiting;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -84,36 +113,71 @@ module slc_bank_line_registers (
     end
   end
 
-  // Register states
+  // Beat destinations
+  assign first_write = {3{beat_valid && !beat}} & first_target;
+  assign second_write = {3{beat_valid && beat}} & second_target;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_state <= FREE;
-      write_state <= FREE;
-      first_beat_seen <= 1'b0;
-      fill_index <= '0;
-      fill_poison <= 1'b0;
+      awaiting <= 1'b0;
+      first_target <= '0;
+      second_target <= '0;
     end else begin
-      if (beat_valid)
-        first_beat_seen <= !first_beat_seen;
+      if (fill_take || write_take)
+        awaiting <= 1'b1;
+      else if (beat_valid && !beat)
+        awaiting <= 1'b0;
 
-      if (fill_take) begin
-        fill_state <= PULLING;
-        fill_index <= fill_candidate_index;
-        fill_poison <= 1'b0;
-      end else if (fill_state == PULLING && last_beat) begin
-        fill_state <= READY;
-      end else if (fill_issue) begin
-        fill_state <= BUSY;
-      end else if (fill_release && fill_state == BUSY) begin
-        fill_state <= FREE;
+      if (fill_take)
+        first_target <= take_register ? TO_FILL1 : TO_FILL0;
+      else if (write_take)
+        first_target <= TO_WRITE;
+
+      if (beat_valid)
+        second_target <= beat ? 3'b000 : first_target;
+    end
+  end
+
+  // Register states
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      fill_state_next[r] = fill_state[r];
+      fill_entry_next[r] = fill_entry[r];
+      fill_poisoned_next[r] = fill_poisoned[r];
+
+      if (fill_take && take_register == 1'(r)) begin
+        fill_state_next[r] = PULLING;
+        fill_entry_next[r] = fill_candidate_index;
+        fill_poisoned_next[r] = 1'b0;
+      end else if (first_write[r]) begin
+        fill_state_next[r] = READY;
+      end else if (fill_issue && issue_register == 1'(r)) begin
+        fill_state_next[r] = BUSY;
+      end else if (fill_release && issued_register[2] == 1'(r) && fill_state[r] == BUSY) begin
+        fill_state_next[r] = FREE;
       end
 
-      if (fill_state == PULLING && beat_valid && beat_poison)
-        fill_poison <= 1'b1;
+      if ((first_write[r] || second_write[r]) && beat_poison)
+        fill_poisoned_next[r] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_state[0] <= FREE;
+      fill_state[1] <= FREE;
+      fill_entry[0] <= '0;
+      fill_entry[1] <= '0;
+      fill_poisoned <= '0;
+      write_state <= FREE;
+    end else begin
+      fill_state <= fill_state_next;
+      fill_entry <= fill_entry_next;
+      fill_poisoned <= fill_poisoned_next;
 
       if (write_take)
         write_state <= PULLING;
-      else if (write_state == PULLING && last_beat)
+      else if (first_write[2])
         write_state <= READY;
       else if (write_issue)
         write_state <= BUSY;
@@ -122,46 +186,86 @@ module slc_bank_line_registers (
     end
   end
 
-  // Entry released by the fill operation in flight
+  // Fill issue, register 0 first
+  // A register is ready from its first beat, since the second follows in the next
+  // cycle and the operation writes the line three edges after its issue. An
+  // operation issued in the cycle of the second beat takes that beat's poison flag
+  // straight from the input register. The register to issue and its entry are
+  // chosen a cycle ahead, to keep the choice off the issue mux and the tag address.
+  // Register 1 waits for at most one operation of register 0, whose next line takes
+  // at least seven cycles.
+  assign issue_next = fill_state_next[0] != READY;
+
+  assign fill_ready = fill_state[0] == READY || fill_state[1] == READY;
+
   always_ff @(posedge clk) begin
-    if (fill_issue)
-      fill_release_index <= fill_index;
+    if (!rst_n) begin
+      issue_register <= 1'b0;
+      fill_index <= '0;
+      issue_poison <= 1'b0;
+    end else begin
+      issue_register <= issue_next;
+      fill_index <= fill_entry_next[issue_next];
+      issue_poison <= fill_poisoned_next[issue_next];
+    end
   end
+
+  assign fill_poison = issue_poison || (second_write[issue_register] && beat_poison);
+
+  // Register and entry of the fill operations in flight, to the data write
+  always_ff @(posedge clk) begin
+    issued_register[0] <= issue_register;
+    issued_entry[0] <= fill_index;
+    for (int stage = 1; stage < 3; stage++) begin
+      issued_register[stage] <= issued_register[stage-1];
+      issued_entry[stage] <= issued_entry[stage-1];
+    end
+  end
+
+  assign fill_release_index = issued_entry[2];
+  assign fill_line = fill_lines[issued_register[2]];
 
   // Line registers, one clock gate per beat
   for (genvar b = 0; b < 2; b++) begin : g_beat
-    logic         fill_clk;
-    logic         write_clk;
-    logic [287:0] fill_beat;
-    logic [287:0] write_beat;
+    logic [2:0] beat_write;
 
-    slc_clock_gate u_fill_gate (
-      .clk         (clk),
-      .enable      (beat_valid && beat == 1'(b) && fill_state == PULLING),
-      .test_enable (scan_en),
-      .gated_clk   (fill_clk)
-    );
+    assign beat_write = b == 0 ? first_write : second_write;
+
+    for (genvar r = 0; r < 2; r++) begin : g_fill
+      logic         fill_clk;
+      logic [287:0] fill_beat;
+
+      slc_clock_gate u_fill_gate (
+        .clk         (clk),
+        .enable      (beat_write[r]),
+        .test_enable (scan_en),
+        .gated_clk   (fill_clk)
+      );
+
+      always_ff @(posedge fill_clk) begin
+        fill_beat <= beat_data;
+      end
+
+      assign fill_lines[r][288*b +: 288] = fill_beat;
+    end
+
+    logic         write_clk;
+    logic [287:0] write_beat;
 
     slc_clock_gate u_write_gate (
       .clk         (clk),
-      .enable      (beat_valid && beat == 1'(b) && write_state == PULLING),
+      .enable      (beat_write[2]),
       .test_enable (scan_en),
       .gated_clk   (write_clk)
     );
-
-    always_ff @(posedge fill_clk) begin
-      fill_beat <= beat_data;
-    end
 
     always_ff @(posedge write_clk) begin
       write_beat <= beat_data;
     end
 
-    assign fill_line[288*b +: 288] = fill_beat;
     assign write_line[288*b +: 288] = write_beat;
   end
 
-  assign fill_ready = fill_state == READY;
   assign write_ready = write_state == READY;
 
 `ifndef SYNTHESIS
@@ -173,15 +277,31 @@ module slc_bank_line_registers (
       reset_seen <= 1'b0;
 
   // A fill operation is in flight from its issue to its data write
-  logic fill_in_flight = 1'b0;
+  logic [1:0] fill_in_flight = 2'b00;
   always @(posedge clk)
-    if (!rst_n || fill_release)
-      fill_in_flight <= 1'b0;
-    else if (fill_issue)
-      fill_in_flight <= 1'b1;
+    for (int r = 0; r < 2; r++)
+      if (!rst_n || (fill_release && issued_register[2] == 1'(r)))
+        fill_in_flight[r] <= 1'b0;
+      else if (fill_issue && issue_register == 1'(r))
+        fill_in_flight[r] <= 1'b1;
 
-  fill_beat_after_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
-    beat_valid && fill_state == PULLING |-> !fill_in_flight);
+  for (genvar r = 0; r < 2; r++) begin : g_check
+    fill_beat_after_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+      first_write[r] || second_write[r] |-> !fill_in_flight[r]);
+  end
+
+  // The second beat comes before the operation's issue edge, so the line is whole
+  // well ahead of the data write
+  for (genvar r = 0; r < 2; r++) begin : g_second
+    second_beat_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+      second_write[r] |-> fill_state[r] == READY);
+  end
+  write_second_beat_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    second_write[2] |-> write_state == READY);
+
+  // Every beat has a register waiting for it
+  beat_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    beat_valid |-> (beat ? second_target != 3'b000 : awaiting));
 `endif
 
 endmodule

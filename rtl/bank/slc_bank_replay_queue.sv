@@ -3,10 +3,11 @@
 // armed entry that is not in flight is retried, and one that waits again keeps its
 // age. Each entry is armed by the kind of change it waits for: a read miss that took
 // a fill entry by the release of that entry, a miss short of a fill entry by any fill
-// release, a miss short of a writeback entry or the evict register by an acknowledge
-// or a freed evict register, and every other entry by any change. The
-// oldest armed entry is registered as the candidate, so the issue choice follows
-// registers alone, and the end of a try takes effect one cycle after the decision.
+// entry freed at its fill's issue, a miss short of a writeback entry or the evict
+// register by an acknowledge or a freed evict register, and every other entry by any
+// change. The oldest armed entry is registered as the candidate, so the issue choice
+// follows registers alone, and the end of a try takes effect one cycle after the
+// decision.
 module slc_bank_replay_queue (
   input  logic        clk,
   input  logic        rst_n,
@@ -26,6 +27,7 @@ module slc_bank_replay_queue (
   input  logic        change,
   input  logic        fill_release,
   input  logic [1:0]  fill_release_id,
+  input  logic        fill_free,
   input  logic        writeback_change,
   output logic        left,
 
@@ -57,8 +59,8 @@ module slc_bank_replay_queue (
   logic        window_fill;
   logic        window_writeback;
   logic        push_armed;
-  logic        release_1;
-  logic        release_2;
+  logic        free_1;
+  logic        free_2;
   logic        writeback_1;
   logic        writeback_2;
   logic [7:0]  armed;
@@ -156,7 +158,7 @@ module slc_bank_replay_queue (
   // they arm it at once. A miss that took a fill entry in its decision cannot see that
   // fill released before, so it starts unarmed.
   assign window_any = changed || change_1 || change_2;
-  assign window_fill = fill_release || release_1 || release_2;
+  assign window_fill = fill_free || free_1 || free_2;
   assign window_writeback = writeback_change || writeback_1 || writeback_2;
 
   always_comb begin
@@ -189,7 +191,7 @@ module slc_bank_replay_queue (
     always_comb begin
       case (entry_wait[i])
         WAIT_OWN_FILL:   woken[i] = fill_release && fill_release_id == entry_fill_id[i];
-        WAIT_FILL_ENTRY: woken[i] = fill_release;
+        WAIT_FILL_ENTRY: woken[i] = fill_free;
         WAIT_WRITEBACK:  woken[i] = writeback_change;
         default:         woken[i] = changed;
       endcase
@@ -208,15 +210,15 @@ module slc_bank_replay_queue (
       left <= 1'b0;
       change_1 <= 1'b0;
       change_2 <= 1'b0;
-      release_1 <= 1'b0;
-      release_2 <= 1'b0;
+      free_1 <= 1'b0;
+      free_2 <= 1'b0;
       writeback_1 <= 1'b0;
       writeback_2 <= 1'b0;
     end else begin
       change_1 <= changed;
       change_2 <= change_1;
-      release_1 <= fill_release;
-      release_2 <= release_1;
+      free_1 <= fill_free;
+      free_2 <= free_1;
       writeback_1 <= writeback_change;
       writeback_2 <= writeback_1;
       done <= tried;
