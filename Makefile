@@ -1,4 +1,4 @@
-# Implementation of the slice: synthesis to placement for the bank and the top
+# Slice implementation flow
 
 include tools/tools.mk
 include flow/kit.mk
@@ -23,8 +23,8 @@ all: slc_bank-place slc_slice-place
 model:
 	$(MAKE) -C model
 
-# Stage inputs are judged by content: a stamp holds the checksums of the files and the
-# settings, and is rewritten only when they change, so that make redoes what follows.
+# Stage inputs are judged by content. A stamp holds the checksums of the files and settings and
+# is rewritten only when they change, so that make redoes what follows.
 define stamp
 	@mkdir -p $(dir $@)
 	@{ sha256sum $(1); echo '$(strip $(2))'; } > $@.new
@@ -40,8 +40,8 @@ level_env  = $(foreach v,$(level_vars) $(late_vars),$(v)='$($(1)_$(v))') LEVEL=$
 stamp_env  = $(foreach v,$(level_vars),$(v)='$($(1)_$(v))') LEVEL=$(1)
 late_stamp = $(foreach v,$(2),$(v)='$($(1)_$(v))') LEVEL=$(1)
 
-# Constraints: the team's SDC once it exists, else a bare clock for bring-up. The files that it
-# sources count among a stage's inputs.
+# Constraints, or a bare clock for bring-up
+# The files that an SDC sources count among a stage's inputs.
 flow_sdc = $(firstword $(wildcard constraints/$(1).sdc) $(BUILD)/$(1)/bare.sdc)
 sdc_files = $(call flow_sdc,$(1)) $(wildcard constraints/$(1)/*)
 
@@ -60,7 +60,8 @@ $(BUILD)/%/bare.sdc:
 	  echo 'set_output_delay 700 -clock $(firstword $(subst :, ,$(firstword $($*_CLOCKS)))) [all_outputs]';\
 	} > $@
 
-# RTL of each level, in name order; RTL_FILES replaces the list for bring-up on a stub
+# RTL of each level in name order
+# RTL_FILES replaces the list for bring-up on a stub.
 rtl_files = $(if $(RTL_FILES),$(RTL_FILES),$(sort $(foreach d,$($(1)_RTL_DIRS),$(wildcard $(d)/*.sv))))
 
 # Blocks that the top takes as hardened views
@@ -139,7 +140,7 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sum
 
 $(1)-place: $(BUILD)/$(1)/place.odb
 
-# Clock tree, global route, detailed route and the finished layout: each from the stage before
+# Clock tree, routing and finished layout
 $(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/place.odb $$(call sdc_files,$(1)) $$($(1)_BLOCK_LIBS_FF) $$($(1)_BLOCK_TREE) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/cts.tcl \
 	  $(FLOW_DIR)/common/timing.tcl $(FLOW_DIR)/common/constraints.tcl $(FLOW_DIR)/common/facts.tcl $(HOOKS_DIR)/*.tcl \
@@ -180,7 +181,7 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sum
 	$$(call level_env,$(1)) $$(call block_env,$(1)) FROM_DB=$(BUILD)/$(1)/route.odb FLOW_SDC=$$(call flow_sdc,$(1)) \
 	  $$(PNR_RUN) -log $(BUILD)/$(1)/eco.log $(FLOW_DIR)/common/eco.tcl
 
-# The finished layout is timed one corner a session, as the sign-off does: with both loaded, a
+# We time the finished layout one corner a session, as the sign-off does. With both loaded, a
 # clock's latency and the constraints' reference register mix the corners.
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sum
 	$$(call level_env,$(1)) $$(call block_env,$(1)) FROM_DB=$(BUILD)/$(1)/eco.odb FLOW_SDC=$$(call flow_sdc,$(1)) CORNER=ss \
@@ -201,7 +202,7 @@ $(1)-eco: $(BUILD)/$(1)/eco.odb
 $(1)-final: $(BUILD)/$(1)/final.odb
 $(1)-gds: $(BUILD)/$(1)/final.gds
 
-# A script of one's own on a saved stage: make LEVEL-run FROM=place SCRIPT=file.tcl
+# Own script on a saved stage, as in make LEVEL-run FROM=place SCRIPT=file.tcl
 $(1)-run:
 	$$(call level_env,$(1)) $$(call block_env,$(1)) FROM_DB=$(BUILD)/$(1)/$$(FROM).odb FLOW_SDC=$$(call flow_sdc,$(1)) \
 	  $$(PNR_RUN) $$(SCRIPT)
@@ -222,8 +223,9 @@ slc_bank_FLOW  := bank
 slc_slice_FLOW := slice
 $(foreach l,$(LEVELS),$(eval $(call level_rules,$(l))))
 
-# Hardened views of the placed bank for the top, one corner a session. They come from constraints
-# without port drivers: a driver on the clock port would add its delay to every arc of the model.
+# Hardened bank views, one corner a session
+# The constraints have no port drivers, because a driver on the clock port would add its delay to
+# every arc of the model.
 views_sdc := $(firstword $(wildcard constraints/slc_bank/views.sdc) $(BUILD)/slc_bank/abstract/views.sdc)
 
 ABSTRACT_FROM ?= final
@@ -247,8 +249,8 @@ $(BUILD)/slc_bank/abstract/slc_bank.lef $(BUILD)/slc_bank/abstract/slc_bank_ss.l
 
 slc_bank-abstract: $(BUILD)/slc_bank/abstract/slc_bank.lef
 
-# Scan chains of the routed slice, for the scan shift simulation: lengths from the facts, and the
-# order of the flops traced through the final netlists (final.v comes with final.odb)
+# Scan chains of the routed slice for the shift simulation
+# Lengths come from the facts and the flop order from the final netlists, which come with final.odb.
 $(BUILD)/slc_slice/scan_chains.txt: $(BUILD)/slc_slice/final.odb $(BUILD)/slc_bank/final.odb scripts/chain_description.py
 	$(PYTHON) scripts/chain_description.py --top $(BUILD)/slc_slice/reports/final_facts.json \
 	  --bank $(BUILD)/slc_bank/reports/final_facts.json --top-netlist $(BUILD)/slc_slice/final.v \
@@ -256,9 +258,9 @@ $(BUILD)/slc_slice/scan_chains.txt: $(BUILD)/slc_slice/final.odb $(BUILD)/slc_ba
 
 slc_slice-chains: $(BUILD)/slc_slice/scan_chains.txt
 
-# Feed points of the slice's sign-off drop analysis, from the power stage's bump lists: a
-# configuration include, committed with this generator. The lanes are those of each supply's M9
-# straps in a bump column in flow/slice/power.tcl.
+# Feed points for the slice's sign-off drop analysis
+# They come from the power stage's bump lists and are committed as a configuration include. The
+# lanes match each supply's M9 straps in a bump column in flow/slice/power.tcl.
 BUMP_LANES := VDD=-7,7 VSS=-2.5,2.5
 .PHONY: slc_slice-bump-sources
 slc_slice-bump-sources: $(BUILD)/slc_slice/power.odb scripts/bump_sources.py
@@ -266,14 +268,15 @@ slc_slice-bump-sources: $(BUILD)/slc_slice/power.odb scripts/bump_sources.py
 	  --supply VDD=$(BUILD)/slc_slice/bumps_VDD.csv --supply VSS=$(BUILD)/slc_slice/bumps_VSS.csv \
 	  --out signoff/slc_slice_bumps.toml
 
-# The committed copy of the description
+# Committed description
 .PHONY: scan-chain-description chains-bad
 scan-chain-description: $(BUILD)/slc_slice/scan_chains.txt
 	@mkdir -p views
 	cp $< views/slc_slice_scan_chains.txt
 
-# A netlist pair with a bank chain broken after its first flop, two top flops looped on no chain
-# and a top chain one flop shorter than its facts
+# Bad netlist pair
+# A bank chain is broken after its first flop, two top flops loop on no chain, and a top chain is
+# one flop shorter than its facts.
 CHAINS_BAD_DIR = $(CHECKS_DIR)/chains-bad
 chains-bad:
 	@mkdir -p $(CHAINS_BAD_DIR)
@@ -302,7 +305,8 @@ slc_bank-equiv: $(BUILD)/slc_bank/place.odb
 	  HINTS=$(realpath $(BUILD))/slc_bank/synth/stages > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV_RUN) job.yaml 2>&1 | tee equiv.log
 
-# The floorplan check on bad inputs: it passes only when the check fails on each, with its reason
+# Floorplan check on bad inputs
+# This passes only when the check fails on each, for its own reason.
 CASES_DIR = $(BUILD)/checks/floorplan-bad
 check-floorplan-bad: $(BUILD)/slc_bank/place.odb
 	@mkdir -p $(CASES_DIR)/settings $(CASES_DIR)/flipped

@@ -1,5 +1,4 @@
-# Sign-off of the whole slice: every level to GDS, the sign-off runs of both levels with both
-# workloads, and the project's own checks on the final netlists and layouts
+# Sign-off of the whole slice
 
 .PHONY: signoff signoff-summary signoff-summary-bad
 
@@ -7,16 +6,17 @@ SIGNOFF       := signoff
 SUMMARY_DIR   := $(BUILD)/signoff-summary
 comma         := ,
 
-# step: name, command. Each step runs even after another has failed, and leaves its log and
-# exit status for the summary.
+# $(call step,name,command)
+# Each step runs even after another has failed and leaves its log and exit status for the summary.
 step = { echo "== $(1)"; { $(2); } > $(SUMMARY_DIR)/$(1).log 2>&1; echo $$? > $(SUMMARY_DIR)/$(1).status;\
   tail -3 $(SUMMARY_DIR)/$(1).log; }
 
 # Generated files that are committed must come out the same from this build.
 committed_same = $(MAKE) $(1) && git diff --exit-code --stat -- $(2)
 
-# One whole sign-off run at a time. The shift workload's power and drop, and the own checks that
-# read only the layouts, run beside it. The whole runs record their figures in runs/signoff.csv.
+# One whole sign-off run at a time
+# The shift workload's power and drop, and the own checks that read only the layouts, run beside
+# it. The whole runs record their figures in runs/signoff.csv.
 signoff:
 	@rm -rf $(SUMMARY_DIR) && mkdir -p $(SUMMARY_DIR)
 	@$(call step,build,$(MAKE) slc_bank-gds slc_bank-abstract slc_slice-gds slc_slice-final-picture)
@@ -43,14 +43,15 @@ signoff:
 	@$(call step,ir-maps,$(MAKE) ir-maps)
 	@$(MAKE) --no-print-directory signoff-summary
 
-# One line a check: each sign-off run's checks from its report, then each own step
+# One line a check, the sign-off runs' checks first and then the own steps
 signoff-summary:
 	@$(PYTHON) scripts/signoff_summary.py --steps $(SUMMARY_DIR) \
 	  --run slc_bank-func=$(BUILD)/signoff/slc_bank-func --run slc_bank-shift=$(BUILD)/signoff/slc_bank-shift \
 	  --run slc_slice-func=$(BUILD)/signoff/slc_slice-func --run slc_slice-shift=$(BUILD)/signoff/slc_slice-shift \
 	  --pending signoff/pending | tee $(SUMMARY_DIR)/summary.txt
 
-# The summary on a bad input: a run left open and a step that failed must give no pass
+# Summary on a bad input
+# A run left open and a failed step must give no pass.
 SUMMARY_CASES := tests/cases/signoff_summary
 signoff-summary-bad:
 	@mkdir -p $(BUILD)/checks/signoff-summary-bad

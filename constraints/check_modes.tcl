@@ -1,5 +1,5 @@
-# Check that a sign-off mode's case analysis has its intended effect on the slice's netlist
-# Usage: SIGNOFF_MODE=func LIBS="cell and macro views" NETLIST=slc_slice.v sta -no_splash -exit constraints/check_modes.tcl
+# Case analysis check of one sign-off mode on the slice netlist
+# Run under sta with SIGNOFF_MODE, LIBS and NETLIST set.
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
@@ -9,7 +9,7 @@ read_sdc [file join [file dirname [info script]] slc_slice signoff.sdc]
 
 # Observed pins
 # The links are held down in test mode, the datapath is held in reset during BIST, and scan_clk
-# runs only in shift. X is a level that the mode leaves free, and - is not looked at.
+# runs only in shift. X marks a level the mode leaves free, and - a pin we do not look at.
 set observed [dict create \
   scan_clk [sta::get_port_pin_error pin scan_clk] \
   mesh_link [get_pins {u_ingress.mesh_up_q*/D}] \

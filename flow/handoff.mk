@@ -1,4 +1,4 @@
-# Views of the routed slice for chip integration, written to build/handoff
+# Hand-off views for chip integration
 
 .PHONY: handoff handoff-views handoff-sdc handoff-gds handoff-descriptions handoff-ir-maps handoff-check \
         handoff-check-bad bist-description
@@ -8,8 +8,8 @@ HANDOFF_CORNERS := ss ff tt
 HANDOFF_MODES   := func shift capture bist
 HANDOFF_IR_DIR  ?= $(REPORT_DIR)
 
-# The views come from the final databases as they stand, and no stage is redone for them: the final
-# stage is made by its own target, and a missing input fails here.
+# The views come from the final databases as they stand, and no stage is redone for them. The final
+# stage has its own target, and a missing input fails here.
 handoff_inputs = $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.odb $(BUILD)/$(l)/final.v $(BUILD)/$(l)/final.gds \
                  $(BUILD)/$(l)/reports/final_facts.json) $(foreach c,$(HANDOFF_CORNERS),$(BUILD)/slc_bank/abstract/slc_bank_$(c).lib) \
                  $(slc_slice_BLOCK_LEFS)
@@ -18,8 +18,8 @@ handoff_require = @for file in $(1); do test -s $$file || { echo "handoff: missi
 corner_cell_libs = $(if $(filter ff,$(1)),$(CELL_LIBS_FF),$(if $(filter tt,$(1)),$(CELL_LIBS_TT),$(CELL_LIBS)))
 corner_bank_libs = $(if $(filter slc_slice,$(2)),$(BUILD)/slc_bank/abstract/slc_bank_$(1).lib)
 
-# One session a level and corner, because a session with several corners loaded gives the fast
-# corner's views the slow delays. The netlists and the abstract come with the slow corner.
+# We run one session per level and corner, because a session with several corners loaded gives
+# the fast corner's views the slow delays. The netlists and the abstract come with the slow corner.
 handoff_views = $(foreach l,$(LEVELS),$(foreach c,$(HANDOFF_CORNERS),handoff-views-$(l)-$(c)))
 view_level    = $(word 1,$(subst -, ,$(1)))
 view_corner   = $(word 2,$(subst -, ,$(1)))
@@ -38,7 +38,7 @@ $(handoff_views): handoff-views-%:
 	  WRITE_LEF=$(if $(filter ss,$(call view_corner,$*)),1,0) \
 	  $(PNR_RUN) -log $(HANDOFF_DIR)/logs/views_$*.log $(FLOW_DIR)/handoff/views.tcl > /dev/null
 
-# Boundary constraints, one file a mode, from the sign-off constraints on the routed slice
+# Boundary constraints, one file a mode
 handoff_sdcs = $(foreach m,$(HANDOFF_MODES),handoff-sdc-$(m))
 .PHONY: $(handoff_sdcs)
 
@@ -51,7 +51,7 @@ $(handoff_sdcs): handoff-sdc-%:
 	  FROM_DB=$(BUILD)/slc_slice/final.odb FLOW_SDC=constraints/slc_slice/signoff.sdc HANDOFF_DIR=$(HANDOFF_DIR) \
 	  $(PNR_RUN) -log $(HANDOFF_DIR)/logs/sdc_$*.log $(FLOW_DIR)/handoff/mode_sdc.tcl > /dev/null
 
-# Layout: the slice's stream with its fill and the bank's layout in place (make slc_slice-gds)
+# Layout with fill and the banks in place, as slc_slice-gds streams it
 handoff-gds:
 	$(call handoff_require,$(BUILD)/slc_slice/final.gds)
 	@mkdir -p $(HANDOFF_DIR)/gds
@@ -66,12 +66,12 @@ handoff-descriptions:
 	  --bank-netlist $(BUILD)/slc_bank/final.v --out $(HANDOFF_DIR)/test/slc_slice_scan_chains.txt
 	$(PYTHON) scripts/bist_description.py --out $(HANDOFF_DIR)/test/slc_slice_bist.rst
 
-# The committed copy
+# Committed copy
 bist-description:
 	@mkdir -p views
 	$(PYTHON) scripts/bist_description.py --out views/slc_slice_bist.rst
 
-# Drop maps of each level and workload, as make ir-maps draws them
+# Drop maps, as ir-maps draws them
 HANDOFF_IR_MAPS = $(foreach l,$(REPORT_LEVELS),$(foreach w,$(IR_WORKLOADS),$(foreach n,VDD VSS,$(l)_$(w)_$(n)_ir.png)))
 
 handoff-ir-maps:
@@ -80,10 +80,10 @@ handoff-ir-maps:
 	@mkdir -p $(HANDOFF_DIR)/ir
 	cp $(addprefix $(HANDOFF_IR_DIR)/,$(HANDOFF_IR_MAPS)) $(HANDOFF_DIR)/ir/
 
-# The timing models against flat timing of the routed slice: the top's netlist without physical
-# cells, its parasitics and each bank by its own model, at each corner. The model's delay arcs
-# carry no derate, while its checks do, so the comparison derates them as a user of the model
-# does any cell, with the factors of constraints/slc_slice/derates.tcl.
+# Timing models against flat timing
+# The flat side is the top's netlist without physical cells, its parasitics and each bank by its
+# own model, at each corner. The model's delay arcs carry no derate while its checks do, so we
+# derate the arcs as a user of the model would, with the factors of constraints/slc_slice/derates.tcl.
 LIBERTY_TOLERANCE    := 10
 LIBERTY_DELAY_DERATE := 0.95 1.05
 LIBERTY_INPUT_SLEW   := 10
@@ -114,8 +114,9 @@ handoff-check: $(handoff_flats)
 	  $(HANDOFF_DIR)/liberty/slc_slice_$(c).lib $(CHECK_DIR)/flat_$(c).tsv) \
 	  --tolerance $(LIBERTY_TOLERANCE) --delay-derate $(LIBERTY_DELAY_DERATE) --out $(CHECK_DIR)/liberty.rpt
 
-# The check on a bad model: the slow model passed off as the fast one, with the hold check of a
-# scan input turned into one on the falling edge. It passes only when the check fails on both.
+# Check of a bad model
+# The slow model is passed off as the fast one, and a scan input's hold check is moved to the
+# falling edge. This passes only when the check fails on both.
 LIBERTY_BAD_DIR = $(CHECK_DIR)/bad
 handoff-check-bad:
 	$(call handoff_require,$(HANDOFF_DIR)/liberty/slc_slice_ss.lib $(CHECK_DIR)/flat_ff.tsv)
@@ -131,7 +132,7 @@ handoff-check-bad:
 	  { echo "liberty_slow_as_fast: failed for another reason, see $(LIBERTY_BAD_DIR)/check.log"; exit 1; }
 	@echo "liberty_slow_as_fast: the check failed on its bad model, as it should"
 
-# Every view, checked, with a list of the files and their sizes
+# All views, checked and listed
 handoff: handoff-views handoff-sdc handoff-gds handoff-descriptions handoff-ir-maps
 	$(MAKE) --no-print-directory handoff-check
 	@cd $(HANDOFF_DIR) && find . -type f ! -path './logs/*' ! -path './check/*' ! -name MANIFEST.txt -printf '%s\t%P\n' |\

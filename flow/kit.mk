@@ -30,8 +30,8 @@ CELL_LEFS      = $(foreach vt,$(VT_LIST),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_2201
 MACRO_LEFS     = $(foreach m,$(MACRO_NAMES),$(LEF_DIR)/$(m).lef)
 RC_SCRIPT      = $(PLATFORM_DIR)/setRC.tcl
 
-# The flops map to DFFHQN, whose scan twin SDFH the scan stage swaps in. FAx1 stays out: its sum
-# output took 120 to 180 ps a stage at SS in the bank's parity trees, where XOR gates take 50.
+# The flops map to DFFHQN, whose scan twin SDFH the scan stage swaps in. FAx1 stays out because
+# its sum output took 120 to 180 ps a stage at SS in the bank's parity trees, where XOR gates take 50.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* FAx1*
 RCX_RULES      = $(PLATFORM_DIR)/rcx_patterns.rules
 CELL_GDS       = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

@@ -1,13 +1,12 @@
 #!/usr/bin/env python3
 """Feed points of the sign-off drop analysis, from the power stage's bump lists.
 
-The power stage writes one CSV per supply, a line per bump: x, y, pad width (um) and volts. Under
-each pad the grid has M9 straps of the bump's supply on lanes at the given x offsets from its
-centre, and the bump feeds them over the pad's length, so each bump becomes points along every
-lane's centre line under the pad, every STEP um. The result is a configuration include of
-[power] sources for the sign-off run.
+Each supply's CSV has a line per bump with x, y, pad width (um) and volts. Under each pad the
+grid has M9 straps of the bump's supply on lanes at the given x offsets from its centre, and the
+bump feeds them over the pad's length. So each bump becomes points every STEP um along every
+lane's centre line under the pad.
 
-Any line that does not parse, a supply with no bump, or a bump off the die stops the script.
+A line that does not parse, a supply with no bump or a bump off the die stops the script.
 """
 import argparse
 import sys

@@ -54,7 +54,7 @@ def bare(name):
 
 
 def net_key(reference):
-    """Net of a reference, None for a constant; a bus bit is written name[bit]."""
+    """Net of a reference as name or name[bit], or None for a constant."""
     found = KEY.match(reference.strip())
     if not found:
         return None
@@ -241,8 +241,9 @@ class Module:
 
 
 def walk(module, net, boundary, start, problems, limit):
-    """Elements (flop, inverters on the link into it, inversion at its output) from a net to the
-    port or block pin that ends the walk."""
+    """Elements from a net to the port or block pin that ends the walk.
+
+    Each element is the flop, the inverters on the link into it and the inversion at its output."""
     elements = []
     seen = set()
     previous = start

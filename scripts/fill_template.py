@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fills @NAME@ fields of a template from NAME=value words; a list value is quoted word by word."""
+"""Fills @NAME@ fields of a template from NAME=value words, quoting a list value word by word."""
 
 import re
 import sys

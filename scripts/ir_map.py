@@ -22,7 +22,7 @@ FONT = {
 }
 WIDE = {"m": (0, 26, 21, 21, 21)}
 
-# Colour scale from no drop to the worst: dark blue, cyan, yellow, red
+# Colour scale from no drop to the worst
 STOPS = np.array([[0.0, 20, 30, 110], [0.35, 0, 170, 200], [0.7, 250, 220, 40], [1.0, 200, 20, 20]])
 EMPTY = (70, 70, 70)
 BACKGROUND = (255, 255, 255)

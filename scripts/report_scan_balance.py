@@ -17,7 +17,7 @@ def read_chains(path):
     except OSError as error:
         raise DescriptionError(f"{path}: cannot read the chain description ({error.strerror})")
 
-    # Columns: the comment line that names them
+    # Column names from the header comment
     columns = None
     chains = []
     for number, raw in enumerate(lines, 1):

@@ -66,7 +66,7 @@ def measure(design, masters, sites, keepout):
         else:
             areas["logic"] += width * height
 
-    # Rows under a block or its keep-out: rows plus blocks less their union
+    # Rows under a block or its keep-out, as rows plus blocks less their union
     row_area = union_area(row_boxes)
     covered = row_area + union_area(blocked) - union_area(row_boxes + blocked) if blocked else 0.0
     die = tuple(value * scale for value in design.die)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""One line for each check of make signoff: the sign-off runs' checks, then the own steps."""
+"""One summary line for each check of make signoff."""
 import argparse
 import json
 import pathlib
@@ -15,7 +15,7 @@ def read_pending(path):
 
 
 def run_lines(name, folder):
-    """Lines of one run, and its state: pass, open (only pending rows fail) or fail.
+    """Lines of one run and its state, which is pass, open (only pending rows fail) or fail.
 
     A run with --only ends in PARTIAL at best, so such a run passes when every check it ran
     passed or had nothing to judge.

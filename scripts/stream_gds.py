@@ -50,7 +50,7 @@ def main():
             cell.copy_tree(library_cell)
             replaced.add(library_cell.name)
 
-    # A macro with no layout of its own stays an empty cell (a black box): its LEF pins and the
+    # A macro with no layout of its own stays an empty black box, because its LEF pins and the
     # supply rails beside them are an abstract, not drawn metal.
     macros = set()
     for lef in args.lef:

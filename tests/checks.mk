@@ -1,4 +1,4 @@
-# Simulation checks of the slice: known control outputs after reset, and scan shift
+# Simulation checks of the slice
 
 include tools/sim.mk
 
@@ -23,13 +23,13 @@ $(LVT_MODELS): $(CELL_MODELS)
 	@mkdir -p $(dir $@)
 	sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $^ > $@
 
-# check_run: name, top, sources, cell libraries, plusargs
+# $(call check_run,name,top,sources,cell libraries,plusargs)
 define check_run
 	@mkdir -p $(CHECKS_DIR)/$(1)
 	$(call sim_run,$(2),$(3),$(4),$(5)) 2>&1 | tee $(CHECKS_DIR)/$(1)/sim.log
 endef
 
-# expect_failure: name, pattern that the failure report must hold, top, sources, cell libraries, plusargs
+# $(call expect_failure,name,failure pattern,top,sources,cell libraries,plusargs)
 define expect_failure
 	@mkdir -p $(CHECKS_DIR)/$(1)
 	@if $(call sim_run,$(3),$(4),$(5),$(6)) > $(CHECKS_DIR)/$(1)/sim.log 2>&1; then\
@@ -40,7 +40,8 @@ define expect_failure
 	@echo "$(1): the check failed on its bad input, as it should"
 endef
 
-# mutant: bad case (a sed script), source file, folder; writes the changed copy and its file list
+# $(call mutant,sed script,source file,folder)
+# Writes the changed copy and its file list.
 define mutant
 	@mkdir -p $(3)
 	sed -f $(1) $(2) > $(3)/$(notdir $(2))
@@ -64,7 +65,7 @@ xcheck-bad: $(SLICE_RTL)
 	$(call expect_failure,xcheck-bad,unknown in [0-9]+ samples,slc_xcheck_tb,\
 	  tests/xcheck/xcheck.f $(MACRO_MODELS) $(CHECKS_DIR)/xcheck-bad/rtl.f,$(CELL_MODELS))
 
-# Scan shift: clock slots alone on the RTL, every chain on the netlist
+# Scan shift, clock slots on the RTL and every chain on the netlist
 scan-sim: $(SLICE_RTL)
 	$(call check_run,scan-sim,slc_scan_tb,tests/scan/scan.f $(MACRO_MODELS) $(SLICE_RTL),$(CELL_MODELS),+no_chains)
 

@@ -1,4 +1,4 @@
-# Bank power and static drop under the full-rate shift workload, from the routed bank
+# Bank power and drop in shift
 
 .PHONY: bank-shift-drop bank-shift-drop-bad
 
@@ -14,7 +14,7 @@ SHIFT_DROP_CASES    := tests/cases/bank_shift_drop
 # The analysis shares the machine with other runs.
 bank-shift-drop bank-shift-drop-bad: THREADS := 4
 
-# shift_drop_analysis: folder, activity dump
+# $(call shift_drop_analysis,folder,activity dump)
 shift_drop_analysis = mkdir -p $(1) && rm -f $(1)/*.rpt $(1)/drop_*.csv $(1)/report.txt &&\
   $(PYTHON) tests/power/shift_drop.py macros --workload $(SHIFT_DROP_WORKLOAD) --out $(1)/macro_power.txt &&\
   OUT_DIR=$(1) CELL_LIBS_TT='$(CELL_LIBS_TT)' BANK_DB=$(SHIFT_DROP_BANK)/final.odb \
@@ -23,13 +23,13 @@ shift_drop_analysis = mkdir -p $(1) && rm -f $(1)/*.rpt $(1)/drop_*.csv $(1)/rep
   SUPPLY_VOLTS=$(IR_SUPPLY) SUPPLY_PIN_LAYER=$(slc_bank_SUPPLY_PIN_LAYER) \
   $(PNR_RUN) -log $(1)/analysis.log tests/power/bank_shift_drop.tcl > /dev/null
 
-# shift_drop_judge: folder, simulation log
+# $(call shift_drop_judge,folder,simulation log)
 shift_drop_judge = $(PYTHON) tests/power/shift_drop.py judge --folder $(1) --sim-log $(2) \
   --workload $(SHIFT_DROP_WORKLOAD) --limits $(SHIFT_DROP_LIMITS) --scope $(SHIFT_DROP_SCOPE) \
   --period $(SHIFT_DROP_PERIOD) --supply $(IR_SUPPLY) --out $(1)/report.txt
 
-# Every bank runs on its netlist, in two states from a random start: unreset flops would otherwise
-# hold X through the shift and show no toggles. The dump covers the first burst of shift.
+# Every bank runs on its netlist in two states from a random start, because unreset flops would
+# otherwise hold X through the shift and show no toggles. The dump covers the first burst of shift.
 bank-shift-drop: $(LVT_MODELS)
 	$(call require,$(SHIFT_DROP_BANK)/final.odb $(SHIFT_DROP_BANK)/final.spef $(SHIFT_DROP_BANK)/final.v)
 	@mkdir -p $(SHIFT_DROP_DIR)
@@ -42,9 +42,10 @@ bank-shift-drop: $(LVT_MODELS)
 	  { echo "bank-shift-drop: the analysis failed, see $(SHIFT_DROP_DIR)/analysis.log"; exit 1; }
 	$(call shift_drop_judge,$(SHIFT_DROP_DIR),$(SHIFT_DROP_DIR)/sim.log)
 
-# Three bad inputs: a dump without bank 0's scope, which stops the analysis before it reports;
-# a dump of bank 0's ports alone, which leaves its inner pins without activity; and that run
-# judged again on a power report with a figure lost from its Clock row
+# Bad inputs
+# A dump without bank 0's scope stops the analysis before it reports. A dump of bank 0's ports
+# alone leaves its inner pins without activity, and that run is judged again on a power report
+# with a figure lost from its Clock row.
 SHIFT_DROP_BAD_DIR := $(CHECKS_DIR)/bank-shift-drop-bad
 bank-shift-drop-bad:
 	$(call require,$(SHIFT_DROP_BANK)/final.odb $(SHIFT_DROP_BANK)/final.spef)

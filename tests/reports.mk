@@ -9,7 +9,7 @@ REPORT_DIR     ?= $(BUILD)/reports
 REPORT_CHAINS  ?= $(REPORT_SOURCE)/slc_slice/scan_chains.txt
 SIGNOFF_RUNS   ?= $(REPORT_SOURCE)/signoff
 
-# Every threshold voltage's cell LEF, so that a cell of any flavour is recognised
+# Cell LEFs of every threshold voltage, so that any flavour is recognised
 REPORT_LEFS     = $(TECH_LEF) $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
 BANK_LEF        = $(REPORT_SOURCE)/slc_bank/abstract/slc_bank.lef
 level_lefs      = $(REPORT_LEFS) $(if $(filter slc_slice,$(1)),$(BANK_LEF))
@@ -44,8 +44,7 @@ report-scan-balance:
 	$(PYTHON) scripts/report_scan_balance.py $(REPORT_CHAINS) --max-spread $(SCAN_SPREAD_MAX_PCT) \
 	  --out $(REPORT_DIR)/scan_balance.txt
 
-# Hold buffers of the top by the class of path they serve (scan links, mesh inputs, paths from the
-# banks, functional paths, outputs)
+# Hold buffers of the top by path class
 report-hold-classes:
 	@mkdir -p $(REPORT_DIR)
 	$(call level_env,slc_slice) $(call block_env,slc_slice) FROM_DB=$(REPORT_SOURCE)/slc_slice/$(LEVEL_STAGE).odb \
@@ -53,12 +52,13 @@ report-hold-classes:
 	  $(PNR_RUN) -log $(REPORT_DIR)/hold_classes_slc_slice.log $(FLOW_DIR)/common/hold_classes.tcl > /dev/null
 	cat $(REPORT_DIR)/hold_classes_slc_slice.txt
 
-# Drop maps from the node voltages that a sign-off run leaves in its ir folder, one run a level
-# and workload (signoff/LEVEL.toml -D workload=W, in its default folder or as SIGNOFF_RUNS/LEVEL-W)
+# Drop maps from the node voltages in each sign-off run's ir folder
+# One run of signoff/LEVEL.toml a level and workload is read, from its default folder or from
+# SIGNOFF_RUNS/LEVEL-W.
 ir-maps: $(foreach l,$(REPORT_LEVELS),$(foreach w,$(IR_WORKLOADS),ir-map-$(l)-$(w)))
 
 # The bank's shift workload is drawn from the project's own check, which stands in for the
-# sign-off's power check there (tests/checks.rst).
+# sign-off's power check there (Simulation checks of the slice, Bank power and drop in shift).
 ir_run      = $(if $(filter slc_bank-shift,$(1)),$(CHECKS_DIR)/bank-shift-drop,$(SIGNOFF_RUNS)/$(1))
 ir_voltages = $(if $(filter slc_bank-shift,$(1)),drop_{net}.csv,ir/{net}.voltage.csv)
 
@@ -68,7 +68,8 @@ ir-map-%:
 	  --supply $(IR_SUPPLY) --def $(call level_def,$(firstword $(subst -, ,$*))) --label $(subst -,_,$*) \
 	  --out-dir $(REPORT_DIR)
 
-# Each report on a bad input: passes only when the report fails, with its reason
+# Reports on bad inputs
+# Each passes only when the report fails, for its own reason.
 REPORT_CASES := tests/cases/reports
 BAD_DIR       = $(REPORT_DIR)/bad
 

@@ -1,4 +1,4 @@
-# Flat timing of the slice across the bank boundaries, and clock skew by partition
+# Flat timing and clock skew of the slice
 
 .PHONY: slc_slice-flat slc_slice-skew slc_slice-flat-estimates check-timing-bad
 
@@ -26,8 +26,9 @@ flat_header = printf '%-8s %-6s %10s %10s %12s %12s %11s %11s %8s  %s\n' Mode Co
 skew_header = printf '%-8s %-6s %-12s %7s %10s %-8s %10s %8s  %s\n' Mode Corner Clock Sinks \
               'Worst (ps)' 'Part' 'Slice (ps)' 'Time (s)' Result
 
-# run_table: script, modes, clocks, header, output folder. Every mode and corner runs even after a
-# failure, and the table shows a run that left no summary as failed.
+# $(call run_table,script,modes,clocks,header,output folder)
+# Every mode and corner runs even after a failure, and the table shows a run that left no summary
+# as failed.
 define run_table
 	@mkdir -p $(5)
 	@failed=0;\
@@ -57,15 +58,16 @@ slc_slice-flat-estimates:
 
 flat_estimates = $(if $(filter estimated,$(FLAT_PARASITICS)),slc_slice-flat-estimates)
 
-# Every mode at both corners; reports in FLAT_OUT/<mode>_<corner>.rpt and the table in summary.rpt
+# Every mode at both corners, tabled in summary.rpt
 slc_slice-flat: $(flat_estimates)
 	$(call run_table,$(FLOW_DIR)/common/flat_timing.tcl,$(FLAT_MODES),$(FLAT_CLOCKS),$(flat_header),$(FLAT_OUT))
 
-# Skew needs the clock tree, so clocks always propagate, and before the tree the limits fail.
+# Skew needs the clock tree, so clocks always propagate and the limits fail before the tree.
 slc_slice-skew: $(flat_estimates)
 	$(call run_table,$(FLOW_DIR)/common/clock_skew.tcl,$(SKEW_MODES),propagated,$(skew_header),$(FLAT_OUT)/skew)
 
-# Both scripts on their bad inputs: this passes only when each fails, and for its own reason
+# Both scripts on bad inputs
+# This passes only when each fails, for its own reason.
 BAD_DIR = $(FLAT_OUT)/bad
 check-timing-bad: $(flat_estimates)
 	@mkdir -p $(BAD_DIR)

@@ -5,8 +5,8 @@ if {$port_drivers} {
 set_load 5 [all_outputs]
 
 # Boundary budget
-# Each data port has 300 ps inside the bank. The other 700 ps are the top's wires and far register
-# (600 ps) and the skew held back across the slice (100 ps).
+# Each data port gets 300 ps inside the bank. The other 700 ps go to the top's wires and far
+# register (600 ps) and to the skew held back across the slice (100 ps).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $bank_clock]
 set data_inputs [all_inputs -no_clocks]

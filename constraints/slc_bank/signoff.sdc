@@ -1,4 +1,4 @@
-# Bank partition in one sign-off mode: func, shift, capture or bist
+# Bank constraints in one sign-off mode
 set timing_mode $::env(SIGNOFF_MODE)
 set port_drivers 1
 set constraints_dir [file dirname [info script]]

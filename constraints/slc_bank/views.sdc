@@ -1,6 +1,6 @@
-# Bank partition for writing its timing views
-# The top's clock tree drives the clock port, and a port driver would add its delay to every arc of
-# the views, so they are written without drivers.
+# Bank constraints for its timing views
+# The top's clock tree drives the clock port, and a port driver would add its delay to every arc,
+# so we write the views without drivers.
 set timing_mode func
 set port_drivers 0
 set constraints_dir [file dirname [info script]]

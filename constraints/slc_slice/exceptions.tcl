@@ -1,6 +1,6 @@
 # Asynchronous resets
 # Each reset asserts at once and is released through a two-flop synchronizer in its own domain,
-# so the pin gets a bound of one core period and no removal check.
+# so we bound the pin by one core period and drop the removal check.
 set reset_ports [get_ports {core_rst_n fab_rst_n jtag_trst_n}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
@@ -12,19 +12,22 @@ if {$timing_mode eq "shift"} {
 } else {
   set core_clocks [get_clocks core_clk]
 }
-# Fabric to core: the request through a two-flop synchronizer, with address, write flag and data
-# held in a register that does not change while the request is high.
+# Fabric to core
+# The request crosses through a two-flop synchronizer. Address, write flag and data sit in a
+# register that does not change while the request is high.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks fab_clk] -to $core_clocks
 set_false_path -hold -from [get_clocks fab_clk] -to $core_clocks
-# Core to fabric: acknowledge and core-ready through two-flop synchronizers, with the read data
-# registered before the acknowledge rises and held until the next request.
+# Core to fabric
+# Acknowledge and core-ready cross through two-flop synchronizers. The read data is registered
+# before the acknowledge rises and held until the next request.
 set_max_delay 1000 -ignore_clock_latency -from $core_clocks -to [get_clocks fab_clk]
 set_false_path -hold -from $core_clocks -to [get_clocks fab_clk]
-# TAP to core: test_mode, bist_mode and bist_start, static levels through the mode synchronizer.
+# TAP to core
+# test_mode, bist_mode and bist_start are static levels that cross through the mode synchronizer.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks jtag_tck] -to $core_clocks
 set_false_path -hold -from [get_clocks jtag_tck] -to $core_clocks
-# Core to TAP: BIST done and fail flags, levels that are static while read, through the TAP's status
-# synchronizer.
+# Core to TAP
+# The BIST done and fail flags are static while read and cross through the TAP's status synchronizer.
 set_max_delay 1000 -ignore_clock_latency -from $core_clocks -to [get_clocks jtag_tck]
 set_false_path -hold -from $core_clocks -to [get_clocks jtag_tck]
 
@@ -44,10 +47,10 @@ if {[llength $scan_enable_register] != 1} {
   error "the scan enable register matches [llength $scan_enable_register] cells, not one"
 }
 set scan_enable_pins [get_pins -hierarchical -quiet {*/SE u_bank*/scan_en}]
-# The register reaches the scan enables of the flops, the clock gates and the banks with two cycles
-# for setup, and keeps its hold check at the launch edge. The clock generator changes it only while
-# every group's clock is stopped, with no pulse at the edge that changes it nor at the next one, as
-# the clock generator's assertion scan_enable_stopped checks. The cycles are counted on the launching
-# core_clk, since in shift the capturing clocks are the 4 ns phases.
+# We give the register two cycles of setup to the scan enables of the flops, the clock gates and the
+# banks, and keep its hold check at the launch edge. The clock generator changes it only while every
+# group's clock is stopped, with no pulse at the changing edge or the next one, and its assertion
+# scan_enable_stopped checks this. The cycles count on the launching core_clk, because in shift the
+# capturing clocks are the 4 ns phases.
 set_multicycle_path 2 -setup -start -from $scan_enable_register -to $scan_enable_pins
 set_multicycle_path 1 -hold -start -from $scan_enable_register -to $scan_enable_pins

@@ -1,6 +1,6 @@
 # Case analysis by mode
-# Synthesis stores each register's value uncomplemented, so where a register's only output is QN the
-# constant goes there inverted.
+# Synthesis stores each register's value uncomplemented, so where a register's only output is QN
+# we put the constant there inverted.
 proc register_case {value register} {
   set output [get_pins -quiet $register/Q]
   if {[llength $output]} {
@@ -10,13 +10,13 @@ proc register_case {value register} {
   }
 }
 
-# Core-side copies of the TAP's test_mode and bist_mode, and the enable of the scan clock's gate
+# Mode registers and scan clock enable
 set test_mode_register {u_mode_sync.stage2[0]*}
 set bist_mode_register {u_mode_sync.stage2[1]*}
 set scan_clock_enable {u_clkgen.scan_clk_enable*}
-# The clock generator's group scan enable (u_clkgen/ in synthesis, which keeps the generator's
-# border), which drives the scan enables of the top's flops. It is 0 whenever test mode is off, and
-# in capture the clocks pulse only in the frames where it is 0.
+# The group scan enable drives the scan enables of the top's flops. It sits under u_clkgen/ in
+# synthesis, which keeps the generator's border. It is 0 whenever test mode is off, and in capture
+# the clocks pulse only in the frames where it is 0.
 set group_scan_enable [get_cells -quiet {u_clkgen/group_scan_en* u_clkgen.group_scan_en*}]
 if {[llength $group_scan_enable] != 1} {
   error "the group scan enable register matches [llength $group_scan_enable] cells, not one"
@@ -25,7 +25,6 @@ set group_scan_enable [get_full_name $group_scan_enable]
 
 switch -exact -- $timing_mode {
   func {
-    # Functional mode: no test, no BIST, and the scan enable low.
     set_case_analysis 0 [get_ports scan_en]
     register_case 0 $test_mode_register
     register_case 0 $bist_mode_register
@@ -34,26 +33,25 @@ switch -exact -- $timing_mode {
     register_case 0 $group_scan_enable
   }
   shift {
-    # Shift: test mode with the scan enable high. Test mode excludes BIST.
+    # Test mode excludes BIST
     set_case_analysis 1 [get_ports scan_en]
     register_case 1 $test_mode_register
     register_case 0 $bist_mode_register
   }
   capture {
-    # Capture: test mode with the scan enable low. Test mode excludes BIST.
     set_case_analysis 0 [get_ports scan_en]
     register_case 1 $test_mode_register
     register_case 0 $bist_mode_register
-    # Outside shift the generator holds the scan clock's gate shut, so scan_clk stays low.
+    # Scan clock gate shut
     register_case 0 $scan_clock_enable
     register_case 0 $group_scan_enable
   }
   bist {
-    # BIST: bist_mode excludes test mode, and the scan enable acts only in test mode.
+    # bist_mode excludes test mode, and the scan enable acts only in test mode.
     register_case 1 $bist_mode_register
     register_case 0 $test_mode_register
     set_case_analysis 0 [get_ports scan_en]
-    # Outside shift the generator holds the scan clock's gate shut, so scan_clk stays low.
+    # Scan clock gate shut
     register_case 0 $scan_clock_enable
     register_case 0 $group_scan_enable
   }

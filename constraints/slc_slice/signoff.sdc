@@ -1,4 +1,4 @@
-# Slice top in one sign-off mode: func, shift, capture or bist
+# Slice constraints in one sign-off mode
 set timing_mode $::env(SIGNOFF_MODE)
 set constraints_dir [file dirname [info script]]
 

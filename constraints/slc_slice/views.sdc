@@ -1,7 +1,7 @@
-# Slice for writing its timing views
+# Slice constraints for its timing views
 # The views serve every mode, so they take the flow's constraints, in which test_mode, bist_mode and
-# the scan enable stay free. Integration sets its own drivers and budgets at the ports: a driver here
-# would add its delay to every arc, so the views are written without drivers and without budgets.
+# the scan enable stay free. Integration sets its own drivers and budgets at the ports, and a driver
+# here would add its delay to every arc, so we write the views without drivers or budgets.
 set timing_mode flow
 set constraints_dir [file dirname [info script]]
 

@@ -1,12 +1,12 @@
-# Views of the bank for the top: abstract LEF and a timing model at one corner a session
+# Bank abstract and timing model, one corner a session
 
 if {[string match *final.odb $::env(FROM_DB)]} {
   set ::clock_tree_built 1
 }
 source $::env(FLOW_DIR)/common/open.tcl
 
-# A routed bank is timed on its extracted wires; a placed one, with no tree yet, on estimates, and
-# its library's name says so.
+# A routed bank is timed on its extracted wires and a placed one, with no tree yet, on estimates.
+# The library's name says which.
 set corner $::env(CORNER)
 if {[info exists ::clock_tree_built]} {
   read_spef $::env(STAGE_DIR)/final.spef

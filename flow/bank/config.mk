@@ -1,4 +1,4 @@
-# Bank partition: outline, layers, pins and scan
+# Bank partition settings
 
 slc_bank_DESIGN_TOP         := slc_bank
 slc_bank_RTL_DIRS           := rtl/common rtl/bank

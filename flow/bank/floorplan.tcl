@@ -1,4 +1,4 @@
-# Bank floorplan: outline, macro rows, keep-outs, taps and pins on the spine edge
+# Bank floorplan
 
 source $::env(FLOW_DIR)/common/open.tcl
 
@@ -12,7 +12,7 @@ initialize_floorplan -site asap7sc7p5t \
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Macros by kind, in name order: group-major for the data arrays
+# Macros by kind in name order, group-major for the data arrays
 proc instances_of {master_name} {
   set names {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -40,8 +40,8 @@ if {[llength $word_macros] != 16 || [llength $check_macros] != 4 || [llength $ta
   error "bank floorplan expects 16 word, 4 check and 3 tag macros"
 }
 
-# Macro places snap to the sites in x; place_macro then moves each by up to half an M4 pitch
-# in y to put its pins on tracks, so the rows keep that much room from the core's edge.
+# Macro places snap to the sites in x. place_macro then moves each by up to half an M4 pitch in y
+# to put its pins on tracks, so the rows keep that much room from the core's edge.
 set x_grid 0.054
 set y_grid 0.048
 set core_bottom [expr {0.27 + $y_grid}]
@@ -50,8 +50,9 @@ proc snap {value grid} {
   return [expr {floor($value / $grid + 1e-6) * $grid}]
 }
 
-# Data rows: groups 0 and 1 along the north edge, 2 and 3 along the south edge.
-# Each pair faces its pin edges across one channel, the left macro mirrored.
+# Data rows
+# Groups 0 and 1 go along the north edge and 2 and 3 along the south edge. Each pair faces its pin
+# edges across one channel, with the left macro mirrored.
 set edge_margin 1.08
 set back_gap    1.08
 set macro_width [width_of [lindex $word_macros 0]]
@@ -77,8 +78,9 @@ foreach north $pairs_north south $pairs_south {
   set x [expr {$x + 2 * $macro_width + $channel + $back_gap}]
 }
 
-# Tag macros in the middle band, west of the datapath: the first two face a channel,
-# the third faces the logic to its east.
+# Tag macros
+# They stand in the middle band west of the datapath. The first two face a channel and the third
+# faces the logic to its east.
 set band_bottom [ord::dbu_to_microns [[[[ord::get_db_block] findInst [lindex $word_macros 8]] getBBox] yMax]]
 set band_top    [ord::dbu_to_microns [[[[ord::get_db_block] findInst [lindex $word_macros 0]] getBBox] yMin]]
 set tag_width  [width_of [lindex $tag_macros 0]]
@@ -97,13 +99,13 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# Keep-outs: rows stop a halo short of every macro
+# Keep-outs around the macros
 set halo $::env(MACRO_KEEPOUT)
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo
 
-# Pins on the spine edge, centred on the middle band, one stretch per bus from north to south
+# Pins on the spine edge, centred on the middle band
 set bus_groups {
   {req_*}
   {rsp_*}
@@ -113,7 +115,7 @@ set bus_groups {
   {miss_*}
   {evict_* wb_ack_*}
 }
-# On two layers a pin every 0.08 um leaves each layer's pins two tracks apart or more.
+# On two layers a pin every 0.08 um keeps each layer's pins at least two tracks apart.
 set pin_pitch 0.08
 set pin_count 0
 foreach patterns $bus_groups {

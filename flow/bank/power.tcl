@@ -1,4 +1,4 @@
-# Bank power grid: M1 and M2 rails, M5 and M6 straps, M5 straps over the macros, pins on M6
+# Bank power grid
 
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/supply.tcl
@@ -8,16 +8,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $::env(SUPPLY_PIN_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-# M5 straps every 1.8 um: the rails under the densest cells carry the drop, which at 5.4 um was
-# 1.2% and at 2.7 um 0.32% with the spare cells in, against the bank's 0.3%.
+# We put M5 straps every 1.8 um because the rails under the densest cells carry the drop. With the
+# spare cells in it was 1.2% at 5.4 um and 0.32% at 2.7 um, against the bank's 0.3% limit.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The macros' supply pins are M4 rails: M5 straps cross them at a finer pitch. The grid's halo
-# stays inside the rows' keep-out, so that the core straps still reach the last rail before a macro.
+# The macros' supply pins are M4 rails, so M5 straps cross them at a finer pitch. The grid's halo
+# stays inside the rows' keep-out so that the core straps still reach the last rail before a macro.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram.*} -halo {0.5}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}

@@ -1,4 +1,4 @@
-# Bank spare cells: 18 clusters over the middle band between the rows of data macros
+# Bank spare cells in the middle band
 
 set die [[ord::get_db_block] getDieArea]
 set band_bottom [$die yMin]

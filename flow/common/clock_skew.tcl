@@ -1,4 +1,4 @@
-# Clock arrival at every register of the flat slice, and skew within each partition and across the slice
+# Clock arrival and skew of the flat slice
 
 set started [clock milliseconds]
 source [file join [file dirname [info script]] flat_open.tcl]
@@ -30,10 +30,10 @@ proc partition {name} {
   return top
 }
 
-# Arrival of one clock edge at a register's clock pin, midway between early and late so that the
-# derates cancel, or nothing where case analysis stops the clock. At most one of the pin's
-# transitions may come from that edge: a clock that reaches it both ways has passed a non-unate
-# cell and has no single arrival.
+# Arrival of one clock edge at a clock pin
+# We take the midpoint of early and late so that the derates cancel, and return nothing where case
+# analysis stops the clock. At most one of the pin's transitions may come from the edge, since a
+# clock that reaches it both ways has passed a non-unate cell and has no single arrival.
 proc edge_arrival {pin clock_name edge} {
   with_output_to_variable text { report_arrival $pin }
   set head "($clock_name $edge) "
@@ -58,7 +58,7 @@ proc edge_arrival {pin clock_name edge} {
 }
 
 # Arrivals
-# Registers are taken by the source edge that triggers them, so a falling-edge flop counts from the
+# Registers go by the source edge that triggers them, so a falling-edge flop counts from the
 # clock's fall. Latency is the arrival less the ideal edge.
 set registers {}
 set macros {}

@@ -1,4 +1,4 @@
-# Clock tree, then setup and hold repair against the built tree at SS and FF
+# Clock tree and repair
 
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common/open.tcl
@@ -6,11 +6,11 @@ set stage cts
 file mkdir $::env(STAGE_DIR)/reports
 
 # Clock wires
-# The kit's estimate for clock wires is M2-like; the tree is routed on M5 and above where it can.
+# The kit's estimate for clock wires is M2-like, but the tree is routed on M5 and above where it can.
 set_wire_rc -clock -layer M5
 
 # Tree
-# Skew is bounded so that the tree builder does not trade it for data path slack: the partitions
+# We bound the skew so that the tree builder does not trade it for data path slack. The partitions
 # must stay within 80 ps, and the bound leaves room for routing.
 # A level with a trunk of its own builds it in its flow folder and runs the tree builder below it.
 set trunk_script [file join $::env(LEVEL_FLOW_DIR) cts_trunk.tcl]

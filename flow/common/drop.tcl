@@ -1,6 +1,7 @@
-# Static drop on each supply at SS, from the placed cells' power
+# Static drop at SS
 
-# The kit gives M8 and M9 no resistance, which stops the analysis: these are its extraction rules'.
+# The kit gives M8 and M9 no resistance, which stops the analysis, so we set the values of its
+# extraction rules.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 

@@ -1,4 +1,4 @@
-# Timing ECO on the routed design: setup and hold repair on extracted wires, then an incremental route
+# Timing ECO on the routed design
 
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common/open.tcl

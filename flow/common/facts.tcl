@@ -1,4 +1,4 @@
-# Facts of the placed design for the floorplan check, as JSON
+# Placed design facts for the floorplan check
 
 set block [ord::get_db_block]
 proc um {dbu} {
@@ -62,7 +62,7 @@ foreach inst $macros {
 }
 puts $out "\n  \],"
 
-# Pins: layer and place of each port, supplies apart
+# Port layers and places, supplies apart
 puts $out "  \"ports\": \["
 set separator ""
 foreach bterm [$block getBTerms] {
@@ -92,7 +92,7 @@ foreach net [$block getNets] {
 }
 puts $out "  \"supply_layers\": \[[join [lmap layer [dict keys $supply_layers] {quoted $layer}] {, }]\],"
 
-# Supply pins of cells and macros that no supply net reaches
+# Unconnected supply pins
 set unconnected {}
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {

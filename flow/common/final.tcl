@@ -1,4 +1,4 @@
-# Fill, hand-off views and timing on extracted wires
+# Fill, views and final timing
 
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common/open.tcl

@@ -1,4 +1,4 @@
-# Wires of one placed level as estimated SPEF, for flat timing before extraction
+# Estimated SPEF of one placed level
 
 source $::env(FLOW_DIR)/common/open.tcl
 

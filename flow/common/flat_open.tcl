@@ -1,4 +1,4 @@
-# The slice flat at one corner: the top's netlist, each bank by its own gates, and their parasitics
+# Flat slice at one corner
 
 set mode $::env(SIGNOFF_MODE)
 set corner $::env(CORNER)
@@ -28,7 +28,8 @@ foreach name $inputs {
     lappend missing "$name ($::env($name))"
   }
 }
-# The macros have a typical view only, which serves at both corners; the constraints widen their derates.
+# The macros have a typical view only, which serves at both corners. The constraints widen their
+# derates.
 set libs [concat $cell_libs $::env(MACRO_LIBS)]
 if {![llength $cell_libs]} {
   lappend missing "cell libraries at $corner (none given)"
@@ -58,7 +59,7 @@ if {[regexp -line {^.*STA-0201.*$} $link_messages mismatch]} {
 }
 
 # Without LEF the linker leaves a cell that no library or module defines as an empty box. Only the
-# kit's physical cells may stay so: an empty bank would drop every path through it.
+# kit's physical cells may stay so, because an empty bank would drop every path through it.
 foreach bank $banks {
   set instance [get_cells -quiet $bank]
   if {![llength $instance] || ![get_property $instance is_hierarchical]} {

@@ -1,4 +1,4 @@
-# Flat timing of the slice in one sign-off mode at one corner, with the paths across the bank boundaries
+# Flat slice timing in one mode and corner
 
 set started [clock milliseconds]
 source [file join [file dirname [info script]] flat_open.tcl]
@@ -34,8 +34,8 @@ with_output_to_variable worst_hold_path {
 with_output_to_variable constraint_check { check_setup -verbose }
 
 # Paths across the bank boundaries
-# Paths are taken through the bank's data pins, in for top to bank and out for bank to top, and the
-# worst whose ends lie in different partitions is kept. The clock pin carries no data path.
+# We take paths through the bank's data pins, inputs for top to bank and outputs for bank to top,
+# and keep the worst whose ends lie in different partitions. The clock pin carries no data path.
 set crossings {}
 set crossing_paths {}
 set cross_slack [dict create max "" min ""]

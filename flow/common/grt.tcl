@@ -1,4 +1,4 @@
-# Global routing, with timing repair on the global routes
+# Global routing and repair
 
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common/open.tcl

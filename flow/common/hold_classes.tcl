@@ -5,7 +5,7 @@ read_db $::env(FROM_DB)
 set block [ord::get_db_block]
 proc is_hold {inst} { return [string match hold* [$inst getName]] }
 proc source_of {net} {
-  # first driver that is not a hold buffer
+  # First driver that is not a hold buffer
   while 1 {
     foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] } }
     set driver ""
@@ -34,7 +34,7 @@ proc sinks_of {net} {
   }
   return $out
 }
-# chains: a hold buffer whose input is driven by a non-hold cell heads a chain
+# Chains, each headed by a hold buffer with a non-hold driver
 set classes [dict create]
 set heads 0
 set count [dict create]
@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
   set out ""
   foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set out [$iterm getNet] } }
   set sinks [sinks_of $out]
-  # class of this buffer by the sinks it serves
+  # Class by the sinks served
   set path_class ""
   set source_name [lindex $src 1]
   set scan 0; set bank_loads 0; set functional 0; set outputs 0

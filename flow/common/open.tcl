@@ -1,10 +1,10 @@
-# Views and design of one level, from the netlist or from a saved stage
+# Open one level
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {
   read_lef $lef
 }
-# SS alone up to placement; from the clock tree on, FF too, so that hold is repaired where it binds
+# SS alone up to placement, then FF too so that hold is repaired where it binds
 set two_corners [expr {[info exists ::clock_tree_built] && $::clock_tree_built && ![info exists ::env(CORNER)]}]
 if {$two_corners} {
   define_corners ss ff

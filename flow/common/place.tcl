@@ -1,10 +1,10 @@
-# Placement: spare cells, global placement, scan chains by place, buffering, legal placement, timing and congestion
+# Placement
 
 source $::env(FLOW_DIR)/common/open.tcl
 set stage place
 file mkdir $::env(STAGE_DIR)/reports
 
-# Spare cells, on the levels that plan them
+# Spare cells
 if {[info exists ::env(SPARE_PLAN)] && $::env(SPARE_PLAN) ne ""} {
   source $::env(SPARE_PLAN)
 }
@@ -14,7 +14,7 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed 1
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
 global_placement -incremental -density $::env(PLACE_DENSITY) -random_seed 1
 
-# Every port meets a buffer of its own, so that the partition's ports see one known load and driver.
+# Every port gets a buffer of its own so that the partition's ports see one known load and driver.
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design

@@ -1,4 +1,4 @@
-# Scan chains stitched by place: a serpentine over bands of the die, cut into balanced chains
+# Scan chains stitched by place
 
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)

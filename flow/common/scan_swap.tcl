@@ -2,10 +2,10 @@
 
 source $::env(FLOW_DIR)/common/open.tcl
 
-# SDFHx<n> has the pins of DFFHQNx<n> and adds SE and SI; QN is the same function with SE at 0.
+# SDFHx<n> has the pins of DFFHQNx<n> plus SE and SI, and its QN is the same function with SE at 0.
 set block [ord::get_db_block]
-# The scan enable comes from a port, or from the net on a pin that the clock generator's
-# frame-aligned enable drives (SCAN_ENABLE_PIN as instance/pin).
+# The scan enable comes from a port or from the clock generator's frame-aligned enable, given as
+# instance/pin in SCAN_ENABLE_PIN.
 set enable_source $::env(SCAN_ENABLE_PIN)
 if {[regexp {^(.+)/([^/]+)$} $enable_source -> enable_inst enable_pin]} {
   set scan_enable [[[$block findInst $enable_inst] findITerm $enable_pin] getNet]

@@ -1,8 +1,8 @@
 # Chain tails on registers with a reset
 
-# Outside test mode scan_out follows each chain's last register. One without a reset leaves the
-# port unknown after reset, so every chain ends on the reset register nearest its scan_out pin,
-# taken from wherever it stood. Chains change length by one at most.
+# Outside test mode scan_out follows each chain's last register, and one without a reset leaves the
+# port unknown after reset. We end every chain on the reset register nearest its scan_out pin,
+# taken from wherever it stood, so chains change length by one at most.
 proc reset_register {inst} {
   set name [$inst getName]
   return [expr {[string match {*$_SDFF*} $name] && ![string match -nocase *sync* $name]}]
@@ -17,7 +17,7 @@ proc term_location {term} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# chains: lists of flops from scan_in to scan_out; targets: each chain's scan_out term
+# Chains are flop lists from scan_in to scan_out, and targets are their scan_out terms.
 proc end_chains_on_reset {chains targets} {
   set candidates {}
   foreach chain $chains {

@@ -1,11 +1,11 @@
-# Spare cells for metal-only changes, fixed on a coarse grid before global placement
+# Spare cells for metal-only changes
 
-# The level's own spare.tcl sets spare_region (x0 y0 x1 y1 in um), spare_rows and spare_columns.
+# The level's spare.tcl sets spare_region (x0 y0 x1 y1 in um), spare_rows and spare_columns.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# One cluster, in its order along the row, with the tie net of each gate's inputs. The kit has
-# no 2:1 mux, so AO22 stands in for one.
+# One cluster in row order, with the tie net of each gate's inputs
+# The kit has no 2:1 mux, so AO22 stands in for one.
 set spare_cells {
   nand2  NAND2x1_ASAP7_75t_R   high
   aoi22  AOI22x1_ASAP7_75t_R   high
@@ -114,8 +114,9 @@ proc nearest_stretch {target_x target_y} {
 
 set spare_spacing [expr {min(($region_x1 - $region_x0) / $spare_columns, ($region_y1 - $region_y0) / $spare_rows) / 2}]
 
-# Clusters: inputs on the cluster's tie cells, outputs open, flop clocks tied low so that no tree
-# reaches them. dont_touch keeps repair from sizing, buffering or removing any of it.
+# Clusters
+# Inputs go to the cluster's tie cells and outputs stay open. Flop clocks are tied low so that no
+# tree reaches them, and dont_touch keeps repair from sizing, buffering or removing any of it.
 set spare_count 0
 set spare_area 0.0
 for {set grid_row 0} {$grid_row < $spare_rows} {incr grid_row} {

@@ -1,4 +1,4 @@
-# Supply pins of every cell and macro onto the core nets
+# Supply pins onto the core nets
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

@@ -1,4 +1,4 @@
-# Timing reports; derates and uncertainty come with the constraints
+# Timing reports
 
 if {![info exists parasitics]} {
   set parasitics placement

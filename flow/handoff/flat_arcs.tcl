@@ -1,4 +1,4 @@
-# Port arcs of the routed slice timed flat at one corner, for comparison with its timing model
+# Flat port arcs of the routed slice at one corner
 
 foreach name {NETLIST SPEF BANK_LIB VIEWS_SDC FLAT_FILE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -15,12 +15,12 @@ read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
 # The model carries the derates of the constraints but no clock uncertainty, which integration
-# sets for itself, so the flat timing drops the uncertainty as well.
+# sets for itself, so we drop the uncertainty here as well.
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
 
 # Ports under test
-# Each input gets a clocked delay of 0 and the test slew, and each output a load, one port at a time.
+# One port at a time, each input with a clocked delay of 0 and the test slew, each output with a load
 set slew $::env(INPUT_SLEW)
 set load $::env(OUTPUT_LOAD)
 set out [open $::env(FLAT_FILE) w]

@@ -1,4 +1,4 @@
-# Constraints of the slice in one mode, as the sign-off reads them, written flat to one SDC
+# Flat SDC of the slice in one mode
 
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common/open.tcl

@@ -1,4 +1,4 @@
-# Hand-off views of one level at one corner: parasitics and netlists, and the slice's timing model and abstract
+# Hand-off views of one level at one corner
 
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common/open.tcl
@@ -15,7 +15,7 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $out/spef/${level}_$corner.spef
 write_spef $spef
 
-# Netlists, with supplies and every cell, and without the fill, tap and decap cells
+# Netlists with supplies, without fill, tap and decap cells
 if {$::env(WRITE_NETLISTS)} {
   write_verilog -include_pwr_gnd $out/netlist/${level}_physical.v
   set physical_cells {}
@@ -29,7 +29,7 @@ if {$::env(WRITE_NETLISTS)} {
 }
 
 # Timing model and abstract of the slice
-# The model is timed on the wires just extracted, with the constraints of FLOW_SDC as open.tcl read them.
+# The model is timed on the wires just extracted, with FLOW_SDC as open.tcl read it.
 if {$level eq "slc_slice"} {
   read_spef $spef
   write_timing_model -library_name slc_slice_$corner -cell_name slc_slice $out/liberty/slc_slice_$corner.lib

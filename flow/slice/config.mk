@@ -1,4 +1,4 @@
-# Top of the slice: outline, layers, pins and scan
+# Slice top settings
 
 slc_slice_DESIGN_TOP         := slc_slice
 slc_slice_RTL_DIRS           := rtl/common rtl/bank rtl/top
@@ -26,8 +26,9 @@ slc_slice_SCAN_ENABLE_PIN    := u_bank0/scan_en
 slc_slice_CTS_ROOT_BUFFER     := BUFx16f_ASAP7_75t_L
 slc_slice_CTS_BUFFERS         := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 slc_slice_CTS_MAX_SKEW        := 40
-# A 70 ps slew aim at the registers: at the default 39 ps the top's 19,000 registers spread from
-# 890 to 980 ps of latency (sampled, SS), at 70 ps from 815 to 875 ps with a third fewer buffers.
+# We aim for 70 ps of slew at the registers. At the default 39 ps the top's 19,000 registers spread
+# from 890 to 980 ps of latency (sampled at SS), and at 70 ps from 815 to 875 ps with a third fewer
+# buffers.
 slc_slice_CTS_OPTIONS         := -max_slew 70
 # The bank's own tree at SS, from its clock pin to the mean of its registers (bank-16 in slice-23,
 # timed flat), and how far the banks' registers are aimed ahead of the top's mean

@@ -3,7 +3,7 @@
 # registers came 20 to 45 ps before the top's (slice-22, slice-23) and the skew across the slice
 # reached 105 ps. Pads ahead of each bank pin bring the bank's registers, taken at the pin's
 # arrival plus the bank's own mean latency at SS (written with its views), to the top's mean less
-# BANK_CLOCK_LEAD. The means are taken at SS on global routes, since the trunk's long wires are
+# BANK_CLOCK_LEAD. The means are taken at SS on global routes, because the trunk's long wires are
 # slower there than in the placement's estimate. A fixed latency of 261 ps, right for bank-16,
 # left bank-17's registers 25 ps late (slice-27).
 set block [ord::get_db_block]
@@ -65,9 +65,9 @@ global_route -allow_congestion
 
 # The top's gate beside the bank gates
 # The tree builder sometimes hangs the top's gate two buffers down the chain that delays the
-# generator's ungated registers (slice-26: 85 ps more on every register of the top, and windows
-# of 5 ps on mesh inputs). The plan puts it beside the bank gates. The chain then loses buffers
-# until the ungated registers stand within a buffer of the top's mean again.
+# generator's ungated registers. In slice-26 that put 85 ps more on every register of the top and
+# left windows of 5 ps on mesh inputs. We move the gate beside the bank gates, and the chain then
+# loses buffers until the ungated registers stand within a buffer of the top's mean again.
 proc chain_registers {net} {
   set registers {}
   set nets [list $net]

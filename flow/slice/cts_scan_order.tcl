@@ -1,8 +1,8 @@
 # Scan chains restitched in the order of the clock tree's leaves
 
 # Placement stitched the chains before the tree existed, and in slice-18 three links in four
-# joined registers on different leaves: those took 23,428 hold buffers, the links within a leaf
-# none. Each chain keeps its ports and its length.
+# joined registers on different leaves. Those links took 23,428 hold buffers and the links within
+# a leaf none. Each chain keeps its ports and its length.
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
 

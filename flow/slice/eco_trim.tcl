@@ -15,7 +15,7 @@ proc endpoint_slack {pin delay scene} {
   return [get_property $path slack]
 }
 
-# Endpoints by name first: a removed buffer leaves the paths found before it stale.
+# Endpoints are taken by name first, because a removed buffer leaves the paths found before it stale.
 set endpoints {}
 foreach path [find_timing_paths -from [get_ports mesh_*] -path_delay max -scenes ss -group_path_count 1000 \
     -endpoint_path_count 1 -slack_max $trim_setup] {

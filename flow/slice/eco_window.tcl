@@ -2,12 +2,11 @@
 
 # A mesh input path has only a few picoseconds between setup at SS and hold at FF, while a hold
 # buffer moves it by about 30 ps at SS and 15 ps at FF, so the repairs above leave some bits short
-# on one side (slice-26: setup -6.1 ps with hold +11.3 ps on one bit, hold -2.3 ps with setup
-# +42.9 ps on another). Finer steps: a buffer of the path moved to LVT takes about 8 ps off at
-# SS, as can a gate one size up, and one more buffer at the register adds about 17 (LVT) or 25
-# (RVT). An endpoint keeps a step only if it
-# raises the worse of its two slacks, each counted from what the sign-off read on slice-25
-# (setup 5 ps and hold 3 ps below the flow).
+# on one side. In slice-26 one bit had setup -6.1 ps with hold +11.3 ps, and another hold -2.3 ps
+# with setup +42.9 ps. So we take finer steps. A path buffer moved to LVT takes about 8 ps off at SS,
+# as can a gate one size up, and one more buffer at the register adds about 17 ps (LVT) or 25 ps
+# (RVT). An endpoint keeps a step only if it raises the worse of its two slacks, each counted from
+# what the sign-off read on slice-25 (setup 5 ps and hold 3 ps below the flow).
 set ::window_setup_offset 5.0
 set ::window_hold_offset 3.0
 set window_reach 15.0
@@ -54,7 +53,7 @@ foreach name $names {
   }
 
   if {$setup < $hold} {
-    # Setup side: buffers of the path to LVT and gates one size up, one at a time
+    # Setup side, one LVT swap or upsize at a time
     set path [lindex [find_timing_paths -to $pin -path_delay max -scenes ss] 0]
     set cells {}
     foreach point [get_property $path points] {
@@ -92,7 +91,7 @@ foreach name $names {
       }
     }
   } else {
-    # Hold side: one more buffer at the register, the one that leaves the better window
+    # Hold side, the register buffer that leaves the better window
     set best_cell ""
     foreach cell $window_hold_buffers {
       set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name window_hold -net_name window_hold]

@@ -1,4 +1,4 @@
-# Slice floorplan: banks in the quadrants, the spine between them, buffer macros, unit regions and pins
+# Slice floorplan
 
 source $::env(FLOW_DIR)/common/open.tcl
 
@@ -28,16 +28,17 @@ proc size_of {name} {
   return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
 }
 
-# Banks in reading order: 0 north-west, 1 north-east, 2 south-west, 3 south-east. The east
-# banks are mirrored about the vertical axis, so that every bank's pins face the spine.
+# Banks in reading order, 0 north-west to 3 south-east
+# The east banks are mirrored about the vertical axis so that every bank's pins face the spine.
 set banks [instances_of slc_bank]
 if {[llength $banks] != 4} {
   error "slice floorplan expects 4 banks, found [llength $banks]"
 }
 lassign [size_of [lindex $banks 0]] bank_width bank_height
 set channel [expr {$die_height - 2 * $bank_height}]
-# The banks reach the die's north and south edges, beyond the last full row, so they are placed
-# directly; the north banks stand on a multiple of the M4 and M6 pitches, so their pins meet tracks.
+# The banks reach the die's north and south edges, beyond the last full row, so we place them
+# directly. The north banks stand on a multiple of the M4 and M6 pitches so that their pins meet
+# tracks.
 set edge_margin 4.968
 set x_west $edge_margin
 set x_east [expr {$die_width - $edge_margin - $bank_width}]
@@ -55,9 +56,10 @@ set spine_west [expr {$x_west + $bank_width}]
 set spine_east $x_east
 set spine_middle [expr {($spine_west + $spine_east) / 2.0}]
 
-# Buffer macros in the spine, each buffer a column of five facing the logic across the spine:
-# the fill buffer in the middle against the west banks, the writeback buffer at the south end
-# against the east banks.
+# Buffer macros
+# Each buffer is a column of five in the spine, facing the logic across it. The fill buffer stands
+# in the middle against the west banks and the writeback buffer at the south end against the east
+# banks.
 set halo $::env(MACRO_KEEPOUT)
 set fill_macros {}
 set writeback_macros {}
@@ -91,11 +93,12 @@ foreach inst [$block getInsts] {
 }
 
 # Rows stand in the spine, and in two short stretches of the west channel. The channels and the
-# strips at the die's edges carry wires otherwise: with rows along them, repair put over a
+# strips at the die's edges carry wires otherwise. With rows along them, repair put over a
 # thousand buffers of the spine's nets into the channels and crowded their mouths. The west
-# channel's pins (AHB, TAP, scan, resets) lie 260 um from the spine; with no row on the way,
+# channel's pins (AHB, TAP, scan, resets) lie 260 um from the spine, and with no row on the way
 # their first buffers stood in the spine and the wires from the pins reached 0.67 ns of slew
-# (slice-14). A stretch at the channel's mouth takes the port buffers, one half-way the repeaters.
+# (slice-14). A stretch at the channel's mouth takes the port buffers, and one half-way takes the
+# repeaters.
 set channel_low [expr {$bank_height + $halo}]
 set channel_high [expr {$y_north - $halo}]
 set channel_stretches [list \
@@ -139,7 +142,7 @@ tapcell -distance 25 \
 
 # Only the clock generator is fenced, in the middle of the spine, so that its gates lie as far
 # from the north banks' clock pins as from the south ones. The other units are placed by their
-# nets: in bands along the spine (slice-9 to slice-13) every net between two units crossed the
+# nets. In bands along the spine (slice-9 to slice-13) every net between two units crossed the
 # band edges, and detailed routing there left 98,951 violations. Clock and repair buffers join
 # no group, so the fence lets other cells in.
 set spine_box [list [expr {$spine_west + $halo}] [expr {$spine_east - $halo}]]
@@ -162,7 +165,7 @@ puts "region centre: $members cells"
 # north pins. Their ports' budgets count from the mean clock arrival at the registers, with 5% of
 # derate on a clock of some 850 ps. These registers reach the mean later at SS than at FF in
 # proportion, so hold buffers for FF take the setup margin at SS. Next to the pins (slice-15)
-# that left setup -33.9 ps with hold -10.6 ps, each corner timed alone; in the band the two misses
+# that left setup -33.9 ps with hold -10.6 ps, each corner timed alone. In the band the two misses
 # come out even, at -21.6 ps and -18.2 ps (slice-17). Neither place closes both.
 # The registers are found as the endpoints that the mesh inputs reach.
 set capture_low 0.76
@@ -189,8 +192,9 @@ if {[dict size $captured] < 300} {
   error "the mesh inputs reach [dict size $captured] registers; the ingress captures over 300"
 }
 
-# Pins: the mesh and core_clk on the north edge of the spine, memory on the south edge,
-# the rest on the west edge at the mouth of the channel, each bus in its own stretch.
+# Pins
+# The mesh and core_clk go on the north edge of the spine and memory on the south edge. The rest
+# go on the west edge at the mouth of the channel, each bus in its own stretch.
 proc place_bus_pins {edge from to buses} {
   set count 0
   foreach patterns $buses {

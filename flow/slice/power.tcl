@@ -1,5 +1,4 @@
-# Slice power grid: rails and M5-M7 straps in the spine, M7 straps down to the banks' M6 pins,
-# M8 filled, M9 straps of both supplies under every bump column
+# Slice power grid
 
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/supply.tcl
@@ -21,18 +20,19 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-# M7 every 5.4 um for each supply in the spine: the buffer regfiles' current reaches M8 through
-# these, and every 10.8 um the writeback regfiles dropped 16.9 mV on VDD (slice-18).
+# M7 straps every 5.4 um for each supply in the spine
+# The buffer regfiles' current reaches M8 through these. At 10.8 um the writeback regfiles dropped
+# 16.9 mV on VDD (slice-18).
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
 
-# M8 carries no signal, so it is filled with straps as wide (2.0 um) and as close (1.0 um) as
-# the kit allows, VDD and VSS in turn. The drop analysis takes each bank's current at one node in
-# its middle, and with M8 straps only every 25 um that node dropped 106 mV on VSS; with these,
-# 13 mV (power stage of slice-17, banks at 161 mW each, nothing else drawing).
+# M8 carries no signal, so we fill it with straps as wide (2.0 um) and as close (1.0 um) as the
+# kit allows, VDD and VSS in turn. The drop analysis takes each bank's current at one node in its
+# middle. With M8 straps only every 25 um that node dropped 106 mV on VSS, and with these 13 mV
+# (power stage of slice-17, banks at 161 mW each, nothing else drawing).
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 0.5
 
-# Each bump column holds two M9 straps of each supply, 2 um wide: VDD 7 um and VSS 2.5 um either
-# side of the column's middle, all under the 16 um pad. The grid generator drops a strap that
+# Each bump column holds two M9 straps of each supply, 2 um wide, with VDD 7 um and VSS 2.5 um
+# either side of the column's middle, all under the 16 um pad. The grid generator drops a strap that
 # stands 4 um from another of its net, so the VSS pair is 5 um apart. Offsets count from the core's
 # edge to a strap's middle. scripts/bump_sources.py puts the sign-off's feed points on these lanes.
 foreach {lane first} {-7.0 POWER 2.5 GROUND} {
@@ -42,24 +42,27 @@ foreach {lane first} {-7.0 POWER 2.5 GROUND} {
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# Cut pitches the kit's rules need: V6 spacing between M6 and M7, and the wide M8 to M9 vias.
+# Cut pitches for the kit's V6 spacing and the wide M8 to M9 vias
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Banks: dense M7 straps over them meet their M6 pins. Signals do not use M7 there (see below).
-# The kit allows M7 640 nm wide at most (M7.W.2), in odd multiples of 32 nm: straps of 544 nm
-# every 1.6 um give each supply 34% of the layer, as the 2.0 um straps every 5.4 um of slice-14
-# did (37%), which broke that rule 338 times.
+# Banks
+# Dense M7 straps over the banks meet their M6 pins, and signals keep off M7 there. The kit allows
+# M7 640 nm wide at most (M7.W.2), in odd multiples of 32 nm. Straps of 544 nm every 1.6 um give
+# each supply 34% of the layer, as the 2.0 um straps every 5.4 um of slice-14 did (37%), which
+# broke that rule 338 times.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells {slc_bank} -halo {0} -grid_over_pg_pins
 add_pdn_stripe -grid banks -layer M7 -width 0.544 -spacing 0.256 -pitch 1.6 -offset 0.4
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid banks -layers {M7 M8}
 
-# Buffer macros: supply pins on M4, crossed by M5 straps. The analysis takes a regfile's current
-# in the middle of each M4 pin, and with a strap every 2.7 um the M4 pins and the V4 and V5 cuts on
-# the way up to M6 held most of the drop, so the straps come every 0.96 um. They keep 120 nm, so
-# that the vias stay the two-cut arrays of the bank's grid; at this offset no strap ends half over a pin.
+# Buffer macros
+# Their supply pins are on M4, crossed by M5 straps. The analysis takes a regfile's current in the
+# middle of each M4 pin, and with a strap every 2.7 um the M4 pins and the V4 and V5 cuts on the
+# way up to M6 held most of the drop, so the straps come every 0.96 um. They stay 120 nm wide so
+# that the vias remain the two-cut arrays of the bank's grid, and at this offset no strap ends half
+# over a pin.
 define_pdn_grid -name buffers -voltage_domains CORE -macro -cells {fakeregfile.*} -halo {0.5}
 add_pdn_stripe -grid buffers -layer M5 -width 0.12 -spacing 0.36 -pitch 0.96 -offset 0.84
 add_pdn_connect -grid buffers -layers {M4 M5}
@@ -68,7 +71,7 @@ add_pdn_connect -grid buffers -layers {M5 M6}
 pdngen
 
 # Signals stay off M7 over the banks. With M2, M4 and M6 taken by the banks, a route there has no
-# horizontal layer to come back to the spine on; the supply straps were drawn above.
+# horizontal layer to come back to the spine on. The supply straps were drawn above.
 set block [ord::get_db_block]
 set m7 [[[ord::get_db] getTech] findLayer M7]
 foreach inst [$block getInsts] {
@@ -78,8 +81,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Bump feed points for the drop analysis, a square as wide as the pad at each bump, VDD where
-# the column and row numbers add up to an even number
+# Bump feed points for the drop analysis
+# Each is a square as wide as the pad, VDD where the column and row numbers add up to an even number.
 set pad 16.0
 set feeds(VDD) [open $::env(STAGE_DIR)/bumps_VDD.csv w]
 set feeds(VSS) [open $::env(STAGE_DIR)/bumps_VSS.csv w]

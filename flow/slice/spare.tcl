@@ -1,4 +1,4 @@
-# Top spare cells: 39 clusters down the spine between the banks
+# Top spare cells down the spine
 
 set west_edge 0
 set east_edge [[[ord::get_db_block] getDieArea] xMax]

@@ -1,4 +1,4 @@
-# Power and static drop of the routed bank under a simulated workload, at the typical corner
+# Bank power and drop under a simulated workload
 
 set out $::env(OUT_DIR)
 
@@ -8,7 +8,7 @@ foreach lib [concat $::env(CELL_LIBS_TT) $::env(MACRO_LIBS)] {
 read_db $::env(BANK_DB)
 read_spef $::env(BANK_SPEF)
 
-# The bank's clock pin sees one core clock pulse in each shift frame; the libraries count in ps.
+# The bank's clock pin sees one core clock pulse in each shift frame, and the libraries count in ps.
 create_clock -name shift_clk -period [expr {$::env(SHIFT_PERIOD_NS) * 1000}] [get_ports clk]
 set_propagated_clock [all_clocks]
 
@@ -45,7 +45,8 @@ foreach inst [$block getInsts] {
 }
 close $file
 
-# The kit gives M8 and M9 no resistance, which stops the analysis: these are its extraction rules'.
+# The kit gives M8 and M9 no resistance, which stops the analysis, so we set the values of its
+# extraction rules.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 

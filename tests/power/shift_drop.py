@@ -136,7 +136,7 @@ def judge(args):
     elif counts["unannotated"]:
         problems.append(f"{counts['unannotated']} pins have no activity from the dump of {args.scope}")
 
-    # The clock pin toggles at the period that the analysis sets; the dump must agree to 2%.
+    # The clock pin toggles at the period the analysis sets, and the dump must agree within 2%.
     density, origin = clock_activity(folder / "clock.rpt")
     dumped_density = 2 * pulses / ((end - start) * 1e-9)
     if abs(density - 2 / (args.period * 1e-9)) > 1e-3 * density or abs(dumped_density / density - 1) > 0.02:

@@ -1,4 +1,4 @@
-// Bank 0's nets in the first burst of shift of the slice bench, for the power check
+// Bank 0 activity in the first shift burst
 `timescale 1ns/1ps
 module slc_shift_activity;
   string vcd_file;

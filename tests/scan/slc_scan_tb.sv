@@ -1,4 +1,4 @@
-// Scan shift of the slice: group clock slots, scan_clk, and a pattern through every chain
+// Scan shift bench of the slice
 `timescale 1ns/1ps
 module slc_scan_tb;
 
@@ -210,7 +210,8 @@ module slc_scan_tb;
     end
   end
 
-  // Group clocks: the top's phase is scan_clk at the pin, bank k's is the clock pin of its partition
+  // Group clocks
+  // The top's phase is scan_clk at the pin, and bank k's is the clock pin of its partition.
   typedef struct {
     int                cycle;
     logic [CHAINS-1:0] in_bits;
@@ -255,7 +256,8 @@ module slc_scan_tb;
     end
   end
 
-  // Tester side of shift: scan_in is launched once a frame, a quarter period after scan_clk rises
+  // Tester side of shift
+  // scan_in is launched once a frame, a quarter period after scan_clk rises.
   bit drive_pattern = 1'b0;
   int pattern_seed = 32'h5ca9_0001;
 
@@ -342,9 +344,9 @@ module slc_scan_tb;
     end
   endtask
 
-  // Chains, as the tester sees them at scan_clk: before the n-th scan_clk pulse a chain of latency
-  // F shows at scan_out the bit taken at pulse n-F, or its complement throughout when the chain
-  // ends on an inverting stage.
+  // Chains as the tester sees them at scan_clk
+  // Before the n-th scan_clk pulse a chain of latency F shows at scan_out the bit taken at pulse
+  // n-F, or its complement throughout when the chain ends on an inverting stage.
   task automatic check_chains(input string name, input int first_cycle, input int last_cycle);
     for (int c = 0; c < CHAINS; c++) begin
       int   latency = chain_latency(c);
@@ -496,7 +498,7 @@ module slc_scan_tb;
     sampling = 1'b1;
     clock_check = 1'b1;
 
-    // First burst: scan_en rises between frames, falls in slot 2
+    // First burst, scan_en rising between frames and falling in slot 2
     drive_pattern = use_chains;
     repeat (7) @(posedge core_clk);
     #0.25;
@@ -513,7 +515,7 @@ module slc_scan_tb;
       check_quiet("after first capture", capture_cycle + 1, cycle);
     end
 
-    // Second burst: scan_en falls in slot 0
+    // Second burst, scan_en falling in slot 0
     rise_cycle = cycle;
     #0.25;
     scan_en = 1'b1;
@@ -526,7 +528,7 @@ module slc_scan_tb;
     clock_check = 1'b0;
     sampling = 1'b0;
 
-    // Back to functional mode: test_mode cleared, then a core reset
+    // Back to functional mode, test_mode cleared and then a core reset
     write_test_control(2'b00);
     repeat (10) @(posedge core_clk);
     #0.3;

@@ -1,4 +1,4 @@
-// Control outputs of the slice are known after reset from an unknown start
+// X check of the slice's control outputs after reset
 `timescale 1ns/1ps
 module slc_xcheck_tb;
 
@@ -174,7 +174,7 @@ module slc_xcheck_tb;
     repeat (CHECK_START_CYCLES) @(posedge core_clk);
     checking = 1'b1;
 
-    // Idle after reset: the links rise after the initialization walk
+    // Idle until the links rise after the initialization walk
     link_cycles = 0;
     while (!(mesh_up === 1'b1 && mem_up === 1'b1) && link_cycles < 2 * LINK_UP_CYCLES) begin
       @(posedge core_clk);
