@@ -67,6 +67,7 @@
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload",
+      "+test=peak",
       "+test=latency",
       "+test=shift",
       "+test=stream",

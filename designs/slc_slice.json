@@ -88,6 +88,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=peak",
       "+test=latency",
       "+test=shift",
       "+test=stream",

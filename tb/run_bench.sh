@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 build=${BENCH_BUILD:-build/bench}
 runs=(
   "+test=workload"
+  "+test=peak"
   "+test=latency"
   "+test=shift"
   "+test=stream"

@@ -730,6 +730,7 @@ module slc_tb;
   int          write_log_seen = 0;
   int unsigned model_misses = 0;
   int unsigned model_hits = 0;
+  int unsigned model_clean_victims = 0;
 
   function automatic void model_reset();
     for (int b = 0; b < bank_count; b++)
@@ -904,6 +905,8 @@ module slc_tb;
         count_model[way_class[b][s][w]]--;
         if (way_state[b][s][w] == DIRTY)
           expect_writeback(victim, shadow_seed(victim), way_bad[b][s][w]);
+        else
+          model_clean_victims++;
       end
       count_model[r.cls]++;
       way_tag[b][s][w] = tag;
@@ -1886,6 +1889,88 @@ module slc_tb;
              (memory.fill_lines - fills_start) * 1000 / (cycle - start), (memory.write_lines - writebacks_start) * 1000 / (cycle - start));
     wait_responses();
     final_checks("workload");
+  endtask
+
+  // Lines whose fill or writeback may still reach memory
+  function automatic int memory_lines_pending();
+    return outstanding_count + expected_writebacks.size();
+  endfunction
+
+  // The plan's peak functional workload: read misses alone, each evicting a dirty line
+  task automatic test_peak();
+    int dirty_sets = 32;
+    int settle = 200;
+    int window = 1500;
+    int margin;
+    int unsigned cycles;
+    int unsigned fills;
+    int unsigned writebacks;
+    int unsigned hits;
+    int unsigned fill_rate;
+    int unsigned writeback_rate;
+    int unsigned clean_start;
+    int unsigned hits_start;
+    int unsigned fills_start;
+    int unsigned writebacks_start;
+    longint unsigned start;
+    int next_tag [4][64];
+    int next_set = 0;
+    watchdog_cycles = 60000;
+    memory_timing(4, 10, 2, 12);
+    memory.free_latency_max = 0;
+    queue_limit = 16;
+    max_in_flight = 128;
+
+    // Every way of sets 32 to 63 dirty in all four banks
+    for (int t = 0; t < way_count; t++)
+      for (int s = 0; s < dirty_sets; s++)
+        for (int b = 0; b < bank_count; b++)
+          write_line(test_line(b, 32 + s, t), 4 + b, $urandom);
+    drain();
+    $display("warm: %0d lines written dirty in %0d sets", bank_count * dirty_sets * way_count, bank_count * dirty_sets);
+
+    // Settle, then the window
+    // The sets take misses in turn, so the 1,700 misses of both come to about 13 a set, within its 16
+    // dirty ways. The model counts every clean victim, and the run fails on one.
+    for (int s = 0; s < set_count; s++)
+      for (int b = 0; b < bank_count; b++)
+        next_tag[b][s] = 100;
+    clean_start = model_clean_victims;
+    stream_misses(settle, dirty_sets, 0, next_set, next_tag);
+    margin = memory_lines_pending();
+    fills_start = memory.fill_lines;
+    writebacks_start = memory.write_lines;
+    hits_start = hits_done;
+    start = cycle;
+    stream_misses(window, dirty_sets, 0, next_set, next_tag);
+    cycles = int'(cycle - start);
+    fills = memory.fill_lines - fills_start;
+    writebacks = memory.write_lines - writebacks_start;
+    margin += memory_lines_pending();
+    wait_responses();
+    hits = hits_done - hits_start;
+
+    // Figures
+    fill_rate = fills * 1000 / cycles;
+    writeback_rate = writebacks * 1000 / cycles;
+    $display("peak window: %0d cycles, %0d fills, %0d writebacks, %0d hits, %0d lines in flight at its ends",
+             cycles, fills, writebacks, hits, margin);
+    $display("FIGURE peak_fill_lines_per_kcycle %0d", fill_rate);
+    $display("FIGURE peak_writeback_lines_per_kcycle %0d", writeback_rate);
+    if (fill_rate < 500)
+      $display("peak fill rate below the goal of 500 per 1,000 cycles");
+    if (writeback_rate < 500)
+      $display("peak writeback rate below the goal of 500 per 1,000 cycles");
+
+    // The window is the peak only without hits and with a dirty victim for every miss
+    if (hits != 0)
+      fail($sformatf("peak window: %0d hits among requests meant to miss", hits));
+    if (writebacks + margin < fills || fills + margin < writebacks)
+      fail($sformatf("peak window: %0d writebacks against %0d fills, more apart than the %0d lines in flight; not every victim was dirty",
+                     writebacks, fills, margin));
+    if (model_clean_victims != clean_start)
+      fail($sformatf("peak run: %0d misses evicted a clean line", model_clean_victims - clean_start));
+    final_checks("peak");
   endtask
 
   // Read hits on an idle slice, one to each bank
@@ -3610,6 +3695,15 @@ module slc_tb;
     if (test_name == "workload") begin
       test_known = 1;
       test_workload();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "peak") begin
+      test_known = 1;
+      test_peak();
       test_done = 1;
     end
   end
