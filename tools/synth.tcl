@@ -6,7 +6,7 @@ set threads   $::env(THREADS)
 
 set_thread_count $threads
 
-# Libraries: cells first, since the first file sets the units
+# Libraries, cells first because the first file sets the units
 foreach lib $::env(CELL_LIBS) {
   read_liberty $lib
 }
@@ -15,7 +15,7 @@ foreach lib $::env(MACRO_LIBS) {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Registers stay by name, so that sign-off can pair them with the RTL
+# Registers keep their names so that sign-off can pair them with the RTL
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity

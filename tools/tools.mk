@@ -1,4 +1,4 @@
-# Tools of the implementation flow and their options
+# Flow tools and options
 
 # Results repeat exactly only at one thread count, so every run uses this one.
 THREADS       := 8
