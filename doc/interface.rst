@@ -351,7 +351,7 @@ req_write                     in      1      1 write line
 req_addr                      in      44     tag and set (PA[51:14] and PA[13:8])
 req_class                     in      4      requester's class
 req_txid                      in      8      transaction ID
-req_fb_id                     in      4      write: fill buffer write entry holding the data (0 to 15)
+req_fb_id                     in      4      write: fill buffer write entry holding the data (0 to 11)
 req_credit                    out     1      a request buffer has been freed (4 buffers)
 rsp_valid                     out     1      response flit
 rsp_write                     out     1      1 completion, 0 read data
@@ -361,10 +361,10 @@ rsp_error                     out     1      poisoned line or uncorrectable word
 rsp_data                      out     256    corrected data
 rsp_credit                    in      1      the hub freed one response entry (4 entries)
 miss_valid                    out     1      read miss: fetch this line
-miss_id                       out     2      the bank's fill entry (fill buffer entry 16+4k+id)
+miss_id                       out     3      the bank's fill entry, 0 to 4 (fill buffer entry 12+5k+id)
 miss_addr                     out     44     tag and set
 fill_done_valid               in      1      a fill has fully arrived in the fill buffer
-fill_done_id                  in      2      the bank's fill entry
+fill_done_id                  in      3      the bank's fill entry
 fill_done_error               in      1      memory reported an error on a beat of it
 pull_valid                    out     1      request for the line held in fill buffer entry pull_id
 pull_id                       out     5      fill buffer entry; for its own fill entry the bank sends 16+id
@@ -389,4 +389,4 @@ err_uncorrectable             out     1      pulse on an uncorrectable data word
 err_parity                    out     1      pulse on a tag parity error
 ============================  ======  =====  ==================================================================
 
-The bank owns fill buffer entries ``16+4k`` to ``19+4k`` for its read misses (it names them ``16+id`` and the top adds ``4k``) and writeback buffer entries ``8k`` to ``8k+7``, and tracks which are free. Fill buffer entries 0 to 15 hold mesh write data and are allocated by the top in arrival order. A pulled write entry is freed by the top after its second beat, and a bank's fill entry is free again once both beats of its pull have reached the bank, so the bank may name the entry in a new ``miss`` while the pulled line still waits to be written into its data array. The bank has at most one pull outstanding, and the top returns both beats of it on consecutive cycles. The top answers ``evict_grant`` only to a bank whose ``evict_valid`` is 1, and the bank may raise ``evict_valid`` for its next victim from the cycle after the second beat. The top clears the bank's writeback entry with ``wb_ack_valid`` once memory has acknowledged it.
+The bank owns fill buffer entries ``12+5k`` to ``16+5k`` for its read misses (it names them ``16+id`` and the top turns that into ``12+5k+id``) and writeback buffer entries ``8k`` to ``8k+7``, and tracks which are free. Fill buffer entries 0 to 11 hold mesh write data and are allocated by the top in arrival order. Write and read entries are never shared, so a read miss never waits for a mesh write. A pulled write entry is freed by the top after its second beat, and a bank's fill entry is free again once both beats of its pull have reached the bank, so the bank may name the entry in a new ``miss`` while the pulled line still waits to be written into its data array. The bank has at most one pull outstanding, and the top returns both beats of it on consecutive cycles. The top answers ``evict_grant`` only to a bank whose ``evict_valid`` is 1, and the bank may raise ``evict_valid`` for its next victim from the cycle after the second beat. The top clears the bank's writeback entry with ``wb_ack_valid`` once memory has acknowledged it.

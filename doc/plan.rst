@@ -32,7 +32,7 @@ Code  State            Meaning
 
 Data macro ``m`` (0 to 3) of a group holds words ``2m`` and ``2m+1``, and the 256x64 holds the eight check bytes, word ``w`` at bits ``8w+7 : 8w``. The code is a (72,64) Hsiao SEC-DED code. Only the group of the way being read is enabled, so a read costs five macro accesses.
 
-The fill and writeback buffers each hold 32 lines in 5 x ``fakeregfile_64x64``. Row ``2e+b`` holds beat ``b`` of entry ``e``: 256 data bits, 32 check bits and 32 spare bits, of which bit 288 is the entry's error flag. Both clocks of these macros are on core_clk.
+The fill and writeback buffers each hold 32 lines in 5 x ``fakeregfile_64x64``. Row ``2e+b`` holds beat ``b`` of entry ``e``: 256 data bits, 32 check bits and 32 spare bits, of which bit 288 is the entry's error flag. Both clocks of these macros are on core_clk. Fill buffer entries 0 to 11 hold mesh write data and entries ``12+5k`` to ``16+5k`` hold bank ``k``'s read misses. The two pools never share an entry, so a read miss never waits for a mesh write.
 
 ``WAYS`` (12 to 16) sets the number of data groups, ceil(WAYS/4), and the number of used tag bits.
 
@@ -149,32 +149,34 @@ sustained, mixed       125  250  250  250  100%      100%         50%, 50%
 hits alone             500  0    0    0    100%      0            0, 0
 =====================  ===  ===  ===  ===  ========  ===========  ======================
 
-At the peak each bank takes 125 misses per 1,000 cycles. Each costs three tag operations (lookup, fill and the replayed hit), 375 of the bank's 500 slots, so futile retries must stay well below one per miss. Each of the bank's four fill entries is held from the miss's decision to its fill operation's issue. An entry freed at a fill's issue is taken again by a lookup that decides four cycles later at the earliest, so the entries carry the peak only if the hold takes at most 28 cycles on average (design review R4-1). The fill buffer's read port and the crossbar also run at one beat a cycle at the peak.
+At the peak each bank takes 125 misses per 1,000 cycles. Each costs three tag operations (lookup, fill and the replayed hit), 375 of the bank's 500 slots, so futile retries must stay well below one per miss. Each of the bank's five fill entries is held from the miss's decision to its fill operation's issue. An entry freed at a fill's issue is taken again by a lookup that decides four cycles later at the earliest, so each use of an entry costs its hold plus four cycles. At 125 misses a bank per 1,000 cycles a use may take 40 cycles, and the entries carry the peak if the hold takes at most 36 cycles on average. With four entries a bank the limit was 28 cycles (design review R4-1). The fill buffer's read port and the crossbar also run at one beat a cycle at the peak.
 
-A bank alone can pull one fill every six cycles, and the fill buffer's read port grants one pull every other cycle to the four banks and the mesh write pulls, so the pulls carry 500 fills per 1,000 cycles for the slice, exactly the peak's need. Each fill line register is ready seven cycles after its pull and can be pulled again after its operation issues, so two registers do not limit the path. With one fill line register the next pull waited for the last fill's operation, 9 or 10 cycles after its own pull, and the slice could take at most 444 fills per 1,000 cycles (design review R3-1). The fill entries are now the closer limit. In the workload run, traced in a copy of the fill table that is not kept, an entry is held 28.8 cycles on average from the miss's decision to its fill operation's issue (35.0 with one register), and 18.7 of those cycles are the way to memory and back through the top. That is just over the 28 cycles that the peak allows.
+A bank alone can pull one fill every six cycles, and the fill buffer's read port grants one pull every other cycle to the four banks and the mesh write pulls, so the pulls carry 500 fills per 1,000 cycles for the slice, exactly the peak's need. Each fill line register is ready seven cycles after its pull and can be pulled again after its operation issues, so two registers do not limit the path. With one fill line register the next pull waited for the last fill's operation, 9 or 10 cycles after its own pull, and the slice could take at most 444 fills per 1,000 cycles (design review R3-1). In the workload run, traced in a copy of the fill table that is not kept, an entry is held 28.8 cycles on average from the miss's decision to its fill operation's issue (35.0 with one register), and 18.7 of those cycles are the way to memory and back through the top. With four entries a bank that was just over the 28 cycles that the peak allowed, and the 16 read entries capped the slice at 16,000 / (29.6 + 4) = 476 fills per 1,000 cycles, with the hold of 29.6 cycles that the misses-alone window shows. The buffer's 32 entries are fixed, so the top now gives 12 of them to mesh writes instead of 16, and five to each bank instead of four. The cap becomes 20,000 / 33.6 = 595.
 
 The workload run (``+test=workload``, seed 1) measures a window of 1,500 requests: read misses with dirty victims, and a hit whenever every set that it uses has a request in flight. It then sends misses alone, with clean victims and no hits:
 
-==========================================  ===================  ==========================  =======================
-Per 1,000 cycles                            Armed by any change  Armed by what it waits for  Two fill line registers
-==========================================  ===================  ==========================  =======================
-fill lines (``fill_lines_per_kcycle``)      293                  357                         392
-writeback lines                             179                  265                         266
-misses alone, clean victims                 316                  401                         465
-==========================================  ===================  ==========================  =======================
+==========================================  ===================  ==========================  =======================  ========================
+Per 1,000 cycles                            Armed by any change  Armed by what it waits for  Two fill line registers  Five fill entries a bank
+==========================================  ===================  ==========================  =======================  ========================
+fill lines (``fill_lines_per_kcycle``)      293                  357                         392                      390
+writeback lines                             179                  265                         266                      264
+misses alone, clean victims                 316                  401                         465                      499
+==========================================  ===================  ==========================  =======================  ========================
 
-With two fill line registers the window holds 1,210 misses and 289 hits in 3,083 cycles, so the response port carries 486 lines per 1,000 cycles of its 500, and in this window the response port bounds the fills, not the bank. With one register it held 1,127 misses and 364 hits in 3,150 cycles (473 lines). The writeback figure is lower than the fill figure because the 1,024 dirty lines that the run writes beforehand run out within the window. While they last, writebacks go at the fill rate. With misses alone, 13.9 of the slice's 16 fill entries are busy on average, so the fill entries bound that part.
+With two fill line registers the window holds 1,210 misses and 289 hits in 3,083 cycles, so the response port carries 486 lines per 1,000 cycles of its 500, and in this window the response port bounds the fills, not the bank. With one register it held 1,127 misses and 364 hits in 3,150 cycles (473 lines). The writeback figure is lower than the fill figure because the 1,024 dirty lines that the run writes beforehand run out within the window. While they last, writebacks go at the fill rate. With misses alone, 13.9 of the slice's 16 fill entries were busy on average, so the fill entries bounded that part. With five fill entries a bank the window holds 1,217 misses and 285 hits in 3,120 cycles (481 lines), still bounded by the response port, and misses alone reach 499 fills against the memory port's 500.
 
 The peak run (``+test=peak``, seed 1) measures the peak itself. It first makes all 16 ways of 32 sets dirty in every bank, then sends 200 read misses to settle and measures a window of 1,500, each of which evicts a dirty line, with no hits. The run fails if a hit falls in the window or a miss evicts a clean line:
 
-=====================================================  ==================  =======================
-Per 1,000 cycles                                       One fill register   Two fill line registers
-=====================================================  ==================  =======================
-fill lines (``peak_fill_lines_per_kcycle``)            400                 458
-writeback lines (``peak_writeback_lines_per_kcycle``)  400                 458
-=====================================================  ==================  =======================
+=====================================================  ==================  =======================  ========================
+Per 1,000 cycles                                       One fill register   Two fill line registers  Five fill entries a bank
+=====================================================  ==================  =======================  ========================
+fill lines (``peak_fill_lines_per_kcycle``)            400                 458                      472
+writeback lines (``peak_writeback_lines_per_kcycle``)  400                 458                      471
+=====================================================  ==================  =======================  ========================
 
-A probe in a copy of the bench, not kept in the project, counted 13.1 of the 16 fill entries busy on average in the peak window while the bench always had requests waiting, so the fill entries bound it.
+A probe in a copy of the bench, not kept in the project, counted 13.1 of the 16 fill entries busy on average in the peak window while the bench always had requests waiting, so the fill entries bound it. With five entries a bank the same probe counts 13.9 of 20 busy, and all five of a bank are busy in only 5 to 7% of the cycles. The peak now stops at 472 for another reason. Each bank uses all but at most 19 of its 1,604 tag slots in the window, at 4.2 tag operations a miss where the budget above counts three. Most of the extra tries are misses whose dirty victim finds the bank's evict register taken. The register is busy in about 72% of the cycles, about 6.2 cycles from the decision to the writeback buffer's grant, and each grant arms every miss that waits for it although only one can take it. In the window a bank's misses now wait about 400 times for the evict register (150 with four fill entries) and about 60 times for a fill entry (350). More margin needs fewer of these tries or a second evict register, and both change the bank.
+
+We also tried 8 write entries and six a bank. Over seeds 1 to 3 the peak came out the same (473 to 476 fills), but the workload's mixed window fell to 380 to 383 fills from 387 to 392, so the top keeps 12 and five. Twelve write entries do not slow the bench's mesh writes. The peak run's 2,048 warm-up writes take 5,649 cycles with 12 or with 16, although all 16 were often taken there, because the banks bound that stream.
 
 Clocks, resets and modes
 ------------------------

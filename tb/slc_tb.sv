@@ -2721,9 +2721,9 @@ module slc_tb;
       for (int b = 0; b < bank_count; b++)
         read_line(test_line(b, s, 3), b);
     wait_cycles(400);
-    if (memory.read_commands - reads_before != 16)
-      fail($sformatf("%0d memory reads with fills stalled, expected 16 (four fill entries a bank)",
-                     memory.read_commands - reads_before));
+    if (memory.read_commands - reads_before != 4 * BANK_FILL_ENTRIES)
+      fail($sformatf("%0d memory reads with fills stalled, expected %0d (%0d fill entries a bank)",
+                     memory.read_commands - reads_before, 4 * BANK_FILL_ENTRIES, BANK_FILL_ENTRIES));
     for (int s = 40; s < 50; s++)
       for (int b = 0; b < bank_count; b++)
         write_line(test_line(b, s, 4), 5, $urandom);

@@ -208,8 +208,10 @@ module slc_tb_memory
       fail("memory read command without a credit");
     slice_rd_credits--;
     rd_free_at.push_back(cycle + longint'(draw(0, free_latency_max)));
-    if (id < 16)
-      fail($sformatf("memory read id %0d outside the fill entries 16 to 31", id));
+    if (id < WRITE_ENTRIES)
+      fail($sformatf("memory read id %0d outside the fill entries %0d to 31", id, WRITE_ENTRIES));
+    else if ((id - WRITE_ENTRIES) / BANK_FILL_ENTRIES != bank_of(mem_rd_addr))
+      fail($sformatf("memory read id %0d is not a fill entry of bank %0d", id, bank_of(mem_rd_addr)));
     if (rd_busy[id])
       fail($sformatf("memory read id %0d reused before its fill", id));
     rd_busy[id] = 1;
@@ -270,7 +272,7 @@ module slc_tb_memory
     int beat;
     if (stall_fills || fill_credits <= 0)
       return;
-    for (int i = 16; i < 32; i++) begin
+    for (int i = WRITE_ENTRIES; i < 32; i++) begin
       if (rd_busy[i] && rd_ready[i] <= cycle) begin
         ready_count++;
         if (in_order) begin

@@ -18,6 +18,10 @@ package slc_tb_pkg;
     $display("ERROR cycle %0d: %s", cycle, text);
   endfunction
 
+  // Fill buffer entries: mesh write data, then each bank's read misses in turn
+  localparam int WRITE_ENTRIES = 12;
+  localparam int BANK_FILL_ENTRIES = 5;
+
   // Line data from a seed
   function automatic line_t line_of_seed(input logic [31:0] seed);
     line_t line;

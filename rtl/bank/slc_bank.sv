@@ -43,11 +43,11 @@ module slc_bank #(
   input  logic               rsp_credit,
 
   output logic               miss_valid,
-  output logic [1:0]         miss_id,
+  output logic [2:0]         miss_id,
   output logic [43:0]        miss_addr,
 
   input  logic               fill_done_valid,
-  input  logic [1:0]         fill_done_id,
+  input  logic [2:0]         fill_done_id,
   input  logic               fill_done_error,
 
   output logic               pull_valid,
@@ -85,7 +85,7 @@ module slc_bank #(
   logic [15:0] over_target_q [3];
   logic        rsp_credit_q;
   logic        fill_done_valid_q;
-  logic [1:0]  fill_done_id_q;
+  logic [2:0]  fill_done_id_q;
   logic        fill_done_error_q;
   logic        wb_ack_valid_q;
   logic [2:0]  wb_ack_id_q;
@@ -130,10 +130,10 @@ module slc_bank #(
   logic [7:0]  writeback_match;
   logic [43:0] victim_line;
   logic        fill_any_free;
-  logic [1:0]  fill_free_index;
+  logic [2:0]  fill_free_index;
   logic        fill_allocate;
   logic        fill_candidate;
-  logic [1:0]  fill_candidate_index;
+  logic [2:0]  fill_candidate_index;
   logic        fill_take;
   logic [43:0] fill_entry_line;
   logic [3:0]  fill_entry_class;
@@ -141,8 +141,8 @@ module slc_bank #(
 
   // Line registers
   logic         fill_ready;
-  logic [1:0]   fill_index;
-  logic [1:0]   fill_release_index;
+  logic [2:0]   fill_index;
+  logic [2:0]   fill_release_index;
   logic         fill_poison;
   logic [575:0] fill_line;
   logic         fill_issue;

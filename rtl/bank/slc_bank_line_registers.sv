@@ -18,11 +18,11 @@ module slc_bank_line_registers (
   output logic [4:0]   pull_id,
 
   input  logic         fill_candidate,
-  input  logic [1:0]   fill_candidate_index,
+  input  logic [2:0]   fill_candidate_index,
   output logic         fill_take,
   output logic         fill_ready,
-  output logic [1:0]   fill_index,
-  output logic [1:0]   fill_release_index,
+  output logic [2:0]   fill_index,
+  output logic [2:0]   fill_release_index,
   output logic         fill_poison,
   output logic [575:0] fill_line,
   input  logic         fill_issue,
@@ -51,10 +51,10 @@ module slc_bank_line_registers (
   logic [287:0] beat_data;
   logic         beat_poison;
   logic [1:0]   fill_state [2];
-  logic [1:0]   fill_entry [2];
+  logic [2:0]   fill_entry [2];
   logic [1:0]   fill_poisoned;
   logic [1:0]   fill_state_next [2];
-  logic [1:0]   fill_entry_next [2];
+  logic [2:0]   fill_entry_next [2];
   logic [1:0]   fill_poisoned_next;
   logic [1:0]   write_state;
   logic         awaiting;
@@ -70,7 +70,7 @@ module slc_bank_line_registers (
   logic         issue_next;
   logic         issue_poison;
   logic         issued_register [3];
-  logic [1:0]   issued_entry [3];
+  logic [2:0]   issued_entry [3];
   logic [575:0] fill_lines [2];
 
   // Line input register
@@ -108,8 +108,8 @@ module slc_bank_line_registers (
     end else begin
       pull_valid <= fill_take || write_take;
       // The bank does not know its own index, so a fill pull names entry 16+id
-      // and the top adds four times the bank index.
-      pull_id <= fill_take ? {3'b100, fill_candidate_index} : {1'b0, write_fb_id};
+      // and the top moves it to the bank's own entries.
+      pull_id <= fill_take ? {2'b10, fill_candidate_index} : {1'b0, write_fb_id};
     end
   end
 

@@ -19,14 +19,14 @@ module slc_bank_replay_queue (
   input  logic [3:0]  push_class,
   input  logic [7:0]  push_txid,
   input  logic [1:0]  push_wait,
-  input  logic [1:0]  push_fill_id,
+  input  logic [2:0]  push_fill_id,
 
   input  logic        retry,
   input  logic        tried,
   input  logic        leave,
   input  logic        change,
   input  logic        fill_release,
-  input  logic [1:0]  fill_release_id,
+  input  logic [2:0]  fill_release_id,
   input  logic        fill_free,
   input  logic        writeback_change,
   output logic        left,
@@ -51,7 +51,7 @@ module slc_bank_replay_queue (
   logic [43:0] entry_line [8];
   logic [3:0]  entry_class [8];
   logic [7:0]  entry_txid [8];
-  logic [1:0]  entry_fill_id [8];
+  logic [2:0]  entry_fill_id [8];
   logic [7:0]  valid;
   logic [1:0]  entry_wait [8];
   logic [7:0]  woken;

@@ -56,7 +56,7 @@ module slc_bank_tag_pipeline #(
   output logic              writeback_allocate,
   output logic [43:0]       victim_line,
   input  logic              fill_any_free,
-  input  logic [1:0]        fill_free_index,
+  input  logic [2:0]        fill_free_index,
   output logic              fill_allocate,
   input  logic [43:0]       fill_entry_line,
   input  logic [3:0]        fill_entry_class,
@@ -100,7 +100,7 @@ module slc_bank_tag_pipeline #(
 
   // Miss, occupancy and parity
   output logic              miss_valid,
-  output logic [1:0]        miss_id,
+  output logic [2:0]        miss_id,
   output logic [43:0]       miss_addr,
   output logic              occ_inc_valid,
   output logic [3:0]        occ_inc_class,

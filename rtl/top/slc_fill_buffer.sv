@@ -1,5 +1,5 @@
-// Fill buffer: 32 two-beat entries in one buffer array, entries 0 to 15 for mesh write
-// data and 16+4k to 19+4k for bank k's read misses. The single write port takes memory
+// Fill buffer: 32 two-beat entries in one buffer array, entries 0 to 11 for mesh write
+// data and 12+5k to 16+5k for bank k's read misses. The single write port takes memory
 // fills first and mesh write beats in the cycles left over, and encodes each beat's check
 // bits on the way into the array. The address table keeps each read miss until its fill
 // has fully arrived, and marks it for a new read command whenever the memory link is down.
@@ -38,15 +38,16 @@ module slc_fill_buffer (
   output logic [3:0]          write_free_entry,
 
   output logic                command_valid,
-  output logic [3:0]          command_entry,
+  output logic [4:0]          command_entry,
+  output logic [1:0]          command_bank,
   output logic [43:0]         command_addr,
   input  logic                command_issue,
 
   input  logic [3:0]          miss_valid,
-  input  logic [3:0][1:0]     miss_id,
+  input  logic [3:0][2:0]     miss_id,
   input  logic [3:0][43:0]    miss_addr,
   output logic [3:0]          fill_done_valid,
-  output logic [1:0]          fill_done_id,
+  output logic [2:0]          fill_done_id,
   output logic                fill_done_error,
 
   input  logic [3:0]          pull_valid,
@@ -56,6 +57,10 @@ module slc_fill_buffer (
   output logic [287:0]        line_data,
   output logic                line_poison
 );
+
+  localparam int WRITE_ENTRIES = 12;
+  localparam int BANK_ENTRIES = 5;
+  localparam int READ_ENTRIES = 4 * BANK_ENTRIES;
 
   // Datapath reset, registered inside the unit so that its fanout stays local. Every
   // unit's copy and the one in the top control take the same level on the same edge.
@@ -88,30 +93,37 @@ module slc_fill_buffer (
 
   assign fill_port_claim = fill_valid;
 
-  // Read entry table
-  logic [15:0]       outstanding;
-  logic [15:0]       pending;
-  logic [15:0]       error;
-  logic [15:0][1:0]  beat_seen;
-  logic [15:0]       allocate;
-  logic [15:0][43:0] table_addr;
-  logic [3:0]       fill_entry;
-  logic             fill_accept;
-  logic             fill_complete;
+  // Read entry table, entry r at fill buffer entry WRITE_ENTRIES+r
+  logic [READ_ENTRIES-1:0]       outstanding;
+  logic [READ_ENTRIES-1:0]       pending;
+  logic [READ_ENTRIES-1:0]       error;
+  logic [READ_ENTRIES-1:0][1:0]  beat_seen;
+  logic [READ_ENTRIES-1:0]       allocate;
+  logic [READ_ENTRIES-1:0][43:0] table_addr;
+  logic [READ_ENTRIES-1:0]       fill_match;
+  logic [READ_ENTRIES-1:0]       command_match;
+  logic [READ_ENTRIES-1:0]       fill_other_seen;
+  logic [3:0]                    fill_bank;
+  logic [2:0]                    fill_bank_entry;
+  logic                          fill_entry_error;
+  logic                          fill_accept;
+  logic                          fill_complete;
 
-  assign fill_entry = stage_id[3:0];
-  assign fill_accept = stage_valid && mem_link_up && stage_id[4] && outstanding[fill_entry];
-  assign fill_complete = fill_accept && beat_seen[fill_entry][!stage_beat];
+  assign fill_accept = stage_valid && mem_link_up && |(fill_match & outstanding);
+  assign fill_complete = fill_accept && |(fill_match & fill_other_seen);
   assign fill_error_event = fill_accept && stage_error;
 
-  for (genvar r = 0; r < 16; r++) begin : g_read_entry
-    assign allocate[r] = miss_valid[r / 4] && miss_id[r / 4] == 2'(r % 4);
+  for (genvar r = 0; r < READ_ENTRIES; r++) begin : g_read_entry
+    assign allocate[r] = miss_valid[r / BANK_ENTRIES] && miss_id[r / BANK_ENTRIES] == 3'(r % BANK_ENTRIES);
+    assign fill_match[r] = stage_id == 5'(WRITE_ENTRIES + r);
+    assign command_match[r] = command_entry == 5'(WRITE_ENTRIES + r);
+    assign fill_other_seen[r] = beat_seen[r][!stage_beat];
 
     slc_gated_register #(.WIDTH(44)) u_addr (
       .clk      (clk),
       .scan_en  (scan_en),
       .enable   (allocate[r]),
-      .data_in  (miss_addr[r / 4]),
+      .data_in  (miss_addr[r / BANK_ENTRIES]),
       .data_out (table_addr[r])
     );
 
@@ -133,9 +145,9 @@ module slc_fill_buffer (
           beat_seen[r] <= 2'b00;
         end
       end else begin
-        if (command_issue && command_entry == 4'(r))
+        if (command_issue && command_match[r])
           pending[r] <= 1'b0;
-        if (fill_accept && fill_entry == 4'(r)) begin
+        if (fill_accept && fill_match[r]) begin
           beat_seen[r][stage_beat] <= 1'b1;
           error[r] <= error[r] || stage_error;
           if (beat_seen[r][!stage_beat])
@@ -145,26 +157,42 @@ module slc_fill_buffer (
     end
   end
 
+  // Owning bank and bank entry of the staged fill
+  always_comb begin
+    fill_bank        = 4'b0000;
+    fill_bank_entry  = 3'd0;
+    fill_entry_error = 1'b0;
+    for (int r = 0; r < READ_ENTRIES; r++) begin
+      fill_bank[r / BANK_ENTRIES] = fill_bank[r / BANK_ENTRIES] | fill_match[r];
+      fill_bank_entry  = fill_bank_entry | (3'(r % BANK_ENTRIES) & {3{fill_match[r]}});
+      fill_entry_error = fill_entry_error | (error[r] && fill_match[r]);
+    end
+  end
+
   // Next read command. The entry on offer now is left out, since the memory link may be
   // sending it in this cycle. If it is not sent it stays pending and comes round again.
-  logic [15:0]     command_candidate;
-  logic [3:0]      bank_candidate;
-  logic [3:0][3:0] way_first;
-  logic [3:0]      bank_first;
-  logic [15:0]     pick;
-  logic [1:0]      command_turn;
-  logic [1:0]      turn_now;
-  logic [3:0]      pick_entry;
-  logic [43:0]     pick_addr;
+  logic [READ_ENTRIES-1:0]      command_candidate;
+  logic [3:0]                   bank_candidate;
+  logic [3:0][BANK_ENTRIES-1:0] way_first;
+  logic [3:0]                   bank_first;
+  logic [READ_ENTRIES-1:0]      pick;
+  logic [1:0]                   command_turn;
+  logic [1:0]                   turn_now;
+  logic [4:0]                   pick_entry;
+  logic [1:0]                   pick_bank;
+  logic [43:0]                  pick_addr;
 
-  assign command_candidate = pending & ~(command_valid ? 16'h0001 << command_entry : 16'h0000);
-  assign turn_now = command_valid ? command_entry[3:2] + 2'd1 : command_turn;
+  assign command_candidate = pending & ~(command_valid ? command_match : '0);
+  assign turn_now = command_valid ? command_bank + 2'd1 : command_turn;
 
   // Lowest candidate of each bank, and the first bank with one from the turn on
   for (genvar k = 0; k < 4; k++) begin : g_bank_candidate
-    assign bank_candidate[k] = |command_candidate[4 * k +: 4];
-    assign way_first[k] = command_candidate[4 * k +: 4] & ~(command_candidate[4 * k +: 4] - 4'd1);
-    assign pick[4 * k +: 4] = way_first[k] & {4{bank_first[k]}};
+    logic [BANK_ENTRIES-1:0] bank_candidates;
+
+    assign bank_candidates = command_candidate[BANK_ENTRIES * k +: BANK_ENTRIES];
+    assign bank_candidate[k] = |bank_candidates;
+    assign way_first[k] = bank_candidates & ~(bank_candidates - BANK_ENTRIES'(1));
+    assign pick[BANK_ENTRIES * k +: BANK_ENTRIES] = way_first[k] & {BANK_ENTRIES{bank_first[k]}};
   end
 
   always_comb begin
@@ -176,10 +204,12 @@ module slc_fill_buffer (
   end
 
   always_comb begin
-    pick_entry = 4'd0;
+    pick_entry = 5'd0;
+    pick_bank  = 2'd0;
     pick_addr  = '0;
-    for (int r = 0; r < 16; r++) begin
-      pick_entry = pick_entry | (4'(r) & {4{pick[r]}});
+    for (int r = 0; r < READ_ENTRIES; r++) begin
+      pick_entry = pick_entry | (5'(WRITE_ENTRIES + r) & {5{pick[r]}});
+      pick_bank  = pick_bank | (2'(r / BANK_ENTRIES) & {2{pick[r]}});
       pick_addr  = pick_addr | (table_addr[r] & {44{pick[r]}});
     end
   end
@@ -196,6 +226,7 @@ module slc_fill_buffer (
 
   always_ff @(posedge clk) begin
     command_entry <= pick_entry;
+    command_bank  <= pick_bank;
     command_addr  <= pick_addr;
   end
 
@@ -204,12 +235,12 @@ module slc_fill_buffer (
     if (!rst_n)
       fill_done_valid <= 4'b0000;
     else
-      fill_done_valid <= fill_complete ? 4'b0001 << fill_entry[3:2] : 4'b0000;
+      fill_done_valid <= fill_complete ? fill_bank : 4'b0000;
   end
 
   always_ff @(posedge clk) begin
-    fill_done_id    <= fill_entry[1:0];
-    fill_done_error <= error[fill_entry] || stage_error;
+    fill_done_id    <= fill_bank_entry;
+    fill_done_error <= fill_entry_error || stage_error;
   end
 
   // Write port: fills first, mesh beats when no fill is waiting
@@ -229,7 +260,7 @@ module slc_fill_buffer (
   always_ff @(posedge clk) begin
     if (stage_valid) begin
       write_row  <= {stage_id, stage_beat};
-      write_flag <= error[fill_entry] || stage_error;
+      write_flag <= fill_entry_error || stage_error;
       write_data <= stage_data;
     end else begin
       write_row  <= {1'b0, mesh_write_entry, mesh_write_beat};
@@ -300,11 +331,12 @@ module slc_fill_buffer (
     next_entry <= pull_entry[choice];
   end
 
-  // A bank does not know its own index, so it names its read entry i as 16+i.
+  // A bank does not know its own index, so it names its read entry i as 16+i, which is
+  // entry 12+5k+i here.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       if (pull_valid[k])
-        pull_entry[k] <= pull_id[k][4] ? {1'b1, 2'(k), pull_id[k][1:0]} : pull_id[k];
+        pull_entry[k] <= pull_id[k][4] ? 5'(WRITE_ENTRIES + BANK_ENTRIES * k) + 5'(pull_id[k][2:0]) : pull_id[k];
     end
     if (grant) begin
       second_entry <= next_entry;
@@ -317,7 +349,7 @@ module slc_fill_buffer (
     if (!rst_n)
       write_free_valid <= 1'b0;
     else
-      write_free_valid <= second && !second_entry[4];
+      write_free_valid <= second && second_entry < 5'(WRITE_ENTRIES);
   end
 
   always_ff @(posedge clk) begin

@@ -224,12 +224,12 @@ module slc_ingress (
   assign mesh_write_beat = head_beat;
   assign mesh_write_data = read_data;
 
-  // Write entries 0 to 15, lowest free first
-  logic [15:0] free;
+  // Write entries 0 to 11, lowest free first
+  logic [11:0] free;
 
   always_comb begin
     free_entry = 4'd0;
-    for (int i = 15; i >= 0; i--) begin
+    for (int i = 11; i >= 0; i--) begin
       if (free[i])
         free_entry = 4'(i);
     end

@@ -46,7 +46,8 @@ module slc_memory_link (
   output logic [4:0]        ack_id,
 
   input  logic              command_valid,
-  input  logic [3:0]        command_entry,
+  input  logic [4:0]        command_entry,
+  input  logic [1:0]        command_bank,
   input  logic [43:0]       command_addr,
   output logic              command_issue,
 
@@ -161,8 +162,8 @@ module slc_memory_link (
   end
 
   always_ff @(posedge clk) begin
-    mem_rd_addr <= {command_addr, command_entry[3:2]};
-    mem_rd_id   <= {1'b1, command_entry};
+    mem_rd_addr <= {command_addr, command_bank};
+    mem_rd_id   <= command_entry;
   end
 
   // Write pin register

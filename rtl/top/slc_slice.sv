@@ -462,7 +462,8 @@ module slc_slice (
   logic              ack_valid;
   logic [4:0]        ack_id;
   logic              command_valid;
-  logic [3:0]        command_entry;
+  logic [4:0]        command_entry;
+  logic [1:0]        command_bank;
   logic [43:0]       command_addr;
   logic              command_issue;
   logic              write_start_ok;
@@ -510,6 +511,7 @@ module slc_slice (
     .ack_id              (ack_id),
     .command_valid       (command_valid),
     .command_entry       (command_entry),
+    .command_bank        (command_bank),
     .command_addr        (command_addr),
     .command_issue       (command_issue),
     .write_start_ok      (write_start_ok),
@@ -524,10 +526,10 @@ module slc_slice (
 
   // Fill buffer
   logic [3:0]        bank_miss_valid;
-  logic [3:0][1:0]   bank_miss_id;
+  logic [3:0][2:0]   bank_miss_id;
   logic [3:0][43:0]  bank_miss_addr;
   logic [3:0]        fill_done_valid;
-  logic [1:0]        fill_done_id;
+  logic [2:0]        fill_done_id;
   logic              fill_done_error;
   logic [3:0]        bank_pull_valid;
   logic [3:0][4:0]   bank_pull_id;
@@ -563,6 +565,7 @@ module slc_slice (
     .write_free_entry    (write_free_entry),
     .command_valid       (command_valid),
     .command_entry       (command_entry),
+    .command_bank        (command_bank),
     .command_addr        (command_addr),
     .command_issue       (command_issue),
     .miss_valid          (bank_miss_valid),
