@@ -120,8 +120,18 @@ module slc_bank_fill_table (
   assign any_free = |(chosen & free);
   assign pull_candidate = |arrived || done_valid;
 
-  assign read_line = entry_line[read_index];
-  assign read_class = entry_class[read_index];
-  assign read_error = entry_error[read_index];
+  // Indices past the last entry read zero, in simulation and in the netlist alike
+  always_comb begin
+    read_line  = '0;
+    read_class = '0;
+    read_error = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (read_index == 3'(i)) begin
+        read_line  = entry_line[i];
+        read_class = entry_class[i];
+        read_error = entry_error[i];
+      end
+    end
+  end
 
 endmodule
