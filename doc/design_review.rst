@@ -124,7 +124,7 @@ The bank's replay entries were changed to be armed only by the kind of change th
    * - R3-1
      - The plan's port table leaves out the bank's pull path. A bank has one fill line register and one pull at a time, and pulls the next fill only when the last fill's operation has issued, 9 or 10 cycles after its own pull. So a bank takes at most 111 fills per 1,000 cycles and the slice 444, below the memory port's 500. In the workload run 396 of bank 0's 478 pulls came 10 cycles after the one before, and the misses-alone figure of 401 is 4 x 1000 / 10.
      - high
-     - A bank now has two fill line registers and sends its next pull at the last one's first beat (review of the two fill line registers, below). The pull path no longer bounds the fills. The fill entries do (R4-1), and the peak run measures 458 fills and 458 writebacks per 1,000 cycles, 400 and 400 with one register. Open, in the pending list with its figure.
+     - A bank now has two fill line registers and sends its next pull at the last one's first beat (review of the two fill line registers, below). The pull path no longer bounds the fills. The fill entries did (R4-1), and the peak run measured 458 fills and 458 writebacks per 1,000 cycles, 400 and 400 with one register. With five fill entries a bank it measures 472 and 471, bounded by the bank's evict register (plan). Open, in the pending list with its figure.
      - ``+test=peak``; ``+test=workload`` (``fill_lines_per_kcycle``)
    * - R3-2
      - The memory link falls between the two beats of a fill (seed 2: beat 0 taken at cycle 14825, link down at 14826). The slice sends the read again when the link returns, as the interface requires, but the bench's memory model had freed the read when it sent the last beat, and reports a read of a line that it holds.
@@ -159,7 +159,7 @@ The bank was given two fill line registers, with the next pull sent in the cycle
    * - R4-1
      - The plan's budget of 32 cycles for a fill entry's hold leaves out the time that an entry sits free. A fill issues at edge x and frees its entry, and the first lookup that can take it issues at x+2 and decides at x+4, so each use of an entry costs its hold and at least four cycles. At the peak of 125 misses a bank per 1,000 cycles the hold must be at most 28 cycles. The workload run holds an entry 28.8 cycles on average and 29.6 in its misses-alone window, which caps the fills at 16,000 / (29.6 + 4) = 476 per 1,000 cycles.
      - medium
-     - The plan now gives 28 cycles with this reason. The target stays open with its figure (R3-1). More margin needs the entry freed earlier or more entries a bank, and both change the top.
+     - The plan now gives 28 cycles with this reason. The top now gives five entries to each bank and twelve to mesh write data, where it gave four and sixteen, which moves the cap to 20,000 / 33.6 = 595 (review of the fill entry split, below). The peak run then reaches 472 fills, and the target stays open with its figure (R3-1).
      - ``+test=peak``; ``+test=workload``
    * - R4-2
      - A bank's pull loop of six cycles would carry 167 lines per 1,000 cycles a bank, but the top's read port grants one pull every other cycle to all four banks and to mesh write pulls, so the slice's pulls are bounded at 500, exactly the peak's need.
