@@ -96,7 +96,7 @@ Second review
      - ``+test=resets`` (memory peer reset with reads and writebacks outstanding); message model
    * - S2
      - Mesh writes take fill buffer entries on arrival while read misses take theirs at lookup, so 32 queued writes can hold every entry behind four reads that cannot allocate.
-     - Entries 0 to 15 hold mesh write data only, and each bank owns four entries for its read misses, so a read miss never waits for a later write.
+     - Entries 0 to 11 hold mesh write data only, and each bank owns five entries for its read misses (four, with entries 0 to 15 for writes, until the fill entry split), so a read miss never waits for a later write.
      - ``+test=buffers`` (writes queued behind read misses)
    * - S3
      - The shift phase is made inside the slice from a synchronized test_mode, so the tester cannot know which core cycle is slot 0, and a fall of scan_en in mid-frame gives the groups different pulse counts.
@@ -172,3 +172,32 @@ The bank was given two fill line registers, with the next pull sent in the cycle
      - None needed, the logic is correct as written and costs a few registers. The plan does not rely on two fill operations two edges apart.
      - scratch cover counters in the reviewer's copy of the bench (none reached)
 
+Review of the fill entry split
+------------------------------
+
+The top's fill buffer was split again, with entries 0 to 11 for mesh write data and entries ``12+5k`` to ``16+5k`` for bank ``k``'s read misses, where it gave 16 to writes and four to each bank, so that the fill entries no longer bound the peak (R4-1). ``miss_id`` and ``fill_done_id`` grew to 3 bits, and the memory link now takes the read address's bank bits from ``command_bank``. The change was reviewed from the requirements, the plan and the change alone. No fault was found in the RTL. Fill ids decode to the right bank and entry, a bank's pull of ``16+id`` reaches its own entry, the ingress hands out and frees only entries 0 to 11, the two pools stay apart as S2 requires, no wake-up is lost, indices 5 to 7 of a bank's entries are never used, and the new state is reset where it needs to be. A fill that names an entry from 0 to 11 is dropped and its credit returned, as one naming 0 to 15 was before, but no run sends one. The bench passed all 12 runs at seeds 1, 2 and 3 (peak 472, 477 and 470 fills per 1,000 cycles). The 12 runs at seed 1 were also made with scratch checks and counters bound into a copy of the bench that are not part of the project, and no check fired. Every bank took fills into entry ``16+5k``, the hazards and buffers runs held all five read entries of every bank outstanding at once (1,000 to 2,450 cycles a bank), and all 12 write entries were taken for 3,529 cycles of the peak run and 1,990 of the buffers run. A scratch run that sends mesh writes as fast as the slice takes them beside the workload's mixed window took 7,262 cycles, against 7,240 with the parent commit's split. The plan's figures were recomputed and hold: 20,000 / 33.6 = 595, 5 x 1,000 / 125 - 4 = 36 cycles, and a peak window of 3,209 cycles, which is 1,604 tag slots a bank, where 4.2 operations a miss allow about 4 x 500 / 4.2 = 476 fills per 1,000 cycles. The waits for the evict register were not counted again. No synthesis was run, so the new selects (the 5:1 read of the bank's fill table ahead of the issue mux, the 20 compares on the top's fill and command paths, and the add on the pull id) were read but not timed. The layouts of the change (bank-19 and slice-30) later met setup and hold in the flow at SS and FF. The findings are in the records and in the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - R5-1
+     - The pending list's ``bench-miss-rate`` row still gives the peak as 458 fills and 458 writebacks, with the four fill entries a bank (about 476) as its cause. At this change the peak run gives 472 and 471 (seed 1), and the plan now names the tag slots taken by misses that retry for the evict register.
+     - low
+     - The row now gives 472 and 471 at this change, the new cause, and five fill entries a bank as the third attempt (peak 458 to 472).
+     - ``+test=peak``
+   * - R5-2
+     - The fix of S2 above still reads entries 0 to 15 for mesh writes and four a bank. The separation holds with the new ranges, but a reader who checks the pools against that row gets the old numbers.
+     - low
+     - S2's fix now gives entries 0 to 11 and five a bank, as the interface's bank ports section does.
+     - ``+test=buffers``
+   * - R5-3
+     - A write entry handed out inside the read pool is caught only by chance. A copy of the ingress that still scans 16 entries takes entries 12 to 15, which belong to bank 0's read misses, whenever 0 to 11 are busy. At seed 1 it did so in 8 of the 12 runs, and only the resets run failed, with one data mismatch at cycle 6608. The peak, buffers and hazards runs passed with four such writes each. In the peak run banks 0 to 3 pulled their writes out of entries 12 to 15.
+     - low
+     - The fill buffer now asserts that every mesh write beat and every write pull names an entry below 12, and every fill pull ``16+0`` to ``16+4`` (``mesh_write_in_pool``, ``pull_in_pool``). With that ingress in a copy of the project, the assertion fails 8 of the 12 runs at seed 1, the peak run among them.
+     - the fill buffer's assertions, in every bench run

@@ -380,6 +380,24 @@ module slc_fill_buffer (
     line_data   <= read_data[287:0];
   end
 
+`ifndef SYNTHESIS
+  // The checks start once the unit has seen its reset, because the state before it is arbitrary.
+  logic reset_seen = 1'b0;
+  always @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  // A write entry outside the write pool would overwrite a bank's read miss
+  mesh_write_in_pool: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    mesh_write_valid |-> mesh_write_entry < 4'(WRITE_ENTRIES));
+
+  for (genvar k = 0; k < 4; k++) begin : g_pull_check
+    pull_in_pool: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+      pull_valid[k] |-> (pull_id[k][4] ? pull_id[k][3] == 1'b0 && pull_id[k][2:0] < 3'(BANK_ENTRIES)
+                                       : pull_id[k] < 5'(WRITE_ENTRIES)));
+  end
+`endif
+
   // Buffer array: data, check bits, and the error flag in spare bit 288
   slc_buffer_array u_array (
     .clk           (clk),
