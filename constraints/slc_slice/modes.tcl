@@ -25,6 +25,7 @@ set group_scan_enable [get_full_name $group_scan_enable]
 
 switch -exact -- $timing_mode {
   func {
+    # Functional mode runs without test or BIST, with the scan enable low.
     set_case_analysis 0 [get_ports scan_en]
     register_case 0 $test_mode_register
     register_case 0 $bist_mode_register
@@ -39,6 +40,7 @@ switch -exact -- $timing_mode {
     register_case 0 $bist_mode_register
   }
   capture {
+    # Capture pulses come with the scan enable low, in test mode.
     set_case_analysis 0 [get_ports scan_en]
     register_case 1 $test_mode_register
     register_case 0 $bist_mode_register
