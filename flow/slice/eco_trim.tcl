@@ -53,3 +53,5 @@ foreach name $endpoints {
 puts "hold buffers trimmed from port paths short of setup: [llength $trimmed] of [llength $endpoints] paths"
 
 source [file join $::env(LEVEL_FLOW_DIR) eco_window.tcl]
+
+source [file join $::env(LEVEL_FLOW_DIR) eco_ports.tcl]
