@@ -7,6 +7,9 @@ set trim_setup 8.0
 set hold_cost {ss 33.0 ff 15.0}
 set hold_margin 3.0
 
+# Ports first, so that the trim and the windows below see their buffers
+source [file join $::env(LEVEL_FLOW_DIR) eco_ports.tcl]
+
 proc endpoint_slack {pin delay scene} {
   set path [lindex [find_timing_paths -to $pin -path_delay $delay -scenes $scene] 0]
   if {$path eq ""} {
@@ -53,5 +56,3 @@ foreach name $endpoints {
 puts "hold buffers trimmed from port paths short of setup: [llength $trimmed] of [llength $endpoints] paths"
 
 source [file join $::env(LEVEL_FLOW_DIR) eco_window.tcl]
-
-source [file join $::env(LEVEL_FLOW_DIR) eco_ports.tcl]
