@@ -46,3 +46,10 @@ bank-17,slc_bank,ee1be46 and edits,final,16,0.0,7,none,0,5712,55%,"every chain e
 slice-26,slc_slice,ee1be46 and edits,final,-6,-0.0,-2,none,0,11717,89%,"bank-17, and the top's chains end on registers with a reset too; the tree builder hung the top's gate two buffers down the generator's delay chain, so every register of the top came 77 ps later at SS (reference 776 ps, 699 in slice-25) and the mesh input windows narrowed to 5 ps: setup -6.1 ps at SS, hold -2.3 ps at FF; not kept"
 slice-27,slc_slice,ee1be46 and edits,final,6,0.0,9,none,0,11675,89%,"the top's gate moved beside the bank gates after the tree (reference 730 ps at SS, five bank pads), and a last ECO step per mesh input (buffers to LVT on the setup side, one buffer at the register on the hold side): setup +6.2 ps, hold +26.1 ps (SS) and +9.0 ps (FF); timed flat, func setup -5.7 ps at SS on one mesh input, with the banks' registers 21 to 30 ps after the top's mean; not kept"
 slice-28,slc_slice,ee1be46 and edits,final,14,0.0,8,none,0,11672,89%,"the bank pads take the bank's own mean latency from its views (280.2 ps for bank-17, where a fixed 261 ps stood), three pads; the ECO's last step also sizes gates up on the setup side: setup +14.5 ps, hold +19.4 ps (SS) and +8.2 ps (FF)"
+bank-18,slc_bank,3b66c92,final,19,0.0,7,none,0,6115,56%,"two fill line registers in the bank (27882 cells, 7223 registers after synthesis): setup +19.0 ps, hold +31.0 ps (SS) and +6.5 ps (FF)"
+slice-29,slc_slice,3b66c92,final,10,0.0,6,none,0,11668,89%,"bank-18 placed four times: setup +10.5 ps at a mesh input (u_ingress.in_data[221]), hold +27.7 ps (SS) and +6.2 ps (FF); the ECO took setup from +1.8 to +11.1 ps and hold from -1.5 to +6.0 ps"
+bank-19,slc_bank,c82ac45,final,19,0.0,9,none,0,6081,56%,"five fill entries a bank (the top's split of the fill buffer moves from sixteen mesh write entries and four a bank to twelve and five): setup +18.8 ps, hold +29.0 ps (SS) and +9.1 ps (FF)"
+slice-30,slc_slice,c82ac45,final,12,0.0,7,none,0,11935,89%,"bank-19 placed four times, with the top's fill buffer split twelve and five: setup +11.7 ps, hold +34.2 ps (SS) and +7.4 ps (FF); the ECO took setup from +0.8 to +11.2 ps and hold from +3.1 to +6.7 ps"
+slice-31a,slc_slice,3929329,final,-5,-0.0,7,none,0,11935,89%,"slice-30 with a BUFx2 ahead of the AOI21 that the tree stage's rebuffering had left on mesh_req_opcode's own net (electrical port_buffers), placed by the loads: behind the pin's 73 ps slew it took 45 ps at SS, and the path to u_ingress.pin_write_open missed setup by 5.2 ps; not kept"
+slice-31b,slc_slice,b024ba9 and edits,eco,-16,-0.0,7,none,0,11935,89%,"the AOI21 moved behind the port's own buffer rebuffer424 instead, whose far load made it 53 ps: setup -15.9 ps after the ECO; not kept"
+slice-31,slc_slice,28da489,final,10,0.0,7,none,0,11935,89%,"a BUFx4f at the pin of mesh_req_opcode ahead of both loads, put in before the hold trim and the mesh input windows: setup +9.9 ps, hold +34.2 ps (SS) and +7.4 ps (FF); no input port meets logic"
