@@ -169,8 +169,8 @@ The bank was given two fill line registers, with the next pull sent in the cycle
    * - R4-3
      - The line registers carry a fill operation's register and entry down a pipeline so that two fill operations can issue two edges apart, and the operation takes the second beat's poison flag from the input register when it issues in that beat's cycle. Neither case occurs. A bank's pulls are at least six cycles apart and a ready fill issues within two, so fill operations are at least four edges apart, and the entry's error flag already holds the poison of both beats.
      - low
-     - None needed, the logic is correct as written and costs a few registers. The plan does not rely on two fill operations two edges apart.
-     - scratch cover counters in the reviewer's copy of the bench (none reached)
+     - None needed, the logic is correct as written and costs a few registers. The plan does not rely on two fill operations two edges apart. A later probe showed that the second case does occur: with its tag slot free, a fill issues in the cycle of its second beat and takes that beat's flag from the input register, and the fill entry's error flag, which the tag pipeline adds in, holds it as well. The line bus is shared by the four banks, so the input register also holds other banks' beats. The errors run now has clean fills that issue while a poisoned fill of another bank passes the input register, and it fails when the register's choice of flag is inverted (tests/cases/mutant_bank_fill_poison_inverted.patch), as the sign-off's mutant draw had found.
+     - scratch cover counters in the reviewer's copy of the bench (none reached); ``+test=errors``
 
 Review of the fill entry split
 ------------------------------

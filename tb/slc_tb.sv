@@ -2871,6 +2871,34 @@ module slc_tb;
       read_line(test_line(0, 12, t), 5);
     expect_error_bits(4'b1000, "poisoned fills");
 
+    // Clean fills pulled right ahead of a poisoned fill of another bank
+    // The line bus is shared, so every bank's input register takes the poisoned beats.
+    // Hits keep the clean banks' tag slots busy, and their fills then issue a cycle or
+    // two after the second beat. Only the poisoned lines may read back with an error.
+    for (int b = 0; b < bank_count; b++)
+      read_line(test_line(b, 20, 0), 5);
+    wait_responses();
+    memory.in_order = 1;
+    memory_timing(12, 12, 3, 10);
+    for (int round = 0; round < 16; round++) begin
+      int poisoned_bank = round % bank_count;
+      for (int b = 0; b < bank_count; b++)
+        if (b != poisoned_bank)
+          read_line(test_line(b, 19, round), 5);
+      issue(0, test_line(poisoned_bank, 19, round), 5, 0, 1);
+      for (int i = 0; i < 6 + round / bank_count; i++)
+        for (int b = 0; b < bank_count; b++)
+          if (b != poisoned_bank)
+            read_line(test_line(b, 20, 0), 5);
+      wait_responses();
+      for (int b = 0; b < bank_count; b++)
+        read_line(test_line(b, 19, round), 5);
+      wait_responses();
+    end
+    memory.in_order = 0;
+    memory_timing(5, 20, 3, 10);
+    expect_error_bits(4'b1000, "clean fills beside poisoned ones");
+
     // Single-bit errors in stored data words and check bytes
     for (int b = 0; b < bank_count; b++) begin
       addr = test_line(b, 13, 5);
