@@ -250,11 +250,15 @@ module slc_bank_data_path #(
 
 `ifndef SYNTHESIS
   logic reset_seen = 1'b0;
-  always @(posedge clk)
-    if (!rst_n)
+  // A reset counts after two low cycles, since the registers that carry its level start random.
+  logic reset_low = 1'b0;
+  always @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (!rst_n && reset_low)
       reset_seen <= 1'b1;
     else if (scan_en)
       reset_seen <= 1'b0;
+  end
 
   evict_load_after_send: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     group_evict |-> !evict_valid && !(evict_beat_valid && !evict_beat));

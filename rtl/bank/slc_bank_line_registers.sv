@@ -270,11 +270,15 @@ module slc_bank_line_registers (
 
 `ifndef SYNTHESIS
   logic reset_seen = 1'b0;
-  always @(posedge clk)
-    if (!rst_n)
+  // A reset counts after two low cycles, since the registers that carry its level start random.
+  logic reset_low = 1'b0;
+  always @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (!rst_n && reset_low)
       reset_seen <= 1'b1;
     else if (scan_en)
       reset_seen <= 1'b0;
+  end
 
   // A fill operation is in flight from its issue to its data write
   logic [1:0] fill_in_flight = 2'b00;

@@ -312,11 +312,15 @@ module slc_bank_replay_queue (
   // The checks run from the unit's reset until the next scan shift, because the state before
   // the reset is arbitrary, and in shift the top's registers send scan data.
   logic reset_seen = 1'b0;
-  always @(posedge clk)
-    if (!rst_n)
+  // A reset counts after two low cycles, since the registers that carry its level start random.
+  logic reset_low = 1'b0;
+  always @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (!rst_n && reset_low)
       reset_seen <= 1'b1;
     else if (scan_en)
       reset_seen <= 1'b0;
+  end
 
   overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) push |-> count != 4'd8 && |(chosen & free));
   push_with_leave: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(push && left));

@@ -763,11 +763,15 @@ module slc_bank_tag_pipeline #(
   // The checks run from the unit's reset until the next scan shift, because the state before
   // the reset is arbitrary, and in shift the top's registers send scan data.
   logic reset_seen = 1'b0;
-  always @(posedge clk)
-    if (!rst_n)
+  // A reset counts after two low cycles, since the registers that carry its level start random.
+  logic reset_low = 1'b0;
+  always @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (!rst_n && reset_low)
       reset_seen <= 1'b1;
     else if (scan_en)
       reset_seen <= 1'b0;
+  end
 
   // The lookup issued two edges after a dirty victim is taken must find it in the
   // writeback entries, as the tag row it reads no longer holds the victim.

@@ -110,9 +110,13 @@ module slc_bank_queue (
 `ifndef SYNTHESIS
   // The checks start once the unit has seen its reset, because the state before it is arbitrary.
   logic reset_seen = 1'b0;
-  always @(posedge clk)
-    if (!rst_n)
+  // A reset counts after two low cycles, since the registers that carry its level start random.
+  logic reset_low = 1'b0;
+  always @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (!rst_n && reset_low)
       reset_seen <= 1'b1;
+  end
 
   flags_follow_counts: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     queued == (count != 3'd0) && full == (count == 3'd4) && credit_ok == (credits != 3'd0));

@@ -170,9 +170,13 @@ module slc_clkgen (
   // arbitrary. The bank's constraints give the scan enable two cycles, which holds only if no
   // group's clock pulses at the edge that changes it or at the next one.
   logic reset_seen = 1'b0;
-  always @(posedge core_clk)
-    if (!core_rst_sync_n)
+  // A reset counts after two low cycles, since the registers that carry its level start random.
+  logic reset_low = 1'b0;
+  always @(posedge core_clk) begin
+    reset_low <= !core_rst_sync_n;
+    if (!core_rst_sync_n && reset_low)
       reset_seen <= 1'b1;
+  end
 
   scan_enable_stopped: assert property (@(posedge core_clk) disable iff (core_rst_sync_n !== 1'b1 || !reset_seen)
     group_scan_en != $past(group_scan_en) |-> !$past(top_enable || |bank_enable) && !(top_enable || |bank_enable));

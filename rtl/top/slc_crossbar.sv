@@ -181,11 +181,15 @@ module slc_crossbar (
   // The checks run from the unit's reset until the next scan shift, because the state before
   // the reset is arbitrary, and in shift the banks' outputs carry scan data.
   logic reset_seen = 1'b0;
-  always @(posedge clk)
-    if (!rst_n)
+  // A reset counts after two low cycles, since the registers that carry its level start random.
+  logic reset_low = 1'b0;
+  always @(posedge clk) begin
+    reset_low <= !rst_n;
+    if (!rst_n && reset_low)
       reset_seen <= 1'b1;
     else if (scan_en)
       reset_seen <= 1'b0;
+  end
 
   choice_in_turn: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     choice == in_turn(candidate, turn));
