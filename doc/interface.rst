@@ -283,7 +283,7 @@ Chains                                 Registers              ``scan_out`` slot 
 ``12+4k`` to ``15+4k``, k = 1, 2, 3    ``L``, two in the top  0                   ``L-1``
 =====================================  =====================  ==================  =====================
 
-For example, chain 18 has 1,657 registers in the routed slice (1,655 in bank 1, slice-28). A bit that the tester drives onto ``scan_in[18]`` before pulse 1 shows at ``scan_out[18]`` from pulse 1,656 on, and is read before pulse 1,657. The chain description of the routed slice gives every chain's length.
+For example, chain 18 has 1,825 registers in the routed slice (1,823 in bank 1, slice-31). A bit that the tester drives onto ``scan_in[18]`` before pulse 1 shows at ``scan_out[18]`` from pulse 1,824 on, and is read before pulse 1,825. The chain description of the routed slice gives every chain's length.
 
 After a test in scan mode the core state is arbitrary, so ``test_mode`` must be cleared and core reset applied before functional use.
 

@@ -210,21 +210,21 @@ bist     core_clk                                  bist_mode 1
 Clock trees
 ~~~~~~~~~~~
 
-Each level has one tree for core_clk, built of LVT buffers. The bank's tree starts at its clock pin on the spine edge and reaches about 6,600 registers and the 23 SRAMs. It is hardened with the bank, and its registers sit 280 ps after the pin at SS on average, within 40 ps of each other (bank-17). The bank's views carry that mean (``slc_bank_tree_ss.txt``, written with the SS timing model). In the top the clock enters at the north pin and must pass the clock generator in the middle of the spine, since every group's clock comes from one of its five gates. The tree builder makes the top's tree, and three steps of the tree stage follow it:
+Each level has one tree for core_clk, built of LVT buffers. The bank's tree starts at its clock pin on the spine edge and reaches about 6,600 registers and the 23 SRAMs. It is hardened with the bank, and its registers sit 265 ps after the pin at SS on average, within 40 ps of each other (bank-19). The bank's views carry that mean (``slc_bank_tree_ss.txt``, written with the SS timing model). In the top the clock enters at the north pin and must pass the clock generator in the middle of the spine, since every group's clock comes from one of its five gates. The tree builder makes the top's tree, and three steps of the tree stage follow it:
 
 #. The top's gate moves to the net of the four bank gates, so that the gated trees of the top and the banks start together. The generator's 22 ungated registers hang on a chain of buffers that delays them to the gated trees' latency, and the tree builder may hang the top's gate on that chain, two buffers down (slice-26: 85 ps more on every register of the top). Buffers come off the chain while the ungated registers stand 20 ps or more after the top's mean.
 #. Pads ahead of each bank's clock pin bring the bank's registers, taken as the pin's arrival plus the bank's mean latency from its views, to 10 ps before the mean of the top's registers, measured at SS on global routes. The tree builder balances the pins, not the registers behind them, and left the banks' registers up to 55 ps early.
 #. The top's scan chains are stitched again in the order of the tree's leaves, so that a link joins two registers of one leaf wherever it can. A link between leaves took 1.6 hold buffers on average, a link within one leaf none.
 
 ============================================  ===========  ===================================
-Latency at SS, midway between early and late  Aim          slice-28, timed flat
+Latency at SS, midway between early and late  Aim          slice-31, timed flat
 ============================================  ===========  ===================================
-bank's own tree, pin to registers             as built     280 ps (bank-17, its views)
-top's registers                               as built     648 to 702 ps (mean 673 ps)
-banks' registers                              top - 10 ps  658 to 712 ps (means 680 to 698 ps)
+bank's own tree, pin to registers             as built     265 ps (bank-19, its views)
+top's registers                               as built     567 to 651 ps (mean 613 ps)
+banks' registers                              top - 10 ps  591 to 657 ps (means 613 to 639 ps)
 ============================================  ===========  ===================================
 
-The latency matters most on the port paths. Their budgets count from the mean clock arrival, and the sign-off derates both that reference and the capturing clock by 5%, so a port path loses about a tenth of the latency: 65 ps at 650 ps, against 92 ps at 920 ps with RVT buffers (slice-18). The skew limits are 80 ps within a partition and 100 ps across the slice, for core_clk and for each shift phase, as measured by the skew script (``make slc_slice-skew``). They are shared out at SS as 60 to 75 ps for the top's own tree, 40 ps for a bank's, and 10 to 20 ps for the banks against the top. Slice-28 reads 54.1 ps in the top and 64.8 ps across at SS (38.6 and 47.0 ps at FF). The pads come in steps of about 33 ps, so the banks' registers land between 7 ps and 25 ps after the top's mean rather than 10 ps before it. The top aims at 70 ps of slew at its registers, which takes a third fewer buffers than the default.
+The latency matters most on the port paths. Their budgets count from the mean clock arrival, and the sign-off derates both that reference and the capturing clock by 5%, so a port path loses about a tenth of the latency: 65 ps at 650 ps, against 92 ps at 920 ps with RVT buffers (slice-18). The skew limits are 80 ps within a partition and 100 ps across the slice, for core_clk and for each shift phase, as measured by the skew script (``make slc_slice-skew``). They are shared out at SS as 60 to 75 ps for the top's own tree, 40 ps for a bank's, and 10 to 20 ps for the banks against the top. Slice-28 read 54.1 ps in the top and 64.8 ps across at SS (38.6 and 47.0 ps at FF). Slice-31 reads 83.9 ps in the top, over its limit, and 89.6 ps across at SS (58.2 ps for both at FF), from the AHB register block's read data at 567 ps to the ingress's request buffer at 651 ps. The pads come in steps of about 33 ps, so the banks' registers land between 7 ps and 25 ps after the top's mean rather than 10 ps before it. The top aims at 70 ps of slew at its registers, which takes a third fewer buffers than the default.
 
 Cell counts
 ~~~~~~~~~~~

@@ -126,7 +126,40 @@ CI's early run of the slice's sign-off failed its exceptions check::
 
 The comment pass had shortened the comment over the scan enable's case analysis in ``func`` and dropped the one in ``capture``. Both have their reason again. The early run then passes the check.
 
+Gate-level runs before the reset
+--------------------------------
+
+The slice's whole run on slice-31 failed 12 of its 24 gate-level runs, every run at one of the two seeds of random initial values, at 3 ns::
+
+  fail final/test=latency: fails from seed1: %Error: slc_bank_line_registers.sv:303: Assertion failed in
+  slc_tb.dut.u_u_bank3.u_line_registers.beat_expected: 'assert' failed.
+
+slice-30 had passed all 24 with the same RTL, so the netlist's change moved the random initial values, not the behaviour. A bank's reset level passes two registers without reset, ``bank_rst_n`` in the top control and ``reset_n`` in the bank, so in the first two cycles it carries their random initial values. A low value followed by a high one marked a reset as seen in the assertions' guard (``reset_seen``) and then released it, while the line bus still carried random values. The real reset holds from the third cycle on. Every unit's guard now counts a reset only after two low samples in a row (simulation only, the netlists do not change). With it, the sign-off's gate-level bench, built again from the same flat netlist, passes all 12 runs at that seed, and the RTL bench passes all 12 runs. The ingress copy that hands out write entries in the read pool (R5-3) still fails 8 of them on the fill buffer's assertion. The sign-off has not been run again with the new guard.
+
 Scripts
 -------
 
 The comments of the flow's and checks' scripts were cut to labels for routine steps, with the reason kept for every exception and workaround. A comparison of every changed file with its comments stripped found no difference in code.
+
+The sign-off run
+----------------
+
+``make signoff`` ran from a clean clone of commit 0d791e9 with an empty build folder, at 8 threads. The build took 13 minutes and gave the same final netlists and DEF as the working build. The bank's whole run passed 28 checks, and its shift run left power and ir open under their 'tool:' rows. The slice's whole run on slice-30 failed electrical, as above, and was stopped with the own checks. A first attempt beside a second ``make signoff`` had lost the slice's whole run to the kernel's out-of-memory killer (13 GB for one run, two at once on a 47 GB machine), so only one whole run went at a time from then on.
+
+slice-31 was built from the ECO stage on the same build, with the bank untouched, and the slice's steps of ``make signoff`` ran on it at commit 28da489. The bank's own run was thereby in a build folder other than its own, and the slice's power and drop checks did not take it. They counted each bank by its Liberty alone, so their figures leave the banks' power out and are not judged. Own checks on slice-31:
+
+==========================  =====================================================================================
+Step                        Result
+==========================  =====================================================================================
+scan-chain-description      pass, the description equals the one committed from slice-30
+scan-sim-netlist            pass, 28 chains, the longest 1,826 flops
+xcheck-netlist              pass, 40 control outputs, none unknown in 2,992 samples
+flat-timing                 pass in every mode at SS and FF (func setup +0.6 ps at SS, hold +7.3 ps at FF)
+skew                        fail: 83.9 ps in the top at SS against 80 (core_clk and shift_clk0)
+slvt-share, utilization     pass (0% SLVT, 36.2% of the free rows)
+scan-balance                fail: 16.1% in phase 0 against 10%
+hold-classes                8,417 hold buffers in the top
+bank-shift-drop             pass: 17.59 mW, drop 0.070% and 0.067% against 0.3%
+==========================  =====================================================================================
+
+The top's hold buffers rose from 5,589 (slice-28) to 8,417, most of them on functional paths (4,816) and on paths from the banks (1,355). The tree of slice-30 and slice-31 is the tree builder's on the new top netlist. The top's earliest registers, the AHB register block's read data, see the clock at 567 ps at SS and the ingress's request buffer at 651 ps. Neither has been diagnosed further. The scan balance follows from the bank's growth and needs another split of the scan ports.

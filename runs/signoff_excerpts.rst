@@ -1,7 +1,127 @@
 Sign-off report excerpts
 ========================
 
-Lines of `signoff run` on the layouts of release 1.0 (bank-17 and slice-28, the fourth pass, from ``make signoff`` on a clean checkout of commit 1829850), and of the runs before them: each check's verdict, and the first lines of what failed. The full reports are report.json in each run's output folder under build/signoff/, which is not kept. Rows of the pending list that were since removed show as 'nothing fails under the pending row'.
+Lines of `signoff run` on the layouts of release 1.1 (bank-19 and slice-31, the fifth pass), and of the runs before them: each check's verdict, and the first lines of what failed. The full reports are report.json in each run's output folder under build/signoff/, which is not kept. Rows of the pending list that were since removed show as 'nothing fails under the pending row'.
+
+Slice, whole run on slice-31 (func workload, the slice's steps at 28da489, with --record)
+-----------------------------------------------------------------------------------------
+
+Two of the twelve gatesim failures at the failing seed are shown, the other ten stop on the same assertion at 3 ns. The run had not ended at the time of this record. ::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  size         2 of 2 items passed, 81 s
+  PASS  structure    7 of 7 items passed, 92 s
+  PASS  design       14 of 14 items passed, 98 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  bench        17 of 17 items passed, 172 s
+  PASS  placement    4 of 4 items passed, 267 s
+  PASS  coverage     3 of 3 items passed, 301 s
+  PASS  equiv        6 of 6 items passed, 384 s
+  PASS  crossings    17 of 17 items passed, 489 s
+  FAIL  gatesim      12 of 24 items passed, 1367 s
+          fail final/test=workload: fails from seed1: %Error: slc_bank_line_registers.sv:303: Assertion failed in slc_tb.dut.u_u_bank3.u_line_registers.beat_expected: 'assert' failed.; see /var/cache/slc-rel8-build/sign...
+          fail final/test=peak: fails from seed1: %Error: slc_bank_line_registers.sv:303: Assertion failed in slc_tb.dut.u_u_bank3.u_line_registers.beat_expected: 'assert' failed.; see /var/cache/slc-rel8-build/signoff/...
+  PASS  mutants      2 of 2 items passed, 1807 s
+  PASS  rtl          7 of 7 items passed, 1840 s
+  PASS  parasitics   3 of 3 items passed, 2361 s
+  PASS  electrical   25 of 25 items passed, 2362 s
+  PASS  corners      17 of 17 items passed, 2392 s
+  PASS  slack        84 of 84 items passed, 2404 s
+  PASS  power        5 of 5 items passed, 2407 s
+  PASS  grid         7 of 7 items passed, 2455 s
+  PASS  lvs          7 of 7 items passed, 3009 s
+
+Slice, whole run on slice-30 (func workload, make signoff at 0d791e9), stopped
+------------------------------------------------------------------------------
+
+The run was stopped after electrical had failed::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  size         2 of 2 items passed, 82 s
+  PASS  design       14 of 14 items passed, 97 s
+  PASS  structure    7 of 7 items passed, 100 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  bench        17 of 17 items passed, 173 s
+  PASS  coverage     3 of 3 items passed, 268 s
+  PASS  equiv        6 of 6 items passed, 451 s
+  PASS  crossings    17 of 17 items passed, 564 s
+  PASS  gatesim      24 of 24 items passed, 1604 s
+  PASS  grid         7 of 7 items passed, 1962 s
+  PASS  rtl          7 of 7 items passed, 2042 s
+  PASS  mutants      2 of 2 items passed, 2048 s
+  PASS  macros       11 of 11 items passed, 2252 s
+  PASS  placement    4 of 4 items passed, 2258 s
+  PASS  power        5 of 5 items passed, 2440 s
+  PASS  parasitics   3 of 3 items passed, 2717 s
+  FAIL  electrical   24 of 25 items passed, 2718 s
+          fail port_buffers: 1 ports meet logic with no buffer or pad between: mesh_req_opcode
+  PASS  corners      17 of 17 items passed, 2738 s
+  PASS  slack        84 of 84 items passed, 2747 s
+
+Slice, shift workload on slice-30 (power and ir alone, make signoff at 0d791e9)
+-------------------------------------------------------------------------------
+
+Each bank counts with its own run's 161 mW. ::
+
+  PASS  power        5 of 5 items passed, 1182 s
+  PASS  ir           2 of 2 items passed, 2745 s
+  SIGNOFF PARTIAL slc_slice-shift (not signed off): 2 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+Bank, whole run on bank-19 (func workload, make signoff at 0d791e9, with --record)
+----------------------------------------------------------------------------------
+
+::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  size         2 of 2 items passed, 78 s
+  PASS  structure    6 of 6 items passed, 87 s
+  PASS  design       14 of 14 items passed, 98 s
+  PASS  bench        15 of 15 items passed, 216 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  equiv        6 of 6 items passed, 239 s
+  PASS  coverage     3 of 3 items passed, 258 s
+  PASS  mutants      2 of 2 items passed, 674 s
+  PASS  placement    4 of 4 items passed, 698 s
+  PASS  rtl          7 of 7 items passed, 894 s
+  PASS  lvs          7 of 7 items passed, 980 s
+  PASS  gatesim      24 of 24 items passed, 1072 s
+  PASS  grid         7 of 7 items passed, 1312 s
+  PASS  power        3 of 3 items passed, 1382 s
+  PASS  crossings    6 of 6 items passed, 1429 s
+  PASS  macros       15 of 15 items passed, 1869 s
+  PASS  parasitics   3 of 3 items passed, 2054 s
+  PASS  electrical   25 of 25 items passed, 2054 s
+  PASS  corners      17 of 17 items passed, 2058 s
+  PASS  slack        72 of 72 items passed, 2059 s
+  PASS  drc          3 of 3 items passed, 2095 s
+  PASS  ir           2 of 2 items passed, 2173 s
+  PASS  exceptions   3 of 3 items passed, 2769 s
+  PASS  clocks       20 of 20 items passed, 2770 s
+  PASS  constrained  33 of 33 items passed, 2770 s
+  PASS  sdc          42 of 42 items passed, 2773 s
+  PASS  routing      6 of 6 items passed, 3263 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        1 of 1 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS slc_bank-func: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Bank, shift workload on bank-19 (power and ir alone, make signoff at 0d791e9)
+------------------------------------------------------------------------------
+
+Both checks stay open under their 'tool:' rows. The bracketed text of the pending rows is left out::
+
+  OPEN  power        2 of 3 items passed, 1113 s
+          fail period/clk: the workload test=shift runs clk at 1 ns, and the mode shift signs it off at 4 ns; pass the bench that period in power.workload
+  OPEN  ir           0 of 1 items passed, 1113 s
+          error run: the workload's power is not known (period/clk: the workload test=shift runs clk at 1 ns, and the mode shift signs it off at 4 ns; pass the bench that period in power.workload)
+  SIGNOFF PARTIAL slc_bank-shift (not signed off): 0 passed; open: power, ir; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
 
 Slice, whole run on slice-28 (func workload, make signoff at 1829850, with --record)
 ------------------------------------------------------------------------------------
