@@ -146,7 +146,7 @@ The sign-off run
 
 ``make signoff`` ran from a clean clone of commit 0d791e9 with an empty build folder, at 8 threads. The build took 13 minutes and gave the same final netlists and DEF as the working build. The bank's whole run passed 28 checks, and its shift run left power and ir open under their 'tool:' rows. The slice's whole run on slice-30 failed electrical, as above, and was stopped with the own checks. A first attempt beside a second ``make signoff`` had lost the slice's whole run to the kernel's out-of-memory killer (13 GB for one run, two at once on a 47 GB machine), so only one whole run went at a time from then on.
 
-slice-31 was built from the ECO stage on the same build, with the bank untouched, and the slice's steps of ``make signoff`` ran on it at commit 28da489. The bank's own run was thereby in a build folder other than its own, and the slice's power and drop checks did not take it. They counted each bank by its Liberty alone, so their figures leave the banks' power out and are not judged. Own checks on slice-31:
+slice-31 was built from the ECO stage on the same build, with the bank untouched, and the slice's steps of ``make signoff`` ran on it at commit 28da489. The bank's own run was thereby in a build folder other than its own, and the slice's power and drop checks did not take it. They counted each bank by its Liberty alone, so their figures leave the banks' power out and are not judged. runs/signoff.csv holds bank-19's recorded figures and, until a whole run of the slice on a layout of this pass records, slice-28's. Own checks on slice-31:
 
 ==========================  =====================================================================================
 Step                        Result

@@ -70,7 +70,7 @@ The SRAM macros have typical-corner models only, so every timing and power figur
 | Again on the same build | `slc_bank-shift` after its drop check's pending row (commit 5a2fbb6): SIGNOFF PARTIAL with power and ir open as 'tool:' rows; the summary after its fix for runs with `--only` (commit ca44c0c): MAKE SIGNOFF OPEN |
 | Layouts | bank-17 and slice-28 (runs/fourth_pass.rst) |
 
-The views for chip integration are the slice's GDS with fill and the bank merged in, its LEF abstract, Liberty models at SS, FF and TT, the netlists of both levels with and without physical cells, SPEF of both levels at each corner, one flat SDC a mode, the scan chain description (views/slc_slice_scan_chains.txt) and the BIST description (views/slc_slice_bist.rst), and the drop maps in doc/images/ir. doc/integration.rst says how the slice is placed and fed.
+The views for chip integration are the slice's GDS with fill and the bank merged in, its LEF abstract, Liberty models at SS, FF and TT, the netlists of both levels with and without physical cells, SPEF of both levels at each corner, one flat SDC a mode, the scan chain description (views/slc_slice_scan_chains.txt) and the BIST description (views/slc_slice_bist.rst), and the drop maps in doc/images/ir (release 1.0's, since the fifth pass's maps were not made). doc/integration.rst says how the slice is placed and fed.
 
 ### RTL freeze
 
