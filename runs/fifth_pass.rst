@@ -102,16 +102,16 @@ After placement the port's net held only its buffer (``rebuffer424``). The setup
 
 The slice's ECO now gives any input port whose net meets logic a buffer of its own (``flow/slice/eco_ports.tcl``), before the hold trim and the mesh input windows, so that both count it. The path has a narrow window (setup +9.4 ps and hold +5.2 ps in slice-30, less the offsets of the window step), and the first two placements closed it:
 
-==========================================  ==========  ==========  ==========
-Figure (flow, one corner a session)         slice-31a   slice-31b   slice-31
-==========================================  ==========  ==========  ==========
-buffer                                      BUFx2 by    behind      BUFx4f at
-                                            the loads   rebuffer424 the pin
-its delay at SS                             45.1 ps     53.0 ps
-setup at SS, after the ECO                  -5.8 ps     -15.9 ps    +9.2 ps
-setup at SS, final                          -5.2 ps                 +9.9 ps
-hold at FF, final                           +7.4 ps                 +7.4 ps
-==========================================  ==========  ==========  ==========
+==========================================  ============  ============  ============
+Figure (flow, one corner a session)         slice-31a     slice-31b     slice-31
+==========================================  ============  ============  ============
+buffer                                      BUFx2 by the  behind        BUFx4f at
+                                            loads         rebuffer424   the pin
+its delay at SS                             45.1 ps       53.0 ps
+setup at SS, after the ECO                  -5.8 ps       -15.9 ps      +9.2 ps
+setup at SS, final                          -5.2 ps                     +9.9 ps
+hold at FF, final                           +7.4 ps                     +7.4 ps
+==========================================  ============  ============  ============
 
 The pin drives 16 fF of wire to the loads with a 73 ps slew, so a buffer by the loads adds most of its delay at SS, and ``rebuffer424`` drives a far load as well. A buffer at the pin leaves the pin a short wire and drives the long one itself. In slice-31 no input port meets logic.
 
