@@ -32,6 +32,8 @@ Two of the twelve gatesim failures at the failing seed are shown, the other ten 
   PASS  power        5 of 5 items passed, 2407 s
   PASS  grid         7 of 7 items passed, 2455 s
   PASS  lvs          7 of 7 items passed, 3009 s
+  PASS  macros       11 of 11 items passed, 5154 s
+  PASS  ir           2 of 2 items passed, 5582 s
 
 Slice, whole run on slice-30 (func workload, make signoff at 0d791e9), stopped
 ------------------------------------------------------------------------------
