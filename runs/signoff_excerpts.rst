@@ -34,6 +34,11 @@ Two of the twelve gatesim failures at the failing seed are shown, the other ten 
   PASS  lvs          7 of 7 items passed, 3009 s
   PASS  macros       11 of 11 items passed, 5154 s
   PASS  ir           2 of 2 items passed, 5582 s
+  PASS  exceptions   3 of 3 items passed, 6322 s
+  PASS  clocks       44 of 44 items passed, 6326 s
+  PASS  constrained  33 of 33 items passed, 6326 s
+  PASS  sdc          44 of 44 items passed, 6331 s
+  PASS  drc          3 of 3 items passed, 6449 s
 
 Slice, whole run on slice-30 (func workload, make signoff at 0d791e9), stopped
 ------------------------------------------------------------------------------
