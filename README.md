@@ -12,7 +12,7 @@ The head of the repository carries the fifth pass (runs/fifth_pass.rst). Each ba
 
 Release 1.0 (tag `v1.0`, bank-17 and slice-28 at commit 1829850) remains the last layout that `make signoff` signed off, with only the two 'tool:' rows of the bank's shift workload open. Its bank has one fill line register and four fill entries.
 
-`make signoff` ran for the fifth pass from a clean checkout of commit 0d791e9 with an empty build folder, at 8 threads. It built bank-19 and slice-30 with the same final netlists and DEF as the working build. The bank's whole `signoff run` ended in SIGNOFF PASS with 28 checks. The slice's whole run failed its electrical check on one input port that met logic (mesh_req_opcode), and CI's early run found a timing exception whose reason the comment pass had lost. Both were fixed (commits 34429a8 to 28da489) and the run was stopped. The slice was built again from its ECO stage on the same build as slice-31, with the bank unchanged, and the slice's steps of `make signoff` ran on it at commit 28da489. By the time of this record its whole run had passed slack (84 of 84), electrical, drc, lvs, grid, macros, sdc, mutants (26 of 30 and 20 of 20) and every check before them, and exceptions, and failed gatesim. Its power and drop left the banks' power out and are not judged (below). routing, levels, goals were still running, as were the drop maps and the summary.
+`make signoff` ran for the fifth pass from a clean checkout of commit 0d791e9 with an empty build folder, at 8 threads. It built bank-19 and slice-30 with the same final netlists and DEF as the working build. The bank's whole `signoff run` ended in SIGNOFF PASS with 28 checks. The slice's whole run failed its electrical check on one input port that met logic (mesh_req_opcode), and CI's early run found a timing exception whose reason the comment pass had lost. Both were fixed (commits 34429a8 to 28da489) and the run was stopped. The slice was built again from its ECO stage on the same build as slice-31, with the bank unchanged, and the slice's steps of `make signoff` ran on it at commit 28da489. By the time of this record its whole run had passed slack (84 of 84), electrical, drc, lvs, grid, macros, the constraint checks (sdc, exceptions, clocks, constrained), mutants (26 of 30 and 20 of 20) and every check before them, and had failed gatesim. Its power and drop left the banks' power out and are not judged (below). routing, levels and goals were still running, as were the drop maps and the summary.
 
 Open, each with its figure and cause in `signoff/pending`:
 
@@ -34,7 +34,7 @@ Figures below come from the runs named in each row, on bank-19 and slice-31. run
 | Fills and writebacks at the memory port's full rate (500 per 1,000 cycles each) | peak run 472 fills and 471 writebacks (seed 1); the mixed workload window 390 and 264, bounded there by the response port; misses alone 499 | bench `+test=peak`, `+test=workload` | open |
 | Bank: whole sign-off | SIGNOFF PASS, 28 checks (slack 72 of 72, setup +23.3 ps, hold +8.9 ps; drc, lvs, routing, ir, power 161.0 mW, mutants 28 of 30 and 20 of 20) | sign-off bank-19, `make signoff` at 0d791e9 | met |
 | Bank: shift workload's power and drop | 17.59 mW, drop 0.070% on VDD and 0.067% on VSS against 0.3% (the sign-off's power check refuses the bank's 4 ns shift clock behind the bench's 1 ns clock, and its drop check needs that power) | `make bank-shift-drop` on bank-19 | met by the own check, open in the sign-off (tool) |
-| Slice: whole sign-off | not signed off: gatesim 12 of 24 (the assertions' reset guard, fixed after the run); power and drop counted the banks by Liberty alone and are not judged; slack, electrical, drc, lvs, grid, macros, sdc and mutants pass; routing, levels, goals had not reported at the time of this record | sign-off slice-31 at 28da489 | open |
+| Slice: whole sign-off | not signed off: gatesim 12 of 24 (the assertions' reset guard, fixed after the run); power and drop counted the banks by Liberty alone and are not judged; slack, electrical, drc, lvs, grid, macros, the constraint checks and mutants pass; routing, levels and goals had not reported at the time of this record | sign-off slice-31 at 28da489 | open |
 | Slice: setup and hold in every mode at SS and FF | slack 84 of 84: func setup +3.5 ps and hold +33.6 ps at SS, hold +7.6 ps at FF; shift setup +33.3 ps, hold +34.6 ps (SS) and +10.9 ps (FF), the worst listed paths of its reports | sign-off slice-31 | met |
 | Static drop, 0.3% in the bank and 2.1% in the top | bank 0.202% (VDD) and 0.222% (VSS), func; top, func workload not measured with the banks' power on a layout of this pass; top, shift workload 1.17% (VDD) and 1.54% (VSS) on slice-30 | sign-off bank-19 and slice-31, both workloads | open (top, func) |
 | Power at TT, peak functional and full-rate shift workloads | bank 161.0 mW (func) and 17.59 mW (shift, own check); slice not measured with the banks' power (func) (func) and 695.2 mW (shift, slice-30) (shift), each bank counted at its func run's 161.0 mW | sign-off bank-19 and slice-31; `make bank-shift-drop` | estimates (typical SRAM models) |
