@@ -266,24 +266,24 @@ Scan (west edge)
 Port                Dir     Width  Description
 ==================  ======  =====  ===========================================================
 scan_en             in      1      shift when 1, capture when it falls, while test_mode is 1
-scan_in             in      28     chain inputs
-scan_out            out     28     chain outputs
+scan_in             in      27     chain inputs
+scan_out            out     27     chain outputs
 scan_clk            out     1      shift phase 0 forwarded, so the tester can align its data
 ==================  ======  =====  ===========================================================
 
-Chains 0 to 11 belong to the top and shift on phase 0, and chains ``12+4k`` to ``15+4k`` belong to bank ``k`` and shift on phase ``k``. For example, chain 2 of bank 1 is chain 18, on ``scan_in[18]`` and ``scan_out[18]``. In shift the four phases are core_clk pulses, one in every four cycles, in slot ``k`` for bank ``k``, so each group shifts at 250 MHz and phase ``k`` rises ``k`` ns after phase 0. The tester launches ``scan_in`` and samples ``scan_out`` against ``scan_clk``, which pulses with phase 0. Each bank chain enters and leaves the bank through a register of the top on phase 0, so a bank chain is two registers longer than the bank's part of it. The slice acts on a change of ``scan_en`` only at the end of a four-slot frame, so all groups always get the same number of shift pulses. After ``scan_en`` falls, every group gets two core_clk pulses at full speed (capture), and shifting starts again in the frame after ``scan_en`` rises. Outside shift ``scan_clk`` is 0. Outside test mode ``scan_out`` follows the last register of each chain and carries no meaning, but it is never unknown after reset, since every chain ends on a register with a reset.
+Chains 0 to 10 belong to the top and shift on phase 0, and chains ``11+4k`` to ``14+4k`` belong to bank ``k`` and shift on phase ``k``. For example, chain 2 of bank 1 is chain 17, on ``scan_in[17]`` and ``scan_out[17]``. In shift the four phases are core_clk pulses, one in every four cycles, in slot ``k`` for bank ``k``, so each group shifts at 250 MHz and phase ``k`` rises ``k`` ns after phase 0. The tester launches ``scan_in`` and samples ``scan_out`` against ``scan_clk``, which pulses with phase 0. Each bank chain enters and leaves the bank through a register of the top on phase 0, so a bank chain is two registers longer than the bank's part of it. The slice acts on a change of ``scan_en`` only at the end of a four-slot frame, so all groups always get the same number of shift pulses. After ``scan_en`` falls, every group gets two core_clk pulses at full speed (capture), and shifting starts again in the frame after ``scan_en`` rises. Outside shift ``scan_clk`` is 0. Outside test mode ``scan_out`` follows the last register of each chain and carries no meaning, but it is never unknown after reset, since every chain ends on a register with a reset.
 
 Every chain, the banks' included, ends on a register of the top, so each ``scan_out`` bit changes just after a ``scan_clk`` pulse (slot 0). On a chain of ``L`` registers a bit taken from ``scan_in`` at pulse ``n`` reaches the last register at pulse ``n+L-1`` and is sampled before pulse ``n+L``. Chains of banks 1 to 3 take one frame less, because their bank shifts in slot ``k`` of the same frame in which the top's input register took the bit. Bank 0 shifts at the same edge as the top, so its chains take the full ``L`` frames.
 
 =====================================  =====================  ==================  =====================
 Chains                                 Registers              ``scan_out`` slot   Frames through chain
 =====================================  =====================  ==================  =====================
-0 to 11 (top)                          ``L``                  0                   ``L``
-12 to 15 (bank 0)                      ``L``, two in the top  0                   ``L``
-``12+4k`` to ``15+4k``, k = 1, 2, 3    ``L``, two in the top  0                   ``L-1``
+0 to 10 (top)                          ``L``                  0                   ``L``
+11 to 14 (bank 0)                      ``L``, two in the top  0                   ``L``
+``11+4k`` to ``14+4k``, k = 1, 2, 3    ``L``, two in the top  0                   ``L-1``
 =====================================  =====================  ==================  =====================
 
-For example, chain 18 has 1,825 registers in the routed slice (1,823 in bank 1, slice-31). A bit that the tester drives onto ``scan_in[18]`` before pulse 1 shows at ``scan_out[18]`` from pulse 1,824 on, and is read before pulse 1,825. The chain description of the routed slice gives every chain's length.
+For example, chain 17 has 1,825 registers in the routed slice (1,823 in bank 1). A bit that the tester drives onto ``scan_in[17]`` before pulse 1 shows at ``scan_out[17]`` from pulse 1,824 on, and is read before pulse 1,825. The chain description of the routed slice gives every chain's length.
 
 After a test in scan mode the core state is arbitrary, so ``test_mode`` must be cleared and core reset applied before functional use.
 

@@ -313,7 +313,7 @@ Bumps stand on a 50 um pitch over the whole slice, with the supplies in turn alo
 Test
 ----
 
-Scan flops are mux-D. Each bank's four chains stay in the bank, and the top's twelve stay in the top (phase 0, with bank 0). Chains are balanced within 10% inside each phase group. The top has about 18,900 scan flops, and a chain of bank 0 is about 1,649 flops long (1,647 in the bank and the two phase-0 registers at its ends). Twelve top chains of about 1,575 keep phase group 0 within 10%, where four would be about 4,723 long. No chain needs a lockup latch. A bank chain meets the top's phase only at the phase-0 registers at its ends: bank ``k`` shifts in slot ``k``, a whole nanosecond or more after them, and bank 0 shifts on the same edge, where the paths to and from those registers are timed in shift mode. Flops of the clock generator, the synchronizers' first stages, the TAP and the fabric domain are not scanned, and neither are the top's registered reset level (``u_control.core_rst_n``) and the 32 phase-0 registers at the ends of the bank chains. The phase-0 registers take their reset from that level, which must therefore hold still while the chains shift.
+Scan flops are mux-D. Each bank's four chains stay in the bank, and the top's eleven stay in the top (phase 0, with bank 0). Chains are balanced within 10% inside each phase group. The top has about 19,100 scan flops, and a chain of bank 0 is about 1,825 flops long (1,823 in the bank and the two phase-0 registers at its ends), so phase group 0 within 10% asks at least 1,660 flops of each top chain. Eleven top chains of about 1,736 keep it within 5.2%. Twelve of about 1,591 were 16.1% apart on slice-31, after the fill line registers and the fifth fill entry had grown the bank's chains from about 1,657, and the slice's scan ports went from 28 to 27 bits. The tester's shift time follows the longest chain, a bank's, and stays as it was. No chain needs a lockup latch. A bank chain meets the top's phase only at the phase-0 registers at its ends: bank ``k`` shifts in slot ``k``, a whole nanosecond or more after them, and bank 0 shifts on the same edge, where the paths to and from those registers are timed in shift mode. Flops of the clock generator, the synchronizers' first stages, the TAP and the fabric domain are not scanned, and neither are the top's registered reset level (``u_control.core_rst_n``) and the 32 phase-0 registers at the ends of the bank chains. The phase-0 registers take their reset from that level, which must therefore hold still while the chains shift.
 
 Outside test mode ``scan_out`` follows the last register of each chain, and the four-state reset check wants every output known after reset. Every chain therefore ends on a register with a synchronous reset, the one nearest its ``scan_out`` pin (flow/common/scan_tail.tcl), both when the chains are first stitched and when the top's are stitched again in leaf order. In the bank these are BIST collar and mode registers 10 to 61 um from the pins, and in the top BIST result and credit registers of the spine.
 

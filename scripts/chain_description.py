@@ -9,7 +9,7 @@ import re
 import sys
 
 BANKS = 4
-TOP_CHAINS = 12
+TOP_CHAINS = 11
 BANK_CHAINS = 4
 BANK_INSTANCE = "u_bank{}"
 
