@@ -33,6 +33,9 @@ slc_slice_CTS_OPTIONS         := -max_slew 70
 # The bank's own tree at SS, from its clock pin to the mean of its registers (bank-16 in slice-23,
 # timed flat), and how far the banks' registers are aimed ahead of the top's mean
 slc_slice_BANK_CLOCK_LEAD     := 10
+# A leaf of the top's tree whose registers take the clock more than this before the top's mean at
+# SS gets a pad ahead of it (slice-31: sixteen bits of the register block's read data 49 ps early)
+slc_slice_TOP_LEAF_EARLY      := 30
 slc_slice_SETUP_MARGIN        := 10
 slc_slice_HOLD_MARGIN         := 5
 

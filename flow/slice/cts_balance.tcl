@@ -142,6 +142,88 @@ if {$chain_net ne $gate_net} {
     incr removed
   }
 }
+# Early leaves of the top
+# The tree builder hangs a few small clusters high in the tree. In slice-31 a leaf of four bits of the
+# register block's read data sat nine buffers down a branch that reaches the other leaves in seven,
+# and sixteen such registers took the clock 49 ps before the top's mean at SS, which alone set the
+# top's skew (83.9 ps against 80). Each leaf driver of the top's registers is sampled at one of its
+# registers, and a leaf more than TOP_LEAF_EARLY before the mean gets a pad ahead of its driver.
+proc top_leaf_drivers {} {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match u_bank* $name] || [string match u_clkgen.* $name] || [string match spare_* $name]} {
+      continue
+    }
+    set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "leaf balance: no instance for $name"
+    }
+    set net [[$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && ![dict exists $leaves [[$iterm getInst] getName]]} {
+        dict set leaves [[$iterm getInst] getName] $pin
+      }
+    }
+  }
+  return $leaves
+}
+
+set leaf_early $::env(TOP_LEAF_EARLY)
+set leaf_pads 0
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -global_routing
+  set mean [top_mean]
+  set early {}
+  set first ""
+  set last ""
+  dict for {driver pin} [top_leaf_drivers] {
+    if {[string match u_clkgen.* $driver]} {
+      continue
+    }
+    set arrival [mid_arrival $pin]
+    if {$arrival eq ""} {
+      continue
+    }
+    if {$first eq "" || $arrival < $first} {
+      set first $arrival
+    }
+    if {$last eq "" || $arrival > $last} {
+      set last $arrival
+    }
+    if {$arrival < $mean - $leaf_early} {
+      lappend early $driver $arrival
+    }
+  }
+  puts [format "leaf balance, round %d: leaves from %.1f to %.1f ps, the top's mean %.1f ps, %d leaves more than %.1f ps before it" \
+    $round $first $last $mean [expr {[llength $early] / 2}] $leaf_early]
+  if {![llength $early]} {
+    break
+  }
+  global_route -start_incremental
+  foreach {driver arrival} $early {
+    set inst [$block findInst $driver]
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+        set input $iterm
+      }
+    }
+    if {$input eq ""} {
+      error "leaf balance: no clock input on $driver"
+    }
+    set load [get_pins $driver/[[$input getMTerm] getName]]
+    puts [format "leaf balance: %s (%s) at %.1f ps, pad %d" $driver [[$inst getMaster] getName] $arrival $leaf_pads]
+    insert_buffer -buffer_cell $pad_cell -net [get_nets -of_objects $load] -load_pins [list $load] \
+      -buffer_name top_leaf_pad_$leaf_pads -net_name top_leaf_pad_net_$leaf_pads
+    incr leaf_pads
+  }
+  detailed_placement
+  global_route -end_incremental
+}
+puts "leaf balance: $leaf_pads pads"
+
 for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -global_routing
   set target [expr {[top_mean] - $bank_lead}]
