@@ -15,6 +15,12 @@ if {![string is double -strict $bank_tree]} {
 }
 set bank_lead $::env(BANK_CLOCK_LEAD)
 set pad_cell BUFx4_ASAP7_75t_L
+# A pad ahead of a bank pin adds 31 to 42 ps at SS (slice-32), so a bank takes a pad only when it
+# stands more than half a pad before its target. With a pad at 6 ps short, the banks' registers
+# landed 4 to 15 ps after the top's mean instead of 10 ps before it, and the slice's mean, on which
+# flat timing counts the port budgets, moved with them: a mesh input missed setup by 1.2 ps timed
+# flat at SS, and a mesh output kept 2.6 ps of hold at FF (slice-32).
+set pad_half_step 16.0
 
 proc mid_arrival {pin} {
   with_output_to_variable text { report_arrival -scene ss $pin }
@@ -237,7 +243,7 @@ for {set round 0} {$round < 6} {incr round} {
     set registers [expr {$arrival + $bank_tree}]
     puts [format "bank clock balance, round %d: %s registers at %.1f ps, the top's mean less %.1f at %.1f ps" \
       $round $bank $registers $bank_lead $target]
-    if {$target - $registers < 6.0} {
+    if {$target - $registers < $pad_half_step} {
       continue
     }
     if {![llength $late]} {
