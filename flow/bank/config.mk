@@ -12,6 +12,7 @@ slc_bank_PIN_LAYERS         := M4 M6
 slc_bank_SUPPLY_PIN_LAYER   := M6
 slc_bank_SCAN_CHAINS        := 4
 slc_bank_SCAN_EXCLUDE       :=
+slc_bank_SCAN_TAIL_EXCLUDE  :=
 slc_bank_UTILIZATION        := 0.53
 slc_bank_PLACE_DENSITY      := 0.60
 slc_bank_MACRO_KEEPOUT       := 1.08

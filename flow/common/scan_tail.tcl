@@ -3,8 +3,15 @@
 # Outside test mode scan_out follows each chain's last register, and one without a reset leaves the
 # port unknown after reset. We end every chain on the reset register nearest its scan_out pin,
 # taken from wherever it stood, so chains change length by one at most.
+# A level names in SCAN_TAIL_EXCLUDE the reset registers that are still unknown for some cycles after
+# the reset in a four-state netlist simulation, which therefore cannot end a chain.
 proc reset_register {inst} {
   set name [$inst getName]
+  foreach pattern $::env(SCAN_TAIL_EXCLUDE) {
+    if {[string match $pattern $name]} {
+      return 0
+    }
+  }
   return [expr {[string match {*$_SDFF*} $name] && ![string match -nocase *sync* $name]}]
 }
 
