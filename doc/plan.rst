@@ -213,18 +213,19 @@ Clock trees
 Each level has one tree for core_clk, built of LVT buffers. The bank's tree starts at its clock pin on the spine edge and reaches about 6,600 registers and the 23 SRAMs. It is hardened with the bank, and its registers sit 265 ps after the pin at SS on average, within 40 ps of each other (bank-19). The bank's views carry that mean (``slc_bank_tree_ss.txt``, written with the SS timing model). In the top the clock enters at the north pin and must pass the clock generator in the middle of the spine, since every group's clock comes from one of its five gates. The tree builder makes the top's tree, and three steps of the tree stage follow it:
 
 #. The top's gate moves to the net of the four bank gates, so that the gated trees of the top and the banks start together. The generator's 22 ungated registers hang on a chain of buffers that delays them to the gated trees' latency, and the tree builder may hang the top's gate on that chain, two buffers down (slice-26: 85 ps more on every register of the top). Buffers come off the chain while the ungated registers stand 20 ps or more after the top's mean.
-#. Pads ahead of each bank's clock pin bring the bank's registers, taken as the pin's arrival plus the bank's mean latency from its views, to 10 ps before the mean of the top's registers, measured at SS on global routes. The tree builder balances the pins, not the registers behind them, and left the banks' registers up to 55 ps early.
+#. A pad goes ahead of every leaf of the top's tree whose registers take the clock more than 30 ps before the top's mean, in rounds, measured at SS on global routes. The tree builder may hang a few small leaves high in the tree: in slice-31 sixteen bits of the register block's read data stood 49 ps early and alone set the top's skew.
+#. Pads ahead of each bank's clock pin bring the bank's registers, taken as the pin's arrival plus the bank's mean latency from its views, to 10 ps before the mean of the top's registers, measured at SS on global routes. The tree builder balances the pins, not the registers behind them, and left the banks' registers up to 55 ps early. A pad adds 31 to 42 ps, so a bank takes one only when it stands more than half a pad before its target. With a pad at 6 ps short the banks landed 4 to 15 ps after the top's mean (slice-32), and flat timing, which counts the port budgets from the whole slice's mean, lost that much on the mesh inputs.
 #. The top's scan chains are stitched again in the order of the tree's leaves, so that a link joins two registers of one leaf wherever it can. A link between leaves took 1.6 hold buffers on average, a link within one leaf none.
 
 ============================================  ===========  ===================================
-Latency at SS, midway between early and late  Aim          slice-31, timed flat
+Latency at SS, midway between early and late  Aim          slice-33, timed flat
 ============================================  ===========  ===================================
 bank's own tree, pin to registers             as built     265 ps (bank-19, its views)
-top's registers                               as built     567 to 651 ps (mean 613 ps)
-banks' registers                              top - 10 ps  591 to 657 ps (means 613 to 639 ps)
+top's registers                               as built     592 to 646 ps (mean 616 ps)
+banks' registers                              top - 10 ps  591 to 638 ps (means 613 to 620 ps)
 ============================================  ===========  ===================================
 
-The latency matters most on the port paths. Their budgets count from the mean clock arrival, and the sign-off derates both that reference and the capturing clock by 5%, so a port path loses about a tenth of the latency: 65 ps at 650 ps, against 92 ps at 920 ps with RVT buffers (slice-18). The skew limits are 80 ps within a partition and 100 ps across the slice, for core_clk and for each shift phase, as measured by the skew script (``make slc_slice-skew``). They are shared out at SS as 60 to 75 ps for the top's own tree, 40 ps for a bank's, and 10 to 20 ps for the banks against the top. Slice-28 read 54.1 ps in the top and 64.8 ps across at SS (38.6 and 47.0 ps at FF). Slice-31 reads 83.9 ps in the top, over its limit, and 89.6 ps across at SS (58.2 ps for both at FF), from the AHB register block's read data at 567 ps to the ingress's request buffer at 651 ps. The pads come in steps of about 33 ps, so the banks' registers land between 7 ps and 25 ps after the top's mean rather than 10 ps before it. The top aims at 70 ps of slew at its registers, which takes a third fewer buffers than the default.
+The latency matters most on the port paths. Their budgets count from the mean clock arrival, and the sign-off derates both that reference and the capturing clock by 5%, so a port path loses about a tenth of the latency: 65 ps at 650 ps, against 92 ps at 920 ps with RVT buffers (slice-18). The skew limits are 80 ps within a partition and 100 ps across the slice, for core_clk and for each shift phase, as measured by the skew script (``make slc_slice-skew``). They are shared out at SS as 60 to 75 ps for the top's own tree, 40 ps for a bank's, and 10 to 20 ps for the banks against the top. Slice-28 read 54.1 ps in the top and 64.8 ps across at SS (38.6 and 47.0 ps at FF). Slice-31 read 83.9 ps in the top, over its limit, from the register block's early leaves at 567 ps to the ingress's request buffer at 651 ps. Slice-33 reads 53.4 ps in the top and 54.5 ps across at SS (38.3 and 41.4 ps at FF). Its banks' registers stand 3 ps before to 4 ps after the top's mean, not 10 ps before it, because the pads come in steps of 31 to 42 ps. The top aims at 70 ps of slew at its registers, which takes a third fewer buffers than the default.
 
 Cell counts
 ~~~~~~~~~~~
@@ -313,9 +314,9 @@ Bumps stand on a 50 um pitch over the whole slice, with the supplies in turn alo
 Test
 ----
 
-Scan flops are mux-D. Each bank's four chains stay in the bank, and the top's eleven stay in the top (phase 0, with bank 0). Chains are balanced within 10% inside each phase group. The top has about 19,100 scan flops, and a chain of bank 0 is about 1,825 flops long (1,823 in the bank and the two phase-0 registers at its ends), so phase group 0 within 10% asks at least 1,660 flops of each top chain. Eleven top chains of about 1,736 keep it within 5.2%. Twelve of about 1,591 were 16.1% apart on slice-31, after the fill line registers and the fifth fill entry had grown the bank's chains from about 1,657, and the slice's scan ports went from 28 to 27 bits. The tester's shift time follows the longest chain, a bank's, and stays as it was. No chain needs a lockup latch. A bank chain meets the top's phase only at the phase-0 registers at its ends: bank ``k`` shifts in slot ``k``, a whole nanosecond or more after them, and bank 0 shifts on the same edge, where the paths to and from those registers are timed in shift mode. Flops of the clock generator, the synchronizers' first stages, the TAP and the fabric domain are not scanned, and neither are the top's registered reset level (``u_control.core_rst_n``) and the 32 phase-0 registers at the ends of the bank chains. The phase-0 registers take their reset from that level, which must therefore hold still while the chains shift.
+Scan flops are mux-D. Each bank's four chains stay in the bank, and the top's eleven stay in the top (phase 0, with bank 0). Chains are balanced within 10% inside each phase group. The top has about 19,100 scan flops, and a chain of bank 0 is about 1,825 flops long (1,823 in the bank and the two phase-0 registers at its ends), so phase group 0 within 10% asks at least 1,660 flops of each top chain. Eleven top chains of about 1,736 keep it within 5.2%. Twelve of about 1,591 were 16.1% apart on slice-31, after the fill line registers and the fifth fill entry had grown the bank's scan flops from 6,625 to 7,291, so the slice's scan ports went from 28 to 27 bits. The tester's shift time follows the longest chain, a bank's, and stays as it was. No chain needs a lockup latch. A bank chain meets the top's phase only at the phase-0 registers at its ends: bank ``k`` shifts in slot ``k``, a whole nanosecond or more after them, and bank 0 shifts on the same edge, where the paths to and from those registers are timed in shift mode. Flops of the clock generator, the synchronizers' first stages, the TAP and the fabric domain are not scanned, and neither are the top's registered reset level (``u_control.core_rst_n``) and the 32 phase-0 registers at the ends of the bank chains. The phase-0 registers take their reset from that level, which must therefore hold still while the chains shift.
 
-Outside test mode ``scan_out`` follows the last register of each chain, and the four-state reset check wants every output known after reset. Every chain therefore ends on a register with a synchronous reset, the one nearest its ``scan_out`` pin (flow/common/scan_tail.tcl), both when the chains are first stitched and when the top's are stitched again in leaf order. In the bank these are BIST collar and mode registers 10 to 61 um from the pins, and in the top BIST result and credit registers of the spine.
+Outside test mode ``scan_out`` follows the last register of each chain, and the four-state reset check wants every output known after reset. Every chain therefore ends on a register with a synchronous reset, the one nearest its ``scan_out`` pin (flow/common/scan_tail.tcl), both when the chains are first stitched and when the top's are stitched again in leaf order. In the bank these are BIST collar and mode registers 10 to 61 um from the pins, and in the top BIST stage, credit, counter and register block registers of the spine. A level lists the reset registers that may not end a chain (``SCAN_TAIL_EXCLUDE``): the top lists the BIST controller's summary flag, which ORs all 102 fail flags and stayed unknown for three cycles after the reset in the four-state run of slice-32's netlist.
 
 RTL freeze
 ----------

@@ -1,0 +1,61 @@
+Sixth pass: skew in the top and scan balance
+============================================
+
+The fifth pass left two of the project's own checks failing on slice-31: the clock skew in the top (83.9 ps at SS against 80) and the scan balance of phase group 0 (16.1% against 10%). This pass takes each at its cause, lays the slice out again (slice-32 and slice-33, with bank-19 unchanged), and runs ``make signoff`` from a clean checkout.
+
+Scan balance: eleven top chains
+-------------------------------
+
+Phase group 0 holds bank 0's four chains and the top's chains. The bank's chains grew with the fifth pass's fill line registers and fifth fill entry to 1,823 to 1,826 flops, while the top's 19,091 scan flops on twelve chains made 1,573 to 1,593. Within 10% every top chain must hold at least 1,660 flops, which twelve chains cannot reach: 12 x 1,660 = 19,920. On eleven chains the top's chains are about 1,736 long. The longest chain, a bank's, sets the tester's shift time, so it does not change. The slice's scan ports go from 28 to 27 bits: chains 0 to 10 are the top's and ``11+4k`` to ``14+4k`` bank ``k``'s (commit 868468b, with the benches, the interface specification and the chain description's defaults).
+
+The RTL bench passes 12 of 12 runs, and the scan shift simulation and the four-state reset check pass on the RTL.
+
+==========================  ==================  ==================
+make report-scan-balance    slice-31            slice-33
+==========================  ==================  ==================
+top chains                  12, 1,573 to 1,593  11, 1,727 to 1,738
+bank 0's chains             1,823 to 1,826      1,823 to 1,826
+spread in phase group 0     16.1%               5.7%
+spread in groups 1 to 3     0.2%                0.2%
+==========================  ==================  ==================
+
+Skew in the top
+---------------
+
+The skew script's arrivals of slice-31 (``make slc_slice-skew``, func at SS) put 19,147 of the top's registers between 567.4 and 651.3 ps, with the first and 99th percentiles at 587.3 and 643.6 ps. Only 16 registers stood below 582 ps, bits 16 to 31 of the AHB register block's read data (``u_registers.reg_rdata``), at 567.4 to 568.3 ps. Traced in slice-31's tree, they hung on four leaves of four registers each, nine buffers below the root buffer of the top's tree, where the leaf of bit 1 sits seven below it on another branch. Without them the top's registers span 585.2 to 651.3 ps, 66 ps.
+
+The tree stage now samples every leaf driver of the top's registers on global routes and puts a pad ahead of a leaf more than 30 ps (``TOP_LEAF_EARLY``) before the top's mean, in rounds (commit cd61a60). Run on slice-31's tree, it padded those four leaves and found none early after one round.
+
+slice-32 was the first layout with eleven top chains and the leaf pads. Its tree padded twelve leaves in two rounds, and the top's skew fell to 68.1 ps at SS. Two own checks failed on it:
+
+- Timed flat, a mesh input missed setup by 1.2 ps at SS (``mesh_req_data[25]`` to ``u_ingress.in_data[25]``, TNS -1.8 ps), and a mesh output kept 2.6 ps of hold at FF. The port budgets count from the mean clock arrival, which the flat timing takes over the whole slice, the banks' registers included. The bank pads put a pad ahead of a bank at 6 ps short of its target, and a pad adds 31 to 42 ps at SS, so the banks' registers landed 4 to 15 ps after the top's mean where the plan aims 10 ps before it, and moved the slice's mean later. A bank now takes a pad only when it stands more than half a pad before its target (commit d12b04a).
+- The four-state reset check on the final netlists saw ``scan_out[1]`` unknown in 6 samples, three cycles after the reset. Its chain ended on ``u_bist_controller.bist_fail_any``, the nearest register with a reset to the pin, which ORs all 102 fail flags. A level now names registers that may not end a chain (``SCAN_TAIL_EXCLUDE``), and the slice names that flag (commit d9d3991).
+
+slice-33 has both changes. The placement moved with the new chain tails, no leaf of its tree was early, and one bank took a pad: bank 2 went from 28.8 ps before its target (the top's mean less 10 ps, at SS on global routes) to 3.9 ps after it. The other three stand 11.3 to 11.4 ps before it and took none.
+
+=============================================  ==============  ==============  ==============
+Own check on the working build                 slice-31        slice-32        slice-33
+=============================================  ==============  ==============  ==============
+skew in the top, core_clk and shift_clk0, SS   83.9 ps (fail)  68.1 ps         53.4 ps
+skew across the slice, core_clk, SS            89.6 ps         90.3 ps         54.5 ps
+skew in the top, FF                            58.2 ps         46.0 ps         38.3 ps
+flat, func setup at SS                         +0.6 ps         -1.2 ps (fail)  +9.4 ps
+flat, func hold at FF                          +7.3 ps         +2.6 ps         +5.5 ps
+flat, shift setup at SS                        +37.4 ps        +13.5 ps        +39.0 ps
+flat, shift hold at FF                         +6.9 ps         +9.1 ps         +6.0 ps
+flat, across a bank boundary (setup SS,        +12.8 ps,       +74.0 ps,       +53.1 ps,
+hold FF)                                       +24.1 ps        +24.7 ps        +23.9 ps
+xcheck-netlist                                 pass (40)       fail            pass (39)
+scan-sim-netlist                               pass, 28        pass, 27        pass, 27
+scan balance, phase group 0                    16.1% (fail)    5.7%            5.7%
+=============================================  ==============  ==============  ==============
+
+==========================================  ==========  ==========  ==========
+Figure (flow, one corner a session)         slice-31    slice-32    slice-33
+==========================================  ==========  ==========  ==========
+setup at SS, final                          +9.9 ps     +16.5 ps    +10.5 ps
+hold at SS, final                           +34.2 ps    +30.7 ps    +29.8 ps
+hold at FF, final                           +7.4 ps     +9.4 ps     +5.7 ps
+==========================================  ==========  ==========  ==========
+
+The bank was built again from the same commit and its ECO database has the same checksum as bank-19's, so the slice's layouts place bank-19.
