@@ -5,9 +5,7 @@
 # via then counted 17.2 milliohms instead of 17.2 ohms. The sign-off sets the cut layers in ohms
 # before it extracts, and on slice-33 it timed a scan link's capture clock 29 ps later at FF than
 # the flow did: hold -2.4 ps at u_fill_buffer.line_data[163] where the flow saw +25.5 ps. We extract
-# with the cut layers in ohms and put the estimate's values back afterwards. Resistors in a row are
-# merged up to 200 ohms: at 50 ohms, the open extractor's default that the sign-off takes, a bank's
-# scan enable net of 33 loads grew more resistors in a row than the layout tool's timer accepts.
+# with the cut layers in ohms and put the estimate's values back afterwards.
 proc extract_routed {} {
   set restore {}
   foreach layer [[ord::get_db_tech] getLayers] {
@@ -16,7 +14,7 @@ proc extract_routed {} {
       $layer setResistance [expr {[$layer getResistance] * 1000.0}]
     }
   }
-  extract_parasitics -ext_model_file $::env(RCX_RULES) -max_res 200
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
   foreach {layer resistance} $restore {
     $layer setResistance $resistance
   }
