@@ -157,12 +157,12 @@ $(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/grt.odb FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/route.tcl,$$(call late_stamp,$(1),CLOCK_MIN_LAYER ROUTING_ADJUSTMENT))
 
 $(BUILD)/$(1)/eco.sum: $(BUILD)/$(1)/route.odb FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/extract.tcl $(FLOW_DIR)/common/constraints.tcl \
+	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/constraints.tcl \
 	  $(wildcard $(FLOW_DIR)/$($(1)_FLOW)/eco_*.tcl),\
 	  $$(call late_stamp,$(1),CLOCK_MIN_LAYER ROUTING_ADJUSTMENT ECO_HOLD_MARGIN))
 
 $(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/eco.odb FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/final.tcl $(FLOW_DIR)/common/extract.tcl $(FLOW_DIR)/common/corner_timing.tcl \
+	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/final.tcl $(FLOW_DIR)/common/corner_timing.tcl \
 	  $(FLOW_DIR)/common/timing.tcl $(FLOW_DIR)/common/constraints.tcl $$($(1)_BLOCK_LIBS_FF),$$(call late_stamp,$(1),FILL_CELLS))
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sum

@@ -2,7 +2,6 @@
 
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common/open.tcl
-source $::env(FLOW_DIR)/common/extract.tcl
 set stage eco
 file mkdir $::env(STAGE_DIR)/reports
 
@@ -13,7 +12,7 @@ foreach {layers adjustment} $::env(ROUTING_ADJUSTMENT) {
 }
 
 # Extraction fills the first corner alone, so both corners read its file.
-extract_routed
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(STAGE_DIR)/eco_before.spef
 read_spef $::env(STAGE_DIR)/eco_before.spef
 source $::env(FLOW_DIR)/common/constraints.tcl
@@ -50,7 +49,7 @@ detailed_route -output_drc $::env(STAGE_DIR)/reports/eco_drc.rpt -bottom_routing
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 write_db $::env(STAGE_DIR)/eco.odb
 
-extract_routed
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(STAGE_DIR)/eco_after.spef
 read_spef $::env(STAGE_DIR)/eco_after.spef
 source $::env(FLOW_DIR)/common/constraints.tcl

@@ -2,7 +2,6 @@
 
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common/open.tcl
-source $::env(FLOW_DIR)/common/extract.tcl
 set stage final
 file mkdir $::env(STAGE_DIR)/reports
 
@@ -17,7 +16,7 @@ write_def $::env(STAGE_DIR)/final.def
 write_verilog $::env(STAGE_DIR)/final.v
 write_sdc $::env(STAGE_DIR)/final.sdc
 
-extract_routed
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(STAGE_DIR)/final.spef
 read_spef $::env(STAGE_DIR)/final.spef
 set parasitics extracted

@@ -2,7 +2,6 @@
 
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common/open.tcl
-source $::env(FLOW_DIR)/common/extract.tcl
 
 set level $::env(LEVEL)
 set corner $::env(CORNER)
@@ -12,7 +11,7 @@ file mkdir $out/spef $out/netlist $out/liberty $out/lef
 # Parasitics
 # The kit has one set of extraction rules with a single model, so every corner is extracted alike.
 define_process_corner -ext_model_index 0 $::env(RCX_RULES)
-extract_routed
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $out/spef/${level}_$corner.spef
 write_spef $spef
 
