@@ -2589,6 +2589,82 @@ module slc_tb;
     end
     drain();
 
+    // Eight read misses queued in one bank: five wait for their fills and three for a
+    // fill entry. One fill frees an entry for the oldest of the three, and the last one
+    // is tried and waits again. Hits then use up the bank's response credits, and two
+    // more fills free two entries while no try can issue. Once the credits return, both
+    // waiting misses must send their memory reads, with every other fill still held.
+    memory_timing(6, 6, 1, 1);
+    memory.in_order = 1;
+    for (b = 0; b < bank_count; b++) begin
+      int clean_sets [$];
+      line_addr_t hit_lines [$];
+      int unsigned fills_before;
+      int unsigned commands_before;
+      longint unsigned start;
+
+      // Sets whose next victim is clean
+      for (s = 0; s < 64 && clean_sets.size() < 12; s++)
+        if (!set_fuzzy[b][s] && way_state[b][s][choose_victim(b, s)] != DIRTY)
+          clean_sets.push_back(s);
+      if (clean_sets.size() < 12) begin
+        fail($sformatf("bank %0d has %0d sets with a clean victim, 12 needed", b, clean_sets.size()));
+        continue;
+      end
+      for (int i = 0; i < 4; i++) begin
+        hit_lines.push_back(test_line(b, clean_sets[8 + i], 0, 10));
+        read_line(hit_lines[i], 4);
+      end
+      drain();
+
+      // Eight misses queued
+      memory.stall_fills = 1;
+      commands_before = memory.read_commands;
+      for (int i = 0; i < 8; i++)
+        read_line(test_line(b, clean_sets[i], 1, 10), 4);
+      wait_cycles(60);
+      if (outstanding_count != 8 || memory.read_commands - commands_before != BANK_FILL_ENTRIES)
+        fail($sformatf("bank %0d: %0d of 8 read misses wait, %0d memory reads, expected %0d",
+                       b, outstanding_count, memory.read_commands - commands_before, BANK_FILL_ENTRIES));
+
+      // One fill
+      fills_before = memory.fill_lines;
+      memory.stall_fills = 0;
+      wait (memory.fill_lines != fills_before);
+      memory.stall_fills = 1;
+      wait_cycles(60);
+
+      // Hits up to the response credits
+      rsp_hold = 1;
+      for (int i = 0; i < 14; i++)
+        read_line(hit_lines[i % 4], 4);
+      wait_cycles(100);
+
+      // Two fills without response credits
+      commands_before = memory.read_commands;
+      fills_before = memory.fill_lines;
+      memory.stall_fills = 0;
+      wait (memory.fill_lines == fills_before + 2);
+      memory.stall_fills = 1;
+      wait_cycles(40);
+      if (memory.read_commands != commands_before)
+        fail($sformatf("bank %0d: a read miss went to memory while the mesh held every response credit", b));
+      rsp_hold = 0;
+      start = cycle;
+      while (memory.read_commands - commands_before < 2 && cycle - start < 500)
+        @(negedge core_clk);
+      if (memory.read_commands - commands_before < 2)
+        fail($sformatf("bank %0d: %0d of 2 waiting read misses sent to memory 500 cycles after the response credits returned",
+                       b, memory.read_commands - commands_before));
+      else
+        $display("bank %0d, two waiting read misses sent to memory %0d cycles after the response credits returned", b, cycle - start);
+      memory.stall_fills = 0;
+      wait_responses();
+    end
+    memory.in_order = 0;
+    drain();
+    check_counts("eight read misses in the replay queue");
+
     // A miss looked up after the last fill of its set, while the filled lines still wait
     // for their requests' replays (the counterexample of the protocol models' wake rule).
     // Each round stalls seven misses in a full set of every bank, releases the fills and
