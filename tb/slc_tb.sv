@@ -2589,6 +2589,51 @@ module slc_tb;
     end
     drain();
 
+    // A miss looked up after the last fill of its set, while the filled lines still wait
+    // for their requests' replays (the counterexample of the protocol models' wake rule).
+    // Each round stalls seven misses in a full set of every bank, releases the fills and
+    // sends one more miss to each of those sets, four cycles later than in the round
+    // before. The late miss must finish once the replays have left, with nothing else
+    // going on in the bank.
+    fuzzy_ok = 1;
+    memory_timing(6, 6, 3, 10);
+    for (int t = 0; t < 16; t++)
+      for (s = 0; s < 16; s++)
+        for (b = 0; b < bank_count; b++)
+          read_line(test_line(b, s, t, 6), 1);
+    drain();
+    for (int round = 0; round < 16; round++) begin
+      memory.stall_fills = 1;
+      for (int t = 0; t < 7; t++)
+        for (b = 0; b < bank_count; b++)
+          read_line(test_line(b, round, 100 + t, 6), 2);
+      wait_cycles(100);
+      memory.stall_fills = 0;
+      wait_cycles(4 * round);
+      for (b = 0; b < bank_count; b++)
+        read_line(test_line(b, round, 120, 6), 3);
+      wait_responses(3000);
+    end
+    drain();
+
+    // Many lines of one set in flight, slow fills
+    memory_timing(60, 200, 5, 40);
+    for (int t = 0; t < 20; t++)
+      read_line(test_line(3, 50, 100 + t), t % 16);
+    for (int t = 0; t < 6; t++)
+      write_line(test_line(3, 50, 120 + t), 9, $urandom);
+    for (int t = 0; t < 20; t++)
+      read_line(test_line(3, 50, 100 + t), 10);
+    drain();
+
+    // Random traffic on few sets, lines meeting in any order
+    randomize_timing();
+    pool_random_sets(2);
+    pool_tags = 20;
+    write_percent = 50;
+    stack_percent = 40;
+    random_requests(600);
+
     // Eight read misses queued in one bank: five wait for their fills and three for a
     // fill entry. One fill frees an entry for the oldest of the three, and the last one
     // is tried and waits again. Hits then use up the bank's response credits, and two
@@ -2665,50 +2710,6 @@ module slc_tb;
     drain();
     check_counts("eight read misses in the replay queue");
 
-    // A miss looked up after the last fill of its set, while the filled lines still wait
-    // for their requests' replays (the counterexample of the protocol models' wake rule).
-    // Each round stalls seven misses in a full set of every bank, releases the fills and
-    // sends one more miss to each of those sets, four cycles later than in the round
-    // before. The late miss must finish once the replays have left, with nothing else
-    // going on in the bank.
-    fuzzy_ok = 1;
-    memory_timing(6, 6, 3, 10);
-    for (int t = 0; t < 16; t++)
-      for (s = 0; s < 16; s++)
-        for (b = 0; b < bank_count; b++)
-          read_line(test_line(b, s, t, 6), 1);
-    drain();
-    for (int round = 0; round < 16; round++) begin
-      memory.stall_fills = 1;
-      for (int t = 0; t < 7; t++)
-        for (b = 0; b < bank_count; b++)
-          read_line(test_line(b, round, 100 + t, 6), 2);
-      wait_cycles(100);
-      memory.stall_fills = 0;
-      wait_cycles(4 * round);
-      for (b = 0; b < bank_count; b++)
-        read_line(test_line(b, round, 120, 6), 3);
-      wait_responses(3000);
-    end
-    drain();
-
-    // Many lines of one set in flight, slow fills
-    memory_timing(60, 200, 5, 40);
-    for (int t = 0; t < 20; t++)
-      read_line(test_line(3, 50, 100 + t), t % 16);
-    for (int t = 0; t < 6; t++)
-      write_line(test_line(3, 50, 120 + t), 9, $urandom);
-    for (int t = 0; t < 20; t++)
-      read_line(test_line(3, 50, 100 + t), 10);
-    drain();
-
-    // Random traffic on few sets, lines meeting in any order
-    randomize_timing();
-    pool_random_sets(2);
-    pool_tags = 20;
-    write_percent = 50;
-    stack_percent = 40;
-    random_requests(600);
     fuzzy_ok = 0;
     final_checks("hazards");
   endtask
