@@ -59,3 +59,54 @@ hold at FF, final                           +7.4 ps     +9.4 ps     +5.7 ps
 ==========================================  ==========  ==========  ==========
 
 The bank was built again from the same commit and its ECO database has the same checksum as bank-19's, so the slice's layouts place bank-19.
+
+The sign-off run at 04c6006
+---------------------------
+
+``make signoff`` ran from a clean clone of commit 04c6006 with an empty build folder, at 8 threads. The build reproduced the working build (slice-33's ECO database has the same checksum). The bank's whole run ended in SIGNOFF PASS with 28 checks, and its shift run in SIGNOFF PARTIAL with the two 'tool:' rows. Every own check passed, and so did the slice's shift power and drop. The slice's whole run passed every check up to the drop (gate-level runs 24 of 24, mutants, electrical 25 of 25, lvs, power and ir among them) but failed slack at one endpoint, in all four modes:
+
+::
+
+  hold  ff  u_fill_buffer.write_data[183]$_DFF_P_/QN -> u_fill_buffer.line_data[163]$_DFF_P_/SI  -2.4 ps
+
+The flow timed this link at +25.5 ps at FF. It is a scan link, a wire from one register to the next, and its capture register hangs on ``clknet_6_5_0__3031_``, a long branch of the top's tree (3.5 kilohms and 56 fF of wire in both extractions). Read with the sign-off's SPEF, the flow's timer gives -2.3 ps, so the difference lies in the parasitics and not in the timer. The sign-off models that wire with fewer, larger resistors than the flow, and puts the capture clock 29 ps later at FF. The run was stopped after slack had reported.
+
+One attempt to make the flow extract as the sign-off does was wrong. The kit's RC script gives via resistances that looked like kilohms when read in a session that loaded the technology alone, and the flow's extraction was changed to scale them (commits 02fbb20 and a1b1f48). In the flow's own session, after the RC script, the cut layers already hold 17.2 ohms as in the sign-off, so the change made every via 17.2 kilohms and the bank's ECO saw setup at -91 ns. Both commits were reverted (b3d519d and 5fdbb7e).
+
+The slice's ECO now puts a hold buffer at each endpoint that a sign-off run lists (``flow/slice/eco_listed.tcl``, commit ea04758), here one BUFx2 at ``line_data[163]``'s scan input. This is a patch at the endpoint, not a fix of the cause, and the difference between the two extractions on long clock wires stays open (signoff/pending).
+
+The sign-off run at ea04758
+---------------------------
+
+``make signoff`` ran from a clean clone of commit ea04758 with an empty build folder, at 8 threads, in 85 minutes. The bank's ECO database has bank-19's checksum again, and the slice's flow figures are those of slice-33 (setup +10.4 ps and hold +29.8 ps at SS, hold +5.7 ps at FF). The summary ends in MAKE SIGNOFF OPEN: both whole runs end in SIGNOFF PASS and only the bank's two 'tool:' rows of the shift workload fail.
+
+::
+
+  SIGNOFF PASS slc_bank-func: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS slc_slice-func: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  MAKE SIGNOFF OPEN (only rows of the pending list fail)
+
+The listed link now passes, and the slice's worst hold at FF is another path of the top:
+
+::
+
+  hold/func/FF  0.000679 ns  u_ingress.g_entry[4].u_entry.data_out[122]$_DFF_P_/QN to u_fill_buffer.write_data[122]$_DFF_P_/D
+  setup/func/SS 0.00463 ns   mesh_peer_up to u_ingress.mesh_peer_up_q$_DFF_P_/D
+
+=====================================  =================  =================
+Sign-off, slice                        slice-33           slice-34
+                                       (make signoff at   (make signoff at
+                                       04c6006)           ea04758)
+=====================================  =================  =================
+verdict                                FAIL (slack)       PASS, 29 checks
+slack                                  80 of 84           84 of 84
+worst hold at FF                       -2.4 ps            +0.7 ps
+worst setup at SS                      not kept           +4.6 ps
+power, func / shift                    not kept / pass    731.0 / 695.3 mW
+drop, func (VDD, VSS)                  pass               1.24%, 1.54%
+mutants                                pass               27 of 30, 20 of 20
+=====================================  =================  =================
+
+The reports of the run at 04c6006 were lost with the build machine, so only the figures written here and in the table of runs remain of it. Hold of +0.7 ps at FF leaves the slice little room, where the flow's worst hold at FF is +5.7 ps. The difference between the two extractions stays listed.
+
+After the run the hazards run of the bench gained a case with the replay queue full (commits 5b634f2 and e5a041b), which catches bank survivor 16. With it the bank's mutant draw catches 29 of 30 and 20 of 20, and the slice's 27 of 30 and 20 of 20, each by ``signoff run --only mutants`` on the same commit.
