@@ -109,4 +109,9 @@ mutants                                pass               27 of 30, 20 of 20
 
 The reports of the run at 04c6006 were lost with the build machine, so only the figures written here and in the table of runs remain of it. Hold of +0.7 ps at FF leaves the slice little room, where the flow's worst hold at FF is +5.7 ps. The difference between the two extractions stays listed.
 
-After the run the hazards run of the bench gained a case with the replay queue full (commits 5b634f2 and e5a041b), which catches bank survivor 16. With it the bank's mutant draw catches 29 of 30 and 20 of 20, and the slice's 27 of 30 and 20 of 20, each by ``signoff run --only mutants`` on the same commit.
+After the run the hazards run of the bench gained a case with the replay queue full (commits 5b634f2 and e5a041b), which catches bank survivor 16. Placed first in the middle of the run, it moved the cases after it, and control mutant 96 of the bank, which one of them had caught, survived. At the end of the run it leaves the cases before it as they were, and the bank's draw catches 29 of 30 and 20 of 20 (``signoff run --only mutants``).
+
+Release 1.1
+-----------
+
+``make signoff`` ran again from a clean clone of commit cf3bbb7, which adds the bench's case and the hand-off check's scan port names (27 bits) to ea04758, in 82 minutes at 8 threads. The ECO databases of both levels have the same checksums as in the run at ea04758, and every figure above is the same. The bank's mutants are 29 of 30 and 20 of 20, the slice's 27 of 30 and 20 of 20. The summary ends in MAKE SIGNOFF OPEN, with SIGNOFF PASS on both levels and only the bank's two 'tool:' rows of the shift workload open. This is release 1.1.
