@@ -34,7 +34,7 @@ endef
 level_vars = MACRO_KEEPOUT SCAN_CLOCK_ROOT SCAN_ENABLE_PIN DESIGN_TOP DIE_WIDTH DIE_HEIGHT MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_EDGE \
              PIN_LAYERS SUPPLY_PIN_LAYER SCAN_CHAINS SCAN_EXCLUDE SCAN_TAIL_EXCLUDE UTILIZATION PLACE_DENSITY
 late_vars  = CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_OPTIONS BANK_CLOCK_LEAD TOP_LEAF_EARLY SETUP_MARGIN HOLD_MARGIN CLOCK_MIN_LAYER ROUTING_ADJUSTMENT \
-             ECO_HOLD_MARGIN FILL_CELLS
+             ECO_HOLD_MARGIN FILL_CELLS EXTRACT_FROM_DEF
 level_env  = $(foreach v,$(level_vars) $(late_vars),$(v)='$($(1)_$(v))') LEVEL=$(1) STAGE_DIR=$(BUILD)/$(1) \
              LEVEL_FLOW_DIR=$(FLOW_DIR)/$($(1)_FLOW)
 stamp_env  = $(foreach v,$(level_vars),$(v)='$($(1)_$(v))') LEVEL=$(1)
@@ -158,12 +158,13 @@ $(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/grt.odb FORCE
 
 $(BUILD)/$(1)/eco.sum: $(BUILD)/$(1)/route.odb FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/constraints.tcl \
-	  $(wildcard $(FLOW_DIR)/$($(1)_FLOW)/eco_*.tcl),\
-	  $$(call late_stamp,$(1),CLOCK_MIN_LAYER ROUTING_ADJUSTMENT ECO_HOLD_MARGIN))
+	  $(FLOW_DIR)/common/extract.tcl $(FLOW_DIR)/common/extract_def.tcl $(wildcard $(FLOW_DIR)/$($(1)_FLOW)/eco_*.tcl),\
+	  $$(call late_stamp,$(1),CLOCK_MIN_LAYER ROUTING_ADJUSTMENT ECO_HOLD_MARGIN EXTRACT_FROM_DEF))
 
 $(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/eco.odb FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) $(FLOW_DIR)/common/final.tcl $(FLOW_DIR)/common/corner_timing.tcl \
-	  $(FLOW_DIR)/common/timing.tcl $(FLOW_DIR)/common/constraints.tcl $$($(1)_BLOCK_LIBS_FF),$$(call late_stamp,$(1),FILL_CELLS))
+	  $(FLOW_DIR)/common/timing.tcl $(FLOW_DIR)/common/constraints.tcl $(FLOW_DIR)/common/extract.tcl \
+	  $(FLOW_DIR)/common/extract_def.tcl $$($(1)_BLOCK_LIBS_FF),$$(call late_stamp,$(1),FILL_CELLS EXTRACT_FROM_DEF))
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sum
 	$$(call level_env,$(1)) $$(call block_env,$(1)) FROM_DB=$(BUILD)/$(1)/place.odb FLOW_SDC=$$(call flow_sdc,$(1)) \

@@ -12,9 +12,8 @@ foreach {layers adjustment} $::env(ROUTING_ADJUSTMENT) {
 }
 
 # Extraction fills the first corner alone, so both corners read its file.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(STAGE_DIR)/eco_before.spef
-read_spef $::env(STAGE_DIR)/eco_before.spef
+set spef_file $::env(STAGE_DIR)/eco_before.spef
+source $::env(FLOW_DIR)/common/extract.tcl
 source $::env(FLOW_DIR)/common/constraints.tcl
 set before [list [sta::worst_slack -max] [sta::worst_slack -min]]
 
@@ -49,9 +48,8 @@ detailed_route -output_drc $::env(STAGE_DIR)/reports/eco_drc.rpt -bottom_routing
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 write_db $::env(STAGE_DIR)/eco.odb
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(STAGE_DIR)/eco_after.spef
-read_spef $::env(STAGE_DIR)/eco_after.spef
+set spef_file $::env(STAGE_DIR)/eco_after.spef
+source $::env(FLOW_DIR)/common/extract.tcl
 source $::env(FLOW_DIR)/common/constraints.tcl
 set out [open $::env(STAGE_DIR)/reports/eco_summary.rpt w]
 puts $out [format "setup WNS %.1f -> %.1f ps" [lindex $before 0] [sta::worst_slack -max]]

@@ -16,9 +16,8 @@ write_def $::env(STAGE_DIR)/final.def
 write_verilog $::env(STAGE_DIR)/final.v
 write_sdc $::env(STAGE_DIR)/final.sdc
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(STAGE_DIR)/final.spef
-read_spef $::env(STAGE_DIR)/final.spef
+set spef_file $::env(STAGE_DIR)/final.spef
+source $::env(FLOW_DIR)/common/extract.tcl
 set parasitics extracted
 source $::env(FLOW_DIR)/common/timing.tcl
 report_clock_skew > $::env(STAGE_DIR)/reports/final_skew.rpt

@@ -48,3 +48,5 @@ slc_slice_CLOCK_MIN_LAYER     := M3
 slc_slice_ROUTING_ADJUSTMENT  := M2-M7 0.25
 slc_slice_ECO_HOLD_MARGIN     := 3
 slc_slice_FILL_CELLS          := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+# The ECO and the final timing extract from DEF in the sign-off's extractor (flow/common/extract.tcl)
+slc_slice_EXTRACT_FROM_DEF    := 1

@@ -115,5 +115,3 @@ foreach name $names {
 close $report
 puts [format "mesh input windows: %d endpoints, %d buffers to LVT, %d hold buffers added, worst %.1f -> %.1f ps" \
   [llength $names] $swapped $added $worst_before $worst_after]
-
-source [file join $::env(LEVEL_FLOW_DIR) eco_listed.tcl]
