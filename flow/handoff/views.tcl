@@ -9,11 +9,15 @@ set out $::env(HANDOFF_DIR)
 file mkdir $out/spef $out/netlist $out/liberty $out/lef
 
 # Parasitics
-# The kit has one set of extraction rules with a single model, so every corner is extracted alike.
-define_process_corner -ext_model_index 0 $::env(RCX_RULES)
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The kit has one set of extraction rules with a single model, so every corner is extracted alike,
+# and each level as its final timing was.
 set spef $out/spef/${level}_$corner.spef
-write_spef $spef
+set spef_file $spef
+source $::env(FLOW_DIR)/common/extract.tcl
+set extract_log [file rootname $spef]_extract.log
+if {[file exists $extract_log]} {
+  file rename -force $extract_log $out/logs/[file tail $extract_log]
+}
 
 # Netlists with supplies, without fill, tap and decap cells
 if {$::env(WRITE_NETLISTS)} {
@@ -31,7 +35,6 @@ if {$::env(WRITE_NETLISTS)} {
 # Timing model and abstract of the slice
 # The model is timed on the wires just extracted, with FLOW_SDC as open.tcl read it.
 if {$level eq "slc_slice"} {
-  read_spef $spef
   write_timing_model -library_name slc_slice_$corner -cell_name slc_slice $out/liberty/slc_slice_$corner.lib
   if {$::env(WRITE_LEF)} {
     write_abstract_lef -bloat_occupied_layers $out/lef/slc_slice.lef
