@@ -218,14 +218,14 @@ Each level has one tree for core_clk, built of LVT buffers. The bank's tree star
 #. The top's scan chains are stitched again in the order of the tree's leaves, so that a link joins two registers of one leaf wherever it can. A link between leaves took 1.6 hold buffers on average, a link within one leaf none.
 
 ============================================  ===========  ===================================
-Latency at SS, midway between early and late  Aim          slice-34, timed flat
+Latency at SS, midway between early and late  Aim          slice-35, timed flat
 ============================================  ===========  ===================================
 bank's own tree, pin to registers             as built     265 ps (bank-19, its views)
-top's registers                               as built     592 to 646 ps (mean 616 ps)
-banks' registers                              top - 10 ps  591 to 638 ps (means 613 to 620 ps)
+top's registers                               as built     600 to 655 ps (mean 623 ps)
+banks' registers                              top - 10 ps  598 to 646 ps (means 619 to 627 ps)
 ============================================  ===========  ===================================
 
-The latency matters most on the port paths. Their budgets count from the mean clock arrival, and the sign-off derates both that reference and the capturing clock by 5%, so a port path loses about a tenth of the latency: 65 ps at 650 ps, against 92 ps at 920 ps with RVT buffers (slice-18). The skew limits are 80 ps within a partition and 100 ps across the slice, for core_clk and for each shift phase, as measured by the skew script (``make slc_slice-skew``). They are shared out at SS as 60 to 75 ps for the top's own tree, 40 ps for a bank's, and 10 to 20 ps for the banks against the top. Slice-28 read 54.1 ps in the top and 64.8 ps across at SS (38.6 and 47.0 ps at FF). Slice-31 read 83.9 ps in the top, over its limit, from the register block's early leaves at 567 ps to the ingress's request buffer at 651 ps. Slice-33 and slice-34, which differs from it by one hold buffer, read 53.4 ps in the top and 54.5 ps across at SS (38.3 and 41.4 ps at FF). Its banks' registers stand 3 ps before to 4 ps after the top's mean, not 10 ps before it, because the pads come in steps of 31 to 42 ps. The top aims at 70 ps of slew at its registers, which takes a third fewer buffers than the default.
+The latency matters most on the port paths. Their budgets count from the mean clock arrival, and the sign-off derates both that reference and the capturing clock by 5%, so a port path loses about a tenth of the latency: 65 ps at 650 ps, against 92 ps at 920 ps with RVT buffers (slice-18). The skew limits are 80 ps within a partition and 100 ps across the slice, for core_clk and for each shift phase, as measured by the skew script (``make slc_slice-skew``). They are shared out at SS as 60 to 75 ps for the top's own tree, 40 ps for a bank's, and 10 to 20 ps for the banks against the top. Slice-28 read 54.1 ps in the top and 64.8 ps across at SS (38.6 and 47.0 ps at FF). Slice-31 read 83.9 ps in the top, over its limit, from the register block's early leaves at 567 ps to the ingress's request buffer at 651 ps. Slice-33 reads 53.4 ps in the top and 54.5 ps across at SS (38.3 and 41.4 ps at FF). Slice-35 has the same tree, timed on parasitics from the sign-off's extractor, and reads 55.5 and 57.5 ps at SS (49.5 and 49.5 ps at FF). Its banks' registers stand 3 ps before to 4 ps after the top's mean, not 10 ps before it, because the pads come in steps of 31 to 42 ps. The top aims at 70 ps of slew at its registers, which takes a third fewer buffers than the default.
 
 Cell counts
 ~~~~~~~~~~~

@@ -56,3 +56,4 @@ slice-31,slc_slice,28da489,final,10,0.0,7,none,0,11935,89%,"a BUFx4f at the pin 
 slice-32,slc_slice,cd61a60,final,16,0.0,9,-,-,-,89%,"the top's flops on eleven chains (scan ports 27 bits) and a pad ahead of every leaf of the top more than 30 ps before its mean (twelve pads): skew 68.1 ps in the top and 90.3 ps across at SS, scan balance 5.7%; timed flat a mesh input missed setup by 1.2 ps at SS, the banks' registers 4 to 15 ps after the top's mean; scan_out[1] unknown for three cycles after reset (its chain ended on the BIST summary flag); not kept"
 slice-33,slc_slice,d9d3991,final,10,0.0,6,none,0,11969,89%,"a bank padded only when more than half a pad before its target (one pad), the BIST summary flag kept off chain tails: skew 53.4 ps in the top and 54.5 ps across at SS; flat timing meets in every mode (func setup +9.4 ps at SS, hold +5.5 ps at FF); xcheck-netlist and scan-sim-netlist pass"
 slice-34,slc_slice,ea04758,final,10,0.0,6,none,0,11988,89%,"slice-33 with a hold buffer at the scan input of u_fill_buffer.line_data[163], the one endpoint that the whole sign-off of slice-33 failed (hold -2.4 ps at FF): make signoff at ea04758 gives SIGNOFF PASS at both levels, slice hold +0.7 ps at FF and setup +4.6 ps at SS; every own check passes"
+slice-35,slc_slice,373f615,final,9,0.0,6,none,0,12007,89%,"slice-34's routed design with its ECO and final timing on parasitics that OpenROAD extracts from the routed DEF, as the sign-off does (the layout tool's extraction gave a long clock branch 8% less capacitance); the ECO starts at hold -20.1 ps instead of -3.1 and puts in 519 hold buffers instead of 199; the listed hold buffer goes; make signoff at 373f615: SIGNOFF PASS at both levels, slice hold +8.1 ps at FF (+0.7 on slice-34)"

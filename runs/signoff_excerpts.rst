@@ -1,108 +1,108 @@
 Sign-off report excerpts
 ========================
 
-Lines of `signoff run` on the layouts of release 1.1 (bank-19 and slice-34, the sixth pass), and of the runs before them: each check's verdict, and the first lines of what failed. The full reports are report.json in each run's output folder under build/signoff/, which is not kept. Rows of the pending list that were since removed show as 'nothing fails under the pending row'. The run at ea04758 built the same layouts and gave the same lines, but for the bank's mutants (28 of 30, before the hazards run's replay-queue case). The reports of the whole run on slice-33 (make signoff at 04c6006) were lost with the build machine, and its failing path is given in the sixth pass's record.
+Lines of `signoff run` on the layouts of release 1.1 (bank-19 and slice-35, the sixth pass), and of the runs before them: each check's verdict, and the first lines of what failed. The full reports are report.json in each run's output folder under build/signoff/, which is not kept. Rows of the pending list that were since removed show as 'nothing fails under the pending row'. The runs at ea04758 and cf3bbb7 on slice-34 ended in the same verdicts (the bank's mutants 28 and 29 of 30). The reports of the whole run on slice-33 (make signoff at 04c6006) were lost with the build machine, and its failing path is given in the sixth pass's record.
 
-Slice, whole run on slice-34 (func workload, make signoff at cf3bbb7, release 1.1, with --record)
+Slice, whole run on slice-35 (func workload, make signoff at 373f615, release 1.1, with --record)
 -------------------------------------------------------------------------------------------------
 
 ::
 
   N/A   rebuilt      no [[rebuilt]] view is listed
-  PASS  lock         2 of 2 items passed, 0 s
   N/A   frozen       the configuration freezes nothing
-  PASS  size         2 of 2 items passed, 28 s
-  PASS  structure    7 of 7 items passed, 32 s
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  size         2 of 2 items passed, 27 s
+  PASS  structure    7 of 7 items passed, 31 s
   N/A   antenna      the kit has no antenna rules
-  PASS  bench        17 of 17 items passed, 81 s
-  PASS  design       14 of 14 items passed, 109 s
-  PASS  equiv        6 of 6 items passed, 129 s
-  PASS  coverage     3 of 3 items passed, 135 s
+  PASS  bench        17 of 17 items passed, 75 s
+  PASS  design       14 of 14 items passed, 85 s
+  PASS  placement    4 of 4 items passed, 95 s
+  PASS  equiv        6 of 6 items passed, 123 s
+  PASS  coverage     3 of 3 items passed, 145 s
   PASS  crossings    17 of 17 items passed, 176 s
-  PASS  placement    4 of 4 items passed, 614 s
-  PASS  gatesim      24 of 24 items passed, 731 s
-  PASS  grid         7 of 7 items passed, 747 s
-  PASS  rtl          7 of 7 items passed, 764 s
-  PASS  macros       11 of 11 items passed, 824 s
-  PASS  mutants      2 of 2 items passed, 887 s
-  PASS  parasitics   3 of 3 items passed, 931 s
-  PASS  electrical   25 of 25 items passed, 932 s
-  PASS  corners      17 of 17 items passed, 934 s
-  PASS  slack        84 of 84 items passed, 939 s
-  PASS  power        5 of 5 items passed, 1082 s
-  PASS  lvs          7 of 7 items passed, 1096 s
-  PASS  ir           2 of 2 items passed, 1932 s
-  PASS  drc          3 of 3 items passed, 2107 s
-  PASS  exceptions   3 of 3 items passed, 2153 s
-  PASS  clocks       44 of 44 items passed, 2154 s
-  PASS  constrained  33 of 33 items passed, 2154 s
-  PASS  sdc          44 of 44 items passed, 2155 s
-  PASS  routing      6 of 6 items passed, 2888 s
+  PASS  gatesim      24 of 24 items passed, 699 s
+  PASS  grid         7 of 7 items passed, 743 s
+  PASS  rtl          7 of 7 items passed, 753 s
+  PASS  macros       11 of 11 items passed, 860 s
+  PASS  mutants      2 of 2 items passed, 871 s
+  PASS  power        5 of 5 items passed, 956 s
+  PASS  parasitics   3 of 3 items passed, 1001 s
+  PASS  electrical   25 of 25 items passed, 1001 s
+  PASS  corners      17 of 17 items passed, 1004 s
+  PASS  slack        84 of 84 items passed, 1010 s
+  PASS  lvs          7 of 7 items passed, 1204 s
+  PASS  ir           2 of 2 items passed, 1617 s
+  PASS  drc          3 of 3 items passed, 2428 s
+  PASS  exceptions   3 of 3 items passed, 2623 s
+  PASS  clocks       44 of 44 items passed, 2624 s
+  PASS  constrained  33 of 33 items passed, 2624 s
+  PASS  sdc          44 of 44 items passed, 2626 s
+  PASS  routing      6 of 6 items passed, 3234 s
   PASS  levels       1 of 1 items passed, 0 s
   PASS  goals        3 of 3 items passed, 0 s
   N/A   faults       no [[fault]] is listed for this run
   N/A   record       20 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS slc_slice-func: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Slice, shift workload on slice-34 (power and ir alone, make signoff at cf3bbb7)
+Slice, shift workload on slice-35 (power and ir alone, make signoff at 373f615)
 -------------------------------------------------------------------------------
 
 Each bank counts with its own run's 161 mW. ::
 
-  PASS  power        5 of 5 items passed, 416 s
-  PASS  ir           2 of 2 items passed, 1079 s
+  PASS  power        5 of 5 items passed, 400 s
+  PASS  ir           2 of 2 items passed, 1168 s
   SIGNOFF PARTIAL slc_slice-shift (not signed off): 2 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
 
-Bank, whole run on bank-19 (func workload, make signoff at cf3bbb7, release 1.1, with --record)
+Bank, whole run on bank-19 (func workload, make signoff at 373f615, release 1.1, with --record)
 -----------------------------------------------------------------------------------------------
 
 ::
 
-  N/A   frozen       the configuration freezes nothing
   N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
   PASS  lock         2 of 2 items passed, 0 s
   PASS  size         2 of 2 items passed, 26 s
   PASS  structure    6 of 6 items passed, 27 s
-  PASS  equiv        6 of 6 items passed, 62 s
+  PASS  equiv        6 of 6 items passed, 56 s
   N/A   antenna      the kit has no antenna rules
-  PASS  design       14 of 14 items passed, 69 s
-  PASS  bench        15 of 15 items passed, 77 s
-  PASS  coverage     3 of 3 items passed, 94 s
-  PASS  crossings    6 of 6 items passed, 101 s
-  PASS  rtl          7 of 7 items passed, 330 s
-  PASS  grid         7 of 7 items passed, 453 s
-  PASS  gatesim      24 of 24 items passed, 464 s
-  PASS  mutants      2 of 2 items passed, 496 s
-  PASS  lvs          7 of 7 items passed, 536 s
-  PASS  placement    4 of 4 items passed, 586 s
-  PASS  power        3 of 3 items passed, 654 s
-  PASS  parasitics   3 of 3 items passed, 661 s
-  PASS  electrical   25 of 25 items passed, 663 s
-  PASS  corners      17 of 17 items passed, 663 s
-  PASS  slack        72 of 72 items passed, 664 s
-  PASS  macros       15 of 15 items passed, 679 s
-  PASS  drc          3 of 3 items passed, 714 s
-  PASS  exceptions   3 of 3 items passed, 886 s
-  PASS  clocks       20 of 20 items passed, 886 s
-  PASS  constrained  33 of 33 items passed, 886 s
-  PASS  sdc          42 of 42 items passed, 887 s
-  PASS  ir           2 of 2 items passed, 1060 s
-  PASS  routing      6 of 6 items passed, 1137 s
+  PASS  bench        15 of 15 items passed, 70 s
+  PASS  design       14 of 14 items passed, 77 s
+  PASS  crossings    6 of 6 items passed, 80 s
+  PASS  coverage     3 of 3 items passed, 87 s
+  PASS  placement    4 of 4 items passed, 185 s
+  PASS  lvs          7 of 7 items passed, 313 s
+  PASS  rtl          7 of 7 items passed, 315 s
+  PASS  gatesim      24 of 24 items passed, 380 s
+  PASS  mutants      2 of 2 items passed, 382 s
+  PASS  grid         7 of 7 items passed, 427 s
+  PASS  electrical   25 of 25 items passed, 517 s
+  PASS  parasitics   3 of 3 items passed, 519 s
+  PASS  corners      17 of 17 items passed, 521 s
+  PASS  slack        72 of 72 items passed, 522 s
+  PASS  power        3 of 3 items passed, 575 s
+  PASS  macros       15 of 15 items passed, 577 s
+  PASS  drc          3 of 3 items passed, 594 s
+  PASS  ir           2 of 2 items passed, 853 s
+  PASS  clocks       20 of 20 items passed, 865 s
+  PASS  exceptions   3 of 3 items passed, 865 s
+  PASS  constrained  33 of 33 items passed, 865 s
+  PASS  sdc          42 of 42 items passed, 868 s
+  PASS  routing      6 of 6 items passed, 965 s
   N/A   levels       no macro is a hardened block with a gds and no netlist
   PASS  goals        1 of 1 items passed, 0 s
   N/A   faults       no [[fault]] is listed for this run
   N/A   record       18 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS slc_bank-func: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Bank, shift workload on bank-19 (power and ir alone, make signoff at cf3bbb7)
+Bank, shift workload on bank-19 (power and ir alone, make signoff at 373f615)
 -----------------------------------------------------------------------------
 
 Both checks stay open under their 'tool:' rows. The bracketed text of the pending rows is left out::
 
-  OPEN  power        2 of 3 items passed, 354 s
-          fail period/clk: the workload test=shift runs clk at 1 ns, and the mode shift signs it off at 4 ns; pass the bench that period in power.workload
-  OPEN  ir           0 of 1 items passed, 354 s
+  OPEN  ir           0 of 1 items passed, 286 s
           error run: the workload's power is not known (period/clk: the workload test=shift runs clk at 1 ns, and the mode shift signs it off at 4 ns; pass the bench that period in power.workload)
+  OPEN  power        2 of 3 items passed, 286 s
+          fail period/clk: the workload test=shift runs clk at 1 ns, and the mode shift signs it off at 4 ns; pass the bench that period in power.workload
   SIGNOFF PARTIAL slc_bank-shift (not signed off): 0 passed; open: power, ir; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
 
 

@@ -111,7 +111,72 @@ The reports of the run at 04c6006 were lost with the build machine, so only the 
 
 After the run the hazards run of the bench gained a case with the replay queue full (commits 5b634f2 and e5a041b), which catches bank survivor 16. Placed first in the middle of the run, it moved the cases after it, and control mutant 96 of the bank, which one of them had caught, survived. At the end of the run it leaves the cases before it as they were, and the bank's draw catches 29 of 30 and 20 of 20 (``signoff run --only mutants``).
 
-Release 1.1
------------
+The sign-off run at cf3bbb7
+---------------------------
 
-``make signoff`` ran again from a clean clone of commit cf3bbb7, which adds the bench's case and the hand-off check's scan port names (27 bits) to ea04758, in 82 minutes at 8 threads. The ECO databases of both levels have the same checksums as in the run at ea04758, and every figure above is the same. The bank's mutants are 29 of 30 and 20 of 20, the slice's 27 of 30 and 20 of 20. The summary ends in MAKE SIGNOFF OPEN, with SIGNOFF PASS on both levels and only the bank's two 'tool:' rows of the shift workload open. This is release 1.1.
+``make signoff`` ran again from a clean clone of commit cf3bbb7, which adds the bench's case and the hand-off check's scan port names (27 bits) to ea04758, in 82 minutes at 8 threads. The ECO databases of both levels have the same checksums as in the run at ea04758, and every figure above is the same. The bank's mutants are 29 of 30 and 20 of 20, the slice's 27 of 30 and 20 of 20. The summary ends in MAKE SIGNOFF OPEN, with SIGNOFF PASS on both levels and only the bank's two 'tool:' rows of the shift workload open.
+
+Extraction as the sign-off does (slice-35)
+------------------------------------------
+
+The sign-off reads the routed DEF into a session of OpenROAD and extracts there. The same DEF extracted in the layout tool's own session gives what the flow had, so the difference lies in the two extractors and not in the database. For the listed clock branch they give:
+
+=================================  ===========  ===========
+``clknet_6_5_0__3031_``            flow         sign-off
+=================================  ===========  ===========
+resistors                          76           21
+largest resistor                   49.7 ohms    1,391 ohms
+total resistance                   3,504 ohms   3,516 ohms
+total capacitance                  51.7 fF      55.7 fF
+=================================  ===========  ===========
+
+The layout tool cuts every wire into segments of at most 50 ohms and finds about 8% less capacitance on long straight runs. In the sign-off's SPEF of slice-34, 60 clock nets have a single resistor above 500 ohms, the clock trees of ``fab_clk`` and ``jtag_tck`` and the response crossbar's gated clocks among them.
+
+The slice's ECO and final timing now write the routed DEF and extract it in OpenROAD, in a session of their own (``flow/common/extract.tcl``, ``EXTRACT_FROM_DEF`` in the slice's settings), and the hand-off views take their SPEF the same way. The listed hold buffer went, since the ECO now repairs hold on the sign-off's parasitics. The bank keeps the layout tool's extraction, so that bank-19 stays as signed off. Its own sign-off passes hold by 8.9 ps at FF.
+
+On the same routed slice the ECO starts from a hold of -20.1 ps instead of -3.1 ps, and puts in 519 hold buffers instead of 199. The mesh input windows take 98 buffers to LVT instead of 47.
+
+==========================================  ==========  ==========
+Flow figure                                 slice-34    slice-35
+==========================================  ==========  ==========
+hold before the ECO (SS and FF)             -3.1 ps     -20.1 ps
+setup before the ECO                        +11.9 ps    +4.1 ps
+setup after the ECO                         +10.4 ps    +9.2 ps
+hold after the ECO                          +5.2 ps     +5.4 ps
+setup at SS, final                          +10.5 ps    +9.0 ps
+hold at SS, final                           +29.8 ps    +27.8 ps
+hold at FF, final                           +5.7 ps     +5.6 ps
+==========================================  ==========  ==========
+
+``make signoff`` ran from a clean clone of commit 373f615, which holds this change, in 85 minutes at 8 threads. The bank's ECO database has bank-19's checksum. The summary ends in MAKE SIGNOFF OPEN, with SIGNOFF PASS on both levels and only the bank's two 'tool:' rows open. The slice's worst hold at FF went from +0.7 to +8.1 ps. This is release 1.1.
+
+::
+
+  SIGNOFF PASS slc_bank-func: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS slc_slice-func: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  setup/func/SS  0.010406 ns  mesh_req_addr[32] to u_ingress.in_header[44]$_DFF_P_/D
+  hold/func/FF   0.00812 ns   mesh_req_valid to u_ingress.pin_write_open$_DFFE_PP_/D
+
+=============================================  ==============  ==============
+make signoff                                   slice-34        slice-35
+                                               (cf3bbb7)       (373f615)
+=============================================  ==============  ==============
+sign-off, func setup at SS                     +4.6 ps         +10.4 ps
+sign-off, func hold at SS                      +33.3 ps        +33.3 ps
+sign-off, func hold at FF                      +0.7 ps         +8.1 ps
+sign-off, shift hold at FF                     +0.7 ps         +10.3 ps
+sign-off, power func / shift                   731.0 / 695.3   731.1 / 695.3
+                                               mW              mW
+sign-off, drop func (VDD, VSS)                 1.24%, 1.54%    1.24%, 1.54%
+flat, func setup at SS                         +9.4 ps         +12.2 ps
+flat, func hold at FF                          +5.5 ps         +6.4 ps
+flat, shift setup at SS                        +39.0 ps        +59.7 ps
+flat, shift hold at FF                         +6.0 ps         +5.2 ps
+flat, across a bank boundary (setup SS,        +53.1 ps,       +65.7 ps,
+hold FF)                                       +23.9 ps        +22.2 ps
+skew in the top, SS / FF                       53.4 / 38.3 ps  55.5 / 49.5 ps
+skew across the slice, SS / FF                 54.5 / 41.4 ps  57.5 / 49.5 ps
+hold buffers in the top                        8,103           8,372
+=============================================  ==============  ==============
+
+The own checks read the slice's final SPEF, which now comes from the sign-off's extractor, so their figures moved with it. The skew at FF rose by 11 ps on the same tree with the other extraction, and stays within 80 ps. The scan chains, the scan shift simulation (27 chains), the four-state reset check (39 outputs) and the mutants (27 of 30 and 20 of 20 at the slice, 29 of 30 and 20 of 20 at the bank) are as on slice-34. ``make handoff-views handoff-check`` on a build of the same layout compares the models, whose SPEF now comes the same way, with flat timing over 228 port arcs within 10 ps (at most 1.1 ps apart).

@@ -4,21 +4,21 @@
 
 ![Routed slice](doc/images/slc_slice_final.png)
 
-*The routed slice (run slice-34, the sixth pass), drawn from its final DEF by OpenROAD's save_image (make slc_slice-final-picture) and reduced to 1,200 pixels: the four banks as hardened blocks in the quadrants, the spine of top logic between them with its north-south buses on M7, the band of mesh capture registers in the north half of the spine, mesh pins on the north edge, memory pins on the south edge, and the AHB, TAP and scan pins at the west channel's mouth.*
+*The routed slice (run slice-35, the sixth pass), drawn from its final DEF by OpenROAD's save_image (make slc_slice-final-picture) and reduced to 1,200 pixels: the four banks as hardened blocks in the quadrants, the spine of top logic between them with its north-south buses on M7, the band of mesh capture registers in the north half of the spine, mesh pins on the north edge, memory pins on the south edge, and the AHB, TAP and scan pins at the west channel's mouth.*
 
 ## Status
 
-The slice is signed off (release 1.1). `make signoff` ran from a clean checkout of commit cf3bbb7 with an empty build folder and ended in MAKE SIGNOFF OPEN, which means that only rows of the pending list fail. An earlier run at commit ea04758 built the same layouts and ended the same way. Both whole runs of the sign-off command end in SIGNOFF PASS, the bank's with 28 checks and the slice's with 29 (levels included), and the slice's shift workload passes power and drop. Every own check passes on the same netlists and layouts. The layouts are bank-19 and slice-34 of the sixth pass (runs/sixth_pass.rst), which put the top's flops on eleven scan chains, balance the top's clock tree leaf by leaf and add one listed hold buffer in the slice's ECO. The only failing rows are the two 'tool:' rows of the bank's shift workload.
+The slice is signed off (release 1.1). `make signoff` ran from a clean checkout of commit 373f615 with an empty build folder and ended in MAKE SIGNOFF OPEN, which means that only rows of the pending list fail. Two earlier runs, at commits ea04758 and cf3bbb7, signed off slice-34 the same way. Both whole runs of the sign-off command end in SIGNOFF PASS, the bank's with 28 checks and the slice's with 29 (levels included), and the slice's shift workload passes power and drop. Every own check passes on the same netlists and layouts. The layouts are bank-19 and slice-35 of the sixth pass (runs/sixth_pass.rst), which put the top's flops on eleven scan chains, balance the top's clock tree leaf by leaf, and time the slice's ECO on parasitics extracted as the sign-off extracts them. The only failing rows are the two 'tool:' rows of the bank's shift workload.
 
 Open, each with its figure and cause in `signoff/pending`:
 
 - The memory port carries 472 fills and 471 writebacks per 1,000 cycles in the peak run, against 500 each. Three changes raised it and are kept: replay entries armed by the kind of change they wait for, two fill line registers a bank (400 to 458), and five fill entries a bank with twelve for mesh write data (458 to 472). The bank's single evict register now bounds it. A miss whose dirty victim finds the register taken is retried, and the retries fill the bank's tag slots.
 - The bank's shift workload cannot be judged by the sign-off command. Its power check reads the bench's 1 ns clock and refuses the bank's 4 ns shift clock, and the drop check needs that power. Both rows are faults of the command ('tool:'), and the project's own check stands in (17.60 mW, drop 0.070% on VDD and 0.067% on VSS against 0.3%).
-- The sign-off's extraction puts the capture clock at the end of one long branch of the top's tree 29 ps later at FF than the flow's. A whole run on slice-33 failed hold there by 2.4 ps, where the flow timed +25.5 ps. The slice's ECO now puts a hold buffer at each endpoint that a sign-off run lists, which is a patch at the endpoint. The branch's length and the difference between the two extractions stay open.
+- The bank's ECO and final timing keep the layout tool's extraction, which finds about 8% less capacitance on long wires than the sign-off's. The slice's moved to the sign-off's extractor after a whole run on slice-33 failed hold by 2.4 ps on a long clock branch, and the bank was left as signed off (hold +8.9 ps at FF).
 - The forwarded `scan_clk` has no output delay in the flow's constraints, since the timer refuses one on a clock's own source pin.
 - The replay-change mutant cannot be reached in the bank. Survivors of the mutant draws that no test catches are slice 8, 13 and 29 and bank 12, each with its reason. Bank survivor 16 of the run at ea04758 is caught in the release run by a case of the hazards run (commit e5a041b).
 
-Figures below come from `make signoff` at commit cf3bbb7 on bank-19 and slice-34, unless a row names another run. The run at ea04758 gave the same figures, but for the bank's mutants (28 of 30). runs/ holds the table of runs, the records of each pass and excerpts of the sign-off reports.
+Figures below come from `make signoff` at commit 373f615 on bank-19 and slice-35, unless a row names another run. runs/ holds the table of runs, the records of each pass and excerpts of the sign-off reports.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
@@ -27,20 +27,20 @@ Figures below come from `make signoff` at commit cf3bbb7 on bank-19 and slice-34
 | Fills and writebacks at the memory port's full rate (500 per 1,000 cycles each) | peak run 472 fills and 471 writebacks (seed 1); the mixed workload window 390 and 264, bounded there by the response port; misses alone 499 | bench `+test=peak`, `+test=workload` | open |
 | Bank: whole sign-off | SIGNOFF PASS, 28 checks (slack 72 of 72, setup +23.3 ps, hold +8.9 ps at FF; drc, lvs, routing, ir, power 161.0 mW, mutants 29 of 30 and 20 of 20) | sign-off bank-19 | met |
 | Bank: shift workload's power and drop | 17.60 mW, drop 0.070% on VDD and 0.067% on VSS against 0.3% (the sign-off's power check refuses the bank's 4 ns shift clock behind the bench's 1 ns clock, and its drop check needs that power) | `make bank-shift-drop` on bank-19 | met by the own check, open in the sign-off (tool) |
-| Slice: whole sign-off | SIGNOFF PASS, 29 checks (gate-level runs 24 of 24, mutants 27 of 30 and 20 of 20, levels, drc, lvs, routing, electrical 25 of 25) | sign-off slice-34 | met |
-| Slice: setup and hold in every mode at SS and FF | slack 84 of 84: func setup +4.6 ps and hold +33.3 ps at SS, hold +0.7 ps at FF; shift setup +59.5 ps, hold +33.3 ps (SS) and +0.7 ps (FF) | sign-off slice-34 | met |
-| Static drop, 0.3% in the bank and 2.1% in the top | bank 0.202% (VDD) and 0.222% (VSS), func; top 1.24% (VDD) and 1.54% (VSS), func; top 1.17% and 1.54%, shift | sign-off bank-19 and slice-34, both workloads | met |
-| Power at TT, peak functional and full-rate shift workloads | bank 161.0 mW (func) and 17.60 mW (shift, own check); slice 731.0 mW (func) and 695.3 mW (shift), each bank counted at its func run's 161.0 mW | sign-off bank-19 and slice-34; `make bank-shift-drop` | estimates (typical SRAM models) |
-| Slice timed flat with the banks' netlists and parasitics (R8) | every mode meets at SS and FF: func setup +9.4 ps and hold +28.6 ps (SS), hold +5.5 ps (FF); shift setup +39.0 ps, hold +29.0 ps (SS) and +6.0 ps (FF); across the bank boundaries setup +53.1 ps (SS) and hold +23.9 ps (FF) | `make slc_slice-flat` on slice-34 | met |
-| Clock skew: 80 ps within a partition, 100 ps across the slice | core_clk and shift_clk0 53.4 ps in the top at SS (38.3 ps at FF), 40.1 ps in a bank, 54.5 ps across the slice | `make slc_slice-skew` on slice-34 | met |
-| Scan chains within 10% in each phase group | 5.7% in phase 0 (the top's eleven chains 1,727 to 1,738, bank 0's 1,823 to 1,826), 0.2% elsewhere | `make report-scan-balance` on slice-34 | met |
-| Scan shift through every chain on the final netlists, each group in its own slot (R12) | 27 of 27 chains, the longest 1,826 flops | `make scan-sim-netlist` on slice-34 | met |
-| No control output unknown after reset, four-state, on the final netlists | 39 control outputs, none unknown in 2,992 samples | `make xcheck-netlist` on slice-34 and bank-19 | met |
-| Hand-off Liberty models against flat timing of the routed slice | 228 port arcs at SS, FF and TT within 10 ps (at most 1.1 ps apart) | `make handoff-check` on slice-34 | met |
-| SLVT share of cells, at most 35% | 0% (RVT and LVT only) | `make report-cells` on slice-34 | met |
-| Hold buffers in the top | 8,103: functional 4,145, paths from the banks 1,649, scan links 1,140, mesh inputs 668, outputs 467, memory inputs 30, mixed 2, bank scan-out 2 | `make report-hold-classes` on slice-34 | recorded |
+| Slice: whole sign-off | SIGNOFF PASS, 29 checks (gate-level runs 24 of 24, mutants 27 of 30 and 20 of 20, levels, drc, lvs, routing, electrical 25 of 25) | sign-off slice-35 | met |
+| Slice: setup and hold in every mode at SS and FF | slack 84 of 84: func setup +10.4 ps and hold +33.3 ps at SS, hold +8.1 ps at FF; shift setup +59.9 ps, hold +33.3 ps (SS) and +10.3 ps (FF) | sign-off slice-35 | met |
+| Static drop, 0.3% in the bank and 2.1% in the top | bank 0.202% (VDD) and 0.222% (VSS), func; top 1.24% (VDD) and 1.54% (VSS), func; top 1.17% and 1.54%, shift | sign-off bank-19 and slice-35, both workloads | met |
+| Power at TT, peak functional and full-rate shift workloads | bank 161.0 mW (func) and 17.60 mW (shift, own check); slice 731.1 mW (func) and 695.3 mW (shift), each bank counted at its func run's 161.0 mW | sign-off bank-19 and slice-35; `make bank-shift-drop` | estimates (typical SRAM models) |
+| Slice timed flat with the banks' netlists and parasitics (R8) | every mode meets at SS and FF: func setup +12.2 ps and hold +30.2 ps (SS), hold +6.4 ps (FF); shift setup +59.7 ps, hold +28.0 ps (SS) and +5.2 ps (FF); across the bank boundaries setup +65.7 ps (SS) and hold +22.2 ps (FF) | `make slc_slice-flat` on slice-35 | met |
+| Clock skew: 80 ps within a partition, 100 ps across the slice | core_clk and shift_clk0 55.5 ps in the top at SS (49.5 ps at FF), 40.1 ps in a bank, 57.5 ps across the slice | `make slc_slice-skew` on slice-35 | met |
+| Scan chains within 10% in each phase group | 5.7% in phase 0 (the top's eleven chains 1,727 to 1,738, bank 0's 1,823 to 1,826), 0.2% elsewhere | `make report-scan-balance` on slice-35 | met |
+| Scan shift through every chain on the final netlists, each group in its own slot (R12) | 27 of 27 chains, the longest 1,826 flops | `make scan-sim-netlist` on slice-35 | met |
+| No control output unknown after reset, four-state, on the final netlists | 39 control outputs, none unknown in 2,992 samples | `make xcheck-netlist` on slice-35 and bank-19 | met |
+| Hand-off Liberty models against flat timing of the routed slice | 228 port arcs at SS, FF and TT within 10 ps (at most 1.1 ps apart) | `make handoff-check` on slice-35 | met |
+| SLVT share of cells, at most 35% | 0% (RVT and LVT only) | `make report-cells` on slice-35 | met |
+| Hold buffers in the top | 8,372: functional 4,343, paths from the banks 1,731, scan links 1,145, mesh inputs 652, outputs 467, memory inputs 30, mixed 2, bank scan-out 2 | `make report-hold-classes` on slice-35 | recorded |
 | Bank cells, estimate 26,000 | 27,886 after synthesis | sign-off bank-19 | recorded |
-| Top cells, estimate 17,000 | 43,897 (19,556 registers) after synthesis | sign-off slice-34 | recorded, see the plan |
+| Top cells, estimate 17,000 | 43,897 (19,556 registers) after synthesis | sign-off slice-35 | recorded, see the plan |
 
 The SRAM macros have typical-corner models only, so every timing and power figure that includes them is an estimate.
 
@@ -49,12 +49,12 @@ The SRAM macros have typical-corner models only, so every timing and power figur
 | Item | Value |
 |---|---|
 | Tag | `v1.1` |
-| `make signoff` | from a clean clone of commit cf3bbb7 with an empty build folder, 82 minutes at 8 threads: SIGNOFF PASS on slc_bank (28 checks) and slc_slice (29 checks), the slice's shift workload passes power and ir, every own step passes, and the summary ends in MAKE SIGNOFF OPEN with only the bank's two 'tool:' rows of the shift workload open |
-| Commits after cf3bbb7 | the runs' records, the documents, the drop maps and the layout picture |
-| Layouts | bank-19 and slice-34 (runs/sixth_pass.rst) |
-| Hand-off views | `make handoff handoff-check` on the same build, into `build/handoff/`: every view built, and the models agree with flat timing over 228 port arcs within 10 ps |
+| `make signoff` | from a clean clone of commit 373f615 with an empty build folder, 85 minutes at 8 threads: SIGNOFF PASS on slc_bank (28 checks) and slc_slice (29 checks), the slice's shift workload passes power and ir, every own step passes, and the summary ends in MAKE SIGNOFF OPEN with only the bank's two 'tool:' rows of the shift workload open |
+| Commits after 373f615 | the hand-off views' SPEF from the same extraction as the final timing (flow/handoff/views.tcl), the runs' records, the documents, the drop maps and the layout picture |
+| Layouts | bank-19 and slice-35 (runs/sixth_pass.rst) |
+| Hand-off views | `make handoff-views handoff-check` at the commit after 373f615 on a build of the same layouts: the models agree with flat timing over 228 port arcs within 10 ps; `make handoff` builds every view into `build/handoff/` |
 
-The views for chip integration are the slice's GDS with fill and the bank merged in, its LEF abstract, Liberty models at SS, FF and TT, the netlists of both levels with and without physical cells, SPEF of both levels at each corner, one flat SDC a mode, the scan chain description (views/slc_slice_scan_chains.txt), the BIST description (views/slc_slice_bist.rst) and the drop maps in doc/images/ir, all from bank-19 and slice-34. `make handoff` builds them into build/handoff/ from the final databases (flow/handoff/README.rst). doc/integration.rst says how the slice is placed and fed.
+The views for chip integration are the slice's GDS with fill and the bank merged in, its LEF abstract, Liberty models at SS, FF and TT, the netlists of both levels with and without physical cells, SPEF of both levels at each corner, one flat SDC a mode, the scan chain description (views/slc_slice_scan_chains.txt), the BIST description (views/slc_slice_bist.rst) and the drop maps in doc/images/ir, all from bank-19 and slice-35. `make handoff` builds them into build/handoff/ from the final databases (flow/handoff/README.rst). doc/integration.rst says how the slice is placed and fed.
 
 ## Release 1.0
 
