@@ -52,7 +52,7 @@ The SRAM macros have typical-corner models only, so every timing and power figur
 | `make signoff` | from a clean clone of commit 373f615 with an empty build folder, 85 minutes at 8 threads: SIGNOFF PASS on slc_bank (28 checks) and slc_slice (29 checks), the slice's shift workload passes power and ir, every own step passes, and the summary ends in MAKE SIGNOFF OPEN with only the bank's two 'tool:' rows of the shift workload open |
 | Commits after 373f615 | the hand-off views' SPEF from the same extraction as the final timing (flow/handoff/views.tcl), the runs' records, the documents, the drop maps and the layout picture |
 | Layouts | bank-19 and slice-35 (runs/sixth_pass.rst) |
-| Hand-off views | `make handoff-views handoff-check` at the commit after 373f615 on a build of the same layouts: the models agree with flat timing over 228 port arcs within 10 ps; `make handoff` builds every view into `build/handoff/` |
+| Hand-off views | `make handoff handoff-check` at commit 02c3fe3 on the release run's build, into `build/handoff/`: every view built, and the models agree with flat timing over 228 port arcs within 10 ps (at most 1.1 ps apart) |
 
 The views for chip integration are the slice's GDS with fill and the bank merged in, its LEF abstract, Liberty models at SS, FF and TT, the netlists of both levels with and without physical cells, SPEF of both levels at each corner, one flat SDC a mode, the scan chain description (views/slc_slice_scan_chains.txt), the BIST description (views/slc_slice_bist.rst) and the drop maps in doc/images/ir, all from bank-19 and slice-35. `make handoff` builds them into build/handoff/ from the final databases (flow/handoff/README.rst). doc/integration.rst says how the slice is placed and fed.
 
