@@ -39,6 +39,18 @@ if {$timing_mode in {func capture bist}} {
   set_false_path -to [get_ports scan_out*]
 }
 
+# Scan enable pin
+# The clock generator samples scan_en at the end of slot 2, two core cycles after the scan_clk
+# pulse that ends slot 0, and the tester changes it up to 40% of the shift period after that pulse.
+# We give the path two core cycles of setup and keep its hold check at the launch edge. The
+# generator's assertions scan_clock_in_slot_0 and scan_enable_sampled_in_slot_2 check the slots.
+set scan_enable_sample [get_cells -quiet {u_clkgen/scan_en_sample* u_clkgen.scan_en_sample*}]
+if {[llength $scan_enable_sample] != 1} {
+  error "the scan enable sample register matches [llength $scan_enable_sample] cells, not one"
+}
+set_multicycle_path 2 -setup -from [get_ports scan_en] -to $scan_enable_sample
+set_multicycle_path 1 -hold -from [get_ports scan_en] -to $scan_enable_sample
+
 # Group scan enables
 # The clock generator's scan enable register is u_clkgen/group_scan_en in synthesis, which keeps
 # the generator's border, and u_clkgen.group_scan_en in the flat netlist.

@@ -34,8 +34,8 @@ switch -exact -- $timing_mode {
     register_case 0 $group_scan_enable
   }
   shift {
-    # Test mode excludes BIST
-    set_case_analysis 1 [get_ports scan_en]
+    # Test mode excludes BIST. The scan enable stays free, so that its path to the clock
+    # generator is timed against scan_clk.
     register_case 1 $test_mode_register
     register_case 0 $bist_mode_register
   }

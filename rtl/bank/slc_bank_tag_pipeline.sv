@@ -369,7 +369,7 @@ module slc_bank_tag_pipeline #(
   // Response reservation, given back one cycle after an operation waits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      response_credits <= 3'd4;
+      response_credits <= 3'd6;
       credit_release <= 1'b0;
     end else begin
       response_credits <= response_credits - 3'(replay_retry || issue_new)

@@ -2,7 +2,8 @@
 // other register through a four-phase request and acknowledge handshake with
 // slc_registers, whose address, write flag and data are held in a register
 // without reset that changes only while the request is low. Bad transfers, and
-// transfers to the core while it is in reset, end with the two-cycle ERROR.
+// transfers to the core while it is in reset or in test mode, end with the
+// two-cycle ERROR.
 module slc_ahb_slave (
   input  logic        fab_clk,
   input  logic        fab_rst_n,
@@ -24,7 +25,8 @@ module slc_ahb_slave (
   output logic [31:0] reg_wdata,
   input  logic        reg_ack,
   input  logic [31:0] reg_rdata,
-  input  logic        core_ready
+  input  logic        core_ready,
+  input  logic        test_mode
 );
 
   localparam logic [31:0] ID_VALUE = 32'h51C0_0100;
@@ -39,6 +41,8 @@ module slc_ahb_slave (
   logic       fab_rst_sync_n;
   logic       ack_sync;
   logic       core_ready_sync;
+  logic       test_mode_sync;
+  logic       core_open;
   state_t     state;
   logic       taken;
   logic [9:0] word;
@@ -59,13 +63,17 @@ module slc_ahb_slave (
   // These synchronizers have no reset, so that after a fabric reset they still
   // show a core acknowledge that is returning to zero.
   slc_sync #(
-    .WIDTH (2)
+    .WIDTH (3)
   ) u_core_sync (
     .clk      (fab_clk),
     .rst_n    (1'b1),
-    .data_in  ({core_ready, reg_ack}),
-    .data_out ({core_ready_sync, ack_sync})
+    .data_in  ({test_mode, core_ready, reg_ack}),
+    .data_out ({test_mode_sync, core_ready_sync, ack_sync})
   );
+
+  // In test mode the register block's clock stops outside the scan pulses and its
+  // handshake registers carry chain data, so we answer without it.
+  assign core_open = core_ready_sync && !test_mode_sync;
 
   // Address decode
   assign taken = ahb_hsel && ahb_hready && ahb_htrans[1];
@@ -106,7 +114,7 @@ module slc_ahb_slave (
           ahb_hreadyout <= 1'b1;
           ahb_hresp <= 1'b0;
           if (taken) begin
-            if (transfer_bad || (!transfer_id && !core_ready_sync)) begin
+            if (transfer_bad || (!transfer_id && !core_open)) begin
               state <= ERROR;
               ahb_hreadyout <= 1'b0;
               ahb_hresp <= 1'b1;
@@ -125,7 +133,7 @@ module slc_ahb_slave (
           ahb_hreadyout <= 1'b1;
         end
         START: begin
-          if (!core_ready_sync) begin
+          if (!core_open) begin
             state <= ERROR;
             ahb_hresp <= 1'b1;
           end else if (!ack_sync) begin
@@ -139,7 +147,7 @@ module slc_ahb_slave (
             reg_req <= 1'b0;
             ahb_hreadyout <= 1'b1;
             ahb_hrdata <= reg_rdata;
-          end else if (!core_ready_sync) begin
+          end else if (!core_open) begin
             state <= ERROR;
             reg_req <= 1'b0;
             ahb_hresp <= 1'b1;

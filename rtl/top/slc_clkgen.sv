@@ -1,7 +1,7 @@
 // Clock generator: one glitch-free clock gate for the top and one for each bank.
 // Outside scan tests every gate is open. In shift a slot counter opens bank k's
-// gate in slot k and the top's in slot 0, and scan_en is acted on only at the end
-// of a four-slot frame. After scan_en falls the scan enables drop while every
+// gate in slot k and the top's in slot 0, and scan_en is sampled in slot 2 and
+// acted on only at the end of a four-slot frame. After scan_en falls the scan enables drop while every
 // clock is stopped, every group gets two consecutive capture pulses, and the
 // clocks stay stopped until scan_en rises and a new frame begins.
 module slc_clkgen (
@@ -49,20 +49,21 @@ module slc_clkgen (
   );
 
   // Scan enable
-  // The pin has no timing outside shift, so it passes a synchronizer; a change
-  // is acted on only at a frame end anyway.
-  slc_sync #(
-    .WIDTH (1)
-  ) u_scan_en_sync (
-    .clk      (core_clk),
-    .rst_n    (1'b1),
-    .data_in  (scan_en),
-    .data_out (scan_en_sample)
-  );
-
-  // Sequence
+  // The pin is timed against scan_clk, whose pulse is the edge that ends slot 0, and
+  // the tester changes it up to 1.6 ns after that pulse. We sample it two core cycles
+  // after the pulse, at the end of slot 2, a path that the constraints give two cycles.
   assign functional_mode = !test_mode || bist_mode;
   assign frame_end = (slot == 2'd3);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n || functional_mode) begin
+      scan_en_sample <= 1'b0;
+    end else if (slot == 2'd2) begin
+      scan_en_sample <= scan_en;
+    end
+  end
+
+  // Sequence
 
   always_comb begin
     state_next = state;
@@ -180,6 +181,13 @@ module slc_clkgen (
 
   scan_enable_stopped: assert property (@(posedge core_clk) disable iff (core_rst_sync_n !== 1'b1 || !reset_seen)
     group_scan_en != $past(group_scan_en) |-> !$past(top_enable || |bank_enable) && !(top_enable || |bank_enable));
+
+  // The constraints give the path from the scan_en pin two core cycles from the scan_clk pulse,
+  // which holds only if the pulse ends slot 0 and the sample is taken only at the end of slot 2.
+  scan_clock_in_slot_0: assert property (@(posedge core_clk) disable iff (core_rst_sync_n !== 1'b1 || !reset_seen)
+    scan_clk_enable |-> slot == 2'd0);
+  scan_enable_sampled_in_slot_2: assert property (@(posedge core_clk) disable iff (core_rst_sync_n !== 1'b1 || !reset_seen)
+    (scan_en_sample != $past(scan_en_sample)) && !$past(functional_mode) |-> $past(slot) == 2'd2);
 `endif
 
   // Clock gates

@@ -1,7 +1,7 @@
 // Memory port at the south edge: every pin registered, the link level, and the credits of
-// the four channels. A write line starts only with two write credits in hand, so its
-// beats leave on consecutive cycles. Fills and acknowledges leave their pin registers in
-// the next cycle, so each frees its flit buffer at once.
+// the four channels. Each write beat takes one write credit, and the second beat of a
+// line waits for its own. Fills and acknowledges leave their pin registers in the next
+// cycle, so each frees its flit buffer at once.
 module slc_memory_link (
   input  logic              clk,
   input  logic              rst_level_n,
@@ -51,8 +51,8 @@ module slc_memory_link (
   input  logic [43:0]       command_addr,
   output logic              command_issue,
 
-  output logic              write_start_ok,
-  input  logic              write_start,
+  output logic              write_credit_ok,
+  input  logic              write_credit_take,
   input  logic              write_valid,
   input  logic [4:0]        write_id,
   input  logic [45:0]       write_addr,
@@ -145,11 +145,11 @@ module slc_memory_link (
       wr_credits <= 4'd0;
     end else begin
       rd_credits <= rd_credits + 4'(rd_credit_returned) - 4'(command_issue);
-      wr_credits <= wr_credits + 4'(wr_credit_returned) - (write_start ? 4'd2 : 4'd0);
+      wr_credits <= wr_credits + 4'(wr_credit_returned) - 4'(write_credit_take);
     end
   end
 
-  assign write_start_ok = mem_link_up && wr_credits >= 4'd2;
+  assign write_credit_ok = mem_link_up && wr_credits != 4'd0;
 
   // Read command pin register
   assign command_issue = command_valid && mem_link_up && rd_credits != 4'd0;

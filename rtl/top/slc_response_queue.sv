@@ -1,6 +1,6 @@
-// Response queue of one bank at the crossbar hub. It holds four responses, a read
+// Response queue of one bank at the crossbar hub. It holds six responses, a read
 // taking two flits and a completion one: a head register that the crossbar reads
-// directly, with seven overflow slots behind it. A flit reaching an empty queue goes
+// directly, with eleven overflow slots behind it. A flit reaching an empty queue goes
 // straight to the head. The bank sends a response only into an entry it has reserved,
 // and gets the entry back through a credit when the response's last flit leaves.
 module slc_response_queue (
@@ -30,12 +30,12 @@ module slc_response_queue (
   localparam int WIDTH = 267;
 
   logic [WIDTH-1:0]      incoming;
-  logic [6:0][WIDTH-1:0] slot;
+  logic [10:0][WIDTH-1:0] slot;
   logic [WIDTH-1:0]      oldest;
-  logic [2:0]            write_pointer;
-  logic [6:0]            read_select;
-  logic [2:0]            count;
-  logic [2:0]            count_next;
+  logic [3:0]            write_pointer;
+  logic [10:0]           read_select;
+  logic [3:0]            count;
+  logic [3:0]            count_next;
   logic                  queued;
   logic                  head_free;
   logic                  head_load;
@@ -47,16 +47,16 @@ module slc_response_queue (
   assign from_slot = head_free && queued;
   assign head_load = from_slot || (head_free && rsp_valid);
   assign to_slot = rsp_valid && !(head_free && !queued);
-  assign count_next = count + 3'(to_slot) - 3'(from_slot);
+  assign count_next = count + 4'(to_slot) - 4'(from_slot);
   assign refill_valid = queued || rsp_valid;
   assign refill_write = queued ? oldest[WIDTH-1] : rsp_write;
 
   // Overflow slots
-  for (genvar i = 0; i < 7; i++) begin : g_slot
+  for (genvar i = 0; i < 11; i++) begin : g_slot
     slc_gated_register #(.WIDTH(WIDTH)) u_slot (
       .clk      (clk),
       .scan_en  (scan_en),
-      .enable   (to_slot && write_pointer == 3'(i)),
+      .enable   (to_slot && write_pointer == 4'(i)),
       .data_in  (incoming),
       .data_out (slot[i])
     );
@@ -65,24 +65,24 @@ module slc_response_queue (
   // Oldest slot, picked by a one-hot pointer; queued is the registered count != 0
   always_comb begin
     oldest = '0;
-    for (int i = 0; i < 7; i++) begin
+    for (int i = 0; i < 11; i++) begin
       oldest = oldest | (slot[i] & {WIDTH{read_select[i]}});
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 3'd0;
-      read_select   <= 7'b000_0001;
-      count         <= 3'd0;
+      write_pointer <= 4'd0;
+      read_select   <= 11'b000_0000_0001;
+      count         <= 4'd0;
       queued        <= 1'b0;
     end else begin
       if (to_slot)
-        write_pointer <= write_pointer == 3'd6 ? 3'd0 : write_pointer + 3'd1;
+        write_pointer <= write_pointer == 4'd10 ? 4'd0 : write_pointer + 4'd1;
       if (from_slot)
-        read_select <= {read_select[5:0], read_select[6]};
+        read_select <= {read_select[9:0], read_select[10]};
       count  <= count_next;
-      queued <= count_next != 3'd0;
+      queued <= count_next != 4'd0;
     end
   end
 

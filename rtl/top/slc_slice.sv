@@ -310,7 +310,8 @@ module slc_slice (
     .reg_wdata     (reg_wdata),
     .reg_ack       (reg_ack),
     .reg_rdata     (reg_rdata),
-    .core_ready    (core_ready)
+    .core_ready    (core_ready),
+    .test_mode     (tap_test_mode)
   );
 
   slc_registers u_registers (
@@ -466,8 +467,8 @@ module slc_slice (
   logic [1:0]        command_bank;
   logic [43:0]       command_addr;
   logic              command_issue;
-  logic              write_start_ok;
-  logic              write_start;
+  logic              write_credit_ok;
+  logic              write_credit_take;
   logic              write_valid;
   logic [4:0]        write_id;
   logic [45:0]       write_addr;
@@ -514,8 +515,8 @@ module slc_slice (
     .command_bank        (command_bank),
     .command_addr        (command_addr),
     .command_issue       (command_issue),
-    .write_start_ok      (write_start_ok),
-    .write_start         (write_start),
+    .write_credit_ok     (write_credit_ok),
+    .write_credit_take   (write_credit_take),
     .write_valid         (write_valid),
     .write_id            (write_id),
     .write_addr          (write_addr),
@@ -614,8 +615,8 @@ module slc_slice (
     .wb_ack_valid        (wb_ack_valid),
     .wb_ack_id           (wb_ack_id),
     .mem_link_up         (mem_link_up),
-    .write_start_ok      (write_start_ok),
-    .write_start         (write_start),
+    .write_credit_ok     (write_credit_ok),
+    .write_credit_take   (write_credit_take),
     .write_valid         (write_valid),
     .write_id            (write_id),
     .write_addr          (write_addr),

@@ -1,7 +1,9 @@
 // IEEE 1149.1 test access port with a 4-bit instruction register and the
 // IDCODE, TEST_CTRL, BIST_CTRL, BIST_STATUS and BYPASS data registers. All data
 // registers share one shift register whose serial input enters at the selected
-// register's length. TDO is launched on the falling edge of TCK.
+// register's length. The instruction, TEST_CTRL and BIST_CTRL take their new
+// values on the falling edge of TCK in Update-IR and Update-DR, and TDO is also
+// launched on the falling edge.
 module slc_tap (
   input  logic         jtag_tck,
   input  logic         jtag_tms,
@@ -103,7 +105,7 @@ module slc_tap (
   end
 
   // Instruction register
-  always_ff @(posedge jtag_tck) begin
+  always_ff @(negedge jtag_tck) begin
     if (!tap_rst_n || state == TEST_LOGIC_RESET) begin
       instruction <= IR_IDCODE;
     end else if (state == UPDATE_IR) begin
@@ -146,7 +148,7 @@ module slc_tap (
 
   // Test control and BIST start
   // Status reads as zero after a TAP reset until the next start.
-  always_ff @(posedge jtag_tck) begin
+  always_ff @(negedge jtag_tck) begin
     if (!tap_rst_n || state == TEST_LOGIC_RESET) begin
       test_control <= 2'b00;
       start <= 1'b0;

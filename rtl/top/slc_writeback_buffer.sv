@@ -28,8 +28,8 @@ module slc_writeback_buffer (
   output logic [2:0]          wb_ack_id,
 
   input  logic                mem_link_up,
-  input  logic                write_start_ok,
-  output logic                write_start,
+  input  logic                write_credit_ok,
+  output logic                write_credit_take,
   output logic                write_valid,
   output logic [4:0]          write_id,
   output logic [45:0]         write_addr,
@@ -239,24 +239,29 @@ module slc_writeback_buffer (
     next_entry  <= resend_any ? resend_entry : order[order_read];
   end
 
-  // Send sequencer: beat 0 in the start cycle, beat 1 in the next
+  // Send sequencer: beat 0 in the start cycle, beat 1 with the next write credit
+  // No line starts while a second beat waits, so nothing comes between the two.
+  logic         write_start;
   logic         second;
+  logic         second_send;
   logic [4:0]   second_entry;
   logic         read_en;
   logic [5:0]   read_addr;
   logic [287:0] read_data;
   logic [31:0]  read_spare_unused;
 
-  assign write_start = !second && next_valid && write_start_ok;
+  assign write_start = !second && next_valid && write_credit_ok;
+  assign second_send = second && write_credit_ok;
+  assign write_credit_take = write_start || second_send;
   assign order_pop = write_start && !next_resend;
-  assign read_en = write_start || (second && mem_link_up);
+  assign read_en = write_credit_take;
   assign read_addr = second ? {second_entry, 1'b1} : {next_entry, 1'b0};
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n || !mem_link_up)
       second <= 1'b0;
     else
-      second <= write_start;
+      second <= write_start || (second && !second_send);
   end
 
   always_ff @(posedge clk) begin
@@ -278,7 +283,7 @@ module slc_writeback_buffer (
         end else begin
           if (write_start && next_resend && next_entry == 5'(e))
             resend[e] <= 1'b0;
-          if (second && second_entry == 5'(e))
+          if (second_send && second_entry == 5'(e))
             sent[e] <= 1'b1;
           if (ack_take && ack_id == 5'(e))
             sent[e] <= 1'b0;
