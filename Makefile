@@ -310,7 +310,15 @@ slc_bank-equiv: $(BUILD)/slc_bank/place.odb
 # This passes only when the check fails on each, for its own reason.
 CASES_DIR = $(BUILD)/checks/floorplan-bad
 check-floorplan-bad: $(BUILD)/slc_bank/place.odb
-	@mkdir -p $(CASES_DIR)/settings $(CASES_DIR)/flipped
+	@mkdir -p $(CASES_DIR)/settings $(CASES_DIR)/flipped $(CASES_DIR)/channel
+	@if $(PYTHON) -c 'import sys, json; sys.path.insert(0, "scripts"); import check_floorplan as floorplan;\
+	    check = floorplan.Check(); floorplan.check_top_banks(check, json.load(open(sys.argv[1])));\
+	    print("\n".join(check.failures)); sys.exit(1 if check.failures else 0)'\
+	    tests/cases/floorplan_slice_channel_facts.json > $(CASES_DIR)/channel/check.log; then\
+	  echo "floorplan_slice_channel: the check passed on a bad input"; exit 1; fi
+	@grep -q 'is 10.32 um, not 8 to 10 um' $(CASES_DIR)/channel/check.log ||\
+	  { echo "floorplan_slice_channel: failed for another reason, see $(CASES_DIR)/channel/check.log"; exit 1; }
+	@echo "floorplan_slice_channel: the check failed on its bad input, as it should"
 	@if $(PYTHON) scripts/check_floorplan.py --level slc_bank --build $(BUILD)/slc_bank \
 	    --config flow/bank/config.mk --config tests/cases/floorplan_bank_settings.mk > $(CASES_DIR)/settings/check.log; then\
 	  echo "floorplan_bank_settings: the check passed on a bad input"; exit 1; fi

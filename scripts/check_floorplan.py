@@ -258,7 +258,8 @@ def check_top_banks(check, facts):
         check.expect(55.0 <= spine <= 90.0, f"spine is {spine:.1f} um wide, the plan has about 70")
         for side in (west, east):
             channel = side[1]["box"][1] - side[0]["box"][3]
-            check.expect(8.0 <= channel <= 15.0, f"channel between {side[0]['name']} and {side[1]['name']} is {channel:.1f} um")
+            check.expect(8.0 <= channel <= 10.0,
+                         f"channel between {side[0]['name']} and {side[1]['name']} is {channel:.2f} um, not 8 to 10 um")
             check.expect(side[0]["box"][3] <= middle_y <= side[1]["box"][1], "banks do not take the quadrants")
     regfiles = [m for m in facts["macros"] if m["master"] == "fakeregfile_64x64"]
     if len(west) == 2 and len(east) == 2:
