@@ -89,7 +89,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bist_controller.bist_done", "u_bist_controller.bist_fail", "u_bist_controller.bist_fail_any", "u_registers.core_ready", "u_registers.reg_ack", "u_tap.start", "u_tap.test_control"]
-reason = "two-flop synchronizers (slc_sync) in the receiving domain: BIST status levels into the TAP, the register block's ready and acknowledge into the fabric domain, the TAP's start and test control levels into the core domain"
+reason = "two-flop synchronizers (slc_sync) in the receiving domain: BIST status levels into the TAP, the register block's ready and acknowledge and the TAP's test mode level into the fabric domain, the TAP's start and test control levels into the core domain"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -126,7 +126,7 @@ reason = "each reset asserts at once and is released through a two-flop synchron
 [[crossing]]
 scheme = "reset"
 from = ["u_tap.u_reset_sync.stage2"]
-reason = "the TAP's reset clears the core-side mode synchronizer, so that test and BIST modes fall with it"
+reason = "the TAP's synchronized reset gates test_mode, bist_mode and bist_start (an AND with the TAP's test control and start registers) ahead of the mode synchronizers in the core and fabric domains, which have no reset. At assertion only the reset level moves, so each output falls once, and at release the gated registers have already been cleared by the same reset and stay 0, so the outputs cannot glitch into the receiving domain"
 
 [[crossing]]
 scheme = "other"
