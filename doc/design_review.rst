@@ -48,7 +48,7 @@ Minor
      - Covered by
    * - R6
      - The core clock entered on the west edge, about 500 um of trunk away from the mesh port registers.
-     - core_clk and core_rst_n enter on the north edge at the spine.
+     - core_clk enters on the north edge at the spine.
      - clock latency and skew of the first full layout pass
    * - R7
      - The plan checked setup only at SS and hold only at FF.

@@ -9,9 +9,9 @@ Placement and pins
 =========  ====================================================================
 Edge       Pins
 =========  ====================================================================
-north      mesh request and response channels, ``mesh_up``, ``mesh_peer_up``, ``core_clk`` and ``core_rst_n`` at the spine
+north      mesh request and response channels, ``mesh_up``, ``mesh_peer_up``, ``core_clk`` at the spine
 south      memory read command, write, fill and acknowledge channels, ``mem_up``, ``mem_peer_up``
-west       AHB-Lite, TAP, scan ports, ``scan_clk``, ``fab_clk``, ``fab_rst_n``
+west       AHB-Lite, TAP, scan ports, ``scan_clk``, ``fab_clk``, ``fab_rst_n``, ``core_rst_n``
 =========  ====================================================================
 
 The block uses M1 to M7 for signals. M8 and M9 carry only the supply grid, and the chip's bumps land on it at a 50 um pitch over the whole block, so the chip must not route signals over the block on M8 or M9.

@@ -102,14 +102,11 @@ Each channel carries at most one flit a cycle, and a sender needs one credit for
 Link up levels
 ~~~~~~~~~~~~~~
 
-``mesh_up`` falls within three core cycles of the assertion of core reset, is 0 while ``test_mode`` or ``bist_mode`` is 1, and rises once the initialization walk has finished. While either ``mesh_up`` or ``mesh_peer_up`` is 0:
-
-- the slice ignores ``mesh_req_valid``, so flits sent then are dropped, and holds no response credits, so it sends nothing;
-- the slice returns no request credits.
+``mesh_up`` falls within three core cycles of the assertion of core reset, is 0 while ``test_mode`` or ``bist_mode`` is 1, and rises once the initialization walk has finished. While either ``mesh_up`` or ``mesh_peer_up`` is 0, the slice ignores ``mesh_req_valid``, so flits sent then are dropped, and holds no response credits. The slice sends nothing and returns no credits from the third cycle in which the peer's level is 0; what it sends in the first two reaches a peer that is down and is dropped.
 
 When both are 1 again, the slice returns its whole count of 8 credits, one a cycle, and then one for each flit buffer that it frees. The mesh stop does the same for responses, and the slice starts counting response credits from zero.
 
-Both ends run on the core clock and see each other's level through one register. So that no credit is lost when the link comes up, an end counts credits from the cycle in which the other end's level reaches it, and returns its first credit no earlier than the cycle in which it sees both levels high. A level that falls stays low for at least 2 core cycles, so the other end always sees the fall.
+Both ends run on the core clock and see each other's level through one register. So that no credit is lost when the link comes up, an end counts every credit that arrives while the other end's level is 1 at its input, and returns its first credit no earlier than the cycle after both levels are 1 at its pins. A level that falls stays low for at least 2 core cycles, so the other end always sees the fall.
 
 What is lost when the link goes down:
 
@@ -197,7 +194,7 @@ ahb_hrdata          out     32     read data
 ahb_hresp           out     1      0 OKAY, 1 ERROR
 ==================  ======  =====  ============================================
 
-A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 1. IDLE and BUSY get a zero-wait OKAY. A transfer with ``ahb_hsize`` other than 2, a misaligned address, an address that holds no register, or any access to a core register while the core domain is in reset, ends with the two-cycle ERROR response (``ahb_hreadyout`` 0 then 1, with ``ahb_hresp`` 1 in both cycles). Registers in the core domain are reached through a request and acknowledge handshake, so those transfers take 6 fabric cycles of wait states. ``ID`` answers with no wait state.
+A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 1. IDLE and BUSY get a zero-wait OKAY. A transfer with ``ahb_hsize`` other than 2, a misaligned address, an address that holds no register, or any access to a core register while the core domain is in reset or ``test_mode`` is 1, ends with the two-cycle ERROR response (``ahb_hreadyout`` 0 then 1, with ``ahb_hresp`` 1 in both cycles). Registers in the core domain are reached through a request and acknowledge handshake, so those transfers take 4 or 5 fabric cycles of wait states, by the phase of the two clocks. ``ID`` answers with no wait state. The core registers answer in ``bist_mode``.
 
 Registers
 ~~~~~~~~~
@@ -208,14 +205,14 @@ Offsets are in bytes from the slave's base, and only ``haddr[11:0]`` is decoded.
 Offset      Name            Access  Reset        Contents
 ==========  ==============  ======  ===========  =====================================================
 0x000       ID              RO      0x51C0_0100  block identifier and version
-0x004       STATUS          RO      0            [0] walk done, [1] mesh_up, [2] mem_up, [3] test_mode, [4] bist_mode
+0x004       STATUS          RO      0            [0] walk done, [1] mesh_up, [2] mem_up, [3] test_mode (a read in test mode ends with ERROR, so it reads 1 only in the cycles in which test mode is being entered), [4] bist_mode
 0x008       ERROR           RW1C    0            sticky: [0] corrected data word, [1] uncorrectable data word, [2] tag parity, [3] fill error from memory
 0x100+4c    TARGET[c]       RW      4096         [12:0] occupancy target of class c (c = 0 to 15)
 0x180+4c    COUNT[c]        RO      0            [12:0] lines now held by class c
 0x1C0       OVER            RO      0            [15:0] bit c is 1 while COUNT[c] > TARGET[c]
 ==========  ==============  ======  ===========  =====================================================
 
-Unused bits read as 0 and ignore writes. ERROR bits are set by the core when the event happens and cleared by writing 1. The ID register lives in the fabric domain, and every other register in the core domain.
+A write to a read-only register ends with OKAY and changes nothing. Unused bits read as 0 and ignore writes. ERROR bits are set by the core when the event happens and cleared by writing 1. The ID register lives in the fabric domain, and every other register in the core domain.
 
 A write to TARGET takes effect in the core within 10 core cycles of the end of its data phase. The OVER flags follow one cycle after a count or target changes, and victim choice in the banks sees them two cycles later. A lookup that meets a target write in that window may therefore choose either way, and the order is free. A read of COUNT returns the count at one cycle during the transfer.
 
@@ -242,9 +239,9 @@ IEEE 1149.1 TAP on ``jtag_tck``, ``jtag_tms``, ``jtag_tdi``, ``jtag_tdo`` and ``
 ===========  ===========  =======  ==================================================================
 Instruction  Code         Length   Data register
 ===========  ===========  =======  ==================================================================
-IDCODE       0001         32       0x1051_C001 (version 1, part 0x051C, bit 0 is 1); the instruction after reset
-TEST_CTRL    0010         2        [0] test_mode, [1] bist_mode; captures its value, updates on Update-DR
-BIST_CTRL    0011         1        [0] start; a rise from 0 to 1 at Update-DR starts BIST while bist_mode is 1
+IDCODE       0001         32       0x1051_C001 (version 1, part 0x051C, bit 0 is 1); bits [11:1] are 0, since no JEP106 maker code is assigned; chip integration sets the maker's code; the instruction after reset
+TEST_CTRL    0010         2        [0] test_mode, [1] bist_mode; captures its value, updates on the falling edge of TCK in Update-DR
+BIST_CTRL    0011         1        [0] start; a rise from 0 to 1 at the falling edge of TCK in Update-DR starts BIST while bist_mode is 1
 BIST_STATUS  0100         104      [0] done, [1] any fail, [103:2] fail flag of each macro; read only
 BYPASS       1111         1        captures 0
 others                    1        treated as BYPASS
@@ -257,7 +254,7 @@ Fail flag ``2+i`` belongs to macro ``i``: bank ``k`` holds ``23k`` to ``23k+22``
 Memory BIST
 ~~~~~~~~~~~
 
-With ``bist_mode`` 1, a start runs March C- on all 102 macros at once, at core speed: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), with data of all zeros or all ones. It takes about 2,600 core cycles for the 256-row macros, after which done is 1. A macro's fail flag is set on any read that differs from the expected data. Functional traffic is stopped while ``bist_mode`` is 1 (both links are down), the top's datapath is held in reset, and the macros' contents are lost. BIST must be entered with the slice idle, since requests still inside are dropped. When ``bist_mode`` falls, the banks run their initialization walk and the links come up again.
+With ``bist_mode`` 1, a start runs March C- on all 102 macros at once, at core speed: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), with data of all zeros or all ones. It takes about 2,600 core cycles for the 256-row macros, after which done is 1. A macro's fail flag is set on any read that differs from the expected data. Functional traffic is stopped while ``bist_mode`` is 1 (both links are down), the top's datapath is held in reset, and the macros' contents are lost. The core registers answer in bist_mode, and the targets keep their values; the counts clear with the walk. BIST must be entered with the slice idle, since requests still inside are dropped. When ``bist_mode`` falls, the banks run their initialization walk and the links come up again.
 
 Scan (west edge)
 ----------------
@@ -271,7 +268,7 @@ scan_out            out     27     chain outputs
 scan_clk            out     1      shift phase 0 forwarded, so the tester can align its data
 ==================  ======  =====  ===========================================================
 
-Chains 0 to 10 belong to the top and shift on phase 0, and chains ``11+4k`` to ``14+4k`` belong to bank ``k`` and shift on phase ``k``. For example, chain 2 of bank 1 is chain 17, on ``scan_in[17]`` and ``scan_out[17]``. In shift the four phases are core_clk pulses, one in every four cycles, in slot ``k`` for bank ``k``, so each group shifts at 250 MHz and phase ``k`` rises ``k`` ns after phase 0. The tester launches ``scan_in`` and samples ``scan_out`` against ``scan_clk``, which pulses with phase 0. Each bank chain enters and leaves the bank through a register of the top on phase 0, so a bank chain is two registers longer than the bank's part of it. The slice acts on a change of ``scan_en`` only at the end of a four-slot frame, so all groups always get the same number of shift pulses. After ``scan_en`` falls, every group gets two core_clk pulses at full speed (capture), and shifting starts again in the frame after ``scan_en`` rises. Outside shift ``scan_clk`` is 0. Outside test mode ``scan_out`` follows the last register of each chain and carries no meaning, but it is never unknown after reset, since every chain ends on a register with a reset.
+Chains 0 to 10 belong to the top and shift on phase 0, and chains ``11+4k`` to ``14+4k`` belong to bank ``k`` and shift on phase ``k``. For example, chain 2 of bank 1 is chain 17, on ``scan_in[17]`` and ``scan_out[17]``. In shift the four phases are core_clk pulses, one in every four cycles, in slot ``k`` for bank ``k``, so each group shifts at 250 MHz and phase ``k`` rises ``k`` ns after phase 0. The tester launches ``scan_in`` and samples ``scan_out`` against ``scan_clk``, which pulses with phase 0. Each bank chain enters and leaves the bank through a register of the top on phase 0, so a bank chain is two registers longer than the bank's part of it. The slice acts on a change of ``scan_en`` only at the end of a four-slot frame, so all groups always get the same number of shift pulses. It samples ``scan_en`` two core cycles after the frame's ``scan_clk`` pulse, so a change launched 0 to 1.6 ns after a pulse acts at the end of that pulse's frame: after a fall no further shift pulse comes, and every group gets two core_clk pulses at full speed (capture). Frames go on every four core cycles after capture, with no ``scan_clk`` pulse, and a rise launched 0 to 1.6 ns after the start of a frame's slot 0 (a multiple of four core cycles after the last pulse) gives the first shift pulse eight core cycles after that slot's start. The first rise after ``test_mode`` is set has no pulse to be timed against, so shifting may start one frame later than that. Outside shift ``scan_clk`` is 0. Outside test mode ``scan_out`` follows the last register of each chain and carries no meaning, but it is never unknown after reset, since every chain ends on a register with a reset.
 
 Every chain, the banks' included, ends on a register of the top, so each ``scan_out`` bit changes just after a ``scan_clk`` pulse (slot 0). On a chain of ``L`` registers a bit taken from ``scan_in`` at pulse ``n`` reaches the last register at pulse ``n+L-1`` and is sampled before pulse ``n+L``. Chains of banks 1 to 3 take one frame less, because their bank shifts in slot ``k`` of the same frame in which the top's input register took the bit. Bank 0 shifts at the same edge as the top, so its chains take the full ``L`` frames.
 
@@ -300,8 +297,8 @@ second read of a line with a read miss waiting                  waits behind it,
 write to a line with an older request waiting                   waits behind it, in arrival order
 read or write of a line whose writeback is not acknowledged     waits until memory acknowledges it, then misses and fetches
 miss in a set where every way is pending or waiting             waits until a way can be chosen
-miss with a dirty victim and the bank's writeback entries full  allocates nothing, waits and is retried in order
-read miss with the bank's fill entries full                     allocates nothing, waits and is retried in order
+miss with a dirty victim and the bank's writeback entries full  allocates nothing, waits, and is retried once an entry frees; misses to different lines may take the freed entries in any order
+read miss with the bank's fill entries full                     allocates nothing, waits, and is retried once an entry frees; misses to different lines may take the freed entries in any order
 mesh write with the write part of the fill buffer full          the flit stays in the request buffer, holding its credit
 two banks answering in the same cycle                           the crossbar takes them in turn; order is free
 occupancy events of four banks in one cycle                     all counted in that cycle
@@ -324,7 +321,7 @@ Among the candidates of step 2 or 3, a 16-way tree pseudo-LRU chooses. Its 15 bi
 Errors
 ~~~~~~
 
-Every line is stored with a SEC-DED code on each 64-bit word. A single-bit error is corrected on a read and sets ERROR[0], but the stored line is not rewritten. A word with an uncorrectable error sets ERROR[1] and makes the read's ``mesh_rsp_error`` 1 on both beats. A fill flit with ``mem_fill_error`` 1 sets ERROR[3] and stores the line as poisoned, so every read of it answers with error 1 until a mesh write replaces it. A poisoned line from a fill is clean and is never written back. A dirty line that holds an uncorrectable word is written back with ``mem_wr_poison`` 1 on the beat that holds that word. A tag entry whose parity fails is treated as invalid and sets ERROR[2]. A line lost this way is not reported on the mesh, and its class count is not decremented, because its class is unknown. A pseudo-LRU parity failure also sets ERROR[2], and the bits are rewritten with good parity. Errors corrected or found on the way from the writeback buffer to memory set ERROR[0] and ERROR[1] too.
+Every line is stored with a SEC-DED code on each 64-bit word. Data bit j takes as its column the j-th byte value of weight 3 in increasing order for j = 0 to 55, and 0x1F rotated left by j-56 for j = 56 to 63; check bit k is the even parity of the data bits whose column has bit k set. A single-bit error is corrected on a read and sets ERROR[0], but the stored line is not rewritten. A word with an uncorrectable error sets ERROR[1] and makes the read's ``mesh_rsp_error`` 1 on both beats. A fill flit with ``mem_fill_error`` 1 sets ERROR[3] and stores the line as poisoned, so every read of it answers with error 1 until a mesh write replaces it. A poisoned line from a fill is clean and is never written back. A dirty line that holds an uncorrectable word is written back with ``mem_wr_poison`` 1 on the beat that holds that word. A tag entry whose parity fails is treated as invalid and sets ERROR[2]. A line lost this way is not reported on the mesh, and its class count is not decremented, because its class is unknown. A pseudo-LRU parity failure also sets ERROR[2], and the bits are rewritten with good parity. Errors corrected or found on the way from the writeback buffer to memory set ERROR[0] and ERROR[1] too.
 
 Bank partition (``slc_bank``)
 -----------------------------
@@ -348,45 +345,45 @@ bist_op_clear                 in      1      clears bist_fail
 walk_done                     out     1      the initialization walk has finished
 req_valid                     in      1      request from the bank's queue
 req_write                     in      1      1 write line
-req_addr                      in      44     tag and set (PA[51:14] and PA[13:8])
+req_addr                      in      44     tag and set (PA[51:14] and PA[13:8]), {tag, set}, the set in bits 5:0
 req_class                     in      4      requester's class
 req_txid                      in      8      transaction ID
 req_fb_id                     in      4      write: fill buffer write entry holding the data (0 to 11)
-req_credit                    out     1      a request buffer has been freed (4 buffers)
+req_credit                    out     1      a request buffer has been freed (4 buffers); the top starts with 4 credits
 rsp_valid                     out     1      response flit
 rsp_write                     out     1      1 completion, 0 read data
 rsp_txid                      out     8      transaction ID
 rsp_beat                      out     1      beat
 rsp_error                     out     1      poisoned line or uncorrectable word
 rsp_data                      out     256    corrected data
-rsp_credit                    in      1      the hub freed one response entry (4 entries)
+rsp_credit                    in      1      the hub freed one response entry; the bank starts with 6 entries
 miss_valid                    out     1      read miss: fetch this line
 miss_id                       out     3      the bank's fill entry, 0 to 4 (fill buffer entry 12+5k+id)
-miss_addr                     out     44     tag and set
+miss_addr                     out     44     tag and set, {tag, set}, the set in bits 5:0
 fill_done_valid               in      1      a fill has fully arrived in the fill buffer
 fill_done_id                  in      3      the bank's fill entry
 fill_done_error               in      1      memory reported an error on a beat of it
 pull_valid                    out     1      request for the line held in fill buffer entry pull_id
-pull_id                       out     5      fill buffer entry; for its own fill entry the bank sends 16+id
+pull_id                       out     5      fill buffer entry; for its own fill entry the bank sends 16+id; beat 0 may come from the next cycle on
 line_valid                    in      1      a beat of the pulled line
 line_beat                     in      1      beat
-line_data                     in      288    256 data and 32 check bits (8 per word)
+line_data                     in      288    word w of the beat in bits 64w+63:64w, its check byte in bits 256+8w+7:256+8w
 line_poison                   in      1      the entry's error flag
 evict_valid                   out     1      the evict register holds a dirty victim
 evict_id                      out     3      the bank's writeback entry (writeback buffer entry 8k+id)
-evict_addr                    out     44     tag and set of the victim
+evict_addr                    out     44     tag and set of the victim, {tag, set}, the set in bits 5:0
 evict_grant                   in      1      send the two beats in the next two cycles
 evict_beat_valid              out     1      a beat of the victim
 evict_beat                    out     1      beat
-evict_data                    out     288    raw stored data and check bits
+evict_data                    out     288    raw stored data, word w in bits 64w+63:64w, its check byte in bits 256+8w+7:256+8w
 wb_ack_valid                  in      1      memory acknowledged one of the bank's writebacks
 wb_ack_id                     in      3      the bank's writeback entry
 occ_inc_valid, occ_inc_class  out     1, 4   one increment this cycle
 occ_dec_valid, occ_dec_class  out     1, 4   one decrement this cycle
 over_target                   in      16     OVER flags
-err_corrected                 out     1      pulse on a corrected data word
-err_uncorrectable             out     1      pulse on an uncorrectable data word
+err_corrected                 out     1      one pulse for each read with a corrected word
+err_uncorrectable             out     1      one pulse for each read with an uncorrectable word
 err_parity                    out     1      pulse on a tag parity error
 ============================  ======  =====  ==================================================================
 
-The bank owns fill buffer entries ``12+5k`` to ``16+5k`` for its read misses (it names them ``16+id`` and the top turns that into ``12+5k+id``) and writeback buffer entries ``8k`` to ``8k+7``, and tracks which are free. Fill buffer entries 0 to 11 hold mesh write data and are allocated by the top in arrival order. Write and read entries are never shared, so a read miss never waits for a mesh write. A pulled write entry is freed by the top after its second beat, and a bank's fill entry is free again once both beats of its pull have reached the bank, so the bank may name the entry in a new ``miss`` while the pulled line still waits to be written into its data array. The bank has at most one pull outstanding, and the top returns both beats of it on consecutive cycles. The top answers ``evict_grant`` only to a bank whose ``evict_valid`` is 1, and the bank may raise ``evict_valid`` for its next victim from the cycle after the second beat. The top clears the bank's writeback entry with ``wb_ack_valid`` once memory has acknowledged it.
+The bank owns fill buffer entries ``12+5k`` to ``16+5k`` for its read misses (it names them ``16+id`` and the top turns that into ``12+5k+id``) and writeback buffer entries ``8k`` to ``8k+7``, and tracks which are free. Fill buffer entries 0 to 11 hold mesh write data and are allocated by the top in arrival order. Write and read entries are never shared, so a read miss never waits for a mesh write. A pulled write entry is freed by the top after its second beat, and a bank's fill entry is free again once both beats of its pull have reached the bank, so the bank may name the entry in a new ``miss`` while the pulled line still waits to be written into its data array. The bank has at most one pull outstanding, and the top returns both beats of it on consecutive cycles. The bank sends its next pull two cycles after the first beat of the last one is on line_valid, at the earliest. The top answers ``evict_grant`` only to a bank whose ``evict_valid`` is 1, and the bank may raise ``evict_valid`` for its next victim from the cycle after the second beat. The top clears the bank's writeback entry with ``wb_ack_valid`` once memory has acknowledged it.

@@ -30,7 +30,7 @@ Code  State            Meaning
 7     (unused)         treated as a parity error
 ====  ===============  ==================================================
 
-Data macro ``m`` (0 to 3) of a group holds words ``2m`` and ``2m+1``, and the 256x64 holds the eight check bytes, word ``w`` at bits ``8w+7 : 8w``. The code is a (72,64) Hsiao SEC-DED code. Only the group of the way being read is enabled, so a read costs five macro accesses.
+Data macro ``m`` (0 to 3) of a group holds words ``2m`` and ``2m+1``, and the 256x64 holds the eight check bytes, word ``w`` at bits ``8w+7 : 8w``. The code is a (72,64) Hsiao SEC-DED code, whose matrix the interface gives (Errors). Only the group of the way being read is enabled, so a read costs five macro accesses.
 
 The fill and writeback buffers each hold 32 lines in 5 x ``fakeregfile_64x64``. Row ``2e+b`` holds beat ``b`` of entry ``e``: 256 data bits, 32 check bits and 32 spare bits, of which bit 288 is the entry's error flag. Both clocks of these macros are on core_clk. Fill buffer entries 0 to 11 hold mesh write data and entries ``12+5k`` to ``16+5k`` hold bank ``k``'s read misses. The two pools never share an entry, so a read miss never waits for a mesh write.
 
@@ -105,7 +105,7 @@ clock generator     one clock gate per group, slot counter, per-group scan enabl
 Read hit latency
 ~~~~~~~~~~~~~~~~
 
-A read hit without contention takes 11 cycles from the edge that takes the request at the pin to the edge that launches the first response beat at the pin, against the specification's 12:
+A read hit without contention takes 11 cycles, counted from the one in which the request is on the pins to the one in which the first beat is, against the specification's 12. The table's 11 registers, ingress to output register, are 10 edges apart:
 
 ==  =================================
 1   ingress register
@@ -192,7 +192,7 @@ shift_clk0 to 3  clock gates  4.0 ns  shift mode; bank k on phase k, the top on 
 
 The clock generator runs on core_clk directly and gates one clock for each group (the top and the four banks). In ``func`` and ``bist`` every gate is open. In ``shift`` a two-bit slot counter opens gate ``k`` in slot ``k`` only, and the top's gate in slot 0, so each group sees one pulse in four. In ``capture`` every gate passes two consecutive pulses. These gates take no test enable, because their enables already encode the mode. Functional clock gates inside the units take the group's scan enable as their test enable.
 
-``scan_en`` is sampled at the end of each frame of four slots. A group's scan enable changes only in a slot in which its clock is stopped. ``scan_clk`` is the top's gated clock forwarded to the west edge.
+``scan_en`` is sampled at the end of slot 2 of each frame of four slots, two core cycles after the ``scan_clk`` pulse, and acted on at the frame's end. A group's scan enable changes only in a slot in which its clock is stopped. ``scan_clk`` forwards the top's shift pulses to the west edge and stays 0 in capture.
 
 Each reset asserts asynchronously and is released through a two-flop synchronizer in its own domain. Because ASAP7's scan flop has no asynchronous reset, the logic resets synchronously from the synchronized level. Crossings use two-flop synchronizers behind a wrapper (``slc_sync``). The AHB path to the core registers is a request and acknowledge handshake whose address and data are held in a register without reset, so a fabric reset can withdraw the request but never changes the bus while the request is high.
 
