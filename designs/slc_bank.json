@@ -77,7 +77,8 @@
       "+test=errors",
       "+test=resets",
       "+test=regs",
-      "+test=bist"
+      "+test=bist",
+      "+test=scan"
     ]
   },
   "spec": "doc/plan.rst",

@@ -17,6 +17,7 @@ runs=(
   "+test=resets"
   "+test=regs"
   "+test=bist"
+  "+test=scan"
 )
 period_ns=1
 seed=${SEED:-1}

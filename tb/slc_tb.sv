@@ -201,9 +201,17 @@ module slc_tb;
     forever #1.0 fab_clk = ~fab_clk;
   end
 
+  // TCK can be slowed, or stopped low after its next falling edge
+  real tck_half_ns = 10.0;
+  bit  tck_stopped = 0;
+
   initial begin
     #3.3;
-    forever #10.0 jtag_tck = ~jtag_tck;
+    forever begin
+      #(tck_half_ns);
+      if (jtag_tck || !tck_stopped)
+        jtag_tck = ~jtag_tck;
+    end
   end
 
   always @(posedge core_clk)
@@ -1553,6 +1561,21 @@ module slc_tb;
     tap_dr(1, 1, out);
   endtask
 
+  // Edges that the update timing is measured from
+  realtime update_dr_fall_time = 0;
+  realtime update_ir_fall_time = 0;
+  realtime mesh_up_fall_time = 0;
+
+  always @(negedge jtag_tck) begin
+    if (tap_state == TAP_UPDATE_DR)
+      update_dr_fall_time = $realtime;
+    if (tap_state == TAP_UPDATE_IR)
+      update_ir_fall_time = $realtime;
+  end
+
+  always @(negedge mesh_up)
+    mesh_up_fall_time = $realtime;
+
   //--------------------------------------------------------------------------
   // Resets, links and idle checks
   //--------------------------------------------------------------------------
@@ -2714,6 +2737,109 @@ module slc_tb;
     final_checks("hazards");
   endtask
 
+  // Memory returns a single write credit. A writeback sends beat 0 with it and beat 1 with
+  // the next credit, which memory returns 20 cycles after it sees beat 0.
+  task automatic one_write_credit();
+    int b = 1;
+    int s = 45;
+    int flits_before;
+    int credits_before;
+    longint unsigned start;
+    longint unsigned beat0;
+    longint unsigned credit;
+    longint unsigned beat1;
+    memory.wr_buffers = 1;
+    memory.wr_free_delay = 20;
+    core_reset();
+    wait_cycles(10);
+    if (memory.slice_wr_credits != 1)
+      fail($sformatf("one write credit: memory shows %0d write credits in the slice, expected 1", memory.slice_wr_credits));
+
+    // Every way of the set dirty, then a read miss with a dirty victim
+    for (int t = 0; t < 16; t++)
+      write_line(test_line(b, s, t, 11), 3, $urandom);
+    wait_responses();
+    if (memory.write_flit_cycles.size() != 0)
+      fail("one write credit: a write flit left before any dirty line was evicted");
+    flits_before = memory.write_flit_cycles.size();
+    credits_before = memory.write_credit_cycles.size();
+    read_line(test_line(b, s, 16, 11), 3);
+    start = cycle;
+    while (memory.write_flit_cycles.size() < flits_before + 2 && cycle - start < 400)
+      @(negedge core_clk);
+    if (memory.write_flit_cycles.size() == flits_before) begin
+      fail("one write credit: no writeback left in 400 cycles; a write line must start with one credit and send beat 1 when the next arrives");
+    end else if (memory.write_flit_cycles.size() == flits_before + 1) begin
+      fail($sformatf("one write credit: beat 1 of the writeback did not leave within %0d cycles of beat 0", cycle - memory.write_flit_cycles[flits_before]));
+    end else if (memory.write_credit_cycles.size() <= credits_before) begin
+      fail("one write credit: both beats left without the second credit");
+    end else begin
+      beat0 = memory.write_flit_cycles[flits_before];
+      credit = memory.write_credit_cycles[credits_before];
+      beat1 = memory.write_flit_cycles[flits_before + 1];
+      $display("one write credit: beat 0 in cycle %0d, second credit in cycle %0d, beat 1 in cycle %0d", beat0, credit, beat1);
+      if (beat1 <= credit || beat1 > credit + 8)
+        fail($sformatf("one write credit: beat 1 leaves %0d cycles after the second credit, expected 1 to 8", longint'(beat1) - longint'(credit)));
+    end
+
+    // Credits back to normal
+    wait_responses();
+    memory.wr_free_delay = -1;
+    memory.wr_buffers = 15;
+    bounce_memory_link(5);
+    drain();
+  endtask
+
+  // Read hits to one bank with every response credit at hand: one line every two cycles
+  task automatic one_bank_hits();
+    int b = 2;
+    int window = 1000;
+    int unsigned first;
+    int unsigned lines;
+    longint unsigned start;
+    bit stream_stop = 0;
+    bit stream_running = 1;
+    rsp_buffers = 15;
+    rsp_delay_max = 0;
+    rsp_hold = 0;
+    issue_gap_max = 0;
+    write_gap_max = 0;
+    queue_limit = 64;
+    max_in_flight = 200;
+    bounce_mesh_link(5);
+
+    // 64 lines resident in bank 2
+    for (int s = 0; s < set_count; s++)
+      read_line(test_line(b, s, 0, 12), 1);
+    drain();
+
+    // A request flit whenever the mesh stop holds a request credit
+    first = reads_done;
+    fork
+      begin
+        for (int i = 0; i < 1200 && !stream_stop; i++)
+          read_line(test_line(b, i % set_count, 0, 12), 1);
+        stream_running = 0;
+      end
+    join_none
+    start = cycle;
+    while (reads_done == first && cycle - start < 200)
+      @(negedge core_clk);
+    first = reads_done;
+    start = cycle;
+    wait_cycles(window);
+    lines = (reads_done - first) * 1000 / (cycle - start);
+    stream_stop = 1;
+    while (stream_running)
+      @(negedge core_clk);
+    wait_responses();
+    $display("FIGURE one_bank_hits_per_kcycle %0d", lines);
+    if (lines < 495)
+      fail($sformatf("read hits to one bank: %0d lines per 1,000 cycles with every response credit at hand, below one hit every two cycles (495)", lines));
+    queue_limit = 4;
+    max_in_flight = 64;
+  endtask
+
   // Full buffers and withheld credits
   task automatic test_buffers();
     line_addr_t victims [$];
@@ -2852,6 +2978,12 @@ module slc_tb;
     memory.in_order = 0;
     bounce_memory_link(5);
     final_checks("buffers");
+
+    // One write credit, then hits streaming to one bank
+    one_write_credit();
+    final_checks("one write credit");
+    one_bank_hits();
+    final_checks("hits to one bank");
   endtask
 
   // Faults in the macro models
@@ -3402,6 +3534,141 @@ module slc_tb;
     max_in_flight = 64;
   endtask
 
+  // Core registers answer ERROR in test mode, as in core reset, since their clocks are
+  // stopped; ID still answers OKAY at once
+  task automatic ahb_in_test_mode();
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    logic [11:0] offsets [3] = '{REG_STATUS, REG_COUNT, REG_TARGET};
+    set_test_ctrl(2'b01);
+    wait_links_down("test_mode set", 40);
+    wait_cycles(20);
+    ahb_read(REG_ID, value);
+    if (value !== ID_VALUE || ahb_last_waits != 0)
+      fail($sformatf("ID in test mode reads %h after %0d wait states, expected %h with none", value, ahb_last_waits, ID_VALUE));
+
+    // A transfer that never ends holds the bus until test_mode is cleared, so the others are skipped
+    foreach (offsets[i]) begin
+      bit write = offsets[i] == REG_TARGET;
+      ahb_last_waits = -1;
+      ahb_transfer(write, offsets[i], 32'h0000_0123, 3'd2, value, error, aborted);
+      if (ahb_last_waits >= 0)
+        $display("AHB %0s of core register %h in test mode: %0s after %0d wait states", write ? "write" : "read", offsets[i],
+                 error ? "ERROR" : "OKAY", ahb_last_waits);
+      if (!error || ahb_last_waits < 0 || ahb_last_waits > 16)
+        fail($sformatf("AHB %0s of core register %h in test mode: %0s; a core register that cannot answer must end the transfer with the two-cycle ERROR within 16 wait states",
+                       write ? "write" : "read", offsets[i],
+                       ahb_last_waits < 0 ? "no end within 100 wait states" : $sformatf("%s after %0d wait states", error ? "ERROR" : "OKAY", ahb_last_waits)));
+      if (ahb_last_waits < 0)
+        break;
+    end
+
+    // Back in functional mode
+    set_test_ctrl(2'b00);
+    wait_cycles(20);
+    while (ahb_hreadyout !== 1'b1 && cycle < test_mode_cleared_cycle + 200)
+      @(negedge fab_clk);
+    ahb_read(REG_STATUS, value);
+    if (value[4:3] !== 2'b00 || value[0] !== 1'b1)
+      fail($sformatf("STATUS reads %h once test_mode is cleared, expected walk done with test_mode and bist_mode 0", value));
+    core_reset();
+    expect_register(REG_STATUS, 32'h7, "STATUS after test mode and core reset");
+    expect_register(REG_TARGET, 4096, "TARGET[0] after test mode and core reset");
+  endtask
+
+  // From Run-Test/Idle: an instruction scan, then straight from Update-IR into a data scan
+  // of the new instruction's register, back to Run-Test/Idle. TCK may stop low in Update-IR.
+  task automatic tap_ir_then_dr(input logic [3:0] code, input int length, input logic [127:0] in,
+                                input int stop_cycles, output logic [127:0] out);
+    logic [127:0] tms = 0;
+    logic [127:0] tdi = 0;
+    logic [127:0] tdo;
+    int head = 12;
+    tms[0] = 1;
+    tms[1] = 1;
+    for (int i = 0; i < 4; i++)
+      tdi[4 + i] = code[i];
+    tms[7] = 1;
+    tms[8] = 1;
+    tms[9] = 1;
+    for (int i = 0; i < length; i++)
+      tdi[head + i] = in[i];
+    tms[head + length - 1] = 1;
+    tms[head + length] = 1;
+    fork
+      tap_sequence(0, head + length + 2, tms, tdi, tdo);
+      if (stop_cycles > 0) begin
+        wait (tap_state == TAP_UPDATE_IR);
+        tck_stopped = 1;
+        @(negedge jtag_tck);
+        wait_cycles(stop_cycles);
+        tck_stopped = 0;
+      end
+    join
+    if (tdo[7:4] !== 4'b0101)
+      fail($sformatf("instruction register captures %b, expected 0101", tdo[7:4]));
+    out = (tdo >> head) & ((128'(1) << length) - 1);
+    if (tap_state != TAP_IDLE)
+      fail("TAP state machine of the bench lost");
+  endtask
+
+  // IEEE 1149.1 updates the instruction and data registers on the falling edge of TCK in
+  // Update-IR and Update-DR. mesh_up falls with bist_mode, within the 4 core cycles of the
+  // control synchronizers and one of the link register after that edge.
+  task automatic tap_update_edges();
+    logic [127:0] out;
+    real periods [3] = '{20.0, 40.0, 80.0};
+    real delay;
+    foreach (periods[i]) begin
+      tck_half_ns = periods[i] / 2.0;
+      mesh_up_fall_time = 0;
+      set_test_ctrl(2'b10);
+      wait_links_down("bist_mode set", 200);
+      delay = (mesh_up_fall_time - update_dr_fall_time) / core_period_ns;
+      $display("TCK period %0.0f ns: mesh_up falls %0.2f core cycles after the falling edge of TCK in Update-DR", periods[i], delay);
+      if (mesh_up_fall_time <= update_dr_fall_time || delay > 6.0)
+        fail($sformatf("TCK period %0.0f ns: mesh_up falls %0.2f core cycles after the falling edge of TCK in Update-DR, expected within 6; TEST_CTRL must update on that edge",
+                       periods[i], delay));
+      leave_bist("bist_mode cleared");
+    end
+    tck_half_ns = 10.0;
+
+    // TCK stopped low in Update-DR
+    tap_instruction(IR_TEST_CTRL);
+    bist_mode_set = 1;
+    mesh_up_fall_time = 0;
+    fork
+      tap_dr(2, 128'b10, out);
+      begin
+        realtime fall;
+        wait (tap_state == TAP_UPDATE_DR);
+        tck_stopped = 1;
+        @(negedge jtag_tck);
+        fall = $realtime;
+        wait_cycles(100);
+        if (mesh_up !== 1'b0)
+          fail("TCK stopped low in Update-DR: mesh_up still 1 after 100 core cycles; TEST_CTRL must update on the falling edge of TCK in Update-DR");
+        else if (mesh_up_fall_time <= fall || (mesh_up_fall_time - fall) / core_period_ns > 6.0)
+          fail($sformatf("TCK stopped low in Update-DR: mesh_up falls %0.2f core cycles after the falling edge, expected within 6",
+                         (mesh_up_fall_time - fall) / core_period_ns));
+        tck_stopped = 0;
+      end
+    join
+    leave_bist("bist_mode cleared");
+
+    // A data scan straight after Update-IR reaches the new instruction's register
+    tap_ir_then_dr(IR_IDCODE, 32, 128'h0, 50, out);
+    if (out[31:0] !== IDCODE_VALUE)
+      fail($sformatf("data scan straight after Update-IR (TCK stopped there) reads %h, expected IDCODE %h; the instruction must update on the falling edge of TCK in Update-IR",
+                     out[31:0], IDCODE_VALUE));
+    tap_ir_then_dr(IR_TEST_CTRL, 2, 128'h0, 0, out);
+    if (out[1:0] !== 2'b00)
+      fail($sformatf("data scan straight after Update-IR reads %b, expected TEST_CTRL's 00; the instruction must update on the falling edge of TCK in Update-IR",
+                     out[1:0]));
+    tap_instruction(IR_IDCODE);
+  endtask
+
   task automatic test_regs();
     logic [31:0] value;
     logic [127:0] out;
@@ -3551,6 +3818,12 @@ module slc_tb;
       fail($sformatf("BIST_STATUS reads %h before any BIST run", out[103:0]));
     tap_instruction(IR_IDCODE);
     final_checks("regs");
+
+    // Core registers in test mode, then the TAP's update edges
+    ahb_in_test_mode();
+    final_checks("core registers in test mode");
+    tap_update_edges();
+    final_checks("TAP update edges");
   endtask
 
   // Memory BIST through the TAP, then functional traffic after the walk
@@ -3747,6 +4020,104 @@ module slc_tb;
     final_checks("after shift");
   endtask
 
+  // scan_en changed inside the tester's window, 0 to 1.6 ns after a scan_clk pulse. The slice
+  // acts on a change at one frame end, so every time in the window gives the same number of
+  // shift pulses before capture, and the same first pulse after a rise. No pulses run in
+  // hold, so the rise is timed from a frame edge counted on from the last shift pulse.
+  realtime scan_rise_times [$];
+
+  always @(posedge scan_clk)
+    if (scan_drive)
+      scan_rise_times.push_back($realtime);
+
+  function automatic int scan_rises_after(input realtime t);
+    int n = 0;
+    foreach (scan_rise_times[i])
+      if (scan_rise_times[i] > t + 0.0005)
+        n++;
+    return n;
+  endfunction
+
+  task automatic test_scan();
+    realtime offsets_ns [6] = '{0.001, 0.5, 0.95, 1.05, 1.3, 1.55};
+    int pulses_after_fall [6];
+    int first_pulse_after_rise [6];
+    realtime launch;
+    realtime reference;
+    longint unsigned start;
+    watchdog_cycles = 40000;
+    random_requests(100);
+    drain();
+
+    set_test_ctrl(2'b01);
+    $assertoff(0, dut);
+    wait_links_down("test_mode set", 40);
+    checks_on = 0;
+    wait_cycles(10);
+    scan_drive = 1;
+    scan_rise_times.delete();
+    #(0.3 * core_period_ns);
+    scan_en = 1;
+
+    foreach (offsets_ns[i]) begin
+      // Shift running
+      start = cycle;
+      while (scan_rise_times.size() < 8 && cycle - start < 100)
+        @(negedge core_clk);
+      if (scan_rise_times.size() < 8) begin
+        fail($sformatf("scan_en %0d ps: shift does not start", int'(offsets_ns[i] * 1000)));
+        break;
+      end
+
+      // Fall after the pulse that launches it
+      @(posedge scan_clk);
+      launch = $realtime;
+      #(offsets_ns[i]);
+      scan_en = 0;
+      wait_cycles(40);
+      pulses_after_fall[i] = scan_rises_after(launch);
+
+      // Rise at a frame edge twelve frames after the last shift pulse
+      reference = scan_rise_times[scan_rise_times.size() - 1] + 48.0 * core_period_ns;
+      #(reference - $realtime);
+      #(offsets_ns[i]);
+      scan_en = 1;
+      start = cycle;
+      while (scan_rises_after(reference) == 0 && cycle - start < 40)
+        @(negedge core_clk);
+      if (scan_rises_after(reference) == 0) begin
+        fail($sformatf("scan_en %0d ps: no scan_clk pulse within 40 cycles of its rise", int'(offsets_ns[i] * 1000)));
+        break;
+      end
+      first_pulse_after_rise[i] = int'((scan_rise_times[scan_rise_times.size() - 1] - reference) / core_period_ns);
+      $display("scan_en %0d ps after a frame edge: %0d shift pulses after the fall, first pulse %0d cycles after the edge of the rise",
+               int'(offsets_ns[i] * 1000), pulses_after_fall[i], first_pulse_after_rise[i]);
+      scan_rise_times.delete();
+    end
+    foreach (offsets_ns[i])
+      if (pulses_after_fall[i] != pulses_after_fall[0] || first_pulse_after_rise[i] != first_pulse_after_rise[0])
+        fail($sformatf("scan_en %0d ps after a frame edge gives %0d shift pulses after its fall and the first pulse %0d cycles after its rise, %0d ps gives %0d and %0d; a change inside the tester's window must act at the same frame end",
+                       int'(offsets_ns[i] * 1000), pulses_after_fall[i], first_pulse_after_rise[i],
+                       int'(offsets_ns[0] * 1000), pulses_after_fall[0], first_pulse_after_rise[0]));
+
+    // Back to functional mode through core reset
+    scan_en = 0;
+    wait_cycles(40);
+    set_test_ctrl(2'b00);
+    scan_in = 0;
+    scan_drive = 0;
+    wait_cycles(20);
+    core_reset_assert();
+    wait_cycles(10);
+    $asserton(0, dut);
+    checks_on = 1;
+    model_cache_lost(1);
+    wait_cycles(5);
+    core_reset_release();
+    random_requests(100);
+    final_checks("scan");
+  endtask
+
   //--------------------------------------------------------------------------
   // Power-on and the choice of run
   //--------------------------------------------------------------------------
@@ -3899,6 +4270,15 @@ module slc_tb;
     if (test_name == "bist") begin
       test_known = 1;
       test_bist();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "scan") begin
+      test_known = 1;
+      test_scan();
       test_done = 1;
     end
   end

@@ -46,6 +46,7 @@ module slc_tb_memory
   int ack_latency_min = 4;
   int ack_latency_max = 30;
   int free_latency_max = 3;
+  int wr_free_delay = -1;
   bit in_order = 0;
   bit hold_wr_credits = 0;
   bit stall_fills = 0;
@@ -70,6 +71,8 @@ module slc_tb_memory
   int unsigned write_lines = 0;
   int unsigned acks = 0;
   int unsigned link_losses = 0;
+  longint unsigned write_flit_cycles [$];
+  longint unsigned write_credit_cycles [$];
 
   // Link and credit state
   bit link = 0;
@@ -158,6 +161,8 @@ module slc_tb_memory
     lost_reads.delete();
     late_reads.delete();
     lost_writes.delete();
+    write_flit_cycles.delete();
+    write_credit_cycles.delete();
   endfunction
 
   // Nothing outstanding at the memory
@@ -237,7 +242,11 @@ module slc_tb_memory
     if (slice_wr_credits <= 0)
       fail("memory write flit without a credit");
     slice_wr_credits--;
-    wr_free_at.push_back(cycle + longint'(draw(0, free_latency_max)));
+    write_flit_cycles.push_back(cycle);
+    if (wr_free_delay >= 0)
+      wr_free_at.push_back(cycle + longint'(wr_free_delay));
+    else
+      wr_free_at.push_back(cycle + longint'(draw(0, free_latency_max)));
     if (!beat1_due) begin
       if (mem_wr_beat != 0)
         fail($sformatf("memory write starts with beat 1 (id %0d)", id));
@@ -343,6 +352,7 @@ module slc_tb_memory
       mem_wr_credit = 1;
       wr_owed--;
       slice_wr_credits++;
+      write_credit_cycles.push_back(cycle);
     end
   endfunction
 
