@@ -8,7 +8,7 @@
 
 ## Status
 
-The design repairs after release 1.1 are in the RTL (commit e8d8863): core-register transfers end with ERROR in test mode, a single write credit sends a beat, each bank has six hub response entries, the TAP updates on the falling edge of TCK, and scan_en is sampled at the end of slot 2 over a path timed against scan_clk. The channels between north and south banks are 9.936 um (commit 85625e7). The flow at commit f65f8a1 lays them out as bank-20 (setup +23.1 ps, hold +4.9 ps at FF) and slice-36 (setup met, hold +20.3 ps at SS and +9.5 ps at FF, 50,496 top cells after synthesis). No whole sign-off has run on these layouts, and the bench has no case yet for the repairs, so both stand in the pending lists. What follows describes release 1.1 (bank-19 and slice-35), which has 10.32 um channels.
+The design repairs after release 1.1 are in the RTL (commit e8d8863): core-register transfers end with ERROR in test mode, a single write credit sends a beat, each bank has six hub response entries, the TAP updates on the falling edge of TCK, and scan_en is sampled at the end of slot 2 over a path timed against scan_clk. The channels between north and south banks are 9.936 um (commit 85625e7). The flow at commit f65f8a1 lays them out as bank-20 (setup +23.1 ps, hold +4.9 ps at FF) and slice-36 (setup met, hold +20.3 ps at SS and +9.5 ps at FF, 50,496 top cells after synthesis). The bench has one case for each repair (commit c001b2a), each failing on v1.1. No whole sign-off has run on these layouts, which stands in the pending list. What follows describes release 1.1 (bank-19 and slice-35), which has 10.32 um channels.
 
 The slice is signed off (release 1.1). `make signoff` ran from a clean checkout of commit 373f615 with an empty build folder and ended in MAKE SIGNOFF OPEN, which means that only rows of the pending list fail. Two earlier runs, at commits ea04758 and cf3bbb7, signed off slice-34 the same way. Both whole runs of the sign-off command end in SIGNOFF PASS, the bank's with 28 checks and the slice's with 29 (levels included), and the slice's shift workload passes power and drop. Every own check passes on the same netlists and layouts. The layouts are bank-19 and slice-35 of the sixth pass (runs/sixth_pass.rst), which put the top's flops on eleven scan chains, balance the top's clock tree leaf by leaf, and time the slice's ECO on parasitics extracted as the sign-off extracts them. The only failing rows are the two 'tool:' rows of the bank's shift workload.
 
