@@ -9,8 +9,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins $::env(SUPPLY_PIN_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # We put M5 straps every 1.8 um because the rails under the densest cells carry the drop. With the
-# spare cells in it was 1.2% at 5.4 um and 0.32% at 2.7 um, against the bank's 0.3% limit.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.3
+# spare cells in it was 1.2% at 5.4 um and 0.32% at 2.7 um, against the bank's 0.3% limit. The
+# straps are 0.216 um wide because the current of a dense cluster runs along them to the M6
+# straps. At 0.12 um the repaired RTL placed with 0.33% on VDD and 0.35% on VSS.
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 1.8 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
