@@ -77,8 +77,7 @@
       "+test=errors",
       "+test=resets",
       "+test=regs",
-      "+test=bist",
-      "+test=scan"
+      "+test=bist"
     ]
   },
   "spec": "doc/plan.rst",

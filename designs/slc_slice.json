@@ -98,8 +98,7 @@
       "+test=errors",
       "+test=resets",
       "+test=regs",
-      "+test=bist",
-      "+test=scan"
+      "+test=bist"
     ]
   },
   "spec": "doc/plan.rst",

@@ -17,7 +17,6 @@ runs=(
   "+test=resets"
   "+test=regs"
   "+test=bist"
-  "+test=scan"
 )
 period_ns=1
 seed=${SEED:-1}

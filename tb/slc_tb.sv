@@ -4045,7 +4045,7 @@ module slc_tb;
     realtime launch;
     realtime reference;
     longint unsigned start;
-    watchdog_cycles = 40000;
+    watchdog_cycles = cycle + 40000;
     random_requests(100);
     drain();
 
@@ -4270,14 +4270,6 @@ module slc_tb;
     if (test_name == "bist") begin
       test_known = 1;
       test_bist();
-      test_done = 1;
-    end
-  end
-
-  initial begin
-    wait (bench_ready);
-    if (test_name == "scan") begin
-      test_known = 1;
       test_scan();
       test_done = 1;
     end
