@@ -239,12 +239,12 @@ slc_bank   26,000    26,623       6,399 registers; tag pipeline, eight decoders,
 slc_slice  17,000    42,681       18,795 registers; response queues 15,700 cells (four responses of two 256-bit beats per bank), writeback buffer 7,200, ingress 4,800, fill buffer 4,400
 =========  ========  ===========  =======================================================================================================================================================
 
-The top is two and a half times its estimate. Its response queues hold four whole responses per bank, because the bank reserves one hub entry for every operation that can answer, and each read answers with two 256-bit beats. The count stays under the 51,000 that the sign-off limits allow a synthesized top (1.5 times twice the estimate), and no function was cut to reach it.
+The top is two and a half times its estimate. Its response queues held four whole responses per bank, because the bank reserves one hub entry for every operation that can answer, and each read answers with two 256-bit beats. Since the design repairs after release 1.1 a bank reserves up to six hub entries, so the queues hold six responses a bank and the top synthesizes to 50,496 cells with 23,853 registers (flow at commit f65f8a1). The count stays under the 51,000 that the specification's limits allow a synthesized top (1.5 times twice the estimate), and no function was cut to reach it.
 
 Floorplan
 ---------
 
-The slice is about 560 x 550 um. The four banks take the quadrants, NW and SW at R0, NE and SE mirrored about the vertical axis, so every bank's pins face the spine. The spine of top logic, about 70 um wide, runs from the north edge to the south edge between the west and east banks and carries every north-south bus of the top on its own tracks. The gaps between north and south banks are plain channels of 10 um that carry only wires and their repeaters.
+The slice is about 560 x 550 um. The four banks take the quadrants, NW and SW at R0, NE and SE mirrored about the vertical axis, so every bank's pins face the spine. The spine of top logic, about 70 um wide, runs from the north edge to the south edge between the west and east banks and carries every north-south bus of the top on its own tracks. The gaps between north and south banks are plain channels of 9.936 um that carry only wires and their repeaters. The die is 549.936 um high, the largest height that keeps the north banks on a multiple of the M4 and M6 pitches with a channel of at most 10 um.
 
 ================  ====================================================================================================
 Place             Contents
