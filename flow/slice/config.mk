@@ -45,7 +45,10 @@ slc_slice_HOLD_MARGIN         := 5
 
 # Routing, ECO and fill
 slc_slice_CLOCK_MIN_LAYER     := M3
-slc_slice_ROUTING_ADJUSTMENT  := M2-M7 0.25
+# Global routing keeps a fifth of each layer's tracks in hand. At a quarter, slice-37's spine ran one
+# track over on 8,800 vertical edges that all had free tracks, and the detours took setup at global
+# route to -264 ps. At a fifth the overflow is 690 tracks and setup there -11.7 ps.
+slc_slice_ROUTING_ADJUSTMENT  := M2-M7 0.20
 slc_slice_ECO_HOLD_MARGIN     := 3
 slc_slice_FILL_CELLS          := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 # The ECO and the final timing extract from DEF in the sign-off's extractor (flow/common/extract.tcl)
