@@ -10,7 +10,7 @@ bank-6,slc_bank,eddfee2,place,-138,-335.8,-9,none,-,4946,54.2%,bank as built for
 slice-3,slc_slice,eddfee2,place,-1004,-11335.2,-9,crowded,-,11014,88.7%,team constraints; 2046 crowded places along the spine; static drop 1.20% and 1.06% of the top's own cells
 slice-4,slc_slice,f873879,place,-1081,-11000.0,-9,crowded,-,11225,84.0%,spine of 100 um (die 590 um wide) as a trial; 1945 crowded places; not kept
 slice-5,slc_slice,f873879,place,-465,-3532.1,-9,crowded,-,10900,88.7%,placement density 0.40 (was 0.60); 1781 crowded places
-slice-6,slc_slice,f873879,place,-790,-7437.8,-9,crowded,-,11240,88.8%,signals kept off M7 over the banks; 1561 crowded places, all but 96 in the spine
+slice-6,slc_slice,f873879,place,-790,-7437.8,-9,crowded,-,11240,88.8%,"signals kept off M7 over the banks; 1561 crowded places, all but 96 in the spine"
 bank-7,slc_bank,d96a5af,place,42,0.0,-9,none,-,4884,54.1%,scan enable on two cycles in the team's constraints; setup met at placement (+41 ps); drop 0.32% and 0.30%
 slice-7,slc_slice,d96a5af,place,-697,-6734.5,-9,crowded,-,11240,88.8%,density 0.40 and M7 kept off the banks on the current RTL; 1556 crowded places; worst slack without the scan enable -286
 slice-8,slc_slice,d96a5af,place,-766,-7200.1,-9,crowded,-,11269,88.8%,routability-driven global placement as a trial; 1576 crowded places against 1556; not kept
@@ -57,3 +57,9 @@ slice-32,slc_slice,cd61a60,final,16,0.0,9,-,-,-,89%,"the top's flops on eleven c
 slice-33,slc_slice,d9d3991,final,10,0.0,6,none,0,11969,89%,"a bank padded only when more than half a pad before its target (one pad), the BIST summary flag kept off chain tails: skew 53.4 ps in the top and 54.5 ps across at SS; flat timing meets in every mode (func setup +9.4 ps at SS, hold +5.5 ps at FF); xcheck-netlist and scan-sim-netlist pass"
 slice-34,slc_slice,ea04758,final,10,0.0,6,none,0,11988,89%,"slice-33 with a hold buffer at the scan input of u_fill_buffer.line_data[163], the one endpoint that the whole sign-off of slice-33 failed (hold -2.4 ps at FF): make signoff at ea04758 gives SIGNOFF PASS at both levels, slice hold +0.7 ps at FF and setup +4.6 ps at SS; every own check passes"
 slice-35,slc_slice,373f615,final,9,0.0,6,none,0,12007,89%,"slice-34's routed design with its ECO and final timing on parasitics that OpenROAD extracts from the routed DEF, as the sign-off does (the layout tool's extraction gave a long clock branch 8% less capacitance); the ECO starts at hold -20.1 ps instead of -3.1 and puts in 519 hold buffers instead of 199; the listed hold buffer goes; make signoff at 373f615: SIGNOFF PASS at both levels, slice hold +8.1 ps at FF (+0.7 on slice-34)"
+bank-20,slc_bank,f65f8a1,final,23,0.0,5,none,0,6233,56%,"the design repairs of release 1.1 (six hub response entries a bank, a write beat on one credit): setup +23.1 ps, hold +27.3 ps (SS) and +4.9 ps (FF); the floorplan check failed the drop at placement, 0.33% (VDD) and 0.35% (VSS) against 0.3%"
+slice-36,slc_slice,f65f8a1,final,-,-,10,-,-,-,-,"bank-20 placed four times with 9.936 um channels, 50,496 top cells after synthesis (23,853 registers): setup met, hold +20.3 ps (SS) and +9.5 ps (FF); the build was not kept"
+bank-21,slc_bank,eaaebd6,final,9,0.0,9,none,0,6105,56%,"M5 straps 0.216 um wide: drop at placement 0.16% (VDD) and 0.17% (VSS); setup +8.9 ps, hold +30.8 ps (SS) and +9.4 ps (FF)"
+slice-37,slc_slice,eaaebd6,final,-19,-0.02,4,9037,0,14135,90%,"bank-21 placed four times: global routing ran 9,037 tracks over the derated capacity on the spine's vertical layers and read setup -264.5 ps; the ECO took setup from -178.3 to -3.5 ps, and the final timing missed mesh_up's budget by 18.6 ps"
+slice-37a,slc_slice,eaaebd6 and edits,grt,-,-,-,45000,-,-,-,"a placement region between the capture band and the pins for the registers of the mesh outputs: global routing ran about 45,000 tracks over and was stopped"
+slice-38,slc_slice,84406ff,final,13,0.0,9,690,0,14193,90%,"global routing keeps a fifth of each layer's tracks in hand: 690 tracks over the derated capacity, setup -11.7 ps at global route; the ECO took setup from -31.0 to +9.3 ps and hold from -2.4 to +8.9 ps; final setup +12.6 ps, hold +25.1 ps (SS) and +8.8 ps (FF)"
