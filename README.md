@@ -12,7 +12,7 @@ The repaired design is laid out as bank-21 and slice-38 (the seventh pass, runs/
 
 The design repairs after release 1.1 are in the RTL (commit e8d8863): core-register transfers end with ERROR in test mode, a single write credit sends a beat, each bank has six hub response entries, the TAP updates on the falling edge of TCK, and scan_en is sampled at the end of slot 2. The channels between north and south banks are 9.936 um (commit 85625e7). The bench has one case for each repair, and each fails on release 1.1 (commit c001b2a). To lay the repairs out, the bank's M5 straps are wider, which holds its drop at placement to 0.16% (commit eaaebd6), and the top's global routing keeps a fifth of each layer's tracks in hand instead of a quarter, which keeps the spine's routes straight (commit 84406ff).
 
-`make signoff` ran from a clean checkout of commit 84406ff with an empty build folder. The bank's whole run ends in SIGNOFF PASS with 27 checks. The clean checkout had no locked limits beside it, so the lock check reads N/A there, and `signoff run --only lock` at the same commit in a checkout that has them passes at both levels. The slice's whole run fails three checks:
+`make signoff` ran from a clean checkout of commit 84406ff with an empty build folder and ended in MAKE SIGNOFF FAIL (about 170 minutes at 8 threads). The bank's whole run ends in SIGNOFF PASS with 27 checks. The clean checkout had no locked limits beside it, so the lock check reads N/A there, and `signoff run --only lock` at the same commit in a checkout that has them passes at both levels. The slice's whole run fails three checks:
 
 - slack: in shift at SS, the path from the scan_en pin to the clock generator's sample register misses setup by 229.7 ps (64.8 ps at TT). The tester may change scan_en up to 1.6 ns after scan_clk at the pin, and scan_clk reaches the pin 0.96 ns after the core clock edge that makes it, so sampling at the end of slot 2 is one edge too early. The repair of the scan_en window is therefore not complete, and the frame decision has to read scan_en at the frame end over a path of three cycles.
 - lvs: one short between VDD, VSS and two signal nets on M4 at (17.040, 274.836) um, at the west end of the new 9.936 um channel, where the GDS has metal that the database does not. Its cause is not yet found.
@@ -42,7 +42,7 @@ Figures below come from `make signoff` at commit 84406ff on bank-21 and slice-38
 | Slice: whole sign-off | SIGNOFF FAIL: slack 82 of 84, lvs 6 of 7 (one short) and drc 3 of 7 (M4 rules); gate-level runs 24 of 24, mutants 26 of 30 and 20 of 20, equivalence, crossings, electrical 25 of 25 and ir pass | sign-off slice-38 | open |
 | Slice: setup and hold in every mode at SS and FF | slack 82 of 84: shift setup -229.7 ps at SS and -64.8 ps at TT from the scan_en pin to the clock generator's sample register; func setup +9.7 ps and hold +24.9 ps at SS, hold +9.7 ps at FF; shift hold +34.0 ps (SS) and +11.0 ps (FF) | sign-off slice-38 | open |
 | Static drop, 0.3% in the bank and 2.1% in the top | bank 0.202% (VDD) and 0.186% (VSS), func; top 1.25% (VDD) and 1.54% (VSS), func; top 1.17% and 1.54%, shift | sign-off bank-21 and slice-38, both workloads | met |
-| Power at TT, peak functional and full-rate shift workloads | bank 160.8 mW (func) and 17.61 mW (shift, own check); slice 732 mW (func, as the drop analysis totals it) and 697.2 mW (shift), each bank counted at its func run's 160.8 mW | sign-off bank-21 and slice-38; `make bank-shift-drop` | estimates (typical SRAM models) |
+| Power at TT, peak functional and full-rate shift workloads | bank 160.8 mW (func) and 17.61 mW (shift, own check); slice 731.8 mW (func) and 697.2 mW (shift), each bank counted at its func run's 160.8 mW | sign-off bank-21 and slice-38; `make bank-shift-drop` | estimates (typical SRAM models) |
 | Slice timed flat with the banks' netlists and parasitics (R8) | setup at SS -2.6 ps in func, capture and bist (the AHB input ahb_haddr[4]) and -230.0 ps in shift (scan_en); hold +24.4 ps (SS) and +2.9 ps (FF) in func, +9.4 ps at FF in shift; across the bank boundaries setup +74.2 ps (SS) and hold +19.5 ps (FF) | `make slc_slice-flat` on slice-38 | open |
 | Clock skew: 80 ps within a partition, 100 ps across the slice | core_clk 78.6 ps in the top at SS (67.6 ps at FF), 80.9 ps across the slice at SS; shift_clk0 78.6 ps at SS | `make slc_slice-skew` on slice-38 | met |
 | Scan chains within 10% in each phase group | 16.8% in phase 0 (the top's eleven chains 2,114 to 2,129, bank 0's 1,823 to 1,826), 0.2% elsewhere | `make report-scan-balance` on slice-38 | open |
@@ -52,7 +52,7 @@ Figures below come from `make signoff` at commit 84406ff on bank-21 and slice-38
 | SLVT share of cells, at most 35% | 0% (RVT and LVT only) | `make report-cells` on slice-38 | met |
 | Hold buffers in the top | 8,690: functional 3,662, scan links 1,826, paths from the banks 1,712, outputs 911, mesh inputs 529, memory inputs 42, mixed 8 | `make report-hold-classes` on slice-38 | recorded |
 | Bank cells, estimate 26,000 | 27,860 after synthesis | sign-off bank-21 | recorded |
-| Top cells, estimate 17,000 | 50,437 (23,853 registers) after synthesis | sign-off slice-38 | recorded, see the plan |
+| Top cells, estimate 17,000 | 50,423 after synthesis (23,853 registers in the flow's synthesis) | sign-off slice-38 | recorded, see the plan |
 
 The SRAM macros have typical-corner models only, so every timing and power figure that includes them is an estimate.
 
@@ -66,7 +66,7 @@ The SRAM macros have typical-corner models only, so every timing and power figur
 | Layouts | bank-19 and slice-35 (runs/sixth_pass.rst) |
 | Hand-off views | `make handoff handoff-check` at commit 02c3fe3 on the release run's build, into `build/handoff/`: every view built, and the models agree with flat timing over 228 port arcs within 10 ps (at most 1.1 ps apart) |
 
-The views for chip integration are the slice's GDS with fill and the bank merged in, its LEF abstract, Liberty models at SS, FF and TT, the netlists of both levels with and without physical cells, SPEF of both levels at each corner, one flat SDC a mode, the scan chain description (views/slc_slice_scan_chains.txt), the BIST description (views/slc_slice_bist.rst) and the drop maps in doc/images/ir, all from bank-19 and slice-35. `make handoff` builds them into build/handoff/ from the final databases (flow/handoff/README.rst). doc/integration.rst says how the slice is placed and fed.
+The views for chip integration are the slice's GDS with fill and the bank merged in, its LEF abstract, Liberty models at SS, FF and TT, the netlists of both levels with and without physical cells, SPEF of both levels at each corner, one flat SDC a mode, the scan chain description (views/slc_slice_scan_chains.txt), the BIST description (views/slc_slice_bist.rst) and the drop maps in doc/images/ir. Release 1.1's views come from bank-19 and slice-35. The committed scan chain description and drop maps now come from bank-21 and slice-38 (make signoff at 84406ff), which are not signed off. `make handoff` builds them into build/handoff/ from the final databases (flow/handoff/README.rst). doc/integration.rst says how the slice is placed and fed.
 
 ## Release 1.0
 
