@@ -23,10 +23,10 @@ Of the project's own checks, the scan balance fails. The top's 23,387 scan flops
 Open, each with its figure and cause in `signoff/pending`:
 
 - The memory port carries 473 fills and 473 writebacks per 1,000 cycles in the peak run, against 500 each. Three changes raised it and are kept: replay entries armed by the kind of change they wait for, two fill line registers a bank (400 to 458), and five fill entries a bank with twelve for mesh write data (458 to 472). The bank's single evict register now bounds it. A miss whose dirty victim finds the register taken is retried, and the retries fill the bank's tag slots.
-- The bank's shift workload cannot be judged by the sign-off command. Its power check reads the bench's 1 ns clock and refuses the bank's 4 ns shift clock, and the drop check needs that power. Both rows are faults of the command ('tool:'), and the project's own check stands in (17.60 mW, drop 0.070% on VDD and 0.067% on VSS against 0.3%).
+- The bank's shift workload cannot be judged by the sign-off command. Its power check reads the bench's 1 ns clock and refuses the bank's 4 ns shift clock, and the drop check needs that power. Both rows are faults of the command ('tool:'), and the project's own check stands in (17.61 mW, drop 0.052% on VDD and 0.048% on VSS against 0.3% on bank-21).
 - The bank's ECO and final timing keep the layout tool's extraction, which finds about 8% less capacitance on long wires than the sign-off's. The slice's moved to the sign-off's extractor after a whole run on slice-33 failed hold by 2.4 ps on a long clock branch. The bank kept its own, and bank-21 signs off with hold +9.1 ps at FF.
 - The forwarded `scan_clk` has no output delay in the flow's constraints, since the timer refuses one on a clock's own source pin.
-- The replay-change mutant cannot be reached in the bank. Survivors of the mutant draws that no test catches are slice 8, 13 and 29 and bank 12, each with its reason. Bank survivor 16 of the run at ea04758 is caught in the release run by a case of the hazards run (commit e5a041b).
+- The replay-change mutant cannot be reached in the bank. The mutant draw changed with the repaired RTL. The survivors that no test catches are slice 0, 1, 9 and 14 (26 of 30 caught) and bank 12 (29 of 30). Slice survivor 0 lies in the repaired write-credit path and calls for a better one-credit case, and survivor 1 is not yet analysed.
 - The repairs' bench cases have four weaknesses. The data scans straight after Update-IR pass on release 1.1 too, so only TEST_CTRL's update edge is seen at the pins. The scan_en case compares the offsets in the tester's window with each other, not with the interface's figures, and only the fall of scan_en shows the repair. The test mode case does not check that TARGET keeps its value after a write ended with ERROR. The one-bank hit rate has no goal in the specification's limits.
 
 Figures below come from `make signoff` at commit 84406ff on bank-21 and slice-38, unless a row names another run. runs/ holds the table of runs, the records of each pass and excerpts of the sign-off reports.
