@@ -51,4 +51,4 @@ Views
 Test
 ----
 
-There are 27 scan chains: chains 0 to 10 in the top shift on phase 0, and chains ``11+4k`` to ``14+4k`` in bank ``k`` on phase ``k``. ``views/slc_slice_scan_chains.txt`` lists each chain's scan-in and scan-out ports, phase group, length and order, and ``views/slc_slice_bist.rst`` the TAP instructions, data registers, collars and the March C- sequence. Both are generated from the routed slice and the RTL. Memory BIST is started over the TAP and takes 2,577 core cycles. Its result is read back in the BIST status register, one fail flag per macro. After a test or BIST session the test controller clears ``test_mode`` and applies a core reset.
+There are 29 scan chains: chains 0 to 12 in the top shift on phase 0, and chains ``13+4k`` to ``16+4k`` in bank ``k`` on phase ``k``. ``views/slc_slice_scan_chains.txt`` lists each chain's scan-in and scan-out ports, phase group, length and order, and ``views/slc_slice_bist.rst`` the TAP instructions, data registers, collars and the March C- sequence. Both are generated from the routed slice and the RTL. Memory BIST is started over the TAP and takes 2,577 core cycles. Its result is read back in the BIST status register, one fail flag per macro. After a test or BIST session the test controller clears ``test_mode`` and applies a core reset.

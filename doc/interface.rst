@@ -263,24 +263,24 @@ Scan (west edge)
 Port                Dir     Width  Description
 ==================  ======  =====  ===========================================================
 scan_en             in      1      shift when 1, capture when it falls, while test_mode is 1
-scan_in             in      27     chain inputs
-scan_out            out     27     chain outputs
+scan_in             in      29     chain inputs
+scan_out            out     29     chain outputs
 scan_clk            out     1      shift phase 0 forwarded, so the tester can align its data
 ==================  ======  =====  ===========================================================
 
-Chains 0 to 10 belong to the top and shift on phase 0, and chains ``11+4k`` to ``14+4k`` belong to bank ``k`` and shift on phase ``k``. For example, chain 2 of bank 1 is chain 17, on ``scan_in[17]`` and ``scan_out[17]``. In shift the four phases are core_clk pulses, one in every four cycles, in slot ``k`` for bank ``k``, so each group shifts at 250 MHz and phase ``k`` rises ``k`` ns after phase 0. The tester launches ``scan_in`` and samples ``scan_out`` against ``scan_clk``, which pulses with phase 0. Each bank chain enters and leaves the bank through a register of the top on phase 0, so a bank chain is two registers longer than the bank's part of it. The slice acts on a change of ``scan_en`` only at the end of a four-slot frame, so all groups always get the same number of shift pulses. It samples ``scan_en`` two core cycles after the frame's ``scan_clk`` pulse, so a change launched 0 to 1.6 ns after a pulse acts at the end of that pulse's frame: after a fall no further shift pulse comes, and every group gets two core_clk pulses at full speed (capture). Frames go on every four core cycles after capture, with no ``scan_clk`` pulse, and a rise launched 0 to 1.6 ns after the start of a frame's slot 0 (a multiple of four core cycles after the last pulse) gives the first shift pulse eight core cycles after that slot's start. The first rise after ``test_mode`` is set has no pulse to be timed against, so shifting may start one frame later than that. Outside shift ``scan_clk`` is 0. Outside test mode ``scan_out`` follows the last register of each chain and carries no meaning, but it is never unknown after reset, since every chain ends on a register with a reset.
+Chains 0 to 12 belong to the top and shift on phase 0, and chains ``13+4k`` to ``16+4k`` belong to bank ``k`` and shift on phase ``k``. For example, chain 2 of bank 1 is chain 19, on ``scan_in[19]`` and ``scan_out[19]``. In shift the four phases are core_clk pulses, one in every four cycles, in slot ``k`` for bank ``k``, so each group shifts at 250 MHz and phase ``k`` rises ``k`` ns after phase 0. The tester launches ``scan_in`` and samples ``scan_out`` against ``scan_clk``, which pulses with phase 0. Each bank chain enters and leaves the bank through a register of the top on phase 0, so a bank chain is two registers longer than the bank's part of it. The slice acts on a change of ``scan_en`` only at the end of a four-slot frame, so all groups always get the same number of shift pulses. It reads ``scan_en`` at the frame's end, three core cycles after the frame's ``scan_clk`` pulse, so a change launched 0 to 1.6 ns after a pulse acts at the end of that pulse's frame: after a fall no further shift pulse comes, and every group gets two core_clk pulses at full speed (capture). Frames go on every four core cycles after capture, with no ``scan_clk`` pulse, and a rise launched 0 to 1.6 ns after the start of a frame's slot 0 (a multiple of four core cycles after the last pulse) gives the first shift pulse eight core cycles after that slot's start. The first rise after ``test_mode`` is set has no pulse to be timed against, so shifting may start one frame later than that. Outside shift ``scan_clk`` is 0. Outside test mode ``scan_out`` follows the last register of each chain and carries no meaning, but it is never unknown after reset, since every chain ends on a register with a reset.
 
 Every chain, the banks' included, ends on a register of the top, so each ``scan_out`` bit changes just after a ``scan_clk`` pulse (slot 0). On a chain of ``L`` registers a bit taken from ``scan_in`` at pulse ``n`` reaches the last register at pulse ``n+L-1`` and is sampled before pulse ``n+L``. Chains of banks 1 to 3 take one frame less, because their bank shifts in slot ``k`` of the same frame in which the top's input register took the bit. Bank 0 shifts at the same edge as the top, so its chains take the full ``L`` frames.
 
 =====================================  =====================  ==================  =====================
 Chains                                 Registers              ``scan_out`` slot   Frames through chain
 =====================================  =====================  ==================  =====================
-0 to 10 (top)                          ``L``                  0                   ``L``
-11 to 14 (bank 0)                      ``L``, two in the top  0                   ``L``
-``11+4k`` to ``14+4k``, k = 1, 2, 3    ``L``, two in the top  0                   ``L-1``
+0 to 12 (top)                          ``L``                  0                   ``L``
+13 to 16 (bank 0)                      ``L``, two in the top  0                   ``L``
+``13+4k`` to ``16+4k``, k = 1, 2, 3    ``L``, two in the top  0                   ``L-1``
 =====================================  =====================  ==================  =====================
 
-For example, chain 17 has 1,825 registers in the routed slice (1,823 in bank 1). A bit that the tester drives onto ``scan_in[17]`` before pulse 1 shows at ``scan_out[17]`` from pulse 1,824 on, and is read before pulse 1,825. The chain description of the routed slice gives every chain's length.
+For example, chain 19 has 1,825 registers in the routed slice (1,823 in bank 1). A bit that the tester drives onto ``scan_in[19]`` before pulse 1 shows at ``scan_out[19]`` from pulse 1,824 on, and is read before pulse 1,825. The chain description of the routed slice gives every chain's length.
 
 After a test in scan mode the core state is arbitrary, so ``test_mode`` must be cleared and core reset applied before functional use.
 

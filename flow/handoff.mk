@@ -92,7 +92,7 @@ LIBERTY_ARCS := mesh_req_valid:core_clk mesh_req_addr[45]:core_clk mesh_req_data
                 mesh_rsp_valid:core_clk mesh_rsp_data[255]:core_clk mesh_req_credit:core_clk \
                 mem_fill_data[0]:core_clk mem_rd_credit:core_clk mem_rd_addr[0]:core_clk mem_wr_data[255]:core_clk \
                 ahb_hwdata[0]:fab_clk ahb_haddr[2]:fab_clk ahb_hrdata[0]:fab_clk ahb_hreadyout:fab_clk \
-                scan_en:core_clk scan_in[0]:core_clk scan_in[26]:core_clk scan_out[0]:core_clk scan_out[26]:core_clk
+                scan_en:core_clk scan_in[0]:core_clk scan_in[28]:core_clk scan_out[0]:core_clk scan_out[28]:core_clk
 CHECK_DIR = $(HANDOFF_DIR)/check
 
 handoff_flats = $(foreach c,$(HANDOFF_CORNERS),handoff-flat-$(c))

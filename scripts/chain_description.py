@@ -9,7 +9,7 @@ import re
 import sys
 
 BANKS = 4
-TOP_CHAINS = 11
+TOP_CHAINS = 13
 BANK_CHAINS = 4
 BANK_INSTANCE = "u_bank{}"
 

@@ -38,7 +38,7 @@ TARGETS = {
         "utilization_margin": None,
         "min_keepout": 1.0,
         "min_channel": None,
-        "scan_chains": 11,
+        "scan_chains": 13,
         "chain_balance": 0.10,
         "max_drop_pct": 2.1,
     },

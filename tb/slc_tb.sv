@@ -75,8 +75,8 @@ module slc_tb;
   logic         jtag_tdi = 0;
   logic         jtag_tdo;
   logic         scan_en = 0;
-  logic [26:0]  scan_in = 0;
-  logic [26:0]  scan_out;
+  logic [28:0]  scan_in = 0;
+  logic [28:0]  scan_out;
   logic         scan_clk;
 
   // A single slave drives the bus's ready
@@ -3945,7 +3945,7 @@ module slc_tb;
 
   always @(negedge scan_clk)
     if (scan_drive && scan_en === 1'b1)
-      scan_in <= {$urandom}[26:0];
+      scan_in <= {$urandom}[28:0];
 
   task automatic check_shift_pulses(input string where, input int from);
     for (int i = from + 1; i < scan_edges.size(); i++)

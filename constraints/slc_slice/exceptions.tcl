@@ -40,16 +40,22 @@ if {$timing_mode in {func capture bist}} {
 }
 
 # Scan enable pin
-# The clock generator samples scan_en at the end of slot 2, two core cycles after the scan_clk
+# The clock generator reads scan_en only at the end of slot 3, three core cycles after the scan_clk
 # pulse that ends slot 0, and the tester changes it up to 40% of the shift period after that pulse.
-# We give the path two core cycles of setup and keep its hold check at the launch edge. The
-# generator's assertions scan_clock_in_slot_0 and scan_enable_sampled_in_slot_2 check the slots.
-set scan_enable_sample [get_cells -quiet {u_clkgen/scan_en_sample* u_clkgen.scan_en_sample*}]
-if {[llength $scan_enable_sample] != 1} {
-  error "the scan enable sample register matches [llength $scan_enable_sample] cells, not one"
+# We give the path three core cycles of setup and keep its hold check at the launch edge. The
+# generator's assertions scan_clock_in_slot_0 and scan_enable_read_at_frame_end check the slots:
+# the second compares the generator's next state for both values of scan_en in every other slot.
+set scan_enable_readers [get_cells -quiet {
+  u_clkgen/state* u_clkgen/group_scan_en* u_clkgen/frame_scan_en* u_clkgen/top_enable*
+  u_clkgen/bank_enable* u_clkgen/scan_clk_enable*
+  u_clkgen.state* u_clkgen.group_scan_en* u_clkgen.frame_scan_en* u_clkgen.top_enable*
+  u_clkgen.bank_enable* u_clkgen.scan_clk_enable*
+}]
+if {[llength $scan_enable_readers] < 9} {
+  error "the clock generator's registers behind scan_en match [llength $scan_enable_readers] cells, expected at least nine"
 }
-set_multicycle_path 2 -setup -from [get_ports scan_en] -to $scan_enable_sample
-set_multicycle_path 1 -hold -from [get_ports scan_en] -to $scan_enable_sample
+set_multicycle_path 3 -setup -from [get_ports scan_en] -to $scan_enable_readers
+set_multicycle_path 2 -hold -from [get_ports scan_en] -to $scan_enable_readers
 
 # Group scan enables
 # The clock generator's scan enable register is u_clkgen/group_scan_en in synthesis, which keeps

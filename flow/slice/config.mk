@@ -10,7 +10,7 @@ slc_slice_MAX_ROUTING_LAYER  := M7
 slc_slice_PIN_EDGE           := top
 slc_slice_PIN_LAYERS         := M5 M7
 slc_slice_SUPPLY_PIN_LAYER   := M9
-slc_slice_SCAN_CHAINS        := 11
+slc_slice_SCAN_CHAINS        := 13
 slc_slice_SCAN_EXCLUDE       := u_clkgen.* u_tap.* u_ahb_slave.* *.stage1* bank_scan_* u_control.core_rst_n*
 # The BIST controller's summary flag ORs all 102 fail flags, and in the four-state run of the final
 # netlist it is unknown for three cycles after the reset (scan_out[1] on slice-32, whose chain

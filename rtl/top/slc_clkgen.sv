@@ -1,7 +1,7 @@
 // Clock generator: one glitch-free clock gate for the top and one for each bank.
 // Outside scan tests every gate is open. In shift a slot counter opens bank k's
-// gate in slot k and the top's in slot 0, and scan_en is sampled in slot 2 and
-// acted on only at the end of a four-slot frame. After scan_en falls the scan enables drop while every
+// gate in slot k and the top's in slot 0, and scan_en is read only at the end of
+// a four-slot frame. After scan_en falls the scan enables drop while every
 // clock is stopped, every group gets two consecutive capture pulses, and the
 // clocks stay stopped until scan_en rises and a new frame begins.
 module slc_clkgen (
@@ -32,9 +32,10 @@ module slc_clkgen (
   state_t     state_next;
   logic [1:0] slot;
   logic [1:0] slot_next;
-  logic       scan_en_sample;
   logic       group_scan_en;
   logic       group_scan_en_next;
+  logic       frame_scan_en;
+  logic       frame_scan_en_next;
   logic       top_enable;
   logic [3:0] bank_enable;
   logic       scan_clk_enable;
@@ -48,74 +49,96 @@ module slc_clkgen (
     .sync_rst_n  (core_rst_sync_n)
   );
 
+  typedef struct packed {
+    state_t state;
+    logic   group_scan_en;
+    logic   frame_scan_en;
+  } decision_t;
+
+  decision_t  decision;
+
   // Scan enable
-  // The pin is timed against scan_clk, whose pulse is the edge that ends slot 0, and
-  // the tester changes it up to 1.6 ns after that pulse. We sample it two core cycles
-  // after the pulse, at the end of slot 2, a path that the constraints give two cycles.
+  // The pin is timed against scan_clk, whose pulse is the edge that ends slot 0, and the
+  // tester changes it up to 1.6 ns after that pulse. Only the frame decision reads it, at the
+  // end of slot 3, three core cycles after the pulse, a path that the constraints give three cycles.
+  // The value read there is also kept for the next frame, because a group's scan enable rises in
+  // the slot after capture when scan_en rose during the capture frame.
   assign functional_mode = !test_mode || bist_mode;
   assign frame_end = (slot == 2'd3);
 
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_sync_n || functional_mode) begin
-      scan_en_sample <= 1'b0;
-    end else if (slot == 2'd2) begin
-      scan_en_sample <= scan_en;
-    end
-  end
-
   // Sequence
-
-  always_comb begin
-    state_next = state;
-    slot_next = slot + 2'd1;
+  function automatic decision_t decide(
+    input state_t current,
+    input logic   current_scan_en,
+    input logic   kept_scan_en,
+    input logic   at_frame_end,
+    input logic   functional,
+    input logic   scan_request
+  );
+    decision_t next;
+    next.state = current;
+    next.frame_scan_en = !functional && (at_frame_end ? scan_request : kept_scan_en);
 
     // Leaving test mode, the scan enables fall while the clocks are stopped.
-    if (functional_mode) begin
-      if (state == FUNCTIONAL || (state == HOLD && !group_scan_en)) begin
-        state_next = FUNCTIONAL;
-        slot_next = 2'd0;
-      end else if (state == SHIFT) begin
-        state_next = DRAIN;
+    if (functional) begin
+      if (current == FUNCTIONAL || (current == HOLD && !current_scan_en)) begin
+        next.state = FUNCTIONAL;
+      end else if (current == SHIFT) begin
+        next.state = DRAIN;
       end else begin
-        state_next = HOLD;
+        next.state = HOLD;
       end
     end else begin
-      case (state)
+      case (current)
         FUNCTIONAL: begin
-          state_next = HOLD;
+          next.state = HOLD;
         end
         SHIFT: begin
-          if (frame_end && !scan_en_sample) begin
-            state_next = DRAIN;
+          if (at_frame_end && !scan_request) begin
+            next.state = DRAIN;
           end
         end
         DRAIN: begin
-          state_next = SETTLE;
+          next.state = SETTLE;
         end
         SETTLE: begin
-          state_next = CAPTURE_FIRST;
+          next.state = CAPTURE_FIRST;
         end
         CAPTURE_FIRST: begin
-          state_next = CAPTURE_SECOND;
+          next.state = CAPTURE_SECOND;
         end
         CAPTURE_SECOND: begin
-          state_next = HOLD;
+          next.state = HOLD;
         end
         default: begin
-          if (frame_end && group_scan_en && scan_en_sample) begin
-            state_next = SHIFT;
+          if (at_frame_end && current_scan_en && scan_request) begin
+            next.state = SHIFT;
           end
         end
       endcase
     end
 
     // Scan enables change only while every clock is stopped.
-    case (state_next)
-      SHIFT: group_scan_en_next = 1'b1;
-      DRAIN: group_scan_en_next = 1'b1;
-      HOLD: group_scan_en_next = (state == HOLD) && scan_en_sample && !functional_mode;
-      default: group_scan_en_next = 1'b0;
+    case (next.state)
+      SHIFT: next.group_scan_en = 1'b1;
+      DRAIN: next.group_scan_en = 1'b1;
+      HOLD: next.group_scan_en = (current == HOLD) && next.frame_scan_en;
+      default: next.group_scan_en = 1'b0;
     endcase
+    return next;
+  endfunction
+
+  assign decision = decide(state, group_scan_en, frame_scan_en, frame_end, functional_mode, scan_en);
+  assign state_next = decision.state;
+  assign group_scan_en_next = decision.group_scan_en;
+  assign frame_scan_en_next = decision.frame_scan_en;
+
+  always_comb begin
+    if (functional_mode && (state == FUNCTIONAL || (state == HOLD && !group_scan_en))) begin
+      slot_next = 2'd0;
+    end else begin
+      slot_next = slot + 2'd1;
+    end
   end
 
   always_ff @(posedge core_clk) begin
@@ -123,10 +146,12 @@ module slc_clkgen (
       state <= FUNCTIONAL;
       slot <= 2'd0;
       group_scan_en <= 1'b0;
+      frame_scan_en <= 1'b0;
     end else begin
       state <= state_next;
       slot <= slot_next;
       group_scan_en <= group_scan_en_next;
+      frame_scan_en <= frame_scan_en_next;
     end
   end
 
@@ -182,12 +207,17 @@ module slc_clkgen (
   scan_enable_stopped: assert property (@(posedge core_clk) disable iff (core_rst_sync_n !== 1'b1 || !reset_seen)
     group_scan_en != $past(group_scan_en) |-> !$past(top_enable || |bank_enable) && !(top_enable || |bank_enable));
 
-  // The constraints give the path from the scan_en pin two core cycles from the scan_clk pulse,
-  // which holds only if the pulse ends slot 0 and the sample is taken only at the end of slot 2.
+  logic scan_en_decides;
+  assign scan_en_decides = decide(state, group_scan_en, frame_scan_en, frame_end, functional_mode, 1'b0)
+                           != decide(state, group_scan_en, frame_scan_en, frame_end, functional_mode, 1'b1);
+
+  // The constraints give the path from the scan_en pin three core cycles from the scan_clk pulse,
+  // which holds only if the pulse ends slot 0 and the next state depends on scan_en only at the
+  // end of slot 3. The second check compares the decision with scan_en at both values.
   scan_clock_in_slot_0: assert property (@(posedge core_clk) disable iff (core_rst_sync_n !== 1'b1 || !reset_seen)
     scan_clk_enable |-> slot == 2'd0);
-  scan_enable_sampled_in_slot_2: assert property (@(posedge core_clk) disable iff (core_rst_sync_n !== 1'b1 || !reset_seen)
-    (scan_en_sample != $past(scan_en_sample)) && !$past(functional_mode) |-> $past(slot) == 2'd2);
+  scan_enable_read_at_frame_end: assert property (@(posedge core_clk) disable iff (core_rst_sync_n !== 1'b1 || !reset_seen)
+    !frame_end |-> !scan_en_decides);
 `endif
 
   // Clock gates

@@ -74,8 +74,8 @@ module slc_slice (
   output logic         jtag_tdo,
 
   input  logic         scan_en,
-  input  logic [26:0]  scan_in,
-  output logic [26:0]  scan_out,
+  input  logic [28:0]  scan_in,
+  output logic [28:0]  scan_out,
   output logic         scan_clk
 );
 
@@ -155,26 +155,26 @@ module slc_slice (
     .err_fill                (err_fill)
   );
 
-  // Scan: chains 11+4k to 14+4k pass through bank k, and the top's chains 0 to 10 are stitched in layout.
+  // Scan: chains 13+4k to 16+4k pass through bank k, and the top's chains 0 to 12 are stitched in layout.
   // Each bank chain enters and leaves through a register on phase 0, because the tester times
   // every scan pin against scan_clk and bank k shifts k ns after it.
   logic [3:0][3:0] bank_scan_out;
   logic [3:0][3:0] bank_scan_in;
   logic [15:0]     bank_scan_out_q;
-  logic [10:0]     top_scan_in_unused;
+  logic [12:0]     top_scan_in_unused;
 
   always_ff @(posedge top_clk) begin
     if (!core_rst_n_q) begin
       bank_scan_in <= '0;
       bank_scan_out_q <= '0;
     end else begin
-      bank_scan_in <= scan_in[26:11];
+      bank_scan_in <= scan_in[28:13];
       bank_scan_out_q <= bank_scan_out;
     end
   end
 
-  assign top_scan_in_unused = scan_in[10:0];
-  assign scan_out = {bank_scan_out_q, 11'd0};
+  assign top_scan_in_unused = scan_in[12:0];
+  assign scan_out = {bank_scan_out_q, 13'd0};
 
   // Test access port and BIST
   logic              bist_op_valid;

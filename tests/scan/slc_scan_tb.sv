@@ -2,8 +2,8 @@
 `timescale 1ns/1ps
 module slc_scan_tb;
 
-  localparam int CHAINS = 27;
-  localparam int TOP_CHAINS = 11;
+  localparam int CHAINS = 29;
+  localparam int TOP_CHAINS = 13;
   localparam int GROUPS = 5;
   localparam int MARGIN_FRAMES = 32;
   localparam int CLOCK_FRAMES = 64;
@@ -87,8 +87,8 @@ module slc_scan_tb;
   logic         jtag_tdi;
   logic         jtag_tdo;
   logic         scan_en = 1'b0;
-  logic [26:0]  scan_in = '0;
-  logic [26:0]  scan_out;
+  logic [28:0]  scan_in = '0;
+  logic [28:0]  scan_out;
   logic         scan_clk;
 
   slc_tap_driver tap (.*);
@@ -104,7 +104,7 @@ module slc_scan_tb;
 
   // Chain description
   // One line a chain gives its index, phase, length, scan-in bit and scan-out bit, such as
-  // "11 0 1825 scan_in[11] scan_out[11]". Blank lines and lines starting with # are skipped.
+  // "13 0 1825 scan_in[13] scan_out[13]". Blank lines and lines starting with # are skipped.
   bit use_chains;
   int chain_phase [CHAINS];
   int chain_length [CHAINS];

@@ -85,8 +85,8 @@ module slc_xcheck_tb;
   logic         jtag_tdi;
   logic         jtag_tdo;
   logic         scan_en = 1'b0;
-  logic [26:0]  scan_in = '0;
-  logic [26:0]  scan_out;
+  logic [28:0]  scan_in = '0;
+  logic [28:0]  scan_out;
   logic         scan_clk;
 
   slc_tap_driver tap (.*);
@@ -94,7 +94,7 @@ module slc_xcheck_tb;
   slc_slice dut (.*);
 
   // Unknown control outputs
-  localparam int CONTROLS = 39;
+  localparam int CONTROLS = 41;
 
   logic [CONTROLS-1:0] controls;
   string               control_names [CONTROLS];
@@ -121,7 +121,7 @@ module slc_xcheck_tb;
     control_names[9] = "ahb_hresp";
     control_names[10] = "jtag_tdo";
     control_names[11] = "scan_clk";
-    for (int i = 0; i < 27; i++) begin
+    for (int i = 0; i < 29; i++) begin
       control_names[12 + i] = $sformatf("scan_out[%0d]", i);
     end
   end
