@@ -37,14 +37,23 @@ def main():
         sys.exit(f"stream_gds: the DEF gives {len(top)} top cells")
     top = top[0]
 
-    # Each cell with a layout of its own gets that layout in place of its LEF view.
+    macros = set()
+    for lef in args.lef:
+        with open(lef) as handle:
+            macros.update(line.split()[1] for line in handle if line.startswith("MACRO "))
+
+    # Each LEF macro with a layout of its own gets that layout in place of its LEF view. The DEF's
+    # vias keep the DEF's shapes, because a block's GDS may hold a via of the same name with others
+    # (the bank's and the slice's VIA45_1_2_58_58 differ in their M4 pads).
     replaced = set()
     for gds in args.gds:
         library = db.Layout()
         library.read(gds)
         for library_cell in library.each_cell():
+            if library_cell.name not in macros or library_cell.name in replaced:
+                continue
             cell = layout.cell(library_cell.name)
-            if cell is None or cell.cell_index() == top.cell_index() or library_cell.name in replaced:
+            if cell is None or cell.cell_index() == top.cell_index():
                 continue
             cell.clear()
             cell.copy_tree(library_cell)
@@ -52,10 +61,6 @@ def main():
 
     # A macro with no layout of its own stays an empty black box, because its LEF pins and the
     # supply rails beside them are an abstract, not drawn metal.
-    macros = set()
-    for lef in args.lef:
-        with open(lef) as handle:
-            macros.update(line.split()[1] for line in handle if line.startswith("MACRO "))
     used = {layout.cell(index).name for index in top.each_child_cell()}
     black_boxes = sorted(name for name in used if name in macros and name not in replaced)
     for name in black_boxes:
