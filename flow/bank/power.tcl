@@ -27,5 +27,63 @@ add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
+# Pads on macro pins
+# A via that lands on a macro's M4 pin gets an M4 pad as tall as the pin, 96 nm, an even multiple
+# of M4's width that M4.W.3 forbids. Inside the bank the macro's pin hides it, but the slice's GDS
+# holds the bank without the macros' layouts. We give those vias a pad as tall as their cuts, which
+# the pin encloses, as the core grid's stacks have.
+set tech [ord::get_db_tech]
+set m4 [$tech findLayer M4]
+set v4 [$tech findLayer V4]
+set block [ord::get_db_block]
+set trimmed {}
+foreach via [$block getVias] {
+  set pad {}
+  set cuts {}
+  foreach box [$via getBoxes] {
+    if {[$box getTechLayer] eq $m4} {
+      set pad $box
+    } elseif {[$box getTechLayer] eq $v4} {
+      lappend cuts $box
+    }
+  }
+  if {$pad eq {} || $cuts eq {} || [$pad getDY] <= [$m4 getWidth]} {
+    continue
+  }
+  set low [lindex [lsort -integer [lmap cut $cuts {$cut yMin}]] 0]
+  set high [lindex [lsort -integer [lmap cut $cuts {$cut yMax}]] end]
+  set trim [odb::dbVia_create $block "[$via getName]_pin"]
+  foreach box [$via getBoxes] {
+    if {$box eq $pad} {
+      odb::dbBox_create $trim $m4 [$pad xMin] $low [$pad xMax] $high
+    } else {
+      odb::dbBox_create $trim [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+  dict set trimmed [$via getName] $trim
+}
+set replaced 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] || [$sbox getBlockVia] eq "NULL"} {
+        continue
+      }
+      set name [[$sbox getBlockVia] getName]
+      if {![dict exists $trimmed $name]} {
+        continue
+      }
+      lassign [$sbox getViaXY] x y
+      odb::dbSBox_create $swire [dict get $trimmed $name] $x $y [$sbox getWireShapeType]
+      odb::dbSBox_destroy $sbox
+      incr replaced
+    }
+  }
+}
+puts "pads on macro pins: $replaced vias of [dict size $trimmed] kinds trimmed to their cuts' height"
+
 write_db $::env(STAGE_DIR)/power.odb
 write_def $::env(STAGE_DIR)/power.def
