@@ -280,7 +280,7 @@ Chains                                 Registers              ``scan_out`` slot 
 ``13+4k`` to ``16+4k``, k = 1, 2, 3    ``L``, two in the top  0                   ``L-1``
 =====================================  =====================  ==================  =====================
 
-For example, chain 19 has 1,825 registers in the routed slice (1,823 in bank 1). A bit that the tester drives onto ``scan_in[19]`` before pulse 1 shows at ``scan_out[19]`` from pulse 1,824 on, and is read before pulse 1,825. The chain description of the routed slice gives every chain's length.
+For example, chain 17 (chain 0 of bank 1) has 1,825 registers in the routed slice (1,823 in bank 1). A bit that the tester drives onto ``scan_in[17]`` before pulse 1 shows at ``scan_out[17]`` from pulse 1,824 on, and is read before pulse 1,825. The chain description of the routed slice gives every chain's length.
 
 After a test in scan mode the core state is arbitrary, so ``test_mode`` must be cleared and core reset applied before functional use.
 
