@@ -45,7 +45,11 @@ read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir $::env(SIGNOFF_HOME) $::env(SYNTH_SDC)
 
 file mkdir $out_dir/stages
-synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
+set goal {}
+if {[info exists ::env(SYNTH_GOAL)] && $::env(SYNTH_GOAL) ne ""} {
+  set goal [list -goal $::env(SYNTH_GOAL)]
+}
+synthesize -effort $::env(SYNTH_EFFORT) {*}$goal -stages $out_dir/stages
 
 report_results > $out_dir/synth.rpt
 report_cell_usage >> $out_dir/synth.rpt
