@@ -84,13 +84,13 @@ $(BUILD)/$(1)/rtl.f: FORCE
 
 $(BUILD)/$(1)/synth.sum: $(BUILD)/$(1)/rtl.f $$(call sdc_files,$(1)) $$($(1)_BLOCK_LIBS) FORCE
 	$$(call stamp,tools/synth.tcl $(BUILD)/$(1)/rtl.f $$(shell cat $(BUILD)/$(1)/rtl.f) $$(call sdc_files,$(1)) $$($(1)_BLOCK_LIBS),\
-	  $(SYNTH) $$(SYNTH_EFFORT) $$(CELL_LIBS) $$(DONT_USE_CELLS) $$($(1)_BLACK_BOXES) $$($(1)_KEEP_MODULES))
+	  $(SYNTH) $$(SYNTH_EFFORT) $$($(1)_SYNTH_GOAL) $$(CELL_LIBS) $$(DONT_USE_CELLS) $$($(1)_BLACK_BOXES) $$($(1)_KEEP_MODULES))
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.sum
 	@mkdir -p $$(dir $$@)
 	DESIGN_TOP=$(1) SYNTH_DIR=$(BUILD)/$(1)/synth RTL_FILE_LIST=$(BUILD)/$(1)/rtl.f \
 	  SYNTH_SDC=$$(call flow_sdc,$(1)) BLACK_BOXES='$$($(1)_BLACK_BOXES)' KEEP_MODULES='$$($(1)_KEEP_MODULES)' \
-	  MACRO_LIBS='$$(MACRO_LIBS) $$($(1)_BLOCK_LIBS)' \
+	  MACRO_LIBS='$$(MACRO_LIBS) $$($(1)_BLOCK_LIBS)' SYNTH_GOAL='$$($(1)_SYNTH_GOAL)' \
 	  $$(SYNTH_RUN) 2>&1 | tee $(BUILD)/$(1)/synth/synth.log
 
 $(1)-synth: $(BUILD)/$(1)/synth/$(1).v
