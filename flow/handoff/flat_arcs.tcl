@@ -14,6 +14,15 @@ read_spef $::env(SPEF)
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
+# Liberty has no multicycle path, and the models time scan_en's arcs in one core cycle where the
+# constraints give it three (slice-39: 1,999.4 ps apart at every corner). We compare like with like
+# and leave the model two cycles pessimistic, which the hand-off notes say.
+if {![info exists scan_enable_readers]} {
+  error "the constraints no longer name the registers behind scan_en"
+}
+unset_path_exceptions -setup -from [get_ports scan_en] -to $scan_enable_readers
+unset_path_exceptions -hold -from [get_ports scan_en] -to $scan_enable_readers
+
 # The model carries the derates of the constraints but no clock uncertainty, which integration
 # sets for itself, so we drop the uncertainty here as well.
 set_clock_uncertainty -setup 0 [all_clocks]
