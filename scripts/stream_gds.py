@@ -67,7 +67,11 @@ def main():
         layout.cell(name).clear()
     print(f"stream_gds: {len(replaced & used)} cells from GDS, black boxes: {' '.join(black_boxes) or 'none'}")
 
-    layout.write(args.out)
+    # Without the time of writing, a stream of the same DEF gives the same file, which the sign-off
+    # matches by checksum to the block's own run.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
 
 
 if __name__ == "__main__":
