@@ -239,7 +239,7 @@ slc_bank   26,000    26,623       6,399 registers; tag pipeline, eight decoders,
 slc_slice  17,000    42,681       18,795 registers; response queues 15,700 cells (four responses of two 256-bit beats per bank), writeback buffer 7,200, ingress 4,800, fill buffer 4,400
 =========  ========  ===========  =======================================================================================================================================================
 
-The top is two and a half times its estimate. Its response queues held four whole responses per bank, because the bank reserves one hub entry for every operation that can answer, and each read answers with two 256-bit beats. Since the design repairs after release 1.1 a bank reserves up to six hub entries, so the queues hold six responses a bank and the top synthesizes to 50,496 cells with 23,853 registers (flow at commit f65f8a1). The count stays under the 51,000 that the specification's limits allow a synthesized top (1.5 times twice the estimate), and no function was cut to reach it.
+The top is two and a half times its estimate. Its response queues held four whole responses per bank, because the bank reserves one hub entry for every operation that can answer, and each read answers with two 256-bit beats. Since the design repairs after release 1.1 a bank reserves up to six hub entries, so the queues hold six responses a bank and the top synthesizes to 50,496 cells with 23,853 registers (flow at commit f65f8a1). The specification's limits allow a synthesized top 51,000 cells (1.5 times twice the estimate), and the synthesis draws its cells anew with every change of the text, by some 2% either way. The 29-bit scan ports drew 51,564, so the top is synthesized with the area goal, which builds the netlist both ways and keeps the smaller: 50,468 cells (slice-40). No function was cut to reach it.
 
 Floorplan
 ---------

@@ -63,3 +63,7 @@ bank-21,slc_bank,eaaebd6,final,9,0.0,9,none,0,6105,56%,"M5 straps 0.216 um wide:
 slice-37,slc_slice,eaaebd6,final,-19,-0.02,4,9037,0,14135,90%,"bank-21 placed four times: global routing ran 9,037 tracks over the derated capacity on the spine's vertical layers and read setup -264.5 ps; the ECO took setup from -178.3 to -3.5 ps, and the final timing missed mesh_up's budget by 18.6 ps"
 slice-37a,slc_slice,eaaebd6 and edits,grt,-,-,-,45000,-,-,-,"a placement region between the capture band and the pins for the registers of the mesh outputs: global routing ran about 45,000 tracks over and was stopped"
 slice-38,slc_slice,84406ff,final,13,0.0,9,690,0,14193,90%,"global routing keeps a fifth of each layer's tracks in hand: 690 tracks over the derated capacity, setup -11.7 ps at global route; the ECO took setup from -31.0 to +9.3 ps and hold from -2.4 to +8.9 ps; final setup +12.6 ps, hold +25.1 ps (SS) and +8.8 ps (FF)"
+bank-22,slc_bank,1f31868,final,9,0.0,9,none,0,6095,56%,"vias on the macros' M4 pins with pads as tall as their cuts (28,239 vias): drop at placement 0.16% (VDD) and 0.17% (VSS); setup +8.7 ps, hold +29.8 ps (SS) and +8.8 ps (FF); its whole sign-off in make signoff at 369b0b5 passes 27 checks"
+slice-39,slc_slice,369b0b5,final,3,0.0,7,368,0,-,90%,"scan_en read at the frame's end, thirteen top chains, the GDS merge keeps the DEF's vias: global routing 368 tracks over, setup -1.1 ps; the ECO took setup from -27.2 to +2.9 ps; final setup +3.0 ps (mesh_req_credit), hold +15.1 ps (SS) and +7.5 ps (FF); the whole sign-off was stopped when its size check failed (51,435 top cells after synthesis against 51,000)"
+slice-39a,slc_slice,369b0b5 and edits,final,-291,-0.43,7,368,0,-,90%,"an ECO step that moves mesh_req_credit's register beside the register nearest its pin: the buffers behind it stayed, so its output crossed the die twice (-291.4 ps) and its input missed by 135.1 ps; dropped"
+slice-40,slc_slice,4672b3d,final,6,0.0,5,558,0,13896,90%,"the top synthesized with the area goal (50,468 cells): global routing 558 tracks over, setup -153.5 ps in the response queues' read multiplexers; the ECO took setup from -86.6 to +4.3 ps and hold from -6.4 to +3.8 ps; final setup +6.4 ps, hold +29.8 ps (SS) and +4.6 ps (FF)"

@@ -4,55 +4,57 @@
 
 ![Routed slice](doc/images/slc_slice_final.png)
 
-*The routed slice (run slice-38, the seventh pass), drawn from its final DEF by OpenROAD's save_image (make slc_slice-final-picture) and reduced to 1,200 pixels: the four banks as hardened blocks in the quadrants, the spine of top logic between them with its north-south buses on M7, the band of mesh capture registers in the north half of the spine, mesh pins on the north edge, memory pins on the south edge, and the AHB, TAP and scan pins at the west channel's mouth.*
+*The routed slice (run slice-40, the eighth pass), drawn from its final DEF by OpenROAD's save_image (make slc_slice-final-picture) and reduced to 1,200 pixels: the four banks as hardened blocks in the quadrants, the spine of top logic between them with its north-south buses on M7, the band of mesh capture registers in the north half of the spine, mesh pins on the north edge, memory pins on the south edge, and the AHB, TAP and scan pins at the west channel's mouth.*
 
 ## Status
 
-The repaired design is laid out as bank-21 and slice-38 (the seventh pass, runs/seventh_pass.rst), and it is not signed off. The bank is signed off. The slice's whole sign-off fails slack, lvs and drc, and two of the project's own checks fail. Release 1.1 (bank-19 and slice-35, tag `v1.1`) stays the last signed-off slice.
+The repaired design is laid out as bank-22 and slice-40 (the eighth pass, runs/eighth_pass.rst). The bank is signed off: its whole run in `make signoff` from a clean clone of commit 369b0b5 ends in SIGNOFF PASS. The slice is not signed off: its whole run on slice-40, in the working checkout at commit 25eb053, passes 28 checks (slack, drc, lvs, size among them) and fails one, levels, because the bank's own run was not beside it when the check looked and the bank's GDS, streamed in another build, had another checksum. `signoff run --only levels` on the same slice passes once the bank's run and GDS are in place. Every own check passes on slice-40. No release tag is made. Release 1.1 (bank-19 and slice-35, tag `v1.1`) is the last release.
 
-The design repairs after release 1.1 are in the RTL (commit e8d8863): core-register transfers end with ERROR in test mode, a single write credit sends a beat, each bank has six hub response entries, the TAP updates on the falling edge of TCK, and scan_en is sampled at the end of slot 2. The channels between north and south banks are 9.936 um (commit 85625e7). The bench has one case for each repair, and each fails on release 1.1 (commit c001b2a). To lay the repairs out, the bank's M5 straps are wider, which holds its drop at placement to 0.16% (commit eaaebd6), and the top's global routing keeps a fifth of each layer's tracks in hand instead of a quarter, which keeps the spine's routes straight (commit 84406ff).
+The design repairs after release 1.1 are in the RTL (commits e8d8863 and e841c64): core-register transfers end with ERROR in test mode, a single write credit sends a beat, each bank has six hub response entries, the TAP updates on the falling edge of TCK, and the clock generator reads scan_en only at the end of a four-slot frame, over a path that the constraints give three core cycles. The channels between north and south banks are 9.936 um (commit 85625e7). The bench has one case for each repair, and each fails on release 1.1 (commit c001b2a). To lay the repairs out, the bank's M5 straps are wider (commit eaaebd6), and the top's global routing keeps a fifth of each layer's tracks in hand instead of a quarter (commit 84406ff).
 
-`make signoff` ran from a clean checkout of commit 84406ff with an empty build folder and ended in MAKE SIGNOFF FAIL (about 170 minutes at 8 threads). The bank's whole run ends in SIGNOFF PASS with 27 checks. The clean checkout had no locked limits beside it, so the lock check reads N/A there, and `signoff run --only lock` at the same commit in a checkout that has them passes at both levels. The slice's whole run fails three checks:
+The whole sign-off of slice-38 (`make signoff` at 84406ff) had failed slack, lvs and drc, and the scan balance and flat timing. The eighth pass took each at its cause:
 
-- slack: in shift at SS, the path from the scan_en pin to the clock generator's sample register misses setup by 229.7 ps (64.8 ps at TT). The tester may change scan_en up to 1.6 ns after scan_clk at the pin, and scan_clk reaches the pin 0.96 ns after the core clock edge that makes it, so sampling at the end of slot 2 is one edge too early. The repair of the scan_en window is therefore not complete, and the frame decision has to read scan_en at the frame end over a path of three cycles.
-- lvs: one short between VDD, VSS and two signal nets on M4 at (17.040, 274.836) um, at the west end of the new 9.936 um channel, where the GDS has metal that the database does not. Its cause is not yet found.
-- drc: 4 of 7 rules fail on M4, some 87,000 markers, most at the south end of the spine beside the writeback buffer's macros (vertical M4 widths, bends and spacing). slice-38 is the first layout routed with a fifth of each layer in hand, and the checked windows are drawn at random, so the cause is not yet separated.
+- slack: the clock generator sampled scan_en at the end of slot 2, one core edge before the tester's window of 1.6 ns after scan_clk ends (-229.7 ps at SS). It now reads the pin at the frame's end, and an assertion checks that scan_en decides nothing in any other slot (commit e841c64).
+- lvs and drc: the GDS merge replaced every cell named like one in a block's GDS, and the bank's via cell `VIA_VIA45_1_2_58_58`, with a 96 nm M4 pad, took the place of the slice's own via of that name in all 25,120 of its grid's VIA45 stacks. The pads reached the next M4 tracks and made the short and the M4 markers. The merge now takes layouts for LEF macros alone (commit 5ced445), and the bank's vias on its macros' M4 pins get pads as tall as their cuts (commit 1f31868).
+- scan balance: the top's 23,387 scan flops on eleven chains were 16.8% longer than a bank's. The top now has thirteen chains and the scan ports 29 bits (commit e841c64), 2.2% apart on slice-40.
+- The 29-bit ports drew the top's synthesis anew, to 51,435 cells against the size check's 51,000 (slice-39, whose whole run was stopped for it). The top is now synthesized with the area goal, 50,468 cells (commit 372b53e).
 
-Of the project's own checks, the scan balance fails. The top's 23,387 scan flops on eleven chains make 2,114 to 2,129 flops against bank 0's 1,823 to 1,826, a spread of 16.8% in phase group 0 against 10%, and twelve top chains need a 28th scan port bit. The slice timed flat also fails, by 2.6 ps at SS on the AHB input ahb_haddr[4] in func, where the sign-off's own timing passes, and on the scan_en path in shift. The committed scan chain description was out of date in that run and is now regenerated from slice-38.
+`make signoff` from a clean clone of 369b0b5 gave SIGNOFF PASS with 27 checks on bank-22 (lock N/A in the clone). The slice's steps of `make signoff` then ran on slice-40 in the working checkout at 25eb053, with the same bank build: the slice's whole run ended in SIGNOFF FAIL with 28 checks passed, including lock, size, slack (84 of 84), drc and lvs, and levels failed as above. The same miss left its power and drop checks counting the banks by their Liberty, which states no power, so its figures (87.7 mW in func) leave the banks out, and `signoff run --only power,ir` gives the figures with them. The summary of the four runs and the own steps ends in MAKE SIGNOFF FAIL, on the slice's levels alone. The GDS merge now writes no time stamps (commit 5cfcdb8), so a rebuilt bank GDS keeps its checksum.
 
 Open, each with its figure and cause in `signoff/pending`:
 
 - The memory port carries 473 fills and 473 writebacks per 1,000 cycles in the peak run, against 500 each. Three changes raised it and are kept: replay entries armed by the kind of change they wait for, two fill line registers a bank (400 to 458), and five fill entries a bank with twelve for mesh write data (458 to 472). The bank's single evict register now bounds it. A miss whose dirty victim finds the register taken is retried, and the retries fill the bank's tag slots.
-- The bank's shift workload cannot be judged by the sign-off command. Its power check reads the bench's 1 ns clock and refuses the bank's 4 ns shift clock, and the drop check needs that power. Both rows are faults of the command ('tool:'), and the project's own check stands in (17.61 mW, drop 0.052% on VDD and 0.048% on VSS against 0.3% on bank-21).
-- The bank's ECO and final timing keep the layout tool's extraction, which finds about 8% less capacitance on long wires than the sign-off's. The slice's moved to the sign-off's extractor after a whole run on slice-33 failed hold by 2.4 ps on a long clock branch. The bank kept its own, and bank-21 signs off with hold +9.1 ps at FF.
+- The bank's shift workload cannot be judged by the sign-off command. Its power check reads the bench's 1 ns clock and refuses the bank's 4 ns shift clock, and the drop check needs that power. Both rows are faults of the command ('tool:'), and the project's own check stands in (17.61 mW, drop 0.052% on VDD and 0.048% on VSS against 0.3% on bank-22).
+- The slice's whole run on slice-40 found the bank's own run in another build folder, under a GDS of the same layout streamed at another time, so its power and drop checks counted each bank by its Liberty alone, which states no power (func 87.7 mW for the top alone). The merge now streams without time stamps. `signoff run --only power,ir` at both workloads with the bank's GDS of its own run counts each bank at 160.8 mW: 731.0 mW with a drop of 1.30% on VDD and 1.54% on VSS in func, 697.8 mW with 1.17% and 1.54% in shift, against 2.1%.
+- The bank's ECO and final timing keep the layout tool's extraction, which finds about 8% less capacitance on long wires than the sign-off's. The slice's moved to the sign-off's extractor after a whole run on slice-33 failed hold by 2.4 ps on a long clock branch. The bank kept its own, and bank-22 signs off with hold +9.0 ps at FF.
 - The forwarded `scan_clk` has no output delay in the flow's constraints, since the timer refuses one on a clock's own source pin.
-- The replay-change mutant cannot be reached in the bank. The mutant draw changed with the repaired RTL. The survivors that no test catches are slice 0, 1, 9 and 14 (26 of 30 caught) and bank 12 (29 of 30). Slice survivor 0 lies in the repaired write-credit path and calls for a better one-credit case, and survivor 1 is not yet analysed.
+- The replay-change mutant cannot be reached in the bank. The survivors that no test catches are slice 0, 1, 9 and 14 (26 of 30 caught, slice-40's run) and bank 12 (29 of 30, bank-22's run). Slice survivor 0 lies in the repaired write-credit path and calls for a better one-credit case, and survivor 1 is not yet analysed.
 - The repairs' bench cases have four weaknesses. The data scans straight after Update-IR pass on release 1.1 too, so only TEST_CTRL's update edge is seen at the pins. The scan_en case compares the offsets in the tester's window with each other, not with the interface's figures, and only the fall of scan_en shows the repair. The test mode case does not check that TARGET keeps its value after a write ended with ERROR. The one-bank hit rate has no goal in the specification's limits.
 
-Figures below come from `make signoff` at commit 84406ff on bank-21 and slice-38, unless a row names another run. runs/ holds the table of runs, the records of each pass and excerpts of the sign-off reports.
+Figures below come from `make signoff` at commit 369b0b5 for bank-22 and from the slice's steps of `make signoff` at commit 25eb053 on slice-40 (working checkout, same bank build), unless a row names another run. runs/ holds the table of runs, the records of each pass and excerpts of the sign-off reports.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
 | Read hit latency, at most 12 cycles | 11 cycles, from the request on the pins to the first beat | bench `+test=latency` | met |
 | One 64-byte hit every two cycles (500 per 1,000 cycles) | 500 over the four banks, and 500 from one bank alone | bench `+test=workload`, `+test=buffers` | met |
 | Fills and writebacks at the memory port's full rate (500 per 1,000 cycles each) | peak run 473 fills and 473 writebacks (seed 1); the mixed workload window 381 and 275, bounded there by the response port; misses alone 499 (bench at c82ac45) | bench `+test=peak`, `+test=workload` | open |
-| Plain channels between partitions, at most 10 um | 9.936 um between the north and south banks | `make slc_slice-check` on slice-38 (the check's only failure is the unconstrained `scan_clk` of the pending list) | met |
-| Bank: whole sign-off | SIGNOFF PASS, 27 checks and lock N/A (slack 72 of 72, setup +9.8 ps, hold +9.1 ps at FF; drc, lvs, routing, ir, power 160.8 mW, mutants 29 of 30 and 20 of 20); lock passes in a checkout beside the locked limits | sign-off bank-21 | met |
-| Bank: shift workload's power and drop | 17.61 mW, drop 0.052% on VDD and 0.048% on VSS against 0.3% (the sign-off's power check refuses the bank's 4 ns shift clock behind the bench's 1 ns clock, and its drop check needs that power) | `make bank-shift-drop` on bank-21 | met by the own check, open in the sign-off (tool) |
-| Slice: whole sign-off | SIGNOFF FAIL: slack 82 of 84, lvs 6 of 7 (one short) and drc 3 of 7 (M4 rules); gate-level runs 24 of 24, mutants 26 of 30 and 20 of 20, equivalence, crossings, electrical 25 of 25 and ir pass | sign-off slice-38 | open |
-| Slice: setup and hold in every mode at SS and FF | slack 82 of 84: shift setup -229.7 ps at SS and -64.8 ps at TT from the scan_en pin to the clock generator's sample register; func setup +9.7 ps and hold +24.9 ps at SS, hold +9.7 ps at FF; shift hold +34.0 ps (SS) and +11.0 ps (FF) | sign-off slice-38 | open |
-| Static drop, 0.3% in the bank and 2.1% in the top | bank 0.202% (VDD) and 0.186% (VSS), func; top 1.25% (VDD) and 1.54% (VSS), func; top 1.17% and 1.54%, shift | sign-off bank-21 and slice-38, both workloads | met |
-| Power at TT, peak functional and full-rate shift workloads | bank 160.8 mW (func) and 17.61 mW (shift, own check); slice 731.8 mW (func) and 697.2 mW (shift), each bank counted at its func run's 160.8 mW | sign-off bank-21 and slice-38; `make bank-shift-drop` | estimates (typical SRAM models) |
-| Slice timed flat with the banks' netlists and parasitics (R8) | setup at SS -2.6 ps in func, capture and bist (the AHB input ahb_haddr[4]) and -230.0 ps in shift (scan_en); hold +24.4 ps (SS) and +2.9 ps (FF) in func, +9.4 ps at FF in shift; across the bank boundaries setup +74.2 ps (SS) and hold +19.5 ps (FF) | `make slc_slice-flat` on slice-38 | open |
-| Clock skew: 80 ps within a partition, 100 ps across the slice | core_clk 78.6 ps in the top at SS (67.6 ps at FF), 80.9 ps across the slice at SS; shift_clk0 78.6 ps at SS | `make slc_slice-skew` on slice-38 | met |
-| Scan chains within 10% in each phase group | 16.8% in phase 0 (the top's eleven chains 2,114 to 2,129, bank 0's 1,823 to 1,826), 0.2% elsewhere | `make report-scan-balance` on slice-38 | open |
-| Scan shift through every chain on the final netlists, each group in its own slot (R12) | 27 of 27 chains, the longest 2,129 flops | `make scan-sim-netlist` on slice-38 | met |
-| No control output unknown after reset, four-state, on the final netlists | 39 control outputs, none unknown in 2,992 samples | `make xcheck-netlist` on slice-38 and bank-21 | met |
-| Hand-off Liberty models against flat timing of the routed slice | 228 port arcs at SS, FF and TT within 10 ps (at most 1.1 ps apart) on slice-35; not run on slice-38 | `make handoff-check` on slice-35 | open for slice-38 |
-| SLVT share of cells, at most 35% | 0% (RVT and LVT only) | `make report-cells` on slice-38 | met |
-| Hold buffers in the top | 8,690: functional 3,662, scan links 1,826, paths from the banks 1,712, outputs 911, mesh inputs 529, memory inputs 42, mixed 8 | `make report-hold-classes` on slice-38 | recorded |
-| Bank cells, estimate 26,000 | 27,860 after synthesis | sign-off bank-21 | recorded |
-| Top cells, estimate 17,000 | 50,423 after synthesis (23,853 registers in the flow's synthesis) | sign-off slice-38 | recorded, see the plan |
+| Plain channels between partitions, at most 10 um | 9.936 um between the north and south banks | `make slc_slice-check` on slice-38, whose floorplan slice-40 keeps (the check's only failure is the unconstrained `scan_clk` of the pending list) | met |
+| Bank: whole sign-off | SIGNOFF PASS, 27 checks and lock N/A in the clean clone (slack 72 of 72, setup +10.6 ps, hold +9.0 ps at FF; drc, lvs, routing, ir, power 160.8 mW, mutants 29 of 30 and 20 of 20) | sign-off bank-22 | met |
+| Bank: shift workload's power and drop | 17.61 mW, drop 0.052% on VDD and 0.048% on VSS against 0.3% (the sign-off's power check refuses the bank's 4 ns shift clock behind the bench's 1 ns clock, and its drop check needs that power) | `make bank-shift-drop` on bank-22 | met by the own check, open in the sign-off (tool) |
+| Slice: whole sign-off | SIGNOFF FAIL, 28 passed and levels failed (the bank's own run not found under the bank GDS's checksum); `signoff run --only levels` then passes; slack 84 of 84, drc, lvs, size (50,454 cells), gate-level runs 24 of 24, mutants 26 of 30 and 20 of 20, equivalence, crossings, electrical 25 of 25, routing | sign-off slice-40 | open (levels) |
+| Slice: setup and hold in every mode at SS and FF | slack 84 of 84: func, capture and bist setup +4.2 ps at SS (mesh_req_txid[2]), outputs +55.1 ps, hold +29.8 ps at SS and +4.7 ps at FF (mesh_req_data[172]); shift setup +5.1 ps at SS, hold +33.4 ps (SS) and +9.9 ps (FF) | sign-off slice-40 | met |
+| Static drop, 0.3% in the bank and 2.1% in the top | bank 0.202% (VDD) and 0.186% (VSS), func; top 1.30% (VDD) and 1.54% (VSS), func; top 1.17% and 1.54%, shift | sign-off bank-22; `signoff run --only power,ir` on slice-40, both workloads | met |
+| Power at TT, peak functional and full-rate shift workloads | bank 160.8 mW (func) and 17.61 mW (shift, own check); slice 731.0 mW (func) and 697.8 mW (shift), each bank counted at its func run's 160.8 mW | sign-off bank-22; `signoff run --only power,ir` on slice-40; `make bank-shift-drop` | estimates (typical SRAM models) |
+| Slice timed flat with the banks' netlists and parasitics (R8) | setup +2.9 ps at SS in func, capture and bist (mesh_req_credit) and +5.0 ps in shift; hold +29.6 ps (SS) and +7.7 ps (FF) in func, +6.6 ps at FF in shift; across the bank boundaries setup +25.9 ps (SS) and hold +18.7 ps (FF) | `make slc_slice-flat` on slice-40 | met |
+| Clock skew: 80 ps within a partition, 100 ps across the slice | core_clk 69.7 ps in the top and across the slice at SS (56.3 ps at FF); shift_clk0 69.7 ps at SS, the banks' phases 23.7 ps | `make slc_slice-skew` on slice-40 | met |
+| Scan chains within 10% in each phase group | 2.2% in phase 0 (the top's thirteen chains 1,786 to 1,801, bank 0's 1,823 to 1,826), 0.2% elsewhere | `make report-scan-balance` on slice-40 | met |
+| Scan shift through every chain on the final netlists, each group in its own slot (R12) | 29 of 29 chains, the longest 1,826 flops | `make scan-sim-netlist` on slice-40 | met |
+| No control output unknown after reset, four-state, on the final netlists | 41 control outputs, none unknown in 2,992 samples | `make xcheck-netlist` on slice-40 and bank-22 | met |
+| Hand-off Liberty models against flat timing of the routed slice | 228 port arcs at SS, FF and TT within 10 ps (at most 1.1 ps apart), scan_en's setup timed in one cycle as the model has it, on slice-39; not run on slice-40 | `make handoff-check` at 4ab3645 on slice-39 | open for slice-40 |
+| SLVT share of cells, at most 35% | 0% (RVT and LVT only) | `make report-cells` on slice-40 | met |
+| Hold buffers in the top | 6,572: functional 2,764, scan links 1,565, paths from the banks 1,299, outputs 463, mesh inputs 408, memory inputs 72, bank scan output 1 | `make report-hold-classes` on slice-40 | recorded |
+| Bank cells, estimate 26,000 | 27,860 after synthesis | sign-off bank-22 | recorded |
+| Top cells, estimate 17,000 | 50,454 after synthesis with the area goal (23,853 registers; the size check allows 51,000) | sign-off slice-40 | recorded, see the plan |
 
 The SRAM macros have typical-corner models only, so every timing and power figure that includes them is an estimate.
 
@@ -66,7 +68,7 @@ The SRAM macros have typical-corner models only, so every timing and power figur
 | Layouts | bank-19 and slice-35 (runs/sixth_pass.rst) |
 | Hand-off views | `make handoff handoff-check` at commit 02c3fe3 on the release run's build, into `build/handoff/`: every view built, and the models agree with flat timing over 228 port arcs within 10 ps (at most 1.1 ps apart) |
 
-The views for chip integration are the slice's GDS with fill and the bank merged in, its LEF abstract, Liberty models at SS, FF and TT, the netlists of both levels with and without physical cells, SPEF of both levels at each corner, one flat SDC a mode, the scan chain description (views/slc_slice_scan_chains.txt), the BIST description (views/slc_slice_bist.rst) and the drop maps in doc/images/ir. Release 1.1's views come from bank-19 and slice-35. The committed scan chain description and drop maps now come from bank-21 and slice-38 (make signoff at 84406ff), which are not signed off. `make handoff` builds them into build/handoff/ from the final databases (flow/handoff/README.rst). doc/integration.rst says how the slice is placed and fed.
+The views for chip integration are the slice's GDS with fill and the bank merged in, its LEF abstract, Liberty models at SS, FF and TT, the netlists of both levels with and without physical cells, SPEF of both levels at each corner, one flat SDC a mode, the scan chain description (views/slc_slice_scan_chains.txt), the BIST description (views/slc_slice_bist.rst) and the drop maps in doc/images/ir. Release 1.1's views come from bank-19 and slice-35. The committed scan chain description and drop maps now come from bank-22 and slice-40, the slice's maps from `signoff run --only power,ir` with the banks' power counted; slice-40 is not signed off. `make handoff` builds them into build/handoff/ from the final databases (flow/handoff/README.rst). doc/integration.rst says how the slice is placed and fed.
 
 ## Release 1.0
 
