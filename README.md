@@ -17,6 +17,7 @@ The whole sign-off of slice-38 (`make signoff` at 84406ff) had failed slack, lvs
 - slack: the clock generator sampled scan_en at the end of slot 2, one core edge before the tester's window of 1.6 ns after scan_clk ends (-229.7 ps at SS). It now reads the pin at the frame's end, and an assertion checks that scan_en decides nothing in any other slot (commit e841c64).
 - lvs and drc: the GDS merge replaced every cell named like one in a block's GDS, and the bank's via cell `VIA_VIA45_1_2_58_58`, with a 96 nm M4 pad, took the place of the slice's own via of that name in all 25,120 of its grid's VIA45 stacks. The pads reached the next M4 tracks and made the short and the M4 markers. The merge now takes layouts for LEF macros alone (commit 5ced445), and the bank's vias on its macros' M4 pins get pads as tall as their cuts (commit 1f31868).
 - scan balance: the top's 23,387 scan flops on eleven chains were 16.8% longer than a bank's. The top now has thirteen chains and the scan ports 29 bits (commit e841c64), 2.2% apart on slice-40.
+- flat timing: slice-38 missed by 2.6 ps at SS on the output mesh_up, counted from a bank register's clock, and by 230 ps on the scan_en path. On slice-40 it passes, with +2.9 ps on mesh_req_credit (an ECO move of that output's register was tried on slice-39 and dropped, runs/eighth_pass.rst).
 - The 29-bit ports drew the top's synthesis anew, to 51,435 cells against the size check's 51,000 (slice-39, whose whole run was stopped for it). The top is now synthesized with the area goal, 50,468 cells (commit 372b53e).
 
 `make signoff` from a clean clone of 369b0b5 gave SIGNOFF PASS with 27 checks on bank-22 (lock N/A in the clone). The slice's steps of `make signoff` then ran on slice-40 in the working checkout at 25eb053, with the same bank build: the slice's whole run ended in SIGNOFF FAIL with 28 checks passed, including lock, size, slack (84 of 84), drc and lvs, and levels failed as above. The same miss left its power and drop checks counting the banks by their Liberty, which states no power, so its figures (87.7 mW in func) leave the banks out, and `signoff run --only power,ir` gives the figures with them. The summary of the four runs and the own steps ends in MAKE SIGNOFF FAIL, on the slice's levels alone. The GDS merge now writes no time stamps (commit 5cfcdb8), so a rebuilt bank GDS keeps its checksum.
