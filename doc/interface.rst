@@ -172,7 +172,7 @@ Each read command is answered by two fill flits for its entry, and each write li
 Losing the memory link
 ~~~~~~~~~~~~~~~~~~~~~~
 
-While either end is down the slice sends nothing, returns no credits and drops fill and acknowledge flits. Memory, for its part, never answers a command that it accepted before the link went down once the link is up again. Every read command and writeback stays in its address table until it completes. When both ends are up again and credits have arrived, the slice sends again every read command whose fill had not fully arrived, and every writeback that had not been acknowledged, from its first beat. Fill beats of an entry received before the link went down are discarded. The slice sees the memory's level one cycle late, so a read whose last fill beat memory sent in the cycle before its level fell may also be sent again, and memory must answer it like any other read. The banks only see longer latency, and no mesh request is lost. A writeback may reach memory twice with the same data, which is harmless.
+While either end is down the slice drops fill and acknowledge flits, and it sends nothing and returns no credits from the third cycle in which memory's level is 0, as on the mesh link. Memory, for its part, never answers a command that it accepted before the link went down once the link is up again. Every read command and writeback stays in its address table until it completes. When both ends are up again and credits have arrived, the slice sends again every read command whose fill had not fully arrived, and every writeback that had not been acknowledged, from its first beat. Fill beats of an entry received before the link went down are discarded. The slice sees the memory's level one cycle late, so a read whose last fill beat memory sent in the cycle before its level fell may also be sent again, and memory must answer it like any other read. The banks only see longer latency, and no mesh request is lost. A writeback may reach memory twice with the same data, which is harmless.
 
 AHB-Lite slave (west edge)
 --------------------------
@@ -194,7 +194,7 @@ ahb_hrdata          out     32     read data
 ahb_hresp           out     1      0 OKAY, 1 ERROR
 ==================  ======  =====  ============================================
 
-A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 1. IDLE and BUSY get a zero-wait OKAY. A transfer with ``ahb_hsize`` other than 2, a misaligned address, an address that holds no register, or any access to a core register while the core domain is in reset or ``test_mode`` is 1, ends with the two-cycle ERROR response (``ahb_hreadyout`` 0 then 1, with ``ahb_hresp`` 1 in both cycles). Registers in the core domain are reached through a request and acknowledge handshake, so those transfers take 4 or 5 fabric cycles of wait states, by the phase of the two clocks. ``ID`` answers with no wait state. The core registers answer in ``bist_mode``.
+A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 1. IDLE and BUSY get a zero-wait OKAY. A transfer with ``ahb_hsize`` other than 2, a misaligned address, an address that holds no register, or any access to a core register while the core domain is in reset or ``test_mode`` is 1, ends with the two-cycle ERROR response (``ahb_hreadyout`` 0 then 1, with ``ahb_hresp`` 1 in both cycles). Registers in the core domain are reached through a request and acknowledge handshake, so those transfers take 4 or 5 fabric cycles of wait states, by the phase of the two clocks, and up to 7 when the address phase comes in the last cycle of another core-register transfer or the transfer is the first after a fabric reset. ``ID`` answers with no wait state. The core registers answer in ``bist_mode``.
 
 Registers
 ~~~~~~~~~

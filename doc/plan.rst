@@ -192,7 +192,7 @@ shift_clk0 to 3  clock gates  4.0 ns  shift mode; bank k on phase k, the top on 
 
 The clock generator runs on core_clk directly and gates one clock for each group (the top and the four banks). In ``func`` and ``bist`` every gate is open. In ``shift`` a two-bit slot counter opens gate ``k`` in slot ``k`` only, and the top's gate in slot 0, so each group sees one pulse in four. In ``capture`` every gate passes two consecutive pulses. These gates take no test enable, because their enables already encode the mode. Functional clock gates inside the units take the group's scan enable as their test enable.
 
-``scan_en`` is read only at the end of each frame of four slots, three core cycles after the ``scan_clk`` pulse, and the value read there is kept for the next frame. The tester may change it up to 1.6 ns after ``scan_clk`` at the pin, and ``scan_clk`` reaches the pin about 1 ns after the core clock edge that makes it, so a sample at the end of slot 2 would be one edge early (slice-38: -229.7 ps at SS). A group's scan enable changes only in a slot in which its clock is stopped. ``scan_clk`` forwards the top's shift pulses to the west edge and stays 0 in capture.
+``scan_en`` is read only at the end of each frame of four slots, three core cycles after the ``scan_clk`` pulse, and the value read there is kept for the next frame. ``scan_clk`` reaches the pin about 1 ns after the core clock edge that makes it, and the tester may change ``scan_en`` up to 1.6 ns after ``scan_clk`` at the pin, so the pin settles some 2.6 ns after that edge, too late for a sample at the end of slot 2. A group's scan enable changes only in a slot in which its clock is stopped. ``scan_clk`` forwards the top's shift pulses to the west edge and stays 0 in capture.
 
 Each reset asserts asynchronously and is released through a two-flop synchronizer in its own domain. Because ASAP7's scan flop has no asynchronous reset, the logic resets synchronously from the synchronized level. Crossings use two-flop synchronizers behind a wrapper (``slc_sync``). The AHB path to the core registers is a request and acknowledge handshake whose address and data are held in a register without reset, so a fabric reset can withdraw the request but never changes the bus while the request is high.
 
@@ -230,16 +230,16 @@ The latency matters most on the port paths. Their budgets count from the mean cl
 Cell counts
 ~~~~~~~~~~~
 
-The first synthesis of each level at 1.0 GHz (SS, RVT and LVT cells, registers kept by name) gave these counts. ``WAYS`` stays at 16, since that bank comes nearest to its estimate.
+Synthesis of each level at 1.0 GHz (SS, RVT and LVT cells, registers kept by name) gives these counts. ``WAYS`` stays at 16, since that bank comes nearest to its estimate.
 
 =========  ========  ===========  =======================================================================================================================================================
 Level      Estimate  Synthesized  Registers and main contributors
 =========  ========  ===========  =======================================================================================================================================================
-slc_bank   26,000    26,623       6,399 registers; tag pipeline, eight decoders, line and evict registers
-slc_slice  17,000    42,681       18,795 registers; response queues 15,700 cells (four responses of two 256-bit beats per bank), writeback buffer 7,200, ingress 4,800, fill buffer 4,400
+slc_bank   26,000    27,883       7,291 registers; tag pipeline, eight decoders, line and evict registers
+slc_slice  17,000    50,468       23,853 registers; crossbar with its response queues 22,400 cells (six responses of two 256-bit beats per bank), writeback buffer 7,800, fill buffer 5,500, ingress 4,800
 =========  ========  ===========  =======================================================================================================================================================
 
-The top is two and a half times its estimate. Its response queues held four whole responses per bank, because the bank reserves one hub entry for every operation that can answer, and each read answers with two 256-bit beats. Since the design repairs after release 1.1 a bank reserves up to six hub entries, so the queues hold six responses a bank and the top synthesizes to 50,496 cells with 23,853 registers (flow at commit f65f8a1). The specification's limits allow a synthesized top 51,000 cells (1.5 times twice the estimate), and the synthesis draws its cells anew with every change of the text, by some 2% either way. The 29-bit scan ports drew 51,564, so the top is synthesized with the area goal, which builds the netlist both ways and keeps the smaller: 50,468 cells (slice-40). No function was cut to reach it.
+The top is about three times its estimate, because its response queues hold six whole responses per bank: a bank reserves one hub entry for every operation that can answer, up to six at once, and each read answers with two 256-bit beats. The specification's limits allow a synthesized top 51,000 cells (1.5 times twice the estimate). The synthesis draws its cells anew with every change of the text, by some 2% either way, so the top is synthesized with the area goal, which builds the netlist both ways and keeps the smaller. No function was cut to reach the bound.
 
 Floorplan
 ---------
@@ -314,7 +314,7 @@ Bumps stand on a 50 um pitch over the whole slice, with the supplies in turn alo
 Test
 ----
 
-Scan flops are mux-D. Each bank's four chains stay in the bank, and the top's thirteen stay in the top (phase 0, with bank 0). Chains are balanced within 10% inside each phase group. The top has about 23,400 scan flops, and a chain of bank 0 is about 1,825 flops long (1,823 in the bank and the two phase-0 registers at its ends), so phase group 0 within 10% asks between 1,660 and 2,000 flops of each top chain. Thirteen top chains of about 1,800 keep it within 2% and leave a bank's chain the longest. Twelve of about 1,591 were 16.1% apart on slice-31, after the fill line registers and the fifth fill entry had grown the bank's scan flops from 6,625 to 7,291, so the slice's scan ports went from 28 to 27 bits. The six hub response entries of each bank then grew the top to 23,387 scan flops, and eleven chains of 2,114 to 2,129 were 16.8% apart on slice-38, so the ports went to 29 bits. The tester's shift time follows the longest chain, a bank's, and stays as it was. No chain needs a lockup latch. A bank chain meets the top's phase only at the phase-0 registers at its ends: bank ``k`` shifts in slot ``k``, a whole nanosecond or more after them, and bank 0 shifts on the same edge, where the paths to and from those registers are timed in shift mode. Flops of the clock generator, the synchronizers' first stages, the TAP and the fabric domain are not scanned, and neither are the top's registered reset level (``u_control.core_rst_n``) and the 32 phase-0 registers at the ends of the bank chains. The phase-0 registers take their reset from that level, which must therefore hold still while the chains shift.
+Scan flops are mux-D. Each bank's four chains stay in the bank, and the top's thirteen stay in the top (phase 0, with bank 0). Chains are balanced within 10% inside each phase group. The top has about 23,400 scan flops, and a chain of bank 0 is about 1,825 flops long (1,823 in the bank and the two phase-0 registers at its ends), so phase group 0 within 10% asks between 1,660 and 2,000 flops of each top chain. Thirteen top chains of about 1,800 keep it within 2% and leave a bank's chain the longest, and with the banks' sixteen they take the 29 bits of the scan ports. The tester's shift time follows the longest chain, a bank's. No chain needs a lockup latch. A bank chain meets the top's phase only at the phase-0 registers at its ends: bank ``k`` shifts in slot ``k``, a whole nanosecond or more after them, and bank 0 shifts on the same edge, where the paths to and from those registers are timed in shift mode. Flops of the clock generator, the synchronizers' first stages, the TAP and the fabric domain are not scanned, and neither are the top's registered reset level (``u_control.core_rst_n``) and the 32 phase-0 registers at the ends of the bank chains. The phase-0 registers take their reset from that level, which must therefore hold still while the chains shift.
 
 Outside test mode ``scan_out`` follows the last register of each chain, and the four-state reset check wants every output known after reset. Every chain therefore ends on a register with a synchronous reset, the one nearest its ``scan_out`` pin (flow/common/scan_tail.tcl), both when the chains are first stitched and when the top's are stitched again in leaf order. In the bank these are BIST collar and mode registers 10 to 61 um from the pins, and in the top BIST stage, credit, counter and register block registers of the spine. A level lists the reset registers that may not end a chain (``SCAN_TAIL_EXCLUDE``): the top lists the BIST controller's summary flag, which ORs all 102 fail flags and stayed unknown for three cycles after the reset in the four-state run of slice-32's netlist.
 
