@@ -3080,28 +3080,32 @@ module slc_tb;
       read_line(test_line(0, 12, t), 5);
     expect_error_bits(4'b1000, "poisoned fills");
 
-    // Clean fills pulled right ahead of a poisoned fill of another bank
-    // The line bus is shared, so every bank's input register takes the poisoned beats.
-    // Hits keep the clean banks' tag slots busy, and their fills then issue a cycle or
-    // two after the second beat. Only the poisoned lines may read back with an error.
+    // Clean fill pulled right ahead of a poisoned fill of the next bank
+    // The line bus is shared and keeps the flag of its last beat, so the clean bank's input
+    // register holds the poisoned first beat in the cycle after its own second beat. Hits at
+    // full rate keep the clean bank's tag slot busy in every other cycle. They start a cycle
+    // later each round, so that in some rounds the clean fill issues a cycle after its second
+    // beat. Every bank takes the clean place in four rounds.
     for (int b = 0; b < bank_count; b++)
       read_line(test_line(b, 20, 0), 5);
     wait_responses();
     memory.in_order = 1;
     memory_timing(12, 12, 3, 10);
     for (int round = 0; round < 16; round++) begin
-      int poisoned_bank = round % bank_count;
-      for (int b = 0; b < bank_count; b++)
-        if (b != poisoned_bank)
-          read_line(test_line(b, 19, round), 5);
+      int clean_bank = round / 4;
+      int poisoned_bank = (clean_bank + 1) % bank_count;
+      read_line(test_line(clean_bank, 19, round), 5);
       issue(0, test_line(poisoned_bank, 19, round), 5, 0, 1);
-      for (int i = 0; i < 6 + round / bank_count; i++)
-        for (int b = 0; b < bank_count; b++)
-          if (b != poisoned_bank)
-            read_line(test_line(b, 20, 0), 5);
+      wait_cycles(6 + round % 4);
+      for (int i = 0; i < 40; i++)
+        read_line(test_line(clean_bank, 20, 0), 5);
       wait_responses();
-      for (int b = 0; b < bank_count; b++)
-        read_line(test_line(b, 19, round), 5);
+      read_line(test_line(clean_bank, 19, round), 5);
+      wait_responses();
+      if (last_read_error !== 1'b0)
+        fail($sformatf("bank %0d: clean fill pulled right ahead of a poisoned fill of bank %0d reads back with error %b",
+                       clean_bank, poisoned_bank, last_read_error));
+      read_line(test_line(poisoned_bank, 19, round), 5);
       wait_responses();
     end
     memory.in_order = 0;
@@ -3229,6 +3233,107 @@ module slc_tb;
     error_expected = 4'b0100;
     check_error_register("tag parity error");
     clear_error_register();
+  endtask
+
+  // Waits until memory holds every writeback entry of the bank but the acknowledged one
+  task automatic wait_held_entries(input int bank, input int acknowledged, input string why);
+    longint unsigned start = cycle;
+    for (int i = 0; i < 8; i++)
+      while (i != acknowledged && !memory.wr_busy[8 * bank + i]) begin
+        @(negedge core_clk);
+        if (cycle - start > 1000) begin
+          fail($sformatf("bank %0d: writeback entry %0d not at memory 1000 cycles after %s", bank, 8 * bank + i, why));
+          return;
+        end
+      end
+  endtask
+
+  // Memory peer resets with one writeback entry acknowledged and every other entry of its
+  // bank still waiting for its acknowledge. The acknowledged entry is the last one sent, and
+  // only the others may be sent again. Every entry of every bank takes that place in turn.
+  // Then a last reset with the slice idle and every writeback acknowledged, after which
+  // neither a write flit nor a read command may leave.
+  task automatic acknowledged_writebacks();
+    int sets [4];
+    int write_flits;
+    int unsigned read_commands;
+    memory_timing(10, 20, 2, 6);
+
+    // An empty set of each bank filled with dirty lines
+    for (int k = 0; k < bank_count; k++) begin
+      sets[k] = 0;
+      while (valid_ways(k, sets[k]) != 0 || set_fuzzy[k][sets[k]])
+        sets[k]++;
+    end
+    for (int t = 0; t < 16; t++)
+      for (int k = 0; k < bank_count; k++)
+        write_line(test_line(k, sets[k], t, 6), 2, $urandom);
+    wait_responses();
+
+    for (int k = 0; k < bank_count; k++) begin
+      int set = sets[k];
+
+      // Every writeback entry of the bank taken
+      for (int i = 0; i < 8; i++)
+        memory.ack_held[8 * k + i] = 1;
+      for (int t = 16; t < 24; t++)
+        write_line(test_line(k, set, t, 6), 2, $urandom);
+      wait_responses();
+      wait_held_entries(k, -1, "eight writebacks");
+
+      for (int i = 0; i < 8; i++) begin
+        int entry = 8 * k + i;
+        int unsigned lines;
+        int first;
+        longint unsigned start;
+
+        // Entry acknowledged, then taken again by the next writeback
+        memory.ack_held[entry] = 0;
+        start = cycle;
+        while (memory.wr_busy[entry] && cycle - start < 1000)
+          @(negedge core_clk);
+        if (memory.wr_busy[entry])
+          fail($sformatf("bench: memory never acknowledged writeback entry %0d", entry));
+        lines = memory.write_lines;
+        write_line(test_line(k, set, 24 + i, 6), 2, $urandom);
+        wait_responses();
+        start = cycle;
+        while ((memory.write_lines == lines || memory.wr_busy[entry]) && cycle - start < 1000)
+          @(negedge core_clk);
+        if (memory.write_lines == lines || memory.write_id_log[$] != 5'(entry)) begin
+          fail($sformatf("bank %0d: writeback with only entry %0d free did not reach memory on it", k, entry));
+          continue;
+        end
+        memory.ack_held[entry] = 1;
+        wait_cycles(4);
+
+        // Link lost, after which the other seven are sent again
+        first = memory.write_id_log.size();
+        bounce_memory_link(2 + 3 * i);
+        wait_held_entries(k, i, "the memory link came up");
+        wait_cycles(10);
+        for (int j = first; j < memory.write_id_log.size(); j++)
+          if (memory.write_id_log[j] == 5'(entry))
+            fail($sformatf("writeback entry %0d sent again after a memory link loss, although memory had acknowledged it", entry));
+
+        // Taken again, so that the next entry is the only free one
+        write_line(test_line(k, set, 32 + i, 6), 2, $urandom);
+        wait_responses();
+        wait_held_entries(k, -1, "the entry was taken again");
+      end
+      for (int i = 0; i < 8; i++)
+        memory.ack_held[8 * k + i] = 0;
+      drain();
+    end
+
+    // Idle
+    write_flits = memory.write_flit_cycles.size();
+    read_commands = memory.read_commands;
+    bounce_memory_link(20);
+    wait_cycles(60);
+    if (memory.write_flit_cycles.size() != write_flits || memory.read_commands != read_commands)
+      fail($sformatf("memory link lost with the slice idle and every writeback acknowledged: %0d write flits and %0d read commands sent again",
+                     memory.write_flit_cycles.size() - write_flits, memory.read_commands - read_commands));
   endtask
 
   // Each reset alone, in the middle of traffic
@@ -3388,6 +3493,9 @@ module slc_tb;
       drain();
       check_credits_whole($sformatf("memory peer reset %0d", i));
     end
+
+    // Memory peer resets after acknowledged writebacks
+    acknowledged_writebacks();
     final_checks("resets");
   endtask
 

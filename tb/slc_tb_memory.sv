@@ -51,6 +51,7 @@ module slc_tb_memory
   bit hold_wr_credits = 0;
   bit stall_fills = 0;
   bit stall_acks = 0;
+  bit ack_held [32];
   bit peer_up_request = 1;
 
   // Contents
@@ -61,6 +62,7 @@ module slc_tb_memory
   // Logs for the scoreboard and the figures
   line_addr_t read_log [$];
   line_addr_t write_log [$];
+  logic [4:0] write_id_log [$];
   line_t      write_data_log [$];
   logic [1:0] write_poison_log [$];
   line_addr_t lost_reads [$];
@@ -113,6 +115,7 @@ module slc_tb_memory
       rd_busy[i] = 0;
       wr_busy[i] = 0;
       ack_pending[i] = 0;
+      ack_held[i] = 0;
       rd_addr[i] = 0;
       wr_addr[i] = 0;
       rd_line[i] = 0;
@@ -156,6 +159,7 @@ module slc_tb_memory
   function automatic void clear_logs();
     read_log.delete();
     write_log.delete();
+    write_id_log.delete();
     write_data_log.delete();
     write_poison_log.delete();
     lost_reads.delete();
@@ -270,6 +274,7 @@ module slc_tb_memory
     ack_ready[beat1_id] = cycle + longint'(draw(ack_latency_min, ack_latency_max));
     write_lines++;
     write_log.push_back(beat1_addr);
+    write_id_log.push_back(beat1_id);
     write_data_log.push_back({mem_wr_data, beat0_data});
     write_poison_log.push_back({mem_wr_poison, beat0_poison});
   endfunction
@@ -318,7 +323,7 @@ module slc_tb_memory
     if (stall_acks || ack_credits <= 0)
       return;
     for (int i = 0; i < entry_count; i++) begin
-      if (ack_pending[i] && ack_ready[i] <= cycle) begin
+      if (ack_pending[i] && !ack_held[i] && ack_ready[i] <= cycle) begin
         ready_count++;
         if ($urandom_range(ready_count - 1, 0) == 0)
           pick = i;
