@@ -106,14 +106,29 @@ slice-38, func          731.8 mW        1.25%           1.54%
 
 These rest on the SRAMs' typical models and are estimates. The merge now writes no time stamps, and two streams of bank-22's DEF give one checksum (commit 5cfcdb8). The hand-off views and their check ran on slice-39 (228 arcs within 1.1 ps, after the check's flat run took scan_en in one cycle as the model does), not on slice-40.
 
+The whole sign-off at 1de5502
+-----------------------------
+
+With the pending row of the slice's levels taken out, ``make signoff`` ran from a clean clone of commit 1de5502 with an empty build folder, at 8 threads, in 193 minutes. It rebuilt bank-22 and slice-40, each level with the same final DEF and netlist as the working build, and ran both levels' whole runs in that one build. Both ended in SIGNOFF PASS: the bank with 27 checks and the slice with 28 (lock N/A in the clone, and ``signoff run --only lock`` passes at both levels in the working checkout). The slice's levels check found the bank's own run under the bank GDS's checksum, and its power and drop checks counted each bank at 160.8 mW. The summary ends in MAKE SIGNOFF OPEN, with only the bank's two 'tool:' rows of the shift workload open::
+
+  SIGNOFF PASS slc_bank-func: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS slc_slice-func: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+  MAKE SIGNOFF OPEN (only rows of the pending list fail)
+
+Every figure of the two runs and of the own steps equals the earlier runs' on the same layouts: bank setup +10.6 ps at SS and hold +9.0 ps at FF, slice func setup +4.2 ps at SS and hold +4.7 ps at FF, shift setup +5.1 ps, power 731.0 mW (func) and 697.8 mW (shift) with drops of 1.30% and 1.54% (func) and 1.17% and 1.54% (shift), flat timing +2.9 ps, skew 69.7 ps, scan balance 2.2%, and the scan chain description and bump feed points equal to the committed files. The size check counts 50,340 top cells, buffers and ties aside (50,454 in the synthesized netlist). The drop maps and the layout picture come out the same as those committed from slice-40.
+
+The hand-off views and their check ran on slice-40 in the working build (the same final databases): 228 arcs within 1.5 ps at SS, FF and TT. A first run started the check beside the views in one parallel make, and its flat run at TT read a SPEF that was still being written and failed 75 arcs. The check alone afterwards passed, and flow/handoff/README.rst now says that the check follows the views.
+
+The mutant draws of this run left the slice's survivors 0, 1, 9 and 14 and the bank's 12. After the run the bench took a case for each of the first two (commit 99aea32): the resets run loses the memory link with each writeback entry in turn acknowledged and sent last, and fails if that entry is sent again, and the errors run puts each bank's clean fill right ahead of the next bank's poisoned one. ``signoff run --only bench,mutants`` on that bench catches 28 of 30 of the slice's draw and 29 of 30 of the bank's. Survivors 9 and 14 change only a cycle of BIST done that the interface gives as about 2,600 cycles, and data on mesh_rsp_data while no flit is valid in shift. Bank survivor 12 is a change of timing alone in a zero-delay run. They stay in the pending list.
+
 =============================================  ==============  ==============  ==============
-Sign-off                                       release 1.1     84406ff         slice-40
-                                               (bank-19,       (bank-21,       (bank-22 at
-                                               slice-35)       slice-38)       369b0b5)
+Sign-off                                       release 1.1     84406ff         1de5502
+                                               (bank-19,       (bank-21,       (bank-22,
+                                               slice-35)       slice-38)       slice-40)
 =============================================  ==============  ==============  ==============
 bank, whole run                                PASS, 28        PASS, 27        PASS, 27
 bank, setup / hold at FF                       +23.3 / +8.9    +9.8 / +9.1     +10.6 / +9.0
-slice, whole run                               PASS, 29        FAIL            FAIL: levels
+slice, whole run                               PASS, 29        FAIL            PASS, 28
 slice, top cells after synthesis               43,897          50,423          50,454
 scan balance, phase group 0                    5.7%            16.8%           2.2%
 skew in the top / across, SS                   55.5 / 57.5 ps  78.6 / 80.9 ps  69.7 / 69.7 ps

@@ -34,7 +34,7 @@ slc_slice-func,hold_slack_ns,0.004685
 slc_slice-func,max_delays_ns,1
 slc_slice-func,multicycles,8
 slc_slice-func,period_ns,1
-slc_slice-func,power_mw,87.6732
+slc_slice-func,power_mw,730.963
 slc_slice-func,setup_slack_ns,0.004246
 slc_slice-func,synth_cells,50454
 slc_slice-func,timed_endpoints,225119
