@@ -19,7 +19,7 @@ The block uses M1 to M7 for signals. M8 and M9 carry only the supply grid, and t
 Clocks
 ------
 
-``core_clk`` enters at the north pin and reaches the slice's registers, the banks' included, 598 to 655 ps later at SS and 358 to 407 ps later at FF (slice-35, timed flat, midway between early and late). The chip's clock must arrive at the pin with that insertion delay in mind. The port budgets count from the mean arrival at the top's registers, so the mesh ports leave the mesh stop 650 ps of each 1.0 ns cycle and the memory ports 450 ps:
+``core_clk`` enters at the north pin and reaches the slice's registers, the banks' included, 590 to 660 ps later at SS and 360 to 416 ps later at FF (slice-40, timed flat, midway between early and late). The chip's clock must arrive at the pin with that insertion delay in mind. The port budgets count from the mean arrival at the top's registers, so the mesh ports leave the mesh stop 650 ps of each 1.0 ns cycle and the memory ports 450 ps:
 
 ==================  ==========  ==================================  ===========
 Ports               Clock       Outside the slice                   Hold budget
@@ -41,7 +41,7 @@ The three resets may be applied in any order and alone. After ``core_rst_n`` ris
 Power
 -----
 
-The supply pins are VDD and VSS on M9. Bumps stand on a 50 um pitch over the whole block with the supplies in turn along each row and column, the first column at x = 30 um and the first row at y = 25 um, so that each bank's middle lies 5 um from a bump column. At the peak functional workload the slice draws 731.1 mW at TT, with each bank counted at its own run's 161.0 mW, and its static drop is 1.24% on VDD and 1.54% on VSS. Under the full-rate shift workload it draws 695.3 mW and drops 1.17% on VDD and 1.54% on VSS. A bank under the shift workload draws 17.60 mW and drops 0.070% on VDD and 0.067% on VSS inside itself (the project's own check). All are from bank-19 and slice-35 (``make signoff`` at commit 373f615). These figures rest on the SRAMs' typical-corner models and are estimates.
+The supply pins are VDD and VSS on M9. Bumps stand on a 50 um pitch over the whole block with the supplies in turn along each row and column, the first column at x = 30 um and the first row at y = 25 um, so that each bank's middle lies 5 um from a bump column. At the peak functional workload the slice draws 731.0 mW at TT, with each bank counted at its own run's 160.8 mW, and its static drop is 1.30% on VDD and 1.54% on VSS. Under the full-rate shift workload it draws 697.8 mW and drops 1.17% on VDD and 1.54% on VSS. A bank under the shift workload draws 17.61 mW and drops 0.052% on VDD and 0.048% on VSS inside itself (the project's own check). All are from bank-22 and slice-40 (``make signoff`` at commit 1de5502). These figures rest on the SRAMs' typical-corner models and are estimates.
 
 Views
 -----
