@@ -1,6 +1,8 @@
 # Views and files of the kit
 
 # Cell views at SS, FF and TT
+FLOW_HOME     ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
 LIB_DIR       := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR       := $(PLATFORM_DIR)/lef
