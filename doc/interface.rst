@@ -194,7 +194,7 @@ ahb_hrdata          out     32     read data
 ahb_hresp           out     1      0 OKAY, 1 ERROR
 ==================  ======  =====  ============================================
 
-A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 1. IDLE and BUSY get a zero-wait OKAY. A transfer with ``ahb_hsize`` other than 2, a misaligned address, an address that holds no register, or any access to a core register while the core domain is in reset or ``test_mode`` is 1, ends with the two-cycle ERROR response (``ahb_hreadyout`` 0 then 1, with ``ahb_hresp`` 1 in both cycles). Registers in the core domain are reached through a request and acknowledge handshake, so those transfers take 4 or 5 fabric cycles of wait states, by the phase of the two clocks, and up to 7 when the address phase comes in the last cycle of another core-register transfer or the transfer is the first after a fabric reset. ``ID`` answers with no wait state. The core registers answer in ``bist_mode``.
+A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 1. IDLE and BUSY get a zero-wait OKAY. A transfer with ``ahb_hsize`` other than 2, a misaligned address, an address that holds no register, or any access to a core register while the core domain is in reset or ``test_mode`` is 1, ends with the two-cycle ERROR response (``ahb_hreadyout`` 0 then 1, with ``ahb_hresp`` 1 in both cycles). Registers in the core domain are reached through a request and acknowledge handshake, so those transfers take 4 or 5 fabric cycles of wait states, by the phase of the two clocks, and up to 7 when the address phase comes in the last cycle of another core-register transfer or in the cycle after it, or the transfer is the first after a fabric reset. ``ID`` answers with no wait state. The core registers answer in ``bist_mode``.
 
 Registers
 ~~~~~~~~~
