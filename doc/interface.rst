@@ -316,7 +316,7 @@ A miss picks a way of its set in this order:
 #. otherwise, the ways whose class is over target (OVER bit 1), never a fill-pending or waiting way;
 #. otherwise, all ways that are not fill-pending or waiting.
 
-Among the candidates of step 2 or 3, a 16-way tree pseudo-LRU chooses. Its 15 bits form a binary tree, node 0 at the root and node ``n`` having children ``2n+1`` and ``2n+2``. At each node the walk goes to the right subtree when the bit is 1 and to the left when it is 0, unless that subtree holds no candidate, in which case it goes to the other. Every hit and every allocation sets the bits on the way's path to point away from it. If no way can be chosen the request waits.
+Among the candidates of step 2 or 3, a 16-way tree pseudo-LRU chooses. Its 15 bits form a binary tree, node 0 at the root and node ``n`` having children ``2n+1`` on the left and ``2n+2`` on the right, and way ``w`` is the ``w``-th leaf from the left, so node 0 divides ways 0 to 7 from ways 8 to 15. At each node the walk goes to the right subtree when the bit is 1 and to the left when it is 0, unless that subtree holds no candidate, in which case it goes to the other. Every hit and every allocation sets the bits on the way's path to point away from it. If no way can be chosen the request waits. A bank built with fewer ways (``WAYS`` from 12 to 15) keeps the same 15 bits, and the ways it lacks are never candidates.
 
 Errors
 ~~~~~~
@@ -326,7 +326,7 @@ Every line is stored with a SEC-DED code on each 64-bit word. Data bit j takes a
 Bank partition (``slc_bank``)
 -----------------------------
 
-The bank's ports face the spine and are registered within a few microns of the pin. All are on ``clk``. Widths below are for ``WAYS`` = 16.
+The bank's ports face the spine and are registered within a few microns of the pin. All are on ``clk``. Widths below are for ``WAYS`` = 16. With fewer ways, ``bist_fail`` has one bit for each of the bank's 3 + 5 x ceil(WAYS/4) macros.
 
 ============================  ======  =====  ==================================================================
 Port                          Dir     Width  Description

@@ -31,6 +31,9 @@ step model python3 model/test_model.py
 step bank-function signoff run signoff/slc_bank.toml -j "$jobs" --only lock,design,bench,coverage --out build/ci/bank_function
 step slice-function signoff run signoff/slc_slice.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/slice_function
 
+# Bank with twelve ways against its victim choice, and the same bench on a bad case
+step bank-twelve-ways make ways-sim ways-sim-bad
+
 # Bank through global placement, floorplan check, equivalence of the placed netlist
 step bank-flow make ci-flow THREADS="$jobs"
 

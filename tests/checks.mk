@@ -82,3 +82,31 @@ scan-sim-bad: $(SLICE_RTL)
 	  tests/scan/scan.f $(MACRO_MODELS) $(SLICE_RTL),$(CELL_MODELS),+chains=tests/cases/scan_chains_unstitched.txt)
 	$(call expect_failure,scan-sim-bad/missing,cannot be read,slc_scan_tb,\
 	  tests/scan/scan.f $(MACRO_MODELS) $(SLICE_RTL),$(CELL_MODELS),+chains=$(CHECKS_DIR)/scan-sim-bad/none.txt)
+
+# Bank with twelve ways against a model of its victim choice
+.PHONY: ways-sim ways-sim-bad
+
+BANK_RTL       := $(BUILD)/slc_bank/rtl.f
+WAYS_SOURCES   := tests/ways/ways.f $(MACRO_MODELS)
+WAYS_BAD_DIR   := $(CHECKS_DIR)/ways-sim-bad
+WAYS_MUTANT    := tests/cases/mutant_bank_absent_way_over.patch
+WAYS_COMPARE   := rtl/bank/slc_bank_tag_compare.sv
+
+# The run must also reach the bench's last line, so that a run cut short is no pass.
+ways-sim: $(BANK_RTL)
+	$(call require,tests/ways/ways.f tests/ways/slc_bank_ways_tb.sv)
+	$(call check_run,ways-sim,slc_bank_ways_tb,$(WAYS_SOURCES) $(BANK_RTL),$(CELL_MODELS))
+	@grep -qx 'BENCH PASS' $(CHECKS_DIR)/ways-sim/sim.log ||\
+	  { echo "ways-sim: the bench did not pass, see $(CHECKS_DIR)/ways-sim/sim.log"; exit 1; }
+
+ways-sim-bad: $(BANK_RTL)
+	$(call require,tests/ways/ways.f tests/ways/slc_bank_ways_tb.sv $(WAYS_MUTANT))
+	@mkdir -p $(WAYS_BAD_DIR)
+	patch -s -o - $(WAYS_COMPARE) $(WAYS_MUTANT) > $(WAYS_BAD_DIR)/$(notdir $(WAYS_COMPARE))
+	@! cmp -s $(WAYS_COMPARE) $(WAYS_BAD_DIR)/$(notdir $(WAYS_COMPARE)) ||\
+	  { echo "$(WAYS_MUTANT) does not change $(WAYS_COMPARE)"; exit 1; }
+	sed 's|^$(WAYS_COMPARE)$$|$(WAYS_BAD_DIR)/$(notdir $(WAYS_COMPARE))|' $(BANK_RTL) > $(WAYS_BAD_DIR)/rtl.f
+	@grep -qx '$(WAYS_BAD_DIR)/$(notdir $(WAYS_COMPARE))' $(WAYS_BAD_DIR)/rtl.f ||\
+	  { echo "$(BANK_RTL) does not list $(WAYS_COMPARE)"; exit 1; }
+	$(call expect_failure,ways-sim-bad,BENCH FAIL: .*(victim|model holds the line),slc_bank_ways_tb,\
+	  $(WAYS_SOURCES) $(WAYS_BAD_DIR)/rtl.f,$(CELL_MODELS))

@@ -1,0 +1,1 @@
+tests/ways/slc_bank_ways_tb.sv

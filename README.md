@@ -19,6 +19,7 @@ Open, each with its figure and cause in `signoff/pending`:
 - The bank's ECO and final timing keep the layout tool's extraction, which finds about 8% less capacitance on long wires than the sign-off's. The slice's moved to the sign-off's extractor after a whole run on slice-33 failed hold by 2.4 ps on a long clock branch. The bank kept its own, and bank-22 signs off with hold +9.0 ps at FF.
 - The forwarded `scan_clk` has no output delay in the flow's constraints, since the timer refuses one on a clock's own source pin.
 - The replay-change mutant cannot be reached in the bank. The release run's mutant draws left slice survivors 0, 1, 9 and 14 (26 of 30) and bank survivor 12 (29 of 30). The bench's cases of commit 99aea32, after the run, catch 0 and 1 (`signoff run --only bench,mutants`: slice 28 of 30, bank 29 of 30). Survivors 9 and 14 change only a cycle of BIST done that the interface gives as about 2,600 cycles, and data on mesh_rsp_data while no flit is valid in shift. Bank survivor 12 is a change of timing alone in a zero-delay run.
+- The bank bench with `WAYS` at 12, the only one that elaborates a bank of fewer than 16 ways, never has two operations on one set at once, so no victim choice meets a fill-pending way, and it injects no errors. The sign-off's bench may not override parameters, so the sign-off's mutant draws never reach the ways such a bank lacks.
 - The repairs' bench cases have four weaknesses. The data scans straight after Update-IR pass on release 1.1 too, so only TEST_CTRL's update edge is seen at the pins. The scan_en case compares the offsets in the tester's window with each other, not with the interface's figures, and only the fall of scan_en shows the repair. The test mode case does not check that TARGET keeps its value after a write ended with ERROR. The one-bank hit rate has no goal in the specification's limits.
 
 Figures below come from `make signoff` at commit 1de5502 (bank-22 and slice-40, both levels in one build), unless a row names another run. runs/ holds the table of runs, the records of each pass and excerpts of the sign-off reports.
@@ -54,7 +55,7 @@ The SRAM macros have typical-corner models only, so every timing and power figur
 |---|---|
 | Tag | `v1.2` |
 | `make signoff` | from a clean clone of commit 1de5502 with an empty build folder, 193 minutes at 8 threads: SIGNOFF PASS on slc_bank (27 checks) and slc_slice (28 checks), the slice's shift workload passes power and ir, every own step passes, and the summary ends in MAKE SIGNOFF OPEN with only the bank's two 'tool:' rows of the shift workload open |
-| Commits after 1de5502 | the documents (interface, plan and integration notes), the hand-off README, a default for the flow's install folder (flow/kit.mk, the same path as before), the bench's cases for two mutant survivors (99aea32, run by CI and by `signoff run --only bench,mutants` at both levels), the runs' records and the pending list |
+| Commits after 1de5502 | the documents (interface, plan and integration notes), the bank bench with `WAYS` at 12 (run by CI, tests/checks.rst), the hand-off README, a default for the flow's install folder (flow/kit.mk, the same path as before), the bench's cases for two mutant survivors (99aea32, run by CI and by `signoff run --only bench,mutants` at both levels), the runs' records and the pending list |
 | CI | `.ci/run` from a clean clone of 00bd18f in a bare environment with an empty HOME, 4 threads: 8 of 8 steps passed |
 | Layouts | bank-22 and slice-40 (runs/eighth_pass.rst) |
 | Hand-off views | `make handoff-views handoff-sdc handoff-descriptions` and then `make handoff-check` at commit b59e892 on slice-40 in the working build, whose final databases equal the release run's: every view built, and the models agree with flat timing over 228 port arcs within 10 ps (at most 1.5 ps apart); the drop maps are the committed ones, drawn by the release run |
@@ -90,7 +91,7 @@ The test command, which CI runs from `.ci/run`:
 
     bash scripts/ci.sh
 
-It runs the reference model's self-test, `signoff run --only lock,design,bench,coverage` at both levels and the mutants at the top, the bank's flow through global placement with the floorplan check and the equivalence of the placed netlist with the RTL, the top's synthesis on the placed bank's views, and `signoff run --early` on both levels. It ends with a line `N passed, N failed`.
+It runs the reference model's self-test, `signoff run --only lock,design,bench,coverage` at both levels and the mutants at the top, the bank bench with `WAYS` at 12 and its bad case, the bank's flow through global placement with the floorplan check and the equivalence of the placed netlist with the RTL, the top's synthesis on the placed bank's views, and `signoff run --early` on both levels. It ends with a line `N passed, N failed`.
 
 Other targets (see flow/README.rst and tests/checks.rst):
 
@@ -106,6 +107,7 @@ Other targets (see flow/README.rst and tests/checks.rst):
 | `make slc_slice-bump-sources` | the slice's sign-off feed points at the bumps, from the power stage |
 | `make scan-sim-netlist`, `make xcheck`, `make xcheck-netlist` | the scan shift simulation on the final netlists, and the four-state reset check on the RTL and on netlists (`XCHECK_NETLIST`, `XCHECK_BANK`) |
 | `bash tb/run_bench.sh` | the twelve testbench runs in the simulator |
+| `make ways-sim`, `make ways-sim-bad` | the bank with `WAYS` at 12 against a model of its victim choice, and the same bench on a bad case (tests/checks.rst) |
 | `make model` | the two Murphi models and the reference model's checks (outside CI; needs the Debian package rumur) |
 
 ## Tools
