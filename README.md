@@ -56,7 +56,7 @@ The SRAM macros have typical-corner models only, so every timing and power figur
 | Tag | `v1.2` |
 | `make signoff` | from a clean clone of commit 1de5502 with an empty build folder, 193 minutes at 8 threads: SIGNOFF PASS on slc_bank (27 checks) and slc_slice (28 checks), the slice's shift workload passes power and ir, every own step passes, and the summary ends in MAKE SIGNOFF OPEN with only the bank's two 'tool:' rows of the shift workload open |
 | Commits after 1de5502 | the documents (interface, plan and integration notes), the bank bench with `WAYS` at 12 (run by CI, tests/checks.rst), the hand-off README, a default for the flow's install folder (flow/kit.mk, the same path as before), the bench's cases for two mutant survivors (99aea32, run by CI and by `signoff run --only bench,mutants` at both levels), the runs' records and the pending list |
-| CI | `.ci/run` from a clean clone of 00bd18f in a bare environment with an empty HOME, 4 threads: 8 of 8 steps passed |
+| CI | `.ci/run` from a clean clone of 00bd18f in a bare environment with an empty HOME, 4 threads: 8 of 8 steps passed; the same on b02a6ee, with the twelve-way bank bench as a step: 9 of 9 |
 | Layouts | bank-22 and slice-40 (runs/eighth_pass.rst) |
 | Hand-off views | `make handoff-views handoff-sdc handoff-descriptions` and then `make handoff-check` at commit b59e892 on slice-40 in the working build, whose final databases equal the release run's: every view built, and the models agree with flat timing over 228 port arcs within 10 ps (at most 1.5 ps apart); the drop maps are the committed ones, drawn by the release run |
 
